@@ -1,0 +1,172 @@
+Miyako-PCL interface specification
+==================================
+
+This document gives what is seen at the ports and registers of ``miyako_pcl``, completely enough to verify the block from it. The function behind it is given in the Miyako-PCL specification.
+
+Ports
+-----
+
+============================ ===== ===== ========= ====== =====================================================
+port                         dir   width clock     side   notes
+============================ ===== ===== ========= ====== =====================================================
+``core_clk``                 in    1               south  core clock, 8.70 ns
+``axi_clk``                  in    1               south  core clock divided by 2 outside, rising edges aligned
+``core_rst_n``               in    1               south  core reset, active low
+``axi_rst_n``                in    1               south  AXI reset, active low
+``frame_valid``              in    1     core_clk  west   a sample word is presented
+``frame_data``               in    32    core_clk  west   sample word, below
+``call_valid``               out   1     core_clk  east   a call is presented
+``call_data``                out   64    core_clk  east   call word, below
+``call_ready``               in    1     core_clk  east   the receiver takes the call
+``s_axi_aw*``, ``s_axi_w*``  in    ..    axi_clk   south  AXI4-Lite write address and data (14-bit address)
+``s_axi_b*``                 ..    ..    axi_clk   south  write response
+``s_axi_ar*``, ``s_axi_r*``  ..    ..    axi_clk   south  read address and data
+``scan_in``                  in    8     both      south  scan chain inputs
+``scan_out``                 out   8     both      south  scan chain outputs, low outside ``test_mode``
+``scan_en``                  in    1               south  scan shift enable, static in each mode
+``test_mode``                in    1               south  scan test, static
+``bist_mode``                in    1               south  memory BIST, static
+``bist_done``                out   1     axi_clk   south  BIST finished
+``bist_fail``                out   1     axi_clk   south  BIST found a fault
+============================ ===== ===== ========= ====== =====================================================
+
+The AXI4-Lite ports are ``awvalid``, ``awready``, ``awaddr[13:0]``, ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``, ``bvalid``, ``bready``, ``bresp[1:0]``, ``arvalid``, ``arready``, ``araddr[13:0]``, ``rvalid``, ``rready``, ``rdata[31:0]`` and ``rresp[1:0]``, each with the prefix ``s_axi_``. There is no ``PROT``. The supplies ``VDD`` and ``VSS`` enter only on the north edge.
+
+Sample word
+-----------
+
+======= ==================================================
+bits    field
+======= ==================================================
+11:0    channel 0 value, unsigned
+23:12   channel 1 value, unsigned
+24      first well of a frame
+25      phase (0 first laser, 1 second laser)
+31:26   frame sequence number
+======= ==================================================
+
+A word is taken on each rising edge of ``core_clk`` with ``frame_valid`` high. Words carry the wells of a frame in order, 0 to 511, with gaps allowed anywhere. The first well of a frame has bit 24 set and no other word does. Within a frame the phase and sequence number stay the same. From one frame to the next the phase alternates and the sequence number grows by one, modulo 64.
+
+Call word
+---------
+
+======= =================================================================
+bits    field
+======= =================================================================
+8:0     well
+10:9    dye
+11      continued: the pulse goes on as a new call from the next step
+39:12   start step, modulo 2^28
+47:40   width in steps, 1 to 255
+63:48   mean amplitude, three fraction bits
+======= =================================================================
+
+A step is one phase pair, so the start frame, counted from the start of the caller, is twice the start step. The start step wraps after 2^28 steps (about 40 minutes), and the read assembler extends it from the order of the calls. No simulation reaches the wrap. ``call_data`` is held while ``call_valid`` is high and ``call_ready`` low. A call whose ending sample meets no contention is taken 11 cycles after the edge that registered that sample. The queue holds 16 calls behind the output register, and a call that finds both full is dropped and counted in ``DROPS``.
+
+Caller operation
+----------------
+
+Software writes the memories and registers, then sets ``CTRL.RUN``. The caller waits for a word with the first-well mark and phase 0, takes it as the start of step 0, and from then on takes every word. ``STATUS.RUNNING`` is set from the write that sets ``RUN`` until the caller has stopped. The first step after a start (step 0) initializes every active well and makes no calls. Calls come from step 1 on.
+
+A framing error stops the caller at once. The word with the error is not taken, ``RUN`` is cleared, and the matching sticky bit of ``STATUS`` is set. The errors are:
+
+========================= ===================================================================================
+error                     taken as an error when
+========================= ===================================================================================
+``MARK_ERROR``            the first-well mark is set on a word that is not well 0, or clear on well 0
+``PHASE_ERROR``           well 0 does not carry the other phase than the last frame, or a later well changes it
+``SEQUENCE_ERROR``        well 0 does not carry the last frame's number plus one, or a later well changes it
+========================= ===================================================================================
+
+When ``RUN`` is cleared, by software or by an error, no further word is taken, and ``RUNNING`` falls once the wells in flight have left the pipeline, at most 12 cycles later, whether or not the stream goes on. Pulses still open make no call. A new start waits until the previous run has stopped, and initializes every well again.
+
+Register map
+------------
+
+Registers are 32 bits wide at 14-bit byte addresses. Byte strobes are honoured on register writes. Writes to read-only registers are ignored and answered with OKAY. An address that is not listed is answered with SLVERR, and a read then returns 0.
+
+======= ================= ====== ============ ====================================================================
+offset  name              access reset        fields
+======= ================= ====== ============ ====================================================================
+0x000   ``ID``            RO     0x50434C1K   block identifier, ``K`` in bits 3:0 is ``STATES_PER_DYE``
+0x004   ``CTRL``          RW     0            0 ``RUN``, 1 ``BIST_INVERT``, 2 ``BIST_START`` (writes 1, reads 0)
+0x008   ``STATUS``        RO/W1C 0            0 ``RUNNING``, 1 ``MARK_ERROR``, 2 ``PHASE_ERROR``, 3 ``SEQUENCE_ERROR``,
+                                              4 ``BIST_DONE``, 5 ``BIST_FAIL``; bits 1 to 3 clear on writing 1
+0x00C   ``BASE_SHIFT``    RW     6            3:0 baseline tracking shift
+0x010   ``PEN_ENTER0``    RW     64           11:0 penalty to enter dye 0, and so on for 0x014, 0x018, 0x01C
+0x020   ``PEN_ADVANCE``   RW     16           11:0
+0x024   ``PEN_STAY``      RW     0            11:0
+0x028   ``PEN_LEAVE``     RW     64           11:0
+0x02C   ``PEN_SWITCH``    RW     128          11:0
+0x030   ``EMIT_BIAS``     RW     0x10101010   bias of dye ``d`` in bits 8d+7:8d
+0x040   ``WELL_FRAMES``   RO     0            words taken since the last start
+0x044   ``CALLS``         RO     0            calls made since the last start, dropped ones included
+0x048   ``DROPS``         RO     0            calls dropped since the last start
+0x04C   ``STEP``          RO     0            27:0 current step
+0x050   ``BIST_FAILS``    RO     0            one fail bit per macro, in the order below
+0x100   ``ACTIVE0``       RW     0            wells 31:0, one bit each, and so on up to ``ACTIVE15`` at 0x13C
+======= ================= ====== ============ ====================================================================
+
+The counters wrap at 2^32 and are cleared when a run starts. A hardware set of a sticky ``STATUS`` bit wins over a software clear in the same cycle.
+
+The bits of ``BIST_FAILS`` are, from bit 0: base0, base1, sig0, sig1, psum, norm, run, then the metric macros from metric0 up.
+
+Memory windows
+--------------
+
+=============== ========== ============================================================
+offsets         memory     layout
+=============== ========== ============================================================
+0x1000-0x17FC   gains      word ``w`` at 0x1000 + 4w
+0x2000-0x2FFC   signature  phase 0, word ``w``: bits 31:0 at 0x2000 + 8w, bits 63:32 at + 4
+0x3000-0x3FFC   signature  phase 1, the same at 0x3000
+=============== ========== ============================================================
+
+A write to the low half of a signature word is held in the access engine, and a later write to a high half writes the whole word, joining its own data with the held half. A read of either half reads the word from the macro. A window write must have all four byte strobes set, else it ends with SLVERR and changes nothing. A window access waits for a cycle in which the pipeline does not use that macro, at most one frame. A new value is used from the well's next read after the write response.
+
+Transfers
+---------
+
+The slave serves one transfer at a time. It takes a write when both the address and the data are valid, and raises ``awready`` and ``wready`` together for one cycle. When a write and a read are both waiting, the write goes first. Each transfer is executed in the core domain and answered with OKAY (``00``) or SLVERR (``10``).
+
+Where requests meet
+-------------------
+
+====================================================== ==========================================================================
+case                                                   outcome
+====================================================== ==========================================================================
+window access to a signature or gain macro in use       the access waits for a free cycle, the pipeline never waits
+write to ``ACTIVE*`` while ``RUNNING`` is set            SLVERR, the map is unchanged
+write that sets ``RUN`` or accesses a window while       SLVERR, nothing changes
+``bist_mode`` is high
+write that sets ``RUN`` while a stopped run drains        taken, and the caller waits for the drain before it looks for a start
+call made while the output register is held and the      the call is dropped and counted
+queue is full
+software clear and hardware set of a ``STATUS`` bit      the bit stays set
+write and read waiting at once                           the write goes first
+====================================================== ==========================================================================
+
+Resets
+------
+
+Each reset pin is asserted asynchronously and must stay low for at least four cycles of its clock while the clock runs. Inside, it takes effect and ends on clock edges.
+
+============================================ ===============================================================================================
+case                                         behaviour
+============================================ ===============================================================================================
+``core_rst_n`` low                           every core register, the active map and the queue are cleared, calls are lost, ``call_valid`` is low, frame words are ignored. The signature and gain memories keep their contents. The AXI slave accepts no transfer, and one already accepted ends with SLVERR.
+``axi_rst_n`` low                            the AXI slave is cleared, ``bist_done`` and ``bist_fail`` are low, every ready and valid output is low. The core runs on. A request that the core has not yet executed is abandoned, and one already taken completes without a response.
+first transfer after ``axi_rst_n`` rises     taken from the third rising edge of ``axi_clk`` on, and answered normally
+first transfer after ``core_rst_n`` rises    waits, and is taken once the core reset has ended inside (within four ``axi_clk`` cycles), then answered normally with register reset values
+first frame word after ``core_rst_n`` rises  ignored until a start, like any word while stopped
+============================================ ===============================================================================================
+
+Memory BIST
+-----------
+
+With ``bist_mode`` high, the BIST starts when the core reset ends and on each write of ``CTRL.BIST_START``. ``bist_done`` rises when every port of every macro has been tested, and ``bist_fail`` with it if any read differed from the expected data. Both stay until the next start or reset, and are low while ``bist_mode`` is low. ``CTRL.BIST_INVERT`` inverts the expected data, which makes every macro fail. A run takes about 10,300 core cycles.
+
+Test mode
+---------
+
+In ``test_mode`` the reset synchronizers are bypassed, so each reset pin acts directly. With ``scan_en`` high the chains shift from ``scan_in[i]`` to ``scan_out[i]``. Outside ``test_mode``, ``scan_out`` is low.

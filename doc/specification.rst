@@ -1,0 +1,180 @@
+Miyako-PCL specification
+========================
+
+Miyako-PCL is one pulse caller slice of the sequencer chip. It owns 512 wells of the sensor readout. Each cycle it takes one sample pair of one well from the readout front end in the west, and once per phase pair it moves every active well one step through a nine-state hidden Markov model. Pulses leave as 64-bit calls to the read assembler in the east. The block is built flat in IHP SG13G2, runs at 115 MHz, and holds eleven SRAM macros. Its top module and sign-off level are both named ``miyako_pcl``.
+
+The ports, the register map and the behaviour seen at them are given in the Miyako-PCL interface specification. This document gives the function, the number formats, the pipeline, the memories, clocking, reset, test, power and the floorplan.
+
+Function
+--------
+
+Frames and phases
+~~~~~~~~~~~~~~~~~
+
+The two lasers fire in turn. A frame carries one sample word for each of the 512 wells, well 0 first, and belongs to one phase (0 for the first laser, 1 for the second). Frames alternate between phase 0 and phase 1, and a phase-0 frame followed by a phase-1 frame is a phase pair, also called a step. Each sample word holds two 12-bit channel values of one well. Samples may arrive every cycle or with gaps, and the block never stalls the stream.
+
+The caller is started by software. It begins at the next first-well sample of a phase-0 frame and counts steps from there. The first step after a start (step 0) is the initialization step. Every later step runs the full computation below for every active well.
+
+Baseline
+~~~~~~~~
+
+Each well has one baseline for each channel and phase, stored as a 16-bit unsigned value with four fraction bits (12.4). For a sample value ``x`` of channel ``c`` and the stored baseline ``b``:
+
+* the difference is ``x - b[15:4]``, a 13-bit signed value from -4095 to 4095;
+* in the initialization step the new baseline is ``x << 4``;
+* while the well's stored run state is in a pulse, the baseline is held;
+* otherwise the new baseline is ``b + ((x << 4) - b) >>> s``, where ``s`` is the register field ``BASE_SHIFT`` (0 to 15) and ``>>>`` is an arithmetic shift that rounds toward minus infinity.
+
+The run state that holds the baseline is the one read for the same sample, which is the state left by the previous step. The hold applies in both phases, so a pulse of any length does not leak into the baseline. Without it, a 400-code pulse with a shift of 6 would raise the baseline by 254 codes over 64 steps and leave the well blind to the following pulses.
+
+Spectral fit
+~~~~~~~~~~~~
+
+Each phase has its own signature half: for each dye ``d`` (0 to 3) and channel ``c`` an 8-bit signed coefficient ``a[p][d][c]``. With the differences ``u0`` and ``u1`` of a sample in phase ``p``, the dot product of dye ``d`` is ``u0 * a[p][d][0] + u1 * a[p][d][1]``, at most 1,048,320 in magnitude. It is rounded to a partial sum ``q[p][d] = (dot + 16) >>> 5``, which lies within plus or minus 32,760 and so always fits 16 signed bits with no saturation. The phase-0 partial sums are stored per well. In phase 1 the full fit of dye ``d`` is ``f[d] = q[0][d] + q[1][d]``, a 17-bit signed value.
+
+Emission scorer
+~~~~~~~~~~~~~~~
+
+Each well has one 8-bit unsigned gain ``g[d]`` per dye, and the register ``EMIT_BIAS`` holds one 8-bit unsigned bias ``k[d]`` per dye. The emission score of dye ``d`` is the log-likelihood ratio against baseline in fixed point::
+
+    score[d] = clamp(((f[d] * g[d]) >>> 6) - 4 * k[d], -2048, 2047)
+
+The bias stands for the ``A^2/2`` term of a Gaussian likelihood, so the score of a dye is negative until its fit is clearly above noise.
+
+Hidden Markov model
+~~~~~~~~~~~~~~~~~~~
+
+The model has ``S = 1 + 4K`` states, where ``K`` is the parameter ``STATES_PER_DYE`` (1 to 3, nominally 2, so nine states). State 0 is baseline. Dye ``d`` owns states ``1 + dK`` to ``K + dK``. Its first state is its start state and its last state may repeat. The transitions and their penalties, all 12-bit unsigned registers, are listed below. No other transition exists.
+
+================================================ =====================
+transition                                       penalty
+================================================ =====================
+baseline to baseline                             0
+baseline to start state of dye ``d``             ``PEN_ENTER[d]``
+state ``k`` of a dye to state ``k + 1`` (k < K)  ``PEN_ADVANCE``
+last state of a dye to itself                    ``PEN_STAY``
+last state of a dye to baseline                  ``PEN_LEAVE``
+last state of dye ``d`` to start of dye ``e``    ``PEN_SWITCH``
+================================================ =====================
+
+Each well stores one 14-bit unsigned metric per state, the distance of that state below the best one (0 is the best, 16383 is saturated). With stored metrics ``m[i]``, emission ``e[j] = 0`` for baseline and ``score[d]`` for every state of dye ``d``, a step computes::
+
+    c[j]  = min over predecessors i of (m[i] + P[i][j]) - e[j]
+    low   = min over j of c[j]
+    m'[j] = min(16383, c[j] - low)
+
+The best state is the lowest index ``j`` with ``c[j] = low``. The initialization step writes ``m' = 0`` for baseline and 16383 for every other state, and its best state is baseline.
+
+Metric ``j`` is stored at bits ``[14j + 13 : 14j]`` of the concatenated metric words, word ``n`` holding bits ``[32n + 31 : 32n]``. Bits above ``14S - 1`` are written as 0. With ``K`` = 1, 2 or 3 there are 3, 4 or 6 metric macros.
+
+Pulse assembler
+~~~~~~~~~~~~~~~
+
+A pulse is a run of consecutive steps whose best state belongs to one dye. The amplitude of a step for dye ``d`` is ``clamp(f[d] >>> 3, 0, 8191)``. Each well keeps a 32-bit run state: in pulse (bit 31), dye (bits 30:29), width in steps (bits 28:21, 1 to 255 while in pulse) and the amplitude sum (bits 20:0). A full-scale run of 255 steps sums to at most 255 x 8191 = 2,088,705, below the 21-bit limit of 2,097,151.
+
+At a non-initialization step ``t`` of a well with stored state (``p``, ``d``, ``n``, ``sum``) and best state of dye ``e`` (or baseline):
+
+* a call is made when ``p`` is set and either ``e`` is not ``d`` or ``n`` is 255. It carries dye ``d``, start step ``t - n`` (modulo 2^28), width ``n``, mean amplitude ``floor(8 * sum / n)`` and ``continued`` set exactly when ``n`` is 255 and ``e`` is ``d``;
+* the new state is cleared when the best state is baseline, becomes (1, ``d``, ``n + 1``, ``sum + amplitude``) when the pulse goes on with ``n`` below 255, and otherwise starts a new run (1, ``e``, 1, amplitude of ``e``).
+
+A pulse of 600 steps therefore gives three calls of widths 255, 255 and 90, whose start steps follow on, the first two with ``continued`` set. A pulse of exactly 255 steps gives one call with ``continued`` clear. The initialization step clears the run state and makes no call. Pulses still open when the caller stops make no call.
+
+The mean uses only the stored sum and width, which are final when the pulse ends, so the divider starts as soon as the run state has been read and works in parallel with the fit. The mean has three fraction bits and reaches 65,528, so every bit of the field is used.
+
+Calls
+~~~~~
+
+Calls enter a queue of 16 entries behind an output register and leave in the order made. A call is dropped when, in the cycle it is made, the output register holds a call that is not taken and the queue is full. Dropped calls are counted. The latency of a call that meets no contention (output register and queue empty, ``call_ready`` high) is 11 cycles, counted from the edge that registers the ending sample to the edge at which the receiver takes the call. The limit is 12.
+
+Throughput
+~~~~~~~~~~
+
+The block takes one sample word per cycle with no stall while the queue has room. A step of 512 wells takes 1,024 cycles at full rate, about 8.9 us.
+
+Pipeline
+--------
+
+Edges are counted from E0, the edge that registers the sample at the input. Emission, HMM and pulse work only on phase-1 samples of active wells. Every stage carries its own valid, phase and initialization bits, and each unit's clock gate opens from the bits of its own stages, never from the frame phase, because the last phase-1 wells are still in E6 to E11 during the first cycles of the next phase-0 frame.
+
+====== ======================================================================================
+edge   work
+====== ======================================================================================
+E-1    active flag of the expected well read from the map and registered
+E0     sample, well, phase and marks registered, macro enables for the E1 reads registered
+E1     baseline and signature of the sample's phase read, run state read in both phases
+E2     read data registered, divider starts on the run state
+E3     baseline subtracted, new baseline formed
+E4     dot products registered, baseline write registered
+E5     baseline written, partial sums written (phase 0) or read (phase 1), gains and metrics read
+E6     read data registered, sums of metric and penalty
+E7     full fit and emission scores, minimum over predecessors begins
+E8     add, compare and select for every state
+E9     minimum over states and best state, divider done
+E10    pulse decision, call into the output register or the queue, metric and run-state writes registered
+E11    metrics and run state written, receiver takes an uncontended call
+====== ======================================================================================
+
+The latency of an uncontended call is therefore 11 cycles. A well's next access to any memory comes at least 512 cycles after its last one, so no read meets a write of the same word, and the partial-sum macro, read and written only at E5, never sees two accesses in one cycle.
+
+Memories
+--------
+
+Every macro input is driven by a register inside its wrapper with no logic between, and every read port feeds a register directly. ``A_DLY`` and ``B_DLY`` are tied high. Bit masks are tied high, because every write covers a whole word. A macro whose port has no access in a cycle has its enables low, and an inactive well never enables any macro.
+
+=================== ======================================= ==================================== ==============================================
+instance            macro                                   content                              access
+=================== ======================================= ==================================== ==============================================
+u_mem_base0, base1  RM_IHPSG13_2P_512x32_c2_bm_bist         baselines of one phase, ch1 in 31:16 port A read at E1, port B write at E5
+u_mem_sig0, sig1    RM_IHPSG13_1P_512x64_c2_bm_bist         signature half, ``a[d][c]`` at 16d+8c read at E1 in its phase, register access
+u_mem_psum          RM_IHPSG13_1P_512x64_c2_bm_bist         ``q[0][d]`` at bits 16d              write at E5 in phase 0, read at E5 in phase 1
+u_mem_norm          RM_IHPSG13_1P_512x32_c2_bm_bist         gain ``g[d]`` at bits 8d             read at E5 in phase 1, register access
+u_mem_metric0..3    RM_IHPSG13_2P_512x32_c2_bm_bist         metrics as packed above              port A read at E5, port B write at E11
+u_mem_run           RM_IHPSG13_2P_512x32_c2_bm_bist         run state                            port A read at E1, port B write at E11
+=================== ======================================= ==================================== ==============================================
+
+The signature and gain memories are written and read over the register interface. Such an access waits for a cycle in which the pipeline does not use that macro, which is at most one frame. The memories keep their contents through either reset.
+
+In the initialization step the baselines of both phases are loaded, the metrics and the run state are written, and no signature, gain or partial-sum access is made.
+
+Clocks and reset
+----------------
+
+``core_clk`` runs at 115 MHz (8.70 ns), set by the 512-word macros, whose read takes 6.6 ns at the slow corner. ``axi_clk`` runs at 57.5 MHz and is divided from the core clock outside the block, with its rising edges aligned to every other core rising edge. The two are synchronous and the crossings between them are timed, not synchronized. Scan shift runs both at 25 MHz.
+
+The core tree has no gate at its root. Each unit has one gate (``pcl_clock_gate`` on ``sg13g2_slgcp_1``, test enable on ``scan_en``) that opens from its own stage valid bits and while its reset is asserted, and synthesis adds register-group gates beneath, so no path passes more than two gates. At least 90% of the flops sit behind gates. The macros' clock pins hang on an early branch, about 0.9 ns ahead of the flops at the slow corner, because their data pins need up to 1.05 ns of hold there (0.42 ns at the fast corner) and the read leaves 2.1 ns of the period. The insertion delay, at most 3.0 ns at the slow corner to every flop and macro pin, is budgeted as 1.3 ns of trunk, 0.8 ns for two gates and 0.6 ns of leaf buffers. The AXI tree is balanced to the core tree at the registers that cross between them.
+
+Each domain has one reset pin, ``core_rst_n`` and ``axi_rst_n``. Each passes a two-stage synchronizer that both asserts and releases synchronously to its clock, and the output clears every flop of the domain. Because no reset changes a register between clock edges, no macro pin, port or crossing sees an asynchronous change, and a write in progress in a macro completes or does not start. A reset pin must stay low for at least four cycles of its clock while the clock runs. In ``test_mode`` the synchronizers are bypassed. Each domain sees the other's reset as a registered level. The effect of each reset alone is given in the interface specification.
+
+Test
+----
+
+The block has full scan on eight chains, stitched by location after global placement and balanced to within 1%, with a lockup latch where a chain changes clock. ``scan_out`` is held low outside ``test_mode``. The clock gates' test enables follow ``scan_en``.
+
+While ``bist_mode`` is high, the memory BIST runs March C- on every port of every macro at 115 MHz, starting when the core reset ends, and again on each write of ``CTRL.BIST_START``. March C- is ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)`` with all-zero and all-one words, run on every macro at once, first on port A and then on port B of the two-port macros, about 10,300 cycles in all. ``CTRL.BIST_INVERT`` inverts the expected data so that the fail path can be shown. The results are ``bist_done``, ``bist_fail`` and one fail bit per macro. The sequencer drives ``BIST_EN`` only with every ``MEN`` and ``BIST_MEN`` low in the cycle before and the cycle after each change, as the macro datasheet requires, and the memory wrappers carry an assertion on that rule.
+
+Power
+-----
+
+Inactive wells enable no macro and clock no unit beyond the sequencer, and units with no valid stage are gated off, so the idle and partial-load targets come from gating alone. The targets are: idle (clock running, no frames) standard-cell power at most 15% of full load, and partial load (40% of wells active, frames back to back) at most 55% of full load with the SRAMs included.
+
+The grid has Metal1 rails, Metal5 straps running east to west across the macros' Metal4 supply pins, and TopMetal1 straps running north to south, fed by five taps a rail on the north edge. TopMetal2 stays empty. The static drop may reach 2% at 1.25 times full-load power. Static drop is linear in current, so sign-off holds the full-load workload to 2% / 1.25 = 1.6%.
+
+Floorplan
+---------
+
+The macros stand in four rows with their pin edges facing two logic bands that run west to east.
+
+====== ================================ ==========================
+row    orientation and pins             macros, west to east
+====== ================================ ==========================
+N      north edge, pins south, band A   base0, sig0, psum
+M1     middle, pins north, band A       base1, sig1, norm
+M2     middle, pins south, band B       metric0, metric1
+S      south edge, pins north, band B   metric2, metric3, run
+====== ================================ ==========================
+
+Band A takes the frame stream from the west and holds the sequencer, the active map, baseline, fit and emission. M1 and M2 start at the west edge and stop short of the east edge, and the junction joins the bands. The HMM sits in band B between the four metric macros. The pulse assembler and the queue sit in the junction beside the east pins. The AXI interface, registers and BIST sequencer sit at the south-west, where the S row leaves the edge free. The clock ports enter at the mouth of the channel between metric2 and metric3, and the trunk climbs that channel to the root near the centre.
+
+The macros take 1.585 mm2. At the planned 0.75 mm2 of cells after scan, 53% starting utilization gives a core of (0.75 + 1.585) / 0.53 = 4.41 mm2, which at 1.6:1 is 2.66 mm wide and 1.66 mm high. The widest row, N, needs 685 + 784 + 784 + 2 x 40 = 2,334 um. The outline is fixed at RTL freeze from the synthesized area.
+
+At ``K`` = 3 the seven two-port macros of band B do not fit two rows, so norm moves to the east end of N (2.79 mm with channels), run to the east end of M1, metric0 to metric2 fill M2 and metric3 to metric5 fill S. That needs a core at least 2.79 mm wide. At ``K`` = 1, metric2 and run share S.
