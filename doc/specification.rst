@@ -13,7 +13,7 @@ Frames and phases
 
 The two lasers fire in turn. A frame carries one sample word for each of the 512 wells, well 0 first, and belongs to one phase (0 for the first laser, 1 for the second). Frames alternate between phase 0 and phase 1, and a phase-0 frame followed by a phase-1 frame is a phase pair, also called a step. Each sample word holds two 12-bit channel values of one well. Samples may arrive every cycle or with gaps, and the block never stalls the stream.
 
-The caller is started by software. It begins at the next first-well sample of a phase-0 frame and counts steps from there. The first step after a start (step 0) is the initialization step. Every later step runs the full computation below for every active well.
+The caller is started by software. It begins at the next first-well sample of a phase-0 frame, whatever its sequence number, and counts steps from there. Words before that one are neither checked nor counted. The first step after a start (step 0) is the initialization step. Every later step runs the full computation below for every active well. Words of inactive wells are checked for framing and counted, but change no memory and make no call.
 
 Baseline
 ~~~~~~~~
@@ -25,7 +25,7 @@ Each well has one baseline for each channel and phase, stored as a 16-bit unsign
 * while the well's stored run state is in a pulse, the baseline is held;
 * otherwise the new baseline is ``b + ((x << 4) - b) >>> s``, where ``s`` is the register field ``BASE_SHIFT`` (0 to 15) and ``>>>`` is an arithmetic shift that rounds toward minus infinity.
 
-The run state that holds the baseline is the one read for the same sample, which is the state left by the previous step. The hold applies in both phases, so a pulse of any length does not leak into the baseline. Without it, a 400-code pulse with a shift of 6 would raise the baseline by 254 codes over 64 steps and leave the well blind to the following pulses.
+The difference always uses the stored baseline, before this sample's update. The run state that holds the baseline is the one read for the same sample, which is the state left by the previous step, so the first step of a pulse still moves the baseline by one tracking step. The hold applies in both phases, so a pulse of any length does not leak further into the baseline. Without it, a 400-code pulse with a shift of 6 would raise the baseline by 254 codes over 64 steps and leave the well blind to the following pulses.
 
 Spectral fit
 ~~~~~~~~~~~~
@@ -44,7 +44,7 @@ The bias stands for the ``A^2/2`` term of a Gaussian likelihood, so the score of
 Hidden Markov model
 ~~~~~~~~~~~~~~~~~~~
 
-The model has ``S = 1 + 4K`` states, where ``K`` is the parameter ``STATES_PER_DYE`` (1 to 3, nominally 2, so nine states). State 0 is baseline. Dye ``d`` owns states ``1 + dK`` to ``K + dK``. Its first state is its start state and its last state may repeat. The transitions and their penalties, all 12-bit unsigned registers, are listed below. No other transition exists.
+The model has ``S = 1 + 4K`` states, where ``K`` is the parameter ``STATES_PER_DYE`` (1 to 3, nominally 2, so nine states). State 0 is baseline. Dye ``d`` owns states ``1 + dK`` to ``K + dK``. Its first state is its start state and its last state may repeat. The transitions and their penalties, all 12-bit unsigned registers, are listed below. No other transition exists. In particular a dye's last state never returns to its own start state, and with ``K`` = 1 the penalty ``PEN_ADVANCE`` is unused.
 
 ================================================ =====================
 transition                                       penalty
@@ -77,9 +77,9 @@ At a non-initialization step ``t`` of a well with stored state (``p``, ``d``, ``
 * a call is made when ``p`` is set and either ``e`` is not ``d`` or ``n`` is 255. It carries dye ``d``, start step ``t - n`` (modulo 2^28), width ``n``, mean amplitude ``floor(8 * sum / n)`` and ``continued`` set exactly when ``n`` is 255 and ``e`` is ``d``;
 * the new state is cleared when the best state is baseline, becomes (1, ``d``, ``n + 1``, ``sum + amplitude``) when the pulse goes on with ``n`` below 255, and otherwise starts a new run (1, ``e``, 1, amplitude of ``e``).
 
-A pulse of 600 steps therefore gives three calls of widths 255, 255 and 90, whose start steps follow on, the first two with ``continued`` set. A pulse of exactly 255 steps gives one call with ``continued`` clear. The initialization step clears the run state and makes no call. Pulses still open when the caller stops make no call.
+A call belongs to the step in which the phase-1 sample that ends the pulse is taken, which is the first step after the pulse or its 256th step. A pulse of 600 steps therefore gives three calls of widths 255, 255 and 90, whose start steps follow on, the first two with ``continued`` set. A pulse of exactly 255 steps gives one call with ``continued`` clear. The initialization step clears the run state and makes no call. Pulses still open when the caller stops make no call.
 
-The mean uses only the stored sum and width, which are final when the pulse ends, so the divider starts as soon as the run state has been read and works in parallel with the fit. The mean has three fraction bits and reaches 65,528, so every bit of the field is used.
+The mean uses only the stored sum and width, which are final when the pulse ends, so the divider starts as soon as the run state has been read and works in parallel with the fit. The mean has three fraction bits. Because ``|f[d]|`` is at most 65,520, the amplitude is at most 8,190 and the mean at most 65,520 (0xFFF0), so every bit of the field can be set.
 
 Calls
 ~~~~~
