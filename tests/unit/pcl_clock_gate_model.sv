@@ -1,0 +1,18 @@
+module pcl_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  logic latched_enable;
+
+  always_latch begin
+    if (!clk) begin
+      latched_enable = enable | test_enable;
+    end
+  end
+
+  assign gated_clk = clk & latched_enable;
+
+endmodule
