@@ -1,0 +1,19 @@
+set core_period 8.70
+set axi_period 17.40
+source [file join [file dirname [info script]] clocks.sdc]
+
+# memory test is off in functional mode
+set_case_analysis 0 [get_ports bist_mode]
+# test access is off, so the resets come through the synchronizers
+set_case_analysis 0 [get_ports test_mode]
+# scan shift is off in functional mode
+set_case_analysis 0 [get_ports scan_en]
+# with scan_en low no flop loads its scan data, so scan_in is held too
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+set frame_in_delay 3.5
+set call_delay 4.3
+set south_delay 7.8
+set test_clock axi
+source [file join [file dirname [info script]] ports.sdc]
+source [file join [file dirname [info script]] resets.sdc]

@@ -1,0 +1,72 @@
+source flow/settings.tcl
+set flow_dir $::env(FLOW_DIR)
+set_thread_count $::env(THREADS)
+
+proc read_kit {corner} {
+  global tech_lef cell_lef macro_lefs
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs { read_lef $lef }
+  foreach lib [corner_libs $corner] { read_liberty $lib }
+}
+
+# a constraint that names nothing is only a warning in the timer, so it stops the flow here
+proc read_constraints {mode} {
+  utl::redirectStringBegin
+  set failed [catch { read_sdc constraints/$mode.sdc } message]
+  set text [utl::redirectStringEnd]
+  puts -nonewline $text
+  if {$failed} { error "constraints/$mode.sdc: $message" }
+  set unmatched [regexp -all -inline -line {^.*STA-\d+\].* not found.*$} $text]
+  if {[llength $unmatched]} { error "constraints/$mode.sdc names objects that do not exist:\n[join $unmatched \n]" }
+}
+
+proc check_constraints {report} {
+  global async_inputs
+  check_setup -verbose > $report
+  set file [open $report]
+  set text [string trim [read $file]]
+  close $file
+  set faults {}
+  foreach block [lrange [split [regsub -all -line {^Warning: } $text \x01] \x01] 1 end] {
+    set lines [split [string trim $block] \n]
+    set names [lmap line [lrange $lines 1 end] { string trim $line }]
+    if {[string match "*missing set_input_delay*" [lindex $lines 0]]} {
+      set names [lmap name $names { expr {$name in $async_inputs ? [continue] : $name} }]
+      if {![llength $names]} continue
+    }
+    # the first stages of the synchronizers hear only the unclocked resets, which set_max_delay bounds
+    if {[string match "*unconstrained endpoints*" [lindex $lines 0]]} {
+      set names [lmap name $names {
+        set starts [lmap start [get_fanin -to [get_pins $name] -startpoints_only] { get_full_name $start }]
+        expr {[llength $starts] && ![llength [lmap start $starts { expr {$start in $async_inputs ? [continue] : $start} }]] ? [continue] : $name}
+      }]
+      if {![llength $names]} continue
+    }
+    lappend faults [join [list [lindex $lines 0] {*}$names] "\n  "]
+  }
+  if {[llength $faults]} { error "check_setup:\n[join $faults \n]" }
+}
+
+proc check_supply_pins {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} { error "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net" }
+    }
+  }
+}
+
+proc load_stage {stage mode} {
+  global flow_dir design
+  read_db $flow_dir/$stage/$design.odb
+  foreach lib [corner_libs slow] { read_liberty $lib }
+  read_constraints $mode
+}
+
+proc save_stage {stage} {
+  global flow_dir design
+  file mkdir $flow_dir/$stage
+  write_db $flow_dir/$stage/$design.odb
+  write_def $flow_dir/$stage/$design.def
+}

@@ -1,0 +1,216 @@
+source flow/common.tcl
+
+read_kit slow
+read_verilog $flow_dir/synth/$design.v
+link_design $design
+read_constraints func
+file mkdir $flow_dir/floorplan
+check_constraints $flow_dir/floorplan/check_setup.rpt
+
+# outline from the cell area after scan
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[dict exists $scan_twin [$master getName]]} {
+    set master [[ord::get_db] findMaster [dict get $scan_twin [$master getName]]]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+foreach lib [[ord::get_db] getLibs] {
+  if {[set site [$lib findSite CoreSite]] ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+if {[llength $core_size]} {
+  lassign $core_size width height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  set width [expr {sqrt($core_area * $aspect_ratio)}]
+  set height [expr {$core_area / $width}]
+}
+set width [expr {round($width / $site_width) * $site_width}]
+set height [expr {round($height / $row_height) * $row_height}]
+puts [format "outline %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+  $width $height $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site CoreSite
+
+# tracks on the cells' grid
+foreach layer $track_layers {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# macros by wrapper instance and master
+proc find_macro {wrapper} {
+  global macro_master
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {[regexp "(^|\[./\])$wrapper\[./\]" [$inst getName]]} { lappend found $inst }
+  }
+  if {[llength $found] != 1} { error "$wrapper: [llength $found] macros found in it" }
+  set master [[lindex $found 0] getMaster]
+  if {[$master getName] ne [dict get $macro_master $wrapper]} {
+    error "$wrapper holds [$master getName], not [dict get $macro_master $wrapper]"
+  }
+  return [lindex $found 0]
+}
+
+proc size_um {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+proc grid {value} { expr {round($value / 0.005) * 0.005} }
+
+# rows hang from the north edge with band A below the first, and the last row lies on the south edge
+set row_top $height
+foreach {row spec} $macro_rows {
+  set insts [lmap wrapper [dict get $spec macros] { find_macro $wrapper }]
+  set row_width [expr {$macro_channel * ([llength $insts] - 1)}]
+  set row_height 0.0
+  foreach inst $insts {
+    lassign [size_um $inst] w h
+    set row_width [expr {$row_width + $w}]
+    set row_height [expr {max($row_height, $h)}]
+  }
+  if {$row_width > $width} { error "row $row is [format %.2f $row_width] um wide, the core $width um" }
+  set x [expr {[dict get $spec align] eq "east" ? $width - $row_width : 0.0}]
+  foreach inst $insts {
+    lassign [size_um $inst] w h
+    set y [expr {$row eq [lindex $macro_rows end-1] ? 0.0 : $row_top - $h}]
+    place_macro -macro_name [$inst getName] -location [list [grid $x] [grid $y]] -orientation [dict get $spec orient] -exact
+    set x [expr {$x + $w + $macro_channel}]
+  }
+  if {$row eq [lindex $macro_rows 0]} {
+    set band_a [list [expr {$row_top - $row_height - $band_a_height}] [expr {$row_top - $row_height}]]
+    set row_top [lindex $band_a 0]
+  } else {
+    set row_top [expr {$row_top - $row_height}]
+  }
+  if {$row_top < 0} { error "the macro rows do not fit a core $height um high" }
+}
+
+# every macro inside the core, on the grid, and clear of the others
+set manufacturing_grid [[[ord::get_db] getTech] getManufacturingGrid]
+set boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > [[$block getCoreArea] xMax] || [$box yMax] > [[$block getCoreArea] yMax]} {
+    error "[$inst getName] lies outside the core"
+  }
+  lassign [$inst getLocation] x y
+  if {$x % $manufacturing_grid || $y % $manufacturing_grid} { error "[$inst getName] is off the manufacturing grid" }
+  foreach other $boxes {
+    if {min([$box xMax], [lindex $other 3]) > max([$box xMin], [lindex $other 1]) && min([$box yMax], [lindex $other 4]) > max([$box yMin], [lindex $other 2])} {
+      error "[$inst getName] overlaps [lindex $other 0]"
+    }
+  }
+  lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc box_um {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }
+}
+
+# soft blockages in the channels of each row
+foreach {row spec} $macro_rows {
+  set boxes [lmap wrapper [dict get $spec macros] { box_um [find_macro $wrapper] }]
+  foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+    create_blockage -soft -region [list [lindex $left 2] [expr {min([lindex $left 1], [lindex $right 1])}] \
+      [lindex $right 0] [expr {max([lindex $left 3], [lindex $right 3])}]]
+  }
+}
+
+# hard blockages in gaps narrower than a channel between rows, which no pin faces
+set macros [lmap wrapper [dict keys $macro_master] { box_um [find_macro $wrapper] }]
+foreach upper $macros {
+  foreach lower $macros {
+    lassign $upper ux0 uy0 ux1 uy1
+    lassign $lower lx0 ly0 lx1 ly1
+    set x0 [expr {max($ux0, $lx0)}]
+    set x1 [expr {min($ux1, $lx1)}]
+    if {$x1 > $x0 && $uy0 > $ly1 && $uy0 - $ly1 < $macro_channel} {
+      create_blockage -region [list $x0 $ly1 $x1 $uy0]
+    }
+  }
+}
+cut_rows
+
+# free stretches of an edge, away from the macros that lie on it
+proc edge_spans {edge} {
+  global width height macro_master pin_margin
+  set length [expr {$edge in {left right} ? $height : $width}]
+  set taken {}
+  foreach wrapper [dict keys $macro_master] {
+    lassign [box_um [find_macro $wrapper]] x0 y0 x1 y1
+    set touches [dict get [list left [expr {$x0 < 1}] right [expr {$x1 > $width - 1}] \
+      bottom [expr {$y0 < 1}] top [expr {$y1 > $height - 1}]] $edge]
+    if {!$touches} continue
+    lappend taken [expr {$edge in {left right} ? [list $y0 $y1] : [list $x0 $x1]}]
+  }
+  set spans {}
+  set start 0.0
+  foreach span [lsort -real -index 0 $taken] {
+    lassign $span lo hi
+    if {$lo - $pin_margin > $start} { lappend spans [list $start [expr {$lo - $pin_margin}]] }
+    set start [expr {max($start, $hi + $pin_margin)}]
+  }
+  if {$start < $length} { lappend spans [list $start $length] }
+  return $spans
+}
+
+proc span_at {edge position} {
+  foreach span [edge_spans $edge] {
+    if {[lindex $span 0] <= $position && $position <= [lindex $span 1]} { return $span }
+  }
+  error "no free stretch of the $edge edge at $position um"
+}
+
+proc port_names {patterns} {
+  lsort -dictionary [lmap port [get_ports $patterns] { get_full_name $port }]
+}
+
+# frame stream into band A from the west
+lassign [span_at left [expr {([lindex $band_a 0] + [lindex $band_a 1]) / 2}]] lo hi
+set_io_pin_constraint -pin_names [port_names [dict get $pin_groups west]] -region left:$lo-$hi
+
+# calls leave the junction to the east
+set middle [lmap wrapper [dict get $macro_rows middle1 macros] { box_um [find_macro $wrapper] }]
+lappend middle {*}[lmap wrapper [dict get $macro_rows middle2 macros] { box_um [find_macro $wrapper] }]
+set junction [expr {([tcl::mathfunc::min {*}[lmap box $middle { lindex $box 1 }]] + \
+  [tcl::mathfunc::max {*}[lmap box $middle { lindex $box 3 }]]) / 2}]
+lassign [span_at right $junction] lo hi
+set lo [expr {max($lo, $junction - $east_pin_window / 2)}]
+set hi [expr {min($hi, $junction + $east_pin_window / 2)}]
+set_io_pin_constraint -pin_names [port_names [dict get $pin_groups east]] -region right:$lo-$hi
+
+# bus, test and resets in the south-west
+lassign [span_at bottom 0.0] lo hi
+set_io_pin_constraint -pin_names [port_names [dict get $pin_groups south]] -region bottom:$lo-$hi
+
+# clocks at the mouth of the channel that climbs to the centre
+lassign $clock_channel west_macro east_macro
+set mouth [expr {([lindex [box_um [find_macro $west_macro]] 2] + [lindex [box_um [find_macro $east_macro]] 0]) / 2}]
+set offset [expr {-$clock_pin_spacing * ([llength $clock_ports] - 1) / 2.0}]
+foreach port $clock_ports {
+  place_pin -pin_name $port -layer [dict get $pin_layers vertical] -location [list [expr {$mouth + $offset}] 0] -force_to_die_boundary
+  set offset [expr {$offset + $clock_pin_spacing}]
+}
+
+place_pins -hor_layers [dict get $pin_layers horizontal] -ver_layers [dict get $pin_layers vertical]
+
+save_stage floorplan

@@ -1,0 +1,124 @@
+set design miyako_pcl
+
+# sign-off reads the flow platform's views of the kit, so the layout takes the same ones
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+proc kit_view {kind name} {
+  global platform kit
+  if {[file exists $platform/$kind/$name]} { return $platform/$kind/$name }
+  return $kit/sg13g2_sram/$kind/$name
+}
+
+# cells and macros
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set macro_masters {
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+}
+set macro_lefs [lmap master $macro_masters { kit_view lef $master.lef }]
+
+# corners, macros' fast views are characterized at -55 C
+dict set corner_suffix slow {cells slow_1p08V_125C macros slow_1p08V_125C}
+dict set corner_suffix typical {cells typ_1p20V_25C macros typ_1p20V_25C}
+dict set corner_suffix fast {cells fast_1p32V_m40C macros fast_1p32V_m55C}
+proc corner_libs {corner} {
+  global platform macro_masters corner_suffix
+  set libs [list $platform/lib/sg13g2_stdcell_[dict get $corner_suffix $corner cells].lib]
+  foreach master $macro_masters {
+    lappend libs [kit_view lib ${master}_[dict get $corner_suffix $corner macros].lib]
+  }
+  return $libs
+}
+
+# cells kept out of synthesis and repair
+set dont_use {
+  sg13g2_sighold
+  sg13g2_lgcp_1
+  sg13g2_dfrbp_2
+  sg13g2_sdf*
+  sg13g2_dl*
+  sg13g2_ebufn_*
+  sg13g2_einvn_*
+  sg13g2_antennanp
+}
+set clock_gate_cell sg13g2_slgcp_1
+
+# floorplan, sized from the netlist until the outline is frozen
+set core_size [expr {[info exists ::env(CORE_SIZE)] ? $::env(CORE_SIZE) : {}}]
+set utilization 0.53
+set aspect_ratio 1.6
+set band_a_height 365.0
+set macro_channel 40.0
+set pin_margin 5.0
+set scan_twin {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# macro rows from north to south, each row west to east
+set macro_rows {
+  north   {orient R0 align west macros {u_mem_base0 u_mem_sig0 u_mem_psum}}
+  middle1 {orient MX align west macros {u_mem_base1 u_mem_sig1 u_mem_norm}}
+  middle2 {orient R0 align west macros {u_mem_metric0 u_mem_metric1}}
+  south   {orient MX align east macros {u_mem_metric2 u_mem_metric3 u_mem_run}}
+}
+set macro_master {
+  u_mem_base0 RM_IHPSG13_2P_512x32_c2_bm_bist
+  u_mem_base1 RM_IHPSG13_2P_512x32_c2_bm_bist
+  u_mem_sig0 RM_IHPSG13_1P_512x64_c2_bm_bist
+  u_mem_sig1 RM_IHPSG13_1P_512x64_c2_bm_bist
+  u_mem_psum RM_IHPSG13_1P_512x64_c2_bm_bist
+  u_mem_norm RM_IHPSG13_1P_512x32_c2_bm_bist
+  u_mem_metric0 RM_IHPSG13_2P_512x32_c2_bm_bist
+  u_mem_metric1 RM_IHPSG13_2P_512x32_c2_bm_bist
+  u_mem_metric2 RM_IHPSG13_2P_512x32_c2_bm_bist
+  u_mem_metric3 RM_IHPSG13_2P_512x32_c2_bm_bist
+  u_mem_run RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+
+# pins
+set pin_groups {
+  west  {frame_valid frame_data*}
+  east  {call_valid call_data* call_ready}
+  south {s_axi_* scan_* test_mode bist_* core_rst_n axi_rst_n}
+}
+set clock_ports {core_clk axi_clk}
+set clock_channel {u_mem_metric2 u_mem_metric3}
+set clock_pin_spacing 10.0
+set east_pin_window 400.0
+
+# routing
+set signal_layers Metal2-Metal5
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set pin_layers {horizontal Metal3 vertical Metal2}
+set async_inputs {core_rst_n axi_rst_n}
+
+# power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 4.0
+set strap_pitch 75.6
+set strap_offset 20.0
+set macro_strap_layer Metal5
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set macro_strap_offset 5.0
+set supply_taps 5
+set supply_tap_length 10.0
+
+# placement
+set rc_script $platform/setRC.tcl
+set place_density 0.60
+set tie_separation 5.0
+
+# scan
+set scan_chains 8
+set scan_stripe 40.0
+set scan_domains {core_clk axi_clk}
+set lockup_cell sg13g2_dllrq_1
+set scan_out_gate sg13g2_and2_1
+set tie_high {sg13g2_tiehi L_HI}

@@ -1,0 +1,336 @@
+source flow/settings.tcl
+set def $::env(CHECK_DEF)
+if {![file exists $def]} { error "no placed design at $def" }
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+read_def $def
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {double([$die xMax]) / $dbu}]
+set height [expr {double([$die yMax]) / $dbu}]
+set failures 0
+
+proc result {name ok text} {
+  puts [format "%-4s %-12s %s" [expr {$ok ? "pass" : "FAIL"}] $name $text]
+  if {!$ok} { incr ::failures }
+}
+
+proc um {value} { expr {double($value) / $::dbu} }
+
+proc box_um {box} {
+  list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {min($ax1, $bx1) - max($ax0, $bx0) > 0.001 && min($ay1, $by1) - max($ay0, $by0) > 0.001}
+}
+
+# macros by wrapper, found as the floorplan finds them
+set macro {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach wrapper [dict keys $macro_master] {
+    if {[regexp "(^|\[./\])$wrapper\[./\]" [$inst getName]]} { dict lappend macro $wrapper $inst }
+  }
+}
+set missing {}
+foreach wrapper [dict keys $macro_master] {
+  if {![dict exists $macro $wrapper] || [llength [dict get $macro $wrapper]] != 1} { lappend missing $wrapper }
+}
+result macros [expr {![llength $missing]}] "[dict size $macro_master] wrappers, missing or doubled: [llength $missing] $missing"
+if {[llength $missing]} { error "the macros are not all there, so nothing else is checked" }
+dict for {wrapper insts} $macro { dict set macro $wrapper [box_um [[lindex $insts 0] getBBox]] }
+set macro_inst {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_inst $inst }
+}
+
+# utilization
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+}
+set used [expr {($cell_area + $macro_area) / ($width * $height)}]
+result utilization [expr {$used >= $utilization - 0.01 && $used <= $utilization + 0.06}] \
+  [format "%.1f%% of a core of %.0f x %.0f um, sized for %.0f%% before repair" [expr {100 * $used}] $width $height [expr {100 * $utilization}]]
+result outline [expr {abs($width / $height - $aspect_ratio) < 0.02}] [format "width over height %.3f" [expr {$width / $height}]]
+
+# orientation, and signal pins towards open core
+foreach {row spec} $macro_rows {
+  foreach wrapper [dict get $spec macros] {
+    set inst [lindex [lmap candidate $macro_inst { expr {[regexp "(^|\[./\])$wrapper\[./\]" [$candidate getName]] ? $candidate : [continue]} }] 0]
+    set orient [$inst getOrient]
+    set flipped [expr {$orient in {MX R180}}]
+    set master_height [um [[$inst getMaster] getHeight]]
+    set ys {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL"} continue
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+          lappend ys [expr {$flipped ? $master_height - $y : $y}]
+        }
+      }
+    }
+    lassign [dict get $macro $wrapper] x0 y0 x1 y1
+    set side [expr {[tcl::mathfunc::max {*}$ys] < $master_height / 2 ? "south" : "north"}]
+    set probe [expr {$side eq "south" ? [list $x0 [expr {$y0 - 20}] $x1 $y0] : [list $x0 $y1 $x1 [expr {$y1 + 20}]]}]
+    set blocked [expr {[lindex $probe 1] < 0 || [lindex $probe 3] > $height}]
+    dict for {other box} $macro {
+      if {$other ne $wrapper && [overlap $probe $box]} { set blocked 1 }
+    }
+    result orientation [expr {$orient eq [dict get $spec orient] && !$blocked}] \
+      "$wrapper in row $row is $orient, pins face $side[expr {$blocked ? " into a macro or the edge" : ""}]"
+  }
+}
+
+# channels of each row, with soft blockages in them
+set soft {}
+set hard {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} { lappend soft [box_um [$blockage getBBox]] } else { lappend hard [box_um [$blockage getBBox]] }
+}
+foreach {row spec} $macro_rows {
+  set wrappers [dict get $spec macros]
+  foreach west [lrange $wrappers 0 end-1] east [lrange $wrappers 1 end] {
+    set left [dict get $macro $west]
+    set right [dict get $macro $east]
+    set gap [expr {[lindex $right 0] - [lindex $left 2]}]
+    set channel [list [lindex $left 2] [expr {max([lindex $left 1], [lindex $right 1])}] [lindex $right 0] [expr {min([lindex $left 3], [lindex $right 3])}]]
+    set covered [llength [lmap box $soft { expr {[overlap $box $channel] ? 1 : [continue]} }]]
+    result channel [expr {abs($gap - $macro_channel) < 0.01 && $covered}] \
+      [format "%.2f um between %s and %s, %d soft blockages" $gap $west $east $covered]
+  }
+}
+
+# no cell on a macro or in a hard blockage
+set keep_out [concat $hard [dict values $macro]]
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [box_um [$inst getBBox]]
+  foreach area $keep_out {
+    if {[overlap $box $area]} { lappend intruders [$inst getName]; break }
+  }
+}
+result keep-out [expr {![llength $intruders] && [llength $hard]}] \
+  "[llength $intruders] cells on macros or in [llength $hard] hard blockages [lrange $intruders 0 3]"
+
+# signal pins by side, clear of macros, on the signal layers
+proc side_of {box} {
+  lassign $box x0 y0 x1 y1
+  if {$x0 < 0.01} { return west }
+  if {$x1 > $::width - 0.01} { return east }
+  if {$y0 < 0.01} { return south }
+  if {$y1 > $::height - 0.01} { return north }
+  return inside
+}
+set routing [lmap layer [$tech getLayers] { expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]} }]
+lassign [split $signal_layers -] low_layer high_layer
+set allowed [lrange $routing [lsearch $routing $low_layer] [lsearch $routing $high_layer]]
+set wrong {}
+set over {}
+set off_layer {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set want south
+  dict for {side patterns} $pin_groups {
+    foreach pattern $patterns { if {[string match $pattern $name]} { set want $side } }
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set pin_box [box_um $box]
+      if {[side_of $pin_box] ne $want} { lappend wrong "$name [side_of $pin_box]" }
+      if {[[$box getTechLayer] getName] ni $allowed} { lappend off_layer "$name [[$box getTechLayer] getName]" }
+      lassign $pin_box x0 y0 x1 y1
+      set reach [list [expr {$x0 - 1}] [expr {$y0 - 1}] [expr {$x1 + 1}] [expr {$y1 + 1}]]
+      dict for {wrapper area} $macro {
+        if {[overlap $reach $area]} { lappend over "$name $wrapper" }
+      }
+    }
+  }
+}
+result pin-sides [expr {![llength $wrong]}] "[llength $wrong] pins off their side [lrange $wrong 0 3]"
+result pin-macros [expr {![llength $over]}] "[llength $over] pins in front of a macro [lrange $over 0 3]"
+result pin-layers [expr {![llength $off_layer]}] "[llength $off_layer] pins off $signal_layers [lrange $off_layer 0 3]"
+
+lassign $clock_channel west_macro east_macro
+set mouth [list [lindex [dict get $macro $west_macro] 2] [lindex [dict get $macro $east_macro] 0]]
+foreach port $clock_ports {
+  lassign [box_um [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]] x0 y0 x1 y1
+  result clock-pin [expr {$x0 >= [lindex $mouth 0] && $x1 <= [lindex $mouth 1] && $y0 < 0.01}] \
+    [format "%s at x %.2f, channel mouth from %.2f to %.2f" $port $x0 {*}$mouth]
+}
+
+# supply taps on the north edge only
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  set taps 0
+  set elsewhere 0
+  if {$bterm ne "NULL"} {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] eq $strap_layer && [side_of [box_um $box]] eq "north"} { incr taps } else { incr elsewhere }
+      }
+    }
+  }
+  result supply-pins [expr {$taps == $supply_taps && !$elsewhere}] "$name has $taps $strap_layer taps on the north edge and $elsewhere other pins"
+}
+
+# nothing on TopMetal2, and no signal wire above the signal layers
+set stray 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2"} { incr stray }
+    }
+  }
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] ni [concat Metal1 $allowed]} { incr stray }
+  }
+}
+result layers [expr {!$stray && $high_layer eq "Metal5"}] "signals on $signal_layers, $stray shapes on TopMetal2 or above $high_layer"
+
+# scan chains, traced from each scan_in through buffers to the scan data pins
+# repair may put buffers or inverter pairs into a chain, so loads are searched through both
+proc scan_loads {net} {
+  set found {}
+  set nets [list [list $net 0]]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net inverted
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+        set out [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+        if {$out ne "NULL"} { lappend nets [list $out [expr {$inverted ^ ($kind eq "inv")}]] }
+      } elseif {([string match sg13g2_sdf* $master] && $pin eq "SCD") || ($master eq $::lockup_cell && $pin eq "D") || [dict exists $::out_gates $inst]} {
+        lappend found [list $iterm $inverted]
+      }
+    }
+  }
+  return $found
+}
+
+proc port_behind {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} { lappend nets [[$inst findITerm A] getNet] }
+    }
+  }
+  return ""
+}
+
+proc clock_root {inst} {
+  set net [[$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "GATE_N"}]] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set input NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      foreach name {CLK A} {
+        if {[set input [[$iterm getInst] findITerm $name]] ne "NULL"} break
+      }
+    }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# the gates that drive scan_out, through buffers
+set out_gates {}
+for {set i 0} {$i < $scan_chains} {incr i} {
+  set bterm [$block findBTerm scan_out\[$i\]]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {$master eq $scan_out_gate} { dict set out_gates $driver $i; break }
+    if {![string match sg13g2_buf_* $master]} break
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+set lengths {}
+set chained 0
+set faults {}
+for {set i 0} {$i < $scan_chains} {incr i} {
+  set bterm [$block findBTerm scan_in\[$i\]]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set length 0
+  set previous ""
+  set latched 0
+  set ended 0
+  while {$net ne "NULL" && $length <= $scan_flops} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      lappend faults "chain $i forks or stops after $length flops at [$net getName] ([join [lmap load $loads { string cat [[[lindex $load 0] getInst] getName] / [[[lindex $load 0] getMTerm] getName] }] ", "])"
+      break
+    }
+    lassign [lindex $loads 0] iterm inverted
+    if {$inverted} { lappend faults "chain $i is inverted at [[$iterm getInst] getName]" }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq $scan_out_gate} {
+      set other [[$inst findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]] getNet]
+      set ended [expr {[port_behind [[$inst findITerm X] getNet]] eq "scan_out\[$i\]" && [port_behind $other] eq "test_mode"}]
+      break
+    }
+    if {$master eq $lockup_cell} {
+      set latched 1
+    } else {
+      if {$previous ne "" && [clock_root $previous] ne [clock_root $inst] && !$latched} {
+        lappend faults "chain $i changes clock at [$inst getName] with no lockup latch"
+      }
+      set previous $inst
+      set latched 0
+      incr length
+    }
+    set net [[$inst findITerm Q] getNet]
+  }
+  if {!$ended} { lappend faults "chain $i does not reach scan_out\[$i\] through a gate on test_mode" }
+  lappend lengths $length
+  incr chained $length
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+result scan-chains [expr {![llength $faults] && $chained == $scan_flops}] \
+  "[llength $lengths] chains hold $chained of $scan_flops scan flops [lrange $faults 0 2]"
+result scan-balance [expr {$longest > 0 && ($longest - $shortest) <= 0.01 * $longest}] "lengths $lengths"
+
+puts "[expr {$failures ? "FAIL" : "pass"}] floorplan and scan: $failures failures"
+if {$failures} { exit 1 }
