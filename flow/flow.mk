@@ -51,3 +51,85 @@ report-place: $(PLACE_MODES:%=$(FLOW_DIR)/report_place/%.summary.txt)
 picture: $(FLOW_DIR)/placed/$(DESIGN).png
 check-floorplan: $(FLOW_DIR)/check_floorplan.txt
 layout: report-place check-floorplan
+
+# clock tree, routing and the final views
+BACKEND_INPUTS = $(LAYOUT_INPUTS) flow/corners.tcl
+ROUTED_DEF = $(FLOW_DIR)/final/$(DESIGN).def
+
+# $(call backend_stage,STAGE,PREVIOUS,SCRIPT,ENVIRONMENT)
+define backend_stage
+$(FLOW_DIR)/$(1)/inputs.sha: $(FLOW_DIR)/$(2)/inputs.sha FORCE
+	$$(call content_stamp,$$@,$$(LAYOUT_VERSION),$(FLOW_DIR)/$(2)/inputs.sha $$(BACKEND_INPUTS) flow/$(3))
+
+$(FLOW_DIR)/$(1)/$(DESIGN).odb: $(FLOW_DIR)/$(1)/inputs.sha | $(FLOW_DIR)/$(2)/$(DESIGN).odb
+	$$(call run_layout,$(1),flow/$(3),$(4))
+
+.PHONY: $(1)
+$(1): $(FLOW_DIR)/$(1)/$(DESIGN).odb
+endef
+
+$(eval $(call backend_stage,cts,placed,cts.tcl))
+$(eval $(call backend_stage,grt,cts,route.tcl,ROUTE_PASS=global))
+$(eval $(call backend_stage,route,grt,route.tcl,ROUTE_PASS=detailed))
+$(eval $(call backend_stage,final,route,final.tcl))
+
+# timing at both corners in every mode, after the tree and after routing
+BACKEND_MODES = func bist shift
+define backend_report
+$(FLOW_DIR)/report_$(1)/%.summary.txt: $(FLOW_DIR)/$(1)/$(DESIGN).odb flow/report_timing.tcl flow/corners.tcl
+	$$(call run_layout,report_$(1)/$$*,flow/report_timing.tcl,STAGE=$(1) MODE=$$*)
+endef
+$(eval $(call backend_report,cts))
+$(eval $(call backend_report,final))
+
+.PHONY: report-cts report-final
+report-cts: $(BACKEND_MODES:%=$(FLOW_DIR)/report_cts/%.summary.txt)
+report-final: $(BACKEND_MODES:%=$(FLOW_DIR)/report_final/%.summary.txt)
+
+# the routed layout streamed with the kit's and the macros' GDS
+ROUTED_GDS = $(FLOW_DIR)/final/$(DESIGN).gds
+$(ROUTED_DEF): $(FLOW_DIR)/final/$(DESIGN).odb
+$(ROUTED_GDS): $(ROUTED_DEF) flow/gds.py flow/settings.tcl
+	$(call timed,gds,FLOW_DIR=$(FLOW_DIR) $(PIN) $(PYTHON_EXE) flow/gds.py $(ROUTED_DEF) $@,$(FLOW_DIR)/final/gds.log)
+
+# picture of the routed layout
+$(FLOW_DIR)/final/$(DESIGN).png: $(ROUTED_DEF) flow/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) openroad -exit -no_init -no_splash flow/final_picture.tcl > $(FLOW_DIR)/final/picture.log 2>&1
+
+# clock checks of the routed layout: insertion delay to every sink, share of gated registers
+CHECK_DIR = $(FLOW_DIR)/checks
+$(CHECK_DIR)/clock_latency.txt: $(ROUTED_DEF) scripts/clock_latency.tcl flow/settings.tcl constraints/func.sdc
+	@mkdir -p $(CHECK_DIR)
+	FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(ROUTED_DEF) REPORT=$(CHECK_DIR)/clock_latency.tsv openroad -exit -no_init -no_splash scripts/clock_latency.tcl > $@.log 2>&1 || { tail -6 $@.log; exit 1; }
+	@mv $@.log $@
+	@tail -5 $@
+
+$(CHECK_DIR)/gated_share.txt: $(FLOW_DIR)/final/$(DESIGN).odb scripts/gated_share.py
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/gated_share.py $(FLOW_DIR)/final/$(DESIGN).v --report $(CHECK_DIR)/gated_share.tsv > $@.log 2>&1 || { tail -4 $@.log; exit 1; }
+	@mv $@.log $@
+	@tail -4 $@
+
+# each check must refuse a bad input: a tighter latency limit, and a netlist whose gates are bypassed
+clock-checks-fail: $(ROUTED_DEF)
+	@mkdir -p $(CHECK_DIR)/cases
+	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(ROUTED_DEF) REPORT=$(CHECK_DIR)/cases/tight.tsv LATENCY_LIMIT=1.0 openroad -exit -no_init -no_splash scripts/clock_latency.tcl > $(CHECK_DIR)/cases/tight.log 2>&1; then \
+	  echo "clock_latency passed a limit of 1.0 ns"; exit 1; fi
+	@grep "^FAIL flop" $(CHECK_DIR)/cases/tight.log
+	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(CHECK_DIR)/cases/none.def REPORT=$(CHECK_DIR)/cases/none.tsv openroad -exit -no_init -no_splash scripts/clock_latency.tcl > $(CHECK_DIR)/cases/none.log 2>&1; then \
+	  echo "clock_latency passed a missing layout"; exit 1; fi
+	@grep "no layout at" $(CHECK_DIR)/cases/none.log
+	sed -e 's/\.GCLK(\([^)]*\))/.GCLK(unused_\1)/' $(FLOW_DIR)/final/$(DESIGN).v > $(CHECK_DIR)/cases/ungated.v
+	@if $(PYTHON) scripts/gated_share.py $(CHECK_DIR)/cases/ungated.v --limit 0.5 > $(CHECK_DIR)/cases/ungated.log 2>&1; then \
+	  echo "gated_share passed a netlist with every gate bypassed"; exit 1; fi
+	@grep "^FAIL .* registers behind a clock gate" $(CHECK_DIR)/cases/ungated.log
+	@if $(PYTHON) scripts/gated_share.py $(CHECK_DIR)/cases/none.v > $(CHECK_DIR)/cases/none_share.log 2>&1; then \
+	  echo "gated_share passed a missing netlist"; exit 1; fi
+	@cat $(CHECK_DIR)/cases/none_share.log
+
+.PHONY: backend gds routed-picture clock-latency gated-share clock-checks-fail
+gds: $(ROUTED_GDS)
+routed-picture: $(FLOW_DIR)/final/$(DESIGN).png
+clock-latency: $(CHECK_DIR)/clock_latency.txt
+gated-share: $(CHECK_DIR)/gated_share.txt
+backend: report-cts report-final gds routed-picture clock-latency gated-share

@@ -122,3 +122,21 @@ set scan_domains {core_clk axi_clk}
 set lockup_cell sg13g2_dllrq_1
 set scan_out_gate sg13g2_and2_1
 set tie_high {sg13g2_tiehi L_HI}
+
+# clock tree
+set tree_cluster_size 8
+set tree_max_skew 0.25
+set macro_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
+set macro_lead 0.9
+set macro_lead_tolerance 0.1
+set branch_head_cell sg13g2_buf_8
+set branch_delay_cell sg13g2_buf_2
+set crossing_tolerance 0.1
+set hold_margin 0.1
+
+# global and detailed route
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $platform/rcx_patterns.rules

@@ -1,0 +1,151 @@
+source flow/common.tcl
+source flow/corners.tcl
+load_corners placed func
+source $rc_script
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_net [[$block findBTerm core_clk] getNet]
+set axi_net [[$block findBTerm axi_clk] getNet]
+
+# the macros' clock pins are taken off the register tree and hung on an early branch of their own
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni $macro_clock_pins} continue
+    if {[$iterm getNet] ne $core_net} { error "[$inst getName]/[[$iterm getMTerm] getName] is not on core_clk" }
+    $iterm disconnect
+    lappend macro_pins $iterm
+  }
+}
+puts "macro clock pins: [llength $macro_pins]"
+
+# register trees
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
+
+# early macro branch, built by the tree builder under a head buffer at the clock port
+proc port_location {name} {
+  set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax]
+}
+lassign [port_location core_clk] x y
+set head [odb::dbInst_create $block [$db findMaster $branch_head_cell] macro_clock_head]
+$head setLocation $x [expr {$y + round(20 * $dbu)}]
+$head setPlacementStatus PLACED
+set macro_net [odb::dbNet_create $block macro_clock]
+[$head findITerm A] connect $core_net
+[$head findITerm X] connect $macro_net
+foreach iterm $macro_pins { $iterm connect $macro_net }
+clock_tree_synthesis -clk_nets macro_clock -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
+detailed_placement
+estimate_parasitics -placement
+
+# one buffer in front of the given loads, of the cell that it drives, so the slew at the branch stays as built
+proc add_stage {name loads} {
+  global db block branch_delay_cell
+  set master [[[lindex $loads 0] getInst] getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} { set master [$db findMaster $branch_delay_cell] }
+  set net [[lindex $loads 0] getNet]
+  set stage [odb::dbInst_create $block $master $name]
+  set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+  if {$driver ne ""} {
+    $stage setLocation {*}[$driver getLocation]
+  } else {
+    $stage setLocation {*}[port_location [[lindex [$net getBTerms] 0] getName]]
+  }
+  $stage setPlacementStatus PLACED
+  set stage_net [odb::dbNet_create $block $name]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $stage_net
+  }
+  [$stage findITerm A] connect $net
+  [$stage findITerm X] connect $stage_net
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+proc macro_latency {corner} {
+  global macro_pins
+  mean [lmap iterm $macro_pins { pin_latency [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] core_clk $corner }]
+}
+proc flop_latency {corner} {
+  mean [dict values [register_latencies core_clk $corner]]
+}
+proc lead {} { expr {[flop_latency slow] - [macro_latency slow]} }
+
+# the earlier of the two branches waits, a stage at a time, until the macros lead the flops by about macro_lead
+set register_roots [lmap iterm [$core_net getITerms] { expr {[$iterm isInputSignal] && [$iterm getInst] ne $head ? $iterm : [continue]} }]
+set macro_roots [lmap iterm [$macro_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+for {set round 0} {$round < 6} {incr round} {
+  set lead [lead]
+  puts [format "macro branch %.3f ns ahead of the flops at the slow corner" $lead]
+  if {$lead < $macro_lead - $macro_lead_tolerance} {
+    add_stage register_clock_delay_$round $register_roots
+  } elseif {$lead > $macro_lead + $macro_lead_tolerance} {
+    add_stage macro_clock_delay_$round $macro_roots
+  } else {
+    break
+  }
+}
+if {abs([lead] - $macro_lead) > $macro_lead_tolerance} { error [format "the macro branch leads by %.3f ns, not %.1f" [lead] $macro_lead] }
+
+# bus tree balanced to the core tree at the registers that cross between them
+proc crossing_registers {} {
+  set found {core_clk {} axi_clk {}}
+  foreach {from to} {core_clk axi_clk axi_clk core_clk} {
+    foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      dict lappend found $to [get_full_name [[get_property $path endpoint] instance]]
+      set start [get_property $path startpoint]
+      if {![$start is_top_level_port]} { dict lappend found $from [get_full_name [$start instance]] }
+    }
+  }
+  dict map {clock insts} $found { lsort -unique $insts }
+}
+set crossing [crossing_registers]
+puts "crossing registers: core_clk [llength [dict get $crossing core_clk]], axi_clk [llength [dict get $crossing axi_clk]]"
+
+proc crossing_latency {clock corner} {
+  global crossing
+  mean_latency [dict get $crossing $clock] $clock $corner
+}
+set axi_roots [lmap iterm [$axi_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+set stages 0
+while {[crossing_latency axi_clk slow] < [crossing_latency core_clk slow] - $crossing_tolerance / 2} {
+  if {$stages == 40} { error "axi_clk is still early after 40 delay stages" }
+  add_stage axi_clock_delay_$stages $axi_roots
+  incr stages
+}
+puts "axi_clk: $stages delay stages"
+foreach corner {slow fast} {
+  puts [format "%s corner: flops %.3f ns, macros %.3f ns, crossing registers core_clk %.3f ns axi_clk %.3f ns" $corner \
+    [flop_latency $corner] [macro_latency $corner] [crossing_latency core_clk $corner] [crossing_latency axi_clk $corner]]
+}
+
+# port budgets follow the tree from here on
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+add_mode bist
+add_mode shift
+set_mode func
+estimate_parasitics -placement
+file mkdir $flow_dir/cts
+timing_summary $flow_dir/cts/before_repair.txt
+
+repair_design -slew_margin 20
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+timing_summary $flow_dir/cts/after_repair.txt
+
+global_connect
+check_supply_pins
+save_stage cts

@@ -1,0 +1,15 @@
+source flow/common.tcl
+source flow/corners.tcl
+set ::clock_tree_built 1
+load_corners route func
+set_propagated_clock [all_clocks]
+
+set final $flow_dir/final
+file mkdir $final
+save_stage final
+write_verilog $final/$design.v
+
+# one extraction serves both corners, since the rules hold a single process corner
+# the router's shorts are counted in its own report, so they only warn here and the SPEF is still written
+extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
+write_spef $final/$design.spef

@@ -1,0 +1,97 @@
+source flow/settings.tcl
+set def $::env(CHECK_DEF)
+set report $::env(REPORT)
+set limit [expr {[info exists ::env(LATENCY_LIMIT)] ? $::env(LATENCY_LIMIT) : 3.0}]
+if {![file exists $def]} { error "no layout at $def" }
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+foreach lib [corner_libs slow] { read_liberty $lib }
+read_def $def
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# extracted wires where the layout is routed, estimates from the placement before
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $rcx_rules
+} else {
+  source $rc_script
+  estimate_parasitics -placement
+}
+
+# latest arrival of the rising edge of a clock at a pin, derates included
+proc latency {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set found ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> clock]} continue
+    set time [expr {[$path arrival] * 1e9}]
+    if {$found eq "" || $time > $found} { set found $time }
+  }
+  $paths finish
+  return $found
+}
+
+# sinks: the clock pin of every flop and latch, and every macro clock pin
+sta::worst_slack_cmd max
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+  if {[$master isBlock] || [$master getName] eq $clock_gate_cell} continue
+  lappend sinks flop [get_full_name $pin]
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in $macro_clock_pins} { lappend sinks macro [$inst getName]/[[$iterm getMTerm] getName] }
+  }
+}
+
+set file [open $report w]
+puts $file "kind\tpin\tlatency_ns"
+set worst {flop 0.0 macro 0.0}
+set count {flop 0 macro 0}
+set over {flop 0 macro 0}
+set missing {}
+foreach {kind name} $sinks {
+  set pin [get_pins $name]
+  set time [expr {[llength $pin] ? [latency $pin] : ""}]
+  if {$time eq ""} {
+    lappend missing $name
+    puts $file "$kind\t$name\tnone"
+    continue
+  }
+  puts $file [format "%s\t%s\t%.4f" $kind $name $time]
+  dict incr count $kind
+  if {$time > [dict get $worst $kind]} { dict set worst $kind $time }
+  if {$time > $limit} { dict incr over $kind }
+}
+close $file
+
+set expected_macro_pins 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach mterm [[$inst getMaster] getMTerms] { if {[$mterm getName] in $macro_clock_pins} { incr expected_macro_pins } }
+}
+set failures 0
+proc result {ok text} {
+  puts [format "%-4s %s" [expr {$ok ? "pass" : "FAIL"}] $text]
+  if {!$ok} { incr ::failures }
+}
+foreach kind {flop macro} {
+  result [expr {[dict get $count $kind] > 0 && [dict get $over $kind] == 0}] \
+    [format "%-5s %5d clock pins, worst %.3f ns, %d over %.2f ns" $kind [dict get $count $kind] [dict get $worst $kind] [dict get $over $kind] $limit]
+}
+result [expr {[dict get $count macro] == $expected_macro_pins}] "macro clock pins timed: [dict get $count macro] of $expected_macro_pins"
+result [expr {![llength $missing]}] "[llength $missing] sinks with no clock arrival [lrange $missing 0 4]"
+puts "[expr {$failures ? "FAIL" : "pass"}] clock insertion delay at the slow corner: $failures failures"
+if {$failures} { exit 1 }
