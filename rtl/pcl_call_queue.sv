@@ -1,0 +1,92 @@
+module pcl_call_queue (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        call_new,
+  input  logic [63:0] call_word,
+  output logic        call_valid,
+  output logic [63:0] call_data,
+  input  logic        call_ready,
+  output logic        call_dropped
+);
+
+  localparam int DEPTH = 16;
+
+  logic [DEPTH-1:0][63:0] entry;
+  logic [3:0]             read_pointer;
+  logic [3:0]             write_pointer;
+  logic [4:0]             count;
+
+  logic output_free;
+  logic empty;
+  logic full;
+  logic load_new;
+  logic load_head;
+  logic push;
+  logic drop;
+
+  // unit clock gate
+  logic gate_enable;
+  logic gated_clk;
+
+  assign gate_enable = call_new | call_valid | !empty | call_dropped | !rst_n;
+
+  pcl_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // A new call bypasses the queue only when nothing is waiting ahead of it.
+  assign output_free = !call_valid | call_ready;
+  assign empty = count == 5'd0;
+  assign full = count == 5'(DEPTH);
+  assign load_new = call_new & output_free & empty;
+  assign load_head = output_free & !empty;
+  assign push = call_new & !load_new & (output_free | !full);
+  assign drop = call_new & !output_free & full;
+
+  // output register
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      call_valid <= 1'b0;
+      call_data <= '0;
+    end else begin
+      call_valid <= load_new | load_head | !output_free;
+      if (load_new) begin
+        call_data <= call_word;
+      end else if (load_head) begin
+        call_data <= entry[read_pointer];
+      end
+    end
+  end
+
+  // queue
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry <= '0;
+      read_pointer <= '0;
+      write_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        entry[write_pointer] <= call_word;
+        write_pointer <= write_pointer + 4'd1;
+      end
+      if (load_head) begin
+        read_pointer <= read_pointer + 4'd1;
+      end
+      count <= count + 5'(push) - 5'(load_head);
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      call_dropped <= 1'b0;
+    end else begin
+      call_dropped <= drop;
+    end
+  end
+
+endmodule

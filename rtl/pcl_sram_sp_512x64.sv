@@ -1,0 +1,87 @@
+module pcl_sram_sp_512x64 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        req,
+  input  logic        write,
+  input  logic [8:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata,
+  input  logic [16:0] bist_command,
+  output logic        bist_fail
+);
+
+  logic        memory_enable;
+  logic        write_enable;
+  logic        read_enable;
+  logic [8:0]  address;
+  logic [63:0] write_data;
+  logic        bist_enable;
+  logic        bist_memory_enable;
+  logic        bist_write_enable;
+  logic        bist_read_enable;
+  logic [8:0]  bist_address;
+  logic        bist_data;
+
+  // functional pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_enable <= 1'b0;
+      write_enable <= 1'b0;
+      read_enable <= 1'b0;
+      address <= '0;
+      write_data <= '0;
+    end else begin
+      // the macro allows no access in the cycle before or after a change of BIST_EN
+      if (bist_command[16] != bist_enable) begin
+        assert (!memory_enable && !req && !bist_memory_enable && !bist_command[15]);
+      end
+      memory_enable <= req;
+      write_enable <= req & write;
+      read_enable <= req & !write;
+      if (req) begin
+        address <= addr;
+      end
+      if (req & write) begin
+        write_data <= wdata;
+      end
+    end
+  end
+
+  pcl_mbist_collar #(
+    .WIDTH  (64),
+    .PORT_B (1'b0)
+  ) u_collar (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .bist_command       (bist_command),
+    .read_data          (rdata),
+    .bist_enable        (bist_enable),
+    .bist_memory_enable (bist_memory_enable),
+    .bist_write_enable  (bist_write_enable),
+    .bist_read_enable   (bist_read_enable),
+    .bist_address       (bist_address),
+    .bist_data          (bist_data),
+    .fail               (bist_fail)
+  );
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (memory_enable),
+    .A_WEN       (write_enable),
+    .A_REN       (read_enable),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rdata),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_memory_enable),
+    .A_BIST_WEN  (bist_write_enable),
+    .A_BIST_REN  (bist_read_enable),
+    .A_BIST_ADDR (bist_address),
+    .A_BIST_DIN  ({64{bist_data}}),
+    .A_BIST_BM   ({64{1'b1}})
+  );
+
+endmodule

@@ -1,0 +1,4 @@
+`verilator_config
+
+// kit models are not ours to lint
+lint_off -file "*/libs.ref/*"

@@ -1,0 +1,240 @@
+`timescale 1ns / 1ps
+
+module pcl_mbist_tb;
+
+  localparam int MACROS = 11;
+  localparam int MARCH_CYCLES = 10 * 512;
+
+  logic clk = 1'b0;
+  always #4.35 clk = !clk;
+
+  logic rst_pin_n = 1'b0;
+  logic rst_n;
+  logic bist_mode = 1'b1;
+  logic start = 1'b0;
+  logic invert = 1'b0;
+  logic functional_req = 1'b0;
+  logic [16:0] bist_command;
+  logic [MACROS-1:0] fails;
+  logic done;
+  logic fail;
+  logic [MACROS-1:0] fail_map;
+  logic [63:0] sig0_rdata;
+  logic [63:0] sig1_rdata;
+  logic [63:0] psum_rdata;
+  logic [31:0] norm_rdata;
+  logic [31:0] a_rdata [7];
+
+  pcl_reset_sync u_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_pin_n),
+    .bypass    (1'b0),
+    .rst_out_n (rst_n)
+  );
+
+  pcl_mbist #(
+    .MACROS (MACROS)
+  ) u_mbist (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (1'b0),
+    .bist_mode    (bist_mode),
+    .start        (start),
+    .invert       (invert),
+    .bist_command (bist_command),
+    .fails        (fails),
+    .done         (done),
+    .fail         (fail),
+    .fail_map     (fail_map)
+  );
+
+  pcl_sram_tp_512x32 u_mem_base0 (
+    .clk (clk), .rst_n (rst_n), .a_req (1'b0), .a_addr (9'd0), .a_rdata (a_rdata[0]),
+    .b_req (1'b0), .b_addr (9'd0), .b_wdata (32'd0), .bist_command (bist_command), .bist_fail (fails[0])
+  );
+  pcl_sram_tp_512x32 u_mem_base1 (
+    .clk (clk), .rst_n (rst_n), .a_req (1'b0), .a_addr (9'd0), .a_rdata (a_rdata[1]),
+    .b_req (1'b0), .b_addr (9'd0), .b_wdata (32'd0), .bist_command (bist_command), .bist_fail (fails[1])
+  );
+  pcl_sram_sp_512x64 u_mem_sig0 (
+    .clk (clk), .rst_n (rst_n), .req (1'b0), .write (1'b0), .addr (9'd0), .wdata (64'd0),
+    .rdata (sig0_rdata), .bist_command (bist_command), .bist_fail (fails[2])
+  );
+  pcl_sram_sp_512x64 u_mem_sig1 (
+    .clk (clk), .rst_n (rst_n), .req (1'b0), .write (1'b0), .addr (9'd0), .wdata (64'd0),
+    .rdata (sig1_rdata), .bist_command (bist_command), .bist_fail (fails[3])
+  );
+  pcl_sram_sp_512x64 u_mem_psum (
+    .clk (clk), .rst_n (rst_n), .req (1'b0), .write (1'b0), .addr (9'd0), .wdata (64'd0),
+    .rdata (psum_rdata), .bist_command (bist_command), .bist_fail (fails[4])
+  );
+  // in +violate runs a functional request sits on this macro when BIST_EN rises
+  pcl_sram_sp_512x32 u_mem_norm (
+    .clk (clk), .rst_n (rst_n), .req (functional_req), .write (1'b0), .addr (9'd0), .wdata (32'd0),
+    .rdata (norm_rdata), .bist_command (bist_command), .bist_fail (fails[5])
+  );
+  pcl_sram_tp_512x32 u_mem_run (
+    .clk (clk), .rst_n (rst_n), .a_req (1'b0), .a_addr (9'd0), .a_rdata (a_rdata[2]),
+    .b_req (1'b0), .b_addr (9'd0), .b_wdata (32'd0), .bist_command (bist_command), .bist_fail (fails[6])
+  );
+  pcl_sram_tp_512x32 u_mem_metric0 (
+    .clk (clk), .rst_n (rst_n), .a_req (1'b0), .a_addr (9'd0), .a_rdata (a_rdata[3]),
+    .b_req (1'b0), .b_addr (9'd0), .b_wdata (32'd0), .bist_command (bist_command), .bist_fail (fails[7])
+  );
+  pcl_sram_tp_512x32 u_mem_metric1 (
+    .clk (clk), .rst_n (rst_n), .a_req (1'b0), .a_addr (9'd0), .a_rdata (a_rdata[4]),
+    .b_req (1'b0), .b_addr (9'd0), .b_wdata (32'd0), .bist_command (bist_command), .bist_fail (fails[8])
+  );
+  pcl_sram_tp_512x32 u_mem_metric2 (
+    .clk (clk), .rst_n (rst_n), .a_req (1'b0), .a_addr (9'd0), .a_rdata (a_rdata[5]),
+    .b_req (1'b0), .b_addr (9'd0), .b_wdata (32'd0), .bist_command (bist_command), .bist_fail (fails[9])
+  );
+  pcl_sram_tp_512x32 u_mem_metric3 (
+    .clk (clk), .rst_n (rst_n), .a_req (1'b0), .a_addr (9'd0), .a_rdata (a_rdata[6]),
+    .b_req (1'b0), .b_addr (9'd0), .b_wdata (32'd0), .bist_command (bist_command), .bist_fail (fails[10])
+  );
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string message);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %0t: %s", $time, message);
+    end
+  endtask
+
+  // access counts on the macro pins of one port of each kind
+  int sig0_accesses = 0;
+  int run_a_accesses = 0;
+  int run_b_accesses = 0;
+  int run_a_writes = 0;
+  int cycles = 0;
+  int rule_violations = 0;
+  logic previous_enable = 1'b0;
+  logic previous_access = 1'b0;
+
+  always @(posedge clk) begin
+    cycles <= cycles + 1;
+    if (u_mem_sig0.bist_memory_enable) sig0_accesses <= sig0_accesses + 1;
+    if (u_mem_run.a_bist_memory_enable) run_a_accesses <= run_a_accesses + 1;
+    if (u_mem_run.b_bist_memory_enable) run_b_accesses <= run_b_accesses + 1;
+    if (u_mem_run.a_bist_write_enable) run_a_writes <= run_a_writes + 1;
+    // the same datasheet rule, seen from the testbench on the pins of every macro
+    previous_enable <= u_mem_run.a_bist_enable;
+    previous_access <= u_mem_run.a_bist_memory_enable | u_mem_run.b_bist_memory_enable | u_mem_sig0.bist_memory_enable;
+    if (rst_n && (u_mem_run.a_bist_enable != previous_enable)
+        && (previous_access | u_mem_run.a_bist_memory_enable | u_mem_run.b_bist_memory_enable | u_mem_sig0.bist_memory_enable)) begin
+      rule_violations <= rule_violations + 1;
+    end
+  end
+
+  task automatic clear_counts();
+    sig0_accesses = 0;
+    run_a_accesses = 0;
+    run_b_accesses = 0;
+    run_a_writes = 0;
+    cycles = 0;
+  endtask
+
+  task automatic pulse_start();
+    @(posedge clk);
+    #1;
+    start = 1'b1;
+    @(posedge clk);
+    #1;
+    start = 1'b0;
+  endtask
+
+  task automatic wait_done(input string name);
+    int limit;
+    limit = 0;
+    while (!done && limit < 20000) begin
+      @(posedge clk);
+      limit++;
+    end
+    check(done, {name, ": done"});
+  endtask
+
+  bit all_zero;
+
+  initial begin
+    if ($test$plusargs("violate")) begin
+      functional_req = 1'b1;
+    end
+
+    // run 1 starts by itself when the core reset ends
+    repeat (6) @(posedge clk);
+    #1;
+    rst_pin_n = 1'b1;
+    clear_counts();
+    wait_done("power-up run");
+    $display("pcl_mbist_tb: power-up run took %0d cycles", cycles);
+    check(cycles > 2 * MARCH_CYCLES && cycles < 2 * MARCH_CYCLES + 60, "run length about 10,300 cycles");
+    check(!fail && fail_map == '0, $sformatf("good macros pass (map %03h)", fail_map));
+    check(sig0_accesses == MARCH_CYCLES, $sformatf("one-port macro sees %0d accesses", sig0_accesses));
+    check(run_a_accesses == MARCH_CYCLES && run_b_accesses == MARCH_CYCLES, $sformatf("two-port macro sees %0d and %0d", run_a_accesses, run_b_accesses));
+    check(run_a_writes == 5 * 512, "port A writes");
+    all_zero = 1;
+    for (int i = 0; i < 512; i++) begin
+      if (u_mem_run.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] != '0) all_zero = 0;
+      if (u_mem_psum.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[i] != '0) all_zero = 0;
+    end
+    check(all_zero, "march ends with zero words");
+    repeat (50) @(posedge clk);
+    check(done && !fail, "done holds until the next start");
+
+    // run 2 with inverted expectations fails every macro
+    invert = 1'b1;
+    pulse_start();
+    @(posedge clk);
+    #1;
+    check(!done, "start clears done");
+    wait_done("inverted run");
+    check(fail && fail_map == '1, $sformatf("inverted run fails every macro (map %03h)", fail_map));
+
+    // run 3 with one cell flipped in the run macro during port A
+    invert = 1'b0;
+    pulse_start();
+    wait (u_mbist.element == 3'd1 && u_mbist.address == 9'd20);
+    u_mem_run.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[400] = 32'h00010000;
+    wait_done("fault run");
+    check(fail && fail_map == 11'h040, $sformatf("fault found in run only (map %03h)", fail_map));
+
+    // run 4 is restarted halfway and then passes
+    pulse_start();
+    repeat (3000) @(posedge clk);
+    u_mem_metric2.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[7] = 32'hFFFFFFFF;
+    repeat (1000) @(posedge clk);
+    clear_counts();
+    pulse_start();
+    wait_done("restarted run");
+    check(!fail && fail_map == '0, $sformatf("restart clears earlier fails (map %03h)", fail_map));
+    check(cycles > 2 * MARCH_CYCLES && cycles < 2 * MARCH_CYCLES + 60, "restarted run has full length");
+
+    // results are low while bist_mode is low, and nothing starts
+    pulse_start();
+    wait_done("last run");
+    #1;
+    bist_mode = 1'b0;
+    repeat (3) @(posedge clk);
+    check(!done && !fail && fail_map == '0, "results low without bist_mode");
+    pulse_start();
+    repeat (20) @(posedge clk);
+    check(bist_command[16:15] == 2'b00 && !done, "start ignored without bist_mode");
+    #1;
+    rst_pin_n = 1'b0;
+    repeat (6) @(posedge clk);
+    #1;
+    rst_pin_n = 1'b1;
+    repeat (100) @(posedge clk);
+    check(bist_command == '0 && u_mbist.phase == 3'd0, $sformatf("no power-up run without bist_mode (%05h %0d)", bist_command, u_mbist.phase));
+
+    check(rule_violations == 0, $sformatf("BIST_EN rule on the pins (%0d violations)", rule_violations));
+    $display("pcl_mbist_tb: %0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
