@@ -83,7 +83,7 @@ When ``RUN`` is cleared, by software or by an error, no further word is taken, a
 Register map
 ------------
 
-Registers are 32 bits wide at 14-bit byte addresses. Byte strobes are honoured on register writes. Writes to read-only registers are ignored and answered with OKAY. An address that is not listed is answered with SLVERR, and a read then returns 0.
+Registers are 32 bits wide at 14-bit byte addresses. Byte strobes are honoured on register writes. Writes to read-only registers are ignored and answered with OKAY. An address that is not listed, or whose two low bits are not zero, is answered with SLVERR, and a read then returns 0.
 
 ======= ================= ====== ============ ====================================================================
 offset  name              access reset        fields
@@ -107,7 +107,7 @@ offset  name              access reset        fields
 0x100   ``ACTIVE0``       RW     0            wells 31:0, one bit each, and so on up to ``ACTIVE15`` at 0x13C
 ======= ================= ====== ============ ====================================================================
 
-The counters wrap at 2^32 and are cleared when a run starts. A hardware set of a sticky ``STATUS`` bit wins over a software clear in the same cycle.
+The counters wrap at 2^32 and are cleared by the write that takes ``RUN`` from 0 to 1. ``RUNNING`` reads as ``RUN`` or a run still draining. A hardware set of a sticky ``STATUS`` bit wins over a software clear in the same cycle, and a framing error in the cycle of a write that sets ``RUN`` leaves ``RUN`` clear.
 
 The bits of ``BIST_FAILS`` are, from bit 0: base0, base1, sig0, sig1, psum, norm, run, then the metric macros from metric0 up.
 
@@ -122,7 +122,7 @@ offsets         memory     layout
 0x3000-0x3FFC   signature  phase 1, the same at 0x3000
 =============== ========== ============================================================
 
-A write to the low half of a signature word is held in the access engine, and a later write to a high half writes the whole word, joining its own data with the held half. A read of either half reads the word from the macro. A window write must have all four byte strobes set, else it ends with SLVERR and changes nothing. A window access waits for a cycle in which the pipeline does not use that macro, at most one frame. A new value is used from the well's next read after the write response.
+A write to the low half of a signature word is held in one register of the access engine, shared by both signature windows, and answered without touching a macro. A later write to a high half writes the whole word, joining its own data with the held half, and leaves the held half in place. Reads never return the held half. A read of either half reads the word from the macro. A window write must have all four byte strobes set, else it ends with SLVERR and changes nothing. A window access waits for a cycle in which the pipeline does not use that macro, at most one frame. A new value is used from the well's next read after the write response.
 
 Transfers
 ---------
@@ -137,7 +137,7 @@ case                                                   outcome
 ====================================================== ==========================================================================
 window access to a signature or gain macro in use       the access waits for a free cycle, the pipeline never waits
 write to ``ACTIVE*`` while ``RUNNING`` is set            SLVERR, the map is unchanged
-write that sets ``RUN`` or accesses a window while       SLVERR, nothing changes
+write that sets ``RUN`` or accesses a window while       SLVERR, nothing changes, not even other bits of the same ``CTRL`` write
 ``bist_mode`` is high
 write that sets ``RUN`` while a stopped run drains        taken, and the caller waits for the drain before it looks for a start
 call made while the output register is held and the      the call is dropped and counted
@@ -154,9 +154,9 @@ Each reset pin is asserted asynchronously and must stay low for at least four cy
 ============================================ ===============================================================================================
 case                                         behaviour
 ============================================ ===============================================================================================
-``core_rst_n`` low                           every core register, the active map and the queue are cleared, calls are lost, ``call_valid`` is low, frame words are ignored. The signature and gain memories keep their contents. The AXI slave accepts no transfer, and one already accepted ends with SLVERR.
+``core_rst_n`` low                           every core register, the active map and the queue are cleared, calls are lost, ``call_valid`` is low, frame words are ignored. The signature and gain memories keep their contents. The AXI slave accepts no transfer, and one already accepted ends with SLVERR. A window write answered so may have reached its word or not, so the word holds either its old or its new value, and no other word changes.
 ``axi_rst_n`` low                            the AXI slave is cleared, ``bist_done`` and ``bist_fail`` are low, every ready and valid output is low. The core runs on. A request that the core has not yet executed is abandoned, and one already taken completes without a response.
-first transfer after ``axi_rst_n`` rises     taken from the third rising edge of ``axi_clk`` on, and answered normally
+first transfer after ``axi_rst_n`` rises     presented from the first cycle, taken at the fifth rising edge of ``axi_clk``, and answered normally
 first transfer after ``core_rst_n`` rises    waits, and is taken once the core reset has ended inside (within four ``axi_clk`` cycles), then answered normally with register reset values
 first frame word after ``core_rst_n`` rises  ignored until a start, like any word while stopped
 ============================================ ===============================================================================================
@@ -164,7 +164,7 @@ first frame word after ``core_rst_n`` rises  ignored until a start, like any wor
 Memory BIST
 -----------
 
-With ``bist_mode`` high, the BIST starts when the core reset ends and on each write of ``CTRL.BIST_START``. ``bist_done`` rises when every port of every macro has been tested, and ``bist_fail`` with it if any read differed from the expected data. Both stay until the next start or reset, and are low while ``bist_mode`` is low. ``CTRL.BIST_INVERT`` inverts the expected data, which makes every macro fail. A run takes about 10,300 core cycles.
+With ``bist_mode`` high, the BIST starts when the core reset ends and on each write of ``CTRL.BIST_START``. ``bist_done`` rises when every port of every macro has been tested, and ``bist_fail`` with it if any read differed from the expected data. Both stay until the next start or reset, and are low while ``bist_mode`` is low. A start during a run begins it again, and ``BIST_START`` written while ``bist_mode`` is low is ignored. ``BIST_FAILS`` is taken when the run ends. ``CTRL.BIST_INVERT`` inverts the expected data, which makes every macro fail. A run takes about 10,300 core cycles.
 
 Test mode
 ---------
