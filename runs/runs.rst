@@ -8,5 +8,5 @@ record                   commit   stage reached  WNS      TNS      hold     over
 ======================== ======== ============== ======== ======== ======== ========= ===== ===================
 01_states_per_dye        cb5eee2  synthesis      n/a      n/a      n/a      n/a       n/a   0.495 (K = 2)
 02_first_placement       cb5eee2  placement      -0.694   -1.404   n/a      n/a       n/a   0.495 before repair
-03_first_route           cb5eee2  detailed route +0.397   0        +0.069   0         5     0.53 after repair
+03_first_route           cb5eee2  detailed route +0.397   0        +0.069   0         5     not recorded
 ======================== ======== ============== ======== ======== ======== ========= ===== ===================
