@@ -36,4 +36,4 @@ R2-2      a 400-code pulse raises a tracking baseline by 254 codes in    serious
           64 steps, and phase 0 cannot see that a pulse is open                   well are held while it is in a pulse                             model tests
 ========= ============================================================== ======== ================================================================ ===================================================
 
-A review of the divider found that four stages would need about 7.3 ns each at the slow corner. The run state is read at E1, which leaves eight stages of two quotient bits each.
+A review of the divider found that four stages would need about 7.3 ns each at the slow corner. The run state is read at E1, which leaves seven stages, E3 to E9, of two or three quotient bits each.

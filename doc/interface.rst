@@ -68,7 +68,7 @@ Caller operation
 
 Software writes the memories and registers, then sets ``CTRL.RUN``. The caller waits for a word with the first-well mark and phase 0, takes it as the start of step 0, and from then on takes every word. ``STATUS.RUNNING`` is set from the write that sets ``RUN`` until the caller has stopped. The first step after a start (step 0) initializes every active well and makes no calls. Calls come from step 1 on.
 
-A framing error stops the caller at once. The word with the error is not taken, ``RUN`` is cleared, and the matching sticky bit of ``STATUS`` is set. The errors are:
+A framing error stops the caller at once. The word with the error is not taken, ``RUN`` is cleared, and the matching sticky bit of ``STATUS`` is set. Each word is checked against the well that the caller expects next, and every check that fails sets its own bit, so the first word of a frame that comes early sets all three. The errors are:
 
 ========================= ===================================================================================
 error                     taken as an error when

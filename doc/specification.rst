@@ -79,7 +79,7 @@ At a non-initialization step ``t`` of a well with stored state (``p``, ``d``, ``
 
 A call belongs to the step in which the phase-1 sample that ends the pulse is taken, which is the first step after the pulse or its 256th step. A pulse of 600 steps therefore gives three calls of widths 255, 255 and 90, whose start steps follow on, the first two with ``continued`` set. A pulse of exactly 255 steps gives one call with ``continued`` clear. The initialization step clears the run state and makes no call. Pulses still open when the caller stops make no call.
 
-The mean uses only the stored sum and width, which are final when the pulse ends, so the divider starts as soon as the run state has been read and works in parallel with the fit. The mean has three fraction bits. Because ``|f[d]|`` is at most 65,520, the amplitude is at most 8,190 and the mean at most 65,520 (0xFFF0), so every bit of the field can be set.
+The mean uses only the stored sum and width, which are final when the pulse ends, so the divider starts as soon as the run state has been read and works in parallel with the fit. It finds the 16 quotient bits in seven stages, E3 to E9, three bits in each of the first two and two in each of the others. The mean has three fraction bits. Because ``|f[d]|`` is at most 65,520, the amplitude is at most 8,190 and the mean at most 65,520 (0xFFF0), so every bit of the field can be set.
 
 Calls
 ~~~~~
@@ -102,8 +102,8 @@ edge   work
 E-1    active flag of the expected well read from the map and registered
 E0     sample, well, phase and marks registered, macro enables for the E1 reads registered
 E1     baseline and signature of the sample's phase read, run state read in both phases
-E2     read data registered, divider starts on the run state
-E3     baseline subtracted, new baseline formed
+E2     read data registered, run state registered for the divider
+E3     baseline subtracted, new baseline formed, first divider stage
 E4     dot products registered, baseline write registered
 E5     baseline written, partial sums written (phase 0) or read (phase 1), gains and metrics read
 E6     read data registered, sums of metric and penalty
@@ -134,7 +134,7 @@ u_mem_run           RM_IHPSG13_2P_512x32_c2_bm_bist         run state           
 
 The signature and gain memories are written and read over the register interface. Such an access waits for a cycle in which the pipeline does not use that macro, which is at most one frame. The memories keep their contents through either reset.
 
-In the initialization step the baselines of both phases are loaded, the metrics and the run state are written, and no signature, gain or partial-sum access is made.
+In the initialization step no memory is read. The baselines of both phases are loaded from the samples, and the metrics and the run state are written.
 
 Clocks and reset
 ----------------
