@@ -1,0 +1,142 @@
+# checks of the final netlist and layout beyond the sign-off command; tools/tools.mk holds the simulator's command lines
+CHECKS = build/checks
+FINAL_NETLIST = $(FLOW_DIR)/final/$(DESIGN).v
+FINAL_SPEF = $(FLOW_DIR)/final/$(DESIGN).spef
+stage_def = $(FLOW_DIR)/$(1)/$(DESIGN).def
+CHECK_LAYOUT = $(CHECK_PIN) openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
+
+KIT_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+GATE_MODELS = \
+  $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,$(KIT_VIEWS)/sg13g2_sram/verilog/$(macro).v) \
+  $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# $(call check_step,NAME,COMMAND,LOG): runs and times one step, and shows the end of its log if it fails
+define check_step
+	@mkdir -p $(dir $(3))
+	@start=$$(date +%s); ( $(2) ) > $(3) 2>&1; status=$$?; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(CHECKS)/times.txt; \
+	  if [ $$status -ne 0 ]; then tail -25 $(3); exit $$status; fi
+endef
+
+# $(call expect_failure,NAME,COMMAND,LOG,PATTERN): the command must fail and say PATTERN
+define expect_failure
+	@mkdir -p $(dir $(3))
+	@if ( $(2) ) > $(3) 2>&1; then echo "$(1): passed a bad input"; exit 1; fi
+	@grep -m3 -E "$(4)" $(3) || { echo "$(1): failed without the words $(4)"; tail -15 $(3); exit 1; }
+endef
+
+# scan shift through every chain
+$(CHECKS)/scan/chains.args: $(FINAL_NETLIST) scripts/scan_chains.py scripts/pin_activity.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/scan_chains.py $< --plusargs $@.new > $(CHECKS)/scan/chains.txt 2>&1 || { cat $(CHECKS)/scan/chains.txt; exit 1; }
+	@mv $@.new $@
+	@tail -3 $(CHECKS)/scan/chains.txt
+
+$(CHECKS)/scan/shift.txt: $(CHECKS)/scan/chains.args scripts/scan_shift_tb.sv
+	$(call check_step,scan_shift,$(call simulate,scan_shift_tb,$(GATE_MODELS) $(FINAL_NETLIST) scripts/scan_shift_tb.sv -f $<),$@.log)
+	@$(PYTHON) scripts/figures.py $@.log --require "SCAN PASS" --forbid "SCAN FAIL" > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+
+# reset from X on the synthesized and the final netlist
+$(CHECKS)/reset/%.txt: $(FLOW_DIR)/%/$(DESIGN).v scripts/reset_x_tb.sv
+	$(call check_step,reset_$*,$(call simulate,reset_x_tb,$(GATE_MODELS) $< scripts/reset_x_tb.sv),$@.log)
+	@$(PYTHON) scripts/figures.py $@.log --require "RESET PASS" --forbid "RESET FAIL" > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@grep "unknown before reset" $@.log
+
+# the top-level testbench on the final netlist
+BENCH_CASES = $(wildcard tests/cases/*/*.hex)
+$(CHECKS)/bench/%.log: $(FINAL_NETLIST) tb/miyako_pcl_tb.sv $(BENCH_CASES)
+	$(call check_step,bench_$*,$(call simulate,miyako_pcl_tb,$(GATE_MODELS) $(FINAL_NETLIST) tb/miyako_pcl_tb.sv +test=$*),$@.run)
+	@$(PYTHON) scripts/figures.py $@.run --require "BENCH PASS" --forbid "BENCH FAIL" --get stream_end_ns > /dev/null
+	@mv $@.run $@
+
+# call latency and rate of the workload
+$(CHECKS)/latency.txt: $(CHECKS)/bench/workload.log scripts/figures.py
+	$(PYTHON) scripts/figures.py $< --require "BENCH PASS" --max call_latency_cycles=12 --min well_frames_per_cycle=1.0 > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -v stream_ $@
+
+# activity over each run's stream window, spread from the nets onto the pins
+$(CHECKS)/power/%.saif: $(CHECKS)/bench/%.log scripts/pin_activity.py
+	$(call check_step,activity_$*,from_ns=$$($(PYTHON) scripts/figures.py $< --get stream_start_ns) && to_ns=$$($(PYTHON) scripts/figures.py $< --get stream_end_ns) && $(call simulate_window,miyako_pcl_tb,$(GATE_MODELS) $(FINAL_NETLIST) tb/miyako_pcl_tb.sv +test=$*,miyako_pcl_tb.dut,$$from_ns,$$to_ns,$@.nets),$(CHECKS)/power/$*.activity.log)
+	$(PYTHON) scripts/pin_activity.py $(FINAL_NETLIST) $@.nets $@.new
+	@mv $@.new $@
+
+# power at the typical corner with parasitics, standard cells apart from macros, and the macros again from their accesses
+MACRO_LIBS = $(shell echo 'source flow/settings.tcl; puts [lrange [corner_libs typical] 1 end]' | tclsh)
+$(CHECKS)/power/%.txt: $(CHECKS)/power/%.saif $(call stage_def,final) $(FINAL_SPEF) scripts/power.tcl scripts/activity_setup.tcl scripts/macro_access.py
+	$(call check_step,power_$*,CHECK_DEF=$(call stage_def,final) SPEF=$(FINAL_SPEF) SAIF=$< REPORT=$@.new $(CHECK_LAYOUT) scripts/power.tcl,$(CHECKS)/power/$*.log)
+	@{ echo "== access"; $(PYTHON) scripts/macro_access.py $(FINAL_NETLIST) $< $(MACRO_LIBS:%=--lib %); } >> $@.new || { tail -3 $@.new; exit 1; }
+	@mv $@.new $@
+
+CHECK_RUNS = workload partial idle
+.SECONDARY: $(foreach run,$(CHECK_RUNS),$(CHECKS)/bench/$(run).log $(CHECKS)/power/$(run).saif $(CHECKS)/power/$(run).txt)
+
+POWER_REPORTS = --full $(CHECKS)/power/workload.txt --partial $(CHECKS)/power/partial.txt --idle $(CHECKS)/power/idle.txt
+$(CHECKS)/power.txt: $(CHECKS)/power/workload.txt $(CHECKS)/power/partial.txt $(CHECKS)/power/idle.txt scripts/power_targets.py
+	$(PYTHON) scripts/power_targets.py $(POWER_REPORTS) > $@.new 2>&1 || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# static drop on each rail at full load, fed at the north taps
+$(CHECKS)/ir/taps.txt: $(CHECKS)/power/workload.saif $(CHECKS)/power/workload.txt $(call stage_def,final) $(FINAL_SPEF) scripts/ir_drop.tcl scripts/activity_setup.tcl
+	$(call check_step,ir_drop,CHECK_DEF=$(call stage_def,final) SPEF=$(FINAL_SPEF) SAIF=$< MACRO_POWER=$(CHECKS)/power/workload.txt IR_DIR=$(CHECKS)/ir SUPPLY_VOLTS=1.20 $(CHECK_LAYOUT) scripts/ir_drop.tcl,$(CHECKS)/ir/log.txt)
+
+$(CHECKS)/ir.txt: $(CHECKS)/ir/taps.txt scripts/ir_map.py
+	$(PYTHON) scripts/ir_map.py $(CHECKS)/ir --scale 1.25 --limit-pct 2.0 --png $(CHECKS)/ir_map.png > $@.new 2>&1 || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# core utilization from the floorplan with scan flops on
+UTILIZATION_LEFS = $(shell echo 'source flow/settings.tcl; puts "$$tech_lef $$cell_lef [join $$macro_lefs]"' | tclsh)
+UTILIZATION_STAGES = start=$(call stage_def,scan_swap) placed=$(call stage_def,placed) final=$(call stage_def,final)
+$(CHECKS)/utilization.txt: $(call stage_def,scan_swap) $(call stage_def,placed) $(call stage_def,final) scripts/utilization.py
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/utilization.py $(UTILIZATION_LEFS:%=--lef %) $(UTILIZATION_STAGES:%=--stage %) --judge start > $@.new 2>&1 || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# each check once on a bad input, and on a missing input
+CASES = $(CHECKS)/cases
+checks-fail: $(FINAL_NETLIST) $(CHECKS)/scan/chains.args $(foreach run,$(CHECK_RUNS),$(CHECKS)/power/$(run).txt $(CHECKS)/bench/$(run).log)
+	@mkdir -p $(CASES)
+	sed -f tests/cases/cut_scan.sed $(FINAL_NETLIST) > $(CASES)/cut_scan.v
+	@! cmp -s $(FINAL_NETLIST) $(CASES)/cut_scan.v || { echo "cut_scan.sed changed nothing"; exit 1; }
+	$(call expect_failure,scan_chains,$(PYTHON) scripts/scan_chains.py $(CASES)/cut_scan.v,$(CASES)/cut_scan_chains.log,^FAIL chain)
+	$(call expect_failure,scan_shift,$(call simulate,scan_shift_tb,$(GATE_MODELS) $(CASES)/cut_scan.v scripts/scan_shift_tb.sv -f $(CHECKS)/scan/chains.args),$(CASES)/cut_scan_shift.log,never came out)
+	$(call expect_failure,scan_chains,$(PYTHON) scripts/scan_chains.py $(CASES)/none.v,$(CASES)/none_chains.log,No such file)
+	sed -f tests/cases/unreset_bvalid.sed $(FINAL_NETLIST) > $(CASES)/unreset_bvalid.v
+	@! cmp -s $(FINAL_NETLIST) $(CASES)/unreset_bvalid.v || { echo "unreset_bvalid.sed changed nothing"; exit 1; }
+	$(call expect_failure,reset,$(call simulate,reset_x_tb,$(GATE_MODELS) $(CASES)/unreset_bvalid.v scripts/reset_x_tb.sv),$(CASES)/unreset_bvalid.log,unknown s_axi_bvalid)
+	$(call expect_failure,power_targets,$(PYTHON) scripts/power_targets.py --full $(CHECKS)/power/workload.txt --partial $(CHECKS)/power/partial.txt --idle $(CHECKS)/power/workload.txt,$(CASES)/busy_idle.log,^FAIL idle)
+	sed '/^== macros/,/^== end/d' $(CHECKS)/power/partial.txt > $(CASES)/no_macros.txt
+	$(call expect_failure,power_targets,$(PYTHON) scripts/power_targets.py --full $(CHECKS)/power/workload.txt --partial $(CASES)/no_macros.txt --idle $(CHECKS)/power/idle.txt,$(CASES)/no_macros.log,no 'macros' section)
+	sed -f tests/cases/late_call.sed $(CHECKS)/bench/workload.log > $(CASES)/late_call.log
+	$(call expect_failure,latency,$(PYTHON) scripts/figures.py $(CASES)/late_call.log --require "BENCH PASS" --max call_latency_cycles=12 --min well_frames_per_cycle=1.0,$(CASES)/late_call_check.log,^FAIL call_latency_cycles)
+	$(call expect_failure,latency,$(PYTHON) scripts/figures.py $(CHECKS)/bench/partial.log --max call_latency_cycles=12,$(CASES)/no_latency.log,no FIGURE call_latency_cycles)
+	sed -f tests/cases/short_core.sed $(call stage_def,scan_swap) > $(CASES)/short_core.def
+	$(call expect_failure,utilization,$(PYTHON) scripts/utilization.py $(UTILIZATION_LEFS:%=--lef %) --stage start=$(CASES)/short_core.def --judge start,$(CASES)/short_core.log,^FAIL start utilization)
+	@echo "every check failed on its bad input"
+
+# the drop check on a grid fed at one tap of VDD instead of five
+$(CASES)/one_tap.def: $(call stage_def,final) tests/cases/one_tap.sed
+	@mkdir -p $(CASES)
+	sed -f tests/cases/one_tap.sed $< > $@
+
+checks-fail-ir: $(CASES)/one_tap.def $(CHECKS)/power/workload.saif $(CHECKS)/power/workload.txt
+	$(call expect_failure,ir_drop,CHECK_DEF=$< SPEF=$(FINAL_SPEF) SAIF=$(CHECKS)/power/workload.saif MACRO_POWER=$(CHECKS)/power/workload.txt IR_DIR=$(CASES)/one_tap SUPPLY_VOLTS=1.20 $(CHECK_LAYOUT) scripts/ir_drop.tcl,$(CASES)/one_tap_taps.log,VDD has 1 pins)
+	$(call check_step,ir_one_tap,TAPS_VDD=1 CHECK_DEF=$< SPEF=$(FINAL_SPEF) SAIF=$(CHECKS)/power/workload.saif MACRO_POWER=$(CHECKS)/power/workload.txt IR_DIR=$(CASES)/one_tap SUPPLY_VOLTS=1.20 $(CHECK_LAYOUT) scripts/ir_drop.tcl,$(CASES)/one_tap_ir.log)
+	$(call expect_failure,ir_map,$(PYTHON) scripts/ir_map.py $(CASES)/one_tap --png $(CASES)/one_tap.png,$(CASES)/one_tap_map.log,^FAIL VDD)
+
+.PHONY: check-scan check-reset check-latency check-power check-ir check-utilization checks checks-fail checks-fail-ir
+check-scan: $(CHECKS)/scan/shift.txt
+check-reset: $(CHECKS)/reset/synth.txt $(CHECKS)/reset/final.txt
+check-latency: $(CHECKS)/latency.txt
+check-power: $(CHECKS)/power.txt
+check-ir: $(CHECKS)/ir.txt
+check-utilization: $(CHECKS)/utilization.txt
+checks: check-scan check-reset check-latency check-power check-ir check-utilization

@@ -1,0 +1,1 @@
+/^ sg13g2_sdfrbpq_[0-9] \\u_regs\.ack_error\$_DFFE_PP0P_ /,/;/s/\.SCD([^)]*)/.SCD()/
