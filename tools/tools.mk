@@ -62,3 +62,19 @@ $(EQUIV_DIR)/result.txt: $(EQUIV_DIR)/inputs.sha | $(EQUIV_DATABASE)
 synth: $(SYNTH_NETLIST)
 equivalence: $(EQUIV_DIR)/result.txt
 FORCE:
+
+# simulation for the checks in scripts/checks.mk, four-state from X, cells without timing
+CHECK_THREADS ?= 4
+CHECK_CPUS ?= 11-14
+CHECK_TIMEOUT ?= 1800
+CHECK_PIN = timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS)
+
+# $(call simulate,TOP,ARGUMENTS): exits non-zero on the bench's $error or a crash
+simulate = $(CHECK_PIN) poppy sim --top $(1) -nospecify --threads $(CHECK_THREADS) --seed 1 $(2)
+
+# $(call simulate_window,TOP,ARGUMENTS,SCOPE,FROM_NS,TO_NS,SAIF): net activity of SCOPE between the two times
+# the run is cut at TO_NS, which makes the exit 1, so its status must show no error and the time-out
+simulate_window = $(CHECK_PIN) poppy sim --top $(1) -nospecify --threads $(CHECK_THREADS) --seed 1 $(2) \
+  --activity $(6) --activity-scope $(3) --activity-from $$(( $(4) * 1000 )) -timeout $$(( $(5) * 1000 )) \
+  --status $(6).status --status-ended; \
+  grep -qx 'stopped 0' $(6).status && grep -q '^timeout ' $(6).status || { echo "run not cut cleanly at $(5) ns:"; cat $(6).status; exit 1; }
