@@ -68,6 +68,7 @@ module miyako_pcl #(
   pcl_axi_slave u_axi_slave (
     .axi_clk        (axi_clk),
     .rst_n          (axi_reset_n),
+    .scan_en        (scan_en),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
     .s_axi_awaddr   (s_axi_awaddr),
@@ -141,6 +142,7 @@ module miyako_pcl #(
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .axi_reset_n     (axi_reset_n),
+    .scan_en         (scan_en),
     .req             (req),
     .req_write       (req_write),
     .req_addr        (req_addr),
@@ -440,6 +442,7 @@ module miyako_pcl #(
   pcl_sram_tp_512x32 u_mem_base0 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .a_req        (phase_read[0]),
     .a_addr       (read_well),
     .a_rdata      (base0_rdata),
@@ -453,6 +456,7 @@ module miyako_pcl #(
   pcl_sram_tp_512x32 u_mem_base1 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .a_req        (phase_read[1]),
     .a_addr       (read_well),
     .a_rdata      (base1_rdata),
@@ -463,13 +467,16 @@ module miyako_pcl #(
     .bist_fail    (macro_fail[1])
   );
 
-  // signature memories, shared with the access engine
+  // signature memories, shared with the access engine, whose requests never
+  // meet the pipeline's, so the address follows the pipeline request and stays
+  // one gate behind frame_valid
   pcl_sram_sp_512x64 u_mem_sig0 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .req          (phase_read[0] | sig0_req),
     .write        (sig0_req & engine_write),
-    .addr         (sig0_req ? engine_addr : read_well),
+    .addr         (phase_read[0] ? read_well : engine_addr),
     .wdata        (engine_wdata),
     .rdata        (sig0_rdata),
     .bist_command (bist_command),
@@ -479,9 +486,10 @@ module miyako_pcl #(
   pcl_sram_sp_512x64 u_mem_sig1 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .req          (phase_read[1] | sig1_req),
     .write        (sig1_req & engine_write),
-    .addr         (sig1_req ? engine_addr : read_well),
+    .addr         (phase_read[1] ? read_well : engine_addr),
     .wdata        (engine_wdata),
     .rdata        (sig1_rdata),
     .bist_command (bist_command),
@@ -492,6 +500,7 @@ module miyako_pcl #(
   pcl_sram_sp_512x64 u_mem_psum (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .req          (psum_request),
     .write        (psum_write),
     .addr         (psum_well),
@@ -505,9 +514,10 @@ module miyako_pcl #(
   pcl_sram_sp_512x32 u_mem_norm (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .req          (norm_read | norm_req),
     .write        (norm_req & engine_write),
-    .addr         (norm_req ? engine_addr : norm_well),
+    .addr         (norm_read ? norm_well : engine_addr),
     .wdata        (engine_wdata[31:0]),
     .rdata        (norm_rdata),
     .bist_command (bist_command),
@@ -518,6 +528,7 @@ module miyako_pcl #(
   pcl_sram_tp_512x32 u_mem_run (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .a_req        (run_read),
     .a_addr       (read_well),
     .a_rdata      (run_rdata),
@@ -532,6 +543,7 @@ module miyako_pcl #(
   pcl_sram_tp_512x32 u_mem_metric0 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .a_req        (norm_read),
     .a_addr       (norm_well),
     .a_rdata      (metric_rdata[0 +: 32]),
@@ -545,6 +557,7 @@ module miyako_pcl #(
   pcl_sram_tp_512x32 u_mem_metric1 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .a_req        (norm_read),
     .a_addr       (norm_well),
     .a_rdata      (metric_rdata[32 +: 32]),
@@ -558,6 +571,7 @@ module miyako_pcl #(
   pcl_sram_tp_512x32 u_mem_metric2 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .a_req        (norm_read),
     .a_addr       (norm_well),
     .a_rdata      (metric_rdata[64 +: 32]),
@@ -568,10 +582,13 @@ module miyako_pcl #(
     .bist_fail    (macro_fail[9])
   );
 
-  if (METRIC_WORDS >= 4) begin
+  // a generate block is a scope, so the netlist names these g_metric3.u_mem_metric3 and so on
+  // the labels are written out so that the names do not follow the count of unnamed blocks
+  if (METRIC_WORDS >= 4) begin : g_metric3
     pcl_sram_tp_512x32 u_mem_metric3 (
       .clk          (core_clk),
       .rst_n        (core_reset_n),
+      .scan_en      (scan_en),
       .a_req        (norm_read),
       .a_addr       (norm_well),
       .a_rdata      (metric_rdata[96 +: 32]),
@@ -583,10 +600,11 @@ module miyako_pcl #(
     );
   end
 
-  if (METRIC_WORDS >= 6) begin
+  if (METRIC_WORDS >= 6) begin : g_metric4
     pcl_sram_tp_512x32 u_mem_metric4 (
       .clk          (core_clk),
       .rst_n        (core_reset_n),
+      .scan_en      (scan_en),
       .a_req        (norm_read),
       .a_addr       (norm_well),
       .a_rdata      (metric_rdata[128 +: 32]),
@@ -596,10 +614,13 @@ module miyako_pcl #(
       .bist_command (bist_command),
       .bist_fail    (macro_fail[11])
     );
+  end
 
+  if (METRIC_WORDS >= 6) begin : g_metric5
     pcl_sram_tp_512x32 u_mem_metric5 (
       .clk          (core_clk),
       .rst_n        (core_reset_n),
+      .scan_en      (scan_en),
       .a_req        (norm_read),
       .a_addr       (norm_well),
       .a_rdata      (metric_rdata[160 +: 32]),

@@ -27,16 +27,28 @@ module pcl_active_map (
     .gated_clk   (gated_clk)
   );
 
-  // byte writes
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      active <= '0;
-    end else if (map_write) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (map_wstrb[lane]) begin
-          active[map_index][8*lane +: 8] <= map_wdata[8*lane +: 8];
+  // byte writes, each byte of each word behind its own gate
+  for (genvar index = 0; index < 16; index++) begin : g_word
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      logic       lane_clk;
+      logic [7:0] active_byte;
+
+      pcl_clock_gate u_clock_gate (
+        .clk         (gated_clk),
+        .enable      ((map_write & (map_index == 4'(index)) & map_wstrb[lane]) | !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clk)
+      );
+
+      always_ff @(posedge lane_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          active_byte <= '0;
+        end else begin
+          active_byte <= map_wdata[8*lane +: 8];
         end
       end
+
+      assign active[index][8*lane +: 8] = active_byte;
     end
   end
 

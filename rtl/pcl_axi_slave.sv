@@ -1,6 +1,7 @@
 module pcl_axi_slave (
   input  logic        axi_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
   input  logic [13:0] s_axi_awaddr,
@@ -51,9 +52,25 @@ module pcl_axi_slave (
   logic   response_taken;
   logic   answer;
   logic   answer_error;
+  logic   accepting;
+  logic   answering;
+
+  // unit clock gate
+  logic gate_enable;
+  logic gated_clk;
+
+  assign gate_enable = (state != IDLE) | write_waiting | s_axi_arvalid | (core_reset_n != core_ready)
+                     | (core_bist_done != bist_done) | (core_bist_fail != bist_fail) | !rst_n;
+
+  pcl_clock_gate u_clock_gate (
+    .clk         (axi_clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
 
   // core reset seen as a registered level
-  always_ff @(posedge axi_clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       core_ready <= 1'b0;
     end else begin
@@ -68,9 +85,11 @@ module pcl_axi_slave (
   // an accepted transfer ends with slverr once the core is seen in reset
   assign answer = ack | !core_ready;
   assign answer_error = ack_error | !core_ready;
+  assign accepting = (state == WRITE_ACCEPT) | (state == READ_ACCEPT);
+  assign answering = (state == REQUEST) & answer;
 
   // transfer sequence
-  always_ff @(posedge axi_clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       s_axi_awready <= 1'b0;
@@ -78,9 +97,6 @@ module pcl_axi_slave (
       s_axi_arready <= 1'b0;
       req <= 1'b0;
       req_write <= 1'b0;
-      req_addr <= '0;
-      req_wdata <= '0;
-      req_wstrb <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -99,16 +115,12 @@ module pcl_axi_slave (
           s_axi_wready <= 1'b0;
           req <= 1'b1;
           req_write <= 1'b1;
-          req_addr <= s_axi_awaddr;
-          req_wdata <= s_axi_wdata;
-          req_wstrb <= s_axi_wstrb;
         end
         READ_ACCEPT: begin
           state <= REQUEST;
           s_axi_arready <= 1'b0;
           req <= 1'b1;
           req_write <= 1'b0;
-          req_addr <= s_axi_araddr;
         end
         REQUEST: begin
           if (answer) begin
@@ -128,28 +140,79 @@ module pcl_axi_slave (
     end
   end
 
+  // request address, and data of a write
+  logic address_clk;
+  logic data_clk;
+
+  pcl_clock_gate u_address_gate (
+    .clk         (gated_clk),
+    .enable      (accepting | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_addr <= '0;
+    end else begin
+      req_addr <= (state == WRITE_ACCEPT) ? s_axi_awaddr : s_axi_araddr;
+    end
+  end
+
+  pcl_clock_gate u_data_gate (
+    .clk         (gated_clk),
+    .enable      ((state == WRITE_ACCEPT) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_wdata <= '0;
+      req_wstrb <= '0;
+    end else begin
+      req_wdata <= s_axi_wdata;
+      req_wstrb <= s_axi_wstrb;
+    end
+  end
+
   // responses
-  always_ff @(posedge axi_clk or negedge rst_n) begin
+  logic response_clk;
+
+  pcl_clock_gate u_response_gate (
+    .clk         (gated_clk),
+    .enable      (answering | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axi_bvalid <= 1'b0;
-      s_axi_bresp <= OKAY;
       s_axi_rvalid <= 1'b0;
-      s_axi_rresp <= OKAY;
-      s_axi_rdata <= '0;
-    end else if ((state == REQUEST) & answer) begin
+    end else if (answering) begin
       s_axi_bvalid <= req_write;
-      s_axi_bresp <= answer_error ? SLVERR : OKAY;
       s_axi_rvalid <= !req_write;
-      s_axi_rresp <= answer_error ? SLVERR : OKAY;
-      s_axi_rdata <= core_ready ? ack_rdata : '0;
     end else if (response_taken) begin
       s_axi_bvalid <= 1'b0;
       s_axi_rvalid <= 1'b0;
     end
   end
 
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_axi_bresp <= OKAY;
+      s_axi_rresp <= OKAY;
+      s_axi_rdata <= '0;
+    end else begin
+      s_axi_bresp <= answer_error ? SLVERR : OKAY;
+      s_axi_rresp <= answer_error ? SLVERR : OKAY;
+      s_axi_rdata <= core_ready ? ack_rdata : '0;
+    end
+  end
+
   // bist results in the axi domain
-  always_ff @(posedge axi_clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_done <= 1'b0;
       bist_fail <= 1'b0;

@@ -20,9 +20,9 @@ module pcl_call_queue (
   logic output_free;
   logic empty;
   logic full;
-  logic load_new;
-  logic load_head;
+  logic entry_write;
   logic push;
+  logic pop;
   logic drop;
 
   // unit clock gate
@@ -38,14 +38,18 @@ module pcl_call_queue (
     .gated_clk   (gated_clk)
   );
 
-  // A new call bypasses the queue only when nothing is waiting ahead of it.
+  // a new call bypasses the queue only when nothing is waiting ahead of it
   assign output_free = !call_valid | call_ready;
   assign empty = count == 5'd0;
   assign full = count == 5'(DEPTH);
-  assign load_new = call_new & output_free & empty;
-  assign load_head = output_free & !empty;
-  assign push = call_new & !load_new & (output_free | !full);
-  assign drop = call_new & !output_free & full;
+  assign push = call_new & !(empty & output_free) & (output_free | !full);
+  assign pop = output_free & !empty;
+  assign drop = call_new & full & !output_free;
+
+  // the tail entry is written on every new call, the bypassed ones included,
+  // which keeps the entry enables off the ready path unless the queue is full
+  // (and a full queue always has a call in the output register)
+  assign entry_write = call_new & (!full | call_ready);
 
   // output register
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -53,11 +57,9 @@ module pcl_call_queue (
       call_valid <= 1'b0;
       call_data <= '0;
     end else begin
-      call_valid <= load_new | load_head | !output_free;
-      if (load_new) begin
-        call_data <= call_word;
-      end else if (load_head) begin
-        call_data <= entry[read_pointer];
+      call_valid <= !output_free | !empty | call_new;
+      if (output_free) begin
+        call_data <= empty ? call_word : entry[read_pointer];
       end
     end
   end
@@ -70,14 +72,16 @@ module pcl_call_queue (
       write_pointer <= '0;
       count <= '0;
     end else begin
-      if (push) begin
+      if (entry_write) begin
         entry[write_pointer] <= call_word;
+      end
+      if (push) begin
         write_pointer <= write_pointer + 4'd1;
       end
-      if (load_head) begin
+      if (pop) begin
         read_pointer <= read_pointer + 4'd1;
       end
-      count <= count + 5'(push) - 5'(load_head);
+      count <= count + 5'(push) - 5'(pop);
     end
   end
 

@@ -117,8 +117,8 @@ module pcl_emission (
     assign weight = signed'({1'b0, gain[8*dye +: 8]});
     assign bias = signed'({10'd0, emit_bias[8*dye +: 8], 8'd0});
 
-    // The fit is distributed over the gain so that the fit adder stays off
-    // this path. The bias is scaled by 256, which the shift by 6 turns into 4k.
+    // the fit is distributed over the gain to keep its adder off this path,
+    // and the bias is scaled by 256, which the shift by 6 turns into 4k
     assign product = first * weight + second * weight - bias;
     assign scaled = product[25:6];
 

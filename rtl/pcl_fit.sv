@@ -165,8 +165,8 @@ module pcl_fit (
 
     assign fit = signed'(first_partial[16*dye +: 16]) + signed'(second_partial[16*dye +: 16]);
 
-    // The fit stays within 65,520, so the clamp at 8191 never binds and only
-    // negative fits need clamping.
+    // the fit stays within 65,520, so the clamp at 8191 never binds and only
+    // negative fits are clamped
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         amplitude[13*dye +: 13] <= '0;

@@ -150,7 +150,7 @@ module pcl_mbist #(
     end
   end
 
-  // results
+  // results, taken seven edges after the last command and three after the collars' fail flags settle
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;

@@ -4,6 +4,7 @@ module pcl_mbist_collar #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [16:0]      bist_command,
   input  logic [WIDTH-1:0] read_data,
   output logic             bist_enable,
@@ -15,20 +16,24 @@ module pcl_mbist_collar #(
   output logic             fail
 );
 
-  logic command_enable;
-  logic command_access;
-  logic command_write;
-  logic command_data;
-  logic command_check;
-  logic command_expect;
-  logic command_clear;
-  logic collar_active;
-  logic issue_check;
-  logic issue_expect;
-  logic issue_clear;
-  logic read_check;
-  logic read_expect;
-  logic mismatch;
+  localparam int BYTES = WIDTH / 8;
+
+  logic             command_enable;
+  logic             command_access;
+  logic             command_write;
+  logic             command_data;
+  logic             command_check;
+  logic             command_expect;
+  logic             command_clear;
+  logic             launch_check;
+  logic             launch_expect;
+  logic             launch_clear;
+  logic             read_check;
+  logic             read_expect;
+  logic             read_clear;
+  logic [BYTES-1:0] byte_match;
+  logic             match_check;
+  logic             match_clear;
 
   // command fields
   assign command_enable = bist_command[16];
@@ -39,11 +44,21 @@ module pcl_mbist_collar #(
   assign command_expect = bist_command[10];
   assign command_clear = bist_command[9];
 
-  // the collar holds still outside a test so its flops can be gated
-  assign collar_active = command_enable | bist_enable;
+  // unit clock gate
+  logic gate_enable;
+  logic gated_clk;
+
+  assign gate_enable = command_enable | bist_enable | !rst_n;
+
+  pcl_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
 
   // macro bist pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_enable <= 1'b0;
       bist_memory_enable <= 1'b0;
@@ -51,7 +66,7 @@ module pcl_mbist_collar #(
       bist_read_enable <= 1'b0;
       bist_address <= '0;
       bist_data <= 1'b0;
-    end else if (collar_active) begin
+    end else begin
       bist_enable <= command_enable;
       bist_memory_enable <= command_access;
       bist_write_enable <= command_access & command_write;
@@ -65,26 +80,35 @@ module pcl_mbist_collar #(
     end
   end
 
-  // read check, two edges behind the pins
-  assign mismatch = read_expect ? !(&read_data) : |read_data;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  // read check, a match per byte at the read data and the fail flag a cycle later
+  // the clear passes the same stages as the checks, so a restart also drops reads still in flight
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_check <= 1'b0;
-      issue_expect <= 1'b0;
-      issue_clear <= 1'b0;
+      launch_check <= 1'b0;
+      launch_expect <= 1'b0;
+      launch_clear <= 1'b0;
       read_check <= 1'b0;
       read_expect <= 1'b0;
+      read_clear <= 1'b0;
+      byte_match <= '0;
+      match_check <= 1'b0;
+      match_clear <= 1'b0;
       fail <= 1'b0;
-    end else if (collar_active) begin
-      issue_check <= command_access & command_check;
-      issue_expect <= command_expect;
-      issue_clear <= command_clear;
-      read_check <= issue_check;
-      read_expect <= issue_expect;
-      if (issue_clear) begin
+    end else begin
+      launch_check <= command_access & command_check;
+      launch_expect <= command_expect;
+      launch_clear <= command_clear;
+      read_check <= launch_check;
+      read_expect <= launch_expect;
+      read_clear <= launch_clear;
+      for (int index = 0; index < BYTES; index++) begin
+        byte_match[index] <= read_expect ? &read_data[8*index +: 8] : !(|read_data[8*index +: 8]);
+      end
+      match_check <= read_check;
+      match_clear <= read_clear;
+      if (match_clear) begin
         fail <= 1'b0;
-      end else if (read_check & mismatch) begin
+      end else if (match_check & !(&byte_match)) begin
         fail <= 1'b1;
       end
     end

@@ -29,8 +29,8 @@ module pcl_pulse #(
   localparam int WIDTH = 21;
   localparam int SUM = 0;
 
-  // The mean needs sixteen quotient bits in seven stages, so the first two
-  // stages take three bits each and the rest two.
+  // the mean needs sixteen quotient bits in seven stages, and the first two
+  // stages take three bits each
   localparam int FIRST = 3;
   localparam int LAST = 9;
 
@@ -42,12 +42,12 @@ module pcl_pulse #(
     return (stage <= 4) ? 3 : 2;
   endfunction
 
-  logic [LAST:1]           valid;
-  logic [LAST:2][31:0]     run;
+  logic [LAST:1]            valid;
+  logic [LAST:2][31:0]      run;
   logic [LAST-1:FIRST][7:0] remainder;
-  logic [LAST:FIRST][15:0] quotient;
-  logic [51:0]             amplitude8;
-  logic [51:0]             amplitude9;
+  logic [LAST:FIRST][15:0]  quotient;
+  logic [51:0]              amplitude8;
+  logic [51:0]              amplitude9;
 
   // unit clock gate
   logic gate_enable;
@@ -181,8 +181,9 @@ module pcl_pulse #(
   assign extend = in_pulse & same_dye & !full;
   assign best_amplitude = amplitude9[13*best_dye +: 13];
 
-  // The step counter moves on with the first phase-0 word, which can be taken
-  // while the last phase-1 wells are still in flight. Step one back then.
+  // the step counter moves on with the first phase-0 word, which can be taken
+  // while the last phase-1 wells are still in flight, and this sample's step
+  // is then one less
   assign start_step = step - 28'(width) - 28'(!frame_phase);
 
   assign call_new = stepping & in_pulse & !extend;

@@ -5,6 +5,7 @@ module pcl_regs #(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              axi_reset_n,
+  input  logic              scan_en,
   input  logic              req,
   input  logic              req_write,
   input  logic [13:0]       req_addr,
@@ -56,8 +57,9 @@ module pcl_regs #(
     RELEASE,
     IDLE,
     EXECUTE,
+    SELECT,
     ENGINE,
-    ISSUED,
+    REQUESTED,
     READING,
     ANSWER
   } state_t;
@@ -111,6 +113,8 @@ module pcl_regs #(
   logic [31:0] access_data;
   logic [3:0]  access_strobe;
   logic [31:0] held_low;
+  logic [31:0] register_word;
+  logic [31:0] map_word;
 
   logic [11:0] pen_enter [4];
   logic [2:0]  error_flags;
@@ -134,16 +138,21 @@ module pcl_regs #(
   logic        run_request;
   logic        refused;
   logic        executing;
+  logic        take;
   logic        register_write;
+  logic        register_read;
+  logic        engine_start;
+  logic        answering;
   logic        low_half_write;
   logic        run_start;
   logic [2:0]  status_clear;
-  logic        issue;
+  logic        engine_request;
   logic        respond;
   logic [63:0] signature_word;
   logic [31:0] signature_half;
   logic [31:0] window_data;
   logic [31:0] register_data;
+  logic [31:0] answer_data;
   logic [11:0] pen_enter_update [4];
   logic [11:0] pen_advance_update;
   logic [11:0] pen_stay_update;
@@ -151,8 +160,22 @@ module pcl_regs #(
   logic [11:0] pen_switch_update;
   logic [31:0] emit_bias_update;
 
+  // unit clock gate
+  logic gate_enable;
+  logic gated_clk;
+
+  assign gate_enable = req | (state != IDLE) | (axi_reset_n != axi_ready) | bist_start | (|frame_error)
+                     | word_taken | call_made | call_dropped | !rst_n;
+
+  pcl_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
   // axi reset seen as a registered level
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       axi_ready <= 1'b0;
     end else begin
@@ -221,8 +244,11 @@ module pcl_regs #(
   end
 
   assign executing = (state == EXECUTE);
+  assign take = (state == IDLE) & req & axi_ready;
   assign register_write = executing & access_write & is_register & !refused;
+  assign register_read = executing & !access_write & is_register;
   assign low_half_write = executing & access_write & (is_sig0 | is_sig1) & !access_addr[2] & !refused;
+  assign engine_start = executing & is_window & !refused & !low_half_write;
   assign run_start = register_write & run_request & !cfg_run;
   assign status_clear = {3{register_write & is_status & access_strobe[0]}} & access_data[3:1];
 
@@ -233,7 +259,7 @@ module pcl_regs #(
   assign sig0_req = (state == ENGINE) & is_sig0 & !sig0_busy;
   assign sig1_req = (state == ENGINE) & is_sig1 & !sig1_busy;
   assign norm_req = (state == ENGINE) & is_norm & !norm_busy;
-  assign issue = sig0_req | sig1_req | norm_req;
+  assign engine_request = sig0_req | sig1_req | norm_req;
   assign engine_write = access_write;
   assign engine_addr = is_norm ? access_addr[10:2] : access_addr[11:3];
   assign engine_wdata = {access_data, is_norm ? access_data : held_low};
@@ -249,17 +275,12 @@ module pcl_regs #(
   assign map_wstrb = access_strobe;
 
   // request handshake and sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= RELEASE;
       abandoned <= 1'b0;
-      access_write <= 1'b0;
-      access_addr <= '0;
-      access_data <= '0;
-      access_strobe <= '0;
       ack <= 1'b0;
       ack_error <= 1'b0;
-      ack_rdata <= '0;
     end else begin
       if (state != IDLE && state != RELEASE && state != ANSWER && !axi_ready) begin
         abandoned <= 1'b1;
@@ -272,38 +293,35 @@ module pcl_regs #(
           end
         end
         IDLE: begin
-          abandoned <= 1'b0;
-          if (req & axi_ready) begin
+          if (take) begin
             state <= EXECUTE;
-            access_write <= req_write;
-            access_addr <= req_addr;
-            access_data <= req_wdata;
-            access_strobe <= req_wstrb;
+            abandoned <= 1'b0;
           end
         end
         EXECUTE: begin
-          if (is_window & !refused & !low_half_write) begin
+          if (engine_start) begin
             state <= ENGINE;
+          end else if (register_read) begin
+            state <= SELECT;
           end else begin
             state <= respond ? ANSWER : IDLE;
             ack <= respond;
             ack_error <= refused;
-            ack_rdata <= (access_write | refused) ? '0 : register_data;
           end
         end
         ENGINE: begin
-          if (issue) begin
-            state <= ISSUED;
+          if (engine_request) begin
+            state <= REQUESTED;
           end
         end
-        ISSUED: begin
+        REQUESTED: begin
           state <= READING;
         end
+        SELECT,
         READING: begin
           state <= respond ? ANSWER : IDLE;
           ack <= respond;
           ack_error <= 1'b0;
-          ack_rdata <= access_write ? '0 : window_data;
         end
         ANSWER: begin
           if (!req) begin
@@ -318,9 +336,32 @@ module pcl_regs #(
     end
   end
 
+  // taken request
+  logic request_clk;
+
+  pcl_clock_gate u_request_gate (
+    .clk         (gated_clk),
+    .enable      (take | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_write <= 1'b0;
+      access_addr <= '0;
+      access_data <= '0;
+      access_strobe <= '0;
+    end else begin
+      access_write <= req_write;
+      access_addr <= req_addr;
+      access_data <= req_wdata;
+      access_strobe <= req_wstrb;
+    end
+  end
+
   // register read data
   always_comb begin
-    register_data = '0;
     case (word)
       WORD_ID: begin
         register_data = IDENTIFIER;
@@ -377,9 +418,59 @@ module pcl_regs #(
         register_data = 32'(bist_fail_map);
       end
       default: begin
-        register_data = map_rdata;
+        register_data = '0;
       end
     endcase
+  end
+
+  // a register read takes two cycles because the active map sits across the die
+  // the first selects within the local registers and within the map, the second between them
+  logic read_clk;
+
+  pcl_clock_gate u_read_gate (
+    .clk         (gated_clk),
+    .enable      (register_read | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      register_word <= '0;
+      map_word <= '0;
+    end else begin
+      register_word <= register_data;
+      map_word <= map_rdata;
+    end
+  end
+
+  // answer data
+  logic answer_clk;
+
+  assign answering = (executing & !engine_start & !register_read) | (state == SELECT) | (state == READING);
+
+  always_comb begin
+    answer_data = '0;
+    if (state == SELECT) begin
+      answer_data = is_active ? map_word : register_word;
+    end else if ((state == READING) & !access_write) begin
+      answer_data = window_data;
+    end
+  end
+
+  pcl_clock_gate u_answer_gate (
+    .clk         (gated_clk),
+    .enable      (answering | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_rdata <= '0;
+    end else begin
+      ack_rdata <= answer_data;
+    end
   end
 
   // configuration writes
@@ -393,7 +484,16 @@ module pcl_regs #(
   assign pen_switch_update = merge_penalty(cfg_pen_switch, access_data[11:0], access_strobe[1:0]);
   assign emit_bias_update = merge_lanes(cfg_emit_bias, access_data, access_strobe);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic config_clk;
+
+  pcl_clock_gate u_config_gate (
+    .clk         (gated_clk),
+    .enable      (register_write | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_base_shift <= 4'd6;
       for (int dye = 0; dye < 4; dye++) begin
@@ -404,7 +504,7 @@ module pcl_regs #(
       cfg_pen_leave <= 12'd64;
       cfg_pen_switch <= 12'd128;
       cfg_emit_bias <= 32'h10101010;
-    end else if (register_write) begin
+    end else begin
       if ((word == WORD_BASE_SHIFT) & access_strobe[0]) begin
         cfg_base_shift <= access_data[3:0];
       end
@@ -432,7 +532,7 @@ module pcl_regs #(
   end
 
   // control and sticky status, a framing error wins over a software write
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_run <= 1'b0;
       bist_invert <= 1'b0;
@@ -452,33 +552,75 @@ module pcl_regs #(
   end
 
   // counters, cleared by the write that starts a run
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic well_frames_clk;
+  logic calls_clk;
+  logic drops_clk;
+
+  pcl_clock_gate u_well_frames_gate (
+    .clk         (gated_clk),
+    .enable      (word_taken | run_start | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (well_frames_clk)
+  );
+
+  always_ff @(posedge well_frames_clk or negedge rst_n) begin
     if (!rst_n) begin
       well_frames <= '0;
-      calls <= '0;
-      drops <= '0;
     end else if (run_start) begin
       well_frames <= '0;
+    end else begin
+      well_frames <= well_frames + 32'd1;
+    end
+  end
+
+  pcl_clock_gate u_calls_gate (
+    .clk         (gated_clk),
+    .enable      (call_made | run_start | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (calls_clk)
+  );
+
+  always_ff @(posedge calls_clk or negedge rst_n) begin
+    if (!rst_n) begin
       calls <= '0;
+    end else if (run_start) begin
+      calls <= '0;
+    end else begin
+      calls <= calls + 32'd1;
+    end
+  end
+
+  pcl_clock_gate u_drops_gate (
+    .clk         (gated_clk),
+    .enable      (call_dropped | run_start | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (drops_clk)
+  );
+
+  always_ff @(posedge drops_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drops <= '0;
+    end else if (run_start) begin
       drops <= '0;
     end else begin
-      if (word_taken) begin
-        well_frames <= well_frames + 32'd1;
-      end
-      if (call_made) begin
-        calls <= calls + 32'd1;
-      end
-      if (call_dropped) begin
-        drops <= drops + 32'd1;
-      end
+      drops <= drops + 32'd1;
     end
   end
 
   // low half of a signature word waiting for its high half
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic held_clk;
+
+  pcl_clock_gate u_held_gate (
+    .clk         (gated_clk),
+    .enable      (low_half_write | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_low <= '0;
-    end else if (low_half_write) begin
+    end else begin
       held_low <= access_data;
     end
   end

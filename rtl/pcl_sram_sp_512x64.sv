@@ -1,6 +1,7 @@
 module pcl_sram_sp_512x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        req,
   input  logic        write,
   input  logic [8:0]  addr,
@@ -22,28 +23,66 @@ module pcl_sram_sp_512x64 (
   logic [8:0]  bist_address;
   logic        bist_data;
 
+  // unit clock gate, open for an access and the cycle after it
+  logic gate_enable;
+  logic gated_clk;
+  logic address_clk;
+  logic data_clk;
+
+  assign gate_enable = req | memory_enable | !rst_n;
+
+  pcl_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // the macro allows no access in the cycle before or after a change of BIST_EN
+  assert property (@(posedge clk)
+    bist_command[16] != bist_enable |-> !memory_enable && !req && !bist_memory_enable && !bist_command[15]);
+
   // functional pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       memory_enable <= 1'b0;
       write_enable <= 1'b0;
       read_enable <= 1'b0;
-      address <= '0;
-      write_data <= '0;
     end else begin
-      // the macro allows no access in the cycle before or after a change of BIST_EN
-      if (bist_command[16] != bist_enable) begin
-        assert (!memory_enable && !req && !bist_memory_enable && !bist_command[15]);
-      end
       memory_enable <= req;
       write_enable <= req & write;
       read_enable <= req & !write;
-      if (req) begin
-        address <= addr;
-      end
-      if (req & write) begin
-        write_data <= wdata;
-      end
+    end
+  end
+
+  // address and write data, each behind its own gate
+  pcl_clock_gate u_address_gate (
+    .clk         (gated_clk),
+    .enable      (req | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= '0;
+    end else begin
+      address <= addr;
+    end
+  end
+
+  pcl_clock_gate u_data_gate (
+    .clk         (gated_clk),
+    .enable      ((req & write) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data <= '0;
+    end else begin
+      write_data <= wdata;
     end
   end
 
@@ -53,6 +92,7 @@ module pcl_sram_sp_512x64 (
   ) u_collar (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .bist_command       (bist_command),
     .read_data          (rdata),
     .bist_enable        (bist_enable),

@@ -1,6 +1,7 @@
 module pcl_sram_tp_512x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        a_req,
   input  logic [8:0]  a_addr,
   output logic [31:0] a_rdata,
@@ -32,29 +33,70 @@ module pcl_sram_tp_512x32 (
   logic        b_bist_data;
   logic        b_fail;
 
+  // unit clock gate, open for an access and the cycle after it
+  logic gate_enable;
+  logic gated_clk;
+  logic port_a_clk;
+  logic port_b_clk;
+
+  assign gate_enable = a_req | a_read | b_req | b_write | !rst_n;
+
+  pcl_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // the macro allows no access in the cycle before or after a change of BIST_EN
+  assert property (@(posedge clk)
+    bist_command[16] != a_bist_enable || bist_command[16] != b_bist_enable
+      |-> !a_read && !a_req && !b_write && !b_req);
+  assert property (@(posedge clk)
+    bist_command[16] != a_bist_enable || bist_command[16] != b_bist_enable
+      |-> !a_bist_memory_enable && !b_bist_memory_enable && !bist_command[15]);
+
   // functional pins, port A reads and port B writes
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_read <= 1'b0;
-      a_address <= '0;
       b_write <= 1'b0;
+    end else begin
+      a_read <= a_req;
+      b_write <= b_req;
+    end
+  end
+
+  // addresses and write data, each port behind its own gate
+  pcl_clock_gate u_port_a_gate (
+    .clk         (gated_clk),
+    .enable      (a_req | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (port_a_clk)
+  );
+
+  always_ff @(posedge port_a_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_address <= '0;
+    end else begin
+      a_address <= a_addr;
+    end
+  end
+
+  pcl_clock_gate u_port_b_gate (
+    .clk         (gated_clk),
+    .enable      (b_req | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (port_b_clk)
+  );
+
+  always_ff @(posedge port_b_clk or negedge rst_n) begin
+    if (!rst_n) begin
       b_address <= '0;
       b_write_data <= '0;
     end else begin
-      // the macro allows no access in the cycle before or after a change of BIST_EN
-      if (bist_command[16] != a_bist_enable || bist_command[16] != b_bist_enable) begin
-        assert (!a_read && !a_req && !b_write && !b_req);
-        assert (!a_bist_memory_enable && !b_bist_memory_enable && !bist_command[15]);
-      end
-      a_read <= a_req;
-      if (a_req) begin
-        a_address <= a_addr;
-      end
-      b_write <= b_req;
-      if (b_req) begin
-        b_address <= b_addr;
-        b_write_data <= b_wdata;
-      end
+      b_address <= b_addr;
+      b_write_data <= b_wdata;
     end
   end
 
@@ -64,6 +106,7 @@ module pcl_sram_tp_512x32 (
   ) u_collar_a (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .bist_command       (bist_command),
     .read_data          (a_rdata),
     .bist_enable        (a_bist_enable),
@@ -81,6 +124,7 @@ module pcl_sram_tp_512x32 (
   ) u_collar_b (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .bist_command       (bist_command),
     .read_data          (b_rdata),
     .bist_enable        (b_bist_enable),

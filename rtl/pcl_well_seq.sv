@@ -23,7 +23,7 @@ module pcl_well_seq (
   output logic [23:0] sample_data
 );
 
-  // A word spends eleven edges in the pipeline after the one that takes it.
+  // a word spends eleven edges in the pipeline after the one that takes it
   localparam logic [3:0] DRAIN_CYCLES = 4'd11;
 
   logic        run_seen;
@@ -31,6 +31,7 @@ module pcl_well_seq (
   logic        taking;
   logic [3:0]  drain_count;
   logic [8:0]  expected_well;
+  logic [8:0]  next_well;
   logic        expected_active;
   logic        init_step;
   logic [5:0]  frame_sequence;
@@ -49,6 +50,7 @@ module pcl_well_seq (
   logic        word_init;
   logic        word_active;
   logic        read_enable;
+  logic        capture;
 
   // unit clock gate
   logic gate_enable;
@@ -92,7 +94,11 @@ module pcl_well_seq (
   assign run_read = frame_valid & read_enable;
   assign read_well = expected_well;
 
-  assign lookup_well = expected_well + 9'd1;
+  // the E0 data registers load on any word that could be taken and only
+  // sample_valid waits for the framing checks, which keeps them off the enables
+  assign capture = frame_valid & (cfg_run & word_active & (taking | (armed & !in_flight)));
+
+  assign lookup_well = next_well;
   assign running = cfg_run | in_flight;
 
   // run control
@@ -114,16 +120,20 @@ module pcl_well_seq (
     end
   end
 
-  // well counter and active flag (E-1)
+  // well counter and active flag (E-1), with the lookup index in a register
+  // of its own to keep an incrementer off the map's select tree
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       expected_well <= '0;
+      next_well <= 9'd1;
       expected_active <= 1'b0;
     end else if (take) begin
-      expected_well <= expected_well + 9'd1;
+      expected_well <= next_well;
+      next_well <= next_well + 9'd1;
       expected_active <= lookup_active;
     end else if (!taking) begin
       expected_well <= '0;
+      next_well <= 9'd1;
     end
   end
 
@@ -174,7 +184,7 @@ module pcl_well_seq (
       sample_init <= 1'b0;
       sample_well <= '0;
       sample_data <= '0;
-    end else if (take & word_active) begin
+    end else if (capture) begin
       sample_phase <= word_phase;
       sample_init <= word_init;
       sample_well <= expected_well;

@@ -143,8 +143,11 @@ module miyako_pcl_smoke_tb;
   endtask
 
   // stimulus
-  localparam int WELLS = 7;
-  int active_well[WELLS] = '{0, 3, 4, 5, 6, 100, 511};
+  localparam int BURST_FIRST = 10;
+  localparam int BURST_WELLS = 20;
+  localparam int QUEUE_DEPTH = 16;
+
+  int active_well[$] = '{0, 3, 4, 5, 6, 100, 511};
 
   function automatic logic [23:0] sample(input int step, input int phase, input int well);
     int channel0 = BASE_LEVEL;
@@ -155,6 +158,7 @@ module miyako_pcl_smoke_tb;
     if (well == 5 && phase == 0 && step >= 41 && step < 45) channel0 += 160;
     if (well == 4 && phase == 1 && step >= 60 && step < 62) channel1 += 280;
     if (well == 6 && phase == 0 && step >= 60 && step < 63) channel1 += 320;
+    if (well >= BURST_FIRST && well < BURST_FIRST + BURST_WELLS && phase == 0 && step == 70) channel0 += 400;
     if (well == 100 && phase == 1 && step >= 20 && step < 320) channel1 += 200;
     if (well == 200 && phase == 0 && step >= 30 && step < 40) channel0 += 500;
     return {12'(channel1), 12'(channel0)};
@@ -171,24 +175,36 @@ module miyako_pcl_smoke_tb;
     bit contended;
   } call_t;
 
-  localparam int CALLS = 8;
+  call_t expected[$];
+  int end_edge[$];
+  int dropped_calls = 0;
+  int made_calls = 0;
 
-  // calls in the order they leave, the two at steps 62 and 63 behind a held receiver
-  call_t expected[CALLS] = '{
-    '{0, 1, 2, 8, 596, 0, 10, 0},
-    '{3, 0, 10, 5, 785, 0, 15, 0},
-    '{4, 2, 5, 40, 473, 0, 45, 0},
-    '{5, 0, 4, 41, 314, 0, 45, 0},
-    '{4, 3, 2, 60, 556, 0, 62, 1},
-    '{6, 1, 3, 60, 629, 0, 63, 1},
-    '{100, 3, 255, 20, 392, 1, 275, 0},
-    '{100, 3, 45, 275, 392, 0, 320, 0}
-  };
+  // Calls in the order they leave. The receiver is held at steps 62 and 63,
+  // and again at step 72, when a burst of calls fills the queue.
+  initial begin
+    expected.push_back('{0, 1, 2, 8, 596, 0, 10, 0});
+    expected.push_back('{3, 0, 10, 5, 785, 0, 15, 0});
+    expected.push_back('{4, 2, 5, 40, 473, 0, 45, 0});
+    expected.push_back('{5, 0, 4, 41, 314, 0, 45, 0});
+    expected.push_back('{4, 3, 2, 60, 556, 0, 62, 1});
+    expected.push_back('{6, 1, 3, 60, 629, 0, 63, 1});
+    for (int well = BURST_FIRST; well < BURST_FIRST + BURST_WELLS; well++) begin
+      active_well.push_back(well);
+      if (well < BURST_FIRST + QUEUE_DEPTH + 1) begin
+        expected.push_back('{well, 0, 2, 70, 400, 0, 72, 1});
+      end else begin
+        dropped_calls++;
+      end
+    end
+    expected.push_back('{100, 3, 255, 20, 392, 1, 275, 0});
+    expected.push_back('{100, 3, 45, 275, 392, 0, 320, 0});
+    made_calls = expected.size() + dropped_calls;
+    foreach (expected[index]) end_edge.push_back(0);
+  end
 
-  int end_edge[CALLS];
   int received = 0;
   int words = 0;
-  bit streaming = 1'b0;
 
   // frame words change at falling edges, away from the sampling edge
   task automatic present(input logic [31:0] data);
@@ -205,14 +221,14 @@ module miyako_pcl_smoke_tb;
   task automatic stream(input int steps, input int first_sequence);
     for (int step = 0; step < steps; step++) begin
       for (int phase = 0; phase < 2; phase++) begin
-        call_ready = !(steps > 1 && step >= 62 && step < 64);
+        call_ready = !(steps > 1 && ((step >= 62 && step < 64) || (step >= 72 && step < 74)));
         for (int well = 0; well < 512; well++) begin
           logic [5:0] sequence_number = 6'(first_sequence + 2 * step + phase);
           if ((well % 97) == 41) idle_cycle();
           present({sequence_number, 1'(phase), well == 0, sample(step, phase, well)});
           words++;
           if (phase == 1) begin
-            for (int index = 0; index < CALLS; index++) begin
+            foreach (expected[index]) begin
               if (expected[index].well == well && expected[index].end_step == step) begin
                 end_edge[index] = edge_index + 1;
               end
@@ -224,10 +240,51 @@ module miyako_pcl_smoke_tb;
     idle_cycle();
   endtask
 
+  // window accesses while the caller runs, which meet the pipeline's reads
+  task automatic window_traffic();
+    logic [31:0] value;
+    wait (words > 3000);
+    foreach (active_well[index]) begin
+      automatic int well = active_well[index];
+      axi_read(14'h2000 + 14'(8 * well), value);
+      check(value == 32'h4000_0040, $sformatf("running signature read of well %0d %08h", well, value));
+      axi_read(14'h3004 + 14'(8 * well), value);
+      check(value == 32'h4000_0040, $sformatf("running signature read of well %0d %08h", well, value));
+      write_ok(14'h1000 + 14'(4 * well), 32'h40404040);
+      axi_read(14'h1000 + 14'(4 * well), value);
+      check(value == 32'h4040_4040, $sformatf("running gain read of well %0d %08h", well, value));
+    end
+  endtask
+
+  // a good step from sequence number 30, then a word with one error, which is
+  // sequence 40 or phase 1 on well 0, or the mark on well 1
+  task automatic framing_error(input logic [2:0] flag, input string name);
+    logic [31:0] value;
+    write_ok(14'h008, 32'h0000_000E);
+    write_ok(14'h004, 32'd1);
+    stream(1, 30);
+    if (flag == 3'b001) begin
+      present({6'd32, 1'b0, 1'b1, 24'(0)});
+      present({6'd32, 1'b0, 1'b1, 24'(0)});
+    end else if (flag == 3'b010) begin
+      present({6'd32, 1'b1, 1'b1, 24'(0)});
+    end else begin
+      present({6'd40, 1'b0, 1'b1, 24'(0)});
+    end
+    idle_cycle();
+    repeat (8) @(posedge core_clk);
+    axi_read(14'h008, value);
+    check(value[3:1] == flag, $sformatf("status after %s error %02h", name, value[7:0]));
+    axi_read(14'h004, value);
+    check(value[0] == 1'b0, $sformatf("run cleared by the %s error", name));
+    axi_read(14'h008, value);
+    check(value[0] == 1'b0, $sformatf("stopped after the %s error", name));
+  endtask
+
   // call monitor, a call seen here is taken at the next rising edge
   always @(negedge core_clk) begin
     if (call_valid && call_ready) begin
-      if (received < CALLS) begin
+      if (received < expected.size()) begin
         automatic call_t want = expected[received];
         check(call_data[8:0] == 9'(want.well), $sformatf("call %0d well %0d", received, call_data[8:0]));
         check(call_data[10:9] == 2'(want.dye), $sformatf("call %0d dye %0d", received, call_data[10:9]));
@@ -274,7 +331,7 @@ module miyako_pcl_smoke_tb;
       write_ok(14'h3000 + 14'(8 * well), 32'h0000_0000);
       write_ok(14'h3004 + 14'(8 * well), 32'h4000_0040);
     end
-    write_ok(14'h100, 32'h0000_0079);
+    write_ok(14'h100, 32'h3FFF_FC79);
     write_ok(14'h10C, 32'h0000_0010);
     write_ok(14'h13C, 32'h8000_0000);
 
@@ -290,35 +347,48 @@ module miyako_pcl_smoke_tb;
     axi_read(14'h008, value);
     check(value[0] == 1'b1, "running after start");
     repeat (5) idle_cycle();
-    stream(STEPS, FIRST_SEQUENCE);
+    fork
+      stream(STEPS, FIRST_SEQUENCE);
+      window_traffic();
+    join
     repeat (40) @(posedge core_clk);
 
-    check(received == CALLS, $sformatf("%0d calls received", received));
+    check(received == expected.size(), $sformatf("%0d calls received", received));
     axi_read(14'h040, value);
     check(value == 32'(words), $sformatf("well frames %0d of %0d", value, words));
     axi_read(14'h044, value);
-    check(value == 32'(CALLS), $sformatf("calls counted %0d", value));
+    check(value == 32'(made_calls), $sformatf("calls counted %0d", value));
     axi_read(14'h048, value);
-    check(value == 32'd0, $sformatf("drops counted %0d", value));
+    check(value == 32'(dropped_calls), $sformatf("drops counted %0d", value));
     axi_read(14'h04C, value);
     check(value == 32'(STEPS - 1), $sformatf("step %0d", value));
 
-    // stop while the stream goes on, then a sequence error on restart
+    // a stop while the stream goes on takes no further word
     write_ok(14'h004, 32'd0);
     repeat (16) @(posedge core_clk);
     axi_read(14'h008, value);
-    check(value[0] == 1'b0, "stopped");
+    check(value[3:0] == 4'b0000, $sformatf("status before the restart %02h", value[7:0]));
     write_ok(14'h004, 32'd1);
-    stream(1, 30);
-    present({6'd40, 1'b0, 1'b1, 24'(0)});
-    idle_cycle();
-    repeat (8) @(posedge core_clk);
-    axi_read(14'h008, value);
-    check(value[3] == 1'b1 && value[2:1] == 2'b00, $sformatf("status after sequence error %02h", value[7:0]));
-    axi_read(14'h004, value);
-    check(value[0] == 1'b0, "run cleared by the error");
-    axi_read(14'h008, value);
-    check(value[0] == 1'b0, "stopped after the error");
+    fork
+      stream(2, 20);
+      begin
+        logic [31:0] frames;
+        wait (words > 333500);
+        write_ok(14'h004, 32'd0);
+        repeat (16) @(posedge core_clk);
+        axi_read(14'h008, value);
+        check(value[0] == 1'b0, "stopped with the stream going on");
+        axi_read(14'h040, frames);
+        repeat (100) @(posedge core_clk);
+        axi_read(14'h040, value);
+        check(value == frames && value < 32'd1000, $sformatf("well frames %0d after the stop", value));
+      end
+    join
+
+    // framing errors, each after one good step
+    framing_error(3'b100, "sequence");
+    framing_error(3'b010, "phase");
+    framing_error(3'b001, "mark");
 
     $display("%0d passed, %0d failed", checks - failures, failures);
     $finish;

@@ -49,48 +49,48 @@ module pcl_mbist_tb;
   );
 
   pcl_sram_tp_512x32 u_mem_base0 (
-    .clk (clk), .rst_n (rst_n), .a_req (1'b0), .a_addr (9'd0), .a_rdata (a_rdata[0]),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .a_req (1'b0), .a_addr (9'd0), .a_rdata (a_rdata[0]),
     .b_req (1'b0), .b_addr (9'd0), .b_wdata (32'd0), .bist_command (bist_command), .bist_fail (fails[0])
   );
   pcl_sram_tp_512x32 u_mem_base1 (
-    .clk (clk), .rst_n (rst_n), .a_req (1'b0), .a_addr (9'd0), .a_rdata (a_rdata[1]),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .a_req (1'b0), .a_addr (9'd0), .a_rdata (a_rdata[1]),
     .b_req (1'b0), .b_addr (9'd0), .b_wdata (32'd0), .bist_command (bist_command), .bist_fail (fails[1])
   );
   pcl_sram_sp_512x64 u_mem_sig0 (
-    .clk (clk), .rst_n (rst_n), .req (1'b0), .write (1'b0), .addr (9'd0), .wdata (64'd0),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .req (1'b0), .write (1'b0), .addr (9'd0), .wdata (64'd0),
     .rdata (sig0_rdata), .bist_command (bist_command), .bist_fail (fails[2])
   );
   pcl_sram_sp_512x64 u_mem_sig1 (
-    .clk (clk), .rst_n (rst_n), .req (1'b0), .write (1'b0), .addr (9'd0), .wdata (64'd0),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .req (1'b0), .write (1'b0), .addr (9'd0), .wdata (64'd0),
     .rdata (sig1_rdata), .bist_command (bist_command), .bist_fail (fails[3])
   );
   pcl_sram_sp_512x64 u_mem_psum (
-    .clk (clk), .rst_n (rst_n), .req (1'b0), .write (1'b0), .addr (9'd0), .wdata (64'd0),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .req (1'b0), .write (1'b0), .addr (9'd0), .wdata (64'd0),
     .rdata (psum_rdata), .bist_command (bist_command), .bist_fail (fails[4])
   );
   // in +violate runs a functional request sits on this macro when BIST_EN rises
   pcl_sram_sp_512x32 u_mem_norm (
-    .clk (clk), .rst_n (rst_n), .req (functional_req), .write (1'b0), .addr (9'd0), .wdata (32'd0),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .req (functional_req), .write (1'b0), .addr (9'd0), .wdata (32'd0),
     .rdata (norm_rdata), .bist_command (bist_command), .bist_fail (fails[5])
   );
   pcl_sram_tp_512x32 u_mem_run (
-    .clk (clk), .rst_n (rst_n), .a_req (1'b0), .a_addr (9'd0), .a_rdata (a_rdata[2]),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .a_req (1'b0), .a_addr (9'd0), .a_rdata (a_rdata[2]),
     .b_req (1'b0), .b_addr (9'd0), .b_wdata (32'd0), .bist_command (bist_command), .bist_fail (fails[6])
   );
   pcl_sram_tp_512x32 u_mem_metric0 (
-    .clk (clk), .rst_n (rst_n), .a_req (1'b0), .a_addr (9'd0), .a_rdata (a_rdata[3]),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .a_req (1'b0), .a_addr (9'd0), .a_rdata (a_rdata[3]),
     .b_req (1'b0), .b_addr (9'd0), .b_wdata (32'd0), .bist_command (bist_command), .bist_fail (fails[7])
   );
   pcl_sram_tp_512x32 u_mem_metric1 (
-    .clk (clk), .rst_n (rst_n), .a_req (1'b0), .a_addr (9'd0), .a_rdata (a_rdata[4]),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .a_req (1'b0), .a_addr (9'd0), .a_rdata (a_rdata[4]),
     .b_req (1'b0), .b_addr (9'd0), .b_wdata (32'd0), .bist_command (bist_command), .bist_fail (fails[8])
   );
   pcl_sram_tp_512x32 u_mem_metric2 (
-    .clk (clk), .rst_n (rst_n), .a_req (1'b0), .a_addr (9'd0), .a_rdata (a_rdata[5]),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .a_req (1'b0), .a_addr (9'd0), .a_rdata (a_rdata[5]),
     .b_req (1'b0), .b_addr (9'd0), .b_wdata (32'd0), .bist_command (bist_command), .bist_fail (fails[9])
   );
   pcl_sram_tp_512x32 u_mem_metric3 (
-    .clk (clk), .rst_n (rst_n), .a_req (1'b0), .a_addr (9'd0), .a_rdata (a_rdata[6]),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .a_req (1'b0), .a_addr (9'd0), .a_rdata (a_rdata[6]),
     .b_req (1'b0), .b_addr (9'd0), .b_wdata (32'd0), .bist_command (bist_command), .bist_fail (fails[10])
   );
 
@@ -213,6 +213,13 @@ module pcl_mbist_tb;
     wait_done("restarted run");
     check(!fail && fail_map == '0, $sformatf("restart clears earlier fails (map %03h)", fail_map));
     check(cycles > 2 * MARCH_CYCLES && cycles < 2 * MARCH_CYCLES + 60, "restarted run has full length");
+
+    // run 5 with a fault that only the last read of the march sees
+    pulse_start();
+    wait (u_mbist.port_b && u_mbist.element == 3'd5 && u_mbist.address == 9'd100);
+    u_mem_run.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[511] = 32'h00000100;
+    wait_done("late fault run");
+    check(fail && fail_map == 11'h040, $sformatf("fault on the last read found (map %03h)", fail_map));
 
     // results are low while bist_mode is low, and nothing starts
     pulse_start();

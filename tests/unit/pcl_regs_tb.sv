@@ -106,6 +106,7 @@ module pcl_regs_tb;
   pcl_axi_slave u_axi_slave (
     .axi_clk        (axi_clk),
     .rst_n          (axi_reset_n),
+    .scan_en        (1'b0),
     .s_axi_awvalid  (awvalid),
     .s_axi_awready  (awready),
     .s_axi_awaddr   (awaddr),
@@ -145,6 +146,7 @@ module pcl_regs_tb;
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .axi_reset_n     (axi_reset_n),
+    .scan_en         (1'b0),
     .req             (req),
     .req_write       (req_write),
     .req_addr        (req_addr),
@@ -207,6 +209,7 @@ module pcl_regs_tb;
   pcl_sram_sp_512x64 u_mem_sig0 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .scan_en      (1'b0),
     .req          (sig0_busy | sig0_req),
     .write        (sig0_req & engine_write),
     .addr         (sig0_req ? engine_addr : pipe_addr),
@@ -219,6 +222,7 @@ module pcl_regs_tb;
   pcl_sram_sp_512x64 u_mem_sig1 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .scan_en      (1'b0),
     .req          (sig1_busy | sig1_req),
     .write        (sig1_req & engine_write),
     .addr         (sig1_req ? engine_addr : pipe_addr),
@@ -231,6 +235,7 @@ module pcl_regs_tb;
   pcl_sram_sp_512x32 u_mem_norm (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .scan_en      (1'b0),
     .req          (norm_busy | norm_req),
     .write        (norm_req & engine_write),
     .addr         (norm_req ? engine_addr : pipe_addr),
@@ -572,7 +577,7 @@ module pcl_regs_tb;
       expect_read(14'h2004 + 14'(8 * 37), 32'hA5000025, OKAY, "read held off by the pipeline");
       begin
         core_cycles(400);
-        check(!rvalid && u_regs.state == 3'd3, "read still waiting");
+        check(!rvalid && u_regs.state == 3'd4, "read still waiting");
         busy_hold = 1'b0;
       end
     join
@@ -644,7 +649,7 @@ module pcl_regs_tb;
       fork
         axi_write(14'h2004 + 14'(8 * well), 32'hFACE0000 | well, 4'hF);
         begin
-          wait (u_regs.state == 3'd3);
+          wait (u_regs.state == 3'd4);
           core_cycles(3 + offset);
           #(1.1 + 2.1 * offset);
           axi_rst_n = 1'b0;
@@ -706,7 +711,7 @@ module pcl_regs_tb;
       fork
         expect_read(14'h2004 + 14'(8 * 37), 32'h0, SLVERR, "accepted read ends with SLVERR in core reset");
         begin
-          wait (u_regs.state == 3'd3);
+          wait (u_regs.state == 3'd4);
           core_cycles(2 + offset);
           #(0.7 + 2.3 * offset);
           core_rst_n = 1'b0;
