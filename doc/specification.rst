@@ -119,7 +119,7 @@ The latency of an uncontended call is therefore 11 cycles. A well's next access 
 Memories
 --------
 
-Every macro input is driven by a register inside its wrapper with no logic between, and every read port feeds a register directly. ``A_DLY`` and ``B_DLY`` are tied high. Bit masks are tied high, because every write covers a whole word. A macro whose port has no access in a cycle has its enables low, and an inactive well never enables any macro.
+Every macro input is driven by a register inside its wrapper with no logic between, and every functional read port feeds a register directly. The BIST collars register one match bit per byte of the read data, one level of logic after the macro, and set the fail flag a cycle later. ``A_DLY`` and ``B_DLY`` are tied high. Bit masks are tied high, because every write covers a whole word. A macro whose port has no access in a cycle has its enables low, and an inactive well never enables any macro.
 
 =================== ======================================= ==================================== ==============================================
 instance            macro                                   content                              access
@@ -141,7 +141,7 @@ Clocks and reset
 
 ``core_clk`` runs at 115 MHz (8.70 ns), set by the 512-word macros, whose read takes 6.6 ns at the slow corner. ``axi_clk`` runs at 57.5 MHz and is divided from the core clock outside the block, with its rising edges aligned to every other core rising edge. The two are synchronous and the crossings between them are timed, not synchronized. Scan shift runs both at 25 MHz.
 
-The core tree has no gate at its root. Each unit has one gate (``pcl_clock_gate`` on ``sg13g2_slgcp_1``, test enable on ``scan_en``) that opens from its own stage valid bits and while its reset is asserted, and synthesis adds register-group gates beneath, so no path passes more than two gates. At least 90% of the flops sit behind gates. The macros' clock pins hang on an early branch, about 0.9 ns ahead of the flops at the slow corner, because their data pins need up to 1.05 ns of hold there (0.42 ns at the fast corner) and the read leaves 2.1 ns of the period. The insertion delay, at most 3.0 ns at the slow corner to every flop and macro pin, is budgeted as 1.3 ns of trunk, 0.8 ns for two gates and 0.6 ns of leaf buffers. The AXI tree is balanced to the core tree at the registers that cross between them.
+The core tree has no gate at its root. Each unit has one gate (``pcl_clock_gate`` on ``sg13g2_slgcp_1``, test enable on ``scan_en``) that opens from its own stage valid bits and while its reset is asserted. Register groups that load on an enable (macro addresses and write data, configuration registers, counters and each byte of the active map) have a second gate beneath, written in the RTL, so no path passes more than two gates. All flops but the four reset-synchronizer stages sit behind gates, against a target of 90%. The macros' clock pins hang on an early branch, about 0.9 ns ahead of the flops at the slow corner, because their data pins need up to 1.05 ns of hold there (0.42 ns at the fast corner) and the read leaves 2.1 ns of the period. The insertion delay, at most 3.0 ns at the slow corner to every flop and macro pin, is budgeted as 1.3 ns of trunk, 0.8 ns for two gates and 0.6 ns of leaf buffers. The AXI tree is balanced to the core tree at the registers that cross between them.
 
 Each domain has one reset pin, ``core_rst_n`` and ``axi_rst_n``. Each passes a two-stage synchronizer that both asserts and releases synchronously to its clock, and the output clears every flop of the domain. Because no reset changes a register between clock edges, no macro pin, port or crossing sees an asynchronous change, and a write in progress in a macro completes or does not start. A reset pin must stay low for at least four cycles of its clock while the clock runs. In ``test_mode`` the synchronizers are bypassed. Each domain sees the other's reset as a registered level. The effect of each reset alone is given in the interface specification.
 
