@@ -57,6 +57,28 @@ proc check_supply_pins {} {
   }
 }
 
+# macros by wrapper instance and master
+proc find_macro {wrapper} {
+  global macro_master
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {[regexp "(^|\[./\])$wrapper\[./\]" [$inst getName]]} { lappend found $inst }
+  }
+  if {[llength $found] != 1} { error "$wrapper: [llength $found] macros found in it" }
+  set master [[lindex $found 0] getMaster]
+  if {[$master getName] ne [dict get $macro_master $wrapper]} {
+    error "$wrapper holds [$master getName], not [dict get $macro_master $wrapper]"
+  }
+  return [lindex $found 0]
+}
+
+proc box_um {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }
+}
+
 proc load_stage {stage mode} {
   global flow_dir design
   read_db $flow_dir/$stage/$design.odb

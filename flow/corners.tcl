@@ -73,3 +73,33 @@ proc timing_summary {path} {
   puts -nonewline [read $file]
   close $file
 }
+
+# hold repair aims at hold_margin, and at macro_hold_margin into the SRAMs
+# the timer lets a pin's uncertainty replace the clock's, so the macro clock pins get the clock's hold uncertainty plus the difference
+proc macro_hold_uncertainty {on} {
+  global scenes flow_dir macro_clock_pins macro_hold_margin hold_margin
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  foreach mode [dict keys $scenes] {
+    set_mode $mode
+    if {!$on} {
+      unset_clock_uncertainty -hold $pins
+      continue
+    }
+    write_sdc $flow_dir/$mode.sdc.tmp
+    set file [open $flow_dir/$mode.sdc.tmp]
+    set found [regexp -all -inline -line {^set_clock_uncertainty -hold ([0-9.]+) \S+$} [read $file]]
+    close $file
+    file delete $flow_dir/$mode.sdc.tmp
+    set clock_hold [tcl::mathfunc::max 0.0 {*}[lmap {line value} $found { set value }]]
+    set_clock_uncertainty -hold [expr {$clock_hold + $macro_hold_margin - $hold_margin}] $pins
+  }
+  set_mode [lindex [dict keys $scenes] 0]
+}

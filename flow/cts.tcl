@@ -59,7 +59,8 @@ proc add_stage {name loads} {
     $stage setLocation {*}[port_location [[lindex [$net getBTerms] 0] getName]]
   }
   $stage setPlacementStatus PLACED
-  set stage_net [odb::dbNet_create $block $name]
+  # a net named as an instance reads back from SPEF with its inner nodes taken for that instance's pins
+  set stage_net [odb::dbNet_create $block ${name}_out]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $stage_net
@@ -138,9 +139,10 @@ estimate_parasitics -placement
 file mkdir $flow_dir/cts
 timing_summary $flow_dir/cts/before_repair.txt
 
-repair_design -slew_margin 20
+repair_design -case_ports -slew_margin 20
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+# only real misses here, since global route pads every end again once the wires are better known
+repair_timing -hold -hold_margin 0
 detailed_placement
 check_placement
 estimate_parasitics -placement

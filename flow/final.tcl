@@ -10,6 +10,5 @@ save_stage final
 write_verilog $final/$design.v
 
 # one extraction serves both corners, since the rules hold a single process corner
-# the router's shorts are counted in its own report, so they only warn here and the SPEF is still written
-extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $final/$design.spef

@@ -49,22 +49,6 @@ foreach layer $track_layers {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# macros by wrapper instance and master
-proc find_macro {wrapper} {
-  global macro_master
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    if {[regexp "(^|\[./\])$wrapper\[./\]" [$inst getName]]} { lappend found $inst }
-  }
-  if {[llength $found] != 1} { error "$wrapper: [llength $found] macros found in it" }
-  set master [[lindex $found 0] getMaster]
-  if {[$master getName] ne [dict get $macro_master $wrapper]} {
-    error "$wrapper holds [$master getName], not [dict get $macro_master $wrapper]"
-  }
-  return [lindex $found 0]
-}
-
 proc size_um {inst} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set master [$inst getMaster]
@@ -120,12 +104,6 @@ foreach inst [$block getInsts] {
   lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-proc box_um {inst} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set box [$inst getBBox]
-  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }
-}
-
 # soft blockages in the channels of each row
 foreach {row spec} $macro_rows {
   set boxes [lmap wrapper [dict get $spec macros] { box_um [find_macro $wrapper] }]
@@ -149,68 +127,5 @@ foreach upper $macros {
   }
 }
 cut_rows
-
-# free stretches of an edge, away from the macros that lie on it
-proc edge_spans {edge} {
-  global width height macro_master pin_margin
-  set length [expr {$edge in {left right} ? $height : $width}]
-  set taken {}
-  foreach wrapper [dict keys $macro_master] {
-    lassign [box_um [find_macro $wrapper]] x0 y0 x1 y1
-    set touches [dict get [list left [expr {$x0 < 1}] right [expr {$x1 > $width - 1}] \
-      bottom [expr {$y0 < 1}] top [expr {$y1 > $height - 1}]] $edge]
-    if {!$touches} continue
-    lappend taken [expr {$edge in {left right} ? [list $y0 $y1] : [list $x0 $x1]}]
-  }
-  set spans {}
-  set start 0.0
-  foreach span [lsort -real -index 0 $taken] {
-    lassign $span lo hi
-    if {$lo - $pin_margin > $start} { lappend spans [list $start [expr {$lo - $pin_margin}]] }
-    set start [expr {max($start, $hi + $pin_margin)}]
-  }
-  if {$start < $length} { lappend spans [list $start $length] }
-  return $spans
-}
-
-proc span_at {edge position} {
-  foreach span [edge_spans $edge] {
-    if {[lindex $span 0] <= $position && $position <= [lindex $span 1]} { return $span }
-  }
-  error "no free stretch of the $edge edge at $position um"
-}
-
-proc port_names {patterns} {
-  lsort -dictionary [lmap port [get_ports $patterns] { get_full_name $port }]
-}
-
-# frame stream into band A from the west
-lassign [span_at left [expr {([lindex $band_a 0] + [lindex $band_a 1]) / 2}]] lo hi
-set_io_pin_constraint -pin_names [port_names [dict get $pin_groups west]] -region left:$lo-$hi
-
-# calls leave the junction to the east
-set middle [lmap wrapper [dict get $macro_rows middle1 macros] { box_um [find_macro $wrapper] }]
-lappend middle {*}[lmap wrapper [dict get $macro_rows middle2 macros] { box_um [find_macro $wrapper] }]
-set junction [expr {([tcl::mathfunc::min {*}[lmap box $middle { lindex $box 1 }]] + \
-  [tcl::mathfunc::max {*}[lmap box $middle { lindex $box 3 }]]) / 2}]
-lassign [span_at right $junction] lo hi
-set lo [expr {max($lo, $junction - $east_pin_window / 2)}]
-set hi [expr {min($hi, $junction + $east_pin_window / 2)}]
-set_io_pin_constraint -pin_names [port_names [dict get $pin_groups east]] -region right:$lo-$hi
-
-# bus, test and resets in the south-west
-lassign [span_at bottom 0.0] lo hi
-set_io_pin_constraint -pin_names [port_names [dict get $pin_groups south]] -region bottom:$lo-$hi
-
-# clocks at the mouth of the channel that climbs to the centre
-lassign $clock_channel west_macro east_macro
-set mouth [expr {([lindex [box_um [find_macro $west_macro]] 2] + [lindex [box_um [find_macro $east_macro]] 0]) / 2}]
-set offset [expr {-$clock_pin_spacing * ([llength $clock_ports] - 1) / 2.0}]
-foreach port $clock_ports {
-  place_pin -pin_name $port -layer [dict get $pin_layers vertical] -location [list [expr {$mouth + $offset}] 0] -force_to_die_boundary
-  set offset [expr {$offset + $clock_pin_spacing}]
-}
-
-place_pins -hor_layers [dict get $pin_layers horizontal] -ver_layers [dict get $pin_layers vertical]
 
 save_stage floorplan

@@ -17,7 +17,8 @@ endef
 $(eval $(call layout_stage,floorplan,synth,floorplan.tcl))
 $(eval $(call layout_stage,scan_swap,floorplan,scan_swap.tcl))
 $(eval $(call layout_stage,pdn,scan_swap,pdn.tcl))
-$(eval $(call layout_stage,place,pdn,place.tcl,PLACE_PASS=first))
+$(eval $(call layout_stage,pins,pdn,pins.tcl))
+$(eval $(call layout_stage,place,pins,place.tcl,PLACE_PASS=first))
 $(eval $(call layout_stage,scan_stitch,place,scan_stitch.tcl))
 $(eval $(call layout_stage,placed,scan_stitch,place.tcl,PLACE_PASS=final))
 

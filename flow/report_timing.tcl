@@ -11,7 +11,7 @@ set_routing_layers -signal $signal_layers
 switch $stage {
   cts { estimate_parasitics -placement }
   grt { estimate_parasitics -global_routing }
-  default { extract_parasitics -ext_model_file $rcx_rules -for_timing -allow_connection_faults }
+  default { extract_parasitics -ext_model_file $rcx_rules -for_timing }
 }
 
 set reports $flow_dir/report_$stage

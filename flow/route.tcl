@@ -22,7 +22,9 @@ if {$pass eq "global"} {
 
   global_route -start_incremental
   repair_timing -setup
+  macro_hold_uncertainty 1
   repair_timing -hold -hold_margin $hold_margin
+  macro_hold_uncertainty 0
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing

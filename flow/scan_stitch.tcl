@@ -114,7 +114,7 @@ foreach chain $chains {
       # lockup latch, open while the launching clock is low
       set latch [new_cell $lockup_cell scan_lockup_${i}_$lockups $previous_inst]
       set tie [new_cell [lindex $tie_high 0] scan_lockup_tie_${i}_$lockups $previous_inst]
-      set tie_net [odb::dbNet_create $block scan_lockup_tie_${i}_$lockups]
+      set tie_net [odb::dbNet_create $block scan_lockup_high_${i}_$lockups]
       [$tie findITerm [lindex $tie_high 1]] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]

@@ -20,14 +20,16 @@ set macro_masters {
 set macro_lefs [lmap master $macro_masters { kit_view lef $master.lef }]
 
 # corners, macros' fast views are characterized at -55 C
+# the macros' Liberty is the kit's own. The platform's copy of the 512x64 views gives A_DOUT a max_capacitance
+# of 6.4e-14 in a library counted in pF, which no load can meet, and the kit's copy reads 0.064 as sign-off does.
 dict set corner_suffix slow {cells slow_1p08V_125C macros slow_1p08V_125C}
 dict set corner_suffix typical {cells typ_1p20V_25C macros typ_1p20V_25C}
 dict set corner_suffix fast {cells fast_1p32V_m40C macros fast_1p32V_m55C}
 proc corner_libs {corner} {
-  global platform macro_masters corner_suffix
+  global platform kit macro_masters corner_suffix
   set libs [list $platform/lib/sg13g2_stdcell_[dict get $corner_suffix $corner cells].lib]
   foreach master $macro_masters {
-    lappend libs [kit_view lib ${master}_[dict get $corner_suffix $corner macros].lib]
+    lappend libs $kit/sg13g2_sram/lib/${master}_[dict get $corner_suffix $corner macros].lib
   }
   return $libs
 }
@@ -90,6 +92,7 @@ set clock_ports {core_clk axi_clk}
 set clock_channel {u_mem_metric2 u_mem_metric3}
 set clock_pin_spacing 10.0
 set east_pin_window 400.0
+set strap_clearance 1.0
 
 # routing
 set signal_layers Metal2-Metal5
@@ -114,6 +117,7 @@ set supply_tap_length 10.0
 set rc_script $platform/setRC.tcl
 set place_density 0.60
 set tie_separation 5.0
+set port_buffer_cell sg13g2_buf_2
 
 # scan
 set scan_chains 8
@@ -132,10 +136,11 @@ set macro_lead_tolerance 0.1
 set branch_head_cell sg13g2_buf_8
 set branch_delay_cell sg13g2_buf_2
 set crossing_tolerance 0.1
-set hold_margin 0.1
 
 # global and detailed route
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set hold_margin 0.05
+set macro_hold_margin 0.1
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -307,7 +307,7 @@ for {set i 0} {$i < $scan_chains} {incr i} {
     set master [[$inst getMaster] getName]
     if {$master eq $scan_out_gate} {
       set other [[$inst findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]] getNet]
-      set ended [expr {[port_behind [[$inst findITerm X] getNet]] eq "scan_out\[$i\]" && [port_behind $other] eq "test_mode"}]
+      set ended [expr {[dict exists $out_gates $inst] && [dict get $out_gates $inst] == $i && [port_behind $other] eq "test_mode"}]
       break
     }
     if {$master eq $lockup_cell} {

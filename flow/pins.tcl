@@ -1,0 +1,108 @@
+source flow/common.tcl
+load_stage pdn func
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set height [expr {double([[$block getDieArea] yMax]) / $dbu}]
+
+# free stretches of an edge, away from the macros that lie on it
+proc edge_spans {edge} {
+  global width height macro_master pin_margin
+  set length [expr {$edge in {left right} ? $height : $width}]
+  set taken {}
+  foreach wrapper [dict keys $macro_master] {
+    lassign [box_um [find_macro $wrapper]] x0 y0 x1 y1
+    set touches [dict get [list left [expr {$x0 < 1}] right [expr {$x1 > $width - 1}] \
+      bottom [expr {$y0 < 1}] top [expr {$y1 > $height - 1}]] $edge]
+    if {!$touches} continue
+    lappend taken [expr {$edge in {left right} ? [list $y0 $y1] : [list $x0 $x1]}]
+  }
+  set spans {}
+  set start 0.0
+  foreach span [lsort -real -index 0 $taken] {
+    lassign $span lo hi
+    if {$lo - $pin_margin > $start} { lappend spans [list $start [expr {$lo - $pin_margin}]] }
+    set start [expr {max($start, $hi + $pin_margin)}]
+  }
+  if {$start < $length} { lappend spans [list $start $length] }
+  return $spans
+}
+
+proc span_at {edge position} {
+  foreach span [edge_spans $edge] {
+    if {[lindex $span 0] <= $position && $position <= [lindex $span 1]} { return $span }
+  }
+  error "no free stretch of the $edge edge at $position um"
+}
+
+proc port_names {patterns} {
+  lsort -dictionary [lmap port [get_ports $patterns] { get_full_name $port }]
+}
+
+# the supply straps reach the south edge with a via stack down to the rails, so no pin may sit under one
+set strap [[[ord::get_db] getTech] findLayer $strap_layer]
+set strap_spans {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $strap || [$wire yMin] > 0} continue
+      lappend strap_spans [list [expr {double([$wire xMin]) / $dbu - $strap_clearance}] [expr {double([$wire xMax]) / $dbu + $strap_clearance}]]
+    }
+  }
+}
+if {![llength $strap_spans]} { error "no $strap_layer strap reaches the south edge" }
+set exclude {}
+foreach span $strap_spans { lappend exclude -exclude [format "bottom:%.2f-%.2f" {*}$span] }
+puts "pins kept off [llength $strap_spans] straps on the south edge"
+
+proc under_strap {x} {
+  foreach span $::strap_spans {
+    if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} { return 1 }
+  }
+  return 0
+}
+
+# frame stream into band A from the west
+set north [lmap wrapper [dict get $macro_rows north macros] { box_um [find_macro $wrapper] }]
+set band_a_middle [expr {[tcl::mathfunc::min {*}[lmap box $north { lindex $box 1 }]] - $band_a_height / 2}]
+lassign [span_at left $band_a_middle] lo hi
+set_io_pin_constraint -pin_names [port_names [dict get $pin_groups west]] -region left:$lo-$hi
+
+# calls leave the junction to the east
+set middle [lmap wrapper [dict get $macro_rows middle1 macros] { box_um [find_macro $wrapper] }]
+lappend middle {*}[lmap wrapper [dict get $macro_rows middle2 macros] { box_um [find_macro $wrapper] }]
+set junction [expr {([tcl::mathfunc::min {*}[lmap box $middle { lindex $box 1 }]] + \
+  [tcl::mathfunc::max {*}[lmap box $middle { lindex $box 3 }]]) / 2}]
+lassign [span_at right $junction] lo hi
+set lo [expr {max($lo, $junction - $east_pin_window / 2)}]
+set hi [expr {min($hi, $junction + $east_pin_window / 2)}]
+set_io_pin_constraint -pin_names [port_names [dict get $pin_groups east]] -region right:$lo-$hi
+
+# bus, test and resets in the south-west
+lassign [span_at bottom 0.0] lo hi
+set_io_pin_constraint -pin_names [port_names [dict get $pin_groups south]] -region bottom:$lo-$hi
+
+# clocks at the mouth of the channel that climbs to the centre, moved sideways off any strap
+lassign $clock_channel west_macro east_macro
+set mouth_west [lindex [box_um [find_macro $west_macro]] 2]
+set mouth_east [lindex [box_um [find_macro $east_macro]] 0]
+set mouth [expr {($mouth_west + $mouth_east) / 2}]
+set first [expr {$mouth - $clock_pin_spacing * ([llength $clock_ports] - 1) / 2.0}]
+set last_shift [expr {($mouth_east - $mouth_west - $clock_pin_spacing * ([llength $clock_ports] - 1)) / 2 - 1.0}]
+set placed 0
+for {set step 0} {$step * 0.48 <= $last_shift && !$placed} {incr step} {
+  foreach shift [list [expr {$step * 0.48}] [expr {-$step * 0.48}]] {
+    set xs {}
+    for {set i 0} {$i < [llength $clock_ports]} {incr i} { lappend xs [expr {$first + $shift + $i * $clock_pin_spacing}] }
+    if {![llength [lmap x $xs { expr {[under_strap $x] ? 1 : [continue]} }]]} { set placed 1; break }
+  }
+}
+if {!$placed} { error "no place for the clock pins clear of the straps in the mouth from $mouth_west to $mouth_east um" }
+foreach port $clock_ports x $xs {
+  place_pin -pin_name $port -layer [dict get $pin_layers vertical] -location [list $x 0] -force_to_die_boundary
+}
+
+place_pins -hor_layers [dict get $pin_layers horizontal] -ver_layers [dict get $pin_layers vertical] {*}$exclude
+
+save_stage pins
