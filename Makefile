@@ -25,7 +25,7 @@ cases-check:
 # function checks of the sign-off command
 .PHONY: function early
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
@@ -34,3 +34,11 @@ early: $(PLACED_DEF)
 .PHONY: test
 test:
 	@scripts/run_tests.sh
+
+# the whole sign-off: every stage to GDS, the sign-off command and the project's own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) backend
+	$(MAKE) -k checks; checks=$$?; \
+	  signoff run $(SIGNOFF_CONFIG) --out build/signoff/miyako_pcl; verdict=$$?; \
+	  exit $$(( checks || verdict ))
