@@ -45,19 +45,16 @@ clock_tree_synthesis -clk_nets macro_clock -sink_clustering_size $tree_cluster_s
 detailed_placement
 estimate_parasitics -placement
 
-# one buffer in front of the given loads, of the cell that it drives, so the slew at the branch stays as built
+# one buffer next to the given loads
+# a stage at the driver would take over the whole wire before the loads, and a copy of a root's sg13g2_buf_1 there cost
+# 0.5 ns where the step should be about one cell delay
 proc add_stage {name loads} {
   global db block branch_delay_cell
-  set master [[[lindex $loads 0] getInst] getMaster]
-  if {![string match sg13g2_buf_* [$master getName]]} { set master [$db findMaster $branch_delay_cell] }
   set net [[lindex $loads 0] getNet]
-  set stage [odb::dbInst_create $block $master $name]
-  set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
-  if {$driver ne ""} {
-    $stage setLocation {*}[$driver getLocation]
-  } else {
-    $stage setLocation {*}[port_location [[lindex [$net getBTerms] 0] getName]]
-  }
+  set stage [odb::dbInst_create $block [$db findMaster $branch_delay_cell] $name]
+  set xs [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 1 }]
+  $stage setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
   $stage setPlacementStatus PLACED
   # a net named as an instance reads back from SPEF with its inner nodes taken for that instance's pins
   set stage_net [odb::dbNet_create $block ${name}_out]
@@ -115,14 +112,32 @@ proc crossing_latency {clock corner} {
   global crossing
   mean_latency [dict get $crossing $clock] $clock $corner
 }
+
+# the earlier clock waits a stage at a time
+# a late bus tree delays the whole core tree, registers and macro branch together, so that the macros keep their lead
 set axi_roots [lmap iterm [$axi_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-set stages 0
-while {[crossing_latency axi_clk slow] < [crossing_latency core_clk slow] - $crossing_tolerance / 2} {
-  if {$stages == 40} { error "axi_clk is still early after 40 delay stages" }
-  add_stage axi_clock_delay_$stages $axi_roots
-  incr stages
+set core_roots [lmap iterm [$core_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+set stages {axi_clk 0 core_clk 0}
+set delayed ""
+for {set round 0} {$round < 40} {incr round} {
+  set gap [expr {[crossing_latency axi_clk slow] - [crossing_latency core_clk slow]}]
+  puts [format "axi_clk %+.3f ns against core_clk at the crossing registers" $gap]
+  if {abs($gap) <= $crossing_tolerance / 2} break
+  set early [expr {$gap < 0 ? "axi_clk" : "core_clk"}]
+  # a stage that overshot is kept where it lands within the tolerance, since the next would only add latency to both
+  if {$delayed ne "" && $early ne $delayed && abs($gap) <= $crossing_tolerance} break
+  if {$early eq "axi_clk"} {
+    add_stage axi_clock_delay_$round $axi_roots
+  } else {
+    add_stage core_clock_delay_$round $core_roots
+  }
+  dict incr stages $early
+  set delayed $early
 }
-puts "axi_clk: $stages delay stages"
+set gap [expr {[crossing_latency axi_clk slow] - [crossing_latency core_clk slow]}]
+if {abs($gap) > $crossing_tolerance} { error [format "axi_clk is %+.3f ns off core_clk after %d stages" $gap $round] }
+puts "delay stages: axi_clk [dict get $stages axi_clk], core_clk [dict get $stages core_clk]"
+if {abs([lead] - $macro_lead) > $macro_lead_tolerance} { error [format "the macro branch leads by %.3f ns after balancing, not %.1f" [lead] $macro_lead] }
 foreach corner {slow fast} {
   puts [format "%s corner: flops %.3f ns, macros %.3f ns, crossing registers core_clk %.3f ns axi_clk %.3f ns" $corner \
     [flop_latency $corner] [macro_latency $corner] [crossing_latency core_clk $corner] [crossing_latency axi_clk $corner]]

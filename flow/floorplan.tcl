@@ -58,6 +58,7 @@ proc size_um {inst} {
 proc grid {value} { expr {round($value / 0.005) * 0.005} }
 
 # rows hang from the north edge with band A below the first, and the last row lies on the south edge
+# the rows between face away from each other and keep macro_row_gap apart
 set row_top $height
 foreach {row spec} $macro_rows {
   set insts [lmap wrapper [dict get $spec macros] { find_macro $wrapper }]
@@ -80,7 +81,7 @@ foreach {row spec} $macro_rows {
     set band_a [list [expr {$row_top - $row_height - $band_a_height}] [expr {$row_top - $row_height}]]
     set row_top [lindex $band_a 0]
   } else {
-    set row_top [expr {$row_top - $row_height}]
+    set row_top [expr {$row_top - $row_height - $macro_row_gap}]
   }
   if {$row_top < 0} { error "the macro rows do not fit a core $height um high" }
 }
@@ -126,6 +127,6 @@ foreach upper $macros {
     }
   }
 }
-cut_rows
+cut_rows -halo_width_x $row_halo
 
 save_stage floorplan

@@ -134,3 +134,39 @@ routed-picture: $(FLOW_DIR)/final/$(DESIGN).png
 clock-latency: $(CHECK_DIR)/clock_latency.txt
 gated-share: $(CHECK_DIR)/gated_share.txt
 backend: report-cts report-final gds routed-picture clock-latency gated-share
+
+# hand-off views of the routed block
+HANDOFF_DIR = build/handoff
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES = func bist shift
+HANDOFF_INPUTS = $(FLOW_DIR)/final/$(DESIGN).odb flow/handoff.tcl flow/settings.tcl
+MODEL_SDC = $(HANDOFF_DIR)/model_constraints/func.sdc
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(ROUTED_GDS)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).v: $(FLOW_DIR)/final/$(DESIGN).odb
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/final/$(DESIGN).v $@
+
+$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_INPUTS)
+	$(call run_layout,handoff/abstract,flow/handoff.tcl,VIEW=abstract HANDOFF_DIR=$(HANDOFF_DIR))
+
+# the timing models' constraints, without the neighbours' driving cells
+$(MODEL_SDC): $(wildcard constraints/*.sdc)
+	@mkdir -p $(dir $@)
+	for file in $^; do grep -v '^set_driving_cell' $$file > $(dir $@)$$(basename $$file); done
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_INPUTS) $(MODEL_SDC)
+	$(call run_layout,handoff/$*,flow/handoff.tcl,VIEW=$* HANDOFF_DIR=$(HANDOFF_DIR) MODEL_SDC=$(MODEL_SDC))
+
+$(HANDOFF_MODES:%=$(HANDOFF_DIR)/%.sdc): $(HANDOFF_DIR)/%.sdc: $(HANDOFF_INPUTS) $(wildcard constraints/*.sdc)
+	$(call run_layout,handoff/$*,flow/handoff.tcl,VIEW=$* HANDOFF_DIR=$(HANDOFF_DIR))
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
+  $(HANDOFF_MODES:%=$(HANDOFF_DIR)/%.sdc)
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)

@@ -14,7 +14,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
-add_pdn_connect -grid core -layers [list Metal1 $strap_layer]
+add_pdn_connect -grid core -layers [list Metal1 $strap_layer] -max_columns $strap_via_columns
 
 # east-west straps across the macros' Metal4 supply pins
 define_pdn_grid -name macros -macro -cells [join $macro_masters |] -voltage_domains CORE -grid_over_boundary

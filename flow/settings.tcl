@@ -47,12 +47,18 @@ set dont_use {
 }
 set clock_gate_cell sg13g2_slgcp_1
 
-# floorplan, sized from the netlist until the outline is frozen
-set core_size [expr {[info exists ::env(CORE_SIZE)] ? $::env(CORE_SIZE) : {}}]
+# floorplan, frozen at RTL freeze: (0.578 mm2 of cells after scan + 1.585 mm2 of macros) / 0.53 at 1.6:1
+# CORE_SIZE="" sizes it from the netlist again
+set core_size [expr {[info exists ::env(CORE_SIZE)] ? $::env(CORE_SIZE) : {2555.52 1598.94}}]
 set utilization 0.53
 set aspect_ratio 1.6
 set band_a_height 365.0
 set macro_channel 40.0
+# back-to-back macro rows stand apart, so that their edge shapes keep the spacing rules
+set macro_row_gap 2.0
+# rows stop short of a macro's sides, since a cell's NWell within 1.8 um of the macro's breaks NW.b1
+# only the x halo is given, because a y halo of 0 put the rails onto the macros' Metal1
+set row_halo 2.5
 set pin_margin 5.0
 set scan_twin {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
@@ -103,9 +109,14 @@ set async_inputs {core_rst_n axi_rst_n}
 # power grid
 set rail_width 0.44
 set strap_layer TopMetal1
-set strap_width 4.0
+# wide straps, since the drop grows along the 1.6 mm from the north taps
+# the offset keeps every strap 1.5 um clear of the macros' sides, where the macro grid's TopVia1 arrays
+# on its overhanging Metal5 met those of the rail stacks (42 TopVia1 markers at 10 um and offset 20)
+set strap_width 7.0
 set strap_pitch 75.6
-set strap_offset 20.0
+set strap_offset 23.0
+# the via stacks down to the rails stay about 4 um wide, so the straps take no more Metal2 and Metal4 tracks than before
+set strap_via_columns 8
 set macro_strap_layer Metal5
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0

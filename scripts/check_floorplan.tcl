@@ -113,6 +113,26 @@ foreach {row spec} $macro_rows {
   }
 }
 
+# macros of back-to-back rows keep their gap, and rows keep the halo beside each macro
+set close {}
+dict for {upper above} $macro {
+  dict for {lower below} $macro {
+    lassign $above ux0 uy0 ux1 uy1
+    lassign $below lx0 ly0 lx1 ly1
+    if {min($ux1, $lx1) > max($ux0, $lx0) && $uy0 >= $ly1 && $uy0 - $ly1 < $macro_row_gap - 0.001} { lappend close "$upper/$lower" }
+  }
+}
+result row-gap [expr {![llength $close]}] "[llength $close] macro pairs less than $macro_row_gap um apart [lrange $close 0 1]"
+set crowded {}
+foreach row [$block getRows] {
+  set row_box [box_um [$row getBBox]]
+  dict for {wrapper area} $macro {
+    lassign $area x0 y0 x1 y1
+    if {[overlap $row_box [list [expr {$x0 - $row_halo}] $y0 [expr {$x1 + $row_halo}] $y1]]} { lappend crowded "[$row getName] $wrapper" }
+  }
+}
+result row-halo [expr {![llength $crowded]}] "[llength $crowded] rows within $row_halo um of a macro's side [lrange $crowded 0 1]"
+
 # no cell on a macro or in a hard blockage
 set keep_out [concat $hard [dict values $macro]]
 set intruders {}

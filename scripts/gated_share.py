@@ -4,7 +4,7 @@ import re
 import sys
 from collections import Counter
 
-INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]+)?\s*\)")
 REGISTER = re.compile(r"^sg13g2_(s?df\w+|dl[lh]\w+)$")
 FEEDTHROUGH = {"X": "A", "Y": "A"}
