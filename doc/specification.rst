@@ -175,6 +175,6 @@ S      south edge, pins north, band B   metric2, metric3, run
 
 Band A takes the frame stream from the west and holds the sequencer, the active map, baseline, fit and emission. M1 and M2 start at the west edge and stop short of the east edge, and the junction joins the bands. The HMM sits in band B between the four metric macros. The pulse assembler and the queue sit in the junction beside the east pins. The AXI interface, registers and BIST sequencer sit at the south-west, where the S row leaves the edge free. The clock ports enter at the mouth of the channel between metric2 and metric3, and the trunk climbs that channel to the root near the centre.
 
-The macros take 1.585 mm2. At the planned 0.75 mm2 of cells after scan, 53% starting utilization gives a core of (0.75 + 1.585) / 0.53 = 4.41 mm2, which at 1.6:1 is 2.66 mm wide and 1.66 mm high. The widest row, N, needs 685 + 784 + 784 + 2 x 40 = 2,334 um. The outline is fixed at RTL freeze from the synthesized area.
+The macros take 1.585 mm2. The plan assumed 0.75 mm2 of cells after scan, which at 53% starting utilization would give a core of 4.41 mm2. At RTL freeze synthesis gave 0.578 mm2 of cells with the scan flops counted, so the core is (0.578 + 1.585) / 0.53 = 4.081 mm2, which at 1.6:1 and on the cell grid is 2,555.52 um wide and 1,598.94 um high. The die equals the core, since the block has no ring. The widest row, N, needs 685 + 784 + 784 + 2 x 40 = 2,334 um, which leaves 221 um for the junction's pins and cells at its east end. Band A is 365 um high, and the two middle rows stand 2 um apart.
 
 At ``K`` = 3 the seven two-port macros of band B do not fit two rows, so norm moves to the east end of N (2.79 mm with channels), run to the east end of M1, metric0 to metric2 fill M2 and metric3 to metric5 fill S. That needs a core at least 2.79 mm wide. At ``K`` = 1, metric2 and run share S.
