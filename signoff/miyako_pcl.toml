@@ -48,3 +48,8 @@ scheme = "other"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "in test mode the reset synchronizers are bypassed and the pins act directly"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch where a scan chain passes from the core clock to the bus clock"
