@@ -14,6 +14,13 @@ module pcl_reset_sync (
     second_stage <= first_stage;
   end
 
-  assign rst_out_n = bypass ? rst_in_n : second_stage;
+  // The bypass is a library mux, so that synthesis cannot merge it into the logic behind the
+  // reset net and test_mode keeps the raw pin away from every flop outside test mode.
+  sg13g2_mux2_1 u_bypass (
+    .X  (rst_out_n),
+    .A0 (second_stage),
+    .A1 (rst_in_n),
+    .S  (bypass)
+  );
 
 endmodule
