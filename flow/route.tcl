@@ -22,6 +22,10 @@ if {$pass eq "global"} {
 
   global_route -start_incremental
   repair_timing -setup
+
+  # the sign-off extraction reads slews up to a fifth above this estimate, and repair left a few
+  # nets within that fifth at a margin of 25%, so it keeps 40%
+  repair_design -case_ports -slew_margin 40 -cap_margin 40
   macro_hold_uncertainty 1
   repair_timing -hold -hold_margin $hold_margin
   macro_hold_uncertainty 0

@@ -84,20 +84,29 @@ foreach clock $scan_domains {
   }
 }
 
-# equal shares, one flop more in the first chains
+# A synchronizer's first stage must feed its second stage and nothing else, so it goes into
+# the chain right ahead of the flop that its output loads, and its scan output lands there too.
+# A flop that loads a constant 1 and feeds no flop's D pin stays where it is.
+foreach inst $order {
+  if {![first_stage $inst]} continue
+  set second ""
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [dict exists $domain [$iterm getInst]]} { set second [$iterm getInst] }
+  }
+  if {$second eq ""} continue
+  set order [lsearch -all -inline -not -exact $order $inst]
+  set order [linsert $order [lsearch -exact $order $second] $inst]
+}
+
+# equal shares, one flop more in the first chains; no chain ends on a first stage
 set chains {}
 set start 0
 for {set i 0} {$i < $scan_chains} {incr i} {
   set length [expr {[llength $order] / $scan_chains + ($i < [llength $order] % $scan_chains)}]
+  if {$i == $scan_chains - 1} { set length [expr {[llength $order] - $start}] }
   set chain [lrange $order $start [expr {$start + $length - 1}]]
-  set start [expr {$start + $length}]
-  set end [expr {[llength $chain] - 1}]
-  while {$end > 0 && [first_stage [lindex $chain $end]]} { incr end -1 }
-  if {$end < [llength $chain] - 1} {
-    set last [lindex $chain $end]
-    set chain [lreplace $chain $end $end]
-    lappend chain $last
-  }
+  if {$i < $scan_chains - 1 && [first_stage [lindex $chain end]]} { set chain [lrange $chain 0 end-1] }
+  set start [expr {$start + [llength $chain]}]
   lappend chains $chain
 }
 
