@@ -66,7 +66,8 @@
       "+test=backpressure",
       "+test=bist",
       "+test=numbers",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=ties"
     ]
   },
   "spec": "doc/specification.rst",

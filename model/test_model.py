@@ -5,6 +5,7 @@ import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+from gen_cases import ties_case
 from pcl_model import (WELLS, Call, Caller, Config, RunState, Trellis, amplitude, difference,
                        emission, frame_word, metric_words, next_baseline, partial_sum,
                        pulse_step, register_writes, split_frame_word)
@@ -43,6 +44,14 @@ def test_partial_sum_rounds_half_up():
 
 
 # emission and amplitude
+
+@pytest.mark.parametrize("coefficient, gain", [(64, 32), (32, 64)])
+@pytest.mark.parametrize("sign", [1, -1])
+def test_single_channel_route_scores_its_difference(coefficient, gain, sign):
+    for score in range(-2048, 2048):
+        fit = partial_sum(sign * score, 0, [sign * coefficient, 0]) + partial_sum(0, 0, [0, 0])
+        assert emission(fit, gain, 0) == score
+
 
 def test_emission_formula_and_clamp():
     assert emission(1000, 64, 16) == 1000 - 64
@@ -166,6 +175,14 @@ def test_hmm_state_layout_and_metric_packing():
         assert len(metric_words(trellis.initial_metrics())) == words
     packed = metric_words([0, 16383, 0x3FFF, 0, 0, 0, 0, 0, 5])
     assert packed == [0xFFFFC000, 0x3FF, 0, 5 << 16]
+
+
+def test_ties_case_draws_ties_in_every_step():
+    config, stream = ties_case(2, 16, steps=4)
+    caller = Caller(config)
+    caller.run_stream(stream)
+    assert caller.step == 3
+    assert caller.ties > 3 * 20 and caller.near_ties > 3 * 20
 
 
 # pulse assembler

@@ -10,6 +10,9 @@ module miyako_pcl_tb;
   localparam int LATENCY_LIMIT = 12;
   localparam int STOP_LIMIT = 12;
   localparam int QUEUE_HELD = 17;
+  // core cycles after a BIST start, well inside the port A and port B halves of a run
+  localparam int BIST_PORT_A_MIDDLE = 2500;
+  localparam int BIST_PORT_B_MIDDLE = 7700;
   localparam int TRANSFER_LIMIT = 4096;
   localparam int FAIL_LIMIT = 25;
   localparam real DRIVE_NS = 0.5;
@@ -52,6 +55,8 @@ module miyako_pcl_tb;
     32'd6, 32'd64, 32'd64, 32'd64, 32'd64, 32'd16, 32'd0, 32'd64, 32'd128, 32'h10101010};
   localparam logic [31:0] CONFIG_MASK [CONFIG_REGISTERS] = '{
     32'hf, 32'hfff, 32'hfff, 32'hfff, 32'hfff, 32'hfff, 32'hfff, 32'hfff, 32'hfff, 32'hffffffff};
+
+  localparam logic [3:0] SWEEP_STROBE [2] = '{4'b0101, 4'b1010};
 
   localparam int UNLISTED = 10;
   localparam logic [13:0] UNLISTED_ADDRESS [UNLISTED] = '{
@@ -206,6 +211,7 @@ module miyako_pcl_tb;
   int response_delay;
   longint axi_low_samples;
   longint core_low_axi_samples;
+  bit bist_failed_seen;
 
   // frame generator
   bit generator_on;
@@ -235,6 +241,11 @@ module miyako_pcl_tb;
 
   function automatic logic [31:0] identity_value();
     return {28'h50434c1, 4'(states_per_dye)};
+  endfunction
+
+  // base0, base1, run and the metric macros
+  function automatic logic [31:0] two_port_macros();
+    return 32'h43 | 32'(((64'd1 << (macros - 7)) - 1) << 7);
   endfunction
 
   function automatic logic [31:0] apply_strobe(logic [31:0] old_value, logic [31:0] new_value,
@@ -482,6 +493,9 @@ module miyako_pcl_tb;
         if (!test_mode && scan_out !== 8'h00) fail($sformatf("scan_out %h outside test_mode", scan_out));
         if (!bist_mode && (bist_done !== 1'b0 || bist_fail !== 1'b0))
           fail("bist_done or bist_fail high with bist_mode low");
+        if (bist_failed_seen && bist_done === 1'b1 && bist_fail !== 1'b1)
+          fail("bist_fail fell while bist_done stayed high");
+        bist_failed_seen = bist_done === 1'b1 && bist_fail === 1'b1;
         if (axi_low_samples >= 4 && outputs !== '0)
           fail($sformatf("outputs %b not low during AXI reset", outputs));
         if (axi_low_samples == 0) begin
@@ -1091,9 +1105,36 @@ module miyako_pcl_tb;
       write_expect(UNLISTED_ADDRESS[i], 32'hffffffff, 4'hf, SLVERR, "unlisted address");
     end
 
-    write_okay(REG_EMIT_BIAS, 32'h10101010);
-    write_okay(REG_PEN_SWITCH, 32'd128);
+    strobe_sweep();
+    for (int i = 0; i < CONFIG_REGISTERS; i++) write_okay(CONFIG_ADDRESS[i], CONFIG_RESET[i]);
+    for (int i = 0; i < 16; i++) write_okay(REG_ACTIVE0 + 14'(4 * i), 32'h0);
     check_reset_values("restored value");
+  endtask
+
+  // every byte lane of every writable register is left out of one write, whose
+  // data differs from the register in every byte
+  task automatic strobe_sweep();
+    logic [13:0] address;
+    logic [31:0] mask;
+    logic [31:0] value;
+    logic [31:0] data;
+    for (int i = 0; i < CONFIG_REGISTERS + 16; i++) begin
+      if (i < CONFIG_REGISTERS) begin
+        address = CONFIG_ADDRESS[i];
+        mask = CONFIG_MASK[i];
+      end else begin
+        address = REG_ACTIVE0 + 14'(4 * (i - CONFIG_REGISTERS));
+        mask = 32'hffffffff;
+      end
+      value = next_random() & mask;
+      write_okay(address, value);
+      for (int k = 0; k < 2; k++) begin
+        data = ~value;
+        write_expect(address, data, SWEEP_STROBE[k], OKAY, "strobe sweep");
+        value = apply_strobe(value, data, SWEEP_STROBE[k]) & mask;
+        check_register(address, value, $sformatf("strobes %b", SWEEP_STROBE[k]));
+      end
+    end
   endtask
 
   task automatic axi_traffic();
@@ -1196,6 +1237,57 @@ module miyako_pcl_tb;
     fork
       present_stream();
       axi_traffic();
+    join
+    drain_calls();
+    check_counters(call_count + int'(meta[5]), int'(meta[5]));
+    report_latency();
+  endtask
+
+  // reads spread over the stream, most from the phase-0 signatures, which the
+  // pipeline leaves free at inactive wells and in the phase-1 frames
+  task automatic window_reads();
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [13:0] address;
+    int reads;
+    int well;
+    int kind;
+    int draw;
+    bit high;
+
+    reads = 0;
+    while (!stream_done) begin
+      draw = int'(next_random() % 8);
+      kind = draw < 6 ? 1 : draw == 6 ? 0 : 2;
+      well = int'(next_random() % WELLS);
+      if (!window_known(kind, well)) begin
+        @(core_drive);
+        continue;
+      end
+      high = next_random() % 2 == 1;
+      if (kind == 0) begin
+        address = gain_address(well);
+        expected = gain_image[well];
+      end else begin
+        address = signature_address(kind - 1, well) + (high ? 14'd4 : 14'd0);
+        expected = high ? signature_image[kind - 1][well][63:32] : signature_image[kind - 1][well][31:0];
+      end
+      read_register(address, value);
+      reads++;
+      if (value !== expected) fail($sformatf("%h reads %h during the stream, written %h", address, value, expected));
+    end
+    $display("%0d window reads during the stream", reads);
+  endtask
+
+  task automatic run_ties();
+    load_case("ties");
+    reset_both();
+    check_identity();
+    perform_writes();
+    arm_calls(CALLS_EXACT);
+    fork
+      present_stream();
+      window_reads();
     join
     drain_calls();
     check_counters(call_count + int'(meta[5]), int'(meta[5]));
@@ -1738,6 +1830,35 @@ module miyako_pcl_tb;
     wait_bist(1'b0, "BIST after a core reset");
     check_register(REG_BIST_FAILS, 32'h0, "BIST_FAILS after a core reset");
 
+    // expected data inverted for the port B half alone, then none, then the port A half alone
+    write_okay(REG_CTRL, CTRL_BIST_START);
+    wait_core_edge(write_response_core_edge + longint'(BIST_PORT_B_MIDDLE));
+    write_okay(REG_CTRL, CTRL_BIST_INVERT);
+    wait_bist(1'b1, "BIST inverted on port B");
+    check_register(REG_BIST_FAILS, two_port_macros(), "BIST_FAILS with port B inverted");
+
+    write_okay(REG_CTRL, CTRL_BIST_START);
+    repeat (8) @(axi_sample);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0) fail("BIST results kept after BIST_START");
+    wait_bist(1'b0, "BIST started after a failing one");
+    check_register(REG_BIST_FAILS, 32'h0, "BIST_FAILS after a failing BIST");
+
+    write_okay(REG_CTRL, CTRL_BIST_INVERT | CTRL_BIST_START);
+    wait_core_edge(write_response_core_edge + longint'(BIST_PORT_A_MIDDLE));
+    write_okay(REG_CTRL, 32'h0);
+    wait_bist(1'b1, "BIST inverted on port A");
+    check_register(REG_BIST_FAILS, 32'((64'd1 << macros) - 1), "BIST_FAILS with port A inverted");
+
+    // the first core reset fell just after a bus edge, this one just after a core edge alone
+    fall_after_edge(0, 1'b0, 1'b1);
+    repeat (8) @(axi_sample);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0) fail("BIST results kept during a core reset");
+    axi_slot();
+    core_rst_n = 1'b1;
+    check_register(REG_CTRL, 32'h0, "CTRL after the second core reset");
+    wait_bist(1'b0, "BIST after the second core reset");
+    check_register(REG_BIST_FAILS, 32'h0, "BIST_FAILS after the second core reset");
+
     // bist_mode is static, so it only changes under reset
     core_rst_n = 1'b0;
     axi_rst_n = 1'b0;
@@ -1765,6 +1886,7 @@ module miyako_pcl_tb;
     core_low_samples = 0;
     axi_low_samples = 0;
     core_low_axi_samples = 0;
+    bist_failed_seen = 1'b0;
     write_busy = 1'b0;
     read_busy = 1'b0;
     response_delay = 0;
@@ -1807,6 +1929,7 @@ module miyako_pcl_tb;
       "partial": replay("partial");
       "numbers": replay("numbers");
       "gaps": replay("gaps");
+      "ties": run_ties();
       "idle": run_idle();
       "axi": run_axi();
       "resets": run_resets();
