@@ -83,3 +83,15 @@ min = 1.0
 [[goal]]
 figure = "bench_call_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: (0.578 mm2 of cells with scan + 1.585 mm2 of macros) / 0.53 at 1.6:1,
+# 2,555.52 x 1,598.94 um on the cell grid
+[[goal]]
+figure = "die_area_um2"
+max = 4087000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.58
+max = 1.62
