@@ -103,3 +103,27 @@ proc macro_hold_uncertainty {on} {
   }
   set_mode [lindex [dict keys $scenes] 0]
 }
+
+# scan_en and test_mode are constant in every mode, so the timer gives their trees no slew and repair would pass them by
+# their case values are lifted around the electrical repair and put back after it
+proc repair_electrical {slew_margin cap_margin} {
+  global scenes static_inputs
+  set holds {}
+  foreach mode [dict keys $scenes] {
+    set file [open constraints/$mode.sdc]
+    set text [read $file]
+    close $file
+    foreach port $static_inputs {
+      if {![regexp "set_case_analysis (\[01\]) \\\[get_ports $port\\\]" $text -> value]} { error "constraints/$mode.sdc holds $port at no value" }
+      dict set holds $mode $port $value
+    }
+    set_mode $mode
+    unset_case_analysis [get_ports $static_inputs]
+  }
+  repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+  dict for {mode ports} $holds {
+    set_mode $mode
+    dict for {port value} $ports { set_case_analysis $value [get_ports $port] }
+  }
+  set_mode [lindex [dict keys $scenes] 0]
+}

@@ -154,7 +154,7 @@ estimate_parasitics -placement
 file mkdir $flow_dir/cts
 timing_summary $flow_dir/cts/before_repair.txt
 
-repair_design -case_ports -slew_margin 20
+repair_electrical $electrical_slew_margin $electrical_cap_margin
 repair_timing -setup
 # only real misses here, since global route pads every end again once the wires are better known
 repair_timing -hold -hold_margin 0

@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 set ::clock_tree_built 1
-load_corners route func
+load_corners eco func
 set_propagated_clock [all_clocks]
 
 set final $flow_dir/final

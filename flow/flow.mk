@@ -72,7 +72,8 @@ endef
 $(eval $(call backend_stage,cts,placed,cts.tcl))
 $(eval $(call backend_stage,grt,cts,route.tcl,ROUTE_PASS=global))
 $(eval $(call backend_stage,route,grt,route.tcl,ROUTE_PASS=detailed))
-$(eval $(call backend_stage,final,route,final.tcl))
+$(eval $(call backend_stage,eco,route,eco.tcl))
+$(eval $(call backend_stage,final,eco,final.tcl))
 
 # timing at both corners in every mode, after the tree and after routing
 BACKEND_MODES = func bist shift

@@ -20,15 +20,16 @@ if {$pass eq "global"} {
   estimate_parasitics -global_routing
   timing_summary $flow_dir/grt/before_repair.txt
 
+  # the new nets of setup repair get their routes before the electrical repair looks at their load
   global_route -start_incremental
   repair_timing -setup
+  global_route -end_incremental
+  estimate_parasitics -global_routing
 
-  # the sign-off extraction reads slews up to a fifth above this estimate, and repair left a few
-  # nets within that fifth at a margin of 25%, so it keeps 40%
-  repair_design -case_ports -slew_margin 40 -cap_margin 40
-  macro_hold_uncertainty 1
-  repair_timing -hold -hold_margin $hold_margin
-  macro_hold_uncertainty 0
+  global_route -start_incremental
+  repair_electrical $electrical_slew_margin $electrical_cap_margin
+  # no hold repair here: the estimates of the long gated clock wires swing by tenths of a ns at the fast corner
+  # as their routes detour round congestion, so hold is mended on the routed wires in the ECO
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing

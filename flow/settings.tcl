@@ -47,6 +47,9 @@ set dont_use {
 }
 set clock_gate_cell sg13g2_slgcp_1
 
+# the delay cells fall under sg13g2_dl* with the latches, and only hold repair may take them
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
 # floorplan, frozen at RTL freeze: (0.578 mm2 of cells after scan + 1.585 mm2 of macros) / 0.53 at 1.6:1
 # CORE_SIZE="" sizes it from the netlist again
 set core_size [expr {[info exists ::env(CORE_SIZE)] ? $::env(CORE_SIZE) : {2555.52 1598.94}}]
@@ -142,7 +145,7 @@ set tie_high {sg13g2_tiehi L_HI}
 set tree_cluster_size 8
 set tree_max_skew 0.25
 set macro_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
-set macro_lead 0.9
+set macro_lead 1.4
 set macro_lead_tolerance 0.1
 set branch_head_cell sg13g2_buf_8
 set branch_delay_cell sg13g2_buf_2
@@ -150,9 +153,18 @@ set crossing_tolerance 0.1
 
 # global and detailed route
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set hold_margin 0.05
-set macro_hold_margin 0.1
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $platform/rcx_patterns.rules
+
+# electrical repair after the tree, at global route and on the routed database
+# the sign-off extraction reads capacitance at the slow corner 1.12 times the nominal rules, and slew grows with it
+set electrical_slew_margin 20
+set electrical_cap_margin 15
+set static_inputs {scan_en test_mode}
+
+# hold is mended on the routed wires only
+# sign-off reads the long wires of the gated clock trees up to 0.05 ns later than this extraction at the fast corner
+set hold_margin 0.08
+set macro_hold_margin 0.1
