@@ -36,9 +36,10 @@ test:
 	@scripts/run_tests.sh
 
 # the whole sign-off: every stage to GDS, the sign-off command and the project's own checks
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
 .PHONY: signoff
 signoff:
 	$(MAKE) backend
 	$(MAKE) -k checks; checks=$$?; \
-	  signoff run $(SIGNOFF_CONFIG) --out build/signoff/miyako_pcl; verdict=$$?; \
+	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/miyako_pcl; verdict=$$?; \
 	  exit $$(( checks || verdict ))

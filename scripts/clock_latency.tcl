@@ -19,8 +19,12 @@ set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
 }
+# the extraction reaches the timer only through a parasitics file
 if {$routed} {
   extract_parasitics -ext_model_file $rcx_rules
+  set spef [file rootname $report].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   source $rc_script
   estimate_parasitics -placement
@@ -56,8 +60,32 @@ foreach inst [$block getInsts] {
   }
 }
 
+# clock gates between the clock port and a sink
+proc gate_levels {pin} {
+  global clock_gate_cell
+  set name [get_full_name $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  set levels 0
+  for {set step 0} {$step < 100} {incr step} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+    if {$driver eq ""} { return $levels }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+      incr levels
+      set iterm [$inst findITerm CLK]
+    } else {
+      set inputs [lmap candidate [$inst getITerms] { expr {[$candidate isInputSignal] ? $candidate : [continue]} }]
+      if {[llength $inputs] != 1} { error "$name: clock path passes [$inst getName] ([[$inst getMaster] getName]) with [llength $inputs] inputs" }
+      set iterm [lindex $inputs 0]
+    }
+  }
+  error "$name: no clock port within 100 cells"
+}
+
 set file [open $report w]
-puts $file "kind\tpin\tlatency_ns"
+puts $file "kind\tpin\tgates\tlatency_ns"
+set level_worst {}
 set worst {flop 0.0 macro 0.0}
 set count {flop 0 macro 0}
 set over {flop 0 macro 0}
@@ -67,10 +95,12 @@ foreach {kind name} $sinks {
   set time [expr {[llength $pin] ? [latency $pin] : ""}]
   if {$time eq ""} {
     lappend missing $name
-    puts $file "$kind\t$name\tnone"
+    puts $file "$kind\t$name\t-\tnone"
     continue
   }
-  puts $file [format "%s\t%s\t%.4f" $kind $name $time]
+  set levels [gate_levels $pin]
+  puts $file [format "%s\t%s\t%d\t%.4f" $kind $name $levels $time]
+  dict lappend level_worst $levels $time
   dict incr count $kind
   if {$time > [dict get $worst $kind]} { dict set worst $kind $time }
   if {$time > $limit} { dict incr over $kind }
@@ -90,6 +120,10 @@ proc result {ok text} {
 foreach kind {flop macro} {
   result [expr {[dict get $count $kind] > 0 && [dict get $over $kind] == 0}] \
     [format "%-5s %5d clock pins, worst %.3f ns, %d over %.2f ns" $kind [dict get $count $kind] [dict get $worst $kind] [dict get $over $kind] $limit]
+}
+foreach levels [lsort -integer [dict keys $level_worst]] {
+  set times [dict get $level_worst $levels]
+  puts [format "     %d clock gates: %5d sinks, %.3f to %.3f ns" $levels [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 result [expr {[dict get $count macro] == $expected_macro_pins}] "macro clock pins timed: [dict get $count macro] of $expected_macro_pins"
 result [expr {![llength $missing]}] "[llength $missing] sinks with no clock arrival [lrange $missing 0 4]"
