@@ -7,6 +7,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 # reference model and generated cases

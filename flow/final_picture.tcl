@@ -5,4 +5,4 @@ read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
 read_def $flow_dir/final/$design.def
-save_image -width 1000 $flow_dir/final/$design.png
+save_image -width 640 $flow_dir/final/$design.png

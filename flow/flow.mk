@@ -46,7 +46,9 @@ check-floorplan-fails: $(PLACED_DEF)
 	@grep "FAIL orientation *u_mem_base0" $(FLOW_DIR)/cases/flipped_macro.log
 
 .PHONY: layout placed-def report-place picture check-floorplan check-floorplan-fails
+# the stage writes the DEF beside its database, and the recipe makes make look at its date again
 $(PLACED_DEF): $(FLOW_DIR)/placed/$(DESIGN).odb
+	@test -s $@
 placed-def: $(PLACED_DEF)
 report-place: $(PLACE_MODES:%=$(FLOW_DIR)/report_place/%.summary.txt)
 picture: $(FLOW_DIR)/placed/$(DESIGN).png
@@ -91,6 +93,7 @@ report-final: $(BACKEND_MODES:%=$(FLOW_DIR)/report_final/%.summary.txt)
 # the routed layout streamed with the kit's and the macros' GDS
 ROUTED_GDS = $(FLOW_DIR)/final/$(DESIGN).gds
 $(ROUTED_DEF): $(FLOW_DIR)/final/$(DESIGN).odb
+	@test -s $@
 $(ROUTED_GDS): $(ROUTED_DEF) flow/gds.py flow/settings.tcl
 	$(call timed,gds,FLOW_DIR=$(FLOW_DIR) $(PIN) $(PYTHON_EXE) flow/gds.py $(ROUTED_DEF) $@,$(FLOW_DIR)/final/gds.log)
 
@@ -135,39 +138,3 @@ routed-picture: $(FLOW_DIR)/final/$(DESIGN).png
 clock-latency: $(CHECK_DIR)/clock_latency.txt
 gated-share: $(CHECK_DIR)/gated_share.txt
 backend: report-cts report-final gds routed-picture clock-latency gated-share
-
-# hand-off views of the routed block
-HANDOFF_DIR = build/handoff
-HANDOFF_CORNERS = slow typical fast
-HANDOFF_MODES = func bist shift
-HANDOFF_INPUTS = $(FLOW_DIR)/final/$(DESIGN).odb flow/handoff.tcl flow/settings.tcl
-MODEL_SDC = $(HANDOFF_DIR)/model_constraints/func.sdc
-
-$(HANDOFF_DIR)/$(DESIGN).gds: $(ROUTED_GDS)
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
-
-$(HANDOFF_DIR)/$(DESIGN).v: $(FLOW_DIR)/final/$(DESIGN).odb
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/final/$(DESIGN).v $@
-
-$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_INPUTS)
-	$(call run_layout,handoff/abstract,flow/handoff.tcl,VIEW=abstract HANDOFF_DIR=$(HANDOFF_DIR))
-
-# the timing models' constraints, without the neighbours' driving cells
-$(MODEL_SDC): $(wildcard constraints/*.sdc)
-	@mkdir -p $(dir $@)
-	for file in $^; do grep -v '^set_driving_cell' $$file > $(dir $@)$$(basename $$file); done
-
-$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_INPUTS) $(MODEL_SDC)
-	$(call run_layout,handoff/$*,flow/handoff.tcl,VIEW=$* HANDOFF_DIR=$(HANDOFF_DIR) MODEL_SDC=$(MODEL_SDC))
-
-$(HANDOFF_MODES:%=$(HANDOFF_DIR)/%.sdc): $(HANDOFF_DIR)/%.sdc: $(HANDOFF_INPUTS) $(wildcard constraints/*.sdc)
-	$(call run_layout,handoff/$*,flow/handoff.tcl,VIEW=$* HANDOFF_DIR=$(HANDOFF_DIR))
-
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
-  $(HANDOFF_MODES:%=$(HANDOFF_DIR)/%.sdc)
-
-.PHONY: handoff
-handoff: $(HANDOFF_VIEWS)

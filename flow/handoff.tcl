@@ -1,34 +1,57 @@
+# hand-off views of the routed block, one view a session: VIEW=netlist, spef, func|bist|shift (SDC), slow|typical|fast (Liberty)
+# the LEF abstract is flow/abstract_lef.tcl's
 source flow/common.tcl
 set handoff $::env(HANDOFF_DIR)
 set view $::env(VIEW)
 file mkdir $handoff
 read_db $flow_dir/final/$design.odb
 
-# abstract of the routed block
-if {$view eq "abstract"} {
-  write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
+# netlist with the supply connections, for LVS at the chip; the plain netlist is the flow's own
+if {$view eq "netlist"} {
+  write_verilog -include_pwr_gnd $handoff/${design}_pg.v.tmp
+  file rename -force $handoff/${design}_pg.v.tmp $handoff/${design}_pg.v
   exit
 }
 
-# one corner a session, since with several corners loaded a model takes the slow clock-to-output at the fast corner
-set corner [expr {$view in {slow typical fast} ? $view : "slow"}]
-foreach lib [corner_libs $corner] { read_liberty $lib }
+# parasitics: the rules hold one process corner, so one file serves the slow, typical and fast views
+if {$view eq "spef"} {
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $handoff/$design.spef.tmp
+  file rename -force $handoff/$design.spef.tmp $handoff/$design.spef
+  exit
+}
 set ::clock_tree_built 1
-source $rc_script
-extract_parasitics -ext_model_file $rcx_rules
 
-# mode constraints with the port budgets resolved against this layout, from the slow corner
+# mode constraints with the port budgets resolved against this layout, at the two corners of the flow's reports,
+# so that each budget counts from the same register as in report_final
 if {$view in {func bist shift}} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+  }
+  read_spef $handoff/$design.spef
+  set_mode $view
   read_constraints $view
   set_propagated_clock [all_clocks]
-  write_sdc $handoff/$view.sdc
+  write_sdc $handoff/$view.sdc.tmp
+  file rename -force $handoff/$view.sdc.tmp $handoff/$view.sdc
   exit
 }
 
-# the rules hold one process corner, so the three files carry the same parasitics
-write_spef $handoff/${design}_$corner.spef
-
+# timing model of one corner; one corner a session, since with several corners loaded a model takes the slow
+# clock-to-output at the fast corner
+if {$view ni {slow typical fast}} { error "VIEW=$view: no such view" }
+foreach lib [corner_libs $view] { read_liberty $lib }
+read_spef $handoff/$design.spef
 # the model's input arcs start at the port, so the neighbours' driving cells stay out
-read_sdc $::env(MODEL_SDC)
+set sdc $::env(MODEL_SDC)
+utl::redirectStringBegin
+set failed [catch { read_sdc $sdc } message]
+set text [utl::redirectStringEnd]
+puts -nonewline $text
+if {$failed} { error "$sdc: $message" }
+set unmatched [regexp -all -inline -line {^.*STA-\d+\].* not found.*$} $text]
+if {[llength $unmatched]} { error "$sdc names objects that do not exist:\n[join $unmatched \n]" }
 set_propagated_clock [all_clocks]
-write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
+write_timing_model -library_name ${design}_$view -cell_name $design $handoff/${design}_$view.lib.tmp
+file rename -force $handoff/${design}_$view.lib.tmp $handoff/${design}_$view.lib

@@ -1,0 +1,142 @@
+# hand-off views of the routed block, each read back; the top Makefile includes this after flow/flow.mk
+# make handoff builds them into HANDOFF_DIR and fails if a view is missing or a read-back check fails
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES = func bist shift
+# the models are held to the flat block within this many ns
+HANDOFF_MODEL_TOLERANCE ?= 0.05
+# layout that reaches this many um out of the die is let pass, named in a WAIVED line; 0 lets none pass
+HANDOFF_GDS_OVERHANG ?= 0
+HANDOFF_OPENROAD = openroad -exit -no_init -no_splash
+FINAL_ODB = $(FLOW_DIR)/final/$(DESIGN).odb
+MODEL_SDC = $(HANDOFF_DIR)/model_constraints/func.sdc
+
+# content stamps: the views written from the routed database are redone when the final stage's inputs or the
+# view's script change, as the layout stages are
+$(HANDOFF_DIR)/stamps/views.sha: $(FLOW_DIR)/final/inputs.sha FORCE
+	$(call content_stamp,$@,$(LAYOUT_VERSION),$(FLOW_DIR)/final/inputs.sha flow/handoff.tcl flow/common.tcl flow/settings.tcl)
+$(HANDOFF_DIR)/stamps/abstract.sha: $(FLOW_DIR)/final/inputs.sha FORCE
+	$(call content_stamp,$@,$(LAYOUT_VERSION),$(FLOW_DIR)/final/inputs.sha flow/abstract_lef.tcl flow/common.tcl flow/settings.tcl)
+
+# 1. the merged layout, SRAMs' own layouts in it
+$(HANDOFF_DIR)/$(DESIGN).gds: $(ROUTED_GDS) $(FINAL_ODB)
+	@mkdir -p $(@D)
+	cp $(ROUTED_GDS) $@.tmp && mv $@.tmp $@
+
+# 2. the final routed netlist, and a copy with the supply connections for LVS at the chip
+$(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_DIR)/stamps/views.sha | $(FINAL_ODB)
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/final/$(DESIGN).v $@.tmp && mv $@.tmp $@
+
+$(HANDOFF_DIR)/$(DESIGN)_pg.v: $(HANDOFF_DIR)/stamps/views.sha | $(FINAL_ODB)
+	$(call run_layout,handoff/netlist,flow/handoff.tcl,VIEW=netlist HANDOFF_DIR=$(HANDOFF_DIR))
+
+# 3. parasitics, one file for all corners since the extraction rules hold one process corner
+$(HANDOFF_DIR)/$(DESIGN).spef: $(HANDOFF_DIR)/stamps/views.sha | $(FINAL_ODB)
+	$(call run_layout,handoff/spef,flow/handoff.tcl,VIEW=spef HANDOFF_DIR=$(HANDOFF_DIR))
+
+# 4. mode constraints, port budgets resolved against this layout and its parasitics, clocks propagated
+$(HANDOFF_MODES:%=$(HANDOFF_DIR)/%.sdc): $(HANDOFF_DIR)/%.sdc: $(HANDOFF_DIR)/$(DESIGN).spef $(wildcard constraints/*.sdc)
+	$(call run_layout,handoff/$*,flow/handoff.tcl,VIEW=$* HANDOFF_DIR=$(HANDOFF_DIR))
+
+# 5. LEF abstract by the project's own script
+$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_DIR)/stamps/abstract.sha | $(FINAL_ODB)
+	$(call run_layout,handoff/abstract,flow/abstract_lef.tcl,HANDOFF_DIR=$(HANDOFF_DIR))
+
+# 6. timing models of the func mode, one corner a session, from constraints without the neighbours' driving cells
+$(MODEL_SDC): $(wildcard constraints/*.sdc)
+	@mkdir -p $(dir $@)
+	for file in $^; do grep -v '^set_driving_cell' $$file > $(dir $@)$$(basename $$file); done
+
+$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib): $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN).spef $(MODEL_SDC)
+	$(call run_layout,handoff/$*,flow/handoff.tcl,VIEW=$* HANDOFF_DIR=$(HANDOFF_DIR) MODEL_SDC=$(MODEL_SDC))
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v _pg.v .spef .lef) \
+  $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib) $(HANDOFF_MODES:%=$(HANDOFF_DIR)/%.sdc)
+
+# read-back checks; each writes its report only when it passes
+HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/checks
+# $(call handoff_check,REPORT,COMMAND): runs the check into REPORT.log, shows its FAIL lines if it fails
+define handoff_check
+	@mkdir -p $(dir $(1))
+	$(2) > $(1).log 2>&1 || { grep -E '^(FAIL|Error)' $(1).log || tail -20 $(1).log; exit 1; }
+	@mv $(1).log $(1)
+	@grep -E '^(pass|WAIVED)' $(1) || true
+endef
+
+$(HANDOFF_CHECK_DIR)/gds.txt: $(HANDOFF_DIR)/$(DESIGN).gds $(ROUTED_DEF) flow/handoff_check_gds.py flow/settings.tcl
+	$(call handoff_check,$@,$(PYTHON_EXE) flow/handoff_check_gds.py $< $(ROUTED_DEF) $(HANDOFF_GDS_OVERHANG))
+
+# the two netlists hold the same instances, and the second connects the supplies
+$(HANDOFF_CHECK_DIR)/netlist.txt: $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v
+	@mkdir -p $(@D)
+	@plain=$$(grep -c '^ [A-Za-z_][A-Za-z0-9_]* [^ ].* (' $(HANDOFF_DIR)/$(DESIGN).v); power=$$(grep -c '^ [A-Za-z_][A-Za-z0-9_]* [^ ].* (' $(HANDOFF_DIR)/$(DESIGN)_pg.v); \
+	  supplies=$$(grep -c -E '^ *inout (VDD|VSS);' $(HANDOFF_DIR)/$(DESIGN)_pg.v); \
+	  if [ "$$plain" -ne "$$power" ] || [ "$$supplies" -ne 2 ] || [ "$$plain" -eq 0 ]; then \
+	    echo "FAIL $$plain instances in $(DESIGN).v, $$power in $(DESIGN)_pg.v, $$supplies supply ports"; exit 1; fi; \
+	  echo "pass netlists: $$plain instances in both, VDD and VSS ports in $(DESIGN)_pg.v" | tee $@
+
+$(HANDOFF_MODES:%=$(HANDOFF_CHECK_DIR)/sdc_%.txt): $(HANDOFF_CHECK_DIR)/sdc_%.txt: $(HANDOFF_DIR)/%.sdc $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef flow/handoff_check_sdc.tcl
+	$(call handoff_check,$@,NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SPEF=$(HANDOFF_DIR)/$(DESIGN).spef SDC=$< $(HANDOFF_OPENROAD) flow/handoff_check_sdc.tcl)
+
+$(HANDOFF_CHECK_DIR)/lef.txt: $(HANDOFF_DIR)/$(DESIGN).lef $(ROUTED_DEF) $(HANDOFF_DIR)/$(DESIGN).v flow/handoff_check_lef.tcl flow/settings.tcl
+	$(call handoff_check,$@,LEF=$< DEF=$(ROUTED_DEF) NETLIST=$(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_OPENROAD) flow/handoff_check_lef.tcl)
+
+# the models under an empty top against the flat block, both with the hand-off func.sdc counted from the clock ports
+HANDOFF_MODEL_DIR = $(HANDOFF_DIR)/model_check
+$(HANDOFF_MODEL_DIR)/func_ports.sdc: $(HANDOFF_DIR)/func.sdc
+	@mkdir -p $(@D)
+	sed -e '/^set_driving_cell/d' -e '/^current_design/d' -e 's/ -reference_pin \[get_pins {[^}]*}\]//' $< > $@.tmp
+	@if grep -q reference_pin $@.tmp; then echo "FAIL $@ still has a reference pin"; exit 1; fi
+	@mv $@.tmp $@
+
+$(HANDOFF_MODEL_DIR)/flat_%.tsv: $(HANDOFF_MODEL_DIR)/func_ports.sdc $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef flow/handoff_check_model.tcl
+	$(call handoff_check,$@.run,SIDE=flat CORNER=$* SDC=$< REF_SDC=$(HANDOFF_DIR)/func.sdc NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SPEF=$(HANDOFF_DIR)/$(DESIGN).spef OUT=$@ $(HANDOFF_OPENROAD) flow/handoff_check_model.tcl)
+
+$(HANDOFF_MODEL_DIR)/model_%.tsv: $(HANDOFF_MODEL_DIR)/func_ports.sdc $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v flow/handoff_check_model.tcl
+	$(call handoff_check,$@.run,SIDE=model CORNER=$* SDC=$< LIB=$(HANDOFF_DIR)/$(DESIGN)_$*.lib LEF=$(HANDOFF_DIR)/$(DESIGN).lef NETLIST=$(HANDOFF_DIR)/$(DESIGN).v TOP=$(HANDOFF_MODEL_DIR)/top_$*.v OUT=$@ $(HANDOFF_OPENROAD) flow/handoff_check_model.tcl)
+
+$(HANDOFF_DIR)/model_vs_flat.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODEL_DIR)/flat_$(corner).tsv $(HANDOFF_MODEL_DIR)/model_$(corner).tsv) flow/handoff_compare.tcl
+	@tclsh flow/handoff_compare.tcl $(HANDOFF_MODEL_DIR) $@.tmp $(HANDOFF_MODEL_TOLERANCE) $(HANDOFF_CORNERS) > /dev/null || { grep FAIL $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@echo "pass models: $(HANDOFF_CORNERS) within $(HANDOFF_MODEL_TOLERANCE) ns of the flat block, table in $@"
+
+HANDOFF_CHECKS = $(HANDOFF_CHECK_DIR)/gds.txt $(HANDOFF_CHECK_DIR)/netlist.txt $(HANDOFF_MODES:%=$(HANDOFF_CHECK_DIR)/sdc_%.txt) $(HANDOFF_CHECK_DIR)/lef.txt $(HANDOFF_DIR)/model_vs_flat.txt
+
+# each check must refuse a damaged view: an SDC with a wrong port name, a LEF with a wrong size, a pin on the
+# wrong layer, a missing supply tap and a TopMetal2 obstruction, and a fast model compared with the slow block
+HANDOFF_CASE_DIR = $(HANDOFF_CHECK_DIR)/cases
+$(HANDOFF_CASE_DIR)/refused.txt: $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_CHECKS) flow/handoff_damage.tcl
+	@mkdir -p $(@D)
+	tclsh flow/handoff_damage.tcl sdc $(HANDOFF_DIR)/func.sdc $(HANDOFF_CASE_DIR)/wrong_name.sdc
+	@if NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SPEF=$(HANDOFF_DIR)/$(DESIGN).spef SDC=$(HANDOFF_CASE_DIR)/wrong_name.sdc $(HANDOFF_OPENROAD) flow/handoff_check_sdc.tcl > $(HANDOFF_CASE_DIR)/wrong_name.log 2>&1; then \
+	  echo "handoff_check_sdc passed an SDC with a wrong port name"; exit 1; fi
+	@grep "^FAIL sdc .*frame_vaild" $(HANDOFF_CASE_DIR)/wrong_name.log > $@.tmp
+	tclsh flow/handoff_damage.tcl lef $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_CASE_DIR)/damaged.lef
+	@if LEF=$(HANDOFF_CASE_DIR)/damaged.lef DEF=$(ROUTED_DEF) NETLIST=$(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_OPENROAD) flow/handoff_check_lef.tcl > $(HANDOFF_CASE_DIR)/damaged.log 2>&1; then \
+	  echo "handoff_check_lef passed a damaged LEF"; exit 1; fi
+	@for fault in '^FAIL size ' '^FAIL pin frame_valid on TopMetal1, the west side' '^FAIL pin VDD has 4 ports' '^FAIL 1 obstructions on TopMetal2'; do \
+	  grep -e "$$fault" $(HANDOFF_CASE_DIR)/damaged.log >> $@.tmp || { echo "handoff_check_lef missed: $$fault"; exit 1; }; done
+	@mkdir -p $(HANDOFF_CASE_DIR)/swapped && cp $(HANDOFF_MODEL_DIR)/flat_slow.tsv $(HANDOFF_CASE_DIR)/swapped/flat_fast.tsv && cp $(HANDOFF_MODEL_DIR)/model_fast.tsv $(HANDOFF_CASE_DIR)/swapped/model_fast.tsv
+	@if tclsh flow/handoff_compare.tcl $(HANDOFF_CASE_DIR)/swapped $(HANDOFF_CASE_DIR)/swapped/table.txt $(HANDOFF_MODEL_TOLERANCE) fast > /dev/null; then \
+	  echo "handoff_compare passed the fast model against the slow block"; exit 1; fi
+	@grep -m1 "^FAIL fast" $(HANDOFF_CASE_DIR)/swapped/table.txt >> $@.tmp
+	@mv $@.tmp $@
+	@echo "pass refusals:"; sed 's/^/  /' $@
+
+# what was handed off, with each file's sum
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_CASE_DIR)/refused.txt
+	@for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "FAIL view $$view is missing or empty"; exit 1; }; done
+	@{ echo "hand-off of $(DESIGN) from $(FINAL_ODB) ($$(git log -1 --format=%h)$$(git diff --quiet HEAD -- flow constraints || echo ', flow or constraints changed since'))"; \
+	  echo "final stage stamp $$(cut -c1-16 $(FLOW_DIR)/final/inputs.sha)"; \
+	  echo "$(DESIGN).spef serves every corner: the extraction rules hold one process corner"; \
+	  echo "the Liberty models cover the func mode at $(HANDOFF_CORNERS); bist and shift have their SDC only"; \
+	  echo; cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@.tmp
+	@mv $@.tmp $@
+	@echo "hand-off views and checks in $(HANDOFF_DIR):"; tail -n +6 $@ | awk '{print "  " $$2}'
+
+.PHONY: handoff handoff-views handoff-checks handoff-checks-fail
+handoff-views: $(HANDOFF_VIEWS)
+handoff-checks: $(HANDOFF_CHECKS)
+handoff-checks-fail: $(HANDOFF_CASE_DIR)/refused.txt
+handoff: $(HANDOFF_DIR)/manifest.txt

@@ -1,0 +1,35 @@
+# Damaged copies of hand-off views, which the read-back checks must refuse (tclsh).
+# usage: tclsh flow/handoff_damage.tcl sdc GOOD BAD    a port renamed: frame_valid becomes frame_vaild
+#        tclsh flow/handoff_damage.tcl lef GOOD BAD    size off by 1 um, frame_valid moved to TopMetal1, one VDD tap
+#                                                      dropped, and an obstruction on TopMetal2
+lassign $argv kind good bad
+set file [open $good]
+set text [read $file]
+close $file
+proc must {count what} { if {!$count} { error "$what: nothing to damage" } }
+
+switch $kind {
+  sdc {
+    must [regsub -all {get_ports \{frame_valid\}} $text {get_ports {frame_vaild}} text] "frame_valid in $good"
+  }
+  lef {
+    must [regexp {\n  SIZE ([0-9.]+) BY} $text -> width] "SIZE in $good"
+    must [regsub {\n  SIZE [0-9.]+ BY} $text "\n  SIZE [expr {$width + 1}] BY" text] "SIZE in $good"
+    set start [string first "\n  PIN frame_valid\n" $text]
+    set end [string first "\n  END frame_valid\n" $text]
+    must [expr {$start >= 0 && $end > $start}] "PIN frame_valid in $good"
+    set pin [string range $text $start $end]
+    must [regsub -all {LAYER \S+ ;} $pin {LAYER TopMetal1 ;} pin] "frame_valid's layer"
+    set text [string replace $text $start $end $pin]
+    set start [string first "\n  PIN VDD\n" $text]
+    set port [string first "\n    PORT\n" $text $start]
+    set port_end [string first "\n    END\n" $text $port]
+    must [expr {$start >= 0 && $port > $start && $port_end > $port}] "a VDD port in $good"
+    set text [string replace $text $port [expr {$port_end + 7}] ""]
+    must [regsub {\n  OBS\n} $text "\n  OBS\n    LAYER TopMetal2 ;\n      RECT 0 0 10 10 ;\n" text] "OBS in $good"
+  }
+  default { error "no damage for $kind" }
+}
+set file [open $bad w]
+puts -nonewline $file $text
+close $file
