@@ -106,7 +106,7 @@ HANDOFF_CHECKS = $(HANDOFF_CHECK_DIR)/gds.txt $(HANDOFF_CHECK_DIR)/netlist.txt $
 # each check must refuse a damaged view: an SDC with a wrong port name, a LEF with a wrong size, a pin on the
 # wrong layer, a missing supply tap and a TopMetal2 obstruction, and a fast model compared with the slow block
 HANDOFF_CASE_DIR = $(HANDOFF_CHECK_DIR)/cases
-$(HANDOFF_CASE_DIR)/refused.txt: $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_CHECKS) flow/handoff_damage.tcl
+$(HANDOFF_CASE_DIR)/refused.txt: $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/$(DESIGN).lef $(filter-out $(HANDOFF_CHECK_DIR)/gds.txt,$(HANDOFF_CHECKS)) flow/handoff_damage.tcl
 	@mkdir -p $(@D)
 	tclsh flow/handoff_damage.tcl sdc $(HANDOFF_DIR)/func.sdc $(HANDOFF_CASE_DIR)/wrong_name.sdc
 	@if NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SPEF=$(HANDOFF_DIR)/$(DESIGN).spef SDC=$(HANDOFF_CASE_DIR)/wrong_name.sdc $(HANDOFF_OPENROAD) flow/handoff_check_sdc.tcl > $(HANDOFF_CASE_DIR)/wrong_name.log 2>&1; then \

@@ -1,12 +1,29 @@
 Runs
 ====
 
-Each row is one run of the flow. Slack is at the slow corner for setup and the fast corner for hold, in the functional mode, in ns. Area is the standard-cell area over a core of 2,561.76 x 1,602.72 um (4.106 mm2). The records named in the first column give the cause and the fix.
+Each row is one run of the flow or of the whole sign-off. Slack is at the slow corner for setup and the fast corner for hold, in the functional mode, in ns. Flow rows give the flow's own timing after its last extraction, and sign-off rows the sign-off command's. Area is the standard-cell area without fill. The core was 2,561.76 x 1,602.72 um (4.106 mm2) up to the RTL freeze, and 2,555.52 x 1,598.94 um (4.086 mm2) from then on. The records named in the first column give the cause and the fix.
 
-======================== ======== ============== ======== ======== ======== ========= ===== ===================
-record                   commit   stage reached  WNS      TNS      hold     overflow  DRC   cell area (mm2)
-======================== ======== ============== ======== ======== ======== ========= ===== ===================
-01_states_per_dye        cb5eee2  synthesis      n/a      n/a      n/a      n/a       n/a   0.495 (K = 2)
-02_first_placement       cb5eee2  placement      -0.694   -1.404   n/a      n/a       n/a   0.495 before repair
-03_first_route           cb5eee2  detailed route +0.397   0        +0.069   0         5     not recorded
-======================== ======== ============== ======== ======== ======== ========= ===== ===================
+======================== ======== ================ ======== ======== ======== ========= ===== ===================
+record                   commit   stage reached    WNS      TNS      hold     overflow  DRC   cell area (mm2)
+======================== ======== ================ ======== ======== ======== ========= ===== ===================
+01_states_per_dye        cb5eee2  synthesis        n/a      n/a      n/a      n/a       n/a   0.495 (K = 2)
+02_first_placement       cb5eee2  placement        -0.694   -1.404   n/a      n/a       n/a   0.495 before repair
+03_first_route           cb5eee2  detailed route   +0.397   0        +0.069   0         5     not recorded
+04_rtl_freeze            dadc640  detailed route   +0.745   0        +0.045   n/r       n/r   not recorded
+04_rtl_freeze            303e8e7  detailed route   +0.698   0        +0.044   n/r       n/r   not recorded
+04_rtl_freeze            303e8e7  detailed route   +0.779   0        +0.038   n/r       n/r   not recorded
+04_rtl_freeze            303e8e7  detailed route   +0.581   0        +0.037   n/r       n/r   not recorded
+whole sign-off           d34f7a0  sign-off         +0.375   0        +0.028   0         0     not recorded
+05_closure               1a40682  detailed route   +0.828   0        +0.041   0         0     0.658
+whole sign-off           1a40682  sign-off         passed   0        passed   0         0     0.658
+05_closure               491e5f3  detailed route   +0.789   0        +0.035   0         0     n/r
+05_closure               491e5f3  detailed route   +0.716   0        +0.049   0         0     n/r
+05_closure               491e5f3  detailed route   +0.775   0        +0.050   0         0     n/r
+05_closure               491e5f3  detailed route   +0.837   0        +0.072   0         0     n/r
+05_closure               205f167  detailed route   +0.618   0        +0.072   0         0     0.647
+whole sign-off           205f167  sign-off         +0.536   0        +0.047   0         0     0.647
+======================== ======== ================ ======== ======== ======== ========= ===== ===================
+
+Overflow counts the global-route edges left short of tracks, and n/r marks a figure that was not recorded. The four rows of 04_rtl_freeze are the runs of its table, in order. The last three were made in the working tree on the way to commit 303e8e7, which holds the last of them. The four rows of 05_closure on commit 491e5f3 are its trials (lead 1.3 ns, lead 1.4 ns, delay cells, and hold in the ECO at a placement density of 0.62), made in the working tree on the way to that commit. The whole sign-off run on commit d34f7a0 failed structure, crossings, electrical and record, and its reports were not kept. The whole run on commit 1a40682 left electrical and record open, and its slack figures were not kept beyond the pass of all 63 items.
+
+The flow holds one working gate of its own, which is not a target of the specification: the setup slack of the placed design at the slow corner, with ideal clocks, must be at least -0.435 ns (5% of the period), since the clock tree and repair were seen to recover about that much. The placement of commit 205f167 reached +0.480 ns (``make report-place``).
