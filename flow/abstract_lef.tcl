@@ -1,6 +1,3 @@
-# LEF abstract of the routed block, written from the database by query (not by write_abstract_lef):
-# the die as outline, every pin with its own shapes, and obstructions over every layer that the block uses,
-# cut around each pin so that the chip reaches it on its own layer from outside the block
 source flow/common.tcl
 set handoff $::env(HANDOFF_DIR)
 set out [expr {[info exists ::env(LEF_OUT)] ? $::env(LEF_OUT) : "$handoff/$design.lef"}]

@@ -1,5 +1,3 @@
-# hand-off views of the routed block, each read back; the top Makefile includes this after flow/flow.mk
-# make handoff builds them into HANDOFF_DIR and fails if a view is missing or a read-back check fails
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func bist shift

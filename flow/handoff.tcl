@@ -1,5 +1,3 @@
-# hand-off views of the routed block, one view a session: VIEW=netlist, spef, func|bist|shift (SDC), slow|typical|fast (Liberty)
-# the LEF abstract is flow/abstract_lef.tcl's
 source flow/common.tcl
 set handoff $::env(HANDOFF_DIR)
 set view $::env(VIEW)

@@ -1,8 +1,3 @@
-"""Reads the hand-off GDS back and checks it against the routed DEF: one top cell of the design within the die,
-every DEF component placed as often in the GDS, each SRAM macro carried with its own drawn layout (active and poly, not only
-an abstract), and nothing on TopMetal2, which is the chip's.
-usage: python flow/handoff_check_gds.py GDS DEF [OVERHANG_UM]
-OVERHANG_UM (default 0) waives shapes that reach that far out of the die, each layer then named in a WAIVED line."""
 import re
 import subprocess
 import sys

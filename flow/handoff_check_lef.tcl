@@ -1,6 +1,3 @@
-# Reads the LEF abstract back with OpenROAD's LEF reader and holds it against the routed DEF, the final netlist's
-# ports and the pin plan of flow/settings.tcl. Prints one FAIL line for each fault and exits 1 if there is any.
-# environment: LEF (abstract), DEF (routed layout), NETLIST (final Verilog)
 source flow/settings.tcl
 set faults 0
 proc fail {text} {

@@ -1,8 +1,3 @@
-# Port timing of the block at one corner, either flat (the hand-off netlist and SPEF with the cells' libraries)
-# or as the chip sees it (the Liberty model and the LEF abstract under a top with one instance of the block).
-# Both sides read the same functional constraints, with budgets counted from the clock ports, since a model has no
-# register to refer a budget to. Writes one line per figure: group, figure, value in ns.
-# environment: SIDE (flat|model), CORNER, SDC, OUT, and for flat NETLIST SPEF REF_SDC (the hand-off SDC), for model LIB LEF NETLIST TOP
 source flow/settings.tcl
 set side $::env(SIDE)
 set corner $::env(CORNER)

@@ -1,6 +1,3 @@
-# Reads each hand-off SDC into OpenSTA with the hand-off netlist and SPEF, as the chip would, and fails on any
-# warning or error while they are read (an object that a constraint or the SPEF names and the netlist lacks).
-# environment: NETLIST, SPEF, SDC, CORNER (libraries to link with; default slow)
 source flow/settings.tcl
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set faults 0

@@ -1,7 +1,3 @@
-# Table of the timing models' port figures against the flat block's, corner by corner (tclsh).
-# usage: tclsh flow/handoff_compare.tcl DIR TABLE TOLERANCE CORNER...
-# DIR holds flat_CORNER.tsv and model_CORNER.tsv of flow/handoff_check_model.tcl. A figure that is missing on
-# either side, or that differs by more than TOLERANCE ns, is a FAIL, and the script exits 1 after the table.
 lassign $argv dir table tolerance
 set corners [lrange $argv 3 end]
 proc load {path} {

@@ -1,7 +1,3 @@
-# Damaged copies of hand-off views, which the read-back checks must refuse (tclsh).
-# usage: tclsh flow/handoff_damage.tcl sdc GOOD BAD    a port renamed: frame_valid becomes frame_vaild
-#        tclsh flow/handoff_damage.tcl lef GOOD BAD    size off by 1 um, frame_valid moved to TopMetal1, one VDD tap
-#                                                      dropped, and an obstruction on TopMetal2
 lassign $argv kind good bad
 set file [open $good]
 set text [read $file]
