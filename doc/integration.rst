@@ -1,43 +1,122 @@
-Integration notes
-=================
+Miyako-PCL integration notes
+============================
 
-Miyako-PCL is delivered as a hard block with its GDS, LEF abstract, Liberty views for the slow, typical and fast corners, the final netlist, SPEF and the mode constraints. The chip places 64 copies in a row between the readout front end in the west and the read assembler in the east. This page gives what the chip must provide and what it may rely on. The ports and registers are given in the Miyako-PCL interface specification.
+Miyako-PCL is delivered as a hard block of 2,555.52 um by 1,598.94 um, whose die equals its core. The chip places 64 copies in a row between the readout front end in the west and the read assembler in the east. This document gives what the chip must provide and what it may rely on at the block's boundary. The ports, the registers and the behaviour seen at them are given in the Miyako-PCL interface specification, and the function and the floorplan in the Miyako-PCL specification. Figures that come from a run name it. The others are settings of the block's constraints and flow.
+
+Pins and layers
+---------------
+
+Signals are routed inside the block on Metal2 to Metal5 (Metal1 holds the cells and the rails), and the supply grid takes TopMetal1 over the whole block. The chip must route over the block on TopMetal2 only. The block's pins stand on the edges below, on the vertical layer Metal2 along the south edge and on the horizontal layer Metal3 along the west and east edges.
+
+================================================================================= ===== ========= ==============================
+pins                                                                              side  layer     span along the edge
+================================================================================= ===== ========= ==============================
+``frame_valid``, ``frame_data``                                                   west  Metal3    y = 1,038.7 to 1,156.3 um
+``call_valid``, ``call_data``, ``call_ready``                                     east  Metal3    y = 593.5 to 661.5 um
+``s_axi_*``, ``scan_*``, ``bist_*``, ``test_mode``, ``core_rst_n``, ``axi_rst_n`` south Metal2    x = 2.4 to 413.3 um
+``core_clk``, ``axi_clk``                                                         south Metal2    x = 1,123.7 and 1,133.8 um
+``VDD``, ``VSS``                                                                  north TopMetal1 five taps each, section Supply
+================================================================================= ===== ========= ==============================
+
+The spans are those of the final layout of ``make signoff``, commit 205f167. The clock pins stand at the mouth of the channel between the macros metric2 and metric3, where the clock trunk starts.
+
+Because the block's core equals its die, the cells of the edge rows stand on the die edge, and the layout reaches up to 0.63 um outside the die there. The shapes outside are the Metal1 rails of the edge rows, their via stacks up to TopMetal1, and the cells' wells, implants and active. The GDS check of ``make handoff`` fails on them, and the LEF abstract does not show them, because its outline is the die. The chip must keep its own shapes on these layers 0.63 um clear of the block's edge, or the block must be floorplanned again with its core inside the die. The figure is that of the final layout of ``make signoff``, commit 205f167.
 
 Clocks
 ------
 
-``core_clk`` (8.70 ns) and ``axi_clk`` (17.40 ns) must come from the chip's clock controller with the rising edges of ``axi_clk`` aligned to every other rising edge of ``core_clk``. The block times every path between them as synchronous, so any skew between the two at the block's pins comes out of the transfers' margin. Both enter on the south edge at the mouth of the channel between the macros metric2 and metric3.
+``core_clk`` (8.70 ns) and ``axi_clk`` (17.40 ns) must come from the chip's clock controller, with every rising edge of ``axi_clk`` aligned to a rising edge of ``core_clk``. The block times every path between them as synchronous, so any skew between the two at the block's pins comes out of the margin of those transfers. The block's ``axi_clk`` tree is balanced to its ``core_clk`` tree at the registers that cross between them.
 
-The insertion delay of the core tree to every flop and macro clock pin is at most 3.0 ns at the slow corner, and the neighbouring blocks balance their trees to it. The macro clock pins lead the flops by about 0.9 ns at the slow corner. Port timing counts from the mean arrival of the clock at the port registers, so the chip's budgets at the block pins are the ones below.
+The neighbouring blocks balance their trees to the mean arrival of each clock at the block's registers, which is also the reference of every port budget below. The sign-off command takes the mean over the rising-edge registers, midway between the early and late arrival with the derates of 5% applied, and it leaves out the macros and the clock gates. The final timing reports give the latest and the earliest clock pin of each corner, the latest with the late derate and the earliest with the early derate. The insertion-delay check gives the latest arrival at every flop, latch and macro clock pin at the slow corner with the late derate, and it alone is compared with the specification's limit of 3.0 ns at the slow corner to every flop and macro pin. The macro clock pins hang on an early branch, so they are the earliest sinks. All three time the routed layout on extracted wires.
 
-======================== ============== ================ ==================
-port group               side           clock            budget at the pin
-======================== ============== ================ ==================
-``frame_*``              west           ``core_clk``     input delay 3.5 ns
-``call_*``               east           ``core_clk``     4.3 ns each way
-``s_axi_*``              south          ``axi_clk``      7.8 ns each way
-``scan_*``, ``bist_*``   south          both             7.8 ns each way
-``test_mode``            south          static           7.8 ns
-======================== ============== ================ ==================
+============================================ ============= ============= ============= ===========================================================
+insertion delay                              slow          typical       fast          run
+============================================ ============= ============= ============= ===========================================================
+``core_clk``, mean at the registers          2.440 ns      1.541 ns      1.033 ns      sign-off command, ``make signoff``, commit 205f167
+``axi_clk``, mean at the registers           2.415 ns      1.515 ns      1.011 ns      same
+latest register clock pin, late derate       2.61 ns       not reported  1.18 ns       final timing reports of ``make backend``, same run
+earliest macro clock pin, early derate       0.95 ns       not reported  0.42 ns       same
+latest flop or latch clock pin, late derate  2.707 ns      not timed     not timed     insertion-delay check, ``make clock-latency``, same run
+latest macro clock pin, late derate          1.125 ns      not timed     not timed     same
+============================================ ============= ============= ============= ===========================================================
 
-Every input is timed with a ``sg13g2_buf_4`` driver and every output with a 10 fF load.
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the macros' views at -55 C). The latest register clock pin is the same flop, ``u_regs.held_low[16]``, in the final timing report and in the insertion-delay check, and the check reads it 0.10 ns later. The two extract the wires separately. The insertion delay of each clock-gate level and the lead of the macro branch are given in the Miyako-PCL specification, section Clocks and reset.
 
-Reset
------
+Port budgets
+------------
 
-Each reset pin may be asserted asynchronously. It must stay low for at least four cycles of its clock, with the clock running, because the synchronizers assert on clock edges. In ``test_mode`` the synchronizers are bypassed and the pins act directly.
+The chip must meet the budgets below at the block's pins. Each delay counts from the mean arrival of the port's clock at the block's registers, as given above. For an input the budget is the latest arrival at the pin after that edge, and for an output the part of the period that the receiver may take before the next edge. The minimum of 0 is the hold side, so an input must hold its value until the edge, and an output holds its value until the edge. Every input is timed with a ``sg13g2_buf_4`` driver and every output with a 10 fF load.
 
-Modes
------
+================================================= ===================== =============== =============
+ports                                             clock                 func and bist   shift
+================================================= ===================== =============== =============
+``frame_valid``, ``frame_data``, input            ``core_clk``          3.5 ns, min 0   7.8 ns, min 0
+``call_valid``, ``call_data``, output             ``core_clk``          4.3 ns, min 0   7.8 ns, min 0
+``call_ready``, input                             ``core_clk``          4.3 ns, min 0   7.8 ns, min 0
+``s_axi_*`` inputs                                ``axi_clk``           7.8 ns, min 0   7.8 ns, min 0
+``s_axi_*`` outputs, ``bist_done``, ``bist_fail`` ``axi_clk``           7.8 ns, min 0   7.8 ns, min 0
+``scan_in``, input, and ``scan_out``, output      ``core_clk`` in shift held constant   7.8 ns, min 0
+``scan_en``, ``test_mode``, ``bist_mode``         none                  held constant   held constant
+``core_rst_n``, ``axi_rst_n``                     own clock in shift    at most 8.70 ns 7.8 ns, min 0
+================================================= ===================== =============== =============
 
-``test_mode``, ``scan_en`` and ``bist_mode`` are static in each mode. The block is signed off in three modes: ``func`` (all three low), ``bist`` (``bist_mode`` high) and ``shift`` (``test_mode`` and ``scan_en`` high, both clocks at 40 ns). There are eight scan chains from ``scan_in[i]`` to ``scan_out[i]``.
+In every mode the pins that select the mode are held constant by case analysis, and so are ``scan_in`` and ``scan_out`` in func and bist. The reset pins carry no clock in func and bist. The path from each reset pin to the first stage of its synchronizer is held to one core period there, and hold is not checked on it. In shift the reset pins act directly through the synchronizer bypass and are timed on their own clock.
 
-Power
------
+Supply
+------
 
-``VDD`` and ``VSS`` enter only on the north edge, where the chip's straps land, as five TopMetal1 pins each. The block's own grid uses Metal1 rails, Metal5 straps and TopMetal1 straps, and TopMetal2 is left to the chip. Signals are routed on Metal1 to Metal5. The static drop inside the block is held to 1.6% of the supply at full load, which is 2% at 1.25 times full-load power. The chip's own drop adds to it, so the chip budget must leave room for the block's share.
+``VDD`` and ``VSS`` enter only on the north edge, each at five taps. Each tap is a TopMetal1 pin of 7.0 um by 10.0 um, from y = 1,588.94 um to the edge, on the end of a strap of the block's grid. The chip's supply must land on all ten taps. The other straps of the block end at the north edge without a pin, and the chip must not connect to them.
 
-Handoff views
--------------
+====== ====================================================
+rail   tap centres, x (um)
+====== ====================================================
+VDD    23.0, 627.8, 1,308.2, 1,913.0, 2,517.8
+VSS    60.8, 665.6, 1,270.4, 1,875.2, 2,480.0
+====== ====================================================
 
-``make handoff`` builds the GDS, the LEF abstract, the Liberty views of each corner, the final netlist, the SPEF of each corner and the mode constraints into ``build/handoff``. The views are written from the routed database with the constraints of the functional mode, without the driving cells that name the slow library.
+The taps are those of the final layout of ``make signoff``, commit 205f167. They lie on fixed straps, so they move only if the grid changes. The block leaves TopMetal2 empty, so the chip may run its own grid and signals over the block on TopMetal2. The block's own static drop is held to 2% of the supply at 1.25 times full-load power, and the chip's drop adds to it. The full-load power and the block's drop are given in the Miyako-PCL power document.
+
+Reset, modes and test
+---------------------
+
+The reset pins, their minimum width and the effect of each reset are given in the Miyako-PCL interface specification, section Resets. The memory BIST is given in its section Memory BIST, and scan access in its section Test mode. The block is signed off in the three modes below, and ``test_mode``, ``scan_en`` and ``bist_mode`` must be static within each.
+
+======== ============= =========== ============= ======================================================
+mode     ``test_mode`` ``scan_en`` ``bist_mode`` clocks
+======== ============= =========== ============= ======================================================
+func     0             0           0             ``core_clk`` 8.70 ns, ``axi_clk`` 17.40 ns
+bist     0             0           1             as func
+shift    1             1           0             both 40 ns, rising edges aligned
+======== ============= =========== ============= ======================================================
+
+In shift every clock gate is held open by ``scan_en``, and the reset synchronizers are bypassed, so each reset pin acts directly. Capture, with ``test_mode`` high and ``scan_en`` low, is not one of the signed-off modes.
+
+The block has eight scan chains, each from ``scan_in[i]`` to ``scan_out[i]``, with no inversion along any chain. A chain that passes from one clock's registers to the other's has a lockup latch there. ``scan_out`` is held low outside ``test_mode``.
+
+============ ========== ======================================================
+chains       flops      run
+============ ========== ======================================================
+0 to 5       688 each   ``make check-scan`` in ``make signoff``, commit 205f167
+6 and 7      687 each   same
+all          5,502      same
+============ ========== ======================================================
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views below from the routed database into ``build/handoff``.
+
+============================= =================== ====================================================================
+view                          corners and modes   notes
+============================= =================== ====================================================================
+GDS                           none                the routed layout merged with the cell and macro layouts
+netlist and power-pin netlist none                the final netlist, without and with ``VDD`` and ``VSS`` connected
+SPEF                          one extraction      serves the slow, typical and fast corners alike
+SDC                           func, bist, shift   port budgets resolved against the final layout
+LEF abstract                  none                outline, pins, and obstructions over every layer that the block uses
+Liberty timing model          slow, typical, fast func only, with the input arcs starting at the pins
+============================= =================== ====================================================================
+
+The extraction rules hold a single process corner, so the parasitics are the same at every corner and the corners differ only in the views of the cells and macros. The Liberty models are written for func alone, so the chip times bist and shift from the netlist, the SPEF and the mode constraints. The models leave out the neighbours' driving cells, which the block's own constraints name from the slow library.
+
+The power figures rest on the typical corner only. The macros' power in them is estimated from the access energies of the macros' typical-corner views, which give no array supply power, and no view gives the block's power at the slow or fast corner. The pin positions, the taps and the blocked layers that the chip sees come from the abstract, so the chip's floorplan and routing are only as good as the abstract of the layout it was written from. The abstract does not show the shapes that reach outside the die, which section Pins and layers describes.

@@ -102,7 +102,7 @@ Shift has 18.59 ns of setup at the slow corner and the same 0.0469 ns of hold at
 Cost
 ----
 
-The final layout of commit 205f167 has 37,596 standard cells and 0.6475 mm2 of cell area, against 38,842 cells and 0.6579 mm2 at commit 1a40682. The lead costs five delay buffers in front of the register tree and ten in front of the bus tree, and moves the insertion delay to the flops from 2.11 to 2.71 ns at the slow corner, under the 3.0 ns limit.
+The final layout of commit 205f167 has 37,596 standard cells and 0.6475 mm2 of cell area, against 38,842 cells and 0.6579 mm2 at commit 1a40682. The lead costs five delay buffers in front of the register tree and ten in front of the bus tree, and moves the latest register clock arrival of the final timing report from 2.11 to 2.61 ns at the slow corner. The insertion-delay check reads 2.707 ns to the latest flop, under the 3.0 ns limit.
 
 Not closed here
 ---------------

@@ -1,0 +1,105 @@
+Miyako-PCL power
+================
+
+The power of Miyako-PCL is estimated on the routed layout at the typical corner (1.20 V, 25 C), with the parasitics extracted from the final layout and the switching activity of three testbench runs on the final netlist. The standard cells are counted by the timer. The eleven SRAM macros are counted from their accesses, because the timer undercounts them. The limits are given in the Miyako-PCL specification, section Power. Every figure in this document comes from ``make check-power`` and ``make check-ir`` in ``make signoff``, commit 205f167, unless the text names another source.
+
+Workloads
+---------
+
+Each workload is one run of the testbench on the final netlist, as listed in the document Testbench, section Runs. The simulator records the activity of every net of the final netlist over the run's stream window, from ``stream_start_ns`` to ``stream_end_ns`` as the run reports them, and the activity is then carried from the nets onto the cell pins. The configuration before the stream is left out, so each figure is the power of the steady state.
+
+============= =========================================== ================================== ===============================
+load          run                                         stream                             window
+============= =========================================== ================================== ===============================
+full          ``workload``, all 512 wells active          frames back to back                252.113 to 466.273 us
+partial       ``partial``, 205 of 512 wells active (40%)  frames back to back                252.113 to 466.273 us
+idle          ``idle``, after configuration               clock running, no frames           252.113 to 286.913 us
+============= =========================================== ================================== ===============================
+
+The windows are those that the three runs of ``make check-power`` in ``make signoff``, commit 205f167, reported. Every pin of the netlist is annotated in each run (136,233 pins, none left without activity), and the check fails below 99%.
+
+Results
+-------
+
+============================= ========== ============ ==========
+group (mW)                    full load  partial load idle
+============================= ========== ============ ==========
+clock tree                    6.129      5.414        1.316
+registers                     12.256     8.588        0.023
+combinational logic           5.221      3.126        0.004
+standard cells                23.606     17.127       1.343
+SRAMs, estimate               50.586     20.256       0.004
+total                         74.191     37.383       1.347
+============================= ========== ============ ==========
+
+The figures are those of ``make check-power`` in ``make signoff``, commit 205f167. The standard-cell rows are the clock, sequential and combinational groups of the timer's report, and each includes its own leakage. The partial-load standard cells are 17.127 mW before their rows are rounded, while the rounded rows add up to 17.128 mW. The SRAM row is the access count described below. The timer's own figure for the macros is 29.792, 5.230 and 0.004 mW at the three loads.
+
+=========================================================== ========================== ===================== =======
+ratio                                                       result                     specification's limit verdict
+=========================================================== ========================== ===================== =======
+idle standard-cell power over full-load standard-cell power 5.7% (1.343 / 23.606 mW)   at most 15%           pass
+partial-load total over full-load total, SRAMs included     50.4% (37.383 / 74.191 mW) at most 55%           pass
+=========================================================== ========================== ===================== =======
+
+At idle the clock tree draws 98% of the standard-cell power. The tree up to the unit gates keeps toggling, while behind the closed gates the registers and their logic draw almost nothing. At partial load the clock tree still draws 5.4 mW, because a unit's gate opens whenever any of its stages holds a word of an active well, and the 205 active wells are spread at random over the frame. The SRAMs, which inactive wells never enable, fall to 40% of their full-load power.
+
+SRAM estimate
+-------------
+
+The Liberty views of the macros give the internal energy of each clock pin for each state of that port's ``MEN``, ``WEN`` and ``REN`` pins, and no power on the array supply (``VDDARRAY``). The figures above take these energies from the typical-corner views and count every macro as follows:
+
+#. The energy of a read, a write, a cycle with ``MEN`` alone and a cycle with both enables set is taken for each port, as the sum of the rise and fall entries of its state.
+#. The activity of the run gives each enable's duty (the share of the window in which it is high) and the number of rising clock edges of the port.
+#. The read and write enables are taken to lie within ``MEN``, so the share of read cycles is the duty of ``REN`` less the cycles that also write, and likewise for writes. The count fails if the duties leave this nesting by more than 0.002.
+#. The power of a port is its rate of clock edges times the sum of each state's energy weighted by its share. The cell's leakage is added once per macro.
+
+The timer weighs each state by the product of the three duties, as if the enables were independent. Because the enables move together, that undercounts every access by the duty of ``MEN``, which is why the timer's figure is lower.
+
+================================ ==================== ========= ========== =========================== ============== =================
+macros                           type                 read (pJ) write (pJ) accesses at full load (M/s) full (mW each) partial (mW each)
+================================ ==================== ========= ========== =========================== ============== =================
+base0, base1, metric0 to metric3 two-port 512 x 32    36.0      42.3       55.0 read, 57.4 write       4.408          1.765
+run                              two-port 512 x 32    36.0      42.3       110.0 read, 57.4 write      6.389          2.558
+psum                             single-port 512 x 64 68.9      80.0       55.0 read, 55.0 write       8.189          3.279
+sig0, sig1                       single-port 512 x 64 68.9      80.0       55.0 read                   3.789          1.517
+norm                             single-port 512 x 32 36.0      42.3       55.0 read                   1.980          0.793
+================================ ==================== ========= ========== =========================== ============== =================
+
+The energies are those of the kit's typical-corner views, and the accesses and powers those of ``make check-power`` in ``make signoff``, commit 205f167. The window holds 24 steps, and the two-port macros are written in all of them but read in only 23, because the initialization step writes without reading. The SRAM figures are estimates, because the views report no power on the array supply and the count is made at the typical corner alone. The SRAMs make 68% of the full-load total, so the partial-load ratio rests mostly on this count, while the idle ratio counts the standard cells alone.
+
+Static drop
+-----------
+
+Grid
+~~~~
+
+Each rail is built from Metal1 rails along the cell rows, TopMetal1 straps of 7.0 um running north to south over the whole core, and Metal5 straps running east to west across the macros, where they meet the macros' Metal4 supply pins. The widths and pitches are given in the Miyako-PCL specification, section Floorplan. Each rail is fed only at five taps on the north edge, each a pin on a TopMetal1 strap, as the Miyako-PCL integration notes give them (section Supply). The straps between the taps end at the north edge without a pin, so their current reaches a tap only across the Metal5 straps and the rails. TopMetal2 is not used.
+
+Method
+~~~~~~
+
+The check solves the static drop of each rail with the full-load activity, the standard cells at their power from the timer and each macro at its access power from the count above, 74.2 mW in all. The five taps of a rail are the only sources. The specification's limit is 2% of the supply at 1.25 times full-load power. Static drop is linear in the current, so the check multiplies the worst full-load drop by 1.25 and compares it with 24.0 mV. The table gives ``make check-ir`` in ``make signoff``, commit 205f167.
+
+============ ================================ ========== ========================== ===============
+rail         worst drop at full load          mean       worst at 1.25 times load   limit
+============ ================================ ========== ========================== ===============
+VDD          12.05 mV at (2,212.8, 83.2) um   9.27 mV    15.06 mV (1.26%)           24.0 mV (2%)
+VSS          11.95 mV at (2,212.8, 109.9) um  9.05 mV    14.93 mV (1.24%)           24.0 mV (2%)
+============ ================================ ========== ========================== ===============
+
+Worst point
+~~~~~~~~~~~
+
+The worst node of each rail is a supply pin of the run macro (``u_mem_run``), which stands at the east end of the south macro row, about 1.5 mm from the taps and between the VDD taps at x = 1,913 and 2,518 um. The run macro draws the most of any two-port macro (6.4 mW, with a read in every cycle and a write in every other). On VDD the worst standard cell is the head buffer of the macro clock branch beside the clock pins, which lies at the south edge as well and is 0.08 mV better. On VSS the worst standard cell is a register of the pulse assembler just north of the run macro, 0.28 mV better.
+
+Most of the drop arises close to the taps. The current of about 62 mA enters each rail through its five taps, so each tapped strap carries the share of its tap through the north macro row (about 200 um) before the Metal5 straps over the macros spread it onto the straps without a tap. Below the middle VDD tap (x = 1,308 um) the drop at the top of band A is already 6.9 mV, and from there it grows by only about another 5 mV down to the south edge.
+
+Sign-off figure
+~~~~~~~~~~~~~~~
+
+The sign-off command solves the same grid from the same five TopMetal1 taps of each rail with its own power figure of 19.13 mW, at 1 times that power. In ``make signoff``, commit 205f167, its worst drop is 2.76 mV on VDD (0.230% of the supply) and 2.75 mV on VSS (0.229%). Its power averages the activity over the whole workload run of 467.5 us, configuration included (``frame_valid`` is high for 46% of it), and counts the macros by the timer's figure (6.86 mW), so it lies well below the full load used above. With the macros at that figure, its worst nodes lie not at the run macro but at buffers of the macro clock branch, the head buffer at (1,127.0, 19.4) um on VDD and a buffer at (718.3, 611.9) um on VSS. Scaled to 74.2 mW, its drop would read about 10.7 mV on either rail, close to the 12.05 mV of the check.
+
+.. figure:: images/ir_map.png
+   :width: 100%
+
+   Static drop of VDD (top) and VSS (bottom) at 1.25 times full-load power, north up, on a scale from no drop to the 2% limit. Triangles mark the five taps of each rail and a cross its worst node, and dark areas hold no rail node (the macros). The picture is generated by ``scripts/ir_map.py`` from the grid solution of ``make check-ir`` in ``make signoff``, commit 205f167.
