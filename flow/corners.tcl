@@ -104,26 +104,35 @@ proc macro_hold_uncertainty {on} {
   set_mode [lindex [dict keys $scenes] 0]
 }
 
-# scan_en and test_mode are constant in every mode, so the timer gives their trees no slew and repair would pass them by
+# the test inputs that every mode holds constant give their trees no slew in the timer, so repair would pass them by
 # their case values are lifted around the electrical repair and put back after it
 proc repair_electrical {slew_margin cap_margin} {
-  global scenes static_inputs
+  global scenes
   set holds {}
   foreach mode [dict keys $scenes] {
     set file [open constraints/$mode.sdc]
     set text [read $file]
     close $file
-    foreach port $static_inputs {
-      if {![regexp "set_case_analysis (\[01\]) \\\[get_ports $port\\\]" $text -> value]} { error "constraints/$mode.sdc holds $port at no value" }
+    foreach {line value port} [regexp -all -inline {set_case_analysis ([01]) \[get_ports (\w+)\]} $text] {
       dict set holds $mode $port $value
     }
+  }
+  set static {}
+  foreach port [dict keys [dict get $holds [lindex [dict keys $scenes] 0]]] {
+    set everywhere 1
+    foreach mode [dict keys $scenes] { if {![dict exists $holds $mode $port]} { set everywhere 0 } }
+    if {$everywhere} { lappend static $port }
+  }
+  if {![llength $static]} { error "no port is held constant in every mode" }
+  puts "electrical repair with the case values of [join $static {, }] lifted"
+  foreach mode [dict keys $scenes] {
     set_mode $mode
-    unset_case_analysis [get_ports $static_inputs]
+    unset_case_analysis [get_ports $static]
   }
   repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
-  dict for {mode ports} $holds {
+  foreach mode [dict keys $scenes] {
     set_mode $mode
-    dict for {port value} $ports { set_case_analysis $value [get_ports $port] }
+    foreach port $static { set_case_analysis [dict get $holds $mode $port] [get_ports $port] }
   }
   set_mode [lindex [dict keys $scenes] 0]
 }

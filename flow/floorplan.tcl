@@ -40,7 +40,10 @@ set width [expr {round($width / $site_width) * $site_width}]
 set height [expr {round($height / $row_height) * $row_height}]
 puts [format "outline %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
   $width $height $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site CoreSite
+lassign $core_margin margin_x margin_y
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]] -site CoreSite
+lassign [lmap value [[[ord::get_db_block] getCoreArea] ll] { expr {double($value) / $dbu} }] core_left core_bottom
+lassign [lmap value [[[ord::get_db_block] getCoreArea] ur] { expr {double($value) / $dbu} }] core_right core_top
 
 # tracks on the cells' grid
 foreach layer $track_layers {
@@ -59,7 +62,7 @@ proc grid {value} { expr {round($value / 0.005) * 0.005} }
 
 # rows hang from the north edge with band A below the first, and the last row lies on the south edge
 # the rows between face away from each other and keep macro_row_gap apart
-set row_top $height
+set row_top $core_top
 foreach {row spec} $macro_rows {
   set insts [lmap wrapper [dict get $spec macros] { find_macro $wrapper }]
   set row_width [expr {$macro_channel * ([llength $insts] - 1)}]
@@ -69,11 +72,11 @@ foreach {row spec} $macro_rows {
     set row_width [expr {$row_width + $w}]
     set row_height [expr {max($row_height, $h)}]
   }
-  if {$row_width > $width} { error "row $row is [format %.2f $row_width] um wide, the core $width um" }
-  set x [expr {[dict get $spec align] eq "east" ? $width - $row_width : 0.0}]
+  if {$row_width > $core_right - $core_left} { error "row $row is [format %.2f $row_width] um wide, the core [expr {$core_right - $core_left}] um" }
+  set x [expr {[dict get $spec align] eq "east" ? $core_right - $row_width : $core_left}]
   foreach inst $insts {
     lassign [size_um $inst] w h
-    set y [expr {$row eq [lindex $macro_rows end-1] ? 0.0 : $row_top - $h}]
+    set y [expr {$row eq [lindex $macro_rows end-1] ? $core_bottom : $row_top - $h}]
     place_macro -macro_name [$inst getName] -location [list [grid $x] [grid $y]] -orientation [dict get $spec orient] -exact
     set x [expr {$x + $w + $macro_channel}]
   }
@@ -83,7 +86,7 @@ foreach {row spec} $macro_rows {
   } else {
     set row_top [expr {$row_top - $row_height - $macro_row_gap}]
   }
-  if {$row_top < 0} { error "the macro rows do not fit a core $height um high" }
+  if {$row_top < $core_bottom} { error "the macro rows do not fit the core" }
 }
 
 # every macro inside the core, on the grid, and clear of the others
@@ -92,7 +95,8 @@ set boxes {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > [[$block getCoreArea] xMax] || [$box yMax] > [[$block getCoreArea] yMax]} {
+  set core [$block getCoreArea]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     error "[$inst getName] lies outside the core"
   }
   lassign [$inst getLocation] x y

@@ -13,8 +13,9 @@ proc edge_spans {edge} {
   set taken {}
   foreach wrapper [dict keys $macro_master] {
     lassign [box_um [find_macro $wrapper]] x0 y0 x1 y1
-    set touches [dict get [list left [expr {$x0 < 1}] right [expr {$x1 > $width - 1}] \
-      bottom [expr {$y0 < 1}] top [expr {$y1 > $height - 1}]] $edge]
+    set near [expr {$pin_margin + 1}]
+    set touches [dict get [list left [expr {$x0 < $near}] right [expr {$x1 > $width - $near}] \
+      bottom [expr {$y0 < $near}] top [expr {$y1 > $height - $near}]] $edge]
     if {!$touches} continue
     lappend taken [expr {$edge in {left right} ? [list $y0 $y1] : [list $x0 $x1]}]
   }

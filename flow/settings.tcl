@@ -54,6 +54,9 @@ set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # CORE_SIZE="" sizes it from the netlist again
 set core_size [expr {[info exists ::env(CORE_SIZE)] ? $::env(CORE_SIZE) : {2555.52 1598.94}}]
 set utilization 0.53
+# the core stands one row and four sites inside the die, so that the rails, via stacks, wells and implants
+# of the edge rows stay within the die that the chip abuts
+set core_margin {1.92 3.78}
 set aspect_ratio 1.6
 set band_a_height 365.0
 set macro_channel 40.0
@@ -162,7 +165,6 @@ set rcx_rules $platform/rcx_patterns.rules
 # the sign-off extraction reads capacitance at the slow corner 1.12 times the nominal rules, and slew grows with it
 set electrical_slew_margin 20
 set electrical_cap_margin 15
-set static_inputs {scan_en test_mode}
 
 # hold is mended on the routed wires only
 # sign-off reads the long wires of the gated clock trees up to 0.05 ns later than this extraction at the fast corner
