@@ -1,7 +1,7 @@
 Miyako-PCL integration notes
 ============================
 
-Miyako-PCL is delivered as a hard block of 2,555.52 um by 1,598.94 um, whose die equals its core. The chip places 64 copies in a row between the readout front end in the west and the read assembler in the east. This document gives what the chip must provide and what it may rely on at the block's boundary. The ports, the registers and the behaviour seen at them are given in the Miyako-PCL interface specification, and the function and the floorplan in the Miyako-PCL specification. Figures that come from a run name it. The others are settings of the block's constraints and flow.
+Miyako-PCL is delivered as a hard block of 2,555.52 um by 1,598.94 um. Its core stands 1.92 um inside the die at the west and east sides and 3.78 um (one cell row) at the north and south sides, so that the rails, wells and implants of the edge rows stay within the die, and the GDS check of ``make handoff`` confirms that no shape crosses the die edge. The chip places 64 copies in a row between the readout front end in the west and the read assembler in the east. This document gives what the chip must provide and what it may rely on at the block's boundary. The ports, the registers and the behaviour seen at them are given in the Miyako-PCL interface specification, and the function and the floorplan in the Miyako-PCL specification. Figures that come from a run name it. The others are settings of the block's constraints and flow.
 
 Pins and layers
 ---------------
@@ -11,16 +11,14 @@ Signals are routed inside the block on Metal2 to Metal5 (Metal1 holds the cells 
 ================================================================================= ===== ========= ==============================
 pins                                                                              side  layer     span along the edge
 ================================================================================= ===== ========= ==============================
-``frame_valid``, ``frame_data``                                                   west  Metal3    y = 1,038.7 to 1,156.3 um
-``call_valid``, ``call_data``, ``call_ready``                                     east  Metal3    y = 593.5 to 661.5 um
-``s_axi_*``, ``scan_*``, ``bist_*``, ``test_mode``, ``core_rst_n``, ``axi_rst_n`` south Metal2    x = 2.4 to 413.3 um
-``core_clk``, ``axi_clk``                                                         south Metal2    x = 1,123.7 and 1,133.8 um
+``frame_valid``, ``frame_data``                                                   west  Metal3    y = 1,037.0 to 1,151.2 um
+``call_valid``, ``call_data``, ``call_ready``                                     east  Metal3    y = 590.1 to 662.3 um
+``s_axi_*``, ``scan_*``, ``bist_*``, ``test_mode``, ``core_rst_n``, ``axi_rst_n`` south Metal2    x = 2.4 to 411.4 um
+``core_clk``, ``axi_clk``                                                         south Metal2    x = 1,116.0 and 1,126.1 um
 ``VDD``, ``VSS``                                                                  north TopMetal1 five taps each, section Supply
 ================================================================================= ===== ========= ==============================
 
-The spans are those of the final layout of ``make signoff``, commit 205f167. The clock pins stand at the mouth of the channel between the macros metric2 and metric3, where the clock trunk starts.
-
-Because the block's core equals its die, the cells of the edge rows stand on the die edge, and the layout reaches up to 0.63 um outside the die there. The shapes outside are the Metal1 rails of the edge rows, their via stacks up to TopMetal1, and the cells' wells, implants and active. The GDS check of ``make handoff`` fails on them, and the LEF abstract does not show them, because its outline is the die. The chip must keep its own shapes on these layers 0.63 um clear of the block's edge, or the block must be floorplanned again with its core inside the die. The figure is that of the final layout of ``make signoff``, commit 205f167.
+The spans are those of the final layout of ``make signoff``, commit df41dba. The clock pins stand at the mouth of the channel between the macros metric2 and metric3, where the clock trunk starts.
 
 Clocks
 ------
@@ -32,15 +30,15 @@ The neighbouring blocks balance their trees to the mean arrival of each clock at
 ============================================ ============= ============= ============= ===========================================================
 insertion delay                              slow          typical       fast          run
 ============================================ ============= ============= ============= ===========================================================
-``core_clk``, mean at the registers          2.440 ns      1.541 ns      1.033 ns      sign-off command, ``make signoff``, commit 205f167
-``axi_clk``, mean at the registers           2.415 ns      1.515 ns      1.011 ns      same
-latest register clock pin, late derate       2.61 ns       not reported  1.18 ns       final timing reports of ``make backend``, same run
-earliest macro clock pin, early derate       0.95 ns       not reported  0.42 ns       same
-latest flop or latch clock pin, late derate  2.707 ns      not timed     not timed     insertion-delay check, ``make clock-latency``, same run
-latest macro clock pin, late derate          1.125 ns      not timed     not timed     same
+``core_clk``, mean at the registers          2.330 ns      1.482 ns      1.000 ns      sign-off command, ``make signoff``, commit df41dba
+``axi_clk``, mean at the registers           2.341 ns      1.465 ns      0.975 ns      same
+latest register clock pin, late derate       2.51 ns       not reported  1.07 ns       final timing reports of ``make backend``, same run
+earliest macro clock pin, early derate       0.80 ns       not reported  0.36 ns       same
+latest flop or latch clock pin, late derate  2.529 ns      not timed     not timed     insertion-delay check, ``make clock-latency``, same run
+latest macro clock pin, late derate          1.031 ns      not timed     not timed     same
 ============================================ ============= ============= ============= ===========================================================
 
-The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the macros' views at -55 C). The latest register clock pin is the same flop, ``u_regs.held_low[16]``, in the final timing report and in the insertion-delay check, and the check reads it 0.10 ns later. The two extract the wires separately. The insertion delay of each clock-gate level and the lead of the macro branch are given in the Miyako-PCL specification, section Clocks and reset.
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the macros' views at -55 C). At the slow corner the latest register clock pin is the same flop, ``u_mem_norm.memory_enable``, in the final timing report and in the insertion-delay check, where ``u_mem_norm.read_enable`` ties with it, and the check reads it 0.02 ns later. The two extract the wires separately. The insertion delay of each clock-gate level and the lead of the macro branch are given in the Miyako-PCL specification, section Clocks and reset.
 
 Port budgets
 ------------
@@ -70,11 +68,11 @@ Supply
 ====== ====================================================
 rail   tap centres, x (um)
 ====== ====================================================
-VDD    23.0, 627.8, 1,308.2, 1,913.0, 2,517.8
-VSS    60.8, 665.6, 1,270.4, 1,875.2, 2,480.0
+VDD    24.9, 629.7, 1,310.1, 1,914.9, 2,519.7
+VSS    62.7, 667.5, 1,272.3, 1,877.1, 2,481.9
 ====== ====================================================
 
-The taps are those of the final layout of ``make signoff``, commit 205f167. They lie on fixed straps, so they move only if the grid changes. The block leaves TopMetal2 empty, so the chip may run its own grid and signals over the block on TopMetal2. The block's own static drop is held to 2% of the supply at 1.25 times full-load power, and the chip's drop adds to it. The full-load power and the block's drop are given in the Miyako-PCL power document.
+The taps are those of the final layout of ``make signoff``, commit df41dba. They lie on fixed straps, which the grid places from the core's west edge, so they move only if the grid or the core moves. The block leaves TopMetal2 empty, so the chip may run its own grid and signals over the block on TopMetal2. The block's own static drop is held to 2% of the supply at 1.25 times full-load power, and the chip's drop adds to it. The full-load power and the block's drop are given in the Miyako-PCL power document.
 
 Reset, modes and test
 ---------------------
@@ -96,7 +94,7 @@ The block has eight scan chains, each from ``scan_in[i]`` to ``scan_out[i]``, wi
 ============ ========== ======================================================
 chains       flops      run
 ============ ========== ======================================================
-0 to 5       688 each   ``make check-scan`` in ``make signoff``, commit 205f167
+0 to 5       688 each   ``make check-scan`` in ``make signoff``, commit df41dba
 6 and 7      687 each   same
 all          5,502      same
 ============ ========== ======================================================
@@ -119,4 +117,4 @@ Liberty timing model          slow, typical, fast func only, with the input arcs
 
 The extraction rules hold a single process corner, so the parasitics are the same at every corner and the corners differ only in the views of the cells and macros. The Liberty models are written for func alone, so the chip times bist and shift from the netlist, the SPEF and the mode constraints. The models leave out the neighbours' driving cells, which the block's own constraints name from the slow library.
 
-The power figures rest on the typical corner only. The macros' power in them is estimated from the access energies of the macros' typical-corner views, which give no array supply power, and no view gives the block's power at the slow or fast corner. The pin positions, the taps and the blocked layers that the chip sees come from the abstract, so the chip's floorplan and routing are only as good as the abstract of the layout it was written from. The abstract does not show the shapes that reach outside the die, which section Pins and layers describes.
+The power figures rest on the typical corner only. The macros' power in them is estimated from the access energies of the macros' typical-corner views, which give no array supply power, and no view gives the block's power at the slow or fast corner. The pin positions, the taps and the blocked layers that the chip sees come from the abstract, so the chip's floorplan and routing are only as good as the abstract of the layout it was written from.

@@ -1,7 +1,7 @@
 Miyako-PCL power
 ================
 
-The power of Miyako-PCL is estimated on the routed layout at the typical corner (1.20 V, 25 C), with the parasitics extracted from the final layout and the switching activity of three testbench runs on the final netlist. The standard cells are counted by the timer. The eleven SRAM macros are counted from their accesses, because the timer undercounts them. The limits are given in the Miyako-PCL specification, section Power. Every figure in this document comes from ``make check-power`` and ``make check-ir`` in ``make signoff``, commit 205f167, unless the text names another source.
+The power of Miyako-PCL is estimated on the routed layout at the typical corner (1.20 V, 25 C), with the parasitics extracted from the final layout and the switching activity of three testbench runs on the final netlist. The standard cells are counted by the timer. The eleven SRAM macros are counted from their accesses, because the timer undercounts them. The limits are given in the Miyako-PCL specification, section Power. Every figure in this document comes from ``make check-power`` and ``make check-ir`` in ``make signoff``, commit df41dba, unless the text names another source.
 
 Workloads
 ---------
@@ -16,7 +16,7 @@ partial       ``partial``, 205 of 512 wells active (40%)  frames back to back   
 idle          ``idle``, after configuration               clock running, no frames           252.113 to 286.913 us
 ============= =========================================== ================================== ===============================
 
-The windows are those that the three runs of ``make check-power`` in ``make signoff``, commit 205f167, reported. Every pin of the netlist is annotated in each run (136,233 pins, none left without activity), and the check fails below 99%.
+The windows are those that the three runs of ``make check-power`` in ``make signoff``, commit df41dba, reported. Every pin of the netlist is annotated in each run (136,492 pins, none left without activity), and the check fails below 99%.
 
 Results
 -------
@@ -24,24 +24,24 @@ Results
 ============================= ========== ============ ==========
 group (mW)                    full load  partial load idle
 ============================= ========== ============ ==========
-clock tree                    6.129      5.414        1.316
-registers                     12.256     8.588        0.023
-combinational logic           5.221      3.126        0.004
-standard cells                23.606     17.127       1.343
+clock tree                    5.945      5.286        1.435
+registers                     12.189     8.549        0.019
+combinational logic           5.137      3.100        0.004
+standard cells                23.272     16.936       1.458
 SRAMs, estimate               50.586     20.256       0.004
-total                         74.191     37.383       1.347
+total                         73.857     37.192       1.461
 ============================= ========== ============ ==========
 
-The figures are those of ``make check-power`` in ``make signoff``, commit 205f167. The standard-cell rows are the clock, sequential and combinational groups of the timer's report, and each includes its own leakage. The partial-load standard cells are 17.127 mW before their rows are rounded, while the rounded rows add up to 17.128 mW. The SRAM row is the access count described below. The timer's own figure for the macros is 29.792, 5.230 and 0.004 mW at the three loads.
+The figures are those of ``make check-power`` in ``make signoff``, commit df41dba. The standard-cell rows are the clock, sequential and combinational groups of the timer's report, and each includes its own leakage. Every sum is taken before rounding, so the rounded rows can differ from it in the last digit. The standard cells at full and partial load are 23.272 and 16.936 mW, while their rounded rows add up to 23.271 and 16.935 mW, and the full-load and idle totals are 73.857 and 1.461 mW, while their rounded rows add up to 73.858 and 1.462 mW. The SRAM row is the access count described below. The timer's own figure for the macros is 29.792, 5.230 and 0.004 mW at the three loads.
 
 =========================================================== ========================== ===================== =======
 ratio                                                       result                     specification's limit verdict
 =========================================================== ========================== ===================== =======
-idle standard-cell power over full-load standard-cell power 5.7% (1.343 / 23.606 mW)   at most 15%           pass
-partial-load total over full-load total, SRAMs included     50.4% (37.383 / 74.191 mW) at most 55%           pass
+idle standard-cell power over full-load standard-cell power 6.3% (1.458 / 23.272 mW)   at most 15%           pass
+partial-load total over full-load total, SRAMs included     50.4% (37.192 / 73.857 mW) at most 55%           pass
 =========================================================== ========================== ===================== =======
 
-At idle the clock tree draws 98% of the standard-cell power. The tree up to the unit gates keeps toggling, while behind the closed gates the registers and their logic draw almost nothing. At partial load the clock tree still draws 5.4 mW, because a unit's gate opens whenever any of its stages holds a word of an active well, and the 205 active wells are spread at random over the frame. The SRAMs, which inactive wells never enable, fall to 40% of their full-load power.
+At idle the clock tree draws 98% of the standard-cell power. The tree up to the unit gates keeps toggling, while behind the closed gates the registers and their logic draw almost nothing. At partial load the clock tree still draws 5.3 mW, because a unit's gate opens whenever any of its stages holds a word of an active well, and the 205 active wells are spread at random over the frame. The SRAMs, which inactive wells never enable, fall to 40% of their full-load power.
 
 SRAM estimate
 -------------
@@ -65,7 +65,7 @@ sig0, sig1                       single-port 512 x 64 68.9      80.0       55.0 
 norm                             single-port 512 x 32 36.0      42.3       55.0 read                   1.980          0.793
 ================================ ==================== ========= ========== =========================== ============== =================
 
-The energies are those of the kit's typical-corner views, and the accesses and powers those of ``make check-power`` in ``make signoff``, commit 205f167. The window holds 24 steps, and the two-port macros are written in all of them but read in only 23, because the initialization step writes without reading. The SRAM figures are estimates, because the views report no power on the array supply and the count is made at the typical corner alone. The SRAMs make 68% of the full-load total, so the partial-load ratio rests mostly on this count, while the idle ratio counts the standard cells alone.
+The energies are those of the kit's typical-corner views, and the accesses and powers those of ``make check-power`` in ``make signoff``, commit df41dba. The window holds 24 steps, and the two-port macros are written in all of them but read in only 23, because the initialization step writes without reading. The SRAM figures are estimates, because the views report no power on the array supply and the count is made at the typical corner alone. The SRAMs make 68% of the full-load total, so the partial-load ratio rests mostly on this count, while the idle ratio counts the standard cells alone.
 
 Static drop
 -----------
@@ -78,28 +78,30 @@ Each rail is built from Metal1 rails along the cell rows, TopMetal1 straps of 7.
 Method
 ~~~~~~
 
-The check solves the static drop of each rail with the full-load activity, the standard cells at their power from the timer and each macro at its access power from the count above, 74.2 mW in all. The five taps of a rail are the only sources. The specification's limit is 2% of the supply at 1.25 times full-load power. Static drop is linear in the current, so the check multiplies the worst full-load drop by 1.25 and compares it with 24.0 mV. The table gives ``make check-ir`` in ``make signoff``, commit 205f167.
+The check solves the static drop of each rail with the full-load activity, the standard cells at their power from the timer and each macro at its access power from the count above, 73.9 mW in all. The five taps of a rail are the only sources. The specification's limit is 2% of the supply at 1.25 times full-load power. Static drop is linear in the current, so the check multiplies the worst full-load drop by 1.25 and compares it with 24.0 mV. The table gives ``make check-ir`` in ``make signoff``, commit df41dba.
 
 ============ ================================ ========== ========================== ===============
 rail         worst drop at full load          mean       worst at 1.25 times load   limit
 ============ ================================ ========== ========================== ===============
-VDD          12.05 mV at (2,212.8, 83.2) um   9.27 mV    15.06 mV (1.26%)           24.0 mV (2%)
-VSS          11.95 mV at (2,212.8, 109.9) um  9.05 mV    14.93 mV (1.24%)           24.0 mV (2%)
+VDD          13.25 mV at (1,106.5, 7.8) um    9.56 mV    16.57 mV (1.38%)           24.0 mV (2%)
+VSS          12.36 mV at (2,210.9, 113.7) um  9.45 mV    15.45 mV (1.29%)           24.0 mV (2%)
 ============ ================================ ========== ========================== ===============
 
 Worst point
 ~~~~~~~~~~~
 
-The worst node of each rail is a supply pin of the run macro (``u_mem_run``), which stands at the east end of the south macro row, about 1.5 mm from the taps and between the VDD taps at x = 1,913 and 2,518 um. The run macro draws the most of any two-port macro (6.4 mW, with a read in every cycle and a write in every other). On VDD the worst standard cell is the head buffer of the macro clock branch beside the clock pins, which lies at the south edge as well and is 0.08 mV better. On VSS the worst standard cell is a register of the pulse assembler just north of the run macro, 0.28 mV better.
+The worst node of VDD is a supply pin of two delay buffers on the flops' branch of the clock tree (``register_clock_delay_2`` and ``register_clock_delay_3``). They stand at the south edge in the channel between the macros metric2 and metric3, where the clock pins enter and the root buffers of the core clock tree toggle in every cycle, about 1.6 mm from the taps and between the VDD taps at x = 629.7 and 1,310.1 um. The head buffer of the macro clock branch, about 14 um further north, is 0.23 mV better. The worst macro node of VDD is a supply pin of the run macro (``u_mem_run``), 0.89 mV better.
 
-Most of the drop arises close to the taps. The current of about 62 mA enters each rail through its five taps, so each tapped strap carries the share of its tap through the north macro row (about 200 um) before the Metal5 straps over the macros spread it onto the straps without a tap. Below the middle VDD tap (x = 1,308 um) the drop at the top of band A is already 6.9 mV, and from there it grows by only about another 5 mV down to the south edge.
+The worst node of VSS is a supply pin of the run macro, which stands at the east end of the south macro row, about 1.5 mm from the taps and between the VSS taps at x = 1,877.1 and 2,481.9 um. The run macro draws the most of any two-port macro (6.4 mW, with a read in every cycle and a write in every other). On VSS the worst standard cell is the clock gate of the run macro's port A collar just north of the macro, 0.25 mV better.
+
+Most of the drop arises close to the taps. The current of about 62 mA enters each rail through its five taps, so each tapped strap carries the share of its tap through the north macro row (about 200 um) before the Metal5 straps over the macros spread it onto the straps without a tap. Below the middle VDD tap (x = 1,310.1 um) the drop at the top of band A is already 7.3 mV, and from there it grows by only about another 6 mV down to the south edge.
 
 Sign-off figure
 ~~~~~~~~~~~~~~~
 
-The sign-off command solves the same grid from the same five TopMetal1 taps of each rail with its own power figure of 19.13 mW, at 1 times that power. In ``make signoff``, commit 205f167, its worst drop is 2.76 mV on VDD (0.230% of the supply) and 2.75 mV on VSS (0.229%). Its power averages the activity over the whole workload run of 467.5 us, configuration included (``frame_valid`` is high for 46% of it), and counts the macros by the timer's figure (6.86 mW), so it lies well below the full load used above. With the macros at that figure, its worst nodes lie not at the run macro but at buffers of the macro clock branch, the head buffer at (1,127.0, 19.4) um on VDD and a buffer at (718.3, 611.9) um on VSS. Scaled to 74.2 mW, its drop would read about 10.7 mV on either rail, close to the 12.05 mV of the check.
+The sign-off command solves the same grid from the same five TopMetal1 taps of each rail with its own power figure of 19.02 mW, at 1 times that power. In ``make signoff``, commit df41dba, its worst drop is 3.89 mV on VDD (0.324% of the supply) and 3.34 mV on VSS (0.279%). Its power averages the activity over the whole workload run of 467.5 us, configuration included (``frame_valid`` is high for 46% of it), and counts the macros by the timer's figure (6.85 mW), so it lies well below the full load used above. Its worst node on VDD is the same delay buffer as that of the check, ``register_clock_delay_2`` at (1,106.5, 7.8) um, and on VSS it lies at (718.8, 707.2) um, at a leaf buffer of the core clock tree. Scaled to 73.9 mW, its drop would read about 15.1 mV on VDD and 13.0 mV on VSS, above the 13.25 and 12.36 mV of the check. The standard cells make 64% of its power but only 32% of the check's, and its worst nodes lie at clock buffers, so a scaling of its whole power overstates their current.
 
 .. figure:: images/ir_map.png
    :width: 100%
 
-   Static drop of VDD (top) and VSS (bottom) at 1.25 times full-load power, north up, on a scale from no drop to the 2% limit. Triangles mark the five taps of each rail and a cross its worst node, and dark areas hold no rail node (the macros). The picture is generated by ``scripts/ir_map.py`` from the grid solution of ``make check-ir`` in ``make signoff``, commit 205f167.
+   Static drop of VDD (top) and VSS (bottom) at 1.25 times full-load power, north up, on a scale from no drop to the 2% limit. Triangles mark the five taps of each rail and a cross its worst node, and dark areas hold no rail node (the macros). The picture is generated by ``scripts/ir_map.py`` from the grid solution of ``make check-ir`` in ``make signoff``, commit df41dba.

@@ -143,34 +143,34 @@ Clocks and reset
 
 The core tree has no gate at its root. Each unit has one gate (``pcl_clock_gate`` on ``sg13g2_slgcp_1``, test enable on ``scan_en``) that opens from its own stage valid bits and while its reset is asserted. Register groups that load on an enable (macro addresses and write data, configuration registers, counters and each byte of the active map) have a second gate beneath, written in the RTL, so no path passes more than two gates. All flops but the four reset-synchronizer stages sit behind gates, against a target of 90%.
 
-The macros' clock pins hang on an early branch of their own, driven by a buffer next to the ``core_clk`` pin, so that the macros are clocked ahead of the flops. The lead is set by hold at the macro inputs at the fast corner, where it shrinks to about 0.42 of its value at the slow corner. The macros' fast views need 0.31 to 0.37 ns of hold at their data and address inputs. With 0.14 ns of clock-to-output of the driving flops, 0.05 ns of uncertainty and 0.1 ns of margin, hold needs the macros to lead their driving flops by 0.38 ns at the fast corner. The set lead is 1.4 ns at the slow corner, within 0.1 ns. The tree of the run below reaches 1.301 ns there and 0.550 ns at the fast corner, 0.17 ns more than hold needs. Setup into the macros keeps more than 4 ns at the slow corner, and the read path out of them gains the lead. The clock tree step delays the earlier of the two branches one buffer at a time until the macro pins lead the flops by the set lead within 0.1 ns, taken between the mean arrivals at the slow corner. The insertion delay, at most 3.0 ns at the slow corner to every flop and macro pin, is budgeted as 1.3 ns of trunk, 0.8 ns for two gates and 0.6 ns of leaf buffers. The AXI tree is balanced to the core tree at the registers that cross between them, by delaying the earlier tree until the two mean arrivals there lie within 0.1 ns.
+The macros' clock pins hang on an early branch of their own, driven by a buffer next to the ``core_clk`` pin, so that the macros are clocked ahead of the flops. The lead is set by hold at the macro inputs at the fast corner, where it shrinks to about 0.44 of its value at the slow corner in the run below. The macros' fast views need 0.31 to 0.37 ns of hold at their data and address inputs. With 0.14 ns of clock-to-output of the driving flops, 0.05 ns of uncertainty and 0.1 ns of margin, hold needs the macros to lead their driving flops by 0.38 ns at the fast corner. The set lead is 1.4 ns at the slow corner, within 0.1 ns. The tree of the run below reaches 1.392 ns there and 0.616 ns at the fast corner, 0.24 ns more than hold needs. Setup into the macros keeps more than 4 ns at the slow corner, and the read path out of them gains the lead. The clock tree step delays the earlier of the two branches one buffer at a time until the macro pins lead the flops by the set lead within 0.1 ns, taken between the mean arrivals at the slow corner. The insertion delay, at most 3.0 ns at the slow corner to every flop and macro pin, is budgeted as 1.3 ns of trunk, 0.8 ns for two gates and 0.6 ns of leaf buffers. The AXI tree is balanced to the core tree at the registers that cross between them, by delaying the earlier tree until the two mean arrivals there lie within 0.1 ns.
 
-Hold is mended only on the routed wires, in an ECO stage after routing, which also repairs slew and load on the extracted wires. Its hold margin is 0.08 ns, and 0.1 ns at the macro inputs. In ``make signoff``, commit 205f167, the ECO stage inserted 73 hold buffers and resized 11 cells for hold, and it added one buffer and resized one cell for slew and load.
+Hold is mended only on the routed wires, in an ECO stage after routing, which also repairs slew and load on the extracted wires. Its hold margin is 0.08 ns, and 0.1 ns at the macro inputs. In ``make signoff``, commit df41dba, the ECO stage inserted 28 hold buffers and resized 17 cells for hold, and it added two buffers and resized one cell for slew and load.
 
 The tree as built gives the figures below, with the wires estimated from the placement. The insertion delays of the routed layout, which the neighbouring blocks balance to, are given in the Miyako-PCL integration notes, section Clocks.
 
 =================================================== =========== =========== =======================================================================
 figure                                              slow corner fast corner run
 =================================================== =========== =========== =======================================================================
-macro lead, set                                     1.4 ns                  flow settings, commit 205f167
-macro lead (mean flop arrival less mean macro pin)  1.301 ns    0.550 ns    clock tree step of ``make backend`` in ``make signoff``, commit 205f167
-mean arrival at the flops, ``core_clk``             2.457 ns    1.120 ns    same, after five delay buffers on the flops' branch
-mean arrival at the macro clock pins                1.156 ns    0.570 ns    same
-``axi_clk`` less ``core_clk`` at the crossings      +0.001 ns   -0.048 ns   same, after ten delay buffers on ``axi_clk``
+macro lead, set                                     1.4 ns                  flow settings, commit df41dba
+macro lead (mean flop arrival less mean macro pin)  1.392 ns    0.616 ns    clock tree step of ``make backend`` in ``make signoff``, commit df41dba
+mean arrival at the flops, ``core_clk``             2.383 ns    1.109 ns    same, after four delay buffers on the flops' branch
+mean arrival at the macro clock pins                0.991 ns    0.493 ns    same
+``axi_clk`` less ``core_clk`` at the crossings      -0.034 ns   -0.126 ns   same, after eleven delay buffers on ``axi_clk``
 =================================================== =========== =========== =======================================================================
 
-The insertion-delay check times the routed layout on its extracted wires at the slow corner, with the late derate, and gives the latest arrival at every clock pin. It sorts the sinks by the number of clock gates between the ``core_clk`` or ``axi_clk`` pin and the sink. The sinks without a gate are the macro clock pins, the four reset-synchronizer stages and the scan lockup latch.
+The insertion-delay check times the routed layout on its extracted wires at the slow corner, with the late derate, and gives the latest arrival at every clock pin. It sorts the sinks by the number of clock gates between the ``core_clk`` or ``axi_clk`` pin and the sink. The sinks without a gate are the macro clock pins and the four reset-synchronizer stages. The check counts the scan lockup latch among the sinks behind two gates.
 
 ====================================== ======= ======================== ================================================================================
 gating level                           sinks   range at the slow corner run
 ====================================== ======= ======================== ================================================================================
-no gate, macro clock pins              36      1.086 to 1.125 ns        insertion-delay check, ``make clock-latency`` in ``make signoff``, commit 205f167
-no gate, synchronizer stages and latch 5       2.396 to 2.486 ns        same
-one gate                               3,848   2.328 to 2.636 ns        same
-two gates                              1,650   2.327 to 2.707 ns        same
+no gate, macro clock pins              36      0.928 to 1.031 ns        insertion-delay check, ``make clock-latency`` in ``make signoff``, commit df41dba
+no gate, synchronizer stages           4       2.366 to 2.433 ns        same
+one gate                               3,848   2.282 to 2.529 ns        same
+two gates, lockup latch included       1,651   2.314 to 2.492 ns        same
 ====================================== ======= ======================== ================================================================================
 
-Every sink lies within the specification's limit of 3.0 ns, the latest 0.293 ns below it.
+Every sink lies within the specification's limit of 3.0 ns, the latest 0.471 ns below it.
 
 Each domain has one reset pin, ``core_rst_n`` and ``axi_rst_n``. Each passes a two-stage synchronizer that both asserts and releases synchronously to its clock, and the output clears every flop of the domain. Because no reset changes a register between clock edges, no macro pin, port or crossing sees an asynchronous change, and a write in progress in a macro completes or does not start. A reset pin must stay low for at least four cycles of its clock while the clock runs. In ``test_mode`` the synchronizers are bypassed. Each domain sees the other's reset as a registered level. The effect of each reset alone is given in the interface specification.
 
@@ -204,24 +204,25 @@ S      south edge, pins north, band B   metric2, metric3, run
 
 Band A takes the frame stream from the west and holds the sequencer, the active map, baseline, fit and emission. M1 and M2 start at the west edge and stop short of the east edge, and the junction joins the bands. The HMM sits in band B between the four metric macros. The pulse assembler and the queue sit in the junction beside the east pins. The AXI interface, registers and BIST sequencer sit at the south-west, where the S row leaves the edge free. The clock ports enter at the mouth of the channel between metric2 and metric3, and the trunk climbs that channel to the root near the centre.
 
-The macros take 1.585 mm2. The plan assumed 0.75 mm2 of cells after scan, which at 53% starting utilization would give a core of 4.41 mm2. At RTL freeze synthesis gave 0.578 mm2 of cells with the scan flops counted, so the core is (0.578 + 1.585) / 0.53 = 4.081 mm2, which at 1.6:1 and on the cell grid is 2,555.52 um wide and 1,598.94 um high. The die equals the core, since the block has no ring. The widest row, N, needs 685 + 784 + 784 + 2 x 40 = 2,334 um, which leaves 221 um for the junction's pins and cells at its east end. Band A is 365 um high, and the two middle rows stand 2 um apart.
+The macros take 1.585 mm2. The plan assumed 0.75 mm2 of cells after scan, which at 53% starting utilization would give a core of 4.41 mm2. At RTL freeze synthesis gave 0.578 mm2 of cells with the scan flops counted, so the block needs (0.578 + 1.585) / 0.53 = 4.081 mm2, which at 1.6:1 and on the cell grid gives a die 2,555.52 um wide and 1,598.94 um high. The block has no ring. Its core stands 1.92 um inside the die at the west and east sides and 3.78 um (one cell row) at the north and south sides, so that the rails, wells and implants of the edge rows stay within the die, and the core is 2,551.68 um wide and 1,591.38 um high. The widest row, N, needs 685 + 784 + 784 + 2 x 40 = 2,334 um, which leaves 217 um of the core for the junction's pins and cells at its east end. Band A is 365 um high, and the two middle rows stand 2 um apart.
 
-The final layout of ``K`` = 2 keeps this plan, with the figures below. The utilization is the area of the standard cells, without fill and well taps, and of the macros over the core area.
+The final layout of ``K`` = 2 keeps this plan, with the figures below. The utilization is the area of the standard cells, without fill and well taps, and of the macros over the core area. The free ends of the rows are measured from the edge of the core.
 
 ========================================== ============================== ===================================================
 figure                                     value                          run
 ========================================== ============================== ===================================================
-die and core                               2,555.52 x 1,598.94 um         ``make backend`` in ``make signoff``, commit 205f167
-utilization at start, scan flops in        52.95% (0.579 mm2 of cells)    ``make check-utilization``, same
-utilization after placement                53.96% (0.620 mm2)             same
-utilization after routing                  54.63% (0.647 mm2)             same
+die                                        2,555.52 x 1,598.94 um         ``make backend`` in ``make signoff``, commit df41dba
+core                                       2,551.68 x 1,591.38 um         same
+utilization at start, scan flops in        53.28% (0.579 mm2 of cells)    ``make check-utilization``, same
+utilization after placement                54.30% (0.620 mm2)             same
+utilization after routing                  54.95% (0.647 mm2)             same
 channel between neighbours in a row        40.00 um                       ``make backend``, same
-free east end of N                         221.07 um                      same
+free east end of N                         217.23 um                      same
 band A, from base0 down to base1           365.00 um                      same
 gap from M1 down to M2 (base1 to metric0)  2.00 um                        same
-band B, from metric0 down to metric2       352.86 um                      same
-free west end of S                         419.05 um                      same
-east ends of M1 and M2                     x = 1,966.61 and 1,410.98 um   same
+band B, from metric0 down to metric2       345.30 um                      same
+free west end of S                         415.21 um                      same
+east ends of M1 and M2                     x = 1,968.53 and 1,412.90 um   same
 ========================================== ============================== ===================================================
 
 The grid of each supply has the layers below. The straps of the two supplies alternate. The supply taps are given in the Miyako-PCL integration notes, section Supply.
@@ -231,9 +232,9 @@ layer      direction    width    pitch for each supply          straps
 ========== ============ ======== ============================== ====================================================
 Metal1     east-west    0.44 um  7.56 um (every other row)      rails along the cell rows
 Metal5     east-west    2.0 um   20.0 um, over the macros only  to the macros' Metal4 supply pins
-TopMetal1  north-south  7.0 um   75.6 um                        34 of VDD from x = 23.0 um, 33 of VSS 37.8 um east
+TopMetal1  north-south  7.0 um   75.6 um                        34 of VDD from x = 24.9 um, 33 of VSS 37.8 um east
 ========== ============ ======== ============================== ====================================================
 
-These are the settings of the flow at commit 205f167 and the shapes of its final layout in ``make signoff``.
+These are the settings of the flow at commit df41dba and the shapes of its final layout in ``make signoff``.
 
 At ``K`` = 3 the seven two-port macros of band B do not fit two rows, so norm moves to the east end of N (2.79 mm with channels), run to the east end of M1, metric0 to metric2 fill M2 and metric3 to metric5 fill S. That needs a core at least 2.79 mm wide. At ``K`` = 1, metric2 and run share S.

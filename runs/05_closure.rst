@@ -104,8 +104,14 @@ Cost
 
 The final layout of commit 205f167 has 37,596 standard cells and 0.6475 mm2 of cell area, against 38,842 cells and 0.6579 mm2 at commit 1a40682. The lead costs five delay buffers in front of the register tree and ten in front of the bus tree, and moves the latest register clock arrival of the final timing report from 2.11 to 2.61 ns at the slow corner. The insertion-delay check reads 2.707 ns to the latest flop, under the 3.0 ns limit.
 
+Die edge and the bist_mode tree
+-------------------------------
+
+The hand-off GDS check then found the layout of commit 205f167 reaching up to 0.63 um outside the die on 16 layers: the Metal1 rails of the top and bottom rows, their via stacks up to TopMetal1, and the cells' wells, implants and active, because the core equalled the die. The core of commit df41dba stands 1.92 um inside the die at the sides and 3.78 um (one row) at the top and bottom, within the same die. The first trial overflowed global routing in the strip below the south macro row (216 gcell edges short of tracks after 50 rounds). The pin step had taken a macro as lying on an edge only when it touched it, so the bus pins went under the south macros and their nets into the 3.78 um strip. A macro within the pin margin of an edge now closes that stretch, and global routing ends with no edge short of tracks.
+
+On that layout the sign-off electrical check read three pins over the slew limit, worst ``_25422_/A2`` at 3.369 ns against 2.507 ns. The net is driven by an ``sg13g2_inv_1`` on the ``bist_mode`` tree and runs 3,325 um, mostly on Metal5 and Metal4. ``bist_mode`` is held constant in every mode as well (0 in func and shift, 1 in bist), so the electrical repair now finds every port that all modes hold constant in the mode constraints and lifts their case values while it runs. The whole ``make signoff`` on a clean checkout of commit df41dba ended in SIGNOFF PASS (29 checks passed, record written and so not judged), with setup +0.654 ns, hold +0.046 ns, electrical 28 of 28 and drc 3 of 3, and every hand-off check passed, the GDS check included. That layout holds 84 hold buffers (6 at SRAM inputs, 12 at scan inputs, 66 at other ends): 28 from the ECO, 34 that setup repair added for hold misses at global route, and 14 from the tree step; 37,730 standard cells and 0.647 mm2.
+
 Not closed here
 ---------------
 
 - The register file's gated tree keeps its long wire, and sign-off reads its delay about 0.05 ns later than the flow. The margin covers it, the tree is not changed.
-- The layout reaches up to 0.63 um outside the die on the edge rows (rails, their via stacks and the cells' implants). A trial with the core one row and four sites inside the die overflowed global routing (18,737 tracks at the first route) and was not pursued.
