@@ -24,8 +24,10 @@ whole sign-off           1a40682  sign-off         passed   0        passed   0 
 whole sign-off           205f167  sign-off         +0.536   0        +0.047   0         0     0.647
 whole sign-off           17ba98e  sign-off         +0.536   0        +0.047   0         0     0.647
 05_closure               df41dba  detailed route   +0.788   0        +0.070   0         0     0.647
+whole sign-off           df41dba  sign-off         +0.654   0        +0.046   0         0     0.647
+07_release               5578dc8  sign-off         +0.654   0        +0.046   0         0     0.647
 ======================== ======== ================ ======== ======== ======== ========= ===== ===================
 
-Overflow counts the global-route edges left short of tracks, and n/r marks a figure that was not recorded. The four rows of 04_rtl_freeze are the runs of its table, in order. The last three were made in the working tree on the way to commit 303e8e7, which holds the last of them. The four rows of 05_closure on commit 491e5f3 are its trials (lead 1.3 ns, lead 1.4 ns, delay cells, and hold in the ECO at a placement density of 0.62), made in the working tree on the way to that commit. The whole sign-off run on commit d34f7a0 failed structure, crossings, electrical and record, and its reports were not kept. The whole run on commit 1a40682 left electrical and record open, and its slack figures were not kept beyond the pass of all 63 items. The whole run on commit 17ba98e, which has the layout of commit 205f167, ended in SIGNOFF PASS with 29 checks passed, since record is not judged in a run that writes it. Its layout still reached out of the die, which commit df41dba mended.
+Overflow counts the global-route edges left short of tracks, and n/r marks a figure that was not recorded. The four rows of 04_rtl_freeze are the runs of its table, in order. The last three were made in the working tree on the way to commit 303e8e7, which holds the last of them. The four rows of 05_closure on commit 491e5f3 are its trials (lead 1.3 ns, lead 1.4 ns, delay cells, and hold in the ECO at a placement density of 0.62), made in the working tree on the way to that commit. The whole sign-off run on commit d34f7a0 failed structure, crossings, electrical and record, and its reports were not kept. The whole run on commit 1a40682 left electrical and record open, and its slack figures were not kept beyond the pass of all 63 items. The whole run on commit 17ba98e, which has the layout of commit 205f167, ended in SIGNOFF PASS with 29 checks passed, since record is not judged in a run that writes it. Its layout still reached out of the die, which commit df41dba mended. The whole run on commit df41dba ended in SIGNOFF PASS with 29 checks passed and wrote ``runs/signoff.csv``, and the release run on commit 5578dc8 repeated its layout byte for byte and passed 30 checks, record included, with and without the release bars.
 
 The flow holds one working gate of its own, which is not a target of the specification: the setup slack of the placed design at the slow corner, with ideal clocks, must be at least -0.435 ns (5% of the period), since the clock tree and repair were seen to recover about that much. The placement of commit 205f167 reached +0.480 ns (``make report-place``).
