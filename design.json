@@ -49,6 +49,7 @@
   "bench": {
     "top": "miyako_pcl_tb",
     "files": [
+      "tb/miyako_pcl_pkg.sv",
       "tb/miyako_pcl_tb.sv"
     ],
     "inc": [],
@@ -67,7 +68,8 @@
       "+test=bist",
       "+test=numbers",
       "+test=gaps",
-      "+test=ties"
+      "+test=ties",
+      "+test=metrics"
     ]
   },
   "spec": "doc/specification.rst",

@@ -47,10 +47,13 @@ $(CHECKS)/reset/%.txt: $(FLOW_DIR)/%/$(DESIGN).v scripts/reset_x_tb.sv
 	@mv $@.new $@
 	@grep "unknown before reset" $@.log
 
-# the top-level testbench on the final netlist
-BENCH_CASES = $(wildcard tests/cases/*/*.hex)
-$(CHECKS)/bench/%.log: $(FINAL_NETLIST) tb/miyako_pcl_tb.sv $(BENCH_CASES)
-	$(call check_step,bench_$*,$(call simulate,miyako_pcl_tb,$(GATE_MODELS) $(FINAL_NETLIST) tb/miyako_pcl_tb.sv +test=$*),$@.run)
+# the top-level testbench on the final netlist, from the release's files or a patched copy in BENCH_DIR
+BENCH_DIR ?= .
+BENCH_ARGS ?=
+BENCH_FILES = $(addprefix $(BENCH_DIR)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
+BENCH_CASES = $(wildcard $(BENCH_DIR)/tests/cases/*/*.hex)
+$(CHECKS)/bench/%.log: $(FINAL_NETLIST) $(BENCH_FILES) $(BENCH_CASES)
+	$(call check_step,bench_$*,$(call simulate,miyako_pcl_tb,$(GATE_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) +test=$* $(BENCH_ARGS)),$@.run)
 	@$(PYTHON) scripts/figures.py $@.run --require "BENCH PASS" --forbid "BENCH FAIL" --get stream_end_ns > /dev/null
 	@mv $@.run $@
 
@@ -62,7 +65,7 @@ $(CHECKS)/latency.txt: $(CHECKS)/bench/workload.log scripts/figures.py
 
 # activity over each run's stream window, spread from the nets onto the pins
 $(CHECKS)/power/%.saif: $(CHECKS)/bench/%.log scripts/pin_activity.py
-	$(call check_step,activity_$*,from_ns=$$($(PYTHON) scripts/figures.py $< --get stream_start_ns) && to_ns=$$($(PYTHON) scripts/figures.py $< --get stream_end_ns) && $(call simulate_window,miyako_pcl_tb,$(GATE_MODELS) $(FINAL_NETLIST) tb/miyako_pcl_tb.sv +test=$*,miyako_pcl_tb.dut,$$from_ns,$$to_ns,$@.nets),$(CHECKS)/power/$*.activity.log)
+	$(call check_step,activity_$*,from_ns=$$($(PYTHON) scripts/figures.py $< --get stream_start_ns) && to_ns=$$($(PYTHON) scripts/figures.py $< --get stream_end_ns) && $(call simulate_window,miyako_pcl_tb,$(GATE_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) +test=$* $(BENCH_ARGS),miyako_pcl_tb.dut,$$from_ns,$$to_ns,$@.nets),$(CHECKS)/power/$*.activity.log)
 	$(PYTHON) scripts/pin_activity.py $(FINAL_NETLIST) $@.nets $@.new
 	@mv $@.new $@
 
@@ -93,8 +96,11 @@ $(CHECKS)/ir.txt: $(CHECKS)/ir/taps.txt scripts/ir_map.py
 
 # core utilization from the floorplan with scan flops on
 UTILIZATION_LEFS = $(shell echo 'source flow/settings.tcl; puts "$$tech_lef $$cell_lef [join $$macro_lefs]"' | tclsh)
-UTILIZATION_STAGES = start=$(call stage_def,scan_swap) placed=$(call stage_def,placed) final=$(call stage_def,final)
-$(CHECKS)/utilization.txt: $(call stage_def,scan_swap) $(call stage_def,placed) $(call stage_def,final) scripts/utilization.py
+# an ECO keeps the floorplan and placement of the release that it starts from
+UTILIZATION_START ?= $(FLOW_DIR)
+UTILIZATION_DEFS = $(UTILIZATION_START)/scan_swap/$(DESIGN).def $(UTILIZATION_START)/placed/$(DESIGN).def $(call stage_def,final)
+UTILIZATION_STAGES = $(join start= placed= final=,$(UTILIZATION_DEFS))
+$(CHECKS)/utilization.txt: $(UTILIZATION_DEFS) scripts/utilization.py
 	@mkdir -p $(CHECKS)
 	$(PYTHON) scripts/utilization.py $(UTILIZATION_LEFS:%=--lef %) $(UTILIZATION_STAGES:%=--stage %) --judge start > $@.new 2>&1 || { cat $@.new; exit 1; }
 	@mv $@.new $@

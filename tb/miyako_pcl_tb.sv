@@ -1,5 +1,8 @@
 `timescale 1ns/1ps
 
+// also included here for runs with the kit's own macro models
+`include "tb/miyako_pcl_pkg.sv"
+
 module miyako_pcl_tb;
 
   localparam int WELLS = 512;
@@ -364,6 +367,7 @@ module miyako_pcl_tb;
     core_rst_n = 1'b0;
     axi_rst_n = 1'b0;
     core_cycles(20);
+    pcl_bench_pkg::macro_checks = 1'b1;
     axi_slot();
     core_rst_n = 1'b1;
     axi_rst_n = 1'b1;
@@ -377,6 +381,7 @@ module miyako_pcl_tb;
       @(core_sample);
       if (!core_rst_n) core_low_samples++;
       else core_low_samples = 0;
+      pcl_bench_pkg::core_reset_samples = int'(core_low_samples);
       if (checks_on) check_call_port();
       if (core_edge >= watchdog_edge) begin
         $display("BENCH FAIL watchdog expired after %0d core cycles", core_edge);
@@ -987,14 +992,22 @@ module miyako_pcl_tb;
     if (call_count > 0 && checked_calls == 0) fail("no call was timed");
   endtask
 
+  // from the start on, the pipeline alone enables the macros
+  task automatic watch_wells(bit on);
+    for (int w = 0; w < WELLS; w++) pcl_bench_pkg::well_active[w] = active_image[w / 32][w % 32];
+    pcl_bench_pkg::well_check = on;
+  endtask
+
   task automatic replay(string name);
     load_case(name);
     reset_both();
     check_identity();
     perform_writes();
     arm_calls(CALLS_EXACT);
+    watch_wells(1'b1);
     present_stream();
     drain_calls();
+    watch_wells(1'b0);
     check_counters(call_count + int'(meta[5]), int'(meta[5]));
     report_latency();
     report_pulses();
@@ -1011,6 +1024,37 @@ module miyako_pcl_tb;
     $display("FIGURE well_frames_per_cycle %0.4f", rate);
     $display("FIGURE call_latency_cycles %0d", max_latency);
     if (late_well_calls == 0) fail("no uncontended call from wells 501 to 511 was timed");
+  endtask
+
+  // every metric word written, with its well, compared with the reference model's
+  task automatic run_metrics();
+    int lines;
+    int steps;
+    bit started;
+    load_case("metrics");
+    pcl_bench_pkg::metric_words = (14 * (1 + 4 * int'(meta[0])) + 31) / 32;
+    // no well number reaches the filler, so the lines read end at the first one left
+    for (int i = 0; i < pcl_bench_pkg::TRACE_MAX; i++) pcl_bench_pkg::metric_trace[i] = '1;
+    $readmemh("tests/cases/metrics/metrics.hex", pcl_bench_pkg::metric_trace);
+    lines = 0;
+    while (lines < pcl_bench_pkg::TRACE_MAX && pcl_bench_pkg::metric_trace[lines] != '1) lines++;
+    steps = 0;
+    started = 1'b0;
+    for (int i = 0; i < stream_count; i++)
+      if (stream[i][32] && stream[i][24]) begin
+        if (!stream[i][25]) started = 1'b1;
+        else if (started) steps++;
+      end
+    pcl_bench_pkg::metric_writes = steps * int'(meta[6]);
+    if (lines == 0 || lines != pcl_bench_pkg::metric_writes * pcl_bench_pkg::metric_words)
+      fail($sformatf("metric trace holds %0d lines, the case needs %0d", lines,
+                     pcl_bench_pkg::metric_writes * pcl_bench_pkg::metric_words));
+    $display("metric trace: %0d writes of %0d words", pcl_bench_pkg::metric_writes, pcl_bench_pkg::metric_words);
+    pcl_bench_pkg::metric_check = 1'b1;
+    replay("metrics");
+    pcl_bench_pkg::metric_done = 1'b1;
+    core_cycles(4);
+    pcl_bench_pkg::metric_check = 1'b0;
   endtask
 
   task automatic run_idle();
@@ -1622,28 +1666,31 @@ module miyako_pcl_tb;
     longint fall_edge;
     int target;
     int neighbour;
+    int phase;
     string outcome;
 
+    // the middle four fall in a phase-1 frame, while base1 is written and sig1 is busy
+    phase = (index / 4) % 2;
     write_config_values();
     write_all_active(32'hffffffff);
     write_okay(REG_CTRL, CTRL_RUN);
     generator_start(int'(next_random() % 64), INJECT_NONE, 0, 0);
-    wait_generator(2, 16);
+    wait_generator(2 + phase, 16);
 
     target = 1 + int'(next_random() % (WELLS - 2));
-    old_word = signature_image[0][target];
+    old_word = signature_image[phase][target];
     new_word = {next_random(), next_random()};
     if (new_word == old_word) new_word = ~old_word;
-    write_okay(signature_address(0, target), new_word[31:0]);
+    write_okay(signature_address(phase, target), new_word[31:0]);
     high_done = 1'b0;
     fork
       begin
-        axi_write(signature_address(0, target) + 14'd4, new_word[63:32], 4'hf, high_response, high_answered);
+        axi_write(signature_address(phase, target) + 14'd4, new_word[63:32], 4'hf, high_response, high_answered);
         high_done = 1'b1;
       end
     join_none
 
-    fall_edge = generator_frame2_edge + 504 + longint'(index);
+    fall_edge = generator_frame2_edge + longint'(phase * WELLS) + 504 + longint'(index);
     wait_core_edge(fall_edge - 1);
     @(posedge core_clk);
     #(reset_offset(index));
@@ -1668,7 +1715,7 @@ module miyako_pcl_tb;
     for (int i = 0; i < 16; i++) active_image[i] = '0;
     check_reset_values("after the core reset");
 
-    read_signature(0, target, word);
+    read_signature(phase, target, word);
     if (high_answered && high_response === OKAY && high_accepted) begin
       if (word !== new_word)
         fail($sformatf("reset %0d: signature %0d reads %h after an OKAY write of %h", index, target, word, new_word));
@@ -1680,21 +1727,54 @@ module miyako_pcl_tb;
       if (word[63:32] !== new_word[63:32] && word !== old_word)
         fail($sformatf("reset %0d: signature %0d reads %h after a write taken after the reset", index, target, word));
     end else fail($sformatf("reset %0d: write answered %b", index, high_response));
-    signature_image[0][target] = word;
+    signature_image[phase][target] = word;
     outcome = word === new_word ? "new" : word === old_word ? "old" : "mixed";
-    $display("core reset %0d at %0.2f ns into the cycle: write answered %b, word %0s, first read taken at edge %0d",
-             index, reset_offset(index), high_response, outcome, first_read_edges);
+    $display("core reset %0d at %0.2f ns into a phase-%0d frame: write answered %b, word %0s, first read at edge %0d",
+             index, reset_offset(index), phase, high_response, outcome, first_read_edges);
 
     for (int d = -2; d <= 2; d++) begin
       neighbour = target + d;
       if (d == 0 || neighbour < 0 || neighbour >= WELLS) continue;
-      read_signature(0, neighbour, word);
-      if (word !== signature_image[0][neighbour])
+      read_signature(phase, neighbour, word);
+      if (word !== signature_image[phase][neighbour])
         fail($sformatf("reset %0d: neighbour %0d reads %h, written %h", index, neighbour, word,
-                       signature_image[0][neighbour]));
+                       signature_image[phase][neighbour]));
     end
-    read_signature(0, 0, word);
-    if (word !== signature_image[0][0]) fail($sformatf("reset %0d: signature 0 reads %h", index, word));
+    read_signature(phase, 0, word);
+    if (word !== signature_image[phase][0]) fail($sformatf("reset %0d: signature 0 reads %h", index, word));
+  endtask
+
+  // The shortest core reset, four cycles, against a write presented around its
+  // fall. Where the slave takes the write as the reset arrives, the request is
+  // still up at the release and ends with SLVERR after it, and the next transfer
+  // must still be answered.
+  task automatic short_core_resets();
+    logic [1:0] response;
+    logic [31:0] value;
+    bit answered;
+    for (int j = 0; j < 4; j++) begin
+      do @(posedge core_clk); while (axi_clk !== 1'b1);
+      fork
+        begin
+          repeat (j) @(posedge core_clk);
+          #(reset_offset(0));
+          core_rst_n = 1'b0;
+          repeat (4) @(posedge core_clk);
+          #(DRIVE_NS);
+          core_rst_n = 1'b1;
+        end
+        begin
+          repeat (2) @(axi_drive);
+          axi_write(REG_BASE_SHIFT, 32'd9, 4'hf, response, answered);
+        end
+      join
+      if (!answered) fail($sformatf("short core reset %0d: write not answered", j));
+      read_register(REG_BASE_SHIFT, value);
+      if (value !== 32'd6 && value !== 32'd9)
+        fail($sformatf("short core reset %0d: BASE_SHIFT reads %h after the write", j, value));
+      $display("short core reset %0d: write answered %b, BASE_SHIFT %0d", j, response, value);
+      write_okay(REG_BASE_SHIFT, 32'd6);
+    end
   endtask
 
   task automatic run_resets();
@@ -1716,6 +1796,7 @@ module miyako_pcl_tb;
     stop_run();
     fill_unknown_memories();
     for (int i = 0; i < 12; i++) core_reset_iteration(i);
+    short_core_resets();
     compare_memories("after the resets");
     test_mode_resets();
   endtask
@@ -1761,6 +1842,52 @@ module miyako_pcl_tb;
   endtask
 
   // memory BIST
+
+  task automatic clear_faults();
+    for (int m = 0; m < pcl_bench_pkg::MACROS_MAX; m++) begin
+      pcl_bench_pkg::stuck_low[m] = '0;
+      pcl_bench_pkg::stuck_high[m] = '0;
+    end
+  endtask
+
+  // sig0, sig1 and psum are 64 bits wide, the others 32
+  function automatic int macro_bytes(int macro);
+    return macro >= 2 && macro <= 4 ? 8 : 4;
+  endfunction
+
+  // Run r sticks one read bit in byte lane r of every macro but one 32-bit
+  // macro, which must keep its fail bit low. Over eight runs each lane of each
+  // macro carries a fault alone in its macro at least once.
+  task automatic bist_fault_sweep();
+    int narrow [$];
+    int spared;
+    int lane;
+    int stuck_bit;
+    logic [31:0] expected;
+    string what;
+    for (int m = 0; m < macros; m++) if (macro_bytes(m) == 4) narrow.push_back(m);
+    for (int r = 0; r < 8; r++) begin
+      clear_faults();
+      spared = narrow[r % narrow.size()];
+      expected = '0;
+      for (int m = 0; m < macros; m++) begin
+        if (m == spared) continue;
+        lane = r % macro_bytes(m);
+        stuck_bit = 8 * lane + (3 * r + m) % 8;
+        if (r % 2 == 0) pcl_bench_pkg::stuck_low[m][stuck_bit] = 1'b1;
+        else pcl_bench_pkg::stuck_high[m][stuck_bit] = 1'b1;
+        expected[m] = 1'b1;
+      end
+      what = $sformatf("BIST with byte lane %0d stuck at %0d, %0s intact", r, r % 2,
+                       pcl_bench_pkg::MACRO_NAMES[spared]);
+      write_okay(REG_CTRL, CTRL_BIST_START);
+      repeat (8) @(axi_sample);
+      if (bist_done !== 1'b0) fail($sformatf("%s: bist_done still high after BIST_START", what));
+      wait_bist(1'b1, what);
+      check_register(REG_BIST_FAILS, expected, what);
+    end
+    clear_faults();
+  endtask
 
   task automatic wait_bist(bit expect_fail, string what);
     longint started;
@@ -1859,6 +1986,8 @@ module miyako_pcl_tb;
     wait_bist(1'b0, "BIST after the second core reset");
     check_register(REG_BIST_FAILS, 32'h0, "BIST_FAILS after the second core reset");
 
+    bist_fault_sweep();
+
     // bist_mode is static, so it only changes under reset
     core_rst_n = 1'b0;
     axi_rst_n = 1'b0;
@@ -1908,6 +2037,14 @@ module miyako_pcl_tb;
     watchdog_edge = 1_000_000;
     arm_calls(CALLS_IGNORE);
     clear_images();
+    pcl_bench_pkg::macro_checks = 1'b0;
+    pcl_bench_pkg::core_reset_samples = 0;
+    pcl_bench_pkg::well_check = 1'b0;
+    pcl_bench_pkg::metric_check = 1'b0;
+    pcl_bench_pkg::metric_done = 1'b0;
+    pcl_bench_pkg::metric_words = 0;
+    pcl_bench_pkg::metric_writes = 0;
+    clear_faults();
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1930,6 +2067,7 @@ module miyako_pcl_tb;
       "numbers": replay("numbers");
       "gaps": replay("gaps");
       "ties": run_ties();
+      "metrics": run_metrics();
       "idle": run_idle();
       "axi": run_axi();
       "resets": run_resets();
