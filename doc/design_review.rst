@@ -1,29 +1,31 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a concrete failing case. The table gives the fix now in the specification and the test or run that covers it. Bench runs are named as in the testbench's run table, and flow runs by their stage.
+The plan of release 1.0 was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a concrete failing case. The table gives the fix now in the specification and the test or run that covers it. Bench runs are named as in the testbench's run table, and flow runs by their stage.
+
+The plan of release 1.1, which adds ``QUEUE_PEAK`` as a functional ECO on the routed release 1.0 database, was reviewed by one reviewer who was given the requirements and the whole plan and worked cases through it against the released RTL and the run records. Its findings are ECO-1 to ECO-5.
 
 ========= ============================================================== ======== ================================================================ ===================================================
 finding   failing case                                                   severity fix                                                              covered by
 ========= ============================================================== ======== ================================================================ ===================================================
-DR-1      a 300-step pulse saturates the 8-bit width and overflows the   serious  a run that reaches 255 steps makes a call with ``continued`` set  bench run ``numbers`` (600 steps give calls of 255,
+DR-1      a 300-step pulse saturates the 8-bit width and overflows the   serious  a run that reaches 255 steps makes a call with ``continued`` set bench run ``numbers`` (600 steps give calls of 255,
           21-bit sum, and its start comes out 90 frames late                      and starts again at the next step                                255 and 90 with consecutive starts), model tests
 DR-2      unit gates that follow the frame phase lose the metric and     serious  each unit gate opens from the valid bits of its own stages       bench run ``workload`` (pulses ending on wells 501
           run-state writes and calls of wells 501 to 511                                                                                           to 511, latency checked)
-DR-3      a reset of one domain changes request bits inside the other   serious  both resets are synchronized on assertion and release, every     bench run ``resets``
+DR-3      a reset of one domain changes request bits inside the other    serious  both resets are synchronized on assertion and release, every     bench run ``resets``
           domain's capture window, so a wrong word is written or the              flop is cleared from that signal, each domain sees the other's
           bus hangs                                                               reset as a registered level, the core copies each request
-DR-4      the middle of the south edge lies on metric3, so the clock    serious  both clock ports enter at the mouth of the metric2 and metric3   floorplan check in CI (pin sides, no pin over a
+DR-4      the middle of the south edge lies on metric3, so the clock     serious  both clock ports enter at the mouth of the metric2 and metric3   floorplan check in CI (pin sides, no pin over a
           ports cannot be reached                                                 channel                                                          macro), clock trunk length after the first tree
-DR-5      at ``K`` = 3 seven 685 um macros do not fit rows M2 and S       serious  the ``K`` = 3 variant moves norm to N and run to M1                trial floorplan at the chosen ``K``
+DR-5      at ``K`` = 3 seven 685 um macros do not fit rows M2 and S      serious  the ``K`` = 3 variant moves norm to N and run to M1              trial floorplan at the chosen ``K``
 DR-6      a 0.5 ns early macro branch leaves about -0.4 ns of hold at    minor    a 0.9 ns early branch, tied masks, one-register BIST data,       hold at both corners after the first tree, with
-          the slow corner on about 2,500 macro pins                              budgeted hold buffers                                            the count of hold buffers
+          the slow corner on about 2,500 macro pins                               budgeted hold buffers                                            the count of hold buffers
 DR-7      differences of 400 and 380 with coefficients 100 and 90 do     minor    dot products rounded by 5 bits to 16-bit partial sums, 17-bit    bench run ``numbers``, model tests
           not fit a 16-bit partial sum                                            fit, amplitude shifted by 3 and clamped to 13 bits
 DR-8      a start frame counted in frames and a 13-bit mean in a 16-bit  minor    the call carries the start step and a mean with three fraction   structure check on the synthesized and final
           field leave constant call bits                                          bits                                                             netlists, every call field checked by the bench
 DR-9      the 28-bit start step wraps after 2^28 steps                   minor    the interface specification states the wrap                      none, no simulation reaches it
-DR-10     a signature write taken just after the core reset in BIST      minor    window accesses and a start answer SLVERR while ``bist_mode`` is  bench run ``bist``, assertion in every memory
+DR-10     a signature write taken just after the core reset in BIST      minor    window accesses and a start answer SLVERR while ``bist_mode`` is bench run ``bist``, assertion in every memory
           mode executes while ``BIST_EN`` changes                                 high, the sequencer keeps every enable low around each change    wrapper
 DR-11     ``run`` cleared mid-frame with the stream halted never stops   minor    the caller stops once the wells in flight leave the pipeline     bench run ``errors``
           the caller, so every active-map write fails
@@ -34,6 +36,30 @@ R2-1      ``core_rst_n`` falls just before the edge that captures a      serious
           address inside the capture window
 R2-2      a 400-code pulse raises a tracking baseline by 254 codes in    serious  the run state is read in both phases and the baselines of a      bench run ``numbers`` (255 and 600-step pulses),
           64 steps, and phase 0 cannot see that a pulse is open                   well are held while it is in a pulse                             model tests
+ECO-1     run 1 meets back-pressure and the peak reaches 9, the queue    serious  the peak's gate hangs on the ungated core clock branch and opens bench run ``backpressure`` (a start with the queue
+          drains and software starts run 2, and the start pulse enables           for the clear or for an occupancy above the peak                 empty after a run that filled it, then a read)
+          the peak's gate, but that gate hangs under the queue's unit
+          gate, which is closed while the queue is empty, so
+          ``QUEUE_PEAK`` reads 9 through run 2
+ECO-2     0x054 is refused in release 1.0, so the read state machine,    serious  the patched netlist is compared with the release 1.0 netlist     sign-off equivalence of the ECO netlist with the
+          its answer registers, ``register_word[4:0]`` and the enables            before placement, and the cone of every changed register and     patched synthesis, bench run ``axi`` (a read of
+          of the read and answer clock gates change, and with only the            clock-gate enable is copied                                      ``QUEUE_PEAK`` right after a read of another
+          cones of the new and data registers copied a read of                                                                                     register)
+          ``STATUS`` then ``QUEUE_PEAK`` returns the ``STATUS`` value
+          with OKAY
+ECO-3     the five 18-way read-select bits and their decode (about 95    serious  the goal is twice the cells that the cone comparison selects,    frozen and goals checks of the ECO's sign-off
+          cells), the read state machine (about 50), the peak logic               counted and derived before the ECO runs                          configuration, with the count in the run record
+          (about 30) and repeaters on six 2.5 mm nets (at least 15) make
+          about 190 cells, over a goal of 150
+ECO-4     17 calls fill the output register and the queue and            minor    the interface specification states that 17 means a full queue    bench run ``backpressure`` (a queue filled without
+          ``call_ready`` rises before an 18th call, so the peak reads 17          and that only ``DROPS`` tells whether a call was lost            a drop)
+          with ``DROPS`` at 0, which looks like a drop
+ECO-5     the plan places the setup hazard on the norm macro's window    minor    the plan names the new path, from the peak flops to              slack of that path at the slow corner before and
+          read into ``ack_rdata``, but 0x054 is register space, so the            ``register_word`` across about 2.5 mm on the register file's     after, in the release 1.1 run record
+          peak enters ``register_data`` and is registered in                      gated tree
+          ``register_word``, and that window read is untouched
 ========= ============================================================== ======== ================================================================ ===================================================
 
 A review of the divider found that four stages would need about 7.3 ns each at the slow corner. The run state is read at E1, which leaves seven stages, E3 to E9, of two or three quotient bits each.
+
+The review of the release 1.1 plan also checked the scan balance (693 against 687 flops, 0.87%), the gated share (5,504 of 5,508), the insertion delay of sinks behind two gates (2.49 ns against 3.0 ns), that offset 0x054 is unused in release 1.0, and that the release 1.0 database still rebuilds byte for byte, and found them sound.

@@ -104,10 +104,13 @@ offset  name              access reset        fields
 0x048   ``DROPS``         RO     0            calls dropped since the last start
 0x04C   ``STEP``          RO     0            27:0 current step
 0x050   ``BIST_FAILS``    RO     0            one fail bit per macro, in the order below
+0x054   ``QUEUE_PEAK``    RO     0            4:0 most calls held at once since the last start (release 1.1)
 0x100   ``ACTIVE0``       RW     0            wells 31:0, one bit each, and so on up to ``ACTIVE15`` at 0x13C
 ======= ================= ====== ============ ====================================================================
 
 The counters wrap at 2^32 and are cleared by the write that takes ``RUN`` from 0 to 1. ``RUNNING`` reads as ``RUN`` or a run still draining. A hardware set of a sticky ``STATUS`` bit wins over a software clear in the same cycle, and a framing error in the cycle of a write that sets ``RUN`` leaves ``RUN`` clear.
+
+``QUEUE_PEAK`` was added in release 1.1. In release 1.0 the offset 0x054 is not listed, so it is answered with SLVERR and a read returns 0. From release 1.1 it is answered with OKAY. The register holds the largest occupancy seen since the last start, from 0 to 17, and bits 31:5 read 0. The occupancy of a cycle is the number of calls in the queue plus ``call_valid``, both as registered, so it counts the output register and the queue together. The peak is cleared by core reset and by the write that takes ``RUN`` from 0 to 1, as the counters are, and from the next cycle it follows the occupancy, including calls left from an earlier run. A peak of 17 means that the queue was full, not that a call was lost. Only ``DROPS`` tells that, because the queue can fill and drain without a drop, and because calls of an earlier run that still wait after a start can keep the queue full while ``DROPS`` has been cleared.
 
 The bits of ``BIST_FAILS`` are, from bit 0: base0, base1, sig0, sig1, psum, norm, run, then the metric macros from metric0 up.
 
@@ -132,19 +135,21 @@ The slave serves one transfer at a time. It takes a write when both the address 
 Where requests meet
 -------------------
 
-====================================================== ==========================================================================
-case                                                   outcome
-====================================================== ==========================================================================
-window access to a signature or gain macro in use       the access waits for a free cycle, the pipeline never waits
-write to ``ACTIVE*`` while ``RUNNING`` is set            SLVERR, the map is unchanged
-write that sets ``RUN`` or accesses a window while       SLVERR, nothing changes, not even other bits of the same ``CTRL`` write
-``bist_mode`` is high
-write that sets ``RUN`` while a stopped run drains        taken, and the caller waits for the drain before it looks for a start
-call made while the output register is held and the      the call is dropped and counted
-queue is full
-software clear and hardware set of a ``STATUS`` bit      the bit stays set
-write and read waiting at once                           the write goes first
-====================================================== ==========================================================================
+======================================================================== ==========================================================================
+case                                                                     outcome
+======================================================================== ==========================================================================
+window access to a signature or gain macro in use                        the access waits for a free cycle, the pipeline never waits
+write to ``ACTIVE*`` while ``RUNNING`` is set                            SLVERR, the map is unchanged
+write that sets ``RUN`` or accesses a window while ``bist_mode`` is high SLVERR, nothing changes, not even other bits of the same ``CTRL`` write
+write that sets ``RUN`` while a stopped run drains                       taken, and the caller waits for the drain before it looks for a start
+call made while the output register is held and the queue is full        the call is dropped and counted
+software clear and hardware set of a ``STATUS`` bit                      the bit stays set
+write and read waiting at once                                           the write goes first
+write that sets ``RUN`` while calls of a stopped run still wait          ``QUEUE_PEAK`` is cleared, and the calls still waiting in the output
+                                                                         register or the queue are counted into the new peak from the next cycle
+clear of ``QUEUE_PEAK`` and a rise of the occupancy in one cycle         the clear wins, and the peak follows the occupancy from the next cycle
+``core_rst_n`` low with calls held                                       the calls are lost and ``QUEUE_PEAK`` is cleared with the queue
+======================================================================== ==========================================================================
 
 Resets
 ------
@@ -154,10 +159,10 @@ Each reset pin is asserted asynchronously and must stay low for at least four cy
 ============================================ ===============================================================================================
 case                                         behaviour
 ============================================ ===============================================================================================
-``core_rst_n`` low                           every core register, the active map and the queue are cleared, calls are lost, ``call_valid`` is low, frame words are ignored. The signature and gain memories keep their contents. The AXI slave accepts no transfer, and one already accepted ends with SLVERR. A window write answered so may have reached its word or not, so the word holds either its old or its new value, and no other word changes.
-``axi_rst_n`` low                            the AXI slave is cleared, ``bist_done`` and ``bist_fail`` are low, every ready and valid output is low. The core runs on. A request that the core has not yet executed is abandoned, and one already taken completes without a response.
-first transfer after ``axi_rst_n`` rises     presented from the first cycle, taken at the fifth rising edge of ``axi_clk``, and answered normally
-first transfer after ``core_rst_n`` rises    waits, and is taken once the core reset has ended inside (within four ``axi_clk`` cycles), then answered normally with register reset values
+``core_rst_n`` low                           every core register (``QUEUE_PEAK`` included), the active map and the queue are cleared, calls are lost, ``call_valid`` is low, frame words are ignored. The signature and gain memories keep their contents. The AXI slave accepts no transfer, and one already accepted ends with SLVERR. A window write answered so may have reached its word or not, so the word holds either its old or its new value, and no other word changes.
+``axi_rst_n`` low                            the AXI slave is cleared, ``bist_done`` and ``bist_fail`` are low, every ready and valid output is low. The core runs on, and its registers keep their values, ``QUEUE_PEAK`` and the counters included. A request that the core has not yet executed is abandoned, and one already taken completes without a response.
+first transfer after ``axi_rst_n`` rises     presented from the first cycle, taken at the fifth rising edge of ``axi_clk``, and answered normally, so a read of a core register such as ``QUEUE_PEAK`` returns its current value
+first transfer after ``core_rst_n`` rises    waits, and is taken once the core reset has ended inside (within four ``axi_clk`` cycles), then answered normally with register reset values (0 for ``QUEUE_PEAK``)
 first frame word after ``core_rst_n`` rises  ignored until a start, like any word while stopped
 ============================================ ===============================================================================================
 
