@@ -1,0 +1,19 @@
+# synthesis and layout stages of the release 1.1 ECO, whose rules are in eco/queue_peak/eco.mk
+$(QP_FLOW)/synth/inputs.sha: $(QP)/design.json FORCE
+	$(call content_stamp,$@,$(SYNTH_VERSION),tools/synth.tcl flow/settings.tcl $(wildcard constraints/*.sdc) $(QP_RTL_FILES))
+
+$(QP_SYNTH): $(QP_FLOW)/synth/inputs.sha
+	$(call timed,qp_synth,$(PIN) gatesyn tools/synth.tcl $(QP_FLOW)/synth constraints/func.sdc $(THREADS) $(QP_RTL_FILES),$(QP_FLOW)/synth/log.txt)
+	@cat $(QP_FLOW)/synth/counts.txt
+
+# $(call qp_layout,STAGE,SCRIPT,ENVIRONMENT)
+qp_layout = $(call timed,qp_$(1),env FLOW_DIR=$(QP_FLOW) THREADS=$(THREADS) $(3) $(PIN) laypnr -exit -no_init $(2),$(QP_FLOW)/$(1)/log.txt)
+
+$(QP_FLOW)/route/$(DESIGN).odb: $(QP_FLOW)/route/inputs.sha | $(QP_START_FLOW)/final/$(DESIGN).odb $(QP_CONES)
+	$(call qp_layout,route,eco/queue_peak/patch.tcl,START_DB=$(QP_START_FLOW)/final/$(DESIGN).odb CONES=$(QP_CONES))
+
+$(QP_FLOW)/eco/$(DESIGN).odb: $(QP_FLOW)/eco/inputs.sha | $(QP_FLOW)/route/$(DESIGN).odb
+	$(call qp_layout,eco,flow/eco.tcl)
+
+$(QP_FLOW)/final/$(DESIGN).odb: $(QP_FLOW)/final/inputs.sha | $(QP_FLOW)/eco/$(DESIGN).odb
+	$(call qp_layout,final,flow/final.tcl)
