@@ -9,6 +9,9 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include eco/queue_peak/eco.mk
+include eco/queue_peak/handoff_modes.mk
+include tools/queue_peak.mk
 
 # reference model and generated cases
 .PHONY: model-test cases cases-check
