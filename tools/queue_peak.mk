@@ -9,6 +9,8 @@ $(QP_SYNTH): $(QP_FLOW)/synth/inputs.sha
 # $(call qp_layout,STAGE,SCRIPT,ENVIRONMENT)
 qp_layout = $(call timed,qp_$(1),env FLOW_DIR=$(QP_FLOW) THREADS=$(THREADS) $(3) $(PIN) laypnr -exit -no_init $(2),$(QP_FLOW)/$(1)/log.txt)
 
+# the checks of the ECO's netlist run the release's rules with FLOW_DIR pointed here, and take these stages as built
+ifneq ($(FLOW_DIR),$(QP_FLOW))
 $(QP_FLOW)/route/$(DESIGN).odb: $(QP_FLOW)/route/inputs.sha | $(QP_START_FLOW)/final/$(DESIGN).odb $(QP_CONES)
 	$(call qp_layout,route,eco/queue_peak/patch.tcl,START_DB=$(QP_START_FLOW)/final/$(DESIGN).odb CONES=$(QP_CONES))
 
@@ -17,3 +19,4 @@ $(QP_FLOW)/eco/$(DESIGN).odb: $(QP_FLOW)/eco/inputs.sha | $(QP_FLOW)/route/$(DES
 
 $(QP_FLOW)/final/$(DESIGN).odb: $(QP_FLOW)/final/inputs.sha | $(QP_FLOW)/eco/$(DESIGN).odb
 	$(call qp_layout,final,flow/final.tcl)
+endif
