@@ -39,11 +39,15 @@ early: $(PLACED_DEF)
 test:
 	@scripts/run_tests.sh
 
-# the whole sign-off: every stage to GDS, the sign-off command and the project's own checks
+# the whole sign-off of release 1.0 and of the release 1.1 ECO on its database: every stage to GDS, the sign-off
+# command and the project's own checks on both final netlists
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 .PHONY: signoff
 signoff:
 	$(MAKE) backend
 	$(MAKE) -k checks; checks=$$?; \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/miyako_pcl; verdict=$$?; \
-	  exit $$(( checks || verdict ))
+	  $(MAKE) queue-peak queue-peak-reports; eco=$$?; \
+	  $(MAKE) -k queue-peak-checks; eco_checks=$$?; \
+	  signoff run $(QP_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/miyako_pcl_queue_peak; eco_verdict=$$?; \
+	  exit $$(( checks || verdict || eco || eco_checks || eco_verdict ))

@@ -15,9 +15,10 @@ gds = "build/queue_peak/flow/final/miyako_pcl.gds"
 start = "build/flow/final/miyako_pcl.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  # the queue peak register and its clock gate are new sinks of the core clock tree
+  # the queue peak register, its clock gate and the gate's clock buffer are new sinks and cells of the core clock tree
   "u_call_queue.queue_peak*",
   "u_call_queue.u_peak_gate.u_cell",
+  "clkbuf_eco_qp_0",
   # the gates left without load once the changed registers and gate enables read their new cones,
   # as the ECO stage's patch report lists them
   "_25297_",
@@ -128,14 +129,18 @@ sdc = ["constraints/bist.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# the testbench's own SRAM models, from the patched copy
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["build/queue_peak/tb/pcl_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["build/queue_peak/tb/pcl_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["build/queue_peak/tb/pcl_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

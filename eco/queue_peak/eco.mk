@@ -53,7 +53,7 @@ $(QP_FLOW)/final/$(DESIGN).png: $(QP_ROUTED_DEF) flow/final_picture.tcl
 # the project's own checks on the ECO's netlist and layout, by the release's rules pointed at the ECO's folders;
 # its routed database is taken as built, so that make does not try to rebuild it by the release's stages
 QP_CHECK_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(QP_FLOW) QP_START_FLOW=$(QP_START_FLOW) CHECKS=$(QP)/checks \
-  HANDOFF_DIR=build/handoff_1.1 BENCH_DIR=$(QP) BENCH_ARGS=+cases=$(QP)/tests/cases UTILIZATION_START=$(QP_START_FLOW) \
+  BENCH_DIR=$(QP) BENCH_ARGS=+cases=$(QP)/tests/cases UTILIZATION_START=$(QP_START_FLOW) \
   -o $(QP_FLOW)/final/$(DESIGN).odb -o $(QP_FLOW)/final/inputs.sha -o $(QP_SYNTH) -o $(QP_FLOW)/synth/inputs.sha
 
 .PHONY: queue-peak queue-peak-design queue-peak-checks queue-peak-reports queue-peak-function queue-peak-signoff
@@ -64,6 +64,24 @@ queue-peak-reports: $(QP_ROUTED_DEF)
 queue-peak-checks: $(QP_ROUTED_GDS) $(QP)/design.json
 	$(QP_CHECK_MAKE) clock-latency gated-share checks
 
+# hand-off views of release 1.1 from the ECO's database, read back as those of release 1.0, with Liberty models
+# of the bist and shift modes besides; make handoff builds those of both releases
+QP_HANDOFF_DIR = build/handoff_1.1
+.PHONY: queue-peak-handoff
+queue-peak-handoff: $(QP_ROUTED_GDS)
+	$(QP_CHECK_MAKE) HANDOFF_DIR=$(QP_HANDOFF_DIR) handoff handoff-checks-fail handoff-mode-models handoff-mode-models-fail
+ifneq ($(FLOW_DIR),$(QP_FLOW))
+handoff: queue-peak-handoff
+endif
+
 QP_SIGNOFF_CONFIG = signoff/miyako_pcl_queue_peak.toml
 queue-peak-function: $(QP)/design.json
 	signoff run $(QP_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/queue_peak_function
+
+# the patched model's tests, and the patched cases against the patched generator
+queue-peak-model: $(QP)/design.json
+	cd $(QP) && $(PYTHON) -m pytest -q model
+	@rm -rf $(QP)/cases_check
+	$(PYTHON) $(QP)/model/gen_cases.py --states-per-dye $(STATES_PER_DYE) --out $(QP)/cases_check
+	@diff -r -x README.rst -x '*.sed' $(QP)/tests/cases $(QP)/cases_check > /dev/null || { echo "the patched cases differ from the patched generator's output"; exit 1; }
+.PHONY: queue-peak-model

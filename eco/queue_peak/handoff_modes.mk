@@ -79,6 +79,12 @@ $(MODE_CASE_DIR)/refused.txt: $(HANDOFF_DIR)/mode_models_vs_flat.txt $(HANDOFF_D
 	@mv $@.tmp $@
 	@echo "pass refusals:"; sed 's/^/  /' $@
 
+# the test-mode models handed off, with each file's sum, beside the manifest of the other views
+$(HANDOFF_DIR)/mode_models_manifest.txt: $(MODE_MODEL_LIBS) $(HANDOFF_DIR)/mode_models_vs_flat.txt $(MODE_CASE_DIR)/refused.txt
+	@{ echo "Liberty models of the $(MODE_MODEL_MODES) modes at $(MODE_MODEL_CORNERS) from $(FLOW_DIR)/final/$(DESIGN).odb, one mode and corner a session"; \
+	  echo; cd $(HANDOFF_DIR) && sha256sum $(notdir $(MODE_MODEL_LIBS)); } > $@.tmp
+	@mv $@.tmp $@
+
 .PHONY: handoff-mode-models handoff-mode-models-fail
-handoff-mode-models: $(MODE_MODEL_LIBS) $(HANDOFF_DIR)/mode_models_vs_flat.txt
+handoff-mode-models: $(MODE_MODEL_LIBS) $(HANDOFF_DIR)/mode_models_vs_flat.txt $(HANDOFF_DIR)/mode_models_manifest.txt
 handoff-mode-models-fail: $(MODE_CASE_DIR)/refused.txt

@@ -1,7 +1,16 @@
 source flow/common.tcl
+source flow/corners.tcl
 source $::env(CONES)
+set ::clock_tree_built 1
 read_db $::env(START_DB)
-foreach lib [corner_libs slow] { read_liberty $lib }
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+}
+set_mode func
+read_constraints func
+set scenes [dict create func {slow slow fast fast}]
+set_propagated_clock [all_clocks]
 source $rc_script
 set_routing_layers -signal $signal_layers
 foreach {layer share} $route_adjustments { set_global_routing_layer_adjustment $layer $share }
@@ -10,6 +19,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set patch $flow_dir/route
+set eco_clock_buffer sg13g2_buf_4
+# a repeater at least every 800 um keeps a 2.5 mm net well below the 300 fF load limit
+set eco_max_wire_length 800
 file mkdir $patch
 set report [open $patch/patch.txt w]
 
@@ -267,6 +279,26 @@ dict for {name pins} $pins_of {
   }
 }
 
+# each new gate drives its flops through a clock buffer, as the tree builder leaves every gate of the release,
+# since the gate alone gives their clock pins too slow an edge
+set clock_buffers {}
+dict for {name inst} $new_cells {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set buffer [odb::dbInst_create $block [$db findMaster $eco_clock_buffer] clkbuf_eco_qp_[llength $clock_buffers]]
+  set leaf [odb::dbNet_create $block clknet_eco_qp_[llength $clock_buffers]]
+  foreach iterm [loads_of $gated] {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $leaf
+  lassign [dict get $places $name] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend clock_buffers $buffer
+}
+
 # the test enable of the new gate and flops, from the nearest copy of scan_en
 set scan_enable [[$block findBTerm scan_en] getNet]
 set scan_nets [copies $scan_enable]
@@ -397,11 +429,31 @@ foreach name $start_cells {
   }
 }
 detailed_placement
+
+# repeaters on the new long nets against the placement's wires, so that the repair on the routed wires has
+# little left to do; every other net of the start layout is kept as it is
+set kept {}
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
+  set new 0
+  foreach iterm [$net getITerms] { if {![[$iterm getInst] isDoNotTouch]} { set new 1 } }
+  if {$new} continue
+  $net setDoNotTouch 1
+  lappend kept $net
+}
+estimate_parasitics -placement
+repair_design -max_wire_length $eco_max_wire_length -slew_margin $electrical_slew_margin -cap_margin $electrical_cap_margin
+repair_timing -setup
+foreach net $kept { $net setDoNotTouch 0 }
+detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
-# every net on a new cell, and every start net that gained or lost a pin, is routed again
-dict for {name inst} $new_cells {
+# every net on a new cell, repeaters included, and every start net that gained or lost a pin, is routed again
+set start_set {}
+foreach name $start_cells { dict set start_set $name 1 }
+foreach inst [$block getInsts] {
+  if {[dict exists $start_set [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
@@ -411,7 +463,8 @@ dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts $report "cells added [dict size $new_cells], cells removed [llength $removed], nets routed again [dict size $touched]"
+set added [llength [lmap inst [$block getInsts] { expr {[dict exists $start_set [$inst getName]] ? [continue] : 1} }]]
+puts $report "cells added $added ([dict size $new_cells] copied or added, [llength $clock_buffers] clock buffers, the rest repeaters), cells removed [llength $removed], nets routed again [dict size $touched]"
 close $report
 global_route -end_incremental
 
