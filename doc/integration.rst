@@ -99,10 +99,15 @@ chains       flops      run
 all          5,502      same
 ============ ========== ======================================================
 
+Releases
+--------
+
+Two releases of the block are built from one checkout. Release 1.0 is the block as first signed off. Release 1.1 adds the read-only register ``QUEUE_PEAK`` (offset 0x054, given in the Miyako-PCL interface specification, section Register map) and was made as a functional ECO on the routed database of release 1.0. The ports, pin shapes, outline, placement of every release 1.0 cell and the clock tree of release 1.0 are kept, so the pin table, the supply taps and the port budgets of this document hold for both. The ECO adds one clock gate with one clock buffer and five flops on the core clock, and one scan chain grows to 693 flops. The chip can take either release without a change at its boundary. Register reads of offset 0x054 answer SLVERR in release 1.0 and OKAY in release 1.1.
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views below from the routed database into ``build/handoff``.
+``make handoff`` writes the views below from the routed database of release 1.0 into ``build/handoff``, and the same views from the routed database of release 1.1 into ``build/handoff_1.1``, where Liberty models of the bist and shift modes at the slow and fast corners are added.
 
 ============================= =================== ====================================================================
 view                          corners and modes   notes
@@ -113,8 +118,11 @@ SPEF                          one extraction      serves the slow, typical and f
 SDC                           func, bist, shift   port budgets resolved against the final layout
 LEF abstract                  none                outline, pins, and obstructions over every layer that the block uses
 Liberty timing model          slow, typical, fast func only, with the input arcs starting at the pins
+Liberty timing model, 1.1     slow, fast          bist and shift, release 1.1 only, one mode and corner a session
 ============================= =================== ====================================================================
 
-The extraction rules hold a single process corner, so the parasitics are the same at every corner and the corners differ only in the views of the cells and macros. The Liberty models are written for func alone, so the chip times bist and shift from the netlist, the SPEF and the mode constraints. The models leave out the neighbours' driving cells, which the block's own constraints name from the slow library.
+Each view of both releases is read back as ``flow/handoff.mk`` and ``eco/queue_peak/handoff_modes.mk`` list, and each Liberty model is timed under an empty top with the abstract and compared with the flat block in its own mode and corner. In the bist and shift models ``scan_en`` has no arc, because every mode holds it by case analysis, and in the bist models ``scan_in`` and ``scan_out`` have none either.
+
+The extraction rules hold a single process corner, so the parasitics are the same at every corner and the corners differ only in the views of the cells and macros. The Liberty models of release 1.0 are written for func alone, so for that release the chip times bist and shift from the netlist, the SPEF and the mode constraints. The models leave out the neighbours' driving cells, which the block's own constraints name from the slow library.
 
 The power figures rest on the typical corner only. The macros' power in them is estimated from the access energies of the macros' typical-corner views, which give no array supply power, and no view gives the block's power at the slow or fast corner. The pin positions, the taps and the blocked layers that the chip sees come from the abstract, so the chip's floorplan and routing are only as good as the abstract of the layout it was written from.

@@ -32,14 +32,20 @@ $(QP_CONES): $(SYNTH_NETLIST) $(QP_SYNTH) eco/queue_peak/compare.py
 	@mv $@.tmp $@
 	@grep -v '^  ' $(QP_FLOW)/compare/report.txt
 
-# $(call qp_stage,STAGE,PREVIOUS STAMP,SCRIPT,INPUTS): a layout stage of the ECO, redone when its inputs' content changes
+# $(call qp_stage,FOLDER,STAGE,PREVIOUS STAMP,SCRIPT,INPUTS): a layout stage of the ECO, redone when its inputs' content changes
 define qp_stage
-$(QP_FLOW)/$(1)/inputs.sha: $(2) FORCE
-	$$(call content_stamp,$$@,$$(LAYOUT_VERSION),$(2) $(3) $(4) $$(QP_LAYOUT_INPUTS))
+$(1)/$(2)/inputs.sha: $(3) FORCE
+	$$(call content_stamp,$$@,$$(LAYOUT_VERSION),$(3) $(4) $(5) $$(QP_LAYOUT_INPUTS))
 endef
-$(eval $(call qp_stage,route,$(QP_START_FLOW)/final/inputs.sha,eco/queue_peak/patch.tcl,$(QP_CONES)))
-$(eval $(call qp_stage,eco,$(QP_FLOW)/route/inputs.sha,flow/eco.tcl))
-$(eval $(call qp_stage,final,$(QP_FLOW)/eco/inputs.sha,flow/final.tcl))
+
+# the patch stage and a first repair on the routed wires in $(QP)/first; the repair is then run once more on
+# its own result, since the repeaters of the first round can leave new nets over the load margin once routed
+QP_FIRST = $(QP)/first
+$(eval $(call qp_stage,$(QP_FIRST),route,$(QP_START_FLOW)/final/inputs.sha,eco/queue_peak/patch.tcl,$(QP_CONES)))
+$(eval $(call qp_stage,$(QP_FIRST),eco,$(QP_FIRST)/route/inputs.sha,flow/eco.tcl))
+$(eval $(call qp_stage,$(QP_FLOW),route,$(QP_FIRST)/eco/inputs.sha))
+$(eval $(call qp_stage,$(QP_FLOW),eco,$(QP_FLOW)/route/inputs.sha,flow/eco.tcl))
+$(eval $(call qp_stage,$(QP_FLOW),final,$(QP_FLOW)/eco/inputs.sha,flow/final.tcl))
 
 QP_ROUTED_DEF = $(QP_FLOW)/final/$(DESIGN).def
 QP_ROUTED_GDS = $(QP_FLOW)/final/$(DESIGN).gds

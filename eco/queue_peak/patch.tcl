@@ -11,6 +11,9 @@ set_mode func
 read_constraints func
 set scenes [dict create func {slow slow fast fast}]
 set_propagated_clock [all_clocks]
+add_mode bist
+add_mode shift
+set_mode func
 source $rc_script
 set_routing_layers -signal $signal_layers
 foreach {layer share} $route_adjustments { set_global_routing_layer_adjustment $layer $share }
@@ -20,8 +23,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set patch $flow_dir/route
 set eco_clock_buffer sg13g2_buf_4
-# a repeater at least every 800 um keeps a 2.5 mm net well below the 300 fF load limit
-set eco_max_wire_length 800
+# a repeater at least every 500 um keeps each stage of a 2.5 mm net near 100 fF, well below the 300 fF limit
+set eco_max_wire_length 500
+# the new paths are repaired with 1 ns in hand against the placement's wires, because on routed wires with
+# the sign-off's 12% more capacitance the weak copied cells lost 0.46 ns on the clear path in bist mode
+set eco_setup_margin 1.0
 file mkdir $patch
 set report [open $patch/patch.txt w]
 
@@ -443,7 +449,7 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 repair_design -max_wire_length $eco_max_wire_length -slew_margin $electrical_slew_margin -cap_margin $electrical_cap_margin
-repair_timing -setup
+repair_timing -setup -setup_margin $eco_setup_margin
 foreach net $kept { $net setDoNotTouch 0 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
