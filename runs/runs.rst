@@ -26,8 +26,18 @@ whole sign-off           17ba98e  sign-off         +0.536   0        +0.047   0 
 05_closure               df41dba  detailed route   +0.788   0        +0.070   0         0     0.647
 whole sign-off           df41dba  sign-off         +0.654   0        +0.046   0         0     0.647
 07_release               5578dc8  sign-off         +0.654   0        +0.046   0         0     0.647
+08_queue_peak            n/c      ECO, 1.1         -16.253  -167.781 +0.071   0         0     n/r
+08_queue_peak            n/c      sign-off, 1.1    +0.111   0        +0.004   0         0     0.650
+08_queue_peak            n/c      sign-off, 1.1    -0.434   n/r      n/r      0         n/r   n/r
+08_queue_peak            n/c      sign-off, 1.1    +0.085   0        +0.005   0         n/r   n/r
+08_queue_peak            n/c      sign-off, 1.1    -0.173   n/r      +0.027   0         n/r   n/r
+08_queue_peak            n/c      sign-off, 1.1    -0.244   n/r      -0.006   0         n/r   n/r
+08_queue_peak            ec3408d  sign-off, 1.0    +0.654   0        +0.046   0         0     0.647
+08_queue_peak            ec3408d  sign-off, 1.1    +0.084   0        +0.018   0         0     0.650
 ======================== ======== ================ ======== ======== ======== ========= ===== ===================
 
 Overflow counts the global-route edges left short of tracks, and n/r marks a figure that was not recorded. The four rows of 04_rtl_freeze are the runs of its table, in order. The last three were made in the working tree on the way to commit 303e8e7, which holds the last of them. The four rows of 05_closure on commit 491e5f3 are its trials (lead 1.3 ns, lead 1.4 ns, delay cells, and hold in the ECO at a placement density of 0.62), made in the working tree on the way to that commit. The whole sign-off run on commit d34f7a0 failed structure, crossings, electrical and record, and its reports were not kept. The whole run on commit 1a40682 left electrical and record open, and its slack figures were not kept beyond the pass of all 63 items. The whole run on commit 17ba98e, which has the layout of commit 205f167, ended in SIGNOFF PASS with 29 checks passed, since record is not judged in a run that writes it. Its layout still reached out of the die, which commit df41dba mended. The whole run on commit df41dba ended in SIGNOFF PASS with 29 checks passed and wrote ``runs/signoff.csv``, and the release run on commit 5578dc8 repeated its layout byte for byte and passed 30 checks, record included, with and without the release bars.
+
+The rows of 08_queue_peak are the trials of release 1.1 in the order of its record, made in the working tree (n/c, no commit) on the way to commit ec3408d: the first patch with the flow's timing before its ECO stage, the whole sign-off run on it (electrical failed at 339 fF), repeaters every 800 um (bist setup failed), repeaters every 500 um with 1 ns of setup margin (one load at 307 fF), a 30% load margin (setup failed), and the flow's ECO stage run twice with 800 um repeaters (bist setup and hold failed). The last two rows are the ``make signoff`` run in a clean checkout of commit ec3408d, which signs off both releases. Setup and hold there are the worst of all modes and corners.
 
 The flow holds one working gate of its own, which is not a target of the specification: the setup slack of the placed design at the slow corner, with ideal clocks, must be at least -0.435 ns (5% of the period), since the clock tree and repair were seen to recover about that much. The placement of commit 205f167 reached +0.480 ns (``make report-place``).

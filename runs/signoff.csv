@@ -17,3 +17,21 @@ miyako_pcl,setup_slack_ns,0.653685
 miyako_pcl,synth_cells,30012
 miyako_pcl,timed_endpoints,54834
 miyako_pcl,wire_length_um,2.84729e+06
+miyako_pcl_queue_peak,bench_call_latency_cycles,11
+miyako_pcl_queue_peak,bench_stream_end_ns,466273
+miyako_pcl_queue_peak,bench_stream_start_ns,252113
+miyako_pcl_queue_peak,bench_well_frames_per_cycle,1
+miyako_pcl_queue_peak,cell_area_um2,650208
+miyako_pcl_queue_peak,core_area_um2,4.06069e+06
+miyako_pcl_queue_peak,die_area_um2,4.08612e+06
+miyako_pcl_queue_peak,die_aspect_ratio,1.59826
+miyako_pcl_queue_peak,excepted_endpoints,16
+miyako_pcl_queue_peak,exceptions,13
+miyako_pcl_queue_peak,hold_slack_ns,0.018271
+miyako_pcl_queue_peak,max_delays_ns,8.7
+miyako_pcl_queue_peak,period_ns,8.7
+miyako_pcl_queue_peak,power_mw,19.0994
+miyako_pcl_queue_peak,setup_slack_ns,0.083505
+miyako_pcl_queue_peak,synth_cells,30087
+miyako_pcl_queue_peak,timed_endpoints,54882
+miyako_pcl_queue_peak,wire_length_um,2.96839e+06
