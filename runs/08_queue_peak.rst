@@ -102,6 +102,24 @@ The release 1.0 column is that of the same ``make signoff`` run, whose release 1
 
 The clock gate of the peak hangs on ``clknet_leaf_7_core_clk``, the leaf that clocks the queue's own unit gate, so the clear at a start reaches the peak with the queue empty (ECO-1). The first round of the flow's ECO stage found 13 slew and 33 load faults against its 20% and 15% margins and inserted 29 buffers, and the second round found one load fault and resized its driver.
 
+Sign-off and hand-off
+---------------------
+
+``make signoff`` in a clean checkout of commit ec3408d took 70 minutes at 8 threads and ended with both configurations signed off. The run of the ECO configuration::
+
+    PASS  design (14), size, structure, placement, equiv (6), crossings, frozen (7), antenna, routing, grid,
+          parasitics, electrical (28), corners (15), slack (63), constrained (26), exceptions, clocks (24),
+          sdc (30), lvs (12), bench (16), coverage, power, macros, ir, rtl, mutants, gatesim (24), drc (3),
+          goals (7)
+    N/A   rebuilt, lock, levels, faults, record
+    SIGNOFF PASS miyako_pcl_queue_peak: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The release 1.0 configuration in the same run ended in SIGNOFF PASS with 28 checks passed. Both runs wrote ``runs/signoff.csv`` (``--record``), so record is not judged in them. The clean checkout held no copy of the locked limits to compare, so lock was not applicable there, and ``--only lock`` passed for both configurations in the working checkout.
+
+``make handoff`` on the same build then wrote and read back every view of both releases in 5.5 minutes. For release 1.1 (``build/handoff_1.1``) the GDS holds 180,807 components as in the DEF and nothing on TopMetal2, the three SDC files, the abstract and the func models at three corners passed as for release 1.0, and the Liberty models of bist and shift lie within 0.040 ns of the flat block at the slow corner and 0.016 ns at the fast corner, the worst arc in each being the hold check of ``call_ready``, as in the func models. Each read-back check refused its damaged input (a wrong port name, a LEF of the wrong size, a pin on the wrong layer, a missing tap, a TopMetal2 obstruction, a fast model against the slow block, a slow bist model against the fast block, a fast shift model against the slow block, and the shift model read back under the bist constraints).
+
+CI was run as ``.ci/run`` in a clean clone of commit ec3408d with an empty home folder on three cores shared with the sign-off run, and passed 9 of 9 checks in 44 minutes, 20 of them in the release 1.0 function check and 23 in that of the ECO configuration.
+
 Not checked
 -----------
 
