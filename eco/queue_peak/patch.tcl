@@ -114,7 +114,6 @@ global_route -start_incremental
 
 # leaves: the nets of the start layout that the copied cells read
 set leaf_nets {}
-set leaf_points {}
 foreach leaf $eco_leaves {
   lassign $leaf name kind where
   set nets {}
@@ -128,7 +127,6 @@ foreach leaf $eco_leaves {
   set all {}
   foreach net $nets { foreach copy [copies $net] { if {$copy ni $all} { lappend all $copy } } }
   dict set leaf_nets $name $all
-  dict set leaf_points $name [net_points [lindex $nets 0]]
 }
 
 # new cells: the copied cones under new names, the added registers as scan flops under their own
