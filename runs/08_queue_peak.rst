@@ -123,7 +123,8 @@ CI was run as ``.ci/run`` in a clean clone of commit ec3408d with an empty home 
 Not checked
 -----------
 
-- The clear not winning over an update in its cycle is seen at no port: it leaves what a clear one cycle earlier would leave, and the specification gives no cycle for the clear. The testbench bounds the peak between the occupancy after the start was taken and after it was answered, and this fault passes every run. It is listed as a miss of the testbench.
+- The clear not winning over an update in its cycle is seen at no port of the block: it leaves what a clear one cycle earlier would leave, and the interface gives no cycle for the clear. The top-level testbench bounds the peak between the occupancy after the start was taken and after it was answered, and this fault passes every run of it. A unit testbench of the patched call queue (``tests/unit/pcl_call_queue_tb.sv`` in the patch, ``make queue-peak-unit``, run in CI) checks the peak cycle by cycle against its own reference, the clear against a rise included, and fails on that fault (``clear against a rise, cycle 18: queue_peak is 5, expected 0``), on the gate hung on the queue's unit clock and on an occupancy without ``call_valid``. It runs with the behavioural model of the clock gate, and with ``scan_en`` low.
+- The peak keeps its maximum through its clock gate alone: the flops load the occupancy whenever the gate opens, and the gate opens on the clear or on an occupancy above the peak. With ``scan_en`` high the gate is open and the peak follows the occupancy, which only the shift mode does, where the register's value has no use.
 - No mutant of the patched draw falls in the peak logic, so the mutant figures of the ECO configuration say nothing about it.
 - The Liberty models of the bist and shift modes have no arc for ``scan_en``, which every mode holds by case analysis, and none for ``scan_in`` and ``scan_out`` in bist.
 - The power figures rest on the typical corner and on the SRAMs' typical views, as in release 1.0.

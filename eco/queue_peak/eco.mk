@@ -3,7 +3,7 @@
 QP = build/queue_peak
 QP_FLOW = $(QP)/flow
 QP_PATCHES = eco/queue_peak/rtl.patch eco/queue_peak/verify.patch
-QP_COPIED = rtl tb model tests/cases
+QP_COPIED = rtl tb model tests/cases tests/unit
 QP_RTL_FILES = $(addprefix $(QP)/,$(RTL_FILES))
 QP_LAYOUT_INPUTS = flow/common.tcl flow/settings.tcl flow/corners.tcl $(wildcard constraints/*.sdc)
 # the release's flow folder, kept when the checks below point FLOW_DIR at the ECO's
@@ -17,7 +17,7 @@ $(QP)/design.json: $(QP)/inputs.sha
 	rm -rf $(addprefix $(QP)/,rtl tb model tests)
 	mkdir -p $(QP)/tests
 	cp -r rtl tb model $(QP)/
-	cp -r tests/cases $(QP)/tests/
+	cp -r tests/cases tests/unit $(QP)/tests/
 	for patch in $(QP_PATCHES); do patch -d $(QP) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
 	$(PYTHON) eco/queue_peak/design_json.py design.json $(QP) --out $@
 
@@ -91,3 +91,8 @@ queue-peak-model: $(QP)/design.json
 	$(PYTHON) $(QP)/model/gen_cases.py --states-per-dye $(STATES_PER_DYE) --out $(QP)/cases_check
 	@diff -r -x README.rst -x '*.sed' $(QP)/tests/cases $(QP)/cases_check > /dev/null || { echo "the patched cases differ from the patched generator's output"; exit 1; }
 .PHONY: queue-peak-model
+
+# the unit testbench of the patched call queue, which sees the cycle in which the clear acts
+queue-peak-unit: $(QP)/design.json
+	cd $(QP) && sh tests/unit/run_call_queue.sh
+.PHONY: queue-peak-unit

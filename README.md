@@ -40,7 +40,7 @@ The clean checkout stood apart from the project's working folder, where the lock
 
 ## Open items
 
-- A clear of `QUEUE_PEAK` that loses to an update in its cycle is seen at no port, and the testbench does not catch it (runs/08_queue_peak).
+- A clear of `QUEUE_PEAK` that loses to an update in its cycle is seen at no port, so the top-level testbench does not catch it; a unit testbench of the patched call queue does (`make queue-peak-unit`, runs/08_queue_peak).
 - Two mutants of release 1.0 survive with a written argument that no port or register shows them (runs/08_queue_peak).
 - The Liberty models cover the func mode of both releases and the bist and shift modes of release 1.1 only. Scan capture (`test_mode` high, `scan_en` low) is not a signed-off mode.
 - The SRAM power figures are estimates from the typical-corner views, and no view gives the block's power at the slow or fast corner.
