@@ -1,3 +1,4 @@
+from collections import deque
 from dataclasses import dataclass, field
 
 WELLS = 512
@@ -11,6 +12,10 @@ SCORE_MAX = 2047
 AMPLITUDE_MAX = 8191
 WIDTH_MAX = 255
 STEP_MODULUS = 1 << 28
+QUEUE_ENTRIES = 16
+QUEUE_HELD = QUEUE_ENTRIES + 1
+# a call enters the output register or the queue at E10
+CALL_EDGE = 10
 
 # register offsets
 REG_CTRL = 0x004
@@ -21,6 +26,7 @@ REG_PEN_STAY = 0x024
 REG_PEN_LEAVE = 0x028
 REG_PEN_SWITCH = 0x02C
 REG_EMIT_BIAS = 0x030
+REG_QUEUE_PEAK = 0x054
 REG_ACTIVE = 0x100
 WINDOW_GAIN = 0x1000
 WINDOW_SIGNATURE = (0x2000, 0x3000)
@@ -376,6 +382,52 @@ class Caller:
                                     self.step, index, cycle)
         if call:
             self.calls.append(call)
+
+
+# call queue
+
+class CallQueue:
+    """The output register and the queue behind it, one core edge at a time."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.held = deque()
+        self.peak = 0
+        self.drops = 0
+
+    @property
+    def occupancy(self):
+        return len(self.held)
+
+    def edge(self, call=None, ready=True, start=False):
+        # the peak takes the occupancy of the cycle before the edge, and a start wins
+        occupancy = len(self.held)
+        self.peak = 0 if start else max(self.peak, occupancy)
+        if start:
+            self.drops = 0
+
+        taken = self.held.popleft() if self.held and ready else None
+        dropped = call is not None and occupancy == QUEUE_HELD and taken is None
+        if dropped:
+            self.drops += 1
+        elif call is not None:
+            self.held.append(call)
+        return taken, dropped
+
+
+def queue_peak(calls, ready=lambda edge: True):
+    """Gives QUEUE_PEAK once every call of a case has been made. Edge n is the one
+    that registers stream word n (E0 of that word), and ready(n) is call_ready in
+    the cycle before it. The peak cannot rise after the last call."""
+    queue = CallQueue()
+    made = {call.cycle + CALL_EDGE: call for call in calls}
+    if len(made) < len(calls):
+        raise ValueError("two calls made in one cycle")
+    for edge in range(max(made, default=0) + 2):
+        queue.edge(made.get(edge), ready(edge))
+    return queue.peak
 
 
 def run_case(config, stream):

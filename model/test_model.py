@@ -6,9 +6,10 @@ import pytest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from gen_cases import ties_case
-from pcl_model import (WELLS, Call, Caller, Config, RunState, Trellis, amplitude, difference,
-                       emission, frame_word, metric_words, next_baseline, partial_sum,
-                       pulse_step, register_writes, split_frame_word)
+from pcl_model import (CALL_EDGE, QUEUE_HELD, WELLS, Call, Caller, CallQueue, Config, RunState,
+                       Trellis, amplitude, difference, emission, frame_word, metric_words,
+                       next_baseline, partial_sum, pulse_step, queue_peak, register_writes,
+                       run_case, split_frame_word)
 
 
 def quiet_config(states_per_dye=2, wells=(5,)):
@@ -281,3 +282,114 @@ def test_register_writes_order():
     assert (0x3018, 0x7F80) in writes
     assert writes[writes.index((0x3018, 0x7F80)) + 1] == (0x301C, 0x02FF)
     assert (0x100, 1 << 5) in writes
+
+
+# call queue and QUEUE_PEAK
+
+def fill(queue, calls, ready=False):
+    return [queue.edge(Call(well, 0, False, 0, 1, 0), ready) for well in range(calls)]
+
+
+def test_peak_follows_occupancy_one_edge_late():
+    queue = CallQueue()
+    queue.edge(Call(1, 0, False, 0, 1, 0), ready=False)
+    assert queue.occupancy == 1 and queue.peak == 0
+    queue.edge(ready=False)
+    assert queue.peak == 1
+    queue.edge(ready=True)
+    queue.edge(ready=True)
+    assert queue.occupancy == 0 and queue.peak == 1
+
+
+def test_queue_fills_to_17_without_a_drop():
+    queue = CallQueue()
+    results = fill(queue, QUEUE_HELD)
+    assert not any(dropped for _, dropped in results)
+    taken, dropped = queue.edge(Call(99, 0, False, 0, 1, 0), ready=True)
+    assert taken.well == 0 and not dropped
+    for _ in range(QUEUE_HELD + 1):
+        queue.edge(ready=True)
+    assert queue.occupancy == 0 and queue.peak == 17 and queue.drops == 0
+
+
+def test_18th_call_with_ready_low_is_dropped():
+    queue = CallQueue()
+    fill(queue, QUEUE_HELD)
+    _, dropped = queue.edge(Call(17, 0, False, 0, 1, 0), ready=False)
+    assert dropped and queue.drops == 1 and queue.occupancy == QUEUE_HELD
+    queue.edge(ready=False)
+    assert queue.peak == QUEUE_HELD
+    wells = []
+    while queue.occupancy:
+        wells.append(queue.edge(ready=True)[0].well)
+    assert wells == list(range(QUEUE_HELD))
+
+
+def test_start_clears_peak_and_wins_over_a_rise():
+    queue = CallQueue()
+    fill(queue, 9)
+    assert queue.peak == 8 and queue.occupancy == 9
+    queue.edge(Call(50, 0, False, 0, 1, 0), ready=True, start=True)
+    assert queue.peak == 0 and queue.occupancy == 9
+    queue.edge(ready=True)
+    assert queue.peak == 9 and queue.occupancy == 8
+    queue.edge(ready=False, start=True)
+    queue.edge(ready=False)
+    assert queue.peak == 8
+
+
+def test_start_during_a_drain_counts_the_calls_left_over():
+    queue = CallQueue()
+    fill(queue, 12)
+    queue.edge(ready=False)
+    for _ in range(5):
+        queue.edge(ready=True)
+    assert queue.peak == 12 and queue.occupancy == 7
+    queue.edge(ready=False, start=True)
+    queue.edge(ready=False)
+    assert queue.peak == 7
+
+
+def test_start_with_the_queue_empty_after_a_full_run():
+    queue = CallQueue()
+    fill(queue, QUEUE_HELD + 3)
+    assert queue.drops == 3
+    while queue.occupancy:
+        queue.edge(ready=True)
+    assert queue.peak == QUEUE_HELD
+    queue.edge(start=True)
+    assert queue.peak == 0 and queue.drops == 0
+    queue.edge(Call(1, 0, False, 0, 1, 0))
+    queue.edge()
+    queue.edge()
+    assert queue.peak == 1
+
+
+def test_reset_clears_queue_and_peak():
+    queue = CallQueue()
+    fill(queue, 5)
+    queue.reset()
+    queue.edge()
+    assert queue.occupancy == 0 and queue.peak == 0
+
+
+def test_case_peak_with_ready_high_is_one_call():
+    calls = [Call(well, 0, False, 0, 1, 0, cycle) for well, cycle in [(1, 100), (2, 101), (3, 102), (4, 400)]]
+    assert queue_peak(calls) == 1
+    assert queue_peak([]) == 0
+
+
+def test_case_peak_under_back_pressure():
+    calls = [Call(well, 0, False, 0, 1, 0, 10 * well) for well in range(25)]
+    release = 10 * 17 + CALL_EDGE - 5
+    assert queue_peak(calls, ready=lambda edge: edge >= release) == 17
+    assert queue_peak(calls, ready=lambda edge: edge >= release + 10) == 17
+    assert queue_peak(calls[:9], ready=lambda edge: edge >= release) == 9
+    with pytest.raises(ValueError):
+        queue_peak([Call(1, 0, False, 0, 1, 0, 5), Call(2, 0, False, 0, 1, 0, 5)])
+
+
+def test_workload_case_makes_one_call_a_cycle_at_most():
+    from gen_cases import workload_case
+    caller = run_case(*workload_case(2, 11, steps=3)[:2])
+    assert caller.calls and queue_peak(caller.calls) == 1

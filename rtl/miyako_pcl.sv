@@ -114,6 +114,8 @@ module miyako_pcl #(
   logic        word_taken;
   logic        call_made;
   logic        call_dropped;
+  logic        peak_clear;
+  logic [4:0]  queue_peak;
   logic [27:0] step;
   logic        map_write;
   logic [3:0]  map_index;
@@ -166,6 +168,8 @@ module miyako_pcl #(
     .call_made       (call_made),
     .call_dropped    (call_dropped),
     .step            (step),
+    .queue_peak      (queue_peak),
+    .peak_clear      (peak_clear),
     .map_write       (map_write),
     .map_index       (map_index),
     .map_wdata       (map_wdata),
@@ -435,7 +439,9 @@ module miyako_pcl #(
     .call_valid   (call_valid),
     .call_data    (call_data),
     .call_ready   (call_ready),
-    .call_dropped (call_dropped)
+    .call_dropped (call_dropped),
+    .peak_clear   (peak_clear),
+    .queue_peak   (queue_peak)
   );
 
   // baseline memories

@@ -7,7 +7,9 @@ module pcl_call_queue (
   output logic        call_valid,
   output logic [63:0] call_data,
   input  logic        call_ready,
-  output logic        call_dropped
+  output logic        call_dropped,
+  input  logic        peak_clear,
+  output logic [4:0]  queue_peak
 );
 
   localparam int DEPTH = 16;
@@ -90,6 +92,32 @@ module pcl_call_queue (
       call_dropped <= 1'b0;
     end else begin
       call_dropped <= drop;
+    end
+  end
+
+  // queue peak
+  // the gate hangs on the free-running clock, since the unit gate is off with the queue empty and the clear must still land
+  logic [4:0] occupancy;
+  logic       peak_enable;
+  logic       peak_clk;
+
+  assign occupancy = count + 5'(call_valid);
+  assign peak_enable = peak_clear | (occupancy > queue_peak) | !rst_n;
+
+  pcl_clock_gate u_peak_gate (
+    .clk         (clk),
+    .enable      (peak_enable),
+    .test_enable (scan_en),
+    .gated_clk   (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_peak <= '0;
+    end else if (peak_clear) begin
+      queue_peak <= '0;
+    end else begin
+      queue_peak <= occupancy;
     end
   end
 

@@ -29,6 +29,8 @@ module pcl_regs #(
   input  logic              call_made,
   input  logic              call_dropped,
   input  logic [27:0]       step,
+  input  logic [4:0]        queue_peak,
+  output logic              peak_clear,
   output logic              map_write,
   output logic [3:0]        map_index,
   output logic [31:0]       map_wdata,
@@ -84,6 +86,7 @@ module pcl_regs #(
   localparam logic [9:0] WORD_DROPS = 10'h012;
   localparam logic [9:0] WORD_STEP = 10'h013;
   localparam logic [9:0] WORD_BIST_FAILS = 10'h014;
+  localparam logic [9:0] WORD_QUEUE_PEAK = 10'h015;
 
   function automatic logic [11:0] merge_penalty(
     input logic [11:0] current,
@@ -214,7 +217,8 @@ module pcl_regs #(
       WORD_CALLS,
       WORD_DROPS,
       WORD_STEP,
-      WORD_BIST_FAILS: begin
+      WORD_BIST_FAILS,
+      WORD_QUEUE_PEAK: begin
         listed_word = 1'b1;
       end
       default: begin
@@ -250,6 +254,7 @@ module pcl_regs #(
   assign low_half_write = executing & access_write & (is_sig0 | is_sig1) & !access_addr[2] & !refused;
   assign engine_start = executing & is_window & !refused & !low_half_write;
   assign run_start = register_write & run_request & !cfg_run;
+  assign peak_clear = run_start;
   assign status_clear = {3{register_write & is_status & access_strobe[0]}} & access_data[3:1];
 
   // a taken request whose axi side was reset completes without an answer
@@ -416,6 +421,9 @@ module pcl_regs #(
       end
       WORD_BIST_FAILS: begin
         register_data = 32'(bist_fail_map);
+      end
+      WORD_QUEUE_PEAK: begin
+        register_data = {27'b0, queue_peak};
       end
       default: begin
         register_data = '0;

@@ -36,6 +36,7 @@ module miyako_pcl_tb;
   localparam logic [13:0] REG_DROPS = 14'h048;
   localparam logic [13:0] REG_STEP = 14'h04c;
   localparam logic [13:0] REG_BIST_FAILS = 14'h050;
+  localparam logic [13:0] REG_QUEUE_PEAK = 14'h054;
   localparam logic [13:0] REG_ACTIVE0 = 14'h100;
   localparam logic [13:0] GAIN_WINDOW = 14'h1000;
   localparam logic [13:0] SIGNATURE_WINDOW = 14'h2000;
@@ -63,7 +64,7 @@ module miyako_pcl_tb;
 
   localparam int UNLISTED = 10;
   localparam logic [13:0] UNLISTED_ADDRESS [UNLISTED] = '{
-    14'h034, 14'h03c, 14'h054, 14'h0fc, 14'h140, 14'h800, 14'h0ffc, 14'h1800, 14'h1ffc, 14'h0058};
+    14'h034, 14'h03c, 14'h05c, 14'h0fc, 14'h140, 14'h800, 14'h0ffc, 14'h1800, 14'h1ffc, 14'h0058};
 
   typedef enum int {CALLS_IGNORE, CALLS_NONE, CALLS_EXACT, CALLS_ORDERED} call_mode_t;
   typedef enum int {INJECT_NONE, INJECT_MARK_SET, INJECT_MARK_CLEAR, INJECT_PHASE_FIRST,
@@ -163,7 +164,7 @@ module miyako_pcl_tb;
   event axi_sample;
 
   // case files
-  logic [31:0] meta [0:7];
+  logic [31:0] meta [0:8];
   logic [47:0] writes [0:WRITE_MAX-1];
   logic [32:0] stream [0:STREAM_MAX-1];
   logic [95:0] calls [0:CALL_MAX-1];
@@ -171,6 +172,7 @@ module miyako_pcl_tb;
   int stream_count;
   int call_count;
   string case_name;
+  string cases_folder;
 
   // memory and register images
   logic [31:0] gain_image [0:WELLS-1];
@@ -814,6 +816,7 @@ module miyako_pcl_tb;
     check_register(REG_DROPS, 32'h0, what);
     check_register(REG_STEP, 32'h0, what);
     check_register(REG_BIST_FAILS, 32'h0, what);
+    check_register(REG_QUEUE_PEAK, 32'h0, what);
     for (int i = 0; i < 16; i++) check_register(REG_ACTIVE0 + 14'(4 * i), 32'h0, what);
   endtask
 
@@ -866,7 +869,8 @@ module miyako_pcl_tb;
   task automatic load_case(string name);
     case_name = name;
     for (int i = 0; i < 8; i++) meta[i] = '0;
-    $readmemh({"tests/cases/", name, "/meta.hex"}, meta);
+    meta[8] = '1;
+    $readmemh({cases_folder, "/", name, "/meta.hex"}, meta);
     write_count = int'(meta[1]);
     stream_count = int'(meta[2]);
     call_count = int'(meta[3]);
@@ -878,9 +882,9 @@ module miyako_pcl_tb;
       fail($sformatf("case %s exceeds the bench arrays", name));
       finish_bench();
     end
-    $readmemh({"tests/cases/", name, "/writes.hex"}, writes);
-    $readmemh({"tests/cases/", name, "/stream.hex"}, stream);
-    if (call_count > 0) $readmemh({"tests/cases/", name, "/calls.hex"}, calls);
+    $readmemh({cases_folder, "/", name, "/writes.hex"}, writes);
+    $readmemh({cases_folder, "/", name, "/stream.hex"}, stream);
+    if (call_count > 0) $readmemh({cases_folder, "/", name, "/calls.hex"}, calls);
     if (writes[write_count - 1][47:32] != 16'h0004 || !writes[write_count - 1][0])
       fail($sformatf("case %s does not end its writes with a start", name));
     watchdog_edge = 64'(3 * stream_count) + 600_000;
@@ -948,6 +952,7 @@ module miyako_pcl_tb;
     read_register(REG_STEP, value);
     $display("STEP %0d, %0d calls taken, %0d uncontended calls timed, %0d from wells 501 to 511",
              value, calls_taken, checked_calls, late_well_calls);
+    check_case_peak("end of the stream");
   endtask
 
   function automatic longint start_word_index();
@@ -1083,6 +1088,7 @@ module miyako_pcl_tb;
     check_register(REG_WELL_FRAMES, 32'h0, "idle WELL_FRAMES");
     check_register(REG_CALLS, 32'h0, "idle CALLS");
     check_register(REG_STEP, 32'h0, "idle STEP");
+    check_case_peak("idle");
   endtask
 
   // register behaviour before a start
@@ -1407,6 +1413,428 @@ module miyako_pcl_tb;
     if (dropped_first == 0) fail("no call was dropped");
     check_counters(call_count, calls_missing);
     report_latency();
+    peak_backpressure_checks();
+  endtask
+
+  // queue peak
+
+  // The scoreboard keeps the occupancy of the output register and the queue
+  // from the calls made and taken, and bounds QUEUE_PEAK from both sides,
+  // because a start clears it at an edge that the ports do not show.
+  localparam int RUN_STOPPED = 0;
+  localparam int RUN_STARTED = 1;
+  localparam int RUN_UNKNOWN = 2;
+
+  int peak_occupancy;
+  int peak_low;
+  int peak_high;
+  int peak_high_before;
+  int peak_run_state;
+  bit peak_calls_known;
+  bit peak_blind;
+  bit peak_held_back;
+  int peak_next_call;
+  int peak_end_call;
+  longint peak_stream_base;
+  bit peak_segment;
+  int peak_segment_first;
+  int peak_segment_last;
+  bit peak_ctrl_write;
+  bit peak_write_run;
+  bit peak_clear_sure;
+  bit peak_ctrl_read;
+  logic [31:0] peak_value;
+
+  function automatic int larger(int a, int b);
+    return a > b ? a : b;
+  endfunction
+
+  // the edge E10 of call i, at which it enters the output register or the queue
+  function automatic longint peak_made_edge(int index);
+    return stream_base_edge + longint'(calls[index][95:64]) + longint'(LATENCY);
+  endfunction
+
+  function automatic bit peak_made(longint target);
+    while (peak_next_call < peak_end_call) begin
+      if (peak_made_edge(peak_next_call) >= target) return peak_made_edge(peak_next_call) == target;
+      peak_next_call++;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic peak_follow_stream();
+    int first;
+    int last;
+    first = peak_segment ? peak_segment_first : 0;
+    last = peak_segment ? peak_segment_last : stream_count;
+    peak_segment = 1'b0;
+    peak_stream_base = stream_base_edge;
+    peak_next_call = 0;
+    while (peak_next_call < call_count && int'(calls[peak_next_call][95:64]) < first) peak_next_call++;
+    peak_end_call = peak_next_call;
+    while (peak_end_call < call_count && int'(calls[peak_end_call][95:64]) < last) peak_end_call++;
+    peak_calls_known = 1'b1;
+    peak_held_back = 1'b0;
+  endtask
+
+  task automatic peak_reset();
+    peak_occupancy = 0;
+    peak_low = 0;
+    peak_high = 0;
+    peak_run_state = RUN_STOPPED;
+    peak_blind = 1'b0;
+    peak_next_call = peak_end_call;
+    peak_ctrl_write = 1'b0;
+    peak_ctrl_read = 1'b0;
+  endtask
+
+  // a write that takes RUN from 0 to 1 clears the peak between its acceptance and its answer
+  task automatic peak_snoop_axi();
+    if (!axi_rst_n) begin
+      if (peak_ctrl_write) begin
+        if (peak_clear_sure) begin
+          peak_low = 0;
+          peak_high = larger(peak_high, peak_high_before);
+        end
+        peak_run_state = RUN_UNKNOWN;
+      end
+      peak_ctrl_write = 1'b0;
+      peak_ctrl_read = 1'b0;
+      return;
+    end
+
+    if (s_axi_awvalid && s_axi_wvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1) begin
+      peak_ctrl_write = s_axi_awaddr == REG_CTRL && s_axi_wstrb[0] && !bist_mode;
+      peak_write_run = s_axi_wdata[0];
+      peak_clear_sure = 1'b0;
+      if (peak_ctrl_write && peak_write_run) begin
+        if (peak_run_state == RUN_STOPPED) begin
+          peak_clear_sure = 1'b1;
+          peak_high_before = peak_high;
+          peak_high = 0;
+        end else if (peak_run_state == RUN_UNKNOWN) peak_low = 0;
+      end
+    end
+    if (peak_ctrl_write && s_axi_bvalid === 1'b1 && s_axi_bready) begin
+      if (s_axi_bresp === OKAY) begin
+        if (peak_clear_sure) peak_low = 0;
+        peak_run_state = peak_write_run ? RUN_STARTED : RUN_STOPPED;
+      end else if (peak_clear_sure) peak_high = larger(peak_high, peak_high_before);
+      peak_ctrl_write = 1'b0;
+    end
+
+    // a framing error clears RUN unseen, so reads of CTRL settle it
+    if (s_axi_arvalid && s_axi_arready === 1'b1) peak_ctrl_read = s_axi_araddr == REG_CTRL;
+    if (peak_ctrl_read && s_axi_rvalid === 1'b1 && s_axi_rready) begin
+      if (s_axi_rresp === OKAY) peak_run_state = s_axi_rdata[0] ? RUN_STARTED : RUN_STOPPED;
+      peak_ctrl_read = 1'b0;
+    end
+  endtask
+
+  task automatic watch_peak();
+    bit taken;
+    bit dropped;
+    bit made;
+    peak_reset();
+    peak_calls_known = 1'b0;
+    peak_held_back = 1'b0;
+    peak_segment = 1'b0;
+    peak_stream_base = stream_base_edge;
+    peak_next_call = 0;
+    peak_end_call = 0;
+    forever begin
+      @(core_sample);
+      if (!checks_on) continue;
+      if (!axi_clk) peak_snoop_axi();
+      if (!core_rst_n) begin
+        peak_reset();
+        continue;
+      end
+      if (stream_base_edge != peak_stream_base) peak_follow_stream();
+      if (generator_on && peak_calls_known) begin
+        peak_calls_known = 1'b0;
+        peak_blind = peak_occupancy > 1;
+      end
+      if (!call_ready) peak_held_back = 1'b1;
+
+      // with the calls unknown, a held output register may hide a filling queue
+      if (peak_calls_known && call_valid !== (peak_occupancy > 0)) begin
+        fail($sformatf("call_valid %b while the output register and the queue should hold %0d calls",
+                       call_valid, peak_occupancy));
+        peak_calls_known = 1'b0;
+        peak_blind = 1'b1;
+      end
+      if (!peak_calls_known) begin
+        peak_occupancy = call_valid === 1'b1 ? 1 : 0;
+        if (call_valid !== 1'b1) peak_blind = 1'b0;
+        else if (!call_ready) peak_blind = 1'b1;
+      end
+
+      peak_low = larger(peak_low, peak_occupancy);
+      peak_high = larger(peak_high, peak_blind ? QUEUE_HELD : peak_occupancy);
+
+      if (peak_calls_known) begin
+        taken = peak_occupancy > 0 && call_ready;
+        made = peak_made(core_edge + 1);
+        dropped = made && peak_occupancy == QUEUE_HELD && !taken;
+        peak_occupancy += int'(made && !dropped) - int'(taken);
+      end
+    end
+  endtask
+
+  task automatic check_queue_peak(string what);
+    int low;
+    low = peak_low;
+    read_register(REG_QUEUE_PEAK, peak_value);
+    if ($isunknown(peak_value) || peak_value[31:5] !== 27'h0 || int'(peak_value) < low || int'(peak_value) > peak_high) begin
+      if (low == peak_high) fail($sformatf("%s: QUEUE_PEAK reads %0d, expected %0d", what, peak_value, low));
+      else fail($sformatf("%s: QUEUE_PEAK reads %0d, expected %0d to %0d", what, peak_value, low, peak_high));
+    end
+  endtask
+
+  task automatic check_case_peak(string what);
+    check_queue_peak(what);
+    if (meta[8] === '1) fail($sformatf("case %s gives no QUEUE_PEAK", case_name));
+    else if (!peak_held_back && peak_value !== meta[8])
+      fail($sformatf("%s: QUEUE_PEAK reads %0d, the model gives %0d", what, peak_value, meta[8]));
+  endtask
+
+  // the first transfer after each reset, presented in the first cycle
+  task automatic peak_after_resets(string what);
+    longint release_edge;
+    fall_after_edge(1, 1'b0, 1'b0);
+    core_cycles(16);
+    axi_slot();
+    axi_rst_n = 1'b1;
+    release_edge = axi_edge;
+    check_queue_peak({what, ": first read after the AXI reset"});
+    if (read_accept_edge - release_edge < 3 || read_accept_edge - release_edge > 8)
+      fail($sformatf("%s: QUEUE_PEAK read taken %0d edges after the AXI reset ended", what,
+                     read_accept_edge - release_edge));
+
+    fall_after_edge(2, 1'b1, 1'b1);
+    core_cycles(16);
+    axi_slot();
+    core_rst_n = 1'b1;
+    release_edge = axi_edge;
+    check_queue_peak({what, ": first read after the core reset"});
+    if (peak_value !== 32'h0) fail($sformatf("%s: QUEUE_PEAK %0d after the core reset", what, peak_value));
+    if (read_accept_edge - release_edge > 5)
+      fail($sformatf("%s: QUEUE_PEAK read taken %0d edges after the core reset ended", what,
+                     read_accept_edge - release_edge));
+  endtask
+
+  // The second request is presented as soon as the first is taken, so the
+  // slave takes it at its first chance after the answer.
+  task automatic read_pair(logic [13:0] first_address, logic [13:0] second_address,
+                           output logic [31:0] data [2], output logic [1:0] response [2]);
+    int answers;
+    int accepted;
+    int waited;
+    bit advance;
+    data[0] = 'x;
+    data[1] = 'x;
+    response[0] = 2'b11;
+    response[1] = 2'b11;
+    axi_slot();
+    s_axi_araddr = first_address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    read_busy = 1'b1;
+    answers = 0;
+    accepted = 0;
+    waited = 0;
+    while (answers < 2) begin
+      @(axi_sample);
+      waited++;
+      if (!axi_rst_n || waited > TRANSFER_LIMIT) begin
+        fail($sformatf("reads of %h and %h not answered", first_address, second_address));
+        drop_read();
+        return;
+      end
+      advance = s_axi_arvalid && s_axi_arready === 1'b1;
+      if (s_axi_rvalid === 1'b1) begin
+        data[answers] = s_axi_rdata;
+        response[answers] = s_axi_rresp;
+        answers++;
+      end
+      @(axi_drive);
+      if (advance) begin
+        accepted++;
+        if (accepted == 1) s_axi_araddr = second_address;
+        else begin
+          s_axi_arvalid = 1'b0;
+          s_axi_araddr = 14'(next_random());
+        end
+      end
+    end
+    s_axi_rready = 1'b0;
+    read_busy = 1'b0;
+  endtask
+
+  task automatic peak_read_pairs();
+    localparam int PAIRS = 8;
+    logic [13:0] address [PAIRS];
+    logic [31:0] expected [PAIRS];
+    logic [31:0] data [2];
+    logic [1:0] response [2];
+    int peak;
+
+    check_queue_peak("before the back-to-back reads");
+    peak = int'(peak_value);
+    address[0] = REG_STATUS;
+    expected[0] = STATUS_RUNNING;
+    address[1] = REG_ID;
+    expected[1] = identity_value();
+    address[2] = REG_DROPS;
+    expected[2] = 32'(calls_missing);
+    address[3] = REG_BIST_FAILS;
+    expected[3] = 32'h0;
+    address[4] = 14'h058;
+    expected[4] = 32'h0;
+    address[5] = gain_address(0);
+    expected[5] = gain_image[0];
+    address[6] = REG_ACTIVE0;
+    expected[6] = active_image[0];
+    address[7] = REG_QUEUE_PEAK;
+    expected[7] = 32'(peak);
+    for (int i = 0; i < PAIRS; i++) begin
+      read_pair(address[i], REG_QUEUE_PEAK, data, response);
+      if (response[0] !== (address[i] == 14'h058 ? SLVERR : OKAY) || data[0] !== expected[i])
+        fail($sformatf("read of %h ahead of QUEUE_PEAK answered %b with %h, expected %h", address[i],
+                       response[0], data[0], expected[i]));
+      if (response[1] !== OKAY || data[1] !== 32'(peak))
+        fail($sformatf("QUEUE_PEAK right after a read of %h answered %b with %h, expected %0d", address[i],
+                       response[1], data[1], peak));
+    end
+    read_pair(REG_QUEUE_PEAK, REG_STATUS, data, response);
+    if (response[0] !== OKAY || data[0] !== 32'(peak) || response[1] !== OKAY || data[1] !== STATUS_RUNNING)
+      fail($sformatf("QUEUE_PEAK then STATUS answered %b %h and %b %h", response[0], data[0], response[1], data[1]));
+
+    write_okay(REG_QUEUE_PEAK, 32'h0);
+    write_expect(REG_QUEUE_PEAK, 32'hffffffff, 4'b0001, OKAY, "QUEUE_PEAK");
+    check_queue_peak("after writes to QUEUE_PEAK");
+    if (int'(peak_value) != peak) fail($sformatf("QUEUE_PEAK %0d after writes, %0d before", peak_value, peak));
+  endtask
+
+  // a second start replays the head of the workload, whose calls follow again
+  task automatic present_words(int first, int last);
+    core_slot();
+    peak_segment = 1'b1;
+    peak_segment_first = first;
+    peak_segment_last = last;
+    stream_base_edge = core_edge - longint'(first);
+    stream_done = 1'b0;
+    for (int i = first; i < last; i++) begin
+      if (i > first) @(core_drive);
+      stream_index = i;
+      frame_valid = stream[i][32];
+      frame_data = stream[i][31:0];
+    end
+    @(core_drive);
+    frame_valid = 1'b0;
+    frame_data = '0;
+    stream_done = 1'b1;
+  endtask
+
+  function automatic longint peak_call_edge(int index);
+    return longint'(calls[index][95:64]) + longint'(LATENCY);
+  endfunction
+
+  // Run 1 has filled the queue and drained. Run 2 starts with the queue empty,
+  // holds exactly 17 calls and releases them before an 18th, then holds nine
+  // more, which are still waiting when run 3 starts.
+  task automatic peak_second_run();
+    localparam int HOLD = 9;
+    int fill_first;
+    int hold_first;
+    int last_word;
+    longint base;
+    longint release_edge;
+    int cleared;
+
+    fill_first = -1;
+    for (int i = 1; i + QUEUE_HELD < call_count && fill_first < 0; i++)
+      if (peak_call_edge(i - 1) > peak_call_edge(0) + 80 && peak_call_edge(i) - peak_call_edge(i - 1) >= 4
+          && peak_call_edge(i + QUEUE_HELD) - peak_call_edge(i + QUEUE_HELD - 1) >= 4)
+        fill_first = i;
+    hold_first = -1;
+    if (fill_first > 0)
+      for (int i = fill_first + QUEUE_HELD + 1; i + HOLD < call_count && hold_first < 0; i++)
+        if (peak_call_edge(i - 1) > peak_call_edge(fill_first + QUEUE_HELD - 1) + 80
+            && peak_call_edge(i) - peak_call_edge(i - 1) >= 4)
+          hold_first = i;
+    if (hold_first < 0) begin
+      fail("workload case has no calls spaced for the QUEUE_PEAK runs");
+      return;
+    end
+    last_word = int'(calls[hold_first + HOLD - 1][95:64]) + 1;
+
+    stop_run();
+    write_okay(REG_CTRL, CTRL_RUN);
+    check_queue_peak("start with the queue empty after a full run");
+    check_register(REG_DROPS, 32'h0, "DROPS after a start");
+
+    arm_calls(CALLS_EXACT);
+    core_slot();
+    base = core_edge;
+    fork
+      present_words(0, last_word);
+      begin
+        wait_core_edge(base + peak_call_edge(0) + 3);
+        check_queue_peak("second run, call_ready high");
+        if (peak_value !== 32'h1) fail($sformatf("QUEUE_PEAK %0d after one call taken at once", peak_value));
+
+        wait_core_edge(base + peak_call_edge(fill_first - 1) + 1);
+        call_ready = 1'b0;
+        release_edge = base + peak_call_edge(fill_first + QUEUE_HELD - 1) + 2;
+        wait_core_edge(release_edge - 1);
+        call_ready = 1'b1;
+        wait_core_edge(release_edge + 2 * QUEUE_HELD);
+        check_queue_peak("17 calls held, call_ready high before an 18th");
+        if (peak_value !== 32'(QUEUE_HELD)) fail($sformatf("QUEUE_PEAK %0d with the queue filled", peak_value));
+        check_register(REG_DROPS, 32'h0, "DROPS after 17 calls held");
+
+        wait_core_edge(base + peak_call_edge(hold_first - 1) + 1);
+        call_ready = 1'b0;
+      end
+    join
+    core_cycles(2 * LATENCY);
+    check_queue_peak("nine calls held after the full queue");
+    if (next_call != hold_first) fail($sformatf("%0d calls of the second run taken, expected %0d", next_call, hold_first));
+
+    // run 3 starts while the calls of run 2 drain slowly
+    stop_run();
+    fork
+      begin
+        for (int i = 0; i < 6 * HOLD; i++) begin
+          call_ready = i % 6 == 5;
+          @(core_drive);
+        end
+        call_ready = 1'b1;
+      end
+      begin
+        write_okay(REG_CTRL, CTRL_RUN);
+        check_queue_peak("start while calls of the stopped run drain");
+        cleared = int'(peak_value);
+        check_register(REG_DROPS, 32'h0, "DROPS after a start with calls waiting");
+        check_register(REG_CALLS, 32'h0, "CALLS after a start with calls waiting");
+      end
+    join
+    core_cycles(32);
+    check_queue_peak("after the drain");
+    if (int'(peak_value) != cleared) fail($sformatf("QUEUE_PEAK moved from %0d to %0d in the drain", cleared, peak_value));
+    if (cleared == 0) fail("the start came after the drain");
+    if (next_call != hold_first + HOLD)
+      fail($sformatf("%0d calls of the second run taken, expected %0d", next_call, hold_first + HOLD));
+    $display("QUEUE_PEAK: 17 held from call %0d, %0d held from call %0d, %0d after a start in the drain",
+             fill_first, HOLD, hold_first, cleared);
+  endtask
+
+  task automatic peak_backpressure_checks();
+    peak_read_pairs();
+    peak_second_run();
+    peak_after_resets("back-pressure");
   endtask
 
   // frame generator for the error and reset runs
@@ -1791,6 +2219,7 @@ module miyako_pcl_tb;
     drain_calls();
     check_counters(call_count + int'(meta[5]), int'(meta[5]));
     report_latency();
+    peak_after_resets("resets");
 
     arm_calls(CALLS_IGNORE);
     stop_run();
@@ -2049,6 +2478,7 @@ module miyako_pcl_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.7;
+    if (!$value$plusargs("cases=%s", cases_folder)) cases_folder = "tests/cases";
     half_ns = period_ns / 2.0;
     random_state = seed * 32'd2654435761 + 32'd1;
     if (random_state == 0) random_state = 1;
@@ -2059,6 +2489,7 @@ module miyako_pcl_tb;
       watch_core();
       watch_axi();
       frame_source();
+      watch_peak();
     join_none
 
     case (test_name)
