@@ -163,9 +163,21 @@ module pcl_regs #(
   logic [11:0] pen_switch_update;
   logic [31:0] emit_bias_update;
 
-  // unit clock gate
+  // unit clock gate, one copy for each register group
+  // since release 1.2 the unit gate is repeated at each group that it clocks, so that every gated clock net of the
+  // register file stays local: one gate that fed all the groups had one long wire to them, on which the layout flow
+  // and the sign-off extraction differed by 0.05 to 0.06 ns of hold at the fast corner (release 1.1 ECO record)
+  // gated_clk clocks the handshake, control and status registers; each copy below clocks one second-level gate
   logic gate_enable;
   logic gated_clk;
+  logic request_unit_clk;
+  logic read_unit_clk;
+  logic answer_unit_clk;
+  logic config_unit_clk;
+  logic well_frames_unit_clk;
+  logic calls_unit_clk;
+  logic drops_unit_clk;
+  logic held_unit_clk;
 
   assign gate_enable = req | (state != IDLE) | (axi_reset_n != axi_ready) | bist_start | (|frame_error)
                      | word_taken | call_made | call_dropped | !rst_n;
@@ -175,6 +187,62 @@ module pcl_regs #(
     .enable      (gate_enable),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
+  );
+
+  pcl_clock_gate u_request_unit_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (request_unit_clk)
+  );
+
+  pcl_clock_gate u_read_unit_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_unit_clk)
+  );
+
+  pcl_clock_gate u_answer_unit_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (answer_unit_clk)
+  );
+
+  pcl_clock_gate u_config_unit_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (config_unit_clk)
+  );
+
+  pcl_clock_gate u_well_frames_unit_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (well_frames_unit_clk)
+  );
+
+  pcl_clock_gate u_calls_unit_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (calls_unit_clk)
+  );
+
+  pcl_clock_gate u_drops_unit_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (drops_unit_clk)
+  );
+
+  pcl_clock_gate u_held_unit_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (held_unit_clk)
   );
 
   // axi reset seen as a registered level
@@ -345,7 +413,7 @@ module pcl_regs #(
   logic request_clk;
 
   pcl_clock_gate u_request_gate (
-    .clk         (gated_clk),
+    .clk         (request_unit_clk),
     .enable      (take | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
@@ -436,7 +504,7 @@ module pcl_regs #(
   logic read_clk;
 
   pcl_clock_gate u_read_gate (
-    .clk         (gated_clk),
+    .clk         (read_unit_clk),
     .enable      (register_read | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
@@ -467,7 +535,7 @@ module pcl_regs #(
   end
 
   pcl_clock_gate u_answer_gate (
-    .clk         (gated_clk),
+    .clk         (answer_unit_clk),
     .enable      (answering | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (answer_clk)
@@ -495,7 +563,7 @@ module pcl_regs #(
   logic config_clk;
 
   pcl_clock_gate u_config_gate (
-    .clk         (gated_clk),
+    .clk         (config_unit_clk),
     .enable      (register_write | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
@@ -565,7 +633,7 @@ module pcl_regs #(
   logic drops_clk;
 
   pcl_clock_gate u_well_frames_gate (
-    .clk         (gated_clk),
+    .clk         (well_frames_unit_clk),
     .enable      (word_taken | run_start | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (well_frames_clk)
@@ -582,7 +650,7 @@ module pcl_regs #(
   end
 
   pcl_clock_gate u_calls_gate (
-    .clk         (gated_clk),
+    .clk         (calls_unit_clk),
     .enable      (call_made | run_start | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (calls_clk)
@@ -599,7 +667,7 @@ module pcl_regs #(
   end
 
   pcl_clock_gate u_drops_gate (
-    .clk         (gated_clk),
+    .clk         (drops_unit_clk),
     .enable      (call_dropped | run_start | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (drops_clk)
@@ -619,7 +687,7 @@ module pcl_regs #(
   logic held_clk;
 
   pcl_clock_gate u_held_gate (
-    .clk         (gated_clk),
+    .clk         (held_unit_clk),
     .enable      (low_half_write | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (held_clk)
