@@ -10,7 +10,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include eco/queue_peak/eco.mk
-include eco/queue_peak/handoff_modes.mk
+include tests/unit/unit.mk
 include tools/queue_peak.mk
 
 # reference model and generated cases

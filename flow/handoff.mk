@@ -122,14 +122,17 @@ $(HANDOFF_CASE_DIR)/refused.txt: $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/$(DESIGN
 	@mv $@.tmp $@
 	@echo "pass refusals:"; sed 's/^/  /' $@
 
+# timing models of the bist and shift modes, with their read-back checks
+include flow/handoff_modes.mk
+
 # what was handed off, with each file's sum
-$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_CASE_DIR)/refused.txt
-	@for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "FAIL view $$view is missing or empty"; exit 1; }; done
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(MODE_MODEL_LIBS) $(HANDOFF_CHECKS) $(HANDOFF_DIR)/mode_models_vs_flat.txt $(HANDOFF_CASE_DIR)/refused.txt $(MODE_CASE_DIR)/refused.txt
+	@for view in $(HANDOFF_VIEWS) $(MODE_MODEL_LIBS); do test -s $$view || { echo "FAIL view $$view is missing or empty"; exit 1; }; done
 	@{ echo "hand-off of $(DESIGN) from $(FINAL_ODB) ($$(git log -1 --format=%h)$$(git diff --quiet HEAD -- flow constraints || echo ', flow or constraints changed since'))"; \
 	  echo "final stage stamp $$(cut -c1-16 $(FLOW_DIR)/final/inputs.sha)"; \
 	  echo "$(DESIGN).spef serves every corner: the extraction rules hold one process corner"; \
-	  echo "the Liberty models cover the func mode at $(HANDOFF_CORNERS); bist and shift have their SDC only"; \
-	  echo; cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@.tmp
+	  echo "the Liberty models cover the func mode at $(HANDOFF_CORNERS), and the $(MODE_MODEL_MODES) modes at $(MODE_MODEL_CORNERS), each corner in a session of its own"; \
+	  echo; cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS) $(MODE_MODEL_LIBS)); } > $@.tmp
 	@mv $@.tmp $@
 	@echo "hand-off views and checks in $(HANDOFF_DIR):"; tail -n +6 $@ | awk '{print "  " $$2}'
 

@@ -27,7 +27,7 @@ check model make model-test
 check cases make cases-check
 check function make function
 check queue-peak-model make queue-peak-model
-check queue-peak-unit make queue-peak-unit
+check unit-call-queue make unit-call-queue
 check queue-peak-function make queue-peak-function
 check layout make layout
 check floorplan-bad-input make check-floorplan-fails
