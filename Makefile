@@ -9,9 +9,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
-include eco/queue_peak/eco.mk
 include tests/unit/unit.mk
-include tools/queue_peak.mk
 
 # reference model and generated cases
 .PHONY: model-test cases cases-check
@@ -39,15 +37,11 @@ early: $(PLACED_DEF)
 test:
 	@scripts/run_tests.sh
 
-# the whole sign-off of release 1.0 and of the release 1.1 ECO on its database: every stage to GDS, the sign-off
-# command and the project's own checks on both final netlists
+# the whole sign-off: every stage to GDS, the sign-off command and the project's own checks on the final netlist
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 .PHONY: signoff
 signoff:
 	$(MAKE) backend
 	$(MAKE) -k checks; checks=$$?; \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/miyako_pcl; verdict=$$?; \
-	  $(MAKE) queue-peak queue-peak-reports; eco=$$?; \
-	  $(MAKE) -k queue-peak-checks; eco_checks=$$?; \
-	  signoff run $(QP_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/miyako_pcl_queue_peak; eco_verdict=$$?; \
-	  exit $$(( checks || verdict || eco || eco_checks || eco_verdict ))
+	  exit $$(( checks || verdict ))

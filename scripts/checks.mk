@@ -47,13 +47,11 @@ $(CHECKS)/reset/%.txt: $(FLOW_DIR)/%/$(DESIGN).v scripts/reset_x_tb.sv
 	@mv $@.new $@
 	@grep "unknown before reset" $@.log
 
-# the top-level testbench on the final netlist, from the release's files or a patched copy in BENCH_DIR
-BENCH_DIR ?= .
-BENCH_ARGS ?=
-BENCH_FILES = $(addprefix $(BENCH_DIR)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
-BENCH_CASES = $(wildcard $(BENCH_DIR)/tests/cases/*/*.hex)
+# the top-level testbench on the final netlist
+BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_CASES = $(wildcard tests/cases/*/*.hex)
 $(CHECKS)/bench/%.log: $(FINAL_NETLIST) $(BENCH_FILES) $(BENCH_CASES)
-	$(call check_step,bench_$*,$(call simulate,miyako_pcl_tb,$(GATE_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) +test=$* $(BENCH_ARGS)),$@.run)
+	$(call check_step,bench_$*,$(call simulate,miyako_pcl_tb,$(GATE_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) +test=$*),$@.run)
 	@$(PYTHON) scripts/figures.py $@.run --require "BENCH PASS" --forbid "BENCH FAIL" --get stream_end_ns > /dev/null
 	@mv $@.run $@
 
@@ -65,7 +63,7 @@ $(CHECKS)/latency.txt: $(CHECKS)/bench/workload.log scripts/figures.py
 
 # activity over each run's stream window, spread from the nets onto the pins
 $(CHECKS)/power/%.saif: $(CHECKS)/bench/%.log scripts/pin_activity.py
-	$(call check_step,activity_$*,from_ns=$$($(PYTHON) scripts/figures.py $< --get stream_start_ns) && to_ns=$$($(PYTHON) scripts/figures.py $< --get stream_end_ns) && $(call simulate_window,miyako_pcl_tb,$(GATE_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) +test=$* $(BENCH_ARGS),miyako_pcl_tb.dut,$$from_ns,$$to_ns,$@.nets),$(CHECKS)/power/$*.activity.log)
+	$(call check_step,activity_$*,from_ns=$$($(PYTHON) scripts/figures.py $< --get stream_start_ns) && to_ns=$$($(PYTHON) scripts/figures.py $< --get stream_end_ns) && $(call simulate_window,miyako_pcl_tb,$(GATE_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) +test=$*,miyako_pcl_tb.dut,$$from_ns,$$to_ns,$@.nets),$(CHECKS)/power/$*.activity.log)
 	$(PYTHON) scripts/pin_activity.py $(FINAL_NETLIST) $@.nets $@.new
 	@mv $@.new $@
 
@@ -96,9 +94,7 @@ $(CHECKS)/ir.txt: $(CHECKS)/ir/taps.txt scripts/ir_map.py
 
 # core utilization from the floorplan with scan flops on
 UTILIZATION_LEFS = $(shell echo 'source flow/settings.tcl; puts "$$tech_lef $$cell_lef [join $$macro_lefs]"' | tclsh)
-# an ECO keeps the floorplan and placement of the release that it starts from
-UTILIZATION_START ?= $(FLOW_DIR)
-UTILIZATION_DEFS = $(UTILIZATION_START)/scan_swap/$(DESIGN).def $(UTILIZATION_START)/placed/$(DESIGN).def $(call stage_def,final)
+UTILIZATION_DEFS = $(call stage_def,scan_swap) $(call stage_def,placed) $(call stage_def,final)
 UTILIZATION_STAGES = $(join start= placed= final=,$(UTILIZATION_DEFS))
 $(CHECKS)/utilization.txt: $(UTILIZATION_DEFS) scripts/utilization.py
 	@mkdir -p $(CHECKS)

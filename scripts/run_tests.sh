@@ -26,9 +26,7 @@ check() {
 check model make model-test
 check cases make cases-check
 check function make function
-check queue-peak-model make queue-peak-model
 check unit-call-queue make unit-call-queue
-check queue-peak-function make queue-peak-function
 check layout make layout
 check floorplan-bad-input make check-floorplan-fails
 check equivalence make equivalence
