@@ -10,6 +10,62 @@ proc read_kit {corner} {
   foreach lib [corner_libs $corner] { read_liberty $lib }
 }
 
+# cut resistances of the technology LEF
+# the platform's RC script sets the vias ten times lower for its estimates, and a database saved after it keeps
+# those values, so every extraction takes them from the LEF again
+proc lef_cut_resistances {} {
+  global tech_lef
+  set file [open $tech_lef]
+  set lines [split [read $file] \n]
+  close $file
+  set found {}
+  set layer ""
+  set cut 0
+  foreach line $lines {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      dict set found $layer $ohms
+    } elseif {$layer ne "" && [regexp "^\\s*END\\s+$layer\\s*\$" $line]} {
+      set layer ""
+    }
+  }
+  if {[dict size $found] < 5} { error "$tech_lef: cut resistances of only [dict keys $found]" }
+  return $found
+}
+
+proc extract_routed {} {
+  global rcx_rules
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} [lef_cut_resistances] { [$tech findLayer $layer] setResistance $ohms }
+  extract_parasitics -ext_model_file $rcx_rules
+}
+
+# routed wires for the timer, with each corner's capacitance scale, in every scene of the session
+proc read_routed_wires {base} {
+  global scenes wire_cap_scale
+  extract_routed
+  write_spef $base.spef
+  set file [open $base.spef]
+  set text [read $file]
+  close $file
+  file delete $base.spef
+  foreach corner {slow fast} {
+    set scaled $text
+    if {![regsub -line {^\*C_UNIT 1 PF$} $scaled "*C_UNIT [dict get $wire_cap_scale $corner] PF" scaled]} {
+      error "$base.spef has no capacitance unit of 1 PF"
+    }
+    set file [open ${base}_$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+    dict for {mode corners} $scenes { read_spef -corner [dict get $corners $corner] ${base}_$corner.spef }
+    file delete ${base}_$corner.spef
+  }
+}
+
 # a constraint that names nothing is only a warning in the timer, so it stops the flow here
 proc read_constraints {mode} {
   utl::redirectStringBegin

@@ -36,7 +36,7 @@ proc placement_snapshot {} {
 }
 
 # routed parasitics
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+read_routed_wires $eco/wires_before
 timing_summary $eco/before.txt
 limit_report $eco/limits_before.txt
 
@@ -96,7 +96,7 @@ detailed_route -output_drc $eco/drc.rpt -bottom_routing_layer [lindex [split $si
   -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
 check_antennas -report_file $eco/antennas.rpt
 
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+read_routed_wires $eco/wires_after
 timing_summary $eco/after.txt
 limit_report $eco/limits_after.txt
 

@@ -9,6 +9,6 @@ file mkdir $final
 save_stage final
 write_verilog $final/$design.v
 
-# one extraction serves both corners, since the rules hold a single process corner
-extract_parasitics -ext_model_file $rcx_rules
+# one extraction at the rules' nominal capacitance, since they hold a single process corner
+extract_routed
 write_spef $final/$design.spef

@@ -13,7 +13,7 @@ if {$view eq "netlist"} {
 
 # parasitics: the rules hold one process corner, so one file serves the slow, typical and fast views
 if {$view eq "spef"} {
-  extract_parasitics -ext_model_file $rcx_rules
+  extract_routed
   write_spef $handoff/$design.spef.tmp
   file rename -force $handoff/$design.spef.tmp $handoff/$design.spef
   exit

@@ -12,7 +12,7 @@ set_routing_layers -signal $signal_layers
 switch $stage {
   cts { estimate_parasitics -placement }
   grt { estimate_parasitics -global_routing }
-  default { extract_parasitics -ext_model_file $rcx_rules -for_timing }
+  default { read_routed_wires $flow_dir/$stage/hold_report.wires }
 }
 
 # endpoint classes: the macros' inputs by kind, flops that an SRAM output reaches, scan inputs, the rest

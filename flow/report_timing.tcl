@@ -8,14 +8,14 @@ set_propagated_clock [all_clocks]
 source $rc_script
 set_routing_layers -signal $signal_layers
 
+set reports $flow_dir/report_$stage
+file mkdir $reports
 switch $stage {
   cts { estimate_parasitics -placement }
   grt { estimate_parasitics -global_routing }
-  default { extract_parasitics -ext_model_file $rcx_rules -for_timing }
+  default { read_routed_wires $reports/$mode.wires }
 }
 
-set reports $flow_dir/report_$stage
-file mkdir $reports
 report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/$mode.setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/$mode.hold.txt
 report_checks -path_delay max -scenes slow -group_path_count 200 -format end -digits 3 > $reports/$mode.setup_ends.txt

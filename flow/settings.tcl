@@ -160,6 +160,8 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $platform/rcx_patterns.rules
+# the sign-off extraction scales capacitance by corner
+set wire_cap_scale {slow 1.12 typical 1.0 fast 0.88}
 
 # electrical repair after the tree, at global route and on the routed database
 # the sign-off extraction reads capacitance at the slow corner 1.12 times the nominal rules, and slew grows with it
@@ -167,6 +169,7 @@ set electrical_slew_margin 20
 set electrical_cap_margin 15
 
 # hold is mended on the routed wires only
-# sign-off reads the long wires of the gated clock trees up to 0.05 ns later than this extraction at the fast corner
+# up to release 1.1 the extraction took the platform's via resistances, and sign-off read the long clock wires up
+# to 0.06 ns later at the fast corner; the margin stays until a run shows the two within 0.02 ns
 set hold_margin 0.08
 set macro_hold_margin 0.1

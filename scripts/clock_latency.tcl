@@ -24,6 +24,14 @@ if {$routed} {
   extract_parasitics -ext_model_file $rcx_rules
   set spef [file rootname $report].spef
   write_spef $spef
+  # capacitance at the slow corner's scale, as sign-off reads it
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $wire_cap_scale slow] PF" text]} { error "$spef has no capacitance unit of 1 PF" }
+  set file [open $spef w]
+  puts -nonewline $file $text
+  close $file
   read_spef $spef
 } else {
   source $rc_script
