@@ -8,6 +8,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/reports.mk
 include scripts/checks.mk
 include tests/unit/unit.mk
 
@@ -37,11 +38,13 @@ early: $(PLACED_DEF)
 test:
 	@scripts/run_tests.sh
 
-# the whole sign-off: every stage to GDS, the sign-off command and the project's own checks on the final netlist
+# the whole sign-off: every stage to GDS, the sign-off command, the project's own checks on the final netlist and
+# the run record's layout reports
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 .PHONY: signoff
 signoff:
 	$(MAKE) backend
 	$(MAKE) -k checks; checks=$$?; \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/miyako_pcl; verdict=$$?; \
-	  exit $$(( checks || verdict ))
+	  $(MAKE) -k layout-reports; reports=$$?; \
+	  exit $$(( checks || verdict || reports ))
