@@ -3,7 +3,9 @@ Design review
 
 The plan of release 1.0 was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a concrete failing case. The table gives the fix now in the specification and the test or run that covers it. Bench runs are named as in the testbench's run table, and flow runs by their stage.
 
-The plan of release 1.1, which adds ``QUEUE_PEAK`` as a functional ECO on the routed release 1.0 database, was reviewed by one reviewer who was given the requirements and the whole plan and worked cases through it against the released RTL and the run records. Its findings are ECO-1 to ECO-5.
+The plan of release 1.1, which adds ``QUEUE_PEAK`` as a functional ECO on the routed release 1.0 database, was reviewed by one reviewer who was given the requirements and the whole plan and worked cases through it against the released RTL and the run records. Its findings are ECO-1 to ECO-5. ECO-2 and ECO-3 concern the ECO itself and were covered by the sign-off of release 1.1 (commit ec3408d). Release 1.2 lays the block out anew from the sources, so they no longer apply, while the bench runs of ECO-1 and ECO-4 stay.
+
+The plan of release 1.2, which folds release 1.1 into the sources and lays the block out anew, was reviewed by one reviewer in the same way, against the released RTL, scripts and run records. Its findings are FOLD-1 to FOLD-5.
 
 ========= ============================================================== ======== ================================================================ ===================================================
 finding   failing case                                                   severity fix                                                              covered by
@@ -58,6 +60,30 @@ ECO-5     the plan places the setup hazard on the norm macro's window    minor  
           read into ``ack_rdata``, but 0x054 is register space, so the            ``register_word`` across about 2.5 mm on the register file's     after, in the release 1.1 run record
           peak enters ``register_data`` and is registered in                      gated tree
           ``register_word``, and that window read is untouched
+FOLD-1    the start pulse ``run_start`` is decoded in the register file  serious  the start pulse stays combinational, since a registered clear    slack of both crossing nets at the slow corner in
+          at the south-west with no register after it and crosses about           would move the clear by one cycle and change the 1.1 function,   func, bist and shift in the release 1.2 run record
+          2.5 mm to the peak gate's enable and the peak's clear select,           and it is repaired in every mode like any other path             (``make report-cross``), and the call queue's unit
+          at +1.69 ns in the 1.1 flow and -0.434 ns in bist at sign-off                                                                            testbench (a clear against a rise)
+          in a 1.1 trial, while the plan named only the peak bits as a
+          long path
+FOLD-2    the 800 um wire is that of a level-0 buffer that the tree step serious  each register group's gate takes its clock from its own copy of  longest gated clock net of the register file and
+          placed for the register file's one cluster of second-level              the unit gate, placed at the group, and the 0.08 ns margin stays the flow against sign-off hold slack at its ends,
+          gates, so a buffered tree on every gated net repeats release            until a record shows flow and sign-off within 0.02 ns at the     before and after, in the release 1.2 run record
+          1.0, and a longer detour on a new layout can push the 0.05 to           register file's ends                                             (``make report-regs-clock``)
+          0.062 ns gap between flow and sign-off past the 0.08 ns hold
+          margin
+FOLD-3    the bist and shift Liberty models with their checks and the    serious  the mode models and their checks move under the hand-off rules   ``make handoff`` builds and reads back the bist and
+          make rule of the call queue's unit testbench lived in the               of ``flow/`` and the unit testbench gets a target of its own     shift models of release 1.2, CI runs
+          ECO's folder, so deleting it leaves ``make handoff`` with func          before the ECO's folder leaves                                   ``make unit-call-queue``
+          models only and drops the only test that catches a clear
+          losing to a rise in its cycle
+FOLD-4    the only CI run took 44 minutes on three cores shared with a   minor    CI is measured in a clean clone with an empty home folder on     CI time in the release 1.2 run record
+          sign-off run, so the time of the kept checks was not known              unshared cores, and where it is over 20 minutes the time is
+                                                                                  found and cut without weakening a test
+FOLD-5    a rebuilt tree and the gate copies move the mean flop arrival  minor    the mean stays within 0.1 ns of release 1.0's, or the new        mean arrivals of releases 1.0 and 1.2 side by side
+          that the neighbours balance their trees to (2.330, 1.482 and            figures are published in the integration notes as a change for   in the release 1.2 run record and the integration
+          1.000 ns), and the block's own port checks count from its own           the neighbours                                                   notes
+          mean, so they cannot see it
 ========= ============================================================== ======== ================================================================ ===================================================
 
 A review of the divider found that four stages would need about 7.3 ns each at the slow corner. The run state is read at E1, which leaves seven stages, E3 to E9, of two or three quotient bits each.

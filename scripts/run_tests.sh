@@ -1,11 +1,10 @@
 #!/usr/bin/env bash
-# runs every landing check in order and prints one line per check
+# runs every landing check and prints one line per check
+# the function checks take most of the time and run beside the others
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/tests
-passed=0
-failed=0
-failures=()
+rm -f build/tests/*.result
 
 check() {
   local name=$1
@@ -13,24 +12,36 @@ check() {
   local log=build/tests/$name.log
   local start=$(date +%s)
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($(( $(date +%s) - start )) s)"
+    echo "PASS $name ($(( $(date +%s) - start )) s)" > build/tests/$name.result
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($(( $(date +%s) - start )) s), last lines of $log:"
-    tail -20 "$log" | sed 's/^/    /'
+    { echo "FAIL $name ($(( $(date +%s) - start )) s), last lines of $log:"; tail -20 "$log" | sed 's/^/    /'; } > build/tests/$name.result
   fi
+  cat build/tests/$name.result
 }
 
+names=(function model cases unit-call-queue layout floorplan-bad-input equivalence early)
+check function make function &
+function_job=$!
 check model make model-test
 check cases make cases-check
-check function make function
 check unit-call-queue make unit-call-queue
 check layout make layout
 check floorplan-bad-input make check-floorplan-fails
 check equivalence make equivalence
 check early make early
+wait $function_job
 
+passed=0
+failed=0
+for name in "${names[@]}"; do
+  if [ ! -f build/tests/$name.result ]; then
+    echo "FAIL $name: no result"
+    failed=$((failed + 1))
+  elif grep -q '^PASS' build/tests/$name.result; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
