@@ -1,5 +1,5 @@
 # layout through global placement; tools/tools.mk holds the tool command lines
-LAYOUT_INPUTS = flow/common.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+LAYOUT_INPUTS = flow/common.tcl flow/settings.tcl flow/pins_release_1_0.tsv $(wildcard constraints/*.sdc)
 PLACED_DEF = $(FLOW_DIR)/placed/$(DESIGN).def
 
 # $(call layout_stage,STAGE,PREVIOUS,SCRIPT,ENVIRONMENT)
@@ -32,18 +32,23 @@ $(FLOW_DIR)/placed/$(DESIGN).png: $(PLACED_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) openroad -exit -no_init -no_splash flow/picture.tcl > $(FLOW_DIR)/placed/picture.log 2>&1
 
 # floorplan and scan targets of the placed design
-$(FLOW_DIR)/check_floorplan.txt: $(PLACED_DEF) scripts/check_floorplan.tcl flow/settings.tcl
+$(FLOW_DIR)/check_floorplan.txt: $(PLACED_DEF) scripts/check_floorplan.tcl flow/settings.tcl flow/pins_release_1_0.tsv
 	FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(PLACED_DEF) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
 	@mv $@.log $@
 	@tail -3 $@
 
-# the check must refuse a placement with a flipped macro
+# the check must refuse a placement with a flipped macro, and one with a pin moved off the table
 check-floorplan-fails: $(PLACED_DEF)
 	@mkdir -p $(FLOW_DIR)/cases
 	sed -f tests/cases/flipped_macro.sed $(PLACED_DEF) > $(FLOW_DIR)/cases/flipped_macro.def
 	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(FLOW_DIR)/cases/flipped_macro.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/flipped_macro.log 2>&1; then \
 	  echo "check_floorplan passed a flipped macro"; exit 1; fi
 	@grep "FAIL orientation *u_mem_base0" $(FLOW_DIR)/cases/flipped_macro.log
+	sed -f tests/cases/moved_pin.sed $(PLACED_DEF) > $(FLOW_DIR)/cases/moved_pin.def
+	@! cmp -s $(PLACED_DEF) $(FLOW_DIR)/cases/moved_pin.def || { echo "moved_pin.sed changed nothing"; exit 1; }
+	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(FLOW_DIR)/cases/moved_pin.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/moved_pin.log 2>&1; then \
+	  echo "check_floorplan passed a moved pin"; exit 1; fi
+	@grep "FAIL pin-table .*bist_done" $(FLOW_DIR)/cases/moved_pin.log
 
 .PHONY: layout placed-def report-place picture check-floorplan check-floorplan-fails
 # the stage writes the DEF beside its database, and the recipe makes make look at its date again

@@ -84,26 +84,42 @@ set_io_pin_constraint -pin_names [port_names [dict get $pin_groups east]] -regio
 lassign [span_at bottom 0.0] lo hi
 set_io_pin_constraint -pin_names [port_names [dict get $pin_groups south]] -region bottom:$lo-$hi
 
-# clocks at the mouth of the channel that climbs to the centre, moved sideways off any strap
-lassign $clock_channel west_macro east_macro
-set mouth_west [lindex [box_um [find_macro $west_macro]] 2]
-set mouth_east [lindex [box_um [find_macro $east_macro]] 0]
-set mouth [expr {($mouth_west + $mouth_east) / 2}]
-set first [expr {$mouth - $clock_pin_spacing * ([llength $clock_ports] - 1) / 2.0}]
-set last_shift [expr {($mouth_east - $mouth_west - $clock_pin_spacing * ([llength $clock_ports] - 1)) / 2 - 1.0}]
-set placed 0
-for {set step 0} {$step * 0.48 <= $last_shift && !$placed} {incr step} {
-  foreach shift [list [expr {$step * 0.48}] [expr {-$step * 0.48}]] {
-    set xs {}
-    for {set i 0} {$i < [llength $clock_ports]} {incr i} { lappend xs [expr {$first + $shift + $i * $clock_pin_spacing}] }
-    if {![llength [lmap x $xs { expr {[under_strap $x] ? 1 : [continue]} }]]} { set placed 1; break }
+# a release keeps the pins of the one before it, from a table of that release's layout
+if {$pin_table ne ""} {
+  set file [open $pin_table]
+  set rows [lmap line [split [read $file] \n] { expr {[string match #* $line] || [string trim $line] eq "" ? [continue] : [split $line \t]} }]
+  close $file
+  set listed [lsort [lmap row $rows { lindex $row 0 }]]
+  set ports [lsort [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] eq "SIGNAL" ? [$bterm getName] : [continue]} }]]
+  if {$listed ne $ports} { error "$pin_table does not list exactly the signal ports of the design" }
+  foreach row $rows {
+    lassign $row port layer x y width height status
+    set placed [expr {$status eq "placed" ? "-placed_status" : ""}]
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height] {*}$placed
   }
-}
-if {!$placed} { error "no place for the clock pins clear of the straps in the mouth from $mouth_west to $mouth_east um" }
-foreach port $clock_ports x $xs {
-  place_pin -pin_name $port -layer [dict get $pin_layers vertical] -location [list $x 0] -force_to_die_boundary
-}
+  puts "pins from $pin_table: [llength $rows]"
+} else {
+  # clocks at the mouth of the channel that climbs to the centre, moved sideways off any strap
+  lassign $clock_channel west_macro east_macro
+  set mouth_west [lindex [box_um [find_macro $west_macro]] 2]
+  set mouth_east [lindex [box_um [find_macro $east_macro]] 0]
+  set mouth [expr {($mouth_west + $mouth_east) / 2}]
+  set first [expr {$mouth - $clock_pin_spacing * ([llength $clock_ports] - 1) / 2.0}]
+  set last_shift [expr {($mouth_east - $mouth_west - $clock_pin_spacing * ([llength $clock_ports] - 1)) / 2 - 1.0}]
+  set placed 0
+  for {set step 0} {$step * 0.48 <= $last_shift && !$placed} {incr step} {
+    foreach shift [list [expr {$step * 0.48}] [expr {-$step * 0.48}]] {
+      set xs {}
+      for {set i 0} {$i < [llength $clock_ports]} {incr i} { lappend xs [expr {$first + $shift + $i * $clock_pin_spacing}] }
+      if {![llength [lmap x $xs { expr {[under_strap $x] ? 1 : [continue]} }]]} { set placed 1; break }
+    }
+  }
+  if {!$placed} { error "no place for the clock pins clear of the straps in the mouth from $mouth_west to $mouth_east um" }
+  foreach port $clock_ports x $xs {
+    place_pin -pin_name $port -layer [dict get $pin_layers vertical] -location [list $x 0] -force_to_die_boundary
+  }
 
-place_pins -hor_layers [dict get $pin_layers horizontal] -ver_layers [dict get $pin_layers vertical] {*}$exclude
+  place_pins -hor_layers [dict get $pin_layers horizontal] -ver_layers [dict get $pin_layers vertical] {*}$exclude
+}
 
 save_stage pins

@@ -110,6 +110,8 @@ set strap_clearance 1.0
 set signal_layers Metal2-Metal5
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set pin_layers {horizontal Metal3 vertical Metal2}
+# the pins of release 1.0, which later releases keep; empty places them anew by the groups above
+set pin_table flow/pins_release_1_0.tsv
 set async_inputs {core_rst_n axi_rst_n}
 
 # power grid

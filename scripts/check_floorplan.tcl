@@ -185,6 +185,28 @@ result pin-sides [expr {![llength $wrong]}] "[llength $wrong] pins off their sid
 result pin-macros [expr {![llength $over]}] "[llength $over] pins in front of a macro [lrange $over 0 3]"
 result pin-layers [expr {![llength $off_layer]}] "[llength $off_layer] pins off $signal_layers [lrange $off_layer 0 3]"
 
+# pins where the table of the earlier release puts them
+if {$pin_table ne ""} {
+  set file [open $pin_table]
+  set moved {}
+  set rows 0
+  foreach line [split [read $file] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    lassign [split $line \t] port layer pin_x pin_y pin_width pin_height
+    incr rows
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} { lappend moved "$port missing"; continue }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    lassign [box_um $box] x0 y0 x1 y1
+    if {[[$box getTechLayer] getName] ne $layer || abs(($x0 + $x1) / 2 - $pin_x) > 0.001 || abs(($y0 + $y1) / 2 - $pin_y) > 0.001 ||
+        abs($x1 - $x0 - $pin_width) > 0.001 || abs($y1 - $y0 - $pin_height) > 0.001} {
+      lappend moved [format "%s at %.3f %.3f on %s" $port [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [[$box getTechLayer] getName]]
+    }
+  }
+  close $file
+  result pin-table [expr {$rows > 0 && ![llength $moved]}] "[llength $moved] of $rows pins off $pin_table [lrange $moved 0 2]"
+}
+
 lassign $clock_channel west_macro east_macro
 set mouth [list [lindex [dict get $macro $west_macro] 2] [lindex [dict get $macro $east_macro] 0]]
 foreach port $clock_ports {
