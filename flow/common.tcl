@@ -64,6 +64,15 @@ proc read_routed_wires {base} {
     dict for {mode corners} $scenes { read_spef -corner [dict get $corners $corner] ${base}_$corner.spef }
     file delete ${base}_$corner.spef
   }
+
+  # the port budgets count from the register nearest the mean clock arrival, which the constraints pick when they
+  # are read, so each mode reads them again on these wires, as sign-off does
+  dict for {mode corners} $scenes {
+    set_mode $mode
+    read_constraints $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode [lindex [dict keys $scenes] 0]
 }
 
 # a constraint that names nothing is only a warning in the timer, so it stops the flow here
