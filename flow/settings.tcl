@@ -150,7 +150,10 @@ set tie_high {sg13g2_tiehi L_HI}
 set tree_cluster_size 8
 set tree_max_skew 0.25
 set macro_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
-set macro_lead 1.4
+# hold at the macro inputs needs a lead of about 0.86 ns at the slow corner; at 1.4 ns the tree of release 1.2
+# took a fifth delay stage on the flops' branch and put their mean arrival 0.18 ns after release 1.0's, to which
+# the neighbours balance
+set macro_lead 1.3
 set macro_lead_tolerance 0.1
 set branch_head_cell sg13g2_buf_8
 set branch_delay_cell sg13g2_buf_2
