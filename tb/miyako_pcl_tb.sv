@@ -16,6 +16,11 @@ module miyako_pcl_tb;
   // core cycles after a BIST start, well inside the port A and port B halves of a run
   localparam int BIST_PORT_A_MIDDLE = 2500;
   localparam int BIST_PORT_B_MIDDLE = 7700;
+  // March C- takes one operation a cycle over 512 words, so its first element
+  // lasts 512 cycles, each of the next four 1,024, and port B starts 5,120 after port A
+  localparam int BIST_ELEMENT_CYCLES = 1024;
+  localparam int BIST_PORT_B_START = 5120;
+  localparam int BIST_CYCLES = 10_300;
   localparam int TRANSFER_LIMIT = 4096;
   localparam int FAIL_LIMIT = 25;
   localparam real DRIVE_NS = 0.5;
@@ -505,6 +510,8 @@ module miyako_pcl_tb;
         bist_failed_seen = bist_done === 1'b1 && bist_fail === 1'b1;
         if (axi_low_samples >= 4 && outputs !== '0)
           fail($sformatf("outputs %b not low during AXI reset", outputs));
+        if (axi_low_samples >= 4 && {s_axi_bresp, s_axi_rresp, s_axi_rdata} !== '0)
+          fail($sformatf("responses %b %b %h not cleared during AXI reset", s_axi_bresp, s_axi_rresp, s_axi_rdata));
         if (axi_low_samples == 0) begin
           if (s_axi_bvalid === 1'b1 && !write_busy) fail("write response with no write outstanding");
           if (s_axi_rvalid === 1'b1 && !read_busy) fail("read response with no read outstanding");
@@ -1715,6 +1722,13 @@ module miyako_pcl_tb;
     write_expect(REG_QUEUE_PEAK, 32'hffffffff, 4'b0001, OKAY, "QUEUE_PEAK");
     check_queue_peak("after writes to QUEUE_PEAK");
     if (int'(peak_value) != peak) fail($sformatf("QUEUE_PEAK %0d after writes, %0d before", peak_value, peak));
+
+    // RUN written again while set is no start
+    write_okay(REG_CTRL, CTRL_RUN);
+    check_queue_peak("after RUN written while set");
+    if (int'(peak_value) != peak)
+      fail($sformatf("QUEUE_PEAK %0d after RUN written while set, %0d before", peak_value, peak));
+    check_register(REG_DROPS, 32'(calls_missing), "DROPS after RUN written while set");
   endtask
 
   // a second start replays the head of the workload, whose calls follow again
@@ -2175,7 +2189,8 @@ module miyako_pcl_tb;
   // The shortest core reset, four cycles, against a write presented around its
   // fall. Where the slave takes the write as the reset arrives, the request is
   // still up at the release and ends with SLVERR after it, and the next transfer
-  // must still be answered.
+  // must still be answered. The read that follows is then the first transfer
+  // after the reset, so it finds BASE_SHIFT at its reset value.
   task automatic short_core_resets();
     logic [1:0] response;
     logic [31:0] value;
@@ -2200,6 +2215,8 @@ module miyako_pcl_tb;
       read_register(REG_BASE_SHIFT, value);
       if (value !== 32'd6 && value !== 32'd9)
         fail($sformatf("short core reset %0d: BASE_SHIFT reads %h after the write", j, value));
+      if (response === SLVERR && value !== 32'd6)
+        fail($sformatf("short core reset %0d: BASE_SHIFT reads %0d after a write ended with SLVERR", j, value));
       $display("short core reset %0d: write answered %b, BASE_SHIFT %0d", j, response, value);
       write_okay(REG_BASE_SHIFT, 32'd6);
     end
@@ -2313,9 +2330,69 @@ module miyako_pcl_tb;
       repeat (8) @(axi_sample);
       if (bist_done !== 1'b0) fail($sformatf("%s: bist_done still high after BIST_START", what));
       wait_bist(1'b1, what);
+      check_bist_length(write_response_core_edge, what);
       check_register(REG_BIST_FAILS, expected, what);
     end
     clear_faults();
+  endtask
+
+  // Each port of a two-port macro has its own read check, so a fault seen by
+  // both ports hides a blind byte in either. Here the faults are planted for the
+  // port B half alone, or lifted as it begins, while port B writes its first
+  // element. Over eight runs a port finds every byte lane of every two-port
+  // macro stuck at 0 and at 1, one lane a macro at a time.
+  task automatic bist_port_fault_sweep();
+    logic [63:0] planted_low [pcl_bench_pkg::MACROS_MAX];
+    logic [63:0] planted_high [pcl_bench_pkg::MACROS_MAX];
+    logic [31:0] two_port;
+    logic [31:0] expected;
+    longint started;
+    bit port_b;
+    bit high;
+    int lane;
+    string what;
+    two_port = two_port_macros();
+    for (int r = 0; r < 16; r++) begin
+      port_b = r >= 8;
+      high = r % 8 >= 4;
+      expected = '0;
+      for (int m = 0; m < pcl_bench_pkg::MACROS_MAX; m++) begin
+        planted_low[m] = '0;
+        planted_high[m] = '0;
+        if (m >= macros || !two_port[m]) continue;
+        lane = (r + m) % 4;
+        if (high) planted_high[m][8 * lane + (3 * r + m) % 8] = 1'b1;
+        else planted_low[m][8 * lane + (3 * r + m) % 8] = 1'b1;
+        expected[m] = 1'b1;
+      end
+      what = $sformatf("BIST with a read bit of each two-port macro stuck at %0d for port %s alone, run %0d",
+                       high, port_b ? "B" : "A", r % 8);
+
+      clear_faults();
+      if (!port_b) begin
+        pcl_bench_pkg::stuck_low = planted_low;
+        pcl_bench_pkg::stuck_high = planted_high;
+      end
+      write_okay(REG_CTRL, CTRL_BIST_START);
+      started = write_response_core_edge;
+      wait_core_edge(started + longint'(BIST_PORT_B_START) + longint'(BIST_ELEMENT_CYCLES / 4));
+      if (port_b) begin
+        pcl_bench_pkg::stuck_low = planted_low;
+        pcl_bench_pkg::stuck_high = planted_high;
+      end else clear_faults();
+
+      wait_bist(1'b1, what);
+      check_bist_length(started, what);
+      check_register(REG_BIST_FAILS, expected, what);
+    end
+    clear_faults();
+  endtask
+
+  task automatic check_bist_length(longint started, string what);
+    longint length;
+    length = core_edge - started;
+    if (length < longint'(BIST_CYCLES) * 97 / 100 || length > longint'(BIST_CYCLES) * 103 / 100)
+      fail($sformatf("%s: bist_done %0d core cycles after the start, expected about %0d", what, length, BIST_CYCLES));
   endtask
 
   task automatic wait_bist(bit expect_fail, string what);
@@ -2339,7 +2416,7 @@ module miyako_pcl_tb;
 
   task automatic run_bist();
     logic [31:0] value;
-    watchdog_edge = 200_000;
+    watchdog_edge = 400_000;
     bist_mode = 1'b1;
     reset_both();
     write_expect(signature_address(0, 3), 32'h01020304, 4'hf, SLVERR, "signature write in bist_mode");
@@ -2416,6 +2493,7 @@ module miyako_pcl_tb;
     check_register(REG_BIST_FAILS, 32'h0, "BIST_FAILS after the second core reset");
 
     bist_fault_sweep();
+    bist_port_fault_sweep();
 
     // bist_mode is static, so it only changes under reset
     core_rst_n = 1'b0;
