@@ -18,7 +18,7 @@ pins                                                                            
 ``VDD``, ``VSS``                                                                  north TopMetal1 five taps each, section Supply
 ================================================================================= ===== ========= ==============================
 
-The spans are those of the final layout of ``make signoff``, commit df41dba. The clock pins stand at the mouth of the channel between the macros metric2 and metric3, where the clock trunk starts.
+The spans are those of the final layout of ``make signoff``, commit df41dba. Releases 1.1 and 1.2 keep every pin of release 1.0 in place, release 1.2 by placing its pins from a table of the release 1.0 layout. The clock pins stand at the mouth of the channel between the macros metric2 and metric3, where the clock trunk starts.
 
 Clocks
 ------
@@ -30,15 +30,19 @@ The neighbouring blocks balance their trees to the mean arrival of each clock at
 ============================================ ============= ============= ============= ===========================================================
 insertion delay                              slow          typical       fast          run
 ============================================ ============= ============= ============= ===========================================================
-``core_clk``, mean at the registers          2.330 ns      1.482 ns      1.000 ns      sign-off command, ``make signoff``, commit df41dba
-``axi_clk``, mean at the registers           2.341 ns      1.465 ns      0.975 ns      same
-latest register clock pin, late derate       2.51 ns       not reported  1.07 ns       final timing reports of ``make backend``, same run
-earliest macro clock pin, early derate       0.80 ns       not reported  0.36 ns       same
-latest flop or latch clock pin, late derate  2.529 ns      not timed     not timed     insertion-delay check, ``make clock-latency``, same run
-latest macro clock pin, late derate          1.031 ns      not timed     not timed     same
+``core_clk``, mean at the registers          2.420 ns      1.540 ns      1.039 ns      sign-off command, ``make signoff`` of release 1.2
+``axi_clk``, mean at the registers           2.402 ns      1.505 ns      1.003 ns      same
+latest register clock pin, late derate       2.70 ns       not reported  1.19 ns       final timing reports of ``make backend``, same run
+earliest macro clock pin, early derate       1.04 ns       not reported  0.42 ns       same
+latest flop or latch clock pin, late derate  2.680 ns      not timed     not timed     insertion-delay check, ``make clock-latency``, same run
+latest macro clock pin, late derate          1.237 ns      not timed     not timed     same
+``core_clk``, mean, release 1.0              2.330 ns      1.482 ns      1.000 ns      sign-off command, ``make signoff``, commit df41dba
+``axi_clk``, mean, release 1.0               2.341 ns      1.465 ns      0.975 ns      same
 ============================================ ============= ============= ============= ===========================================================
 
-The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the macros' views at -55 C). At the slow corner the latest register clock pin is the same flop, ``u_mem_norm.memory_enable``, in the final timing report and in the insertion-delay check, where ``u_mem_norm.read_enable`` ties with it, and the check reads it 0.02 ns later. The two extract the wires separately. The insertion delay of each clock-gate level and the lead of the macro branch are given in the Miyako-PCL specification, section Clocks and reset.
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the macros' views at -55 C). At the slow corner the latest register clock pin is the same flop, ``u_mem_metric1.b_address[3]``, in the final timing report and in the insertion-delay check, which reads it 0.02 ns earlier. The two extract the wires separately.
+
+Release 1.2 has a clock tree of its own. Its mean arrivals lie within 0.1 ns of those of release 1.0, which releases 1.0 and 1.1 share: ``core_clk`` is 0.090, 0.058 and 0.039 ns later at the slow, typical and fast corners, and ``axi_clk`` 0.061, 0.040 and 0.028 ns later. A neighbour balanced to release 1.0 within its usual tolerance of 0.1 ns needs no change, and one that balances more closely takes the release 1.2 figures above. The insertion delay of each clock-gate level and the lead of the macro branch are given in the Miyako-PCL specification, section Clocks and reset.
 
 Port budgets
 ------------
@@ -72,7 +76,7 @@ VDD    24.9, 629.7, 1,310.1, 1,914.9, 2,519.7
 VSS    62.7, 667.5, 1,272.3, 1,877.1, 2,481.9
 ====== ====================================================
 
-The taps are those of the final layout of ``make signoff``, commit df41dba. They lie on fixed straps, which the grid places from the core's west edge, so they move only if the grid or the core moves. The block leaves TopMetal2 empty, so the chip may run its own grid and signals over the block on TopMetal2. The block's own static drop is held to 2% of the supply at 1.25 times full-load power, and the chip's drop adds to it. The full-load power and the block's drop are given in the Miyako-PCL power document.
+The taps are those of the final layout of ``make signoff``, commit df41dba, and releases 1.1 and 1.2 have the same. They lie on fixed straps, which the grid places from the core's west edge, so they move only if the grid or the core moves. The block leaves TopMetal2 empty, so the chip may run its own grid and signals over the block on TopMetal2. The block's own static drop is held to 2% of the supply at 1.25 times full-load power, and the chip's drop adds to it. The full-load power and the block's drop are given in the Miyako-PCL power document.
 
 Reset, modes and test
 ---------------------
@@ -94,20 +98,20 @@ The block has eight scan chains, each from ``scan_in[i]`` to ``scan_out[i]``, wi
 ============ ========== ======================================================
 chains       flops      run
 ============ ========== ======================================================
-0 to 5       688 each   ``make check-scan`` in ``make signoff``, commit df41dba
-6 and 7      687 each   same
-all          5,502      same
+0 to 2       689 each   ``make check-scan`` in ``make signoff`` of release 1.2
+3 to 7       688 each   same
+all          5,507      same
 ============ ========== ======================================================
 
 Releases
 --------
 
-Two releases of the block are built from one checkout. Release 1.0 is the block as first signed off. Release 1.1 adds the read-only register ``QUEUE_PEAK`` (offset 0x054, given in the Miyako-PCL interface specification, section Register map) and was made as a functional ECO on the routed database of release 1.0. The ports, pin shapes, outline, placement of every release 1.0 cell and the clock tree of release 1.0 are kept, so the pin table, the supply taps and the port budgets of this document hold for both. The ECO adds one clock gate with one clock buffer and five flops on the core clock, and one scan chain grows to 693 flops. The chip can take either release without a change at its boundary. Register reads of offset 0x054 answer SLVERR in release 1.0 and OKAY in release 1.1.
+Release 1.0 is the block as first signed off (commit 5578dc8). Release 1.1 (commit ec3408d) adds the read-only register ``QUEUE_PEAK`` (offset 0x054, given in the Miyako-PCL interface specification, section Register map) and was made as a functional ECO on the routed database of release 1.0, keeping its ports, pin shapes, outline, placement and clock tree. Release 1.2 has the function of release 1.1 and a new layout from the sources, with the outline, pins, macro placement, power grid and scan chain count of release 1.0, so the pin table, the supply taps and the port budgets of this document hold for all three. At the boundary release 1.2 differs from release 1.1 only in its clock arrivals, given under Clocks, and in the Liberty arcs that follow from its own layout. Register reads of offset 0x054 answer SLVERR in release 1.0 and OKAY in releases 1.1 and 1.2. Each release is rebuilt from its own commit, as the README says.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views below from the routed database of release 1.0 into ``build/handoff``, and the same views from the routed database of release 1.1 into ``build/handoff_1.1``, where Liberty models of the bist and shift modes at the slow and fast corners are added.
+``make handoff`` writes the views of release 1.2 below from its routed database into ``build/handoff`` and reads each one back.
 
 ============================= =================== ====================================================================
 view                          corners and modes   notes
@@ -118,11 +122,11 @@ SPEF                          one extraction      serves the slow, typical and f
 SDC                           func, bist, shift   port budgets resolved against the final layout
 LEF abstract                  none                outline, pins, and obstructions over every layer that the block uses
 Liberty timing model          slow, typical, fast func only, with the input arcs starting at the pins
-Liberty timing model, 1.1     slow, fast          bist and shift, release 1.1 only, one mode and corner a session
+Liberty timing model          slow, fast          bist and shift, one mode and corner a session
 ============================= =================== ====================================================================
 
-Each view of both releases is read back as ``flow/handoff.mk`` and ``eco/queue_peak/handoff_modes.mk`` list, and each Liberty model is timed under an empty top with the abstract and compared with the flat block in its own mode and corner. In the bist and shift models ``scan_en`` has no arc, because every mode holds it by case analysis, and in the bist models ``scan_in`` and ``scan_out`` have none either.
+Each view is read back as ``flow/handoff.mk`` and ``flow/handoff_modes.mk`` list, and each Liberty model is timed under an empty top with the abstract and compared with the flat block in its own mode and corner. In the bist and shift models ``scan_en`` has no arc, because every mode holds it by case analysis, and in the bist models ``scan_in`` and ``scan_out`` have none either.
 
-The extraction rules hold a single process corner, so the parasitics are the same at every corner and the corners differ only in the views of the cells and macros. The Liberty models of release 1.0 are written for func alone, so for that release the chip times bist and shift from the netlist, the SPEF and the mode constraints. The models leave out the neighbours' driving cells, which the block's own constraints name from the slow library.
+The extraction rules hold a single process corner, so the SPEF is extracted once at their nominal capacitance. The block's sign-off scales that capacitance by 1.12 at the slow corner and by 0.88 at the fast corner, and the chip should read the SPEF the same way. The Liberty models and the mode constraints are written from the nominal SPEF at every corner, so their slow-corner arcs are slightly optimistic against sign-off and their fast-corner arcs slightly pessimistic. The Liberty models of release 1.0 cover func alone, and those of releases 1.1 and 1.2 also bist and shift. The models leave out the neighbours' driving cells, which the block's own constraints name from the slow library.
 
 The power figures rest on the typical corner only. The macros' power in them is estimated from the access energies of the macros' typical-corner views, which give no array supply power, and no view gives the block's power at the slow or fast corner. The pin positions, the taps and the blocked layers that the chip sees come from the abstract, so the chip's floorplan and routing are only as good as the abstract of the layout it was written from.

@@ -5,7 +5,7 @@ Miyako-PCL is one pulse caller slice of the sequencer chip. It owns 512 wells of
 
 The ports, the register map and the behaviour seen at them are given in the Miyako-PCL interface specification. This document gives the function, the number formats, the pipeline, the memories, clocking, reset, test, power and the floorplan.
 
-This document describes release 1.1, which adds the read-only register ``QUEUE_PEAK`` to the signed-off release 1.0. Release 1.1 is made as a functional ECO on the routed database of release 1.0. The cone of every register and clock-gate enable that differs between the two netlists is copied into that database and placed around the locked cells of release 1.0, and the ports, pins, outline and clock tree are kept. Figures that name a run are those of release 1.0.
+This document describes release 1.2. Release 1.1 added the read-only register ``QUEUE_PEAK`` to the signed-off release 1.0 as a functional ECO on its routed database. Release 1.2 has the function of release 1.1, cycle for cycle, built from the RTL that holds the change and laid out anew with the outline, pins, macro placement, power grid, scan chain count and clock plan of release 1.0. It changes the RTL of release 1.0 in one more place. Each register group of the register file takes its clock from its own copy of the unit gate, because the one unit gate of releases 1.0 and 1.1 reached its groups over a wire of about 800 um whose delay the flow and the sign-off extraction read up to 0.06 ns apart (run records Closure: electrical limits and hold, and Release 1.1: queue peak register as a functional ECO). Figures that name a run are those of release 1.2 unless they say otherwise.
 
 Function
 --------
@@ -147,24 +147,24 @@ Clocks and reset
 
 ``core_clk`` runs at 115 MHz (8.70 ns), set by the 512-word macros, whose read takes 6.6 ns at the slow corner. ``axi_clk`` runs at 57.5 MHz and is divided from the core clock outside the block, with its rising edges aligned to every other core rising edge. The two are synchronous and the crossings between them are timed, not synchronized. Scan shift runs both at 25 MHz.
 
-The core tree has no gate at its root. Each unit has one gate (``pcl_clock_gate`` on ``sg13g2_slgcp_1``, test enable on ``scan_en``) that opens from its own stage valid bits and while its reset is asserted. Register groups that load on an enable (macro addresses and write data, configuration registers, counters and each byte of the active map) have a second gate beneath, written in the RTL, so no path passes more than two gates. All flops but the four reset-synchronizer stages sit behind gates, against a target of 90%. This holds in release 1.1 too, whose five peak flops sit behind the peak's own gate.
+The core tree has no gate at its root. Each unit has one gate (``pcl_clock_gate`` on ``sg13g2_slgcp_1``, test enable on ``scan_en``) that opens from its own stage valid bits and while its reset is asserted. Register groups that load on an enable (macro addresses and write data, configuration registers, counters and each byte of the active map) have a second gate beneath, written in the RTL, so no path passes more than two gates. All flops but the four reset-synchronizer stages sit behind gates, against a target of 90%. The five peak flops sit behind the peak's own gate, which hangs on the ungated core clock, since the queue's unit gate is closed while the queue is empty and the start pulse must still clear the peak. The register file's unit gate is repeated once for each of its eight second-level gates, with the same enable, and each copy is placed beside the gate that it drives. The first copy also clocks the handshake, control and status registers directly.
 
-The macros' clock pins hang on an early branch of their own, driven by a buffer next to the ``core_clk`` pin, so that the macros are clocked ahead of the flops. The lead is set by hold at the macro inputs at the fast corner, where it shrinks to about 0.44 of its value at the slow corner in the run below. The macros' fast views need 0.31 to 0.37 ns of hold at their data and address inputs. With 0.14 ns of clock-to-output of the driving flops, 0.05 ns of uncertainty and 0.1 ns of margin, hold needs the macros to lead their driving flops by 0.38 ns at the fast corner. The set lead is 1.4 ns at the slow corner, within 0.1 ns. The tree of the run below reaches 1.392 ns there and 0.616 ns at the fast corner, 0.24 ns more than hold needs. Setup into the macros keeps more than 4 ns at the slow corner, and the read path out of them gains the lead. The clock tree step delays the earlier of the two branches one buffer at a time until the macro pins lead the flops by the set lead within 0.1 ns, taken between the mean arrivals at the slow corner. The insertion delay, at most 3.0 ns at the slow corner to every flop and macro pin, is budgeted as 1.3 ns of trunk, 0.8 ns for two gates and 0.6 ns of leaf buffers. The AXI tree is balanced to the core tree at the registers that cross between them, by delaying the earlier tree until the two mean arrivals there lie within 0.1 ns.
+The macros' clock pins hang on an early branch of their own, driven by a buffer next to the ``core_clk`` pin, so that the macros are clocked ahead of the flops. The lead is set by hold at the macro inputs at the fast corner, where it shrinks to about 0.44 of its value at the slow corner in the run below. The macros' fast views need 0.31 to 0.37 ns of hold at their data and address inputs. With 0.14 ns of clock-to-output of the driving flops, 0.05 ns of uncertainty and 0.1 ns of margin, hold needs the macros to lead their driving flops by 0.38 ns at the fast corner. The set lead is 1.3 ns at the slow corner, within 0.1 ns. Releases 1.0 and 1.1 set 1.4 ns, which on the tree of release 1.2 took a fifth delay buffer on the flops' branch and put the mean flop arrival 0.18 ns after release 1.0's, to which the neighbouring blocks balance. The tree of the run below reaches 1.282 ns there and 0.566 ns at the fast corner, 0.19 ns more than hold needs. Setup into the macros keeps more than 4 ns at the slow corner, and the read path out of them gains the lead. The clock tree step delays the earlier of the two branches one buffer at a time until the macro pins lead the flops by the set lead within 0.1 ns, taken between the mean arrivals at the slow corner. The insertion delay, at most 3.0 ns at the slow corner to every flop and macro pin, is budgeted as 1.3 ns of trunk, 0.8 ns for two gates and 0.6 ns of leaf buffers. The AXI tree is balanced to the core tree at the registers that cross between them, by delaying the earlier tree until the two mean arrivals there lie within 0.1 ns.
 
-Hold is mended only on the routed wires, in an ECO stage after routing, which also repairs slew and load on the extracted wires. Its hold margin is 0.08 ns, and 0.1 ns at the macro inputs. In ``make signoff``, commit df41dba, the ECO stage inserted 28 hold buffers and resized 17 cells for hold, and it added two buffers and resized one cell for slew and load.
+Hold is mended only on the routed wires, in an ECO stage after routing, which also repairs slew and load on the extracted wires. Its hold margin is 0.08 ns, and 0.1 ns at the macro inputs. The flow's extraction takes the via resistances of the technology LEF and times each corner at the sign-off extraction's capacitance scale (1.12 at the slow corner, 0.88 at the fast). Up to release 1.1 it took the ten times lower via resistances of the platform's estimate, and read the clock trees early at the fast corner. The margin is kept from release 1.0 although flow and sign-off now agree within 0.021 ns at the register file's ends in release 1.2. In ``make signoff`` of release 1.2 the ECO stage inserted 96 hold buffers. The setup repair after placement, which also pads hold, inserted 19 at SRAM inputs timed with ideal clocks, of which the clock tree step took 17 out again, and the repair at global route 4 at the outputs ``call_data[9]`` and ``call_data[32]`` in shift. The final layout holds 102.
 
-Release 1.1 adds one timing path, from the peak flops to ``register_word`` on the register file's gated tree, across about 2.5 mm. The window read from the norm macro into ``ack_rdata``, the worst path of release 1.0, does not change. The functional ECO of release 1.1 repairs setup, hold, slew and load on the extracted wires with the same limits.
+Two nets cross about 2.5 mm between the register file at the south-west and the queue by the east pins. The five peak bits enter the register read select (``register_data`` into ``register_word``). The start pulse ``run_start``, decoded from a register write with no register after it, drives the peak gate's enable and the peak's clear select. It stays combinational, because a registered clear would act one cycle later than in release 1.1. Both are timed and repaired in every mode like any other path, and their slack at the slow corner in func, bist and shift is in the release 1.2 run record. The window read from the norm macro into ``ack_rdata`` is the worst path of release 1.0, and in release 1.2 the worst setup path runs from ``u_fit.first_partial`` into ``u_emission.score``.
 
 The tree as built gives the figures below, with the wires estimated from the placement. The insertion delays of the routed layout, which the neighbouring blocks balance to, are given in the Miyako-PCL integration notes, section Clocks.
 
 =================================================== =========== =========== =======================================================================
 figure                                              slow corner fast corner run
 =================================================== =========== =========== =======================================================================
-macro lead, set                                     1.4 ns                  flow settings, commit df41dba
-macro lead (mean flop arrival less mean macro pin)  1.392 ns    0.616 ns    clock tree step of ``make backend`` in ``make signoff``, commit df41dba
-mean arrival at the flops, ``core_clk``             2.383 ns    1.109 ns    same, after four delay buffers on the flops' branch
-mean arrival at the macro clock pins                0.991 ns    0.493 ns    same
-``axi_clk`` less ``core_clk`` at the crossings      -0.034 ns   -0.126 ns   same, after eleven delay buffers on ``axi_clk``
+macro lead, set                                     1.3 ns                  flow settings
+macro lead (mean flop arrival less mean macro pin)  1.282 ns    0.566 ns    clock tree step of ``make backend`` in ``make signoff`` of release 1.2
+mean arrival at the flops, ``core_clk``             2.412 ns    1.109 ns    same, after four delay buffers on the flops' branch
+mean arrival at the macro clock pins                1.130 ns    0.543 ns    same
+``axi_clk`` less ``core_clk`` at the crossings      +0.027 ns   -0.031 ns   same, after eleven delay buffers on ``axi_clk``
 =================================================== =========== =========== =======================================================================
 
 The insertion-delay check times the routed layout on its extracted wires at the slow corner, with the late derate, and gives the latest arrival at every clock pin. It sorts the sinks by the number of clock gates between the ``core_clk`` or ``axi_clk`` pin and the sink. The sinks without a gate are the macro clock pins and the four reset-synchronizer stages. The check counts the scan lockup latch among the sinks behind two gates.
@@ -172,22 +172,20 @@ The insertion-delay check times the routed layout on its extracted wires at the 
 ====================================== ======= ======================== ================================================================================
 gating level                           sinks   range at the slow corner run
 ====================================== ======= ======================== ================================================================================
-no gate, macro clock pins              36      0.928 to 1.031 ns        insertion-delay check, ``make clock-latency`` in ``make signoff``, commit df41dba
-no gate, synchronizer stages           4       2.366 to 2.433 ns        same
-one gate                               3,848   2.282 to 2.529 ns        same
-two gates, lockup latch included       1,651   2.314 to 2.492 ns        same
+no gate, macro clock pins              36      1.142 to 1.237 ns        insertion-delay check, ``make clock-latency`` in ``make signoff`` of release 1.2
+no gate, synchronizer stages           4       2.492 to 2.558 ns        same
+one gate                               3,854   2.411 to 2.664 ns        same
+two gates, lockup latch included       1,650   2.438 to 2.680 ns        same
 ====================================== ======= ======================== ================================================================================
 
-Every sink lies within the specification's limit of 3.0 ns, the latest 0.471 ns below it.
-
-Release 1.1 adds six sinks to the core tree, the five peak flops and their gate.
+Every sink lies within the specification's limit of 3.0 ns, the latest 0.320 ns below it. The copies of the register file's unit gate replace its one gate on each path, so no sink passes more than two gates.
 
 Each domain has one reset pin, ``core_rst_n`` and ``axi_rst_n``. Each passes a two-stage synchronizer that both asserts and releases synchronously to its clock, and the output clears every flop of the domain. Because no reset changes a register between clock edges, no macro pin, port or crossing sees an asynchronous change, and a write in progress in a macro completes or does not start. A reset pin must stay low for at least four cycles of its clock while the clock runs. In ``test_mode`` the synchronizers are bypassed. Each domain sees the other's reset as a registered level. The effect of each reset alone is given in the interface specification.
 
 Test
 ----
 
-The block has full scan on eight chains, stitched by location after global placement and balanced to within 1%, with a lockup latch where a chain changes clock. In release 1.1 the five peak flops are stitched into the nearest chain, which grows to 693 flops against 687 in the shortest, 0.87% longer. ``scan_out`` is held low outside ``test_mode``. The clock gates' test enables follow ``scan_en``.
+The block has full scan on eight chains, stitched by location after global placement and balanced to within 1%, with a lockup latch where a chain changes clock. The 5,507 scan flops of release 1.2 form chains of 688 and 689 flops, 0.15% apart. ``scan_out`` is held low outside ``test_mode``. The clock gates' test enables follow ``scan_en``.
 
 While ``bist_mode`` is high, the memory BIST runs March C- on every port of every macro at 115 MHz, starting when the core reset ends, and again on each write of ``CTRL.BIST_START``. March C- is ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)`` with all-zero and all-one words, run on every macro at once, first on port A and then on port B of the two-port macros, about 10,300 cycles in all. ``CTRL.BIST_INVERT`` inverts the expected data so that the fail path can be shown. The results are ``bist_done``, ``bist_fail`` and one fail bit per macro. The sequencer drives ``BIST_EN`` only with every ``MEN`` and ``BIST_MEN`` low in the cycle before and the cycle after each change, as the macro datasheet requires, and the memory wrappers carry an assertion on that rule.
 
@@ -212,7 +210,7 @@ M2     middle, pins south, band B       metric0, metric1
 S      south edge, pins north, band B   metric2, metric3, run
 ====== ================================ ==========================
 
-Band A takes the frame stream from the west and holds the sequencer, the active map, baseline, fit and emission. M1 and M2 start at the west edge and stop short of the east edge, and the junction joins the bands. The HMM sits in band B between the four metric macros. The pulse assembler and the queue sit in the junction beside the east pins. The AXI interface, registers and BIST sequencer sit at the south-west, where the S row leaves the edge free. In release 1.1 the peak register sits beside the queue. The register file sends it the start pulse and takes its five bits into the register read select (``register_data`` into ``register_word``), and these six nets, about 2.5 mm long, are the only new long wires. The clock ports enter at the mouth of the channel between metric2 and metric3, and the trunk climbs that channel to the root near the centre.
+Band A takes the frame stream from the west and holds the sequencer, the active map, baseline, fit and emission. M1 and M2 start at the west edge and stop short of the east edge, and the junction joins the bands. The HMM sits in band B between the four metric macros. The pulse assembler and the queue sit in the junction beside the east pins. The AXI interface, registers and BIST sequencer sit at the south-west, where the S row leaves the edge free. The peak register sits beside the queue. The register file sends it the start pulse and takes its five bits into the register read select (``register_data`` into ``register_word``), over about 2.5 mm. The clock ports enter at the mouth of the channel between metric2 and metric3, and the trunk climbs that channel to the root near the centre.
 
 The macros take 1.585 mm2. The plan assumed 0.75 mm2 of cells after scan, which at 53% starting utilization would give a core of 4.41 mm2. At RTL freeze synthesis gave 0.578 mm2 of cells with the scan flops counted, so the block needs (0.578 + 1.585) / 0.53 = 4.081 mm2, which at 1.6:1 and on the cell grid gives a die 2,555.52 um wide and 1,598.94 um high. The block has no ring. Its core stands 1.92 um inside the die at the west and east sides and 3.78 um (one cell row) at the north and south sides, so that the rails, wells and implants of the edge rows stay within the die, and the core is 2,551.68 um wide and 1,591.38 um high. The widest row, N, needs 685 + 784 + 784 + 2 x 40 = 2,334 um, which leaves 217 um of the core for the junction's pins and cells at its east end. Band A is 365 um high, and the two middle rows stand 2 um apart.
 
