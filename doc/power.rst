@@ -125,3 +125,23 @@ static drop at 1.25 times, VSS     15.45 mV, 1.29%  15.46 mV, 1.29%  at most 24 
 ================================== ================ ================ ==========================
 
 Both columns come from ``make signoff`` in a clean checkout of commit ec3408d, whose release 1.0 layout is that of commit df41dba byte for byte. The standard cells draw about 0.12 mW more at full load and 0.02 mW more at idle, where the new gate's clock buffer and the five peak flops stand on the ungated core clock only through a closed gate. The SRAM figures do not change, since the ECO does not touch any macro access. The drop map of release 1.1 is written to ``build/queue_peak/checks/ir_map.png``, and its worst nodes are those of release 1.0.
+
+Release 1.2
+-----------
+
+Release 1.2 has the function of release 1.1 on a new layout from the sources. The three workloads were measured on its final netlist by ``make checks`` in ``make signoff``, commit e9e2f75, with the same runs, windows and methods:
+
+================================== ================ ================ ==========================
+figure                             release 1.1      release 1.2      limit
+================================== ================ ================ ==========================
+full load, standard cells          23.396 mW        23.365 mW
+full load, total                   73.982 mW        73.951 mW
+partial load, total                37.315 mW        37.236 mW
+partial load, share of full load   50.4%            50.4%            at most 55%
+idle, standard cells               1.480 mW         1.677 mW
+idle, share of full load           6.3%             7.2%             at most 15%
+static drop at 1.25 times, VDD     16.61 mV, 1.39%  15.48 mV, 1.29%  at most 24 mV (2%)
+static drop at 1.25 times, VSS     15.46 mV, 1.29%  15.48 mV, 1.29%  at most 24 mV (2%)
+================================== ================ ================ ==========================
+
+Of the 1.677 mW at idle, 1.653 mW is clock power, and the rise against release 1.1 was not traced. The worst node of both rails is now the run macro's supply pin at (2,210.9, 87.0) and (2,210.9, 113.7) um. The sign-off command read 0.238% (VDD) and 0.242% (VSS) at its power figure of 19.20 mW. The drop map above is that of release 1.0.

@@ -151,7 +151,7 @@ The core tree has no gate at its root. Each unit has one gate (``pcl_clock_gate`
 
 The macros' clock pins hang on an early branch of their own, driven by a buffer next to the ``core_clk`` pin, so that the macros are clocked ahead of the flops. The lead is set by hold at the macro inputs at the fast corner, where it shrinks to about 0.44 of its value at the slow corner in the run below. The macros' fast views need 0.31 to 0.37 ns of hold at their data and address inputs. With 0.14 ns of clock-to-output of the driving flops, 0.05 ns of uncertainty and 0.1 ns of margin, hold needs the macros to lead their driving flops by 0.38 ns at the fast corner. The set lead is 1.3 ns at the slow corner, within 0.1 ns. Releases 1.0 and 1.1 set 1.4 ns, which on the tree of release 1.2 took a fifth delay buffer on the flops' branch and put the mean flop arrival 0.18 ns after release 1.0's, to which the neighbouring blocks balance. The tree of the run below reaches 1.282 ns there and 0.566 ns at the fast corner, 0.19 ns more than hold needs. Setup into the macros keeps more than 4 ns at the slow corner, and the read path out of them gains the lead. The clock tree step delays the earlier of the two branches one buffer at a time until the macro pins lead the flops by the set lead within 0.1 ns, taken between the mean arrivals at the slow corner. The insertion delay, at most 3.0 ns at the slow corner to every flop and macro pin, is budgeted as 1.3 ns of trunk, 0.8 ns for two gates and 0.6 ns of leaf buffers. The AXI tree is balanced to the core tree at the registers that cross between them, by delaying the earlier tree until the two mean arrivals there lie within 0.1 ns.
 
-Hold is mended only on the routed wires, in an ECO stage after routing, which also repairs slew and load on the extracted wires. Its hold margin is 0.08 ns, and 0.1 ns at the macro inputs. The flow's extraction takes the via resistances of the technology LEF and times each corner at the sign-off extraction's capacitance scale (1.12 at the slow corner, 0.88 at the fast). Up to release 1.1 it took the ten times lower via resistances of the platform's estimate, and read the clock trees early at the fast corner. The margin is kept from release 1.0 although flow and sign-off now agree within 0.021 ns at the register file's ends in release 1.2. In ``make signoff`` of release 1.2 the ECO stage inserted 96 hold buffers. The setup repair after placement, which also pads hold, inserted 19 at SRAM inputs timed with ideal clocks, of which the clock tree step took 17 out again, and the repair at global route 4 at the outputs ``call_data[9]`` and ``call_data[32]`` in shift. The final layout holds 102.
+Hold is mended only on the routed wires, in an ECO stage after routing, which also repairs slew and load on the extracted wires. Its hold margin is 0.08 ns, and 0.1 ns at the macro inputs. The flow's extraction takes the via resistances of the technology LEF and times each corner at the sign-off extraction's capacitance scale (1.12 at the slow corner, 0.88 at the fast). Up to release 1.1 it took the ten times lower via resistances of the platform's estimate, and read the clock trees early at the fast corner. The margin is kept from release 1.0. In release 1.2 flow and sign-off agree within 0.005 ns on the worst hold slack at the register file's ends, but one end moves by 0.032 ns between them. In ``make signoff`` of release 1.2 the ECO stage inserted 96 hold buffers. The setup repair after placement, which also pads hold, inserted 19 at SRAM inputs timed with ideal clocks, of which the clock tree step took 17 out again, and the repair at global route 4 at the outputs ``call_data[9]`` and ``call_data[32]`` in shift. The final layout holds 102.
 
 Two nets cross about 2.5 mm between the register file at the south-west and the queue by the east pins. The five peak bits enter the register read select (``register_data`` into ``register_word``). The start pulse ``run_start``, decoded from a register write with no register after it, drives the peak gate's enable and the peak's clear select. It stays combinational, because a registered clear would act one cycle later than in release 1.1. Both are timed and repaired in every mode like any other path, and their slack at the slow corner in func, bist and shift is in the release 1.2 run record. The window read from the norm macro into ``ack_rdata`` is the worst path of release 1.0, and in release 1.2 the worst setup path runs from ``u_fit.first_partial`` into ``u_emission.score``.
 
@@ -243,6 +243,6 @@ Metal5     east-west    2.0 um   20.0 um, over the macros only  to the macros' M
 TopMetal1  north-south  7.0 um   75.6 um                        34 of VDD from x = 24.9 um, 33 of VSS 37.8 um east
 ========== ============ ======== ============================== ====================================================
 
-These are the settings of the flow at commit df41dba and the shapes of its final layout in ``make signoff``.
+These are the settings of the flow at commit df41dba and the shapes of its final layout in ``make signoff``. Release 1.2 has the same die, core, macro placement, rows, channels and grid, and its utilization is 53.28% at the start, 54.33% after placement and 54.93% after routing (0.646 mm2 of cells, ``make check-utilization`` in ``make signoff``, commit e9e2f75).
 
 At ``K`` = 3 the seven two-port macros of band B do not fit two rows, so norm moves to the east end of N (2.79 mm with channels), run to the east end of M1, metric0 to metric2 fill M2 and metric3 to metric5 fill S. That needs a core at least 2.79 mm wide. At ``K`` = 1, metric2 and run share S.
