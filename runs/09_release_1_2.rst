@@ -161,7 +161,8 @@ The whole run took 2,613 s at 8 threads, DRC alone about 16 minutes.
 Failed or not checked
 ---------------------
 
-- Other draws of the mutant check (``--seed 1`` to ``4``, in the working tree before the testbench changes of commit 66039e7) caught every mutant of the peak logic but left other survivors: 28 of 30 and 19 of 20 for seed 1, 27 of 30 and 19 of 20 for seed 2, 26 of 30 and 17 of 20 for seed 3, 30 of 30 and 19 of 20 for seed 4. After those changes seed 3 still left 27 of 30 and 18 of 20. The survivors of seed 3 (``u_well_seq.taking`` and ``run_seen`` never reset, ``u_axi_slave.bist_done`` stuck at 0 in its gate enable, ``u_mem_metric1.u_collar_a.read_check`` never reset, ``u_regs.calls[28]`` stuck at 0) have no test and no written argument yet.
+- Other draws of the mutant check (``--seed 1`` to ``4``, run in the working tree) caught every mutant of the peak logic (three were drawn) but left survivors elsewhere. Commit 66039e7 gave four of them tests (a request still up from before a core reset, ``s_axi_rresp`` never reset, one byte's zero check of a two-port collar, a BIST run about 20% long). After it seed 1 caught 28 of 30 and 20 of 20, seed 2 27 of 30 and 19 of 20, seed 3 27 of 30 and 18 of 20, and seed 4 (run once, before the BIST tests) 30 of 30 and 19 of 20. Survivors with a written argument but no test: ``accepting`` taking ``araddr`` one edge early while it must be stable, ``frame_phase``, ``taking``, ``run_seen`` and ``read_check`` never reset (each reloads a value held at 0 in reset, or is overwritten before it is read), ``sample_phase`` (proved equivalent in one run, undecided in the rerun), two gate-enable terms that matter only if ``bist_mode`` changes without a reset, and ``calls[28]`` stuck at 0 (2^28 calls). Survivors with neither: the BIST sequencer's EXIT case stuck (at most one cycle of BIST length), the low clamp of dye 1's score (needs a generated case with strongly negative fits at high gain) and ``expected_active`` reloaded in stream gaps (needs a gaps case with only some wells active).
+- The mutant ``if (peak_clear)`` stuck at 0, a clear that loses to a rise in its cycle, was not drawn. Only the unit testbench can see it, and the mutant check does not run that testbench.
 - The Liberty models and the mode constraints are written from the nominal SPEF at every corner, while sign-off scales capacitance by corner, so the models' slow arcs are slightly optimistic against sign-off.
 - The commit message of 0507b11 gives 100 moved pins where the count is 194.
 - SRAM power is the typical-corner estimate, and scan capture is not a signed-off mode, as in release 1.1.

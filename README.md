@@ -45,7 +45,7 @@ Power includes the SRAMs by their Liberty access energies at the typical corner,
 
 ## Open items
 
-- Other draws of the mutant check (seeds 1 to 4) catch every mutant of the peak logic but leave survivors elsewhere, down to 27 of 30 and 18 of 20 for seed 3 after the testbench changes of release 1.2. Those survivors have no test yet (runs/09_release_1_2), and the two survivors of the default draw keep their written argument (runs/08_queue_peak).
+- Other draws of the mutant check (seeds 1 to 4) catch every mutant of the peak logic but leave survivors elsewhere, down to 27 of 30 and 18 of 20 for seed 3 after the testbench changes of release 1.2. Three of them have neither a test nor a written argument, and others an argument only (runs/09_release_1_2). The two survivors of the default draw keep their written argument (runs/08_queue_peak).
 - A clear of `QUEUE_PEAK` that loses to an update in its cycle is seen at no port, so only the call queue's unit testbench catches it (`make unit-call-queue`, run by CI).
 - The hold margin of 0.08 ns stays: flow and sign-off agree within 0.005 ns on the worst hold slack at the register file's ends, but one end differs by 0.032 ns.
 - The Liberty models and mode constraints are written from the nominal SPEF at every corner, while sign-off scales capacitance by 1.12 at slow and 0.88 at fast.
