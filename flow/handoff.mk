@@ -5,9 +5,10 @@ HANDOFF_MODES = func bist shift
 HANDOFF_MODEL_TOLERANCE ?= 0.05
 # layout that reaches this many um out of the die is let pass, named in a WAIVED line; 0 lets none pass
 HANDOFF_GDS_OVERHANG ?= 0
-HANDOFF_OPENROAD = openroad -exit -no_init -no_splash
+HANDOFF_OPENROAD = $(PIN) openroad -exit -no_init -no_splash
 FINAL_ODB = $(FLOW_DIR)/final/$(DESIGN).odb
 MODEL_SDC = $(HANDOFF_DIR)/model_constraints/func.sdc
+HANDOFF_SPEFS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.spef)
 
 # content stamps: the views written from the routed database are redone when the final stage's inputs or the
 # view's script change, as the layout stages are
@@ -29,27 +30,30 @@ $(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_DIR)/stamps/views.sha | $(FINAL_ODB)
 $(HANDOFF_DIR)/$(DESIGN)_pg.v: $(HANDOFF_DIR)/stamps/views.sha | $(FINAL_ODB)
 	$(call run_layout,handoff/netlist,flow/handoff.tcl,VIEW=netlist HANDOFF_DIR=$(HANDOFF_DIR))
 
-# 3. parasitics, one file for all corners since the extraction rules hold one process corner
-$(HANDOFF_DIR)/$(DESIGN).spef: $(HANDOFF_DIR)/stamps/views.sha | $(FINAL_ODB)
+# 3. parasitics of each corner, one extraction at the sign-off capacitance scale of the corner
+# the single nominal file of earlier releases is removed, so that it cannot be taken for a corner's
+$(HANDOFF_SPEFS) &: $(HANDOFF_DIR)/stamps/views.sha | $(FINAL_ODB)
+	@rm -f $(HANDOFF_DIR)/$(DESIGN).spef
 	$(call run_layout,handoff/spef,flow/handoff.tcl,VIEW=spef HANDOFF_DIR=$(HANDOFF_DIR))
 
-# 4. mode constraints, port budgets resolved against this layout and its parasitics, clocks propagated
-$(HANDOFF_MODES:%=$(HANDOFF_DIR)/%.sdc): $(HANDOFF_DIR)/%.sdc: $(HANDOFF_DIR)/$(DESIGN).spef $(wildcard constraints/*.sdc)
+# 4. mode constraints, port budgets resolved against this layout and the slow and fast parasitics, clocks propagated
+$(HANDOFF_MODES:%=$(HANDOFF_DIR)/%.sdc): $(HANDOFF_DIR)/%.sdc: $(HANDOFF_SPEFS) $(wildcard constraints/*.sdc)
 	$(call run_layout,handoff/$*,flow/handoff.tcl,VIEW=$* HANDOFF_DIR=$(HANDOFF_DIR))
 
 # 5. LEF abstract by the project's own script
 $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_DIR)/stamps/abstract.sha | $(FINAL_ODB)
 	$(call run_layout,handoff/abstract,flow/abstract_lef.tcl,HANDOFF_DIR=$(HANDOFF_DIR))
 
-# 6. timing models of the func mode, one corner a session, from constraints without the neighbours' driving cells
+# 6. timing models of the func mode, one corner a session on its own parasitics, from constraints without the
+# neighbours' driving cells
 $(MODEL_SDC): $(wildcard constraints/*.sdc)
 	@mkdir -p $(dir $@)
 	for file in $^; do grep -v '^set_driving_cell' $$file > $(dir $@)$$(basename $$file); done
 
-$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib): $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN).spef $(MODEL_SDC)
+$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib): $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_%.spef $(MODEL_SDC)
 	$(call run_layout,handoff/$*,flow/handoff.tcl,VIEW=$* HANDOFF_DIR=$(HANDOFF_DIR) MODEL_SDC=$(MODEL_SDC))
 
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v _pg.v .spef .lef) \
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v _pg.v) $(HANDOFF_SPEFS) $(HANDOFF_DIR)/$(DESIGN).lef \
   $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib) $(HANDOFF_MODES:%=$(HANDOFF_DIR)/%.sdc)
 
 # read-back checks; each writes its report only when it passes
@@ -74,13 +78,18 @@ $(HANDOFF_CHECK_DIR)/netlist.txt: $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DE
 	    echo "FAIL $$plain instances in $(DESIGN).v, $$power in $(DESIGN)_pg.v, $$supplies supply ports"; exit 1; fi; \
 	  echo "pass netlists: $$plain instances in both, VDD and VSS ports in $(DESIGN)_pg.v" | tee $@
 
-$(HANDOFF_MODES:%=$(HANDOFF_CHECK_DIR)/sdc_%.txt): $(HANDOFF_CHECK_DIR)/sdc_%.txt: $(HANDOFF_DIR)/%.sdc $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef flow/handoff_check_sdc.tcl
-	$(call handoff_check,$@,NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SPEF=$(HANDOFF_DIR)/$(DESIGN).spef SDC=$< $(HANDOFF_OPENROAD) flow/handoff_check_sdc.tcl)
+# each corner's file carries its sign-off scale, and all hold the same extraction
+$(HANDOFF_CHECK_DIR)/spef.txt: $(HANDOFF_SPEFS) flow/handoff_check_spef.tcl flow/settings.tcl
+	$(call handoff_check,$@,tclsh flow/handoff_check_spef.tcl $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_DIR)/$(DESIGN)_$(corner).spef))
+
+$(HANDOFF_MODES:%=$(HANDOFF_CHECK_DIR)/sdc_%.txt): $(HANDOFF_CHECK_DIR)/sdc_%.txt: $(HANDOFF_DIR)/%.sdc $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_slow.spef flow/handoff_check_sdc.tcl
+	$(call handoff_check,$@,CORNER=slow NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SPEF=$(HANDOFF_DIR)/$(DESIGN)_slow.spef SDC=$< $(HANDOFF_OPENROAD) flow/handoff_check_sdc.tcl)
 
 $(HANDOFF_CHECK_DIR)/lef.txt: $(HANDOFF_DIR)/$(DESIGN).lef $(ROUTED_DEF) $(HANDOFF_DIR)/$(DESIGN).v flow/handoff_check_lef.tcl flow/settings.tcl
 	$(call handoff_check,$@,LEF=$< DEF=$(ROUTED_DEF) NETLIST=$(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_OPENROAD) flow/handoff_check_lef.tcl)
 
-# the models under an empty top against the flat block, both with the hand-off func.sdc counted from the clock ports
+# the models under an empty top against the flat block on the same corner's parasitics, both with the hand-off
+# func.sdc counted from the clock ports
 HANDOFF_MODEL_DIR = $(HANDOFF_DIR)/model_check
 $(HANDOFF_MODEL_DIR)/func_ports.sdc: $(HANDOFF_DIR)/func.sdc
 	@mkdir -p $(@D)
@@ -88,8 +97,8 @@ $(HANDOFF_MODEL_DIR)/func_ports.sdc: $(HANDOFF_DIR)/func.sdc
 	@if grep -q reference_pin $@.tmp; then echo "FAIL $@ still has a reference pin"; exit 1; fi
 	@mv $@.tmp $@
 
-$(HANDOFF_MODEL_DIR)/flat_%.tsv: $(HANDOFF_MODEL_DIR)/func_ports.sdc $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef flow/handoff_check_model.tcl
-	$(call handoff_check,$@.run,SIDE=flat CORNER=$* SDC=$< REF_SDC=$(HANDOFF_DIR)/func.sdc NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SPEF=$(HANDOFF_DIR)/$(DESIGN).spef OUT=$@ $(HANDOFF_OPENROAD) flow/handoff_check_model.tcl)
+$(HANDOFF_MODEL_DIR)/flat_%.tsv: $(HANDOFF_MODEL_DIR)/func_ports.sdc $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_%.spef flow/handoff_check_model.tcl
+	$(call handoff_check,$@.run,SIDE=flat CORNER=$* SDC=$< REF_SDC=$(HANDOFF_DIR)/func.sdc NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SPEF=$(HANDOFF_DIR)/$(DESIGN)_$*.spef OUT=$@ $(HANDOFF_OPENROAD) flow/handoff_check_model.tcl)
 
 $(HANDOFF_MODEL_DIR)/model_%.tsv: $(HANDOFF_MODEL_DIR)/func_ports.sdc $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v flow/handoff_check_model.tcl
 	$(call handoff_check,$@.run,SIDE=model CORNER=$* SDC=$< LIB=$(HANDOFF_DIR)/$(DESIGN)_$*.lib LEF=$(HANDOFF_DIR)/$(DESIGN).lef NETLIST=$(HANDOFF_DIR)/$(DESIGN).v TOP=$(HANDOFF_MODEL_DIR)/top_$*.v OUT=$@ $(HANDOFF_OPENROAD) flow/handoff_check_model.tcl)
@@ -99,17 +108,24 @@ $(HANDOFF_DIR)/model_vs_flat.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_
 	@mv $@.tmp $@
 	@echo "pass models: $(HANDOFF_CORNERS) within $(HANDOFF_MODEL_TOLERANCE) ns of the flat block, table in $@"
 
-HANDOFF_CHECKS = $(HANDOFF_CHECK_DIR)/gds.txt $(HANDOFF_CHECK_DIR)/netlist.txt $(HANDOFF_MODES:%=$(HANDOFF_CHECK_DIR)/sdc_%.txt) $(HANDOFF_CHECK_DIR)/lef.txt $(HANDOFF_DIR)/model_vs_flat.txt
+HANDOFF_CHECKS = $(HANDOFF_CHECK_DIR)/gds.txt $(HANDOFF_CHECK_DIR)/netlist.txt $(HANDOFF_CHECK_DIR)/spef.txt $(HANDOFF_MODES:%=$(HANDOFF_CHECK_DIR)/sdc_%.txt) $(HANDOFF_CHECK_DIR)/lef.txt $(HANDOFF_DIR)/model_vs_flat.txt
 
-# each check must refuse a damaged view: an SDC with a wrong port name, a LEF with a wrong size, a pin on the
-# wrong layer, a missing supply tap and a TopMetal2 obstruction, and a fast model compared with the slow block
+# each check must refuse a damaged view: the nominal SPEF given as the slow one, an SDC with a wrong port name,
+# a LEF with a wrong size, a pin on the wrong layer, a missing supply tap and a TopMetal2 obstruction, a fast model
+# compared with the slow block, and the slow model compared with the block timed on the nominal parasitics
 HANDOFF_CASE_DIR = $(HANDOFF_CHECK_DIR)/cases
-$(HANDOFF_CASE_DIR)/refused.txt: $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/$(DESIGN).lef $(filter-out $(HANDOFF_CHECK_DIR)/gds.txt,$(HANDOFF_CHECKS)) flow/handoff_damage.tcl
+$(HANDOFF_CASE_DIR)/nominal/flat_slow.tsv: $(HANDOFF_MODEL_DIR)/func_ports.sdc $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_typical.spef flow/handoff_check_model.tcl
+	$(call handoff_check,$@.run,SIDE=flat CORNER=slow SDC=$< REF_SDC=$(HANDOFF_DIR)/func.sdc NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SPEF=$(HANDOFF_DIR)/$(DESIGN)_typical.spef OUT=$@ $(HANDOFF_OPENROAD) flow/handoff_check_model.tcl)
+
+$(HANDOFF_CASE_DIR)/refused.txt: $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/$(DESIGN).lef $(filter-out $(HANDOFF_CHECK_DIR)/gds.txt,$(HANDOFF_CHECKS)) $(HANDOFF_CASE_DIR)/nominal/flat_slow.tsv flow/handoff_damage.tcl
 	@mkdir -p $(@D)
+	@if tclsh flow/handoff_check_spef.tcl slow $(HANDOFF_DIR)/$(DESIGN)_typical.spef fast $(HANDOFF_DIR)/$(DESIGN)_fast.spef > $(HANDOFF_CASE_DIR)/nominal_spef.log 2>&1; then \
+	  echo "handoff_check_spef passed the nominal SPEF as the slow one"; exit 1; fi
+	@grep "^FAIL spef slow: $(DESIGN)_typical.spef has a capacitance unit of 1.0 PF" $(HANDOFF_CASE_DIR)/nominal_spef.log > $@.tmp
 	tclsh flow/handoff_damage.tcl sdc $(HANDOFF_DIR)/func.sdc $(HANDOFF_CASE_DIR)/wrong_name.sdc
-	@if NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SPEF=$(HANDOFF_DIR)/$(DESIGN).spef SDC=$(HANDOFF_CASE_DIR)/wrong_name.sdc $(HANDOFF_OPENROAD) flow/handoff_check_sdc.tcl > $(HANDOFF_CASE_DIR)/wrong_name.log 2>&1; then \
+	@if CORNER=slow NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SPEF=$(HANDOFF_DIR)/$(DESIGN)_slow.spef SDC=$(HANDOFF_CASE_DIR)/wrong_name.sdc $(HANDOFF_OPENROAD) flow/handoff_check_sdc.tcl > $(HANDOFF_CASE_DIR)/wrong_name.log 2>&1; then \
 	  echo "handoff_check_sdc passed an SDC with a wrong port name"; exit 1; fi
-	@grep "^FAIL sdc .*frame_vaild" $(HANDOFF_CASE_DIR)/wrong_name.log > $@.tmp
+	@grep "^FAIL sdc .*frame_vaild" $(HANDOFF_CASE_DIR)/wrong_name.log >> $@.tmp
 	tclsh flow/handoff_damage.tcl lef $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_CASE_DIR)/damaged.lef
 	@if LEF=$(HANDOFF_CASE_DIR)/damaged.lef DEF=$(ROUTED_DEF) NETLIST=$(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_OPENROAD) flow/handoff_check_lef.tcl > $(HANDOFF_CASE_DIR)/damaged.log 2>&1; then \
 	  echo "handoff_check_lef passed a damaged LEF"; exit 1; fi
@@ -119,6 +135,10 @@ $(HANDOFF_CASE_DIR)/refused.txt: $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/$(DESIGN
 	@if tclsh flow/handoff_compare.tcl $(HANDOFF_CASE_DIR)/swapped $(HANDOFF_CASE_DIR)/swapped/table.txt $(HANDOFF_MODEL_TOLERANCE) fast > /dev/null; then \
 	  echo "handoff_compare passed the fast model against the slow block"; exit 1; fi
 	@grep -m1 "^FAIL fast" $(HANDOFF_CASE_DIR)/swapped/table.txt >> $@.tmp
+	@cp $(HANDOFF_MODEL_DIR)/model_slow.tsv $(HANDOFF_CASE_DIR)/nominal/model_slow.tsv
+	@if tclsh flow/handoff_compare.tcl $(HANDOFF_CASE_DIR)/nominal $(HANDOFF_CASE_DIR)/nominal/table.txt $(HANDOFF_MODEL_TOLERANCE) slow > /dev/null; then \
+	  echo "handoff_compare passed the slow model against the block on the nominal parasitics"; exit 1; fi
+	@grep -m1 "^FAIL slow" $(HANDOFF_CASE_DIR)/nominal/table.txt >> $@.tmp
 	@mv $@.tmp $@
 	@echo "pass refusals:"; sed 's/^/  /' $@
 
@@ -130,11 +150,13 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(MODE_MODEL_LIBS) $(HANDOFF_CHECK
 	@for view in $(HANDOFF_VIEWS) $(MODE_MODEL_LIBS); do test -s $$view || { echo "FAIL view $$view is missing or empty"; exit 1; }; done
 	@{ echo "hand-off of $(DESIGN) from $(FINAL_ODB) ($$(git log -1 --format=%h)$$(git diff --quiet HEAD -- flow constraints || echo ', flow or constraints changed since'))"; \
 	  echo "final stage stamp $$(cut -c1-16 $(FLOW_DIR)/final/inputs.sha)"; \
-	  echo "$(DESIGN).spef serves every corner: the extraction rules hold one process corner"; \
-	  echo "the Liberty models cover the func mode at $(HANDOFF_CORNERS), and the $(MODE_MODEL_MODES) modes at $(MODE_MODEL_CORNERS), each corner in a session of its own"; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    echo "$(DESIGN)_$$corner.spef: the one extraction at the $$corner corner's sign-off capacitance scale, $$(grep -m1 '^\*C_UNIT' $(HANDOFF_DIR)/$(DESIGN)_$$corner.spef)"; done; \
+	  echo "the Liberty models cover the func mode at $(HANDOFF_CORNERS), and the $(MODE_MODEL_MODES) modes at $(MODE_MODEL_CORNERS), each corner in a session of its own on its own SPEF"; \
+	  echo "each mode's SDC serves every corner, its port budgets counted from registers picked with the slow and fast SPEF loaded together"; \
 	  echo; cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS) $(MODE_MODEL_LIBS)); } > $@.tmp
 	@mv $@.tmp $@
-	@echo "hand-off views and checks in $(HANDOFF_DIR):"; tail -n +6 $@ | awk '{print "  " $$2}'
+	@echo "hand-off views and checks in $(HANDOFF_DIR):"; sed '1,/^$$/d' $@ | awk '{print "  " $$2}'
 
 .PHONY: handoff handoff-views handoff-checks handoff-checks-fail
 handoff-views: $(HANDOFF_VIEWS)

@@ -88,8 +88,14 @@ foreach group $output_groups {
       [expr {$path eq "" ? "" : [get_property $path slack]}]
   }
 }
-# flat only: the clock's arrival at the register that the hand-off SDC counts each budget from
+# flat only: the capacitance unit of the parasitics read, and the clock's arrival at the register that the
+# hand-off SDC counts each budget from
 if {$side eq "flat"} {
+  set file_spef [open $::env(SPEF)]
+  set head [read $file_spef 4096]
+  close $file_spef
+  if {![regexp -line {^\*C_UNIT\s+(\S+\s+\S+)} $head -> unit]} { error "$::env(SPEF) has no capacitance unit" }
+  puts $file [format "parasitics\tcapacitance_unit\t%s\t%s" $unit [file tail $::env(SPEF)]]
   set file_sdc [open $::env(REF_SDC)]
   set text [read $file_sdc]
   close $file_sdc

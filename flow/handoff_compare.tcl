@@ -14,12 +14,8 @@ set names {setup_slack "setup slack" hold_slack "hold slack" clock_to_output_max
   clock_to_output_min "clock to output, early"}
 set faults {}
 set lines {}
-lappend lines "Timing models of miyako_pcl against the flat block, func mode, in ns"
-lappend lines "flat: hand-off netlist and SPEF with the cells' and macros' Liberty of the corner"
-lappend lines "model: miyako_pcl_CORNER.lib with the LEF abstract, one instance under an empty top"
-lappend lines "both with the hand-off func.sdc, port budgets counted from the clock ports (see the note below)"
-lappend lines "a difference over $tolerance ns fails"
-lappend lines ""
+set worst {}
+set parasitics {}
 set head [format "%-8s %-15s %-23s %8s %8s %8s  %s" corner ports figure flat model model-flat "register in the flat block"]
 lappend lines $head [string repeat - [string length $head]]
 set latencies {}
@@ -28,11 +24,14 @@ foreach corner $corners {
     if {![file exists $dir/${side}_$corner.tsv]} { lappend faults "$corner: no $side figures"; continue }
     set $side [load $dir/${side}_$corner.tsv]
   }
-  if {![info exists flat] || ![info exists model]} continue
+  if {![info exists flat] || ![info exists model]} { unset -nocomplain flat model; continue }
+  if {![dict exists $flat {parasitics capacitance_unit}]} { lappend faults "$corner: the flat figures do not name their parasitics" }
+  set largest {}
   dict for {key item} $flat {
     lassign $key group figure
     lassign $item value where
     if {$figure eq "reference_latency"} { lappend latencies [format "  %-8s %-9s %6s  %s" $corner $group $value $where]; continue }
+    if {$group eq "parasitics"} { lappend parasitics [format "  %-8s %s, *C_UNIT %s" $corner $where $value]; continue }
     set other [expr {[dict exists $model $key] ? [lindex [dict get $model $key] 0] : "none"}]
     set difference ""
     if {$value eq "none" || $other eq "none"} {
@@ -40,11 +39,21 @@ foreach corner $corners {
     } else {
       set difference [format %+.3f [expr {$other - $value}]]
       if {abs($other - $value) > $tolerance + 1e-9} { lappend faults "$corner $group $figure: model $other, flat $value" }
+      if {$largest eq "" || abs($difference) > abs([lindex $largest 0])} { set largest [list $difference $group [dict get $names $figure]] }
     }
     lappend lines [format "%-8s %-15s %-23s %8s %8s %8s  %s" $corner $group [dict get $names $figure] $value $other $difference $where]
   }
+  if {$largest ne ""} { lappend worst [format "  %-8s %8s  %s, %s" $corner {*}$largest] }
   unset flat model
 }
+set top [list \
+  "Timing models of miyako_pcl against the flat block, func mode, in ns" \
+  "flat: hand-off netlist and the corner's SPEF with the cells' and macros' Liberty of the corner" \
+  "model: miyako_pcl_CORNER.lib, written from the same SPEF, with the LEF abstract, one instance under an empty top" \
+  "both with the hand-off func.sdc, port budgets counted from the clock ports (see the note below)" \
+  "a difference over $tolerance ns fails" \
+  "" "Largest difference by corner:" {*}$worst "" "Parasitics of the flat block:" {*}$parasitics ""]
+set lines [concat $top $lines]
 lappend lines "" \
   "Note: a model has no register inside to count a budget from, so both sides take the budgets from the clock" \
   "ports here. The sign-off SDC counts them from the clock's arrival at one register (its -reference_pin), given" \

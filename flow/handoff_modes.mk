@@ -8,11 +8,11 @@ MODE_MODEL_WORK = $(HANDOFF_DIR)/mode_models
 model_mode = $(firstword $(subst _, ,$(1)))
 model_corner = $(lastword $(subst _, ,$(1)))
 
-# timing models of the test modes, one mode and corner a session
+# timing models of the test modes, one mode and corner a session on that corner's parasitics
 # flow/handoff.tcl reads the SPEF from the folder it writes the model to, and names the model by its corner
-# alone, so each run gets a folder of its own with a link to the SPEF, and the library is renamed after
-$(MODE_MODEL_LIBS): $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN).spef $(MODEL_SDC)
-	@mkdir -p $(MODE_MODEL_WORK)/$* && ln -sfn ../../$(DESIGN).spef $(MODE_MODEL_WORK)/$*/$(DESIGN).spef
+# alone, so each run gets a folder of its own with a link to the corner's SPEF, and the library is renamed after
+$(MODE_MODEL_LIBS): $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_SPEFS) $(MODEL_SDC)
+	@mkdir -p $(MODE_MODEL_WORK)/$* && ln -sfn ../../$(DESIGN)_$(call model_corner,$*).spef $(MODE_MODEL_WORK)/$*/$(DESIGN)_$(call model_corner,$*).spef
 	$(call run_layout,handoff/$*,flow/handoff.tcl,VIEW=$(call model_corner,$*) HANDOFF_DIR=$(MODE_MODEL_WORK)/$* MODEL_SDC=$(dir $(MODEL_SDC))$(call model_mode,$*).sdc)
 	sed '1,/^library/s/^library ($(DESIGN)_$(call model_corner,$*))/library ($(DESIGN)_$*)/' $(MODE_MODEL_WORK)/$*/$(DESIGN)_$(call model_corner,$*).lib > $@.tmp
 	@grep -q '^library ($(DESIGN)_$*)' $@.tmp || { echo "FAIL $@: the library is not named $(DESIGN)_$*"; rm $@.tmp; exit 1; }
@@ -26,10 +26,10 @@ MODE_OUTPUT_GROUPS = call_valid call_data[*] s_axi_rdata[*] bist_done bist_fail 
 MODE_HELD_bist = scan_in[*] scan_en scan_out[*]
 MODE_HELD_shift = scan_en
 
-# read-back under an empty top against the flat block, both from the hand-off SDC of the mode counted from the
-# clock ports
+# read-back under an empty top against the flat block on the same corner's parasitics, both from the hand-off SDC
+# of the mode counted from the clock ports
 MODE_CHECK_DIR = $(HANDOFF_DIR)/mode_model_check
-MODE_CHECK = INPUT_GROUPS='$(MODE_INPUT_GROUPS)' OUTPUT_GROUPS='$(MODE_OUTPUT_GROUPS)' $(PIN) $(HANDOFF_OPENROAD) flow/handoff_modes_check.tcl
+MODE_CHECK = INPUT_GROUPS='$(MODE_INPUT_GROUPS)' OUTPUT_GROUPS='$(MODE_OUTPUT_GROUPS)' $(HANDOFF_OPENROAD) flow/handoff_modes_check.tcl
 MODE_CHECK_SCRIPTS = flow/handoff_modes_check.tcl flow/handoff_check_model.tcl
 
 define mode_model_checks
@@ -39,8 +39,8 @@ $(MODE_CHECK_DIR)/$(1)/ports.sdc: $(HANDOFF_DIR)/$(1).sdc
 	@if grep -q reference_pin $$@.tmp; then echo "FAIL $$@ still has a reference pin"; exit 1; fi
 	@mv $$@.tmp $$@
 
-$(MODE_MODEL_CORNERS:%=$(MODE_CHECK_DIR)/$(1)/flat_%.tsv): $(MODE_CHECK_DIR)/$(1)/flat_%.tsv: $(MODE_CHECK_DIR)/$(1)/ports.sdc $(HANDOFF_DIR)/$(1).sdc $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef $(MODE_CHECK_SCRIPTS)
-	$$(call handoff_check,$$@.run,SIDE=flat CORNER=$$* SDC=$$< REF_SDC=$(HANDOFF_DIR)/$(1).sdc NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SPEF=$(HANDOFF_DIR)/$(DESIGN).spef OUT=$$@ $(MODE_CHECK))
+$(MODE_MODEL_CORNERS:%=$(MODE_CHECK_DIR)/$(1)/flat_%.tsv): $(MODE_CHECK_DIR)/$(1)/flat_%.tsv: $(MODE_CHECK_DIR)/$(1)/ports.sdc $(HANDOFF_DIR)/$(1).sdc $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_%.spef $(MODE_CHECK_SCRIPTS)
+	$$(call handoff_check,$$@.run,SIDE=flat CORNER=$$* SDC=$$< REF_SDC=$(HANDOFF_DIR)/$(1).sdc NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SPEF=$(HANDOFF_DIR)/$(DESIGN)_$$*.spef OUT=$$@ $(MODE_CHECK))
 
 $(MODE_MODEL_CORNERS:%=$(MODE_CHECK_DIR)/$(1)/model_%.tsv): $(MODE_CHECK_DIR)/$(1)/model_%.tsv: $(MODE_CHECK_DIR)/$(1)/ports.sdc $(HANDOFF_DIR)/$(DESIGN)_$(1)_%.lib $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(MODE_CHECK_SCRIPTS)
 	$$(call handoff_check,$$@.run,SIDE=model CORNER=$$* SDC=$$< LIB=$(HANDOFF_DIR)/$(DESIGN)_$(1)_$$*.lib LEF=$(HANDOFF_DIR)/$(DESIGN).lef NETLIST=$(HANDOFF_DIR)/$(DESIGN).v TOP=$(MODE_CHECK_DIR)/$(1)/top_$$*.v OUT=$$@ $(MODE_CHECK))

@@ -19,6 +19,7 @@ set faults {}
 set lines {}
 set worst {}
 set latencies {}
+set parasitics {}
 set row "%-6s %-8s %-15s %-23s %8s %8s %8s  %s"
 set head [format $row mode corner ports figure flat model model-flat "register in the flat block"]
 lappend lines $head [string repeat - [string length $head]]
@@ -31,6 +32,7 @@ foreach mode $modes {
       set $side [load $path]
     }
     if {![info exists flat] || ![info exists model]} { unset -nocomplain flat model; continue }
+    if {![dict exists $flat {parasitics capacitance_unit}]} { lappend faults "$mode $corner: the flat figures do not name their parasitics" }
     set groups [lsort -unique [lmap key [dict keys $flat] { lindex $key 0 }]]
     foreach group $held_groups {
       if {$group ni $groups} { lappend faults "$mode $corner $group: held, but not among the compared ports" }
@@ -41,6 +43,10 @@ foreach mode $modes {
       lassign $item value where
       if {$figure eq "reference_latency"} {
         lappend latencies [format "  %-6s %-8s %-9s %6s  %s" $mode $corner $group $value $where]
+        continue
+      }
+      if {$group eq "parasitics"} {
+        lappend parasitics [format "  %-6s %-8s %s, *C_UNIT %s" $mode $corner $where $value]
         continue
       }
       set other [expr {[dict exists $model $key] ? [lindex [dict get $model $key] 0] : "none"}]
@@ -67,11 +73,11 @@ foreach mode $modes {
 
 set top [list \
   "Timing models of miyako_pcl in the [join $modes { and }] modes against the flat block, in ns" \
-  "flat: hand-off netlist and SPEF with the cells' and macros' Liberty of the corner" \
-  "model: miyako_pcl_MODE_CORNER.lib with the LEF abstract, one instance under an empty top" \
+  "flat: hand-off netlist and the corner's SPEF with the cells' and macros' Liberty of the corner" \
+  "model: miyako_pcl_MODE_CORNER.lib, written from the same SPEF, with the LEF abstract, one instance under an empty top" \
   "both with the hand-off MODE.sdc, port budgets counted from the clock ports (see the note below)" \
   "a difference over $tolerance ns fails, and so does an arc on a port group that the mode holds" \
-  "" "Largest difference by mode and corner:" {*}$worst ""]
+  "" "Largest difference by mode and corner:" {*}$worst "" "Parasitics of the flat block:" {*}$parasitics ""]
 lappend lines "" \
   "Held groups have no arc in that mode: their ports, or the gate in front of them, are tied by the mode's" \
   "set_case_analysis. Both sides must then show none." \
