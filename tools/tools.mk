@@ -68,6 +68,7 @@ CHECK_THREADS ?= 4
 CHECK_CPUS ?= 11-14
 CHECK_TIMEOUT ?= 1800
 CHECK_PIN = timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS)
+SIM_VERSION := $(shell poppy --version 2>/dev/null)
 
 # $(call simulate,TOP,ARGUMENTS): exits non-zero on the bench's $error or a crash
 simulate = $(CHECK_PIN) poppy sim --top $(1) -nospecify --threads $(CHECK_THREADS) --seed 1 $(2)
