@@ -11,6 +11,7 @@ include flow/handoff.mk
 include flow/reports.mk
 include scripts/checks.mk
 include tests/unit/unit.mk
+include tests/port_trace/port_trace.mk
 
 # reference model and generated cases
 .PHONY: model-test cases cases-check
