@@ -100,7 +100,7 @@ The block takes one sample word per cycle with no stall while the queue has room
 Pipeline
 --------
 
-Edges are counted from E0, the edge that registers the sample at the input. Emission, HMM and pulse work only on phase-1 samples of active wells. Every stage carries its own valid, phase and initialization bits, and each unit's clock gate opens from the bits of its own stages, never from the frame phase, because the last phase-1 wells are still in E6 to E11 during the first cycles of the next phase-0 frame.
+Edges are counted from E0, the edge that registers the sample at the input. Emission, HMM and pulse work only on phase-1 samples of active wells. Every stage carries its own valid, phase and initialization bits, and each unit's clock gate opens from the bits of its own stages, never from the frame phase, because the last phase-1 wells are still in E6 to E11 during the first cycles of the next phase-0 frame. Within the baseline, fit, emission, HMM and pulse units, each stage's data registers are clocked only in the cycles in which the stage takes a word, through a stage gate whose enable is the valid bit of the arriving word (section Clocks and reset).
 
 ====== ======================================================================================
 edge   work
@@ -147,7 +147,28 @@ Clocks and reset
 
 ``core_clk`` runs at 115 MHz (8.70 ns), set by the 512-word macros, whose read takes 6.6 ns at the slow corner. ``axi_clk`` runs at 57.5 MHz and is divided from the core clock outside the block, with its rising edges aligned to every other core rising edge. The two are synchronous and the crossings between them are timed, not synchronized. Scan shift runs both at 25 MHz.
 
-The core tree has no gate at its root. Each unit has one gate (``pcl_clock_gate`` on ``sg13g2_slgcp_1``, test enable on ``scan_en``) that opens from its own stage valid bits and while its reset is asserted. Register groups that load on an enable (macro addresses and write data, configuration registers, counters and each byte of the active map) have a second gate beneath, written in the RTL, so no path passes more than two gates. All flops but the four reset-synchronizer stages sit behind gates, against a target of 90%. The five peak flops sit behind the peak's own gate, which hangs on the ungated core clock, since the queue's unit gate is closed while the queue is empty and the start pulse must still clear the peak. The register file's unit gate is repeated once for each of its eight second-level gates, with the same enable, and each copy is placed beside the gate that it drives. The first copy also clocks the handshake, control and status registers directly.
+The core tree has no gate at its root. Each unit has one gate (``pcl_clock_gate`` on ``sg13g2_slgcp_1``, test enable on ``scan_en``) that opens from its own stage valid bits and while its reset is asserted. Register groups that load on an enable (macro addresses and write data, configuration registers, counters and each byte of the active map) have a second gate beneath, written in the RTL, so no path passes more than two gates.
+
+From release 1.3 the data registers of each pipeline stage of the baseline, fit, emission, HMM and pulse units sit behind a stage gate, a second gate beneath the unit's own. Its enable is the condition on which the stage loaded in release 1.2, which is the valid bit of the arriving word, narrowed by the phase or the initialization bit where the stage loaded only on those, and it is also open while the reset is asserted. The registers take their next value on every edge of the stage clock, with no load multiplexer. Stages that load on the same condition share one gate. The unit gate keeps clocking the stage valid, phase and initialization bits, the registers that hold state across words and the one-bit ``hold2`` of the baseline, which keeps its select on the initialization bit. A stage gate never hangs on the ungated core clock, because it would then toggle its clock pin in every idle cycle. The well sequencer, the call queue, the register file, the active map, the BIST and the macro wrappers are gated as in release 1.2. The sample registers of the well sequencer (E0) stay on its unit gate, since they are the capture end of the worst hold path of release 1.2 and would save only about 0.1 mW. The change of the frozen RTL is made for power alone. The partial-load breakdown of release 1.2 in the Miyako-PCL power document (section Results) shows the clock pins and tree of these registers toggling in most cycles, and the derivation in section Power below puts the saving at about a third of the partial-load standard-cell power.
+
+=========== ============= ============================================================================== ======
+unit        unit gate     stage gates (enable)                                                           flops
+=========== ============= ============================================================================== ======
+baseline    u_clock_gate  ``u_e1_gate`` (``sample_valid``), ``u_e2_gate`` (``valid1``),                   198
+                          ``u_baseline0_gate`` and ``u_baseline1_gate`` (``valid1``, not initialization,
+                          phase 0 or 1), ``u_e3_gate`` (``valid2``)
+fit         u_clock_gate  ``u_signature0_gate`` and ``u_signature1_gate`` (``valid1`` in phase 0 or 1),     500
+                          ``u_e3_gate`` (``valid2``), ``u_e4_gate`` (``valid3`` in phase 1),
+                          ``u_e5_gate`` (``valid4``), ``u_e6_gate`` (``valid5``), ``u_e7_gate`` (``valid6``)
+emission    u_clock_gate  ``u_e4_gate`` to ``u_e7_gate`` (the well of each stage), ``u_gain_gate``          116
+                          (``read_valid``), ``u_score_gate`` (``valid6``, not initialization)
+HMM         u_clock_gate  ``u_e6_gate`` (``read_valid``), ``u_e7_gate`` (``read_data_valid``),              703
+                          ``u_e8_gate`` (``step_valid``), ``u_e9_gate`` (``cost_valid``)
+pulse       u_clock_gate  ``u_e2_gate`` (``valid[1]``), ``divide[3..9].u_stage_gate``                      520
+                          (``valid[2..8]``), the E8 and E9 amplitudes on the gates of stages 8 and 9
+=========== ============= ============================================================================== ======
+
+The 30 stage gates hold 2,037 flops. Release 1.2 had 153 gates, seven of them inferred by synthesis for the 35 sample registers of the well sequencer with ``frame_valid`` as enable and the load multiplexers kept. Synthesis of release 1.3 infers none there, and its report counts those 35 bits among sets too small for a gate, so the block has 176 gates. All flops but the four reset-synchronizer stages sit behind gates, against a target of 90%. The five peak flops sit behind the peak's own gate, which hangs on the ungated core clock, since the queue's unit gate is closed while the queue is empty and the start pulse must still clear the peak. The register file's unit gate is repeated once for each of its eight second-level gates, with the same enable, and each copy is placed beside the gate that it drives. The first copy also clocks the handshake, control and status registers directly.
 
 The macros' clock pins hang on an early branch of their own, driven by a buffer next to the ``core_clk`` pin, so that the macros are clocked ahead of the flops. The lead is set by hold at the macro inputs at the fast corner, where it shrinks to about 0.44 of its value at the slow corner in the run below. The macros' fast views need 0.31 to 0.37 ns of hold at their data and address inputs. With 0.14 ns of clock-to-output of the driving flops, 0.05 ns of uncertainty and 0.1 ns of margin, hold needs the macros to lead their driving flops by 0.38 ns at the fast corner. The set lead is 1.3 ns at the slow corner, within 0.1 ns. Releases 1.0 and 1.1 set 1.4 ns, which on the tree of release 1.2 took a fifth delay buffer on the flops' branch and put the mean flop arrival 0.18 ns after release 1.0's, to which the neighbouring blocks balance. The tree of the run below reaches 1.282 ns there and 0.566 ns at the fast corner, 0.19 ns more than hold needs. Setup into the macros keeps more than 4 ns at the slow corner, and the read path out of them gains the lead. The clock tree step delays the earlier of the two branches one buffer at a time until the macro pins lead the flops by the set lead within 0.1 ns, taken between the mean arrivals at the slow corner. The insertion delay, at most 3.0 ns at the slow corner to every flop and macro pin, is budgeted as 1.3 ns of trunk, 0.8 ns for two gates and 0.6 ns of leaf buffers. The AXI tree is balanced to the core tree at the registers that cross between them, by delaying the earlier tree until the two mean arrivals there lie within 0.1 ns.
 
@@ -193,6 +214,27 @@ Power
 -----
 
 Inactive wells enable no macro and clock no unit beyond the sequencer, and units with no valid stage are gated off, so the idle and partial-load targets come from gating alone. The targets are: idle (clock running, no frames) standard-cell power at most 15% of full load, and partial load (40% of wells active, frames back to back) at most 55% of full load with the SRAMs included.
+
+Release 1.2 drew 16.980 mW in the standard cells at partial load against 23.365 mW at full load, because each unit gate opens while any of its stages holds a word. The stage gates of release 1.3 must lower the partial-load standard-cell power by at least 20%, keep the idle standard-cell power at or below release 1.2's 1.677 mW and keep the full-load standard-cell power within 3% above 23.365 mW. The saving is derived from release 1.2 alone, from the partial run of the power check in ``make signoff`` of release 1.2 (commit e9e2f75), as follows:
+
+#. The duty of a unit gate is the share of core-clock cycles in which its output pulses, and the duty of a stage is the share of cycles in which its enable is high, both read from the run's activity.
+#. A flop clocked with its data unchanged draws 43.3 fJ a cycle by the timer. The timer adds the clock-pin group without a condition of the typical view of ``sg13g2_sdfrbpq_1`` to the group of the flop's state, so this is twice the view's 21.6 fJ. The power check uses the timer, so the derivation does too.
+#. The tree beneath each unit gate draws, per flop and pulse, the figure of the table below, from the timer's power of the gate, its buffers and its nets.
+#. The saving of a stage is its flop count times the pulses that it no longer takes (unit duty less stage duty) times the flop and tree energy at 115 MHz. Each stage gate costs 15.0 fJ on its clock pin at the unit duty and about 15 fJ a pulse on its output.
+#. The load multiplexers that the stage gates remove (synthesis builds them from ``sg13g2_a22oi_1`` and ``sg13g2_inv_1``, or folds them into the data logic) draw the power of the cells between each flop's output and its input. That figure is an upper bound, since the folded cells also carry data logic.
+
+========== ========= =========== ====== ======================= ============== ========== ===================
+unit       unit duty tree energy flops  pulses saved per cycle  clock saving   with muxes stage gates
+========== ========= =========== ====== ======================= ============== ========== ===================
+baseline   0.881     24.3 fJ     198    109                     0.834 mW       0.917 mW   5
+fit        0.882     17.3 fJ     500    333                     2.306 mW       2.363 mW   7
+emission   0.465     24.5 fJ     116    31                      0.238 mW       0.263 mW   6
+HMM        0.462     16.6 fJ     703    188                     1.288 mW       1.371 mW   4
+pulse      0.479     16.8 fJ     520    149                     1.022 mW       1.049 mW   8
+all                              2,037  810                     5.689 mW       5.963 mW   30
+========== ========= =========== ====== ======================= ============== ========== ===================
+
+The stage duties are 0.400 for the baseline's sample and difference stages, 0.383 for the fit's E3 coefficients, 0.192 for the stages that load in one phase only (the baseline's baselines, the fit's signature halves and E4 to E7, the HMM's distances and sums, the pulse divider) and 0.200 for the emission, HMM cost and HMM best stages. The derived saving is 5.69 mW, or 33.5% of the partial-load standard-cell power, and 5.96 mW (35.1%) with the multiplexers, less the power of any hold buffers that the direct stage-to-stage copies need. With the view's own clock-pin energy of 21.6 fJ the same count gives 3.67 mW (21.6%) and 3.94 mW (23.2%), which still meets the 20% target, so no further register group needs a gate. The run record of release 1.3 sets the measured saving by unit beside these figures.
 
 The grid has Metal1 rails, Metal5 straps running east to west across the macros' Metal4 supply pins, and TopMetal1 straps running north to south, fed by five taps a rail on the north edge. TopMetal2 stays empty. The static drop may reach 2% at 1.25 times full-load power. Static drop is linear in current, so sign-off holds the full-load workload to 2% / 1.25 = 1.6%.
 
