@@ -68,11 +68,26 @@ module pcl_baseline (
     if (!rst_n) begin
       phase1 <= 1'b0;
       init1 <= 1'b0;
-      well1 <= '0;
-      data1 <= '0;
     end else if (sample_valid) begin
       phase1 <= sample_phase;
       init1 <= sample_init;
+    end
+  end
+
+  logic e1_clk;
+
+  pcl_clock_gate u_e1_gate (
+    .clk         (gated_clk),
+    .enable      (sample_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (e1_clk)
+  );
+
+  always_ff @(posedge e1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      well1 <= '0;
+      data1 <= '0;
+    end else begin
       well1 <= sample_well;
       data1 <= sample_data;
     end
@@ -83,28 +98,68 @@ module pcl_baseline (
     if (!rst_n) begin
       phase2 <= 1'b0;
       init2 <= 1'b0;
-      well2 <= '0;
-      data2 <= '0;
     end else if (valid1) begin
       phase2 <= phase1;
       init2 <= init1;
-      well2 <= well1;
-      data2 <= data1;
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  logic e2_clk;
+
+  pcl_clock_gate u_e2_gate (
+    .clk         (gated_clk),
+    .enable      (valid1 | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (e2_clk)
+  );
+
+  // the hold flag is a single bit, so it keeps its select on initialization
+  // words instead of taking a gate of its own
+  always_ff @(posedge e2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      well2 <= '0;
+      data2 <= '0;
+      hold2 <= 1'b0;
+    end else begin
+      well2 <= well1;
+      data2 <= data1;
+      if (!init1) begin
+        hold2 <= run_in_pulse;
+      end
+    end
+  end
+
+  // baselines, each behind the gate of its phase
+  logic baseline0_clk;
+  logic baseline1_clk;
+
+  pcl_clock_gate u_baseline0_gate (
+    .clk         (gated_clk),
+    .enable      ((valid1 & !init1 & !phase1) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (baseline0_clk)
+  );
+
+  pcl_clock_gate u_baseline1_gate (
+    .clk         (gated_clk),
+    .enable      ((valid1 & !init1 & phase1) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (baseline1_clk)
+  );
+
+  always_ff @(posedge baseline0_clk or negedge rst_n) begin
     if (!rst_n) begin
       base0_data <= '0;
+    end else begin
+      base0_data <= base0_rdata;
+    end
+  end
+
+  always_ff @(posedge baseline1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       base1_data <= '0;
-      hold2 <= 1'b0;
-    end else if (valid1 & !init1) begin
-      if (phase1) begin
-        base1_data <= base1_rdata;
-      end else begin
-        base0_data <= base0_rdata;
-      end
-      hold2 <= run_in_pulse;
+    end else begin
+      base1_data <= base1_rdata;
     end
   end
 
@@ -142,12 +197,27 @@ module pcl_baseline (
     if (!rst_n) begin
       stage_phase <= 1'b0;
       stage_init <= 1'b0;
-      stage_well <= '0;
-      difference <= '0;
-      write_data <= '0;
     end else if (valid2) begin
       stage_phase <= phase2;
       stage_init <= init2;
+    end
+  end
+
+  logic e3_clk;
+
+  pcl_clock_gate u_e3_gate (
+    .clk         (gated_clk),
+    .enable      (valid2 | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (e3_clk)
+  );
+
+  always_ff @(posedge e3_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_well <= '0;
+      difference <= '0;
+      write_data <= '0;
+    end else begin
       stage_well <= well2;
       difference[12:0] <= {1'b0, data2[11:0]} - {1'b0, base[15:4]};
       difference[25:13] <= {1'b0, data2[23:12]} - {1'b0, base[31:20]};

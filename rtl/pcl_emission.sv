@@ -66,43 +66,119 @@ module pcl_emission (
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       init4 <= 1'b0;
-      well4 <= '0;
       init5 <= 1'b0;
-      well5 <= '0;
       init6 <= 1'b0;
-      well6 <= '0;
       step_init <= 1'b0;
-      step_well <= '0;
     end else begin
       if (stage_valid & stage_phase) begin
         init4 <= stage_init;
-        well4 <= stage_well;
       end
       if (valid4) begin
         init5 <= init4;
-        well5 <= well4;
       end
       if (valid5) begin
         init6 <= init5;
-        well6 <= well5;
       end
       if (valid6) begin
         step_init <= init6;
-        step_well <= well6;
       end
     end
   end
 
+  // wells, one gate for each stage
+  logic e4_clk;
+  logic e5_clk;
+  logic e6_clk;
+  logic e7_clk;
+
+  pcl_clock_gate u_e4_gate (
+    .clk         (gated_clk),
+    .enable      ((stage_valid & stage_phase) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (e4_clk)
+  );
+
+  pcl_clock_gate u_e5_gate (
+    .clk         (gated_clk),
+    .enable      (valid4 | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (e5_clk)
+  );
+
+  pcl_clock_gate u_e6_gate (
+    .clk         (gated_clk),
+    .enable      (valid5 | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (e6_clk)
+  );
+
+  pcl_clock_gate u_e7_gate (
+    .clk         (gated_clk),
+    .enable      (valid6 | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (e7_clk)
+  );
+
+  always_ff @(posedge e4_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      well4 <= '0;
+    end else begin
+      well4 <= stage_well;
+    end
+  end
+
+  always_ff @(posedge e5_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      well5 <= '0;
+    end else begin
+      well5 <= well4;
+    end
+  end
+
+  always_ff @(posedge e6_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      well6 <= '0;
+    end else begin
+      well6 <= well5;
+    end
+  end
+
+  always_ff @(posedge e7_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_well <= '0;
+    end else begin
+      step_well <= well6;
+    end
+  end
+
   // E6 gains
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  logic gain_clk;
+
+  pcl_clock_gate u_gain_gate (
+    .clk         (gated_clk),
+    .enable      (read_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk or negedge rst_n) begin
     if (!rst_n) begin
       gain <= '0;
-    end else if (read_valid) begin
+    end else begin
       gain <= norm_rdata;
     end
   end
 
   // E7 scores
+  logic score_clk;
+
+  pcl_clock_gate u_score_gate (
+    .clk         (gated_clk),
+    .enable      ((valid6 & !init6) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (score_clk)
+  );
+
   for (genvar dye = 0; dye < 4; dye++) begin : dye_score
     logic signed [15:0] first;
     logic signed [15:0] second;
@@ -132,10 +208,10 @@ module pcl_emission (
       end
     end
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge score_clk or negedge rst_n) begin
       if (!rst_n) begin
         score[12*dye +: 12] <= '0;
-      end else if (valid6 & !init6) begin
+      end else begin
         score[12*dye +: 12] <= clamped;
       end
     end

@@ -84,25 +84,54 @@ module pcl_fit (
     end
   end
 
-  // E2 signature read data
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // E2 signature read data, each half behind the gate of its phase
+  logic signature0_clk;
+  logic signature1_clk;
+
+  pcl_clock_gate u_signature0_gate (
+    .clk         (gated_clk),
+    .enable      ((valid1 & !phase1) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (signature0_clk)
+  );
+
+  pcl_clock_gate u_signature1_gate (
+    .clk         (gated_clk),
+    .enable      ((valid1 & phase1) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (signature1_clk)
+  );
+
+  always_ff @(posedge signature0_clk or negedge rst_n) begin
     if (!rst_n) begin
       sig0_data <= '0;
+    end else begin
+      sig0_data <= sig0_rdata;
+    end
+  end
+
+  always_ff @(posedge signature1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sig1_data <= '0;
-    end else if (valid1) begin
-      if (phase1) begin
-        sig1_data <= sig1_rdata;
-      end else begin
-        sig0_data <= sig0_rdata;
-      end
+    end else begin
+      sig1_data <= sig1_rdata;
     end
   end
 
   // E3 coefficients of the sample's phase
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  logic e3_clk;
+
+  pcl_clock_gate u_e3_gate (
+    .clk         (gated_clk),
+    .enable      (valid2 | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (e3_clk)
+  );
+
+  always_ff @(posedge e3_clk or negedge rst_n) begin
     if (!rst_n) begin
       coefficient <= '0;
-    end else if (valid2) begin
+    end else begin
       coefficient <= phase2 ? sig1_data : sig0_data;
     end
   end
@@ -131,35 +160,70 @@ module pcl_fit (
   assign psum_well = stage_well;
   assign psum_wdata = partial;
 
-  // E4 to E6 second-phase partial sums
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // E4 and E5 second-phase partial sums
+  logic e4_clk;
+  logic e5_clk;
+
+  pcl_clock_gate u_e4_gate (
+    .clk         (gated_clk),
+    .enable      ((valid3 & phase3) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (e4_clk)
+  );
+
+  always_ff @(posedge e4_clk or negedge rst_n) begin
     if (!rst_n) begin
       partial4 <= '0;
-      partial5 <= '0;
-      second_partial <= '0;
     end else begin
-      if (valid3 & phase3) begin
-        partial4 <= partial;
-      end
-      if (valid4) begin
-        partial5 <= partial4;
-      end
-      if (valid5) begin
-        second_partial <= partial5;
-      end
+      partial4 <= partial;
     end
   end
 
-  // E6 first-phase partial sums
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  pcl_clock_gate u_e5_gate (
+    .clk         (gated_clk),
+    .enable      (valid4 | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (e5_clk)
+  );
+
+  always_ff @(posedge e5_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial5 <= '0;
+    end else begin
+      partial5 <= partial4;
+    end
+  end
+
+  // E6 partial sums of both phases
+  logic e6_clk;
+
+  pcl_clock_gate u_e6_gate (
+    .clk         (gated_clk),
+    .enable      (valid5 | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (e6_clk)
+  );
+
+  always_ff @(posedge e6_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_partial <= '0;
-    end else if (valid5) begin
+      second_partial <= '0;
+    end else begin
       first_partial <= psum_rdata;
+      second_partial <= partial5;
     end
   end
 
   // E7 full fit as amplitude
+  logic e7_clk;
+
+  pcl_clock_gate u_e7_gate (
+    .clk         (gated_clk),
+    .enable      (valid6 | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (e7_clk)
+  );
+
   for (genvar dye = 0; dye < 4; dye++) begin : full_fit
     logic signed [16:0] fit;
 
@@ -167,10 +231,10 @@ module pcl_fit (
 
     // the fit stays within 65,520, so the clamp at 8191 never binds and only
     // negative fits are clamped
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge e7_clk or negedge rst_n) begin
       if (!rst_n) begin
         amplitude[13*dye +: 13] <= '0;
-      end else if (valid6) begin
+      end else begin
         amplitude[13*dye +: 13] <= fit[16] ? 13'd0 : fit[15:3];
       end
     end

@@ -100,10 +100,19 @@ module pcl_hmm #(
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  logic e6_clk;
+
+  pcl_clock_gate u_e6_gate (
+    .clk         (gated_clk),
+    .enable      (read_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (e6_clk)
+  );
+
+  always_ff @(posedge e6_clk or negedge rst_n) begin
     if (!rst_n) begin
       distance <= '0;
-    end else if (read_valid) begin
+    end else begin
       distance <= metric_rdata[DISTANCE_BITS*STATES-1:0];
     end
   end
@@ -130,17 +139,25 @@ module pcl_hmm #(
   // E7 transition sums, E8 costs
   logic [STATES-1:0][COST_BITS-1:0] path_cost;
   logic [STATES-1:0][COST_BITS-1:0] cost_next;
+  logic e7_clk;
+
+  pcl_clock_gate u_e7_gate (
+    .clk         (gated_clk),
+    .enable      (read_data_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (e7_clk)
+  );
 
   for (genvar state = 0; state < STATES; state++) begin : state_path
     if (state == 0) begin : baseline
       logic [COST_BITS-1:0] hold_sum;
       logic [COST_BITS-1:0] leave_sum;
 
-      always_ff @(posedge gated_clk or negedge rst_n) begin
+      always_ff @(posedge e7_clk or negedge rst_n) begin
         if (!rst_n) begin
           hold_sum <= '0;
           leave_sum <= '0;
-        end else if (read_data_valid) begin
+        end else begin
           hold_sum <= COST_BITS'(distance[0]);
           leave_sum <= COST_BITS'(any_last) + COST_BITS'(pen_leave);
         end
@@ -159,11 +176,11 @@ module pcl_hmm #(
         logic [COST_BITS-1:0] enter_sum;
         logic [COST_BITS-1:0] switch_sum;
 
-        always_ff @(posedge gated_clk or negedge rst_n) begin
+        always_ff @(posedge e7_clk or negedge rst_n) begin
           if (!rst_n) begin
             enter_sum <= '0;
             switch_sum <= '0;
-          end else if (read_data_valid) begin
+          end else begin
             enter_sum <= COST_BITS'(distance[0]) + COST_BITS'(pen_enter[12*DYE +: 12]);
             switch_sum <= COST_BITS'(other_last[DYE]) + COST_BITS'(pen_switch);
           end
@@ -173,10 +190,10 @@ module pcl_hmm #(
       end else begin : advance
         logic [COST_BITS-1:0] advance_sum;
 
-        always_ff @(posedge gated_clk or negedge rst_n) begin
+        always_ff @(posedge e7_clk or negedge rst_n) begin
           if (!rst_n) begin
             advance_sum <= '0;
-          end else if (read_data_valid) begin
+          end else begin
             advance_sum <= COST_BITS'(distance[state-1]) + COST_BITS'(pen_advance);
           end
         end
@@ -187,10 +204,10 @@ module pcl_hmm #(
       if (POSITION == STATES_PER_DYE - 1) begin : last
         logic [COST_BITS-1:0] stay_sum;
 
-        always_ff @(posedge gated_clk or negedge rst_n) begin
+        always_ff @(posedge e7_clk or negedge rst_n) begin
           if (!rst_n) begin
             stay_sum <= '0;
-          end else if (read_data_valid) begin
+          end else begin
             stay_sum <= COST_BITS'(distance[state]) + COST_BITS'(pen_stay);
           end
         end
@@ -219,12 +236,27 @@ module pcl_hmm #(
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cost <= '0;
       cost_init <= 1'b0;
-      cost_well <= '0;
     end else if (step_valid) begin
-      cost <= cost_next;
       cost_init <= step_init;
+    end
+  end
+
+  logic e8_clk;
+
+  pcl_clock_gate u_e8_gate (
+    .clk         (gated_clk),
+    .enable      (step_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (e8_clk)
+  );
+
+  always_ff @(posedge e8_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cost <= '0;
+      cost_well <= '0;
+    end else begin
+      cost <= cost_next;
       cost_well <= step_well;
     end
   end
@@ -261,12 +293,27 @@ module pcl_hmm #(
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_init <= 1'b0;
+    end else if (cost_valid) begin
+      best_init <= cost_init;
+    end
+  end
+
+  logic e9_clk;
+
+  pcl_clock_gate u_e9_gate (
+    .clk         (gated_clk),
+    .enable      (cost_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (e9_clk)
+  );
+
+  always_ff @(posedge e9_clk or negedge rst_n) begin
+    if (!rst_n) begin
       best_well <= '0;
       best_state <= '0;
       best_cost <= '0;
       metric_cost <= '0;
-    end else if (cost_valid) begin
-      best_init <= cost_init;
+    end else begin
       best_well <= cost_well;
       best_state <= winner[3:0];
       best_cost <= winner[ENTRY_BITS-1:4];

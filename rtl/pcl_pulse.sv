@@ -43,7 +43,9 @@ module pcl_pulse #(
   endfunction
 
   logic [LAST:1]            valid;
-  logic [LAST:2][31:0]      run;
+  // split for the simulator, which flags a vector whose entries load on
+  // different gated clocks and also feed each other
+  logic [LAST:2][31:0]      run /* verilator split_var */;
   logic [LAST-1:FIRST][7:0] remainder;
   logic [LAST:FIRST][15:0]  quotient;
   logic [51:0]              amplitude8;
@@ -72,10 +74,19 @@ module pcl_pulse #(
   end
 
   // E2 run state
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  logic [LAST:2] stage_clk;
+
+  pcl_clock_gate u_e2_gate (
+    .clk         (gated_clk),
+    .enable      (valid[1] | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk[2])
+  );
+
+  always_ff @(posedge stage_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
       run[2] <= '0;
-    end else if (valid[1]) begin
+    end else begin
       run[2] <= run_rdata;
     end
   end
@@ -118,39 +129,48 @@ module pcl_pulse #(
       end
     end
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    pcl_clock_gate u_stage_gate (
+      .clk         (gated_clk),
+      .enable      (valid[stage-1] | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
+
+    always_ff @(posedge stage_clk[stage] or negedge rst_n) begin
       if (!rst_n) begin
         run[stage] <= '0;
         quotient[stage] <= '0;
-      end else if (valid[stage-1]) begin
+      end else begin
         run[stage] <= run[stage-1];
         quotient[stage] <= quotient_out;
       end
     end
 
     if (stage < LAST) begin : carry
-      always_ff @(posedge gated_clk or negedge rst_n) begin
+      always_ff @(posedge stage_clk[stage] or negedge rst_n) begin
         if (!rst_n) begin
           remainder[stage] <= '0;
-        end else if (valid[stage-1]) begin
+        end else begin
           remainder[stage] <= remainder_out;
         end
       end
     end
   end
 
-  // E8 and E9 step amplitudes
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // E8 and E9 step amplitudes, on the divider's stage gates
+  always_ff @(posedge stage_clk[8] or negedge rst_n) begin
     if (!rst_n) begin
       amplitude8 <= '0;
+    end else begin
+      amplitude8 <= amplitude;
+    end
+  end
+
+  always_ff @(posedge stage_clk[9] or negedge rst_n) begin
+    if (!rst_n) begin
       amplitude9 <= '0;
     end else begin
-      if (valid[7]) begin
-        amplitude8 <= amplitude;
-      end
-      if (valid[8]) begin
-        amplitude9 <= amplitude8;
-      end
+      amplitude9 <= amplitude8;
     end
   end
 
