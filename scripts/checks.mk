@@ -141,4 +141,41 @@ check-latency: $(CHECKS)/latency.txt
 check-power: $(CHECKS)/power.txt
 check-ir: $(CHECKS)/ir.txt
 check-utilization: $(CHECKS)/utilization.txt
-checks: check-scan check-reset check-latency check-power check-ir check-utilization
+checks: check-scan check-reset check-latency check-power check-power-units check-ir check-utilization
+
+# power by unit of each run, from the layout and activity of its power report
+# another build's files can be given: UNITS_DEF, UNITS_SPEF, UNITS_NETLIST and UNITS_SAIF_DIR with RUN.saif in it
+UNITS_DEF ?= $(call stage_def,final)
+UNITS_SPEF ?= $(FINAL_SPEF)
+UNITS_NETLIST ?= $(FINAL_NETLIST)
+UNITS_SAIF_DIR ?= $(CHECKS)/power
+UNITS_DIR ?= $(CHECKS)/power
+UNITS_INPUTS = $(UNITS_DEF) $(UNITS_SPEF) $(UNITS_NETLIST) scripts/power_units.tcl scripts/power_units.py scripts/activity_setup.tcl
+$(UNITS_DIR)/%.units.txt: $(UNITS_SAIF_DIR)/%.saif $(UNITS_INPUTS)
+	$(call check_step,power_units_$*,CHECK_DEF=$(UNITS_DEF) SPEF=$(UNITS_SPEF) SAIF=$< REPORT=$(UNITS_DIR)/$*.cells $(CHECK_LAYOUT) scripts/power_units.tcl,$(UNITS_DIR)/$*.units.log)
+	$(PYTHON) scripts/power_units.py $(UNITS_DIR)/$*.cells --netlist $(UNITS_NETLIST) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -E "^(standard cells|clock tree|PASS)" $@
+
+$(UNITS_DIR)/units.txt: $(foreach run,$(CHECK_RUNS),$(UNITS_DIR)/$(run).units.txt)
+	$(PYTHON) scripts/power_units.py --summary $(foreach run,$(CHECK_RUNS),$(run)=$(UNITS_DIR)/$(run).units.txt) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# the unit report on a unit without registers, a cell lost, a power changed and a netlist of another layout
+checks-fail-units: $(UNITS_DIR)/idle.units.txt
+	@mkdir -p $(CASES)
+	sed 's/^u_fit\.\([^ ]* [^ ]* register \)/u_fit_moved.\1/' $(UNITS_DIR)/idle.cells > $(CASES)/no_fit_registers.cells
+	$(call expect_failure,power_units,$(PYTHON) scripts/power_units.py $(CASES)/no_fit_registers.cells,$(CASES)/no_fit_registers.log,^FAIL u_fit has no registers)
+	awk '!done && $$3 == "register" { done = 1; next } { print }' $(UNITS_DIR)/idle.cells > $(CASES)/lost_cell.cells
+	$(call expect_failure,power_units,$(PYTHON) scripts/power_units.py $(CASES)/lost_cell.cells,$(CASES)/lost_cell.log,^FAIL .* cells read)
+	awk '!done && $$3 == "clock" { $$7 = "1.0e-03"; done = 1 } { print }' $(UNITS_DIR)/idle.cells > $(CASES)/changed_power.cells
+	$(call expect_failure,power_units,$(PYTHON) scripts/power_units.py $(CASES)/changed_power.cells,$(CASES)/changed_power.log,^FAIL standard cells)
+	sed '0,/^ sg13g2_buf_8 /s// sg13g2_buf_16 /' $(UNITS_NETLIST) > $(CASES)/resized_buffer.v
+	@! cmp -s $(UNITS_NETLIST) $(CASES)/resized_buffer.v || { echo "no sg13g2_buf_8 in $(UNITS_NETLIST)"; exit 1; }
+	$(call expect_failure,power_units,$(PYTHON) scripts/power_units.py $(UNITS_DIR)/idle.cells --netlist $(CASES)/resized_buffer.v,$(CASES)/resized_buffer.log,^FAIL 1 cells of the layout differ)
+	$(call expect_failure,power_units,$(PYTHON) scripts/power_units.py $(CASES)/none.cells,$(CASES)/no_cells.log,No such file)
+	@echo "the unit report failed on every bad input"
+
+.PHONY: check-power-units checks-fail-units
+check-power-units: $(UNITS_DIR)/units.txt
