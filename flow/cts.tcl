@@ -26,7 +26,7 @@ puts "macro clock pins: [llength $macro_pins]"
 
 # register trees
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
+clock_tree_synthesis -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew -buf_list $tree_buffers
 
 # early macro branch, built by the tree builder under a head buffer at the clock port
 proc port_location {name} {

@@ -149,6 +149,11 @@ set tie_high {sg13g2_tiehi L_HI}
 # clock tree
 set tree_cluster_size 8
 set tree_max_skew 0.25
+# no sg13g2_buf_16 in the register trees: it takes about twice the internal energy an edge of sg13g2_buf_8, and on
+# the ungated trunk, which toggles in every idle cycle, its 52 copies drew half of the idle power (0.857 of 1.663 mW)
+# the macro branch keeps it, since without it the branch is slower and the flops' branch must wait for the lead,
+# which put their mean arrival 0.16 ns after release 1.0's
+set tree_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set macro_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 # hold at the macro inputs needs a lead of about 0.86 ns at the slow corner; at 1.4 ns the tree of release 1.2
 # took a fifth delay stage on the flops' branch and put their mean arrival 0.18 ns after release 1.0's, to which
