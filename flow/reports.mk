@@ -21,6 +21,13 @@ CROSS_NAME ?= flow
 $(REPORT_DIR)/cross/%/summary.txt: $(CROSS_DB) $(CROSS_SPEF) flow/report_cross.tcl $(REPORT_COMMON)
 	$(call run_layout,$(REPORTS)/cross/$*,flow/report_cross.tcl,DATABASE=$(CROSS_DB) SPEF=$(CROSS_SPEF) WIRE_SCALE=$(WIRE_SCALE) REPORT_DIR=$(REPORT_DIR)/cross/$*)
 
+GATES_DB ?= $(FLOW_DIR)/final/$(DESIGN).odb
+GATES_SPEF ?= $(FLOW_DIR)/final/$(DESIGN).spef
+GATES_NAME ?= flow
+
+$(REPORT_DIR)/gate_enables/%/summary.txt: $(GATES_DB) $(GATES_SPEF) flow/report_gate_enables.tcl $(REPORT_COMMON)
+	$(call run_layout,$(REPORTS)/gate_enables/$*,flow/report_gate_enables.tcl,DATABASE=$(GATES_DB) SPEF=$(GATES_SPEF) WIRE_SCALE=$(WIRE_SCALE) REPORT_DIR=$(REPORT_DIR)/gate_enables/$*)
+
 # each stage's list builds on the one before, so a buffer counts for the stage that first holds it
 HOLD_STAGES = floorplan scan_swap pdn pins place scan_stitch placed cts grt route eco final
 HOLD_PREVIOUS = - $(filter-out $(lastword $(HOLD_STAGES)),$(HOLD_STAGES))
@@ -36,12 +43,14 @@ $(foreach pair,$(join $(HOLD_STAGES),$(addprefix :,$(HOLD_PREVIOUS))),\
 $(REPORT_DIR)/hold_stages.txt: $(HOLD_STAGES:%=$(REPORT_DIR)/hold_stages/%.txt)
 	cat $^ > $@
 
-.PHONY: report-regs-clock report-cross report-hold-stages
+.PHONY: report-regs-clock report-cross report-hold-stages report-gate-enables
 report-regs-clock: $(REPORT_DIR)/regs_clock/$(REGS_NAME)/summary.txt
 	@cat $<
 report-cross: $(REPORT_DIR)/cross/$(CROSS_NAME)/summary.txt
 	@cat $<
 report-hold-stages: $(REPORT_DIR)/hold_stages.txt
+	@cat $<
+report-gate-enables: $(REPORT_DIR)/gate_enables/$(GATES_NAME)/summary.txt
 	@cat $<
 
 # each report must refuse a bad input
@@ -50,8 +59,9 @@ REPORT_CASE_DIR = $(REPORT_DIR)/cases
 REGS_CASES = $(REPORT_CASE_DIR)/regs_no_spef $(REPORT_CASE_DIR)/regs_renamed_spef $(REPORT_CASE_DIR)/regs_no_gate
 CROSS_CASES = $(REPORT_CASE_DIR)/cross_no_peak $(REPORT_CASE_DIR)/cross_no_path
 HOLD_CASES = $(REPORT_CASE_DIR)/hold_no_stage
-.PHONY: $(REGS_CASES) $(CROSS_CASES) $(HOLD_CASES)
-.IGNORE: $(REGS_CASES) $(CROSS_CASES) $(HOLD_CASES)
+GATES_CASES = $(REPORT_CASE_DIR)/gates_no_cell
+.PHONY: $(REGS_CASES) $(CROSS_CASES) $(HOLD_CASES) $(GATES_CASES)
+.IGNORE: $(REGS_CASES) $(CROSS_CASES) $(HOLD_CASES) $(GATES_CASES)
 
 $(REPORT_CASE_DIR)/regs_no_spef: $(REGS_DB)
 	$(call run_layout,$(REPORTS)/cases/regs_no_spef,flow/report_regs_clock.tcl,DATABASE=$(REGS_DB) SPEF=$(REPORT_CASE_DIR)/none.spef REPORT_DIR=$@)
@@ -76,13 +86,16 @@ $(REPORT_CASE_DIR)/cross_no_path: $(CROSS_DB) $(CROSS_SPEF)
 $(REPORT_CASE_DIR)/hold_no_stage:
 	$(call run_layout,$(REPORTS)/cases/hold_no_stage,flow/report_hold_stages.tcl,STAGE=clock_tree PREVIOUS= REPORT_DIR=$@)
 
+$(REPORT_CASE_DIR)/gates_no_cell: $(GATES_DB) $(GATES_SPEF)
+	$(call run_layout,$(REPORTS)/cases/gates_no_cell,flow/report_gate_enables.tcl,DATABASE=$(GATES_DB) SPEF=$(GATES_SPEF) GATE_CELLS=sg13g2_lgcp_1 REPORT_DIR=$@)
+
 # $(call refused,CASE,MESSAGE)
 define refused
 	@grep "^$(REPORTS)/cases/$(1) " $(FLOW_DIR)/times.txt | tail -1 | grep -q ", exit [1-9][0-9]*$$" || { echo "$(1): the report passed a bad input"; exit 1; }
 	@grep "^FAIL $(2)" $(REPORT_CASE_DIR)/$(1)/log.txt
 endef
 
-.PHONY: report-regs-clock-fails report-cross-fails report-hold-stages-fails reports-fail
+.PHONY: report-regs-clock-fails report-cross-fails report-hold-stages-fails report-gate-enables-fails reports-fail
 report-regs-clock-fails: $(REGS_CASES)
 	$(call refused,regs_no_spef,no parasitics at)
 	$(call refused,regs_renamed_spef,.* does not match the layout)
@@ -92,7 +105,9 @@ report-cross-fails: $(CROSS_CASES)
 	$(call refused,cross_no_path,func peak_to_word .*: no path)
 report-hold-stages-fails: $(HOLD_CASES)
 	$(call refused,hold_no_stage,no database of stage)
-reports-fail: report-regs-clock-fails report-cross-fails report-hold-stages-fails
+report-gate-enables-fails: $(GATES_CASES)
+	$(call refused,gates_no_cell,no cell of)
+reports-fail: report-regs-clock-fails report-cross-fails report-hold-stages-fails report-gate-enables-fails
 
 # the run record's figures of a finished layout, the register file's hold also on the sign-off extraction
 SIGNOFF_PARASITICS ?= build/signoff/miyako_pcl/parasitics
@@ -103,3 +118,4 @@ layout-reports:
 	$(MAKE) --no-print-directory report-cross CROSS_NAME=flow_scaled WIRE_SCALE=1
 	$(MAKE) --no-print-directory report-cross CROSS_NAME=signoff CROSS_SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
 	$(MAKE) --no-print-directory report-hold-stages
+	$(MAKE) --no-print-directory report-gate-enables GATES_NAME=flow_scaled WIRE_SCALE=1
