@@ -141,7 +141,7 @@ check-latency: $(CHECKS)/latency.txt
 check-power: $(CHECKS)/power.txt
 check-ir: $(CHECKS)/ir.txt
 check-utilization: $(CHECKS)/utilization.txt
-checks: check-scan check-reset check-latency check-power check-power-units check-ir check-utilization
+checks: check-scan check-reset check-latency check-power check-power-units check-ir check-utilization port-compare
 
 # power by unit of each run, from the layout and activity of its power report
 # another build's files can be given: UNITS_DEF, UNITS_SPEF, UNITS_NETLIST and UNITS_SAIF_DIR with RUN.saif in it

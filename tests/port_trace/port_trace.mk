@@ -1,5 +1,5 @@
 # outputs of the top, edge by edge, between a reference commit's RTL and the working tree's
-PORT_TRACE ?= build/h_trace
+PORT_TRACE ?= build/port_trace
 PORT_REFERENCE_COMMIT ?= e9e2f75
 PORT_REFERENCE_NAME ?= 1.2
 PORT_REFERENCE = $(PORT_TRACE)/reference
