@@ -139,6 +139,9 @@ module pcl_regs_tb;
     .bist_fail      (bist_fail_axi)
   );
 
+  // the call queue's peak, held at one value
+  logic [4:0] queue_peak = 5'd9;
+
   pcl_regs #(
     .STATES_PER_DYE (2),
     .MACROS         (MACROS)
@@ -191,7 +194,9 @@ module pcl_regs_tb;
     .bist_invert     (bist_invert),
     .bist_done       (core_bist_done),
     .bist_fail       (core_bist_fail),
-    .bist_fail_map   (bist_fail_map)
+    .bist_fail_map   (bist_fail_map),
+    .queue_peak      (queue_peak),
+    .peak_clear      ()
   );
 
   // fake pipeline: reads a random well of each macro while busy
@@ -478,7 +483,7 @@ module pcl_regs_tb;
     expect_read(14'h000, 32'h50434C12, OKAY, "ID after write");
     expect_write(14'h050, 32'hFFFFFFFF, 4'hF, OKAY, "write to BIST_FAILS");
     expect_read(14'h034, 32'h0, SLVERR, "unlisted 0x034");
-    expect_read(14'h054, 32'h0, SLVERR, "unlisted 0x054");
+    expect_read(14'h054, 32'd9, OKAY, "QUEUE_PEAK");
     expect_read(14'h140, 32'h0, SLVERR, "unlisted 0x140");
     expect_read(14'h1800, 32'h0, SLVERR, "unlisted 0x1800");
     expect_read(14'h006, 32'h0, SLVERR, "unaligned 0x006");
