@@ -22,7 +22,7 @@ foreach inst [get_cells *] {
 if {![llength $pins]} { fail "no cell of $gate_pattern" }
 proc kind {name} {
   if {[regexp {^u_(baseline|fit|emission|hmm|pulse)\.(.*\.)?u_(e[0-9]+|stage|signature[01]|baseline[01]|gain|score)_gate\.} $name]} { return stage }
-  if {[regexp {^u_[a-z_]+\.u_clock_gate\.} $name]} { return unit }
+  if {[regexp {^(g_metric3\.)?u_[a-z0-9_]+\.u_clock_gate\.} $name]} { return unit }
   return other
 }
 
