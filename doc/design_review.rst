@@ -7,6 +7,8 @@ The plan of release 1.1, which adds ``QUEUE_PEAK`` as a functional ECO on the ro
 
 The plan of release 1.2, which folds release 1.1 into the sources and lays the block out anew, was reviewed by one reviewer in the same way, against the released RTL, scripts and run records. Its findings are FOLD-1 to FOLD-5.
 
+The plan of release 1.3, which adds stage clock gates to recover partial-load power, was reviewed by one reviewer in the same way, against the release 1.2 RTL, documents, run records and the kit's typical Liberty views. Its findings are PWR-1 to PWR-3.
+
 ========= ============================================================== ======== ================================================================ ===================================================
 finding   failing case                                                   severity fix                                                              covered by
 ========= ============================================================== ======== ================================================================ ===================================================
@@ -84,6 +86,16 @@ FOLD-5    a rebuilt tree and the gate copies move the mean flop arrival  minor  
           that the neighbours balance their trees to (2.330, 1.482 and            figures are published in the integration notes as a change for   in the release 1.2 run record and the integration
           1.000 ns), and the block's own port checks count from its own           the neighbours                                                   notes
           mean, so they cannot see it
+PWR-1     at partial load the plan took every unit gate as open in 97%   serious  the saving is derived per unit in the specification from the     derived and measured saving by unit side by side in
+          of cycles, while the emission, HMM and pulse gates open in              release 1.2 partial run (unit and stage duties, flop counts,     the release 1.3 run record, from ``make check-
+          about half, so the saving was overstated and fell short of 25%          tree energy), the target is 20%, the stage gates replace the     power-units`` of releases 1.2 and 1.3
+                                                                                  load multiplexers and the hold buffers count against the saving
+PWR-2     a stage gate on the trunk toggles its clock pin in every idle  serious  every stage gate hangs beneath its unit's gate                   idle standard-cell power of releases 1.2 and 1.3 in
+          cycle, and the pulse unit's eight alone would put idle power                                                                             the release 1.3 run record, and the gated-share
+          above release 1.2's                                                                                                                      check of at most two gates on a clock path
+PWR-3     models written at the sign-off capacitance scale would be read minor    each corner's SPEF is written at its sign-off scale, and the     the read-back of every Liberty model of release 1.3
+          back against the nominal extraction, so the 0.05 ns check               flat side of each read-back is timed on the same file, with the  within 0.05 ns in ``make handoff``, each check
+          either fails or must be widened until it catches nothing                limit kept                                                       refusing its damaged input
 ========= ============================================================== ======== ================================================================ ===================================================
 
 A review of the divider found that four stages would need about 7.3 ns each at the slow corner. The run state is read at E1, which leaves seven stages, E3 to E9, of two or three quotient bits each.

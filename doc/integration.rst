@@ -30,19 +30,21 @@ The neighbouring blocks balance their trees to the mean arrival of each clock at
 ============================================ ============= ============= ============= ===========================================================
 insertion delay                              slow          typical       fast          run
 ============================================ ============= ============= ============= ===========================================================
-``core_clk``, mean at the registers          2.420 ns      1.540 ns      1.039 ns      sign-off command, ``make signoff`` of release 1.2
-``axi_clk``, mean at the registers           2.402 ns      1.505 ns      1.003 ns      same
-latest register clock pin, late derate       2.70 ns       not reported  1.19 ns       final timing reports of ``make backend``, same run
-earliest macro clock pin, early derate       1.04 ns       not reported  0.42 ns       same
-latest flop or latch clock pin, late derate  2.680 ns      not timed     not timed     insertion-delay check, ``make clock-latency``, same run
-latest macro clock pin, late derate          1.237 ns      not timed     not timed     same
+``core_clk``, mean at the registers          2.298 ns      1.427 ns      0.933 ns      sign-off command, ``make signoff`` of release 1.3
+``axi_clk``, mean at the registers           2.283 ns      1.423 ns      0.945 ns      same
+latest register clock pin, late derate       2.59 ns       not reported  1.08 ns       final timing reports of ``make backend``, same run
+earliest macro clock pin, early derate       0.89 ns       not reported  0.38 ns       same
+latest flop or latch clock pin, late derate  2.569 ns      not timed     not timed     insertion-delay check, ``make clock-latency``, same run
+latest macro clock pin, late derate          1.114 ns      not timed     not timed     same
+``core_clk``, mean, release 1.2              2.420 ns      1.540 ns      1.039 ns      sign-off command, ``make signoff`` of release 1.2
+``axi_clk``, mean, release 1.2               2.402 ns      1.505 ns      1.003 ns      same
 ``core_clk``, mean, release 1.0              2.330 ns      1.482 ns      1.000 ns      sign-off command, ``make signoff``, commit df41dba
 ``axi_clk``, mean, release 1.0               2.341 ns      1.465 ns      0.975 ns      same
 ============================================ ============= ============= ============= ===========================================================
 
-The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the macros' views at -55 C). At the slow corner the latest register clock pin is the same flop, ``u_mem_metric1.b_address[3]``, in the final timing report and in the insertion-delay check, which reads it 0.02 ns earlier. The two extract the wires separately.
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the macros' views at -55 C). At the slow corner the latest register clock pin is the same flop, ``u_baseline.hold2``, in the final timing report and in the insertion-delay check, which reads it 0.02 ns earlier. The two extract the wires separately.
 
-Release 1.2 has a clock tree of its own. Its mean arrivals lie within 0.1 ns of those of release 1.0, which releases 1.0 and 1.1 share: ``core_clk`` is 0.090, 0.058 and 0.039 ns later at the slow, typical and fast corners, and ``axi_clk`` 0.061, 0.040 and 0.028 ns later. A neighbour balanced to release 1.0 within its usual tolerance of 0.1 ns needs no change, and one that balances more closely takes the release 1.2 figures above. The insertion delay of each clock-gate level and the lead of the macro branch are given in the Miyako-PCL specification, section Clocks and reset.
+Releases 1.2 and 1.3 each have a clock tree of their own. The mean arrivals of release 1.3 lie within 0.1 ns of those of release 1.0, which releases 1.0 and 1.1 share: ``core_clk`` is 0.032, 0.055 and 0.067 ns earlier at the slow, typical and fast corners, and ``axi_clk`` 0.058, 0.042 and 0.030 ns earlier. Release 1.2 was 0.090, 0.058 and 0.039 ns later for ``core_clk``. A neighbour balanced to release 1.0 within its usual tolerance of 0.1 ns needs no change, and one that balances more closely takes the release 1.3 figures above. The stage gates of release 1.3 put a second gate on the path to 2,002 more flops, and the register trees are built without ``sg13g2_buf_16``, so the tree differs from that of release 1.2 below every unit gate. The insertion delay of each clock-gate level and the lead of the macro branch are given in the Miyako-PCL specification, section Clocks and reset.
 
 Port budgets
 ------------
@@ -98,7 +100,7 @@ The block has eight scan chains, each from ``scan_in[i]`` to ``scan_out[i]``, wi
 ============ ========== ======================================================
 chains       flops      run
 ============ ========== ======================================================
-0 to 2       689 each   ``make check-scan`` in ``make signoff`` of release 1.2
+0 to 2       689 each   ``make check-scan`` in ``make signoff`` of release 1.3
 3 to 7       688 each   same
 all          5,507      same
 ============ ========== ======================================================
@@ -106,19 +108,19 @@ all          5,507      same
 Releases
 --------
 
-Release 1.0 is the block as first signed off (commit 5578dc8). Release 1.1 (commit ec3408d) adds the read-only register ``QUEUE_PEAK`` (offset 0x054, given in the Miyako-PCL interface specification, section Register map) and was made as a functional ECO on the routed database of release 1.0, keeping its ports, pin shapes, outline, placement and clock tree. Release 1.2 has the function of release 1.1 and a new layout from the sources, with the outline, pins, macro placement, power grid and scan chain count of release 1.0, so the pin table, the supply taps and the port budgets of this document hold for all three. At the boundary release 1.2 differs from release 1.1 only in its clock arrivals, given under Clocks, and in the Liberty arcs that follow from its own layout. Register reads of offset 0x054 answer SLVERR in release 1.0 and OKAY in releases 1.1 and 1.2. Each release is rebuilt from its own commit, as the README says.
+Release 1.0 is the block as first signed off (commit 5578dc8). Release 1.1 (commit ec3408d) adds the read-only register ``QUEUE_PEAK`` (offset 0x054, given in the Miyako-PCL interface specification, section Register map) and was made as a functional ECO on the routed database of release 1.0, keeping its ports, pin shapes, outline, placement and clock tree. Release 1.2 has the function of release 1.1 and a new layout from the sources, with the outline, pins, macro placement, power grid and scan chain count of release 1.0, so the pin table, the supply taps and the port budgets of this document hold for all three. At the boundary release 1.2 differs from release 1.1 only in its clock arrivals, given under Clocks, and in the Liberty arcs that follow from its own layout. Release 1.3 keeps the function of release 1.2 cycle for cycle at every port and adds stage clock gates inside the pipeline for power. It lays the block out anew with the same outline, pin table, macro placement, grid and scan chain count, so at the boundary it too differs only in its clock arrivals and Liberty arcs, and in its power, given in the Miyako-PCL power document (section Release 1.3): 21.371 mW of standard cells at full load, 11.158 mW at partial load and 1.491 mW at idle, against 23.365, 16.980 and 1.677 mW for release 1.2. The hand-off of release 1.3 also changes its parasitic files, as the next section gives. Register reads of offset 0x054 answer SLVERR in release 1.0 and OKAY from release 1.1 on. Each release is rebuilt from its own commit, as the README says.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.2 below from its routed database into ``build/handoff`` and reads each one back.
+``make handoff`` writes the views of release 1.3 below from its routed database into ``build/handoff`` and reads each one back.
 
 ============================= =================== ====================================================================
 view                          corners and modes   notes
 ============================= =================== ====================================================================
 GDS                           none                the routed layout merged with the cell and macro layouts
 netlist and power-pin netlist none                the final netlist, without and with ``VDD`` and ``VSS`` connected
-SPEF                          one extraction      serves the slow, typical and fast corners alike
+SPEF                          slow, typical, fast one extraction, each file with its corner's capacitance scale
 SDC                           func, bist, shift   port budgets resolved against the final layout
 LEF abstract                  none                outline, pins, and obstructions over every layer that the block uses
 Liberty timing model          slow, typical, fast func only, with the input arcs starting at the pins
@@ -127,6 +129,6 @@ Liberty timing model          slow, fast          bist and shift, one mode and c
 
 Each view is read back as ``flow/handoff.mk`` and ``flow/handoff_modes.mk`` list, and each Liberty model is timed under an empty top with the abstract and compared with the flat block in its own mode and corner. In the bist and shift models ``scan_en`` has no arc, because every mode holds it by case analysis, and in the bist models ``scan_in`` and ``scan_out`` have none either.
 
-The extraction rules hold a single process corner, so the SPEF is extracted once at their nominal capacitance. The block's sign-off scales that capacitance by 1.12 at the slow corner and by 0.88 at the fast corner, and the chip should read the SPEF the same way. The Liberty models and the mode constraints are written from the nominal SPEF at every corner, so their slow-corner arcs are slightly optimistic against sign-off and their fast-corner arcs slightly pessimistic. The Liberty models of release 1.0 cover func alone, and those of releases 1.1 and 1.2 also bist and shift. The models leave out the neighbours' driving cells, which the block's own constraints name from the slow library.
+The extraction rules hold a single process corner, so the layout is extracted once at their nominal capacitance. The block's sign-off scales that capacitance by 1.12 at the slow corner and by 0.88 at the fast corner, and from release 1.3 the hand-off writes one SPEF for each corner (``miyako_pcl_slow.spef``, ``miyako_pcl_typical.spef`` and ``miyako_pcl_fast.spef``) that differ only in their capacitance unit, 1.12, 1.0 and 0.88 pF. The chip reads each corner's file as it is. Each Liberty model is written from its own corner's file, and its read-back times the flat block on the same file within 0.05 ns. Each mode's SDC serves every corner, and its port budgets count from registers picked with the slow and fast files loaded together. Release 1.2 delivered one nominal SPEF and wrote every model from it, so its slow-corner arcs were up to 0.16 ns optimistic against sign-off (``frame_valid`` setup) and its fast-corner arcs slightly pessimistic. The Liberty models of release 1.0 cover func alone, and those from release 1.1 on also bist and shift. The models leave out the neighbours' driving cells, which the block's own constraints name from the slow library.
 
 The power figures rest on the typical corner only. The macros' power in them is estimated from the access energies of the macros' typical-corner views, which give no array supply power, and no view gives the block's power at the slow or fast corner. The pin positions, the taps and the blocked layers that the chip sees come from the abstract, so the chip's floorplan and routing are only as good as the abstract of the layout it was written from.

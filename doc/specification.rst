@@ -151,28 +151,28 @@ The core tree has no gate at its root. Each unit has one gate (``pcl_clock_gate`
 
 From release 1.3 the data registers of each pipeline stage of the baseline, fit, emission, HMM and pulse units sit behind a stage gate, a second gate beneath the unit's own. Its enable is the condition on which the stage loaded in release 1.2, which is the valid bit of the arriving word, narrowed by the phase or the initialization bit where the stage loaded only on those, and it is also open while the reset is asserted. The registers take their next value on every edge of the stage clock, with no load multiplexer. Stages that load on the same condition share one gate. The unit gate keeps clocking the stage valid, phase and initialization bits, the registers that hold state across words and the one-bit ``hold2`` of the baseline, which keeps its select on the initialization bit. A stage gate never hangs on the ungated core clock, because it would then toggle its clock pin in every idle cycle. The well sequencer, the call queue, the register file, the active map, the BIST and the macro wrappers are gated as in release 1.2. The sample registers of the well sequencer (E0) stay on its unit gate, since they are the capture end of the worst hold path of release 1.2 and would save only about 0.1 mW. The change of the frozen RTL is made for power alone. The partial-load breakdown of release 1.2 in the Miyako-PCL power document (section Results) shows the clock pins and tree of these registers toggling in most cycles, and the derivation in section Power below puts the saving at about a third of the partial-load standard-cell power.
 
-=========== ============= ============================================================================== ======
-unit        unit gate     stage gates (enable)                                                           flops
-=========== ============= ============================================================================== ======
-baseline    u_clock_gate  ``u_e1_gate`` (``sample_valid``), ``u_e2_gate`` (``valid1``),                   198
-                          ``u_baseline0_gate`` and ``u_baseline1_gate`` (``valid1``, not initialization,
-                          phase 0 or 1), ``u_e3_gate`` (``valid2``)
-fit         u_clock_gate  ``u_signature0_gate`` and ``u_signature1_gate`` (``valid1`` in phase 0 or 1),     500
-                          ``u_e3_gate`` (``valid2``), ``u_e4_gate`` (``valid3`` in phase 1),
-                          ``u_e5_gate`` (``valid4``), ``u_e6_gate`` (``valid5``), ``u_e7_gate`` (``valid6``)
-emission    u_clock_gate  ``u_e4_gate`` to ``u_e7_gate`` (the well of each stage), ``u_gain_gate``          116
-                          (``read_valid``), ``u_score_gate`` (``valid6``, not initialization)
-HMM         u_clock_gate  ``u_e6_gate`` (``read_valid``), ``u_e7_gate`` (``read_data_valid``),              703
-                          ``u_e8_gate`` (``step_valid``), ``u_e9_gate`` (``cost_valid``)
-pulse       u_clock_gate  ``u_e2_gate`` (``valid[1]``), ``divide[3..9].u_stage_gate``                      520
-                          (``valid[2..8]``), the E8 and E9 amplitudes on the gates of stages 8 and 9
-=========== ============= ============================================================================== ======
+======== ============ ================================================================================ =====
+unit     unit gate    stage gates (enable)                                                             flops
+======== ============ ================================================================================ =====
+baseline u_clock_gate ``u_e1_gate`` (``sample_valid``), ``u_e2_gate`` (``valid1``),                      198
+                      ``u_baseline0_gate`` and ``u_baseline1_gate`` (``valid1`` outside
+                      initialization, phase 0 or 1), ``u_e3_gate`` (``valid2``)
+fit      u_clock_gate ``u_signature0_gate`` and ``u_signature1_gate`` (``valid1`` in phase 0 or 1),      500
+                      ``u_e3_gate`` (``valid2``), ``u_e4_gate`` (``valid3`` in phase 1), ``u_e5_gate``
+                      (``valid4``), ``u_e6_gate`` (``valid5``), ``u_e7_gate`` (``valid6``)
+emission u_clock_gate ``u_e4_gate`` to ``u_e7_gate`` (the well of each stage), ``u_gain_gate``           116
+                      (``read_valid``), ``u_score_gate`` (``valid6`` outside initialization)
+HMM      u_clock_gate ``u_e6_gate`` (``read_valid``), ``u_e7_gate`` (``read_data_valid``),               703
+                      ``u_e8_gate`` (``step_valid``), ``u_e9_gate`` (``cost_valid``)
+pulse    u_clock_gate ``u_e2_gate`` (``valid[1]``), ``divide[3..9].u_stage_gate`` (``valid[2..8]``),     520
+                      with the E8 and E9 amplitudes on the gates of stages 8 and 9
+======== ============ ================================================================================ =====
 
 The 30 stage gates hold 2,037 flops. Release 1.2 had 153 gates, seven of them inferred by synthesis for the 35 sample registers of the well sequencer with ``frame_valid`` as enable and the load multiplexers kept. Synthesis of release 1.3 infers none there, and its report counts those 35 bits among sets too small for a gate, so the block has 176 gates. All flops but the four reset-synchronizer stages sit behind gates, against a target of 90%. The five peak flops sit behind the peak's own gate, which hangs on the ungated core clock, since the queue's unit gate is closed while the queue is empty and the start pulse must still clear the peak. The register file's unit gate is repeated once for each of its eight second-level gates, with the same enable, and each copy is placed beside the gate that it drives. The first copy also clocks the handshake, control and status registers directly.
 
-The macros' clock pins hang on an early branch of their own, driven by a buffer next to the ``core_clk`` pin, so that the macros are clocked ahead of the flops. The lead is set by hold at the macro inputs at the fast corner, where it shrinks to about 0.44 of its value at the slow corner in the run below. The macros' fast views need 0.31 to 0.37 ns of hold at their data and address inputs. With 0.14 ns of clock-to-output of the driving flops, 0.05 ns of uncertainty and 0.1 ns of margin, hold needs the macros to lead their driving flops by 0.38 ns at the fast corner. The set lead is 1.3 ns at the slow corner, within 0.1 ns. Releases 1.0 and 1.1 set 1.4 ns, which on the tree of release 1.2 took a fifth delay buffer on the flops' branch and put the mean flop arrival 0.18 ns after release 1.0's, to which the neighbouring blocks balance. The tree of the run below reaches 1.282 ns there and 0.566 ns at the fast corner, 0.19 ns more than hold needs. Setup into the macros keeps more than 4 ns at the slow corner, and the read path out of them gains the lead. The clock tree step delays the earlier of the two branches one buffer at a time until the macro pins lead the flops by the set lead within 0.1 ns, taken between the mean arrivals at the slow corner. The insertion delay, at most 3.0 ns at the slow corner to every flop and macro pin, is budgeted as 1.3 ns of trunk, 0.8 ns for two gates and 0.6 ns of leaf buffers. The AXI tree is balanced to the core tree at the registers that cross between them, by delaying the earlier tree until the two mean arrivals there lie within 0.1 ns.
+The macros' clock pins hang on an early branch of their own, driven by a buffer next to the ``core_clk`` pin, so that the macros are clocked ahead of the flops. The lead is set by hold at the macro inputs at the fast corner, where it shrinks to about 0.44 of its value at the slow corner in the run below. The macros' fast views need 0.31 to 0.37 ns of hold at their data and address inputs. With 0.14 ns of clock-to-output of the driving flops, 0.05 ns of uncertainty and 0.1 ns of margin, hold needs the macros to lead their driving flops by 0.38 ns at the fast corner. The set lead is 1.3 ns at the slow corner, within 0.1 ns. Releases 1.0 and 1.1 set 1.4 ns, which on the tree of release 1.2 took a fifth delay buffer on the flops' branch and put the mean flop arrival 0.18 ns after release 1.0's, to which the neighbouring blocks balance. The tree of the run below reaches 1.258 ns there and 0.503 ns at the fast corner, 0.12 ns more than hold needs. From release 1.3 the register trees are built without ``sg13g2_buf_16``, whose internal energy an edge is about twice that of ``sg13g2_buf_8``, because on the ungated trunk it drew about half of the idle power. The macro branch keeps it, since without it the branch is slower and the flops' branch waited three delay buffers for the lead, which put the tree step's mean flop arrival at 2.485 ns against 2.282 ns. Setup into the macros keeps more than 4 ns at the slow corner, and the read path out of them gains the lead. The clock tree step delays the earlier of the two branches one buffer at a time until the macro pins lead the flops by the set lead within 0.1 ns, taken between the mean arrivals at the slow corner. The insertion delay, at most 3.0 ns at the slow corner to every flop and macro pin, is budgeted as 1.3 ns of trunk, 0.8 ns for two gates and 0.6 ns of leaf buffers. The AXI tree is balanced to the core tree at the registers that cross between them, by delaying the earlier tree until the two mean arrivals there lie within 0.1 ns.
 
-Hold is mended only on the routed wires, in an ECO stage after routing, which also repairs slew and load on the extracted wires. Its hold margin is 0.08 ns, and 0.1 ns at the macro inputs. The flow's extraction takes the via resistances of the technology LEF and times each corner at the sign-off extraction's capacitance scale (1.12 at the slow corner, 0.88 at the fast). Up to release 1.1 it took the ten times lower via resistances of the platform's estimate, and read the clock trees early at the fast corner. The margin is kept from release 1.0. In release 1.2 flow and sign-off agree within 0.005 ns on the worst hold slack at the register file's ends, but one end moves by 0.032 ns between them. In ``make signoff`` of release 1.2 the ECO stage inserted 96 hold buffers. The setup repair after placement, which also pads hold, inserted 19 at SRAM inputs timed with ideal clocks, of which the clock tree step took 17 out again, and the repair at global route 4 at the outputs ``call_data[9]`` and ``call_data[32]`` in shift. The final layout holds 102.
+Hold is mended only on the routed wires, in an ECO stage after routing, which also repairs slew and load on the extracted wires. Its hold margin is 0.08 ns, and 0.1 ns at the macro inputs. The flow's extraction takes the via resistances of the technology LEF and times each corner at the sign-off extraction's capacitance scale (1.12 at the slow corner, 0.88 at the fast). Up to release 1.1 it took the ten times lower via resistances of the platform's estimate, and read the clock trees early at the fast corner. The margin is kept from release 1.0. In release 1.2 flow and sign-off agree within 0.005 ns on the worst hold slack at the register file's ends, but one end moves by 0.032 ns between them. In release 1.3 they agree within 0.004 ns on the worst slack and every end moves by 0.018 ns at most, within the 0.02 ns that a change of the margin would need, and the margin is kept for this release. In ``make signoff`` of release 1.2 the ECO stage inserted 96 hold buffers. The setup repair after placement, which also pads hold, inserted 19 at SRAM inputs timed with ideal clocks, of which the clock tree step took 17 out again, and the repair at global route 4 at the outputs ``call_data[9]`` and ``call_data[32]`` in shift. The final layout holds 102. In release 1.3 the setup repair after placement again inserts 19 at the SRAMs' BIST inputs, and the clock tree step takes all of them out. The ECO stage inserts 102, and the final layout holds those. Of them, 67 pad only scan paths into a flop's scan input in shift, 38 of which end in the five pipeline units, where neighbouring flops of a chain now hang on different stage gates (25 scan ends there in release 1.2). Seven pad the direct copy of the well number into ``u_hmm.cost_well``, which lost its load multiplexer, one of them also that flop's scan input. The other 28 end at the registers of the AXI write data and of the frame samples, and at the AXI reset synchronizer.
 
 Two nets cross about 2.5 mm between the register file at the south-west and the queue by the east pins. The five peak bits enter the register read select (``register_data`` into ``register_word``). The start pulse ``run_start``, decoded from a register write with no register after it, drives the peak gate's enable and the peak's clear select. It stays combinational, because a registered clear would act one cycle later than in release 1.1. Both are timed and repaired in every mode like any other path, and their slack at the slow corner in func, bist and shift is in the release 1.2 run record. The window read from the norm macro into ``ack_rdata`` is the worst path of release 1.0, and in release 1.2 the worst setup path runs from ``u_fit.first_partial`` into ``u_emission.score``.
 
@@ -182,10 +182,10 @@ The tree as built gives the figures below, with the wires estimated from the pla
 figure                                              slow corner fast corner run
 =================================================== =========== =========== =======================================================================
 macro lead, set                                     1.3 ns                  flow settings
-macro lead (mean flop arrival less mean macro pin)  1.282 ns    0.566 ns    clock tree step of ``make backend`` in ``make signoff`` of release 1.2
-mean arrival at the flops, ``core_clk``             2.412 ns    1.109 ns    same, after four delay buffers on the flops' branch
-mean arrival at the macro clock pins                1.130 ns    0.543 ns    same
-``axi_clk`` less ``core_clk`` at the crossings      +0.027 ns   -0.031 ns   same, after eleven delay buffers on ``axi_clk``
+macro lead (mean flop arrival less mean macro pin)  1.258 ns    0.503 ns    clock tree step of ``make backend`` in ``make signoff`` of release 1.3
+mean arrival at the flops, ``core_clk``             2.282 ns    1.009 ns    same, with no delay buffer on the flops' branch
+mean arrival at the macro clock pins                1.024 ns    0.506 ns    same
+``axi_clk`` less ``core_clk`` at the crossings      +0.005 ns   -0.005 ns   same, after nine delay buffers on ``axi_clk``
 =================================================== =========== =========== =======================================================================
 
 The insertion-delay check times the routed layout on its extracted wires at the slow corner, with the late derate, and gives the latest arrival at every clock pin. It sorts the sinks by the number of clock gates between the ``core_clk`` or ``axi_clk`` pin and the sink. The sinks without a gate are the macro clock pins and the four reset-synchronizer stages. The check counts the scan lockup latch among the sinks behind two gates.
@@ -193,20 +193,20 @@ The insertion-delay check times the routed layout on its extracted wires at the 
 ====================================== ======= ======================== ================================================================================
 gating level                           sinks   range at the slow corner run
 ====================================== ======= ======================== ================================================================================
-no gate, macro clock pins              36      1.142 to 1.237 ns        insertion-delay check, ``make clock-latency`` in ``make signoff`` of release 1.2
-no gate, synchronizer stages           4       2.492 to 2.558 ns        same
-one gate                               3,854   2.411 to 2.664 ns        same
-two gates, lockup latch included       1,650   2.438 to 2.680 ns        same
+no gate, macro clock pins              36      0.985 to 1.114 ns        insertion-delay check, ``make clock-latency`` in ``make signoff`` of release 1.3
+no gate, synchronizer stages           4       2.400 to 2.427 ns        same
+one gate                               1,852   2.280 to 2.541 ns        same
+two gates, lockup latch included       3,652   2.319 to 2.569 ns        same
 ====================================== ======= ======================== ================================================================================
 
-Every sink lies within the specification's limit of 3.0 ns, the latest 0.320 ns below it. The copies of the register file's unit gate replace its one gate on each path, so no sink passes more than two gates.
+Every sink lies within the specification's limit of 3.0 ns, the latest 0.431 ns below it. The stage gates moved 2,002 flops from one gate to two, and the sinks behind two gates end 0.028 ns after those behind one. In release 1.2 the latest sink was at 2.680 ns. The copies of the register file's unit gate replace its one gate on each path, so no sink passes more than two gates.
 
 Each domain has one reset pin, ``core_rst_n`` and ``axi_rst_n``. Each passes a two-stage synchronizer that both asserts and releases synchronously to its clock, and the output clears every flop of the domain. Because no reset changes a register between clock edges, no macro pin, port or crossing sees an asynchronous change, and a write in progress in a macro completes or does not start. A reset pin must stay low for at least four cycles of its clock while the clock runs. In ``test_mode`` the synchronizers are bypassed. Each domain sees the other's reset as a registered level. The effect of each reset alone is given in the interface specification.
 
 Test
 ----
 
-The block has full scan on eight chains, stitched by location after global placement and balanced to within 1%, with a lockup latch where a chain changes clock. The 5,507 scan flops of release 1.2 form chains of 688 and 689 flops, 0.15% apart. ``scan_out`` is held low outside ``test_mode``. The clock gates' test enables follow ``scan_en``.
+The block has full scan on eight chains, stitched by location after global placement and balanced to within 1%, with a lockup latch where a chain changes clock. The 5,507 scan flops of release 1.3 form chains of 688 and 689 flops, 0.15% apart. ``scan_out`` is held low outside ``test_mode``. The clock gates' test enables follow ``scan_en``.
 
 While ``bist_mode`` is high, the memory BIST runs March C- on every port of every macro at 115 MHz, starting when the core reset ends, and again on each write of ``CTRL.BIST_START``. March C- is ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)`` with all-zero and all-one words, run on every macro at once, first on port A and then on port B of the two-port macros, about 10,300 cycles in all. ``CTRL.BIST_INVERT`` inverts the expected data so that the fail path can be shown. The results are ``bist_done``, ``bist_fail`` and one fail bit per macro. The sequencer drives ``BIST_EN`` only with every ``MEN`` and ``BIST_MEN`` low in the cycle before and the cycle after each change, as the macro datasheet requires, and the memory wrappers carry an assertion on that rule.
 
