@@ -19,12 +19,15 @@ check() {
   cat build/tests/$name.result
 }
 
-names=(function model cases unit-call-queue layout floorplan-bad-input equivalence early)
+names=(function model cases unit-call-queue unit-control unit-hmm unit-smoke layout floorplan-bad-input equivalence early)
 check function make function &
 function_job=$!
 check model make model-test
 check cases make cases-check
 check unit-call-queue make unit-call-queue
+check unit-control make unit-control
+check unit-hmm make unit-hmm
+check unit-smoke make unit-smoke
 check layout make layout
 check floorplan-bad-input make check-floorplan-fails
 check equivalence make equivalence

@@ -74,7 +74,7 @@ The test command, which CI runs on every landing, is
 
     make test
 
-It runs the reference model's unit tests, checks that the generated cases match the model, runs the sign-off command's lock, design, bench, coverage and mutant checks, runs the call queue's unit testbench (`make unit-call-queue`), takes the design through synthesis, floorplan, grid, scan and placement, proves the placed netlist equal to the RTL, runs the early constraint check on the placed DEF and holds the placement to the floorplan, pin and scan targets, once on a bad input each. The sign-off function checks run beside the others. It prints one line per check and a closing count.
+It runs the reference model's unit tests, checks that the generated cases match the model, runs the sign-off command's lock, design, bench, coverage and mutant checks, runs the unit testbenches (`make unit-call-queue`, `unit-control`, `unit-hmm` and `unit-smoke`), takes the design through synthesis, floorplan, grid, scan and placement, proves the placed netlist equal to the RTL, runs the early constraint check on the placed DEF and holds the placement to the floorplan, pin and scan targets, once on a bad input each. The sign-off function checks run beside the others. It prints one line per check and a closing count.
 
 `make backend` continues to the clock tree, routing, an ECO on the routed database (slew, load and hold against the extracted wires), the final views and the GDS. `make checks` runs the project's own checks on the final netlist (scan shift, four-state reset, power of three workloads and by unit, static drop, latency, utilization) and compares every output port with release 1.2 in every bench run (`make port-compare`), and `make layout-reports` the reports of the run record (the register file's gated clock nets and hold, the two nets between the register file and the queue, hold buffers by stage, the slack of the gate enables). `make signoff` does all of it from a clean checkout and runs the whole sign-off command. `make handoff` writes the hand-off views into `build/handoff` and reads each one back (`make -k handoff` goes on past a failed check).
 
