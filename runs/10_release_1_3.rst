@@ -59,7 +59,7 @@ static drop at 1.25 times full      VDD 1.29%, VSS 1.29%                     VDD
 static drop, sign-off               VDD 0.238%, VSS 0.242% at 19.20 mW       VDD 0.262%, VSS 0.299% at 18.26 mW
 coverage, lines and branches        99.78%, 99.51%                           99.79%, 99.51%
 mutants, all and control            29 of 30, 19 of 20                       29 of 30, 20 of 20
-CI, ``.ci/run``                     515 s on 12 unshared cores               579 s on 12 unshared cores
+CI, ``.ci/run``                     515 s on 12 unshared cores               611 s on 12 unshared cores
 =================================== ======================================== ==============================================
 
 The insertion delays are those of ``make clock-latency`` at the slow corner. The stage gates moved 2,002 flops from one gate to two. The sinks behind two gates now end 0.028 ns after those behind one, and the latest sink lies 0.431 ns under the limit of 3.0 ns, 0.111 ns earlier than in release 1.2, since the register trees of release 1.3 need no delay buffer on the flops' branch to give the macros their lead.
@@ -94,7 +94,7 @@ The hand-off writes one SPEF for each corner, each at its sign-off capacitance s
 CI
 --
 
-``.ci/run`` was measured as in release 1.2, in a clean clone of commit 4dd9d5c (the layout and checks of ef60548, with a later description of the port comparison) outside the project folder, with an empty home folder, pinned to cores 0 to 11 while no other job used them. 8 of 8 checks passed in 579 s (9.7 min), against 515 s for release 1.2, and the function checks took 577 s of it. The port comparison is not in CI, as the list below gives.
+``.ci/run`` was measured as in release 1.2, in a clean clone outside the project folder, with an empty home folder, pinned to cores 0 to 11 while no other job used them. On commit caed839 (the layout and checks of ef60548, with the control, HMM and whole-block unit testbenches added to CI) 11 of 11 checks passed in 611 s (10.2 min), against 515 s for release 1.2, and the function checks took 608 s of it. On commit 4dd9d5c, before the three unit testbenches, 8 of 8 passed in 579 s. The port comparison is not in CI, as the list below gives.
 
 Verification
 ------------
@@ -118,7 +118,7 @@ ties           49,645       24,823
 metrics        37,355       18,678
 ============== ============ ===========
 
-``make port-compare-fails`` shows the comparison failing on a one-line change to the call queue that the bench itself passes (``call_data`` held while ``call_valid`` is low, first difference at core edge 31,831 of ``workload``), and on an empty recording, a failed bench and a missing port. Line coverage is 99.79% (938 of 940) and branch coverage 99.51% (408 of 410). The mutant draw caught 29 of 30 mutants and 20 of 20 control mutants. Its survivor, ``read_check`` never reset, keeps the written argument of runs/08_queue_peak. Of the mutants drawn in the stage gating, every one that changes a value at a port was caught (an inverted enable of ``u_hmm.u_e7_gate`` and of ``u_emission.u_score_gate``, ``init1`` stuck in the enable of ``u_baseline.u_baseline0_gate``, ``cost_valid`` stuck at 0 in that of ``u_hmm.u_e9_gate``). The sign-off command set aside two, ``!rst_n`` stuck at 1 or inverted in the enables of ``u_fit.u_e5_gate`` and ``u_emission.u_e7_gate``, by its rule for changes that only open a gate more often. With either, the gate stays open after reset, so ``u_fit.partial5`` or ``u_emission.step_well`` loads on every edge rather than only on its valid bit. Each has one reader, ``second_partial`` on the edge after ``valid4`` and ``u_hmm.cost_well`` on the edge after ``valid6``, and on that edge it still holds the value of the edge before, which is the load that release 1.2 makes. So no register that is read, no macro pin and no port differs, and a unit testbench could see the change only in a value that nothing reads. This is a written argument, not a proof. The equivalence proof (equiv, 6 items) and the four-state reset check on the synthesized and final netlists passed, and every other project check passed on the final netlist: scan shift through all eight chains, latency 11 cycles at 1.0 well-frame per cycle, the three power workloads and the power by unit, the static drop and the utilization. The register file's unit testbench (``tests/unit/run_control.sh``, not run by CI) had failed one check since release 1.1, because it still expected 0x054 to be unlisted; it now expects ``QUEUE_PEAK`` and passes.
+``make port-compare-fails`` shows the comparison failing on a one-line change to the call queue that the bench itself passes (``call_data`` held while ``call_valid`` is low, first difference at core edge 31,831 of ``workload``), and on an empty recording, a failed bench and a missing port. Line coverage is 99.79% (938 of 940) and branch coverage 99.51% (408 of 410). The mutant draw caught 29 of 30 mutants and 20 of 20 control mutants. Its survivor, ``read_check`` never reset, keeps the written argument of runs/08_queue_peak. Of the mutants drawn in the stage gating, every one that changes a value at a port was caught (an inverted enable of ``u_hmm.u_e7_gate`` and of ``u_emission.u_score_gate``, ``init1`` stuck in the enable of ``u_baseline.u_baseline0_gate``, ``cost_valid`` stuck at 0 in that of ``u_hmm.u_e9_gate``). The sign-off command set aside two, ``!rst_n`` stuck at 1 or inverted in the enables of ``u_fit.u_e5_gate`` and ``u_emission.u_e7_gate``, by its rule for changes that only open a gate more often. With either, the gate stays open after reset, so ``u_fit.partial5`` or ``u_emission.step_well`` loads on every edge rather than only on its valid bit. Each has one reader, ``second_partial`` on the edge after ``valid4`` and ``u_hmm.cost_well`` on the edge after ``valid6``, and on that edge it still holds the value of the edge before, which is the load that release 1.2 makes. So no register that is read, no macro pin and no port differs, and a unit testbench could see the change only in a value that nothing reads. This is a written argument, not a proof. The equivalence proof (equiv, 6 items) and the four-state reset check on the synthesized and final netlists passed, and every other project check passed on the final netlist: scan shift through all eight chains, latency 11 cycles at 1.0 well-frame per cycle, the three power workloads and the power by unit, the static drop and the utilization. The register file's unit testbench (``tests/unit/run_control.sh``), which CI did not run, had failed one check since release 1.1, because it still expected 0x054 to be unlisted. It now expects ``QUEUE_PEAK`` and passes, and CI runs it with the HMM and whole-block unit testbenches (``make unit-control``, ``unit-hmm`` and ``unit-smoke``).
 
 The sign-off command printed::
 
