@@ -130,7 +130,7 @@ A write to the low half of a signature word is held in one register of the acces
 Transfers
 ---------
 
-The slave serves one transfer at a time. It takes a write when both the address and the data are valid, and raises ``awready`` and ``wready`` together for one cycle. When a write and a read are both waiting, the write goes first. Each transfer is executed in the core domain and answered with OKAY (``00``) or SLVERR (``10``).
+The slave serves one transfer at a time. It takes a write when both the address and the data are valid, and raises ``awready`` and ``wready`` together for one cycle. When a write and a read are both waiting, the write goes first. Each transfer is executed in the core domain and answered with OKAY (``00``) or SLVERR (``10``). A register write takes effect at the second ``core_clk`` rising edge after the ``axi_clk`` edge at which the slave takes it (``awready`` and ``wready`` high), which is the next ``axi_clk`` rising edge. At that edge the write that takes ``RUN`` from 0 to 1 clears the counters and ``QUEUE_PEAK``, and a write of ``BIST_START`` starts the BIST one core cycle later. This holds while the core is out of reset and no earlier transfer is still executed.
 
 Where requests meet
 -------------------
@@ -169,7 +169,7 @@ first frame word after ``core_rst_n`` rises  ignored until a start, like any wor
 Memory BIST
 -----------
 
-With ``bist_mode`` high, the BIST starts when the core reset ends and on each write of ``CTRL.BIST_START``. ``bist_done`` rises when every port of every macro has been tested, and ``bist_fail`` with it if any read differed from the expected data. Both stay until the next start or reset, and are low while ``bist_mode`` is low. A start during a run begins it again, and ``BIST_START`` written while ``bist_mode`` is low is ignored. ``BIST_FAILS`` is taken when the run ends. ``CTRL.BIST_INVERT`` inverts the expected data, which makes every macro fail. A run takes about 10,300 core cycles.
+With ``bist_mode`` high, the BIST starts when the core reset ends and on each write of ``CTRL.BIST_START``. ``bist_done`` rises when every port of every macro has been tested, and ``bist_fail`` with it if any read differed from the expected data. Both stay until the next start or reset, and are low while ``bist_mode`` is low. A start during a run begins it again, and ``BIST_START`` written while ``bist_mode`` is low is ignored. ``BIST_FAILS`` is taken when the run ends. ``CTRL.BIST_INVERT`` inverts the expected data, which makes every macro fail. A run takes exactly 10,250 core cycles from the edge at which the core reset ends inside, or at which the ``BIST_START`` write takes effect, to the sequencer's done. ``bist_done`` follows at the next ``axi_clk`` edge, and the port edges are counted out in the Miyako-PCL specification (section Test).
 
 Test mode
 ---------

@@ -208,7 +208,23 @@ Test
 
 The block has full scan on eight chains, stitched by location after global placement and balanced to within 1%, with a lockup latch where a chain changes clock. The 5,507 scan flops of release 1.3 form chains of 688 and 689 flops, 0.15% apart. ``scan_out`` is held low outside ``test_mode``. The clock gates' test enables follow ``scan_en``.
 
-While ``bist_mode`` is high, the memory BIST runs March C- on every port of every macro at 115 MHz, starting when the core reset ends, and again on each write of ``CTRL.BIST_START``. March C- is ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)`` with all-zero and all-one words, run on every macro at once, first on port A and then on port B of the two-port macros, about 10,300 cycles in all. ``CTRL.BIST_INVERT`` inverts the expected data so that the fail path can be shown. The results are ``bist_done``, ``bist_fail`` and one fail bit per macro. The sequencer drives ``BIST_EN`` only with every ``MEN`` and ``BIST_MEN`` low in the cycle before and the cycle after each change, as the macro datasheet requires, and the memory wrappers carry an assertion on that rule.
+While ``bist_mode`` is high, the memory BIST runs March C- on every port of every macro at 115 MHz, starting when the core reset ends, and again on each write of ``CTRL.BIST_START``. March C- is ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)`` with all-zero and all-one words, run on every macro at once, first on port A and then on port B of the two-port macros. ``CTRL.BIST_INVERT`` inverts the expected data so that the fail path can be shown. The results are ``bist_done``, ``bist_fail`` and one fail bit per macro. The sequencer drives ``BIST_EN`` only with every ``MEN`` and ``BIST_MEN`` low in the cycle before and the cycle after each change, as the macro datasheet requires, and the memory wrappers carry an assertion on that rule.
+
+A run lasts exactly 10,250 core cycles, counted from the ``core_clk`` edge at which it is started to the edge at which the sequencer raises its internal done. It is started by the edge at which the core reset ends inside, which is the second ``core_clk`` rising edge to sample ``core_rst_n`` high, or by the edge at which a write of ``CTRL.BIST_START`` takes effect (Miyako-PCL interface specification, section Transfers). The cycles are these:
+
+==================================== ====== ================================================================
+part                                 cycles derivation
+==================================== ====== ================================================================
+start taken                          1      the sequencer leaves its idle state at the next edge
+entry, ``BIST_EN`` high, no access   2      the datasheet's quiet cycle ahead of the first access, and one more
+March C- on port A                   5,120  ``up(w0)`` and ``up(r0)`` one cycle a word, the four double elements two, over 512 words (512 + 4 x 1,024 + 512)
+March C- on port B                   5,120  the same on the two-port macros, while the one-port macros stay idle
+leave, ``BIST_EN`` high, no access   4      the last read's compare and fail flag settle, and the quiet cycle
+exit, ``BIST_EN`` low                3      the quiet cycle after ``BIST_EN`` falls, and the result taken
+total                                10,250
+==================================== ====== ================================================================
+
+``bist_done`` is registered on ``axi_clk``, so it rises at the first ``axi_clk`` edge after the internal done. Counting the first ``core_clk`` edge to sample ``core_rst_n`` high as edge 0, the internal done rises at edge 10,251, and ``bist_done`` at edge 10,252 when edge 0 is an ``axi_clk`` edge and at edge 10,253 when it is not. A write of ``BIST_START`` takes effect at an ``axi_clk`` edge, so ``bist_done`` rises 10,252 core cycles after that edge, and 10,254 after the edge at which the slave takes the write. ``CTRL.BIST_INVERT`` changes only the expected data, so a failing run has the same length. A run one cycle longer moves the port edge from a reset whose edge 0 is an ``axi_clk`` edge, but not from a ``BIST_START`` write, so the length is checked from resets released in both phases of ``axi_clk``.
 
 Power
 -----
