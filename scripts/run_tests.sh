@@ -19,13 +19,14 @@ check() {
   cat build/tests/$name.result
 }
 
-names=(function model cases unit-call-queue unit-control unit-hmm unit-smoke layout floorplan-bad-input equivalence early)
+names=(function model cases unit-call-queue unit-control unit-counters unit-hmm unit-smoke layout floorplan-bad-input equivalence early)
 check function make function &
 function_job=$!
 check model make model-test
 check cases make cases-check
 check unit-call-queue make unit-call-queue
 check unit-control make unit-control
+check unit-counters make unit-counters
 check unit-hmm make unit-hmm
 check unit-smoke make unit-smoke
 check layout make layout

@@ -11,6 +11,11 @@ unit-call-queue:
 unit-control:
 	sh tests/unit/run_control.sh
 
+# the counters from deposited values across the carry into bit 28 and the wrap at 2^32, their clear, and the wrap of STEP
+.PHONY: unit-counters
+unit-counters:
+	sh tests/unit/run_counters.sh
+
 # the HMM unit at one, two and three states per dye
 .PHONY: unit-hmm
 unit-hmm:
