@@ -1,7 +1,7 @@
 Release 1.2: release 1.1 folded into the sources, on a new layout
 =================================================================
 
-Release 1.2 has the function of release 1.1, cycle for cycle, built from ordinary sources and laid out anew. The RTL and verification patches of the release 1.1 ECO were applied to ``rtl/``, ``model/``, ``tb/`` and ``tests/``, and ``make cases`` regenerated the cases byte for byte. The peak register is ordinary RTL in the call queue, behind its own gate on the ungated core clock (ECO-1), and ``run_start`` stays combinational into its gate and clear select (FOLD-1). The bist and shift Liberty models with their checks moved under the hand-off rules of ``flow/``, the call queue's unit testbench got ``make unit-call-queue``, and only then did the ECO's patches, scripts and configuration leave the head (FOLD-3). All figures below come from ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit e9e2f75 at ``/work/release12``, beside the project folder, so that the lock was judged, unless a row names another run.
+Release 1.2 has the function of release 1.1, cycle for cycle, built from ordinary sources and laid out anew. The RTL and verification patches of the release 1.1 ECO were applied to ``rtl/``, ``model/``, ``tb/`` and ``tests/``, and ``make cases`` regenerated the cases byte for byte. The peak register is ordinary RTL in the call queue, behind its own gate on the ungated core clock (ECO-1), and ``run_start`` stays combinational into its gate and clear select (FOLD-1). The bist and shift Liberty models with their checks moved under the hand-off rules of ``flow/``, the call queue's unit testbench got ``make unit-call-queue``, and only then did the ECO's patches, scripts and configuration leave the head (FOLD-3). All figures below come from ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit e9e2f75 cloned beside the project folder, so that the lock was judged, unless a row names another run.
 
 Register file clock
 -------------------

@@ -1,7 +1,7 @@
 Release 1.3: stage clock gating by well activity
 ================================================
 
-Release 1.3 has the function of release 1.2, cycle for cycle at every port, with the data registers of the baseline, fit, emission, HMM and pulse units clocked only in the cycles in which their stage takes a word. The partial-load breakdown of release 1.2 in the power document showed the clock pins and tree of these registers toggling in most cycles, because each unit's gate opens while any of its stages holds a word, and that is the reason the frozen RTL changed. Thirty stage gates, each beneath its unit's gate, replace the load multiplexers of 2,037 flops (commit 6d2f294). The register trees are built without ``sg13g2_buf_16`` (commit d8bbd4c), and the hand-off writes each corner's parasitics at its sign-off capacitance scale (commit 517d709). The testbench of release 1.2 is locked and unchanged, and the lock check judged it. All figures below come from ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit ef60548 at ``/work/release13``, beside the project folder, unless a row names another run. The release 1.2 figures come from ``make signoff`` of commit e9e2f75 (runs/09_release_1_2).
+Release 1.3 has the function of release 1.2, cycle for cycle at every port, with the data registers of the baseline, fit, emission, HMM and pulse units clocked only in the cycles in which their stage takes a word. The partial-load breakdown of release 1.2 in the power document showed the clock pins and tree of these registers toggling in most cycles, because each unit's gate opens while any of its stages holds a word, and that is the reason the frozen RTL changed. Thirty stage gates, each beneath its unit's gate, replace the load multiplexers of 2,037 flops (commit 6d2f294). The register trees are built without ``sg13g2_buf_16`` (commit d8bbd4c), and the hand-off writes each corner's parasitics at its sign-off capacitance scale (commit 517d709). The testbench of release 1.2 is locked and unchanged, and the lock check judged it. All figures below come from ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit ef60548 cloned beside the project folder, unless a row names another run. The release 1.2 figures come from ``make signoff`` of commit e9e2f75 (runs/09_release_1_2).
 
 Derived and measured saving
 ---------------------------

@@ -179,3 +179,26 @@ checks-fail-units: $(UNITS_DIR)/idle.units.txt
 
 .PHONY: check-power-units checks-fail-units
 check-power-units: $(UNITS_DIR)/units.txt
+
+# the final views against those of another sign-off run of the same design, given by REFERENCE (its final folder):
+# netlist and routed DEF byte for byte, the GDS by a layout XOR
+COMPARE = $(CHECKS)/compare
+.PHONY: compare-layouts compare-layouts-fails
+compare-layouts: $(FLOW_DIR)/final/$(DESIGN).gds
+	@test -n "$(REFERENCE)" || { echo "compare-layouts needs REFERENCE, the final folder of the other run"; exit 1; }
+	$(call check_step,compare_layouts,$(PYTHON_EXE) scripts/compare_layouts.py $(REFERENCE) $(FLOW_DIR)/final,$(COMPARE)/layouts.log)
+	@cat $(COMPARE)/layouts.log
+
+# the comparison on the final views against a copy with one GDS shape moved, and one with one DEF cell moved
+compare-layouts-fails: $(FLOW_DIR)/final/$(DESIGN).gds
+	@rm -rf $(COMPARE)/moved_shape $(COMPARE)/moved_cell && mkdir -p $(COMPARE)/moved_shape $(COMPARE)/moved_cell
+	ln -s $(abspath $(FINAL_NETLIST)) $(COMPARE)/moved_shape/$(DESIGN).v
+	ln -s $(abspath $(FLOW_DIR)/final/$(DESIGN).def) $(COMPARE)/moved_shape/$(DESIGN).def
+	$(PYTHON_EXE) scripts/move_shape.py $(FLOW_DIR)/final/$(DESIGN).gds $(COMPARE)/moved_shape/$(DESIGN).gds
+	$(call expect_failure,compare_layouts,$(PYTHON_EXE) scripts/compare_layouts.py $(FLOW_DIR)/final $(COMPARE)/moved_shape,$(COMPARE)/moved_shape.log,^NOT EMPTY XOR)
+	ln -s $(abspath $(FINAL_NETLIST)) $(COMPARE)/moved_cell/$(DESIGN).v
+	ln -s $(abspath $(FLOW_DIR)/final/$(DESIGN).gds) $(COMPARE)/moved_cell/$(DESIGN).gds
+	sed -f tests/cases/moved_cell.sed $(FLOW_DIR)/final/$(DESIGN).def > $(COMPARE)/moved_cell/$(DESIGN).def
+	@! cmp -s $(FLOW_DIR)/final/$(DESIGN).def $(COMPARE)/moved_cell/$(DESIGN).def || { echo "moved_cell.sed changed nothing"; exit 1; }
+	$(call expect_failure,compare_layouts,$(PYTHON_EXE) scripts/compare_layouts.py $(FLOW_DIR)/final $(COMPARE)/moved_cell,$(COMPARE)/moved_cell.log,^DIFFERENT routed DEF)
+	@echo "the layout comparison failed on both bad inputs"

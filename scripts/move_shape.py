@@ -1,0 +1,26 @@
+#!/usr/bin/env python3
+import argparse
+
+import klayout.db as db
+
+parser = argparse.ArgumentParser(description="Write a GDS with one shape of the top cell moved, as a bad input.")
+parser.add_argument("source")
+parser.add_argument("target")
+parser.add_argument("--layer", type=int, default=10)
+parser.add_argument("--datatype", type=int, default=0)
+parser.add_argument("--step", type=int, default=5, help="database units to the east")
+arguments = parser.parse_args()
+
+layout = db.Layout()
+layout.read(arguments.source)
+top = layout.top_cells()[0]
+index = layout.find_layer(arguments.layer, arguments.datatype)
+if index is None:
+    raise SystemExit(f"no layer {arguments.layer}/{arguments.datatype}")
+shapes = top.shapes(index)
+shape = next(iter(shapes.each()), None)
+if shape is None:
+    raise SystemExit(f"the top cell has no shape on {arguments.layer}/{arguments.datatype}")
+shape.transform(db.Trans(arguments.step, 0))
+layout.write(arguments.target)
+print(f"moved one shape of {top.name} on {arguments.layer}/{arguments.datatype} by {arguments.step} units")
