@@ -1284,6 +1284,43 @@ module miyako_pcl_tb;
     $display("window read-back finished at stream cycle %0d of %0d", stream_index, stream_count);
   endtask
 
+  // listed registers and window words, off their word boundaries
+  localparam int UNALIGNED = 7;
+  localparam logic [13:0] UNALIGNED_ADDRESS [UNALIGNED] = '{
+    14'h005, 14'h00e, 14'h043, 14'h101, 14'h1001, 14'h2006, 14'h3003};
+
+  // The write to a low half off its boundary must leave the held half alone,
+  // which the high-half write after it shows.
+  task automatic unaligned_accesses();
+    logic [31:0] value;
+    logic [63:0] word;
+    if (!gain_known[0] || !signature_known[0][0] || !signature_known[1][0]) begin
+      fail("workload case leaves gain 0 or the signatures of well 0 unwritten");
+      return;
+    end
+    for (int i = 0; i < UNALIGNED; i++) read_expect_error(UNALIGNED_ADDRESS[i], 1'b1, "unaligned address");
+
+    write_expect(14'h005, CTRL_RUN | CTRL_BIST_INVERT, 4'hf, SLVERR, "unaligned address");
+    check_register(REG_CTRL, CTRL_RUN, "CTRL after an unaligned write");
+    write_expect(14'h00e, ~config_image[0], 4'hf, SLVERR, "unaligned address");
+    check_register(REG_BASE_SHIFT, config_image[0], "BASE_SHIFT after an unaligned write");
+    write_expect(14'h1001, ~gain_image[0], 4'hf, SLVERR, "unaligned address");
+    check_register(gain_address(0), gain_image[0], "gain 0 after an unaligned write");
+    write_expect(14'h2006, ~signature_image[0][0][63:32], 4'hf, SLVERR, "unaligned address");
+    read_signature(0, 0, word);
+    if (word !== signature_image[0][0])
+      fail($sformatf("signature 0 of well 0 reads %h after an unaligned write, written %h", word,
+                     signature_image[0][0]));
+
+    write_expect(14'h3003, ~held_low_image, 4'hf, SLVERR, "unaligned address");
+    write_okay(signature_address(1, 0) + 14'd4, signature_image[1][0][63:32]);
+    track_write(signature_address(1, 0) + 14'd4, signature_image[1][0][63:32]);
+    read_signature(1, 0, word);
+    if (word !== signature_image[1][0])
+      fail($sformatf("signature 1 of well 0 reads %h after an unaligned low half, expected %h", word,
+                     signature_image[1][0]));
+  endtask
+
   task automatic run_axi();
     load_case("workload");
     reset_both();
@@ -1298,6 +1335,7 @@ module miyako_pcl_tb;
     drain_calls();
     check_counters(call_count + int'(meta[5]), int'(meta[5]));
     report_latency();
+    unaligned_accesses();
   endtask
 
   // reads spread over the stream, most from the phase-0 signatures, which the
@@ -1845,10 +1883,116 @@ module miyako_pcl_tb;
              fill_first, HOLD, hold_first, cleared);
   endtask
 
+  longint write_take_edge;
+
+  // true at the sample before the axi_clk edge at which the slave takes a write
+  function automatic bit write_taken();
+    return !axi_clk && s_axi_awvalid && s_axi_wvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
+  endfunction
+
+  task automatic watch_write_takes();
+    forever begin
+      @(core_sample);
+      if (write_taken()) write_take_edge = core_edge + 1;
+    end
+  endtask
+
+  // A start written while a stopped run drains clears QUEUE_PEAK at edge E,
+  // as the run's last call enters at E - 1 and leaves at E. The peak was 0
+  // since the previous start, so the right peak is 0 and a rise that won over
+  // the clear leaves 1. The call is made 10 edges after its ending sample,
+  // which is taken one edge before the stop takes effect, and the start
+  // follows the stop by 10 cycles, the least that two writes allow.
+  task automatic peak_clear_against_rise();
+    localparam string WHAT = "start clearing QUEUE_PEAK as a call enters";
+    localparam longint WRITE_SPACING = 10;
+    int ending;
+    int words;
+    int stopped_calls;
+    longint presented;
+    longint take_delay;
+    longint stop_edge;
+    longint stop_take;
+    longint start_edge;
+    logic [31:0] value;
+
+    ending = int'(calls[0][95:64]);
+    if (call_count < 2 || int'(calls[1][95:64]) <= ending + 1) begin
+      fail("workload case has no lone first call for the clear against a rise");
+      return;
+    end
+    fork
+      watch_write_takes();
+    join_none
+
+    // the core reset cleared the registers, the memories kept their words
+    for (int i = 0; i + 1 < write_count; i++)
+      if (writes[i][45:32] < 16'(GAIN_WINDOW)) begin
+        write_okay(writes[i][45:32], writes[i][31:0]);
+        track_write(writes[i][45:32], writes[i][31:0]);
+      end
+
+    // cycles from a write presented after an axi_clk edge to the edge that takes it
+    axi_slot();
+    presented = core_edge;
+    write_take_edge = -1;
+    write_okay(REG_QUEUE_PEAK, 32'h0);
+    if (write_take_edge < 0) fail("write to QUEUE_PEAK not seen taken");
+    take_delay = write_take_edge - presented;
+
+    write_okay(REG_CTRL, CTRL_RUN);
+    arm_calls(CALLS_EXACT);
+    call_ready = 1'b1;
+
+    // the word after the ending sample is the last one, registered at the stop's
+    // edge, which must be an axi_clk edge
+    words = ending + 2;
+    core_slot();
+    if (axi_clk !== (words % 2 == 0)) @(core_drive);
+    stop_edge = core_edge + longint'(words);
+    fork
+      present_words(0, words);
+      begin
+        wait_core_edge(stop_edge - 2 - take_delay);
+        write_okay(REG_CTRL, 32'h0);
+        stop_take = write_take_edge;
+        write_okay(REG_CTRL, CTRL_RUN);
+        start_edge = write_take_edge + 2;
+      end
+    join
+    core_cycles(2 * LATENCY);
+
+    if (stop_take + 2 != stop_edge)
+      fail($sformatf("%s: the stop took effect at edge %0d, the scene needs %0d", WHAT, stop_take + 2, stop_edge));
+    if (start_edge - stop_edge != WRITE_SPACING)
+      fail($sformatf("%s: the start took effect %0d cycles after the stop, the scene needs %0d", WHAT,
+                     start_edge - stop_edge, WRITE_SPACING));
+    if (peak_made_edge(0) != start_edge - 1 || previous_take_edge != start_edge)
+      fail($sformatf("%s: call 0 made at edge %0d and taken at %0d, the start took effect at %0d", WHAT,
+                     peak_made_edge(0), previous_take_edge, start_edge));
+
+    check_queue_peak(WHAT);
+    if (peak_value !== 32'h0) fail($sformatf("%s: QUEUE_PEAK reads %0d, expected 0", WHAT, peak_value));
+
+    stopped_calls = 0;
+    for (int i = 0; i < call_count; i++) if (int'(calls[i][95:64]) < words) stopped_calls++;
+    if (next_call != stopped_calls || calls_taken != stopped_calls)
+      fail($sformatf("%s: %0d calls taken, the model makes %0d up to the stop", WHAT, calls_taken, stopped_calls));
+    check_register(REG_WELL_FRAMES, 32'h0, {WHAT, ": WELL_FRAMES"});
+    check_register(REG_CALLS, 32'h0, {WHAT, ": CALLS"});
+    check_register(REG_DROPS, 32'h0, {WHAT, ": DROPS"});
+    read_register(REG_STATUS, value);
+    if (value !== STATUS_RUNNING) fail($sformatf("%s: STATUS %h after the start", WHAT, value));
+    $display("%s: stop at edge %0d, start %0d cycles later, call 0 made at %0d and taken at %0d, QUEUE_PEAK %0d",
+             WHAT, stop_edge, start_edge - stop_edge, peak_made_edge(0), previous_take_edge, peak_value);
+    stop_run();
+  endtask
+
   task automatic peak_backpressure_checks();
     peak_read_pairs();
     peak_second_run();
     peak_after_resets("back-pressure");
+    peak_clear_against_rise();
   endtask
 
   // frame generator for the error and reset runs
@@ -2106,6 +2250,7 @@ module miyako_pcl_tb;
     longint release_edge;
     longint first_read_edges;
     longint fall_edge;
+    logic [31:0] status;
     int target;
     int neighbour;
     int phase;
@@ -2118,6 +2263,9 @@ module miyako_pcl_tb;
     write_okay(REG_CTRL, CTRL_RUN);
     generator_start(int'(next_random() % 64), INJECT_NONE, 0, 0);
     wait_generator(2 + phase, 16);
+    read_register(REG_STATUS, status);
+    if (status !== STATUS_RUNNING)
+      fail($sformatf("run before core reset %0d: STATUS %h, expected RUNNING alone", index, status));
 
     target = 1 + int'(next_random() % (WELLS - 2));
     old_word = signature_image[phase][target];
@@ -2222,6 +2370,40 @@ module miyako_pcl_tb;
     end
   endtask
 
+  // The AXI side is idle as core_rst_n falls, and a read is presented once the
+  // reset has taken effect inside. The slave takes nothing until the reset has
+  // ended, then takes the read and answers with the reset value.
+  task automatic read_during_core_reset();
+    logic [31:0] value;
+    logic [1:0] response;
+    bit answered;
+    longint release_edge;
+    write_okay(REG_BASE_SHIFT, 32'd9);
+    core_cycles(16);
+    fall_after_edge(1, 1'b0, 1'b1);
+    core_cycles(8);
+    fork
+      axi_read(REG_BASE_SHIFT, value, response, answered);
+      begin
+        repeat (8) begin
+          @(axi_sample);
+          if (s_axi_arready !== 1'b0 || s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0)
+            fail("AXI slave takes a read presented during a core reset");
+        end
+        axi_slot();
+        core_rst_n = 1'b1;
+        release_edge = axi_edge;
+      end
+    join
+    if (!answered || response !== OKAY || value !== 32'd6)
+      fail($sformatf("read presented during a core reset answered %b with BASE_SHIFT %h", response, value));
+    if (read_accept_edge - release_edge > 5)
+      fail($sformatf("read presented during a core reset taken %0d edges after the release",
+                     read_accept_edge - release_edge));
+    $display("read presented during a core reset: taken at edge %0d after the release",
+             read_accept_edge - release_edge);
+  endtask
+
   task automatic run_resets();
     load_case("workload");
     watchdog_edge = 64'(stream_count) + 1_500_000;
@@ -2243,6 +2425,7 @@ module miyako_pcl_tb;
     fill_unknown_memories();
     for (int i = 0; i < 12; i++) core_reset_iteration(i);
     short_core_resets();
+    read_during_core_reset();
     compare_memories("after the resets");
     test_mode_resets();
   endtask
@@ -2331,6 +2514,7 @@ module miyako_pcl_tb;
       if (bist_done !== 1'b0) fail($sformatf("%s: bist_done still high after BIST_START", what));
       wait_bist(1'b1, what);
       check_bist_length(write_response_core_edge, what);
+      check_bist_edge(what, 1'b1);
       check_register(REG_BIST_FAILS, expected, what);
     end
     clear_faults();
@@ -2383,6 +2567,7 @@ module miyako_pcl_tb;
 
       wait_bist(1'b1, what);
       check_bist_length(started, what);
+      check_bist_edge(what, 1'b1);
       check_register(REG_BIST_FAILS, expected, what);
     end
     clear_faults();
@@ -2414,10 +2599,96 @@ module miyako_pcl_tb;
     $display("%s: bist_done after %0d core cycles", what, core_edge - started);
   endtask
 
+  // exact bist_done edges
+  localparam longint BIST_DONE_RESET_AXI_EDGE = 10_252;
+  localparam longint BIST_DONE_RESET_CORE_EDGE = 10_253;
+  localparam longint BIST_DONE_WRITE = 10_254;
+
+  longint bist_start_edge;
+  longint bist_done_edge;
+  longint bist_rise_edge;
+  bit bist_rise_fail;
+  string bist_start_text;
+
+  // Edge 0 is the edge after the first sample that finds core_rst_n high, and
+  // a write that also sets RUN is refused in bist_mode, so it starts nothing.
+  task automatic watch_bist_edges();
+    bit in_reset;
+    bit done_seen;
+    in_reset = 1'b1;
+    done_seen = 1'b0;
+    bist_start_edge = -1;
+    bist_done_edge = -1;
+    bist_rise_edge = -1;
+    forever begin
+      @(core_sample);
+      if (!core_rst_n) begin
+        in_reset = 1'b1;
+        done_seen = 1'b0;
+        bist_done_edge = -1;
+        bist_rise_edge = -1;
+        continue;
+      end
+      if (in_reset && bist_mode) begin
+        bist_start_edge = core_edge + 1;
+        bist_done_edge = bist_start_edge + (axi_clk ? BIST_DONE_RESET_CORE_EDGE : BIST_DONE_RESET_AXI_EDGE);
+        bist_start_text = axi_clk ? "edge 0 between axi_clk edges" : "edge 0 on an axi_clk edge";
+        bist_rise_edge = -1;
+      end
+      in_reset = 1'b0;
+      if (bist_mode && write_taken() && s_axi_awaddr == REG_CTRL && s_axi_wstrb[0] && s_axi_wdata[2]
+          && !s_axi_wdata[0]) begin
+        bist_start_edge = core_edge + 1;
+        bist_done_edge = bist_start_edge + BIST_DONE_WRITE;
+        bist_start_text = "the edge that took BIST_START";
+        bist_rise_edge = -1;
+      end
+      if (bist_done === 1'b1 && !done_seen && bist_rise_edge < 0) begin
+        bist_rise_edge = core_edge;
+        bist_rise_fail = bist_fail === 1'b1;
+      end
+      done_seen = bist_done === 1'b1;
+    end
+  endtask
+
+  task automatic check_bist_edge(string what, bit expect_fail);
+    if (bist_done_edge < 0) fail($sformatf("%s: no BIST start seen at the ports", what));
+    else if (bist_rise_edge < 0) fail($sformatf("%s: bist_done did not rise after the start", what));
+    else if (bist_rise_edge != bist_done_edge)
+      fail($sformatf("%s: bist_done rose %0d core cycles after %s, expected %0d", what,
+                     bist_rise_edge - bist_start_edge, bist_start_text, bist_done_edge - bist_start_edge));
+    else if (bist_rise_fail != expect_fail)
+      fail($sformatf("%s: bist_fail %b at the edge of bist_done", what, bist_rise_fail));
+  endtask
+
+  // A core reset falls in the last element of one port, up(r0), where every
+  // collar of that port has a read in flight, and the run after it is checked.
+  task automatic bist_reset_in_reads(bit port_b, bit axi_phase);
+    string what;
+    what = $sformatf("BIST after a core reset in the reads of port %s, %s", port_b ? "B" : "A",
+                     axi_phase ? "edge 0 on an axi_clk edge" : "edge 0 between axi_clk edges");
+    write_okay(REG_CTRL, CTRL_BIST_START);
+    wait_core_edge(bist_start_edge + longint'(BIST_PORT_B_START) * (1 + longint'(port_b))
+                   - longint'(BIST_ELEMENT_CYCLES / 4));
+    if (bist_done !== 1'b0) fail($sformatf("%s: bist_done high before the reset", what));
+    core_rst_n = 1'b0;
+    repeat (8) @(axi_sample);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0) fail($sformatf("%s: BIST results during the reset", what));
+    do @(core_drive); while (axi_clk !== !axi_phase);
+    core_rst_n = 1'b1;
+    check_register(REG_CTRL, 32'h0, what);
+    wait_bist(1'b0, what);
+    check_bist_edge(what, 1'b0);
+    check_register(REG_BIST_FAILS, 32'h0, what);
+  endtask
+
   task automatic run_bist();
     logic [31:0] value;
     watchdog_edge = 400_000;
     bist_mode = 1'b1;
+    fork
+      watch_bist_edges();
+    join_none
     reset_both();
     write_expect(signature_address(0, 3), 32'h01020304, 4'hf, SLVERR, "signature write in bist_mode");
     write_expect(signature_address(0, 3) + 14'd4, 32'h05060708, 4'hf, SLVERR, "signature write in bist_mode");
@@ -2430,6 +2701,7 @@ module miyako_pcl_tb;
     write_okay(REG_PEN_STAY, 32'd5);
     check_register(REG_PEN_STAY, 32'd5, "register write in bist_mode");
     wait_bist(1'b0, "BIST");
+    check_bist_edge("BIST", 1'b0);
     read_register(REG_STATUS, value);
     if ((value & (STATUS_BIST_DONE | STATUS_BIST_FAIL | STATUS_RUNNING)) !== STATUS_BIST_DONE)
       fail($sformatf("STATUS %h after a passing BIST", value));
@@ -2441,6 +2713,7 @@ module miyako_pcl_tb;
     if (bist_done !== 1'b0) fail("bist_done still high after BIST_START");
     check_register(REG_CTRL, CTRL_BIST_INVERT, "CTRL during the inverted BIST");
     wait_bist(1'b1, "inverted BIST");
+    check_bist_edge("inverted BIST", 1'b1);
     read_register(REG_STATUS, value);
     if ((value & (STATUS_BIST_DONE | STATUS_BIST_FAIL)) !== (STATUS_BIST_DONE | STATUS_BIST_FAIL))
       fail($sformatf("STATUS %h after the inverted BIST", value));
@@ -2461,6 +2734,7 @@ module miyako_pcl_tb;
     if (bist_done !== 1'b0 || bist_fail !== 1'b0) fail("BIST results kept through a core reset");
     check_register(REG_CTRL, 32'h0, "CTRL after the core reset");
     wait_bist(1'b0, "BIST after a core reset");
+    check_bist_edge("BIST after a core reset", 1'b0);
     check_register(REG_BIST_FAILS, 32'h0, "BIST_FAILS after a core reset");
 
     // expected data inverted for the port B half alone, then none, then the port A half alone
@@ -2468,18 +2742,21 @@ module miyako_pcl_tb;
     wait_core_edge(write_response_core_edge + longint'(BIST_PORT_B_MIDDLE));
     write_okay(REG_CTRL, CTRL_BIST_INVERT);
     wait_bist(1'b1, "BIST inverted on port B");
+    check_bist_edge("BIST inverted on port B", 1'b1);
     check_register(REG_BIST_FAILS, two_port_macros(), "BIST_FAILS with port B inverted");
 
     write_okay(REG_CTRL, CTRL_BIST_START);
     repeat (8) @(axi_sample);
     if (bist_done !== 1'b0 || bist_fail !== 1'b0) fail("BIST results kept after BIST_START");
     wait_bist(1'b0, "BIST started after a failing one");
+    check_bist_edge("BIST started after a failing one", 1'b0);
     check_register(REG_BIST_FAILS, 32'h0, "BIST_FAILS after a failing BIST");
 
     write_okay(REG_CTRL, CTRL_BIST_INVERT | CTRL_BIST_START);
     wait_core_edge(write_response_core_edge + longint'(BIST_PORT_A_MIDDLE));
     write_okay(REG_CTRL, 32'h0);
     wait_bist(1'b1, "BIST inverted on port A");
+    check_bist_edge("BIST inverted on port A", 1'b1);
     check_register(REG_BIST_FAILS, 32'((64'd1 << macros) - 1), "BIST_FAILS with port A inverted");
 
     // the first core reset fell just after a bus edge, this one just after a core edge alone
@@ -2490,7 +2767,11 @@ module miyako_pcl_tb;
     core_rst_n = 1'b1;
     check_register(REG_CTRL, 32'h0, "CTRL after the second core reset");
     wait_bist(1'b0, "BIST after the second core reset");
+    check_bist_edge("BIST after the second core reset", 1'b0);
     check_register(REG_BIST_FAILS, 32'h0, "BIST_FAILS after the second core reset");
+
+    bist_reset_in_reads(1'b0, 1'b1);
+    bist_reset_in_reads(1'b1, 1'b0);
 
     bist_fault_sweep();
     bist_port_fault_sweep();
