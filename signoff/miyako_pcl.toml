@@ -56,3 +56,43 @@ reason = "in test mode the reset synchronizers are bypassed and the pins act dir
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "the lockup latch where a scan chain passes from the core clock to the bus clock"
+
+[[fault]]
+patch = "tests/faults/run_read_inactive.patch"
+fails = "bench:run/test=partial"
+
+[[fault]]
+patch = "tests/faults/base_other_phase.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/fit_other_well.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/switch_as_leave.patch"
+fails = "bench:run/test=ties"
+
+[[fault]]
+patch = "tests/faults/cost_gate_early.patch"
+fails = "bench:run/test=gaps"
+
+[[fault]]
+patch = "tests/faults/width_one_short.patch"
+fails = "bench:run/test=numbers"
+
+[[fault]]
+patch = "tests/faults/queue_full_accepts.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/collar_blind_byte.patch"
+fails = "bench:run/test=bist"
+
+[[fault]]
+patch = "tests/faults/peak_clear_loses.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/bist_one_cycle_longer.patch"
+fails = "bench:run/test=bist"
