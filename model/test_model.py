@@ -5,11 +5,13 @@ import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from gen_cases import ties_case
-from pcl_model import (CALL_EDGE, QUEUE_HELD, WELLS, Call, Caller, CallQueue, Config, RunState,
-                       Trellis, amplitude, difference, emission, frame_word, metric_words,
-                       next_baseline, partial_sum, pulse_step, queue_peak, register_writes,
-                       run_case, split_frame_word)
+import pcl_model
+from gen_cases import (CLAMPS_BIAS, GAPS_PARTIAL_LONG, ClampTracer, clamps_case, gaps_partial_case,
+                       ties_case)
+from pcl_model import (AMPLITUDE_MAX, CALL_EDGE, QUEUE_HELD, SCORE_MAX, SCORE_MIN, WELLS, Call,
+                       Caller, CallQueue, Config, RunState, Trellis, amplitude, clamp, difference,
+                       emission, frame_word, metric_words, next_baseline, partial_sum, pulse_step,
+                       queue_peak, register_writes, run_case, split_frame_word)
 
 
 def quiet_config(states_per_dye=2, wells=(5,)):
@@ -184,6 +186,102 @@ def test_ties_case_draws_ties_in_every_step():
     caller.run_stream(stream)
     assert caller.step == 3
     assert caller.ties > 3 * 20 and caller.near_ties > 3 * 20
+
+
+# score clamps case
+
+def clamp_trace(config, stream):
+    caller = ClampTracer(config)
+    caller.run_stream(stream)
+    return caller
+
+
+@pytest.fixture(scope="module")
+def clamps():
+    config, stream = clamps_case(2, 18)
+    return config, stream, clamp_trace(config, stream)
+
+
+def test_clamps_case_counts_the_scores_that_the_caller_clamps(clamps, monkeypatch):
+    config, stream, caller = clamps
+    low = [0] * 4
+    high = [0] * 4
+
+    def counted(fit, gain, bias):
+        score = ((fit * gain) >> 6) - 4 * bias
+        dye = CLAMPS_BIAS.index(bias)
+        low[dye] += score < SCORE_MIN
+        high[dye] += score > SCORE_MAX
+        return emission(fit, gain, bias)
+
+    monkeypatch.setattr(pcl_model, "emission", counted)
+    assert clamp_trace(config, stream).metric_writes == caller.metric_writes
+    assert (low, high) == (caller.score_low, caller.score_high)
+    assert min(low + high) >= 100 and min(caller.zero_calls) > 0
+
+
+# a clamp of one dye that gives another value, one code off or 0, must change some metric word
+@pytest.mark.parametrize("dye", range(4))
+@pytest.mark.parametrize("end, value", [("low", SCORE_MIN + 1), ("low", 0), ("high", SCORE_MAX - 1),
+                                        ("high", 0)])
+def test_clamps_case_metric_words_show_each_clamp(clamps, monkeypatch, dye, end, value):
+    config, stream, caller = clamps
+
+    def moved(fit, gain, bias):
+        score = ((fit * gain) >> 6) - 4 * bias
+        beyond = score < SCORE_MIN if end == "low" else score > SCORE_MAX
+        if bias == CLAMPS_BIAS[dye] and beyond:
+            return value
+        return clamp(score, SCORE_MIN, SCORE_MAX)
+
+    monkeypatch.setattr(pcl_model, "emission", moved)
+    assert clamp_trace(config, stream).metric_writes != caller.metric_writes
+
+
+def test_clamps_case_calls_show_the_zero_amplitude(clamps, monkeypatch):
+    config, stream, caller = clamps
+    monkeypatch.setattr(pcl_model, "amplitude", lambda fit: 100 if fit < 0 else amplitude(fit))
+    moved = [call.word for call in clamp_trace(config, stream).calls]
+    assert moved != [call.word for call in caller.calls]
+
+
+# gaps with some wells active
+
+def gap_kinds(stream, active):
+    kinds = {"frame": [0, 0], "phase pair": [0, 0], "steps": [0, 0]}
+    well = None
+    gap = 0
+    longest = 0
+    for valid, word in stream:
+        if not valid:
+            gap += well is not None
+            continue
+        well = 0 if split_frame_word(word)[2] else well + 1
+        if gap:
+            kind = "frame" if well else "phase pair" if split_frame_word(word)[3] else "steps"
+            kinds[kind][0] += 1
+            kinds[kind][1] += well < WELLS - 1 and not active[well] and active[well + 1]
+            longest = max(longest, gap)
+        gap = 0
+    return kinds, longest
+
+
+def test_gaps_partial_case_has_every_gap_kind_at_a_change_of_the_active_flag():
+    config, stream, plain = gaps_partial_case(2, 19)
+    active = config.active
+    assert not active[0] and active[1]
+    changes = sum(active[well] != active[well + 1] for well in range(WELLS - 1))
+    assert changes > WELLS // 3
+    kinds, longest = gap_kinds(stream, active)
+    assert all(gaps > 0 and rising > 0 for gaps, rising in kinds.values())
+    assert longest == GAPS_PARTIAL_LONG
+    assert gap_kinds(plain, active)[0] == {"frame": [0, 0], "phase pair": [0, 0], "steps": [0, 0]}
+    assert [call.word for call in run_case(config, stream).calls] == \
+        [call.word for call in run_case(config, plain).calls]
+
+
+def test_amplitude_never_reaches_its_upper_clamp():
+    assert amplitude(2 * 32760) == AMPLITUDE_MAX - 1
 
 
 # pulse assembler

@@ -27,6 +27,8 @@ package pcl_bench_pkg;
   int metric_words;
   int metric_writes;
   logic [47:0] metric_trace [TRACE_MAX];
+  // raised for each further trace of a run, which the models count from its first write
+  int metric_pass;
 
   typedef enum int {
     PORT_LEGAL,

@@ -1067,6 +1067,172 @@ module miyako_pcl_tb;
     pcl_bench_pkg::metric_done = 1'b1;
     core_cycles(4);
     pcl_bench_pkg::metric_check = 1'b0;
+    replay_clamps();
+  endtask
+
+  // the trace of a case's folder, which the models count afresh
+  task automatic load_metric_trace(string name);
+    int lines;
+    int steps;
+    bit started;
+    pcl_bench_pkg::metric_words = (14 * (1 + 4 * int'(meta[0])) + 31) / 32;
+    for (int i = 0; i < pcl_bench_pkg::TRACE_MAX; i++) pcl_bench_pkg::metric_trace[i] = '1;
+    $readmemh({cases_folder, "/", name, "/metrics.hex"}, pcl_bench_pkg::metric_trace);
+    lines = 0;
+    while (lines < pcl_bench_pkg::TRACE_MAX && pcl_bench_pkg::metric_trace[lines] != '1) lines++;
+    steps = 0;
+    started = 1'b0;
+    for (int i = 0; i < stream_count; i++)
+      if (stream[i][32] && stream[i][24]) begin
+        if (!stream[i][25]) started = 1'b1;
+        else if (started) steps++;
+      end
+    pcl_bench_pkg::metric_writes = steps * int'(meta[6]);
+    if (lines == 0 || lines != pcl_bench_pkg::metric_writes * pcl_bench_pkg::metric_words)
+      fail($sformatf("metric trace of %s holds %0d lines, the case needs %0d", name, lines,
+                     pcl_bench_pkg::metric_writes * pcl_bench_pkg::metric_words));
+    $display("metric trace of %s: %0d writes of %0d words", name, pcl_bench_pkg::metric_writes,
+             pcl_bench_pkg::metric_words);
+    pcl_bench_pkg::metric_pass++;
+  endtask
+
+  // clamps.hex holds, for dyes 0 to 3 in turn, the scores clamped at -2048, those
+  // clamped at 2047 and the calls that sum an amplitude clamped at 0
+  task automatic check_clamp_counts();
+    logic [31:0] counts [0:11];
+    int short;
+    for (int i = 0; i < 12; i++) counts[i] = '1;
+    $readmemh({cases_folder, "/clamps/clamps.hex"}, counts);
+    short = 0;
+    for (int i = 0; i < 12; i++) if (counts[i] == '1) short++;
+    if (short > 0) begin
+      fail($sformatf("clamp counts of case clamps: %0d of 12 missing", short));
+      return;
+    end
+    for (int d = 0; d < 4; d++) begin
+      $display("clamps: dye %0d score clamped at -2048 in %0d samples and at 2047 in %0d, amplitude 0 in %0d calls",
+               d, counts[d], counts[4 + d], counts[8 + d]);
+      if (counts[d] == 0) fail($sformatf("case clamps never takes the score of dye %0d below -2048", d));
+      if (counts[4 + d] == 0) fail($sformatf("case clamps never takes the score of dye %0d above 2047", d));
+      if (counts[8 + d] == 0) fail($sformatf("case clamps makes no call of dye %0d with an amplitude clamped at 0", d));
+    end
+  endtask
+
+  task automatic replay_clamps();
+    load_case("clamps");
+    check_clamp_counts();
+    load_metric_trace("clamps");
+    pcl_bench_pkg::metric_done = 1'b0;
+    pcl_bench_pkg::metric_check = 1'b1;
+    replay("clamps");
+    pcl_bench_pkg::metric_done = 1'b1;
+    core_cycles(4);
+    pcl_bench_pkg::metric_check = 1'b0;
+  endtask
+
+  // gaps after the start word, by the position of the word that ends them
+  localparam int GAP_KINDS = 3;
+  localparam string GAP_KIND_NAMES [GAP_KINDS] = '{
+    "inside a frame", "between the frames of a step", "between steps"};
+  // a register write must be taken and answered inside the longest gap
+  localparam int ACTIVE_GAP_MIN = 200;
+
+  int long_gap_first;
+  int long_gap_last;
+  int long_gap_well;
+
+  function automatic bit active_flag(int well);
+    return active_image[well / 32][well % 32];
+  endfunction
+
+  // A gap ahead of an inactive well whose successor is active is where an
+  // active flag reloaded in the gap shows as an access for the inactive well.
+  task automatic count_gaps();
+    int gaps [GAP_KINDS];
+    int rising [GAP_KINDS];
+    int first;
+    int well;
+    int kind;
+    for (int k = 0; k < GAP_KINDS; k++) begin
+      gaps[k] = 0;
+      rising[k] = 0;
+    end
+    long_gap_first = -1;
+    long_gap_last = -2;
+    long_gap_well = 0;
+    first = -1;
+    well = 0;
+    for (int i = int'(start_word_index()); i < stream_count; i++) begin
+      if (!stream[i][32]) begin
+        if (first < 0) first = i;
+        continue;
+      end
+      well = stream[i][24] ? 0 : well + 1;
+      if (first < 0) continue;
+      kind = well != 0 ? 0 : stream[i][25] ? 1 : 2;
+      gaps[kind]++;
+      if (well < WELLS - 1 && !active_flag(well) && active_flag(well + 1)) rising[kind]++;
+      if (i - first > long_gap_last - long_gap_first) begin
+        long_gap_first = first;
+        long_gap_last = i - 1;
+        long_gap_well = well;
+      end
+      first = -1;
+    end
+    for (int k = 0; k < GAP_KINDS; k++) begin
+      $display("gaps %0s: %0d, %0d of them ahead of an inactive well followed by an active one", GAP_KIND_NAMES[k],
+               gaps[k], rising[k]);
+      if (gaps[k] == 0) fail($sformatf("case %s has no gap %0s", case_name, GAP_KIND_NAMES[k]));
+      else if (rising[k] == 0)
+        fail($sformatf("case %s has no gap %0s ahead of an inactive well followed by an active one", case_name,
+                       GAP_KIND_NAMES[k]));
+    end
+    $display("longest gap %0d cycles, from stream cycle %0d, ahead of well %0d", long_gap_last - long_gap_first + 1,
+             long_gap_first, long_gap_well);
+    if (long_gap_last - long_gap_first + 1 < ACTIVE_GAP_MIN)
+      fail($sformatf("case %s has no gap of %0d cycles for the ACTIVE write", case_name, ACTIVE_GAP_MIN));
+  endtask
+
+  // the map word of the well after the longest gap, written inverted while the stream waits
+  task automatic active_write_in_gap();
+    int index;
+    longint presented_edge;
+    if (long_gap_first < 0) return;
+    index = long_gap_well / 32;
+    while (stream_index < long_gap_first && !stream_done) @(core_drive);
+    presented_edge = core_edge;
+    write_expect(REG_ACTIVE0 + 14'(4 * index), ~active_image[index], 4'hf, SLVERR, "ACTIVE in a stream gap");
+    if (presented_edge < stream_base_edge + longint'(long_gap_first)
+        || write_response_core_edge > stream_base_edge + longint'(long_gap_last) + 2)
+      fail($sformatf("ACTIVE write presented at edge %0d and answered at %0d, outside the gap from %0d to %0d",
+                     presented_edge, write_response_core_edge, stream_base_edge + longint'(long_gap_first),
+                     stream_base_edge + longint'(long_gap_last) + 2));
+    check_register(REG_ACTIVE0 + 14'(4 * index), active_image[index], "ACTIVE after a write in a stream gap");
+    $display("ACTIVE%0d written in the gap at stream cycles %0d to %0d, answered at edge %0d of the gap",
+             index, long_gap_first, long_gap_last, write_response_core_edge - stream_base_edge - longint'(long_gap_first));
+  endtask
+
+  task automatic run_gaps();
+    replay("gaps");
+    load_case("gaps_partial");
+    reset_both();
+    check_identity();
+    perform_writes();
+    count_gaps();
+    arm_calls(CALLS_EXACT);
+    watch_wells(1'b1);
+    // the first replay left its last stream cycle here
+    stream_index = 0;
+    stream_done = 1'b0;
+    fork
+      present_stream();
+      active_write_in_gap();
+    join
+    drain_calls();
+    watch_wells(1'b0);
+    check_counters(call_count + int'(meta[5]), int'(meta[5]));
+    report_latency();
+    report_pulses();
   endtask
 
   task automatic run_idle();
@@ -2832,6 +2998,7 @@ module miyako_pcl_tb;
     pcl_bench_pkg::metric_done = 1'b0;
     pcl_bench_pkg::metric_words = 0;
     pcl_bench_pkg::metric_writes = 0;
+    pcl_bench_pkg::metric_pass = 0;
     clear_faults();
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2855,7 +3022,7 @@ module miyako_pcl_tb;
       "workload": run_workload();
       "partial": replay("partial");
       "numbers": replay("numbers");
-      "gaps": replay("gaps");
+      "gaps": run_gaps();
       "ties": run_ties();
       "metrics": run_metrics();
       "idle": run_idle();

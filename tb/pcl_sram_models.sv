@@ -29,6 +29,7 @@ module pcl_macro_monitor (
   bit last_valid;
   int metric_count;
   bit metric_counted;
+  int metric_pass;
   pcl_bench_pkg::port_problem_t problem;
 
   initial begin
@@ -38,6 +39,7 @@ module pcl_macro_monitor (
     last_valid = 1'b0;
     metric_count = 0;
     metric_counted = 1'b0;
+    metric_pass = 0;
   end
 
   // planted faults, none unless the bench sets them
@@ -86,6 +88,11 @@ module pcl_macro_monitor (
       if (last_valid && !reset && !last_reset && bist_enable !== last_bist_enable && (access !== 1'b0 || last_access))
         $error("%s: BIST_EN changed from %b to %b next to an access", name, last_bist_enable, bist_enable);
 
+      if (metric_pass != pcl_bench_pkg::metric_pass) begin
+        metric_pass = pcl_bench_pkg::metric_pass;
+        metric_count = 0;
+        metric_counted = 1'b0;
+      end
       if (pcl_bench_pkg::metric_check && is_metric() && b_bist_enable === 1'b0 && b_men === 1'b1 && b_wen === 1'b1)
         check_metric_write();
       if (pcl_bench_pkg::metric_done && is_metric() && !metric_counted) begin
