@@ -9,6 +9,8 @@ The plan of release 1.2, which folds release 1.1 into the sources and lays the b
 
 The plan of release 1.3, which adds stage clock gates to recover partial-load power, was reviewed by one reviewer in the same way, against the release 1.2 RTL, documents, run records and the kit's typical Liberty views. Its findings are PWR-1 to PWR-3.
 
+The plan of release 1.3.1, which closes holes in the verification of release 1.3 with the design unchanged, was reviewed by one reviewer in the same way, against the release 1.3 RTL, testbench, sign-off configuration and run records. Its findings are VER-1 to VER-5.
+
 ========= ============================================================== ======== ================================================================ ===================================================
 finding   failing case                                                   severity fix                                                              covered by
 ========= ============================================================== ======== ================================================================ ===================================================
@@ -96,6 +98,22 @@ PWR-2     a stage gate on the trunk toggles its clock pin in every idle  serious
 PWR-3     models written at the sign-off capacitance scale would be read minor    each corner's SPEF is written at its sign-off scale, and the     the read-back of every Liberty model of release 1.3
           back against the nominal extraction, so the 0.05 ns check               flat side of each read-back is timed on the same file, with the  within 0.05 ns in ``make handoff``, each check
           either fails or must be widened until it catches nothing                limit kept                                                       refusing its damaged input
+VER-1     ``bist_done`` is registered on ``axi_clk``, so a BIST run one  serious  the specification counts the run to the sequencer's done (10,250 bench run ``bist`` (exact ``bist_done`` edge from
+          cycle longer can give the same port edge, and a start by                cycles) and gives the port edge for either phase of the reset;   resets released in both phases and from
+          ``BIST_START`` always falls in the blind phase                          the bench releases the core reset in both phases                 ``BIST_START``), planted fault of a run one cycle
+                                                                                                                                                   longer
+VER-2     a peak-clear test that accepts any peak in a range passes on   serious  the interface gives the core edge at which a write takes effect, bench run ``backpressure`` (exact ``QUEUE_PEAK``
+          the wrong priority, since both priorities load the same value           and the test makes a call leave across it and reads the peak     across the start), planted fault of the swapped
+          unless a call leaves right after the clear                              exactly                                                          priority
+VER-3     the ``sample_phase`` mutant was proved equivalent in one run   serious  a written argument that cites the RTL lines, with the command's  mutant table of the release 1.3.1 run record
+          and undecided in another, so a proof decided in every run is            verdict given per draw
+          outside the project's control
+VER-4     the bench already has twelve runs, the most, and the new       serious  the clamp scene is a second replay of ``metrics``, judged on     bench runs ``metrics`` and ``gaps`` (second
+          cases come from the model's generator, while a low clamp                metric words and calls, and the partial-activity scene a second  replays, with the clamps and gap positions reached
+          changed to 0 rarely changes a call                                      replay of ``gaps``; the generator may change                     printed), ``make cases-check``
+VER-5     the GDS holds its time of writing, so two runs never give the  serious  netlist and routed DEF are compared byte for byte, the GDS by a  ``make compare-layouts`` in the release 1.3.1 run
+          same bytes                                                              layout XOR that must be empty                                    record, failing on its bad inputs in
+                                                                                                                                                   ``make compare-layouts-fails``
 ========= ============================================================== ======== ================================================================ ===================================================
 
 A review of the divider found that four stages would need about 7.3 ns each at the slow corner. The run state is read at E1, which leaves seven stages, E3 to E9, of two or three quotient bits each.
