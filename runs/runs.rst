@@ -51,6 +51,7 @@ whole sign-off           df41dba  sign-off         +0.654   0        +0.046   0 
 10_release_1_3           d8bbd4c  detailed route   +0.595   0        +0.079   n/r       n/r   0.613
 10_release_1_3           d8bbd4c  sign-off, part   +0.708   0        +0.080   n/r       n/r   0.613
 10_release_1_3           ef60548  sign-off, 1.3    +0.708   0        +0.080   0         0     0.613
+11_release_1_3_1         0db4869  sign-off, 1.3.1  +0.708   0        +0.080   0         0     0.613
 ======================== ======== ================ ======== ======== ======== ========= ===== ===================
 
 Overflow counts the global-route edges left short of tracks, and n/r marks a figure that was not recorded. The four rows of 04_rtl_freeze are the runs of its table, in order. The last three were made in the working tree on the way to commit 303e8e7, which holds the last of them. The four rows of 05_closure on commit 491e5f3 are its trials (lead 1.3 ns, lead 1.4 ns, delay cells, and hold in the ECO at a placement density of 0.62), made in the working tree on the way to that commit. The whole sign-off run on commit d34f7a0 failed structure, crossings, electrical and record, and its reports were not kept. The whole run on commit 1a40682 left electrical and record open, and its slack figures were not kept beyond the pass of all 63 items. The whole run on commit 17ba98e, which has the layout of commit 205f167, ended in SIGNOFF PASS with 29 checks passed, since record is not judged in a run that writes it. Its layout still reached out of the die, which commit df41dba mended. The whole run on commit df41dba ended in SIGNOFF PASS with 29 checks passed and wrote ``runs/signoff.csv``, and the release run on commit 5578dc8 repeated its layout byte for byte and passed 30 checks, record included, with and without the release bars.
@@ -60,5 +61,7 @@ The rows of 08_queue_peak are the trials of release 1.1 in the order of its reco
 The rows of 09_release_1_2 are the layouts of release 1.2 in the order of its record, each built by ``make backend`` in the working tree with the flow of the commit named (the run of commit 8f10e97 was made with its changes staged, and that of commit 0507b11 with an earlier copy of its floorplan check): the gate copies alone, the extraction with the LEF's via resistances and sign-off's capacitance scale, the pins of release 1.0, the constraints read again on the extracted wires, and the lead of 1.3 ns. Flow rows give the flow's final report, and the ``sign-off, part`` rows the sign-off command's slack, electrical and, from commit 0507b11 on, clocks checks on that layout, worst of all modes and corners. The last row is the ``make signoff`` run in a clean checkout of commit e9e2f75, whose layout is byte for byte that of the row before.
 
 The rows of 10_release_1_3 are the layouts of release 1.3 in the order of its record, each built by ``make backend`` in the working tree: the stage gates with the buffer list of release 1.2, the register and macro trees both without ``sg13g2_buf_16`` (n/c, not kept), and the register trees alone without it. The ``sign-off, part`` rows are the sign-off command's slack, electrical and clocks checks on that layout. The last row is the ``make signoff`` run in a clean checkout of commit ef60548, whose layout is byte for byte that of the row before.
+
+The row of 11_release_1_3_1 is the clean sign-off run of release 1.3.1, whose final netlist and routed DEF equal those of release 1.3 byte for byte. The mutant draws of seeds 1 to 4, which built no layout, are given in its record.
 
 The flow holds one working gate of its own, which is not a target of the specification: the setup slack of the placed design at the slow corner, with ideal clocks, must be at least -0.435 ns (5% of the period), since the clock tree and repair were seen to recover about that much. The placement of commit 205f167 reached +0.480 ns (``make report-place``).
