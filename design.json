@@ -25,13 +25,13 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 8.7,
-      "target_ns": 8.7
+      "period_ns": 8.0,
+      "target_ns": 8.0
     },
     {
       "port": "axi_clk",
-      "period_ns": 17.4,
-      "target_ns": 17.4
+      "period_ns": 16.0,
+      "target_ns": 16.0
     }
   ],
   "reset": {

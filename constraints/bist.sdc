@@ -1,5 +1,4 @@
-set core_period 8.70
-set axi_period 17.40
+source [file join [file dirname [info script]] periods.sdc]
 source [file join [file dirname [info script]] clocks.sdc]
 
 # memory test runs at the functional clocks

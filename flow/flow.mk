@@ -108,7 +108,7 @@ $(FLOW_DIR)/final/$(DESIGN).png: $(ROUTED_DEF) flow/final_picture.tcl
 
 # clock checks of the routed layout: insertion delay to every sink, share of gated registers
 CHECK_DIR = $(FLOW_DIR)/checks
-$(CHECK_DIR)/clock_latency.txt: $(ROUTED_DEF) scripts/clock_latency.tcl flow/settings.tcl constraints/func.sdc
+$(CHECK_DIR)/clock_latency.txt: $(ROUTED_DEF) scripts/clock_latency.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 	@mkdir -p $(CHECK_DIR)
 	FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(ROUTED_DEF) REPORT=$(CHECK_DIR)/clock_latency.tsv openroad -exit -no_init -no_splash scripts/clock_latency.tcl > $@.log 2>&1 || { tail -6 $@.log; exit 1; }
 	@mv $@.log $@

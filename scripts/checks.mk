@@ -41,8 +41,8 @@ $(CHECKS)/scan/shift.txt: $(CHECKS)/scan/chains.args scripts/scan_shift_tb.sv
 	@mv $@.new $@
 
 # reset from X on the synthesized and the final netlist
-$(CHECKS)/reset/%.txt: $(FLOW_DIR)/%/$(DESIGN).v scripts/reset_x_tb.sv
-	$(call check_step,reset_$*,$(call simulate,reset_x_tb,$(GATE_MODELS) $< scripts/reset_x_tb.sv),$@.log)
+$(CHECKS)/reset/%.txt: $(FLOW_DIR)/%/$(DESIGN).v scripts/reset_x_tb.sv design.json
+	$(call check_step,reset_$*,$(call simulate,reset_x_tb,$(GATE_MODELS) $< scripts/reset_x_tb.sv +period_ns=$(CORE_PERIOD_NS)),$@.log)
 	@$(PYTHON) scripts/figures.py $@.log --require "RESET PASS" --forbid "RESET FAIL" > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@grep "unknown before reset" $@.log
@@ -50,8 +50,8 @@ $(CHECKS)/reset/%.txt: $(FLOW_DIR)/%/$(DESIGN).v scripts/reset_x_tb.sv
 # the top-level testbench on the final netlist
 BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_CASES = $(wildcard tests/cases/*/*.hex)
-$(CHECKS)/bench/%.log: $(FINAL_NETLIST) $(BENCH_FILES) $(BENCH_CASES)
-	$(call check_step,bench_$*,$(call simulate,miyako_pcl_tb,$(GATE_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) +test=$*),$@.run)
+$(CHECKS)/bench/%.log: $(FINAL_NETLIST) $(BENCH_FILES) $(BENCH_CASES) design.json
+	$(call check_step,bench_$*,$(call simulate,miyako_pcl_tb,$(GATE_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) +test=$* +period_ns=$(CORE_PERIOD_NS)),$@.run)
 	@$(PYTHON) scripts/figures.py $@.run --require "BENCH PASS" --forbid "BENCH FAIL" --get stream_end_ns > /dev/null
 	@mv $@.run $@
 
@@ -63,7 +63,7 @@ $(CHECKS)/latency.txt: $(CHECKS)/bench/workload.log scripts/figures.py
 
 # activity over each run's stream window, spread from the nets onto the pins
 $(CHECKS)/power/%.saif: $(CHECKS)/bench/%.log scripts/pin_activity.py
-	$(call check_step,activity_$*,from_ns=$$($(PYTHON) scripts/figures.py $< --get stream_start_ns) && to_ns=$$($(PYTHON) scripts/figures.py $< --get stream_end_ns) && $(call simulate_window,miyako_pcl_tb,$(GATE_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) +test=$*,miyako_pcl_tb.dut,$$from_ns,$$to_ns,$@.nets),$(CHECKS)/power/$*.activity.log)
+	$(call check_step,activity_$*,from_ns=$$($(PYTHON) scripts/figures.py $< --get stream_start_ns) && to_ns=$$($(PYTHON) scripts/figures.py $< --get stream_end_ns) && $(call simulate_window,miyako_pcl_tb,$(GATE_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) +test=$* +period_ns=$(CORE_PERIOD_NS),miyako_pcl_tb.dut,$$from_ns,$$to_ns,$@.nets),$(CHECKS)/power/$*.activity.log)
 	$(PYTHON) scripts/pin_activity.py $(FINAL_NETLIST) $@.nets $@.new
 	@mv $@.new $@
 
@@ -112,8 +112,8 @@ checks-fail: $(FINAL_NETLIST) $(CHECKS)/scan/chains.args $(foreach run,$(CHECK_R
 	$(call expect_failure,scan_shift,$(call simulate,scan_shift_tb,$(GATE_MODELS) $(CASES)/cut_scan.v scripts/scan_shift_tb.sv -f $(CHECKS)/scan/chains.args),$(CASES)/cut_scan_shift.log,never came out)
 	$(call expect_failure,scan_chains,$(PYTHON) scripts/scan_chains.py $(CASES)/none.v,$(CASES)/none_chains.log,No such file)
 	sed -f tests/cases/unreset_bvalid.sed $(FINAL_NETLIST) > $(CASES)/unreset_bvalid.v
-	@! cmp -s $(FINAL_NETLIST) $(CASES)/unreset_bvalid.v || { echo "unreset_bvalid.sed changed nothing"; exit 1; }
-	$(call expect_failure,reset,$(call simulate,reset_x_tb,$(GATE_MODELS) $(CASES)/unreset_bvalid.v scripts/reset_x_tb.sv),$(CASES)/unreset_bvalid.log,unknown s_axi_bvalid)
+	@grep -q 'RESET_B(case_reset_off)' $(CASES)/unreset_bvalid.v || { echo "unreset_bvalid.sed found no s_axi_bvalid flop"; exit 1; }
+	$(call expect_failure,reset,$(call simulate,reset_x_tb,$(GATE_MODELS) $(CASES)/unreset_bvalid.v scripts/reset_x_tb.sv +period_ns=$(CORE_PERIOD_NS)),$(CASES)/unreset_bvalid.log,unknown s_axi_bvalid)
 	$(call expect_failure,power_targets,$(PYTHON) scripts/power_targets.py --full $(CHECKS)/power/workload.txt --partial $(CHECKS)/power/partial.txt --idle $(CHECKS)/power/workload.txt,$(CASES)/busy_idle.log,^FAIL idle)
 	sed '/^== macros/,/^== end/d' $(CHECKS)/power/partial.txt > $(CASES)/no_macros.txt
 	$(call expect_failure,power_targets,$(PYTHON) scripts/power_targets.py --full $(CHECKS)/power/workload.txt --partial $(CASES)/no_macros.txt --idle $(CHECKS)/power/idle.txt,$(CASES)/no_macros.log,no 'macros' section)

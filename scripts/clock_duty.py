@@ -214,12 +214,15 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("saif", help="net activity of the simulator, RUN.saif.nets")
     parser.add_argument("--scope", default="miyako_pcl_tb/dut")
-    parser.add_argument("--period", type=float, default=8700.0, help="clock period in SAIF time units")
+    parser.add_argument("--period", type=float, required=True, help="core_clk period in SAIF time units")
     parser.add_argument("--gate", action="append", default=[], help="clock gate instance")
     parser.add_argument("--register", action="append", default=[], help="single-bit register by its RTL name")
     parser.add_argument("--groups", help="register groups, one 'ENABLE: REGISTER ...' a line")
     parser.add_argument("--cells", help="cell powers from power_units.tcl, for the hold paths")
     arguments = parser.parse_args()
+    if arguments.period <= 0:
+        print(f"FAIL --period {arguments.period:g} is not a positive time")
+        return 1
 
     try:
         duration, timescale, nets = read_saif(arguments.saif, arguments.scope.split("/"))

@@ -2,7 +2,6 @@
 
 module reset_x_tb;
 
-  localparam real PERIOD_NS = 8.7;
   localparam real DRIVE_NS = 0.5;
   localparam real SAMPLE_NS = 0.2;
   localparam int UNDRIVEN_CYCLES = 4;
@@ -46,6 +45,7 @@ module reset_x_tb;
 
   miyako_pcl dut (.*);
 
+  real period_ns;
   int core_edge;
   int failures;
   int unknown_data;
@@ -56,12 +56,14 @@ module reset_x_tb;
     core_clk = 1'b0;
     axi_clk = 1'b0;
     core_edge = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0)
+      $fatal(1, "needs +period_ns=NS, the core_clk period in ns");
     forever begin
-      #(PERIOD_NS / 2);
+      #(period_ns / 2);
       core_clk = 1'b1;
       axi_clk = ~axi_clk;
       core_edge++;
-      #(PERIOD_NS / 2);
+      #(period_ns / 2);
       core_clk = 1'b0;
     end
   end
@@ -82,7 +84,7 @@ module reset_x_tb;
 
   task automatic cycle_check(string phase);
     string names;
-    #(PERIOD_NS - DRIVE_NS - SAMPLE_NS);
+    #(period_ns - DRIVE_NS - SAMPLE_NS);
     names = unknown_controls();
     if (names != "") begin
       failures++;
@@ -124,11 +126,11 @@ module reset_x_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     bist_mode = 1'b0;
-    repeat (SETTLE_CYCLES) #(PERIOD_NS);
+    repeat (SETTLE_CYCLES) #(period_ns);
     repeat (RESET_CYCLES - SETTLE_CYCLES) cycle_check("in reset");
 
     // release on an axi_clk edge, as both domains need
-    while (!axi_clk) #(PERIOD_NS);
+    while (!axi_clk) #(period_ns);
     core_rst_n = 1'b1;
     axi_rst_n = 1'b1;
     repeat (RUN_CYCLES) cycle_check("after reset");

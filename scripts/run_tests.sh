@@ -19,11 +19,12 @@ check() {
   cat build/tests/$name.result
 }
 
-names=(function model cases unit-call-queue unit-control unit-counters unit-hmm unit-smoke layout floorplan-bad-input equivalence early)
+names=(function model cases periods unit-call-queue unit-control unit-counters unit-hmm unit-smoke layout floorplan-bad-input equivalence early)
 check function make function &
 function_job=$!
 check model make model-test
 check cases make cases-check
+check periods make periods-check periods-check-fails
 check unit-call-queue make unit-call-queue
 check unit-control make unit-control
 check unit-counters make unit-counters

@@ -14,17 +14,17 @@ ir_drop_pct = 1.6
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
-# functional and memory test clocks
+# functional and memory test clocks, 125 MHz grade
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func", "bist"]
-period_ns = 8.70
+period_ns = 8.00
 uncertainty_ns = [0.05, 0.26]
 
 [[timing.clock]]
 name = ["axi_clk"]
 modes = ["func", "bist"]
-period_ns = 17.40
+period_ns = 16.00
 uncertainty_ns = [0.05, 0.5]
 
 # scan shift
@@ -53,7 +53,7 @@ modes = ["func", "bist"]
 input_ns = [0.0, 4.3]
 output_ns = [0.0, 4.3]
 
-# south edge, 7.8 ns each way of the 17.4 ns period
+# south edge, 7.8 ns each way of the 16.0 ns period
 [[timing.port]]
 name = ["s_axi_*", "scan_*", "bist_*", "test_mode"]
 modes = ["func", "bist"]

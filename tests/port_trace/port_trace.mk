@@ -1,7 +1,7 @@
 # outputs of the top, edge by edge, between a reference commit's RTL and the working tree's
 PORT_TRACE ?= build/port_trace
-PORT_REFERENCE_COMMIT ?= e9e2f75
-PORT_REFERENCE_NAME ?= 1.2
+PORT_REFERENCE_COMMIT ?= 0db4869
+PORT_REFERENCE_NAME ?= 1.3.1
 PORT_REFERENCE = $(PORT_TRACE)/reference
 PORT_RELEASE = $(PORT_TRACE)/release
 PORT_MODULE = tests/port_trace/pcl_port_trace.sv
@@ -23,7 +23,7 @@ port_design_files = $$($(PYTHON) -c 'import json; print(" ".join("$(1)/" + name 
 define port_record
 	@mkdir -p $(1) && rm -f $(1)/$(2).trace $(1)/$(2).trace.gz
 	@start=$$(date +%s); \
-	  $(call simulate,$(BENCH_TOP),$(PORT_MODELS) $(3) $(BENCH_FILES) $(PORT_MODULE) +test=$(2) +port_trace=$(1)/$(2).trace) > $(1)/$(2).log 2>&1; \
+	  $(call simulate,$(BENCH_TOP),$(PORT_MODELS) $(3) $(BENCH_FILES) $(PORT_MODULE) +test=$(2) +period_ns=$(CORE_PERIOD_NS) +port_trace=$(1)/$(2).trace) > $(1)/$(2).log 2>&1; \
 	  status=$$?; echo "port_trace $(1)/$(2) $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(PORT_TRACE)/times.txt; \
 	  echo $$status > $(1)/$(2).status
 	@if [ -f $(1)/$(2).trace ]; then gzip -1 -f $(1)/$(2).trace; fi
@@ -31,15 +31,16 @@ endef
 
 # reference sources, taken from git without touching the work tree
 # the tree is replaced only when its content changes, and its recordings only when the stamp does
+# both sides run at the working tree's core period, so the period goes into both stamps
 $(PORT_REFERENCE)/inputs.sha: FORCE
 	@rm -rf $(PORT_REFERENCE)/tree.new && mkdir -p $(PORT_REFERENCE)/tree.new
 	@set -o pipefail; git archive $(PORT_REFERENCE_COMMIT) rtl design.json | tar -x -C $(PORT_REFERENCE)/tree.new
 	@if diff -r -q $(PORT_REFERENCE)/tree.new $(PORT_REFERENCE)/tree > /dev/null 2>&1; then rm -rf $(PORT_REFERENCE)/tree.new; \
 	  else rm -rf $(PORT_REFERENCE)/tree && mv $(PORT_REFERENCE)/tree.new $(PORT_REFERENCE)/tree; fi
-	$(call content_stamp,$@,$(SIM_VERSION),$(PORT_REFERENCE)/tree/design.json $(call port_design_files,$(PORT_REFERENCE)/tree) $(PORT_INPUTS))
+	$(call content_stamp,$@,$(SIM_VERSION) period $(CORE_PERIOD_NS),$(PORT_REFERENCE)/tree/design.json $(call port_design_files,$(PORT_REFERENCE)/tree) $(PORT_INPUTS))
 
 $(PORT_RELEASE)/inputs.sha: FORCE
-	$(call content_stamp,$@,$(SIM_VERSION),design.json $(RTL_FILES) $(PORT_INPUTS))
+	$(call content_stamp,$@,$(SIM_VERSION) period $(CORE_PERIOD_NS),design.json $(RTL_FILES) $(PORT_INPUTS))
 
 $(PORT_REFERENCE)/%.status: $(PORT_REFERENCE)/inputs.sha
 	$(call port_record,$(PORT_REFERENCE),$*,$(call port_design_files,$(PORT_REFERENCE)/tree))

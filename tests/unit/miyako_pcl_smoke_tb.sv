@@ -73,15 +73,18 @@ module miyako_pcl_smoke_tb;
   );
 
   // clocks, the AXI clock rising with every other core edge
+  real period_ns;
   initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0)
+      $fatal(1, "needs +period_ns=NS, the core_clk period in ns");
     forever begin
       core_clk = 1'b1;
       axi_clk = 1'b1;
-      #4.35 core_clk = 1'b0;
-      #4.35 core_clk = 1'b1;
+      #(period_ns / 2) core_clk = 1'b0;
+      #(period_ns / 2) core_clk = 1'b1;
       axi_clk = 1'b0;
-      #4.35 core_clk = 1'b0;
-      #4.35;
+      #(period_ns / 2) core_clk = 1'b0;
+      #(period_ns / 2);
     end
   end
 

@@ -33,7 +33,12 @@ module pcl_call_queue_tb;
     .queue_peak   (queue_peak)
   );
 
-  always #5 clk = ~clk;
+  real period_ns;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0)
+      $fatal(1, "needs +period_ns=NS, the core_clk period in ns");
+    forever #(period_ns / 2) clk = ~clk;
+  end
 
   // reference model
   logic [63:0] model_queue [$];

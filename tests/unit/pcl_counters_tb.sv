@@ -8,14 +8,21 @@ module pcl_counters_tb;
   localparam logic [13:0] ADDR_STEP = 14'h04C;
   localparam logic [31:0] NEIGHBOUR = 32'h6DB6DB6D;
 
-  // clocks with aligned rising edges
+  // clocks with aligned rising edges, axi_clk at twice the period
+  real period_ns;
   logic core_clk = 1'b0;
   logic axi_clk = 1'b0;
-  always #4.35 core_clk = !core_clk;
   initial begin
-    #4.35;
-    axi_clk = 1'b1;
-    forever #8.7 axi_clk = !axi_clk;
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0)
+      $fatal(1, "needs +period_ns=NS, the core_clk period in ns");
+    fork
+      forever #(period_ns / 2) core_clk = !core_clk;
+      begin
+        #(period_ns / 2);
+        axi_clk = 1'b1;
+        forever #(period_ns) axi_clk = !axi_clk;
+      end
+    join
   end
 
   logic core_rst_n = 1'b0;

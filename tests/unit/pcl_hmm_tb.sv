@@ -57,7 +57,12 @@ module pcl_hmm_tb #(
     .metric_wdata (metric_wdata)
   );
 
-  always #5 clk = ~clk;
+  real period_ns;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0)
+      $fatal(1, "needs +period_ns=NS, the core_clk period in ns");
+    forever #(period_ns / 2) clk = ~clk;
+  end
 
   // reference model
   function automatic int dye_of(int state);

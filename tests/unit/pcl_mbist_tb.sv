@@ -5,8 +5,13 @@ module pcl_mbist_tb;
   localparam int MACROS = 11;
   localparam int MARCH_CYCLES = 10 * 512;
 
+  real period_ns;
   logic clk = 1'b0;
-  always #4.35 clk = !clk;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0)
+      $fatal(1, "needs +period_ns=NS, the core_clk period in ns");
+    forever #(period_ns / 2) clk = !clk;
+  end
 
   logic rst_pin_n = 1'b0;
   logic rst_n;

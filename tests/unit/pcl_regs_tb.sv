@@ -6,14 +6,21 @@ module pcl_regs_tb;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
-  // clocks with aligned rising edges
+  // clocks with aligned rising edges, axi_clk at twice the period
+  real period_ns;
   logic core_clk = 1'b0;
   logic axi_clk = 1'b0;
-  always #4.35 core_clk = !core_clk;
   initial begin
-    #4.35;
-    axi_clk = 1'b1;
-    forever #8.7 axi_clk = !axi_clk;
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0)
+      $fatal(1, "needs +period_ns=NS, the core_clk period in ns");
+    fork
+      forever #(period_ns / 2) core_clk = !core_clk;
+      begin
+        #(period_ns / 2);
+        axi_clk = 1'b1;
+        forever #(period_ns) axi_clk = !axi_clk;
+      end
+    join
   end
 
   logic core_rst_n = 1'b0;
@@ -656,7 +663,7 @@ module pcl_regs_tb;
         begin
           wait (u_regs.state == 3'd4);
           core_cycles(3 + offset);
-          #(1.1 + 2.1 * offset);
+          #(period_ns * (2 * offset + 1) / 8);
           axi_rst_n = 1'b0;
           abort = 1'b1;
         end

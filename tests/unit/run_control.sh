@@ -3,6 +3,7 @@
 set -e
 
 cd "$(dirname "$0")/../.."
+: "${PERIOD_NS:?PERIOD_NS must give the core_clk period in ns}"
 
 build_dir=build/rtl_control
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -24,7 +25,7 @@ build() {
   top=$1
   shift
   mkdir -p "$build_dir/$top"
-  verilator --binary --timing --assert -j 4 --timescale 1ns/1ps \
+  verilator --binary --timing --no-sched-zero-delay --assert -j 4 --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
     +define+FUNCTIONAL "$@" \
     --top-module "$top" --Mdir "$build_dir/$top" -o "$top" \
@@ -44,12 +45,12 @@ done
 
 for top in pcl_regs_tb pcl_mbist_tb; do
   build "$top"
-  "$build_dir/$top/$top" | tee "$build_dir/$top/run.log"
+  "$build_dir/$top/$top" +period_ns="$PERIOD_NS" | tee "$build_dir/$top/run.log"
   grep -q " 0 failed" "$build_dir/$top/run.log" || status=1
 done
 
 # the wrappers' datasheet assertion must catch an access next to a BIST_EN change
-"$build_dir/pcl_mbist_tb/pcl_mbist_tb" +violate > "$build_dir/pcl_mbist_tb/violate.log" 2>&1 || true
+"$build_dir/pcl_mbist_tb/pcl_mbist_tb" +period_ns="$PERIOD_NS" +violate > "$build_dir/pcl_mbist_tb/violate.log" 2>&1 || true
 if grep -q "Assertion failed" "$build_dir/pcl_mbist_tb/violate.log"; then
   echo "pcl_mbist_tb +violate: assertion fired as intended"
 else
