@@ -19,7 +19,7 @@ check() {
   cat build/tests/$name.result
 }
 
-names=(function model cases periods unit-call-queue unit-control unit-counters unit-hmm unit-smoke layout floorplan-bad-input equivalence early)
+names=(function model cases periods unit-call-queue unit-control unit-counters unit-emission unit-hmm unit-smoke layout floorplan-bad-input equivalence early)
 check function make function &
 function_job=$!
 check model make model-test
@@ -28,6 +28,7 @@ check periods make periods-check periods-check-fails
 check unit-call-queue make unit-call-queue
 check unit-control make unit-control
 check unit-counters make unit-counters
+check unit-emission make unit-emission
 check unit-hmm make unit-hmm
 check unit-smoke make unit-smoke
 check layout make layout

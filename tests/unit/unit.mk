@@ -25,3 +25,8 @@ unit-hmm:
 .PHONY: unit-smoke
 unit-smoke:
 	PERIOD_NS=$(CORE_PERIOD_NS) sh tests/unit/run_miyako_pcl_smoke.sh
+
+# the emission scorer at both clamps, the floor of the shift, and across phase-0 and initialization words, gaps and resets
+.PHONY: unit-emission
+unit-emission:
+	PERIOD_NS=$(CORE_PERIOD_NS) sh tests/unit/run_emission.sh
