@@ -196,8 +196,16 @@ module pcl_emission (
     // the fit is distributed over the gain to keep its adder off this path,
     // and the bias is scaled by 256, which the shift by 6 turns into 4k
     assign product = first * weight + second * weight - bias;
-    assign scaled = product[25:6];
 
+    always_ff @(posedge score_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        scaled <= '0;
+      end else begin
+        scaled <= product[25:6];
+      end
+    end
+
+    // the clamp follows the E7 register and ends in the E8 cost adders of the HMM
     always_comb begin
       if (scaled < -20'sd2048) begin
         clamped = 12'h800;
@@ -208,13 +216,7 @@ module pcl_emission (
       end
     end
 
-    always_ff @(posedge score_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        score[12*dye +: 12] <= '0;
-      end else begin
-        score[12*dye +: 12] <= clamped;
-      end
-    end
+    assign score[12*dye +: 12] = clamped;
   end
 
 endmodule
