@@ -95,7 +95,7 @@ define refused
 	@grep "^FAIL $(2)" $(REPORT_CASE_DIR)/$(1)/log.txt
 endef
 
-.PHONY: report-regs-clock-fails report-cross-fails report-hold-stages-fails report-gate-enables-fails reports-fail
+.PHONY: report-regs-clock-fails report-cross-fails report-hold-stages-fails report-gate-enables-fails report-classes-fails reports-fail
 report-regs-clock-fails: $(REGS_CASES)
 	$(call refused,regs_no_spef,no parasitics at)
 	$(call refused,regs_renamed_spef,.* does not match the layout)
@@ -107,7 +107,7 @@ report-hold-stages-fails: $(HOLD_CASES)
 	$(call refused,hold_no_stage,no database of stage)
 report-gate-enables-fails: $(GATES_CASES)
 	$(call refused,gates_no_cell,no cell of)
-reports-fail: report-regs-clock-fails report-cross-fails report-hold-stages-fails report-gate-enables-fails
+reports-fail: report-regs-clock-fails report-cross-fails report-hold-stages-fails report-gate-enables-fails report-classes-fails
 
 # the run record's figures of a finished layout, the register file's hold also on the sign-off extraction
 SIGNOFF_PARASITICS ?= build/signoff/miyako_pcl/parasitics
@@ -119,3 +119,28 @@ layout-reports:
 	$(MAKE) --no-print-directory report-cross CROSS_NAME=signoff CROSS_SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
 	$(MAKE) --no-print-directory report-hold-stages
 	$(MAKE) --no-print-directory report-gate-enables GATES_NAME=flow_scaled WIRE_SCALE=1
+	$(MAKE) --no-print-directory report-classes
+
+# worst setup slack by pipeline stage and by path class, after placement and on the sign-off extraction
+CLASS_MODES = func bist
+CLASS_SPEF = $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
+$(REPORT_DIR)/classes/placed_%.tsv: $(FLOW_DIR)/placed/$(DESIGN).odb flow/report_paths.tcl $(REPORT_COMMON)
+	$(call run_layout,$(REPORTS)/classes/placed_$*,flow/report_paths.tcl,DATABASE=$< MODE=$* REPORT=$@)
+$(REPORT_DIR)/classes/routed_%.tsv: $(FLOW_DIR)/final/$(DESIGN).odb $(CLASS_SPEF) flow/report_paths.tcl $(REPORT_COMMON)
+	$(call run_layout,$(REPORTS)/classes/routed_$*,flow/report_paths.tcl,DATABASE=$< SPEF=$(CLASS_SPEF) MODE=$* REPORT=$@)
+
+CLASS_TABLES = $(foreach stage,placed routed,$(foreach mode,$(CLASS_MODES),$(REPORT_DIR)/classes/$(stage)_$(mode).tsv))
+$(REPORT_DIR)/classes.txt: $(CLASS_TABLES) scripts/timing_classes.py
+	$(PYTHON) scripts/timing_classes.py --limit 0 $(foreach table,$(CLASS_TABLES),"$(subst _, ,$(basename $(notdir $(table))))=$(table)") > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+
+# the table must refuse a cut table and a row below its limit
+report-classes-fails: $(REPORT_DIR)/classes.txt
+	@mkdir -p $(REPORT_CASE_DIR)
+	head -c 20000 $(REPORT_DIR)/classes/routed_func.tsv > $(REPORT_CASE_DIR)/cut.tsv
+	$(call expect_failure,timing_classes,$(PYTHON) scripts/timing_classes.py "cut=$(REPORT_CASE_DIR)/cut.tsv",$(REPORT_CASE_DIR)/cut.log,cannot read)
+	$(call expect_failure,timing_classes,$(PYTHON) scripts/timing_classes.py --limit 10 "routed=$(REPORT_DIR)/classes/routed_func.tsv",$(REPORT_CASE_DIR)/limit.log,^FAIL routed stage)
+
+.PHONY: report-classes report-classes-fails
+report-classes: $(REPORT_DIR)/classes.txt
+	@cat $<
