@@ -155,7 +155,7 @@ file mkdir $flow_dir/cts
 timing_summary $flow_dir/cts/before_repair.txt
 
 repair_electrical $electrical_slew_margin $electrical_cap_margin
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin_tree
 # only real misses here, since global route pads every end again once the wires are better known
 repair_timing -hold -hold_margin 0
 detailed_placement

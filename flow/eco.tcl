@@ -45,7 +45,7 @@ remove_fillers
 global_route -start_incremental
 set before [placement_snapshot]
 repair_electrical $electrical_slew_margin $electrical_cap_margin
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin_routed
 macro_hold_uncertainty 1
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only

@@ -44,7 +44,7 @@ if {$pass eq "first"} {
 
   # scan_en is held by case analysis here, so its tree needs -case_ports
   repair_design -case_ports -slew_margin 40
-  repair_timing -setup
+  repair_timing -setup -setup_margin $setup_margin_placed
   detailed_placement
   check_placement
 

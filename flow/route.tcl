@@ -22,7 +22,7 @@ if {$pass eq "global"} {
 
   # the new nets of setup repair get their routes before the electrical repair looks at their load
   global_route -start_incremental
-  repair_timing -setup
+  repair_timing -setup -setup_margin $setup_margin_routed
   global_route -end_incremental
   estimate_parasitics -global_routing
 

@@ -34,6 +34,16 @@ proc corner_libs {corner} {
   return $libs
 }
 
+# synthesis builds every path just fast enough for its own wire estimate, which placement at 8.0 ns found up to
+# 0.5 ns short on the E7 sum of products, so it times late paths 5% slower than layout and with 0.3 ns more setup
+# uncertainty on the core clock, the margin by which placement is judged
+set synthesis_late_derate 1.10
+set synthesis_core_uncertainty [expr {0.26 + 0.3}]
+# the E7 score registers take 0.5 ns more, since their sum of products still came out 0.2 ns short of that margin
+# after routing in one of two runs
+set synthesis_score_registers {u_emission.dye_score*}
+set synthesis_score_margin 0.5
+
 # cells kept out of synthesis and repair
 set dont_use {
   sg13g2_sighold
@@ -177,6 +187,12 @@ set wire_cap_scale {slow 1.12 typical 1.0 fast 0.88}
 # the sign-off extraction reads capacitance at the slow corner 1.12 times the nominal rules, and slew grows with it
 set electrical_slew_margin 20
 set electrical_cap_margin 15
+
+# setup repair aims above zero, at the +0.3 ns by which placement is judged and at 0.1 ns once routed, since
+# at 8.0 ns weak drivers on long register-bus nets into the signature gate enables were left at +0.19 ns
+set setup_margin_placed 0.3
+set setup_margin_tree 0.2
+set setup_margin_routed 0.1
 
 # hold is mended on the routed wires only
 # up to release 1.1 the extraction took the platform's via resistances, and sign-off read the long clock wires up
