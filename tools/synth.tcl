@@ -17,9 +17,32 @@ set_register_policy keep
 set_keep_registers
 
 # register-group gates beneath the unit gates of the RTL
-set_clock_gating -cells $clock_gate_cell
+# the well sequencer's sample registers stay on its unit gate, which the tighter timing above would otherwise
+# change by gating them behind frame_valid with their multiplexers kept
+set_clock_gating -cells $clock_gate_cell -except {u_well_seq.sample_*}
 
 read_sdc -read_dir /opt/signoff $sdc
+
+# the raw resets reach the logic in func only through the synchronizer bypass, which test_mode holds off, and the
+# estimate times that path anyway; missed, it would slacken the aim of the whole clock
+set_false_path -from [get_ports $async_inputs]
+
+# the clock plan's macro branch leads the flops
+set macro_pins {}
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] ni $macro_masters} continue
+  foreach pin $macro_clock_pins {
+    set found [get_pins -quiet [get_full_name $cell]/$pin]
+    if {[llength $found]} { lappend macro_pins $found }
+  }
+}
+set_clock_latency -$macro_lead $macro_pins
+
+# margins for what placement loses
+set_timing_derate -late $synthesis_late_derate -cell_delay
+set_timing_derate -late $synthesis_late_derate -net_delay
+set_clock_uncertainty -setup $synthesis_core_uncertainty [get_clocks core_clk]
+set_path_margin -setup $synthesis_score_margin -to [get_cells $synthesis_score_registers]
 
 synthesize -stages $out_dir/stages
 write_hints $out_dir/hints
