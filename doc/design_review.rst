@@ -114,6 +114,18 @@ VER-4     the bench already has twelve runs, the most, and the new       serious
 VER-5     the GDS holds its time of writing, so two runs never give the  serious  netlist and routed DEF are compared byte for byte, the GDS by a  ``make compare-layouts`` in the release 1.3.1 run
           same bytes                                                              layout XOR that must be empty                                    record, failing on its bad inputs in
                                                                                                                                                    ``make compare-layouts-fails``
+SPD-1     the E7 relief named in the plan was already built, and its one serious  every macro keeps its access cycle, relief comes only after the  trial table of the release 2.0 run record, ``make
+          new step, the current product in E6, moves the norm macro read          read registers (the E7 score registered ahead of its clamp), and port-compare`` against release 1.3.1 in all twelve
+          and so the answer of a gain read at the AXI port                        a row that cannot close without a port change stays pending      bench runs
+SPD-2     the register window read and ``call_ready`` were left out, and serious  both are rows of the trial table, cured by placement only where  window-read and ``call_ready`` rows of the trial
+          neither can take a register without a cycle at a port                   placed slack is below +0.3 ns or routing costs more than the     table and of the release 2.0 figures
+                                                                                  margin
+SPD-3     the clock-arrival window was moved to release 1.3's figures    medium   the window stays 0.1 ns around release 1.0's arrivals (2.330,    mean-arrival row of the release 2.0 run record and
+                                                                                  1.482 and 1.000 ns), and figures outside it are published for    the integration notes, section Clocks
+                                                                                  the neighbours
+SPD-4     the project's own runs keep 8.7 ns                             medium   design.json's clocks are the one definition of the constraints'  ``make periods-check`` in the landing checks, power
+                                                                                  periods and of every project run's period                        and IR rows of the release 2.0 run record at 8.00
+                                                                                                                                                   ns
 ========= ============================================================== ======== ================================================================ ===================================================
 
 A review of the divider found that four stages would need about 7.3 ns each at the slow corner. The run state is read at E1, which leaves seven stages, E3 to E9, of two or three quotient bits each.

@@ -23,28 +23,32 @@ The spans are those of the final layout of ``make signoff``, commit df41dba. Rel
 Clocks
 ------
 
-``core_clk`` (8.70 ns) and ``axi_clk`` (17.40 ns) must come from the chip's clock controller, with every rising edge of ``axi_clk`` aligned to a rising edge of ``core_clk``. The block times every path between them as synchronous, so any skew between the two at the block's pins comes out of the margin of those transfers. The block's ``axi_clk`` tree is balanced to its ``core_clk`` tree at the registers that cross between them.
+``core_clk`` (8.00 ns) and ``axi_clk`` (16.00 ns) must come from the chip's clock controller, with every rising edge of ``axi_clk`` aligned to a rising edge of ``core_clk``. The block times every path between them as synchronous, so any skew between the two at the block's pins comes out of the margin of those transfers. The block's ``axi_clk`` tree is balanced to its ``core_clk`` tree at the registers that cross between them.
 
 The neighbouring blocks balance their trees to the mean arrival of each clock at the block's registers, which is also the reference of every port budget below. The sign-off command takes the mean over the rising-edge registers, midway between the early and late arrival with the derates of 5% applied, and it leaves out the macros and the clock gates. The final timing reports give the latest and the earliest clock pin of each corner, the latest with the late derate and the earliest with the early derate. The insertion-delay check gives the latest arrival at every flop, latch and macro clock pin at the slow corner with the late derate, and it alone is compared with the specification's limit of 3.0 ns at the slow corner to every flop and macro pin. The macro clock pins hang on an early branch, so they are the earliest sinks. All three time the routed layout on extracted wires.
 
 ============================================ ============= ============= ============= ===========================================================
 insertion delay                              slow          typical       fast          run
 ============================================ ============= ============= ============= ===========================================================
-``core_clk``, mean at the registers          2.298 ns      1.427 ns      0.933 ns      sign-off command, ``make signoff`` of release 1.3
-``axi_clk``, mean at the registers           2.283 ns      1.423 ns      0.945 ns      same
-latest register clock pin, late derate       2.59 ns       not reported  1.08 ns       final timing reports of ``make backend``, same run
-earliest macro clock pin, early derate       0.89 ns       not reported  0.38 ns       same
-latest flop or latch clock pin, late derate  2.569 ns      not timed     not timed     insertion-delay check, ``make clock-latency``, same run
-latest macro clock pin, late derate          1.114 ns      not timed     not timed     same
+``core_clk``, mean at the registers          2.313 ns      1.437 ns      0.937 ns      sign-off command, ``make signoff`` of release 2.0
+``axi_clk``, mean at the registers           2.306 ns      1.435 ns      0.956 ns      same
+latest register clock pin, late derate       2.61 ns       not reported  1.04 ns       final timing reports of ``make backend``, same run
+earliest macro clock pin, early derate       1.04 ns       not reported  0.43 ns       same
+latest flop or latch clock pin, late derate  2.582 ns      not timed     not timed     insertion-delay check, ``make clock-latency``, same run
+latest macro clock pin, late derate          1.253 ns      not timed     not timed     same
+``core_clk``, mean, release 1.3              2.298 ns      1.427 ns      0.933 ns      sign-off command, ``make signoff`` of release 1.3
+``axi_clk``, mean, release 1.3               2.283 ns      1.423 ns      0.945 ns      same
 ``core_clk``, mean, release 1.2              2.420 ns      1.540 ns      1.039 ns      sign-off command, ``make signoff`` of release 1.2
 ``axi_clk``, mean, release 1.2               2.402 ns      1.505 ns      1.003 ns      same
 ``core_clk``, mean, release 1.0              2.330 ns      1.482 ns      1.000 ns      sign-off command, ``make signoff``, commit df41dba
 ``axi_clk``, mean, release 1.0               2.341 ns      1.465 ns      0.975 ns      same
 ============================================ ============= ============= ============= ===========================================================
 
-The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the macros' views at -55 C). At the slow corner the latest register clock pin is the same flop, ``u_baseline.hold2``, in the final timing report and in the insertion-delay check, which reads it 0.02 ns earlier. The two extract the wires separately.
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the macros' views at -55 C). In release 1.3 the latest register clock pin at the slow corner was the same flop, ``u_baseline.hold2``, in the final timing report and in the insertion-delay check, which read it 0.02 ns earlier, because the two extract the wires separately.
 
 Releases 1.2 and 1.3 each have a clock tree of their own. The mean arrivals of release 1.3 lie within 0.1 ns of those of release 1.0, which releases 1.0 and 1.1 share: ``core_clk`` is 0.032, 0.055 and 0.067 ns earlier at the slow, typical and fast corners, and ``axi_clk`` 0.058, 0.042 and 0.030 ns earlier. Release 1.2 was 0.090, 0.058 and 0.039 ns later for ``core_clk``. A neighbour balanced to release 1.0 within its usual tolerance of 0.1 ns needs no change, and one that balances more closely takes the release 1.3 figures above. The stage gates of release 1.3 put a second gate on the path to 2,002 more flops, and the register trees are built without ``sg13g2_buf_16``, so the tree differs from that of release 1.2 below every unit gate. The insertion delay of each clock-gate level and the lead of the macro branch are given in the Miyako-PCL specification, section Clocks and reset.
+
+Release 2.0 has a clock tree of its own too. Its mean arrivals of ``core_clk`` lie 0.017, 0.045 and 0.063 ns before those of release 1.0, and those of ``axi_clk`` 0.035, 0.030 and 0.019 ns before, so a neighbour balanced to release 1.0 within 0.1 ns needs no change. The macro branch leads the flops by 1.2 ns from release 2.0, against 1.3 ns before, because the tree reached 1.12 ns without a delay stage on the flops' branch, and the stage that a lead of 1.3 ns took put the flops' mean arrival 0.157 ns after release 1.0's at the slow corner. The macros are therefore clocked about 0.15 ns later than in release 1.3 relative to the flops.
 
 Port budgets
 ------------
@@ -88,7 +92,7 @@ The reset pins, their minimum width and the effect of each reset are given in th
 ======== ============= =========== ============= ======================================================
 mode     ``test_mode`` ``scan_en`` ``bist_mode`` clocks
 ======== ============= =========== ============= ======================================================
-func     0             0           0             ``core_clk`` 8.70 ns, ``axi_clk`` 17.40 ns
+func     0             0           0             ``core_clk`` 8.00 ns, ``axi_clk`` 16.00 ns
 bist     0             0           1             as func
 shift    1             1           0             both 40 ns, rising edges aligned
 ======== ============= =========== ============= ======================================================
@@ -108,7 +112,23 @@ all          5,507      same
 Releases
 --------
 
-Release 1.0 is the block as first signed off (commit 5578dc8). Release 1.1 (commit ec3408d) adds the read-only register ``QUEUE_PEAK`` (offset 0x054, given in the Miyako-PCL interface specification, section Register map) and was made as a functional ECO on the routed database of release 1.0, keeping its ports, pin shapes, outline, placement and clock tree. Release 1.2 has the function of release 1.1 and a new layout from the sources, with the outline, pins, macro placement, power grid and scan chain count of release 1.0, so the pin table, the supply taps and the port budgets of this document hold for all three. At the boundary release 1.2 differs from release 1.1 only in its clock arrivals, given under Clocks, and in the Liberty arcs that follow from its own layout. Release 1.3 keeps the function of release 1.2 cycle for cycle at every port and adds stage clock gates inside the pipeline for power. It lays the block out anew with the same outline, pin table, macro placement, grid and scan chain count, so at the boundary it too differs only in its clock arrivals and Liberty arcs, and in its power, given in the Miyako-PCL power document (section Release 1.3): 21.371 mW of standard cells at full load, 11.158 mW at partial load and 1.491 mW at idle, against 23.365, 16.980 and 1.677 mW for release 1.2. The hand-off of release 1.3 also changes its parasitic files, as the next section gives. Register reads of offset 0x054 answer SLVERR in release 1.0 and OKAY from release 1.1 on. Each release is rebuilt from its own commit, as the README says.
+Release 1.0 is the block as first signed off (commit 5578dc8). Release 1.1 (commit ec3408d) adds the read-only register ``QUEUE_PEAK`` (offset 0x054, given in the Miyako-PCL interface specification, section Register map) and was made as a functional ECO on the routed database of release 1.0, keeping its ports, pin shapes, outline, placement and clock tree. Release 1.2 has the function of release 1.1 and a new layout from the sources, with the outline, pins, macro placement, power grid and scan chain count of release 1.0, so the pin table, the supply taps and the port budgets of this document hold for all three. At the boundary release 1.2 differs from release 1.1 only in its clock arrivals, given under Clocks, and in the Liberty arcs that follow from its own layout. Release 1.3 keeps the function of release 1.2 cycle for cycle at every port and adds stage clock gates inside the pipeline for power. It lays the block out anew with the same outline, pin table, macro placement, grid and scan chain count, so at the boundary it too differs only in its clock arrivals and Liberty arcs, and in its power, given in the Miyako-PCL power document (section Release 1.3): 21.371 mW of standard cells at full load, 11.158 mW at partial load and 1.491 mW at idle, against 23.365, 16.980 and 1.677 mW for release 1.2. The hand-off of release 1.3 also changes its parasitic files, as the next section gives. Register reads of offset 0x054 answer SLVERR in release 1.0 and OKAY from release 1.1 on.
+
+Release 2.0 is the 125 MHz grade, for chips whose neighbouring blocks run at that rate, and release 1.3.1 stays the 115 MHz grade. It keeps the function of release 1.3.1 cycle for cycle at every port, the register map, the outline, the pin table of release 1.0, the macro placement, the grid and the scan chain count. At the boundary it differs in these:
+
+================================= ===================================================== =========================================
+item                              release 2.0                                           release 1.3.1
+================================= ===================================================== =========================================
+clock periods, func and bist      ``core_clk`` 8.00 ns, ``axi_clk`` 16.00 ns            8.70 ns and 17.40 ns
+port budgets                      unchanged in ns (3.5, 4.3 and 7.8 ns), so the south   the same budgets of a 17.40 ns period
+                                  edge keeps 8.2 ns of a 16.00 ns period for its wire
+mean clock arrival, ``core_clk``  2.313, 1.437 and 0.937 ns                             2.298, 1.427 and 0.933 ns
+Liberty models                    arcs of the release 2.0 layout, written at 8.00 ns    arcs of the release 1.3 layout at 8.70 ns
+standard-cell power               23.574, 12.236 and 1.505 mW at full, partial and idle 21.371, 11.158 and 1.491 mW
+power with the SRAMs              78.586 and 34.264 mW at full and partial load         71.957 and 31.414 mW
+================================= ===================================================== =========================================
+
+The arrivals are those of the sign-off command and the power figures those of ``make check-power``, both in the sign-off run of release 2.0 (runs/12_speed_grade_125) and of release 1.3. Scan shift stays at 40 ns, and its budgets and the reset budgets in shift do not change. Each release is rebuilt from its own commit, as the README says.
 
 Hand-off views
 --------------

@@ -9,7 +9,7 @@ Ports
 ============================ ===== ===== ========= ====== =====================================================
 port                         dir   width clock     side   notes
 ============================ ===== ===== ========= ====== =====================================================
-``core_clk``                 in    1               south  core clock, 8.70 ns
+``core_clk``                 in    1               south  core clock, 8.00 ns (8.70 ns in release 1.3.1)
 ``axi_clk``                  in    1               south  core clock divided by 2 outside, rising edges aligned
 ``core_rst_n``               in    1               south  core reset, active low
 ``axi_rst_n``                in    1               south  AXI reset, active low
@@ -148,7 +148,7 @@ write and read waiting at once                                           the wri
 write that sets ``RUN`` while calls of a stopped run still wait          ``QUEUE_PEAK`` is cleared, and the calls still waiting in the output
                                                                          register or the queue are counted into the new peak from the next cycle
 clear of ``QUEUE_PEAK`` and a rise of the occupancy in one cycle         the clear wins, and the peak follows the occupancy from the next cycle
-clear of the counters and a call made or dropped in one cycle           the clear wins, so that call is not counted, while calls of a draining
+clear of the counters and a call made or dropped in one cycle            the clear wins, so that call is not counted, while calls of a draining
                                                                          run made later count in the new run
 ``core_rst_n`` low with calls held                                       the calls are lost and ``QUEUE_PEAK`` is cleared with the queue
 ======================================================================== ==========================================================================

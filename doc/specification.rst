@@ -1,7 +1,7 @@
 Miyako-PCL specification
 ========================
 
-Miyako-PCL is one pulse caller slice of the sequencer chip. It owns 512 wells of the sensor readout. Each cycle it takes one sample pair of one well from the readout front end in the west, and once per phase pair it moves every active well one step through a nine-state hidden Markov model. Pulses leave as 64-bit calls to the read assembler in the east. The block is built flat in IHP SG13G2, runs at 115 MHz, and holds eleven SRAM macros. Its top module and sign-off level are both named ``miyako_pcl``.
+Miyako-PCL is one pulse caller slice of the sequencer chip. It owns 512 wells of the sensor readout. Each cycle it takes one sample pair of one well from the readout front end in the west, and once per phase pair it moves every active well one step through a nine-state hidden Markov model. Pulses leave as 64-bit calls to the read assembler in the east. The block is built flat in IHP SG13G2, runs at 125 MHz (release 2.0, against 115 MHz in release 1.3.1), and holds eleven SRAM macros. Its top module and sign-off level are both named ``miyako_pcl``.
 
 The ports, the register map and the behaviour seen at them are given in the Miyako-PCL interface specification. This document gives the function, the number formats, the pipeline, the memories, clocking, reset, test, power and the floorplan.
 
@@ -113,14 +113,18 @@ E3     baseline subtracted, new baseline formed, first divider stage
 E4     dot products registered, baseline write registered
 E5     baseline written, partial sums written (phase 0) or read (phase 1), gains and metrics read
 E6     read data registered, sums of metric and penalty
-E7     full fit and emission scores, minimum over predecessors begins
-E8     add, compare and select for every state
+E7     full fit, emission sums of products registered ahead of their clamp, minimum over predecessors begins
+E8     emission clamp, add, compare and select for every state
 E9     minimum over states and best state, divider done
 E10    pulse decision, call into the output register or the queue, metric and run-state writes registered
 E11    metrics and run state written, receiver takes an uncontended call
 ====== ======================================================================================
 
-The latency of an uncontended call is therefore 11 cycles. A well's next access to any memory comes at least 512 cycles after its last one, so no read meets a write of the same word, and the partial-sum macro, read and written only at E5, never sees two accesses in one cycle.
+The latency of an uncontended call is therefore 11 cycles.
+
+From release 2.0 the E7 register of each dye's score holds the sum of products less the bias, shifted by 6, as 20 bits, and the clamp to 12 bits lies after it, so it ends in the E8 cost adders of the HMM. At 8.00 ns the RTL of release 1.3.1 kept +0.097 ns after placement on the E7 score, the only path class below +0.3 ns, and the clamp took its last 0.9 ns, while E8 kept +0.624 ns. The register keeps the score's stage gate and reset, since the clamp of zero is zero, so the HMM takes the same score in the same cycle as before and no port changes. No macro access moves, because a register access to the signature, gain and partial-sum macros waits for the cycles that the pipeline leaves free, and a pipeline read moved by one cycle would move the answer of a register read at the AXI port. The trial that set this is in the run record of release 2.0.
+
+A well's next access to any memory comes at least 512 cycles after its last one, so no read meets a write of the same word, and the partial-sum macro, read and written only at E5, never sees two accesses in one cycle.
 
 Memories
 --------
@@ -145,7 +149,7 @@ In the initialization step no memory is read. The baselines of both phases are l
 Clocks and reset
 ----------------
 
-``core_clk`` runs at 115 MHz (8.70 ns), set by the 512-word macros, whose read takes 6.6 ns at the slow corner. ``axi_clk`` runs at 57.5 MHz and is divided from the core clock outside the block, with its rising edges aligned to every other core rising edge. The two are synchronous and the crossings between them are timed, not synchronized. Scan shift runs both at 25 MHz.
+``core_clk`` runs at 125 MHz (8.00 ns) in release 2.0, the grade for chips whose neighbouring blocks run at that rate. Release 1.3.1 is the 115 MHz grade (8.70 ns) of the same function. The 512-word macros read in 6.3 to 6.9 ns at the slow corner with the 5% derate, and their clock pins lead the flops by 1.3 ns, so a read registered at the wrapper keeps about 1.2 ns at 8.00 ns. The period is set by the E7 sum of products and by the long register-bus nets, as the trial in the run record of release 2.0 shows. ``axi_clk`` runs at 62.5 MHz (57.5 MHz in release 1.3.1) and is divided from the core clock outside the block, with its rising edges aligned to every other core rising edge. The two are synchronous and the crossings between them are timed, not synchronized. Scan shift runs both at 25 MHz.
 
 The core tree has no gate at its root. Each unit has one gate (``pcl_clock_gate`` on ``sg13g2_slgcp_1``, test enable on ``scan_en``) that opens from its own stage valid bits and while its reset is asserted. Register groups that load on an enable (macro addresses and write data, configuration registers, counters and each byte of the active map) have a second gate beneath, written in the RTL, so no path passes more than two gates.
 
@@ -160,7 +164,7 @@ baseline u_clock_gate ``u_e1_gate`` (``sample_valid``), ``u_e2_gate`` (``valid1`
 fit      u_clock_gate ``u_signature0_gate`` and ``u_signature1_gate`` (``valid1`` in phase 0 or 1),      500
                       ``u_e3_gate`` (``valid2``), ``u_e4_gate`` (``valid3`` in phase 1), ``u_e5_gate``
                       (``valid4``), ``u_e6_gate`` (``valid5``), ``u_e7_gate`` (``valid6``)
-emission u_clock_gate ``u_e4_gate`` to ``u_e7_gate`` (the well of each stage), ``u_gain_gate``           116
+emission u_clock_gate ``u_e4_gate`` to ``u_e7_gate`` (the well of each stage), ``u_gain_gate``           148
                       (``read_valid``), ``u_score_gate`` (``valid6`` outside initialization)
 HMM      u_clock_gate ``u_e6_gate`` (``read_valid``), ``u_e7_gate`` (``read_data_valid``),               703
                       ``u_e8_gate`` (``step_valid``), ``u_e9_gate`` (``cost_valid``)
@@ -168,7 +172,7 @@ pulse    u_clock_gate ``u_e2_gate`` (``valid[1]``), ``divide[3..9].u_stage_gate`
                       with the E8 and E9 amplitudes on the gates of stages 8 and 9
 ======== ============ ================================================================================ =====
 
-The 30 stage gates hold 2,037 flops. Release 1.2 had 153 gates, seven of them inferred by synthesis for the 35 sample registers of the well sequencer with ``frame_valid`` as enable and the load multiplexers kept. Synthesis of release 1.3 infers none there, and its report counts those 35 bits among sets too small for a gate, so the block has 176 gates. All flops but the four reset-synchronizer stages sit behind gates, against a target of 90%. The five peak flops sit behind the peak's own gate, which hangs on the ungated core clock, since the queue's unit gate is closed while the queue is empty and the start pulse must still clear the peak. The register file's unit gate is repeated once for each of its eight second-level gates, with the same enable, and each copy is placed beside the gate that it drives. The first copy also clocks the handshake, control and status registers directly.
+The 30 stage gates hold 2,069 flops (2,037 up to release 1.3.1, before the E7 score register took the 20 bits ahead of its clamp). Release 1.2 had 153 gates, seven of them inferred by synthesis for the 35 sample registers of the well sequencer with ``frame_valid`` as enable and the load multiplexers kept. Synthesis of release 1.3 infers none there, and its report counts those 35 bits among sets too small for a gate, so the block has 176 gates. From release 2.0 synthesis is told to leave those registers ungated, because its tighter timing margins would otherwise gate them again. All flops but the four reset-synchronizer stages sit behind gates, against a target of 90%. The five peak flops sit behind the peak's own gate, which hangs on the ungated core clock, since the queue's unit gate is closed while the queue is empty and the start pulse must still clear the peak. The register file's unit gate is repeated once for each of its eight second-level gates, with the same enable, and each copy is placed beside the gate that it drives. The first copy also clocks the handshake, control and status registers directly.
 
 The macros' clock pins hang on an early branch of their own, driven by a buffer next to the ``core_clk`` pin, so that the macros are clocked ahead of the flops. The lead is set by hold at the macro inputs at the fast corner, where it shrinks to about 0.44 of its value at the slow corner in the run below. The macros' fast views need 0.31 to 0.37 ns of hold at their data and address inputs. With 0.14 ns of clock-to-output of the driving flops, 0.05 ns of uncertainty and 0.1 ns of margin, hold needs the macros to lead their driving flops by 0.38 ns at the fast corner. The set lead is 1.3 ns at the slow corner, within 0.1 ns. Releases 1.0 and 1.1 set 1.4 ns, which on the tree of release 1.2 took a fifth delay buffer on the flops' branch and put the mean flop arrival 0.18 ns after release 1.0's, to which the neighbouring blocks balance. The tree of the run below reaches 1.258 ns there and 0.503 ns at the fast corner, 0.12 ns more than hold needs. From release 1.3 the register trees are built without ``sg13g2_buf_16``, whose internal energy an edge is about twice that of ``sg13g2_buf_8``, because on the ungated trunk it drew about half of the idle power. The macro branch keeps it, since without it the branch is slower and the flops' branch waited three delay buffers for the lead, which put the tree step's mean flop arrival at 2.485 ns against 2.282 ns. Setup into the macros keeps more than 4 ns at the slow corner, and the read path out of them gains the lead. The clock tree step delays the earlier of the two branches one buffer at a time until the macro pins lead the flops by the set lead within 0.1 ns, taken between the mean arrivals at the slow corner. The insertion delay, at most 3.0 ns at the slow corner to every flop and macro pin, is budgeted as 1.3 ns of trunk, 0.8 ns for two gates and 0.6 ns of leaf buffers. The AXI tree is balanced to the core tree at the registers that cross between them, by delaying the earlier tree until the two mean arrivals there lie within 0.1 ns.
 
@@ -208,7 +212,7 @@ Test
 
 The block has full scan on eight chains, stitched by location after global placement and balanced to within 1%, with a lockup latch where a chain changes clock. The 5,507 scan flops of release 1.3 form chains of 688 and 689 flops, 0.15% apart. ``scan_out`` is held low outside ``test_mode``. The clock gates' test enables follow ``scan_en``.
 
-While ``bist_mode`` is high, the memory BIST runs March C- on every port of every macro at 115 MHz, starting when the core reset ends, and again on each write of ``CTRL.BIST_START``. March C- is ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)`` with all-zero and all-one words, run on every macro at once, first on port A and then on port B of the two-port macros. ``CTRL.BIST_INVERT`` inverts the expected data so that the fail path can be shown. The results are ``bist_done``, ``bist_fail`` and one fail bit per macro. The sequencer drives ``BIST_EN`` only with every ``MEN`` and ``BIST_MEN`` low in the cycle before and the cycle after each change, as the macro datasheet requires, and the memory wrappers carry an assertion on that rule.
+While ``bist_mode`` is high, the memory BIST runs March C- on every port of every macro at the core clock, starting when the core reset ends, and again on each write of ``CTRL.BIST_START``. March C- is ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)`` with all-zero and all-one words, run on every macro at once, first on port A and then on port B of the two-port macros. ``CTRL.BIST_INVERT`` inverts the expected data so that the fail path can be shown. The results are ``bist_done``, ``bist_fail`` and one fail bit per macro. The sequencer drives ``BIST_EN`` only with every ``MEN`` and ``BIST_MEN`` low in the cycle before and the cycle after each change, as the macro datasheet requires, and the memory wrappers carry an assertion on that rule.
 
 A run lasts exactly 10,250 core cycles, counted from the ``core_clk`` edge at which it is started to the edge at which the sequencer raises its internal done. It is started by the edge at which the core reset ends inside, which is the second ``core_clk`` rising edge to sample ``core_rst_n`` high, or by the edge at which a write of ``CTRL.BIST_START`` takes effect (Miyako-PCL interface specification, section Transfers). The cycles are these:
 
@@ -236,7 +240,7 @@ Release 1.2 drew 16.980 mW in the standard cells at partial load against 23.365 
 #. The duty of a unit gate is the share of core-clock cycles in which its output pulses, and the duty of a stage is the share of cycles in which its enable is high, both read from the run's activity.
 #. A flop clocked with its data unchanged draws 43.3 fJ a cycle by the timer. The timer adds the clock-pin group without a condition of the typical view of ``sg13g2_sdfrbpq_1`` to the group of the flop's state, so this is twice the view's 21.6 fJ. The power check uses the timer, so the derivation does too.
 #. The tree beneath each unit gate draws, per flop and pulse, the figure of the table below, from the timer's power of the gate, its buffers and its nets.
-#. The saving of a stage is its flop count times the pulses that it no longer takes (unit duty less stage duty) times the flop and tree energy at 115 MHz. Each stage gate costs 15.0 fJ on its clock pin at the unit duty and about 15 fJ a pulse on its output.
+#. The saving of a stage is its flop count times the pulses that it no longer takes (unit duty less stage duty) times the flop and tree energy at 115 MHz (release 1.3). Each stage gate costs 15.0 fJ on its clock pin at the unit duty and about 15 fJ a pulse on its output.
 #. The load multiplexers that the stage gates remove (synthesis builds them from ``sg13g2_a22oi_1`` and ``sg13g2_inv_1``, or folds them into the data logic) draw the power of the cells between each flop's output and its input. That figure is an upper bound, since the folded cells also carry data logic.
 
 ========== ========= =========== ====== ======================= ============== ========== ===================
