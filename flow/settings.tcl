@@ -167,8 +167,9 @@ set tree_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set macro_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 # hold at the macro inputs needs a lead of about 0.86 ns at the slow corner; at 1.4 ns the tree of release 1.2
 # took a fifth delay stage on the flops' branch and put their mean arrival 0.18 ns after release 1.0's, to which
-# the neighbours balance
-set macro_lead 1.3
+# the neighbours balance. At 1.3 ns the tree of release 2.0 reached 1.116 ns with no delay stage, and the stage
+# that it then took put the flops' mean arrival 0.157 ns after release 1.0's, so the lead is 1.2 ns from release 2.0
+set macro_lead 1.2
 set macro_lead_tolerance 0.1
 set branch_head_cell sg13g2_buf_8
 set branch_delay_cell sg13g2_buf_2
