@@ -200,3 +200,24 @@ five units   5.689            5.963                  4.698
 The measured saving is 0.73 (baseline) to 0.88 (pulse) of the derived one, 0.83 in all. The derivation counts the whole tree below a unit gate as clocked at the stage's duty, while the part between the unit gate and its stage gates still runs at the unit's duty. The load multiplexers leave the other logic, which falls by 0.875 mW at partial load, more than the 0.274 mW derived for them, and the rest of that fall was not traced. The 102 hold buffers of release 1.3 draw 0.005 mW at partial load, so the direct stage copies cost the saving nothing that counts. Of them, seven pad the copy of the well number into ``u_hmm.cost_well``, which lost its multiplexer (section Clocks and reset of the specification).
 
 The drop map above is that of release 1.3. Its worst nodes are a supply pin at (1,115.5, 22.7) um on VDD, next to the clock pins, and the run macro's supply pin at (2,210.9, 113.7) um on VSS. The sign-off command read 0.262% (VDD, at the head buffer of the macro clock branch) and 0.299% (VSS) at its power figure of 18.26 mW.
+
+Release 2.0
+-----------
+
+Release 2.0 runs ``core_clk`` at 8.00 ns instead of 8.70 ns, a clock ratio of 1.0875. The three workloads were measured on its final netlist by ``make checks`` in the clean sign-off run of release 2.0 (runs/12_speed_grade_125), with the same runs, windows and methods as release 1.3. The testbench and the activity runs take the period from the clocks of ``design.json``, so each window holds the same cycles as before in 8% less time. Release 1.3.1 has the layout of release 1.3, so its figures are those of release 1.3.
+
+================================== ================ ================ ========== =================== ==========================
+figure                             release 1.3.1    release 2.0      ratio      ratio to 1.0875     limit
+================================== ================ ================ ========== =================== ==========================
+full load, standard cells          21.371 mW        23.574 mW        1.103      1.014
+full load, total                   71.957 mW        78.586 mW        1.092      1.004
+partial load, standard cells       11.158 mW        12.236 mW        1.097      1.008
+partial load, total                31.414 mW        34.264 mW        1.091      1.003
+partial load, share of full load   43.7%            43.6%                                           at most 55%
+idle, standard cells               1.491 mW         1.505 mW         1.009      0.928
+idle, share of full load           7.0%             6.4%                                            at most 15%
+static drop at 1.25 times, VDD     15.52 mV, 1.29%  16.75 mV, 1.40%                                 at most 24 mV (2%)
+static drop at 1.25 times, VSS     15.24 mV, 1.27%  17.09 mV, 1.42%                                 at most 24 mV (2%)
+================================== ================ ================ ========== =================== ==========================
+
+The SRAM estimate scales with the clock exactly (55.012 against 50.586 mW at full load), since each macro makes the same accesses per cycle. The standard cells rise 1.4% more than the clock at full load, because release 2.0 holds 32 more flops in the emission scorer and larger cells where synthesis and repair kept a margin at the shorter period (0.622 mm2 of cells after routing against 0.613 mm2). At idle the standard cells rise only 0.9%. Nearly all of the idle power is the clock tree (1.391 mW against 1.385 mW in release 1.3.1), which was built anew for release 2.0 with a macro lead of 1.2 ns, and why its idle power hardly follows the clock was not traced. The static drop at 1.25 times full load rises from about 1.29% to 1.42% on the worse rail, as the power does.
