@@ -104,9 +104,9 @@ The block has eight scan chains, each from ``scan_in[i]`` to ``scan_out[i]``, wi
 ============ ========== ======================================================
 chains       flops      run
 ============ ========== ======================================================
-0 to 2       689 each   ``make check-scan`` in ``make signoff`` of release 1.3
-3 to 7       688 each   same
-all          5,507      same
+0 to 2       693 each   ``make check-scan`` in ``make signoff`` of release 2.0
+3 to 7       692 each   same
+all          5,539      same
 ============ ========== ======================================================
 
 Releases
@@ -133,7 +133,7 @@ The arrivals are those of the sign-off command and the power figures those of ``
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.3 below from its routed database into ``build/handoff`` and reads each one back.
+``make handoff`` writes the views of release 2.0 below, at 8.00 ns, from its routed database into ``build/handoff`` and reads each one back.
 
 ============================= =================== ====================================================================
 view                          corners and modes   notes

@@ -149,7 +149,7 @@ In the initialization step no memory is read. The baselines of both phases are l
 Clocks and reset
 ----------------
 
-``core_clk`` runs at 125 MHz (8.00 ns) in release 2.0, the grade for chips whose neighbouring blocks run at that rate. Release 1.3.1 is the 115 MHz grade (8.70 ns) of the same function. The 512-word macros read in 6.3 to 6.9 ns at the slow corner with the 5% derate, and their clock pins lead the flops by 1.3 ns, so a read registered at the wrapper keeps about 1.2 ns at 8.00 ns. The period is set by the E7 sum of products and by the long register-bus nets, as the trial in the run record of release 2.0 shows. ``axi_clk`` runs at 62.5 MHz (57.5 MHz in release 1.3.1) and is divided from the core clock outside the block, with its rising edges aligned to every other core rising edge. The two are synchronous and the crossings between them are timed, not synchronized. Scan shift runs both at 25 MHz.
+``core_clk`` runs at 125 MHz (8.00 ns) in release 2.0, the grade for chips whose neighbouring blocks run at that rate. Release 1.3.1 is the 115 MHz grade (8.70 ns) of the same function. The 512-word macros read in 6.3 to 6.9 ns at the slow corner with the 5% derate, and their clock pins lead the flops by about 1.2 ns, so a read registered at the wrapper keeps about 0.9 ns at 8.00 ns after routing (the pipeline macro reads of the run record of release 2.0). The period is set by the E7 sum of products and by the long register-bus nets, as the trial in the run record of release 2.0 shows. ``axi_clk`` runs at 62.5 MHz (57.5 MHz in release 1.3.1) and is divided from the core clock outside the block, with its rising edges aligned to every other core rising edge. The two are synchronous and the crossings between them are timed, not synchronized. Scan shift runs both at 25 MHz.
 
 The core tree has no gate at its root. Each unit has one gate (``pcl_clock_gate`` on ``sg13g2_slgcp_1``, test enable on ``scan_en``) that opens from its own stage valid bits and while its reset is asserted. Register groups that load on an enable (macro addresses and write data, configuration registers, counters and each byte of the active map) have a second gate beneath, written in the RTL, so no path passes more than two gates.
 
@@ -174,7 +174,7 @@ pulse    u_clock_gate ``u_e2_gate`` (``valid[1]``), ``divide[3..9].u_stage_gate`
 
 The 30 stage gates hold 2,069 flops (2,037 up to release 1.3.1, before the E7 score register took the 20 bits ahead of its clamp). Release 1.2 had 153 gates, seven of them inferred by synthesis for the 35 sample registers of the well sequencer with ``frame_valid`` as enable and the load multiplexers kept. Synthesis of release 1.3 infers none there, and its report counts those 35 bits among sets too small for a gate, so the block has 176 gates. From release 2.0 synthesis is told to leave those registers ungated, because its tighter timing margins would otherwise gate them again. All flops but the four reset-synchronizer stages sit behind gates, against a target of 90%. The five peak flops sit behind the peak's own gate, which hangs on the ungated core clock, since the queue's unit gate is closed while the queue is empty and the start pulse must still clear the peak. The register file's unit gate is repeated once for each of its eight second-level gates, with the same enable, and each copy is placed beside the gate that it drives. The first copy also clocks the handshake, control and status registers directly.
 
-The macros' clock pins hang on an early branch of their own, driven by a buffer next to the ``core_clk`` pin, so that the macros are clocked ahead of the flops. The lead is set by hold at the macro inputs at the fast corner, where it shrinks to about 0.44 of its value at the slow corner in the run below. The macros' fast views need 0.31 to 0.37 ns of hold at their data and address inputs. With 0.14 ns of clock-to-output of the driving flops, 0.05 ns of uncertainty and 0.1 ns of margin, hold needs the macros to lead their driving flops by 0.38 ns at the fast corner. The set lead is 1.3 ns at the slow corner, within 0.1 ns. Releases 1.0 and 1.1 set 1.4 ns, which on the tree of release 1.2 took a fifth delay buffer on the flops' branch and put the mean flop arrival 0.18 ns after release 1.0's, to which the neighbouring blocks balance. The tree of the run below reaches 1.258 ns there and 0.503 ns at the fast corner, 0.12 ns more than hold needs. From release 1.3 the register trees are built without ``sg13g2_buf_16``, whose internal energy an edge is about twice that of ``sg13g2_buf_8``, because on the ungated trunk it drew about half of the idle power. The macro branch keeps it, since without it the branch is slower and the flops' branch waited three delay buffers for the lead, which put the tree step's mean flop arrival at 2.485 ns against 2.282 ns. Setup into the macros keeps more than 4 ns at the slow corner, and the read path out of them gains the lead. The clock tree step delays the earlier of the two branches one buffer at a time until the macro pins lead the flops by the set lead within 0.1 ns, taken between the mean arrivals at the slow corner. The insertion delay, at most 3.0 ns at the slow corner to every flop and macro pin, is budgeted as 1.3 ns of trunk, 0.8 ns for two gates and 0.6 ns of leaf buffers. The AXI tree is balanced to the core tree at the registers that cross between them, by delaying the earlier tree until the two mean arrivals there lie within 0.1 ns.
+The macros' clock pins hang on an early branch of their own, driven by a buffer next to the ``core_clk`` pin, so that the macros are clocked ahead of the flops. The lead is set by hold at the macro inputs at the fast corner, where it shrinks to about 0.44 of its value at the slow corner in the run below. The macros' fast views need 0.31 to 0.37 ns of hold at their data and address inputs. With 0.14 ns of clock-to-output of the driving flops, 0.05 ns of uncertainty and 0.1 ns of margin, hold needs the macros to lead their driving flops by 0.38 ns at the fast corner. The set lead is 1.2 ns at the slow corner, within 0.1 ns, from release 2.0, and was 1.3 ns before. At 1.3 ns the tree of release 2.0 reached 1.116 ns and took a delay stage on the flops' branch, which put their mean arrival 0.157 ns after release 1.0's. At 1.2 ns it stops at 1.121 ns without that stage, and the fast-corner lead of about 0.5 ns still covers the 0.38 ns that hold needs. Releases 1.0 and 1.1 set 1.4 ns, which on the tree of release 1.2 took a fifth delay buffer on the flops' branch and put the mean flop arrival 0.18 ns after release 1.0's, to which the neighbouring blocks balance. The tree of the run below reaches 1.258 ns there and 0.503 ns at the fast corner, 0.12 ns more than hold needs. From release 1.3 the register trees are built without ``sg13g2_buf_16``, whose internal energy an edge is about twice that of ``sg13g2_buf_8``, because on the ungated trunk it drew about half of the idle power. The macro branch keeps it, since without it the branch is slower and the flops' branch waited three delay buffers for the lead, which put the tree step's mean flop arrival at 2.485 ns against 2.282 ns. Setup into the macros keeps more than 4 ns at the slow corner, and the read path out of them gains the lead. The clock tree step delays the earlier of the two branches one buffer at a time until the macro pins lead the flops by the set lead within 0.1 ns, taken between the mean arrivals at the slow corner. The insertion delay, at most 3.0 ns at the slow corner to every flop and macro pin, is budgeted as 1.3 ns of trunk, 0.8 ns for two gates and 0.6 ns of leaf buffers. The AXI tree is balanced to the core tree at the registers that cross between them, by delaying the earlier tree until the two mean arrivals there lie within 0.1 ns.
 
 Hold is mended only on the routed wires, in an ECO stage after routing, which also repairs slew and load on the extracted wires. Its hold margin is 0.08 ns, and 0.1 ns at the macro inputs. The flow's extraction takes the via resistances of the technology LEF and times each corner at the sign-off extraction's capacitance scale (1.12 at the slow corner, 0.88 at the fast). Up to release 1.1 it took the ten times lower via resistances of the platform's estimate, and read the clock trees early at the fast corner. The margin is kept from release 1.0. In release 1.2 flow and sign-off agree within 0.005 ns on the worst hold slack at the register file's ends, but one end moves by 0.032 ns between them. In release 1.3 they agree within 0.004 ns on the worst slack and every end moves by 0.018 ns at most, within the 0.02 ns that a change of the margin would need, and the margin is kept for this release. In ``make signoff`` of release 1.2 the ECO stage inserted 96 hold buffers. The setup repair after placement, which also pads hold, inserted 19 at SRAM inputs timed with ideal clocks, of which the clock tree step took 17 out again, and the repair at global route 4 at the outputs ``call_data[9]`` and ``call_data[32]`` in shift. The final layout holds 102. In release 1.3 the setup repair after placement again inserts 19 at the SRAMs' BIST inputs, and the clock tree step takes all of them out. The ECO stage inserts 102, and the final layout holds those. Of them, 67 pad only scan paths into a flop's scan input in shift, 38 of which end in the five pipeline units, where neighbouring flops of a chain now hang on different stage gates (25 scan ends there in release 1.2). Seven pad the direct copy of the well number into ``u_hmm.cost_well``, which lost its load multiplexer, one of them also that flop's scan input. The other 28 end at the registers of the AXI write data and of the frame samples, and at the AXI reset synchronizer.
 
@@ -210,7 +210,7 @@ Each domain has one reset pin, ``core_rst_n`` and ``axi_rst_n``. Each passes a t
 Test
 ----
 
-The block has full scan on eight chains, stitched by location after global placement and balanced to within 1%, with a lockup latch where a chain changes clock. The 5,507 scan flops of release 1.3 form chains of 688 and 689 flops, 0.15% apart. ``scan_out`` is held low outside ``test_mode``. The clock gates' test enables follow ``scan_en``.
+The block has full scan on eight chains, stitched by location after global placement and balanced to within 1%, with a lockup latch where a chain changes clock. The 5,539 scan flops of release 2.0 form chains of 692 and 693 flops, 0.14% apart (5,507 in chains of 688 and 689 in release 1.3). ``scan_out`` is held low outside ``test_mode``. The clock gates' test enables follow ``scan_en``.
 
 While ``bist_mode`` is high, the memory BIST runs March C- on every port of every macro at the core clock, starting when the core reset ends, and again on each write of ``CTRL.BIST_START``. March C- is ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)`` with all-zero and all-one words, run on every macro at once, first on port A and then on port B of the two-port macros. ``CTRL.BIST_INVERT`` inverts the expected data so that the fail path can be shown. The results are ``bist_done``, ``bist_fail`` and one fail bit per macro. The sequencer drives ``BIST_EN`` only with every ``MEN`` and ``BIST_MEN`` low in the cycle before and the cycle after each change, as the macro datasheet requires, and the memory wrappers carry an assertion on that rule.
 

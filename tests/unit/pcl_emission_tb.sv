@@ -310,7 +310,7 @@ module pcl_emission_tb;
     end
   endtask
 
-  task automatic issue(word_t word);
+  task automatic send_word(word_t word);
     clock(1'b1, word, model_scores(word), 1'b0, 1'b0);
   endtask
 
@@ -544,45 +544,45 @@ module pcl_emission_tb;
     settle(32'h80ff0100, 1'b0);
 
     // phase frames back to back
-    repeat (6) issue(random_word(1'b0, 1'b0));
-    repeat (6) issue(random_word(1'b1, 1'b0));
-    repeat (6) issue(random_word(1'b0, 1'b0));
+    repeat (6) send_word(random_word(1'b0, 1'b0));
+    repeat (6) send_word(random_word(1'b1, 1'b0));
+    repeat (6) send_word(random_word(1'b0, 1'b0));
 
     // initialization words in both phases
-    repeat (3) issue(random_word(1'b0, 1'b1));
-    repeat (3) issue(random_word(1'b1, 1'b1));
-    repeat (4) issue(random_word(1'b1, 1'b0));
+    repeat (3) send_word(random_word(1'b0, 1'b1));
+    repeat (3) send_word(random_word(1'b1, 1'b1));
+    repeat (4) send_word(random_word(1'b1, 1'b0));
     for (int index = 0; index < 8; index++) begin
-      issue(random_word(1'b1, index[0]));
+      send_word(random_word(1'b1, index[0]));
     end
 
     // phases alternating every word
     for (int index = 0; index < 16; index++) begin
-      issue(random_word(index[0], 1'b0));
+      send_word(random_word(index[0], 1'b0));
     end
 
     // gaps of growing length
     for (int gap = 1; gap <= 7; gap++) begin
-      issue(random_word(1'b1, 1'b0));
+      send_word(random_word(1'b1, 1'b0));
       idle(gap);
     end
     for (int gap = 1; gap <= 4; gap++) begin
-      issue(random_word(1'b1, 1'b1));
+      send_word(random_word(1'b1, 1'b1));
       idle(gap);
-      issue(random_word(1'b0, 1'b0));
+      send_word(random_word(1'b0, 1'b0));
       idle(gap);
-      issue(random_word(1'b1, 1'b0));
+      send_word(random_word(1'b1, 1'b0));
     end
 
     // reset with four scored words in flight, the oldest due in the reset cycle
-    repeat (8) issue(random_word(1'b1, 1'b0));
+    repeat (8) send_word(random_word(1'b1, 1'b0));
     pulse_reset(2);
-    repeat (8) issue(random_word(1'b1, 1'b0));
+    repeat (8) send_word(random_word(1'b1, 1'b0));
 
     // single words after the unit gate has closed
     for (int index = 0; index < 4; index++) begin
       idle(20);
-      issue(random_word(1'b1, 1'b0));
+      send_word(random_word(1'b1, 1'b0));
     end
     idle(20);
   endtask
@@ -636,7 +636,7 @@ module pcl_emission_tb;
       end else begin
         phase = ($urandom_range(3) != 0);
       end
-      issue(random_word(phase, $urandom_range(9) == 0));
+      send_word(random_word(phase, $urandom_range(9) == 0));
     end
   endtask
 
