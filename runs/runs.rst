@@ -52,6 +52,16 @@ whole sign-off           df41dba  sign-off         +0.654   0        +0.046   0 
 10_release_1_3           d8bbd4c  sign-off, part   +0.708   0        +0.080   n/r       n/r   0.613
 10_release_1_3           ef60548  sign-off, 1.3    +0.708   0        +0.080   0         0     0.613
 11_release_1_3_1         0db4869  sign-off, 1.3.1  +0.708   0        +0.080   0         0     0.613
+12_speed_grade_125       c498459  detailed route   +0.358   0        +0.068   0         n/r   n/r
+12_speed_grade_125       c498459  sign-off, part   +0.478   0        +0.069   n/r       n/r   n/r
+12_speed_grade_125       4e44ef5  detailed route   +0.187   0        +0.075   0         n/r   n/r
+12_speed_grade_125       n/c      detailed route   +0.247   0        +0.081   0         n/r   n/r
+12_speed_grade_125       n/c      sign-off, part   +0.290   0        +0.079   n/r       n/r   n/r
+12_speed_grade_125       n/c      detailed route   +0.396   0        +0.073   0         n/r   n/r
+12_speed_grade_125       n/c      sign-off, part   +0.493   0        +0.074   n/r       n/r   n/r
+12_speed_grade_125       n/c      detailed route   +0.190   0        +0.069   0         n/r   n/r
+12_speed_grade_125       396252e  detailed route   +0.264   0        +0.074   0         n/r   n/r
+12_speed_grade_125       c827afb  sign-off, 2.0    +0.462   0        +0.077   0         0     0.622
 ======================== ======== ================ ======== ======== ======== ========= ===== ===================
 
 Overflow counts the global-route edges left short of tracks, and n/r marks a figure that was not recorded. The four rows of 04_rtl_freeze are the runs of its table, in order. The last three were made in the working tree on the way to commit 303e8e7, which holds the last of them. The four rows of 05_closure on commit 491e5f3 are its trials (lead 1.3 ns, lead 1.4 ns, delay cells, and hold in the ECO at a placement density of 0.62), made in the working tree on the way to that commit. The whole sign-off run on commit d34f7a0 failed structure, crossings, electrical and record, and its reports were not kept. The whole run on commit 1a40682 left electrical and record open, and its slack figures were not kept beyond the pass of all 63 items. The whole run on commit 17ba98e, which has the layout of commit 205f167, ended in SIGNOFF PASS with 29 checks passed, since record is not judged in a run that writes it. Its layout still reached out of the die, which commit df41dba mended. The whole run on commit df41dba ended in SIGNOFF PASS with 29 checks passed and wrote ``runs/signoff.csv``, and the release run on commit 5578dc8 repeated its layout byte for byte and passed 30 checks, record included, with and without the release bars.
@@ -65,3 +75,5 @@ The rows of 10_release_1_3 are the layouts of release 1.3 in the order of its re
 The row of 11_release_1_3_1 is the clean sign-off run of release 1.3.1, whose final netlist and routed DEF equal those of release 1.3 byte for byte. The mutant draws of seeds 1 to 4, which built no layout, are given in its record.
 
 The flow holds one working gate of its own, which is not a target of the specification: the setup slack of the placed design at the slow corner, with ideal clocks, must be at least -0.435 ns (5% of the period), since the clock tree and repair were seen to recover about that much. The placement of commit 205f167 reached +0.480 ns (``make report-place``).
+
+The rows of 12_speed_grade_125 are the layouts of release 2.0 in the order of its record (runs 0 to 6), each built by ``make backend`` in the working tree with the flow and RTL of the commit named (n/c for a state between commits). The trial is run 0, with the RTL and flow of release 1.3.1 and the constraints at 8.00 ns. The flow of the last sign-off row equals that of the run before it save the macro lead. The ``sign-off, part`` rows are the sign-off command's slack, electrical and clocks checks on the layout above them. Run 6 was also signed off in the working tree before the clean run and gave the same final netlist and routed DEF byte for byte.
