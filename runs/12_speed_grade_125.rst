@@ -3,7 +3,7 @@ Release 2.0: the 125 MHz speed grade
 
 Release 2.0 is the block of release 1.3.1 at 125 MHz, for chips whose neighbouring blocks run at that rate. ``core_clk`` runs at 8.00 ns and ``axi_clk`` at 16.00 ns in func and bist, and the port budgets, scan shift, outline, pin table of release 1.0, macro placement, grid and scan chain count stay. Release 1.3.1 remains the 115 MHz grade, signed off against the 8.70 ns limits of its grade (runs/11_release_1_3_1). The testbench of release 1.3.1 and the case folders that its runs read were held equal to the locked copy throughout (sign-off lock, 3 items).
 
-The figures below come from ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit c827afb beside the project folder, at 8 threads, unless a row names a run of the working tree.
+The figures below come from ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit c827afb beside the project folder, at 8 threads, unless a row names a run of the working tree. That run ended in ``SIGNOFF PASS miyako_pcl: 30 passed; not applicable: frozen, rebuilt, levels, record`` after 3,505 s, with every project check and layout report passing, and renewed ``runs/signoff.csv``.
 
 Trial at 8.00 ns
 ----------------
@@ -176,7 +176,12 @@ The default draw comes from the sign-off run, the seeds from ``signoff run --onl
 Hand-off
 --------
 
-``make handoff`` wrote every view from the routed database of release 2.0 and read each back: GDS, netlists, SPEF per corner, the SDC of func, bist and shift (periods 8.0000 and 16.0000 ns in func and bist), the LEF abstract and the Liberty models of func, bist and shift, each written in a session of its own corner. The integration notes give the changes at the boundary against release 1.3.1.
+``make handoff``, run in the working tree on the layout of the release run (final netlist and routed DEF equal to the clean run's byte for byte), wrote every view from the routed database of release 2.0 and read each back: GDS, netlists, SPEF per corner, the SDC of func, bist and shift (periods 8.0000 and 16.0000 ns in func and bist), the LEF abstract and the Liberty models of func, bist and shift, each written in a session of its own corner. The integration notes give the changes at the boundary against release 1.3.1.
+
+CI
+--
+
+``.ci/run`` in a clean clone of commit 699fc9b outside the project folder, with an empty home folder on cores 0 to 11, passed 14 of 14 checks in 825 s (release 1.3.1: 12 checks in 716 s). The sign-off function checks took 822 s of it, and the two new landing checks, ``periods`` and ``unit-emission``, took 1 s and 22 s.
 
 Failed or unchecked
 -------------------
