@@ -191,4 +191,5 @@ Failed or unchecked
 - The power figures stay typical-corner estimates, and scan capture is not a signed-off mode.
 - The synthesis margins make each netlist just fast enough for a larger aim, not for a known layout. Two netlists of these runs that differed only in clock gating of 35 bits landed the E7 score 0.2 ns apart after routing.
 - The reset and scan cases of ``make checks-fail``, which ``make signoff`` does not run, matched flop names that synthesis no longer writes. The reset case changed only a tie cell, and the scan case stopped on its guard (``cut_scan.sed changed nothing``). Both now match the names of either form, and ``make checks-fail``, ``make report-classes-fails`` and ``make clock-checks-fail`` passed on the final netlist of the working tree (every check failed on its bad input). The case now matches both names, and its guard requires the reset pin to be cut.
+- ``tb/README.rst`` is locked with the testbench and still names 8.70 ns as the period of ``+period_ns``.
 - The window read and ``call_ready`` kept more than their placed margin after routing, so the placement change that the plan holds for them was not made or tried.
