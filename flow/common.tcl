@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/spare_cells.tcl
 set flow_dir $::env(FLOW_DIR)
 set_thread_count $::env(THREADS)
 
@@ -92,10 +93,16 @@ proc check_constraints {report} {
   set file [open $report]
   set text [string trim [read $file]]
   close $file
-  set faults {}
+  lassign [spare_flops] spares faults
+  set left_out 0
   foreach block [lrange [split [regsub -all -line {^Warning: } $text \x01] \x01] 1 end] {
     set lines [split [string trim $block] \n]
     set names [lmap line [lrange $lines 1 end] { string trim $line }]
+    # spare flops have their clock tied, so they are unclocked and their inputs unconstrained
+    set kept [lmap name $names { expr {[file dirname $name] in $spares ? [continue] : $name} }]
+    incr left_out [expr {[llength $names] - [llength $kept]}]
+    set names $kept
+    if {![llength $names]} continue
     if {[string match "*missing set_input_delay*" [lindex $lines 0]]} {
       set names [lmap name $names { expr {$name in $async_inputs ? [continue] : $name} }]
       if {![llength $names]} continue
@@ -110,6 +117,7 @@ proc check_constraints {report} {
     }
     lappend faults [join [list [lindex $lines 0] {*}$names] "\n  "]
   }
+  puts "check_setup: $left_out pins of [llength $spares] spare flops left out"
   if {[llength $faults]} { error "check_setup:\n[join $faults \n]" }
 }
 

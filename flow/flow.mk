@@ -1,5 +1,5 @@
 # layout through global placement; tools/tools.mk holds the tool command lines
-LAYOUT_INPUTS = flow/common.tcl flow/settings.tcl flow/pins_release_1_0.tsv $(wildcard constraints/*.sdc)
+LAYOUT_INPUTS = flow/common.tcl flow/settings.tcl flow/spare_cells.tcl flow/pins_release_1_0.tsv $(wildcard constraints/*.sdc)
 PLACED_DEF = $(FLOW_DIR)/placed/$(DESIGN).def
 
 # $(call layout_stage,STAGE,PREVIOUS,SCRIPT,ENVIRONMENT)
@@ -20,7 +20,8 @@ $(eval $(call layout_stage,pdn,scan_swap,pdn.tcl))
 $(eval $(call layout_stage,pins,pdn,pins.tcl))
 $(eval $(call layout_stage,place,pins,place.tcl,PLACE_PASS=first))
 $(eval $(call layout_stage,scan_stitch,place,scan_stitch.tcl))
-$(eval $(call layout_stage,placed,scan_stitch,place.tcl,PLACE_PASS=final))
+$(eval $(call layout_stage,spares,scan_stitch,spares.tcl))
+$(eval $(call layout_stage,placed,spares,place.tcl,PLACE_PASS=final))
 
 # timing after placement, slow corner
 PLACE_MODES = func bist
@@ -49,6 +50,16 @@ check-floorplan-fails: $(PLACED_DEF)
 	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(FLOW_DIR)/cases/moved_pin.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/moved_pin.log 2>&1; then \
 	  echo "check_floorplan passed a moved pin"; exit 1; fi
 	@grep "FAIL pin-table .*bist_done" $(FLOW_DIR)/cases/moved_pin.log
+	sed -f tests/cases/incomplete_group.sed $(PLACED_DEF) > $(FLOW_DIR)/cases/incomplete_group.def
+	@! cmp -s $(PLACED_DEF) $(FLOW_DIR)/cases/incomplete_group.def || { echo "incomplete_group.sed changed nothing"; exit 1; }
+	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(FLOW_DIR)/cases/incomplete_group.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/incomplete_group.log 2>&1; then \
+	  echo "check_floorplan passed a spare group without its multiplexer"; exit 1; fi
+	@grep "FAIL spare-reach  junction .* [1-9][0-9]* beyond" $(FLOW_DIR)/cases/incomplete_group.log | cut -c1-120
+	sed -f tests/cases/spare_named_flop_def.sed $(PLACED_DEF) > $(FLOW_DIR)/cases/spare_named_flop.def
+	@! cmp -s $(PLACED_DEF) $(FLOW_DIR)/cases/spare_named_flop.def || { echo "spare_named_flop_def.sed changed nothing"; exit 1; }
+	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(FLOW_DIR)/cases/spare_named_flop.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/spare_named_flop.log 2>&1; then \
+	  echo "check_floorplan left a functional flop named as a spare off the chains"; exit 1; fi
+	@grep "FAIL spare-flops .*spare_x00_flop_0 is named as a spare" $(FLOW_DIR)/cases/spare_named_flop.log | cut -c1-160
 
 .PHONY: layout placed-def report-place picture check-floorplan check-floorplan-fails
 # the stage writes the DEF beside its database, and the recipe makes make look at its date again
@@ -129,6 +140,11 @@ clock-checks-fail: $(ROUTED_DEF)
 	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(CHECK_DIR)/cases/none.def REPORT=$(CHECK_DIR)/cases/none.tsv openroad -exit -no_init -no_splash scripts/clock_latency.tcl > $(CHECK_DIR)/cases/none.log 2>&1; then \
 	  echo "clock_latency passed a missing layout"; exit 1; fi
 	@grep "no layout at" $(CHECK_DIR)/cases/none.log
+	sed -f tests/cases/spare_named_flop_def.sed $(ROUTED_DEF) > $(CHECK_DIR)/cases/spare_named_flop.def
+	@! cmp -s $(ROUTED_DEF) $(CHECK_DIR)/cases/spare_named_flop.def || { echo "spare_named_flop_def.sed changed nothing"; exit 1; }
+	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(CHECK_DIR)/cases/spare_named_flop.def REPORT=$(CHECK_DIR)/cases/spare_named_flop.tsv openroad -exit -no_init -no_splash scripts/clock_latency.tcl > $(CHECK_DIR)/cases/spare_named_flop.log 2>&1; then \
+	  echo "clock_latency left a functional flop named as a spare out"; exit 1; fi
+	@grep "^FAIL .*spare_x00_flop_0 is named as a spare" $(CHECK_DIR)/cases/spare_named_flop.log | cut -c1-160
 	sed -e 's/\.GCLK(\([^)]*\))/.GCLK(unused_\1)/' $(FLOW_DIR)/final/$(DESIGN).v > $(CHECK_DIR)/cases/ungated.v
 	@if $(PYTHON) scripts/gated_share.py $(CHECK_DIR)/cases/ungated.v --limit 0.5 > $(CHECK_DIR)/cases/ungated.log 2>&1; then \
 	  echo "gated_share passed a netlist with every gate bypassed"; exit 1; fi

@@ -13,13 +13,15 @@ if {$pass eq "first"} {
 
   save_stage place
 } else {
-  load_stage scan_stitch func
+  load_stage spares func
   source $rc_script
   set_dont_use $dont_use
   set_routing_layers -signal $signal_layers
 
-  # cells of the scan chains join the placement
+  # cells of the scan chains join the placement around the fixed spare groups
   global_placement -incremental -timing_driven -density $place_density
+  # legal before repair, since legalizing after it moved a decoder gate 230 um off a macro and across a middle row
+  detailed_placement
   estimate_parasitics -placement
 
   # a buffer at each port that switches

@@ -148,6 +148,40 @@ set place_density 0.60
 set tie_separation 5.0
 set port_buffer_cell sg13g2_buf_2
 
+# spare groups, placed after global placement, each cell on the row of its list from west to east
+# every input of a group is tied low within it, a tie cell drives at most eight, and the flops' reset is held
+set spare_prefix spare_
+set spare_rows {
+  {flop_0 sg13g2_sdfrbpq_1 tie_0 sg13g2_tielo tie_2 sg13g2_tielo nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1
+   nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1 tie_3 sg13g2_tielo inv_0 sg13g2_inv_1 inv_1 sg13g2_inv_1
+   aoi21 sg13g2_a21oi_1 oai21 sg13g2_o21ai_1}
+  {flop_1 sg13g2_sdfrbpq_1 tie_1 sg13g2_tielo tie_4 sg13g2_tielo mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1
+   buf sg13g2_buf_4 clock_buf sg13g2_buf_4}
+}
+set spare_ties {
+  tie_0 {flop_0}
+  tie_1 {flop_1}
+  tie_2 {nand2_0 nand2_1 nor2_0 nor2_1}
+  tie_3 {inv_0 inv_1 aoi21 oai21}
+  tie_4 {mux2 xor2 buf clock_buf}
+}
+set spare_tie_limit 8
+set spare_flop_master sg13g2_sdfrbpq_1
+set spare_tie_master sg13g2_tielo
+# farthest Manhattan distance from a functional flop to a complete group by region, and the part of it that
+# snapping a group onto the rows may take
+set spare_regions {
+  register_corner {letter r distance 100}
+  junction        {letter j distance 100}
+  north_east      {letter n distance 100}
+  band_a          {letter a distance 250}
+  band_b          {letter b distance 250}
+}
+set spare_other_distance 250
+set spare_margin 10.0
+# groups keep clear of each other and of the macro channels' soft blockages
+set spare_clearance 5.0
+
 # scan
 set scan_chains 8
 set scan_stripe 40.0

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/spare_cells.tcl
 set def $::env(CHECK_DEF)
 if {![file exists $def]} { error "no placed design at $def" }
 
@@ -323,9 +324,12 @@ for {set i 0} {$i < $scan_chains} {incr i} {
   }
 }
 
+# spare flops stand off the chains
+lassign [spare_flops] spares spare_faults
+result spare-flops [expr {![llength $spare_faults]}] "[llength $spares] spare flops left out of the chains [lrange $spare_faults 0 2]"
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [$inst getName] ni $spares} { incr scan_flops }
 }
 set lengths {}
 set chained 0
@@ -373,6 +377,35 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 result scan-chains [expr {![llength $faults] && $chained == $scan_flops}] \
   "[llength $lengths] chains hold $chained of $scan_flops scan flops [lrange $faults 0 2]"
 result scan-balance [expr {$longest > 0 && ($longest - $shortest) <= 0.01 * $longest}] "lengths $lengths"
+
+# every functional flop near a complete spare group, by the limit of its region
+set regions [spare_region_boxes]
+set groups [spare_groups]
+set centers {}
+dict for {group spec} $groups {
+  if {[dict get $spec complete]} { lappend centers [list [dict get $spec x] [dict get $spec y]] }
+}
+set flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst findITerm CLK] eq "NULL" || [$master getName] eq $clock_gate_cell || [$inst getName] in $spares} continue
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  set near 1e12
+  foreach center $centers { set near [expr {min($near, abs($x - [lindex $center 0]) + abs($y - [lindex $center 1]))}] }
+  dict lappend flops [spare_region_of $x $y $regions] [list $near [$inst getName]]
+}
+result spare-groups [expr {[llength $centers] > 0 && [llength $centers] == [dict size $groups]}] \
+  "[llength $centers] complete spare groups of [dict size $groups]"
+foreach region [concat [dict keys $spare_regions] other] {
+  set limit [spare_limit $region]
+  set distances [expr {[dict exists $flops $region] ? [lsort -real -index 0 [dict get $flops $region]] : {}}]
+  set beyond [lmap entry $distances { expr {[lindex $entry 0] > $limit ? [lindex $entry 1] : [continue]} }]
+  set worst [expr {[llength $distances] ? [lindex $distances end 0] : 0.0}]
+  result spare-reach [expr {![llength $beyond]}] [format "%-15s %5d flops, farthest %.1f um from a complete group, limit %.0f um, %d beyond %s" \
+    $region [llength $distances] $worst $limit [llength $beyond] [lrange $beyond 0 1]]
+}
 
 puts "[expr {$failures ? "FAIL" : "pass"}] floorplan and scan: $failures failures"
 if {$failures} { exit 1 }
