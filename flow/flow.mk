@@ -117,6 +117,11 @@ $(ROUTED_GDS): $(ROUTED_DEF) flow/gds.py flow/settings.tcl
 $(FLOW_DIR)/final/$(DESIGN).png: $(ROUTED_DEF) flow/final_picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) openroad -exit -no_init -no_splash flow/final_picture.tcl > $(FLOW_DIR)/final/picture.log 2>&1
 
+# the routed layout with the spare groups marked
+$(FLOW_DIR)/final/spares.png: $(ROUTED_GDS) $(ROUTED_DEF) flow/spare_picture.py
+	$(PYTHON_EXE) flow/spare_picture.py $(ROUTED_GDS) $(ROUTED_DEF) $@ > $(FLOW_DIR)/final/spare_picture.log 2>&1 || { cat $(FLOW_DIR)/final/spare_picture.log; exit 1; }
+	@cat $(FLOW_DIR)/final/spare_picture.log
+
 # clock checks of the routed layout: insertion delay to every sink, share of gated registers
 CHECK_DIR = $(FLOW_DIR)/checks
 $(CHECK_DIR)/clock_latency.txt: $(ROUTED_DEF) scripts/clock_latency.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
@@ -125,7 +130,7 @@ $(CHECK_DIR)/clock_latency.txt: $(ROUTED_DEF) scripts/clock_latency.tcl flow/set
 	@mv $@.log $@
 	@tail -5 $@
 
-$(CHECK_DIR)/gated_share.txt: $(FLOW_DIR)/final/$(DESIGN).odb scripts/gated_share.py
+$(CHECK_DIR)/gated_share.txt: $(FLOW_DIR)/final/$(DESIGN).odb scripts/gated_share.py scripts/spare_cells.py
 	@mkdir -p $(CHECK_DIR)
 	$(PYTHON) scripts/gated_share.py $(FLOW_DIR)/final/$(DESIGN).v --report $(CHECK_DIR)/gated_share.tsv > $@.log 2>&1 || { tail -4 $@.log; exit 1; }
 	@mv $@.log $@
@@ -155,7 +160,7 @@ clock-checks-fail: $(ROUTED_DEF)
 
 .PHONY: backend gds routed-picture clock-latency gated-share clock-checks-fail
 gds: $(ROUTED_GDS)
-routed-picture: $(FLOW_DIR)/final/$(DESIGN).png
+routed-picture: $(FLOW_DIR)/final/$(DESIGN).png $(FLOW_DIR)/final/spares.png
 clock-latency: $(CHECK_DIR)/clock_latency.txt
 gated-share: $(CHECK_DIR)/gated_share.txt
 backend: report-cts report-final gds routed-picture clock-latency gated-share

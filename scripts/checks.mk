@@ -29,10 +29,11 @@ define expect_failure
 endef
 
 # scan shift through every chain
-$(CHECKS)/scan/chains.args: $(FINAL_NETLIST) scripts/scan_chains.py scripts/pin_activity.py
+$(CHECKS)/scan/chains.args: $(FINAL_NETLIST) scripts/scan_chains.py scripts/pin_activity.py scripts/spare_cells.py
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/scan_chains.py $< --plusargs $@.new > $(CHECKS)/scan/chains.txt 2>&1 || { cat $(CHECKS)/scan/chains.txt; exit 1; }
 	@mv $@.new $@
+	@grep "spare flops left out" $(CHECKS)/scan/chains.txt
 	@tail -3 $(CHECKS)/scan/chains.txt
 
 $(CHECKS)/scan/shift.txt: $(CHECKS)/scan/chains.args scripts/scan_shift_tb.sv
@@ -40,9 +41,12 @@ $(CHECKS)/scan/shift.txt: $(CHECKS)/scan/chains.args scripts/scan_shift_tb.sv
 	@$(PYTHON) scripts/figures.py $@.log --require "SCAN PASS" --forbid "SCAN FAIL" > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
 
-# reset from X on the synthesized and the final netlist
-$(CHECKS)/reset/%.txt: $(FLOW_DIR)/%/$(DESIGN).v scripts/reset_x_tb.sv design.json
-	$(call check_step,reset_$*,$(call simulate,reset_x_tb,$(GATE_MODELS) $< scripts/reset_x_tb.sv +period_ns=$(CORE_PERIOD_NS)),$@.log)
+# reset from X on the synthesized and the final netlist, at the outputs and at every register with a reset
+$(CHECKS)/reset/%.txt: $(FLOW_DIR)/%/$(DESIGN).v scripts/reset_flops.py scripts/spare_cells.py scripts/reset_x_tb.sv design.json
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/reset_flops.py $< $(CHECKS)/reset/$*_flops.sv > $(CHECKS)/reset/$*_flops.log 2>&1 || { cat $(CHECKS)/reset/$*_flops.log; exit 1; }
+	@tail -3 $(CHECKS)/reset/$*_flops.log
+	$(call check_step,reset_$*,$(call simulate,reset_x_tb,$(GATE_MODELS) $< $(CHECKS)/reset/$*_flops.sv scripts/reset_x_tb.sv +period_ns=$(CORE_PERIOD_NS)),$@.log)
 	@$(PYTHON) scripts/figures.py $@.log --require "RESET PASS" --forbid "RESET FAIL" > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@grep "unknown before reset" $@.log
@@ -111,9 +115,20 @@ checks-fail: $(FINAL_NETLIST) $(CHECKS)/scan/chains.args $(foreach run,$(CHECK_R
 	$(call expect_failure,scan_chains,$(PYTHON) scripts/scan_chains.py $(CASES)/cut_scan.v,$(CASES)/cut_scan_chains.log,^FAIL chain)
 	$(call expect_failure,scan_shift,$(call simulate,scan_shift_tb,$(GATE_MODELS) $(CASES)/cut_scan.v scripts/scan_shift_tb.sv -f $(CHECKS)/scan/chains.args),$(CASES)/cut_scan_shift.log,never came out)
 	$(call expect_failure,scan_chains,$(PYTHON) scripts/scan_chains.py $(CASES)/none.v,$(CASES)/none_chains.log,No such file)
+	sed -f tests/cases/spare_named_flop.sed $(FINAL_NETLIST) > $(CASES)/spare_named_flop.v
+	@grep -q '^ sg13g2_[a-z0-9_]* \\spare_u_regs\.abandoned\$$' $(CASES)/spare_named_flop.v || { echo "spare_named_flop.sed found no u_regs.abandoned flop"; exit 1; }
+	$(call expect_failure,gated_share,$(PYTHON) scripts/gated_share.py $(CASES)/spare_named_flop.v,$(CASES)/spare_named_share.log,^FAIL .*spare_u_regs\.abandoned)
+	$(call expect_failure,scan_chains,$(PYTHON) scripts/scan_chains.py $(CASES)/spare_named_flop.v,$(CASES)/spare_named_chains.log,^FAIL spare_u_regs\.abandoned)
+	$(call expect_failure,reset_flops,$(PYTHON) scripts/reset_flops.py $(CASES)/spare_named_flop.v $(CASES)/spare_named_flops.sv,$(CASES)/spare_named_flops.log,^FAIL spare_u_regs\.abandoned)
+	$(call expect_failure,reset_flops,$(PYTHON) scripts/reset_flops.py $(CASES)/none.v $(CASES)/none_flops.sv,$(CASES)/none_flops.log,No such file)
 	sed -f tests/cases/unreset_bvalid.sed $(FINAL_NETLIST) > $(CASES)/unreset_bvalid.v
 	@grep -q 'RESET_B(case_reset_off)' $(CASES)/unreset_bvalid.v || { echo "unreset_bvalid.sed found no s_axi_bvalid flop"; exit 1; }
-	$(call expect_failure,reset,$(call simulate,reset_x_tb,$(GATE_MODELS) $(CASES)/unreset_bvalid.v scripts/reset_x_tb.sv +period_ns=$(CORE_PERIOD_NS)),$(CASES)/unreset_bvalid.log,unknown s_axi_bvalid)
+	$(PYTHON) scripts/reset_flops.py $(CASES)/unreset_bvalid.v $(CASES)/unreset_bvalid_flops.sv > $(CASES)/unreset_bvalid_flops.log 2>&1 || { cat $(CASES)/unreset_bvalid_flops.log; exit 1; }
+	$(call expect_failure,reset,$(call simulate,reset_x_tb,$(GATE_MODELS) $(CASES)/unreset_bvalid.v $(CASES)/unreset_bvalid_flops.sv scripts/reset_x_tb.sv +period_ns=$(CORE_PERIOD_NS)),$(CASES)/unreset_bvalid.log,unknown s_axi_bvalid)
+	sed -f tests/cases/reset_from_port.sed $(FINAL_NETLIST) > $(CASES)/reset_from_port.v
+	@grep -q 'RESET_B(call_ready)' $(CASES)/reset_from_port.v || { echo "reset_from_port.sed found no u_regs.abandoned flop"; exit 1; }
+	$(PYTHON) scripts/reset_flops.py $(CASES)/reset_from_port.v $(CASES)/reset_from_port_flops.sv > $(CASES)/reset_from_port_flops.log 2>&1 || { cat $(CASES)/reset_from_port_flops.log; exit 1; }
+	$(call expect_failure,reset,$(call simulate,reset_x_tb,$(GATE_MODELS) $(CASES)/reset_from_port.v $(CASES)/reset_from_port_flops.sv scripts/reset_x_tb.sv +period_ns=$(CORE_PERIOD_NS)),$(CASES)/reset_from_port.log,^RESET FAIL .*u_regs\.abandoned)
 	$(call expect_failure,power_targets,$(PYTHON) scripts/power_targets.py --full $(CHECKS)/power/workload.txt --partial $(CHECKS)/power/partial.txt --idle $(CHECKS)/power/workload.txt,$(CASES)/busy_idle.log,^FAIL idle)
 	sed '/^== macros/,/^== end/d' $(CHECKS)/power/partial.txt > $(CASES)/no_macros.txt
 	$(call expect_failure,power_targets,$(PYTHON) scripts/power_targets.py --full $(CHECKS)/power/workload.txt --partial $(CASES)/no_macros.txt --idle $(CHECKS)/power/idle.txt,$(CASES)/no_macros.log,no 'macros' section)

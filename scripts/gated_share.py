@@ -4,9 +4,10 @@ import re
 import sys
 from collections import Counter
 
+from spare_cells import REGISTER, spare_flops
+
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]+)?\s*\)")
-REGISTER = re.compile(r"^sg13g2_(s?df\w+|dl[lh]\w+)$")
 FEEDTHROUGH = {"X": "A", "Y": "A"}
 CLOCK_PINS = ("CLK", "GATE", "GATE_N")
 
@@ -31,6 +32,7 @@ def main():
         cells = read_netlist(args.netlist)
     except OSError as error:
         sys.exit(f"FAIL {error}")
+    spares, spare_faults = spare_flops(cells)
 
     # the driver of each net among the cells that a clock passes
     drivers = {}
@@ -81,9 +83,11 @@ def main():
         with open(args.report, "w") as report:
             report.write("\n".join(lines) + "\n")
     print("\n".join(lines))
+    print(f"{len(spares)} spare flops counted as registers behind no gate")
 
     failures = 0
     for ok, text in [
+        (not spare_faults, f"{len(spare_faults)} registers named as spares are not tied off {', '.join(spare_faults[:3])}"),
         (share >= args.limit, f"{gated} of {len(rows)} registers behind a clock gate, {100 * share:.1f}% against {100 * args.limit:.0f}%"),
         (deepest <= args.max_gates, f"at most {deepest} gates on a clock path, limit {args.max_gates}"),
         (not faults, f"{len(faults)} registers with a broken clock path {' '.join(faults[:3])}"),

@@ -45,11 +45,17 @@ module reset_x_tb;
 
   miyako_pcl dut (.*);
 
+  // the Q of every register with a reset, listed from the netlist by scripts/reset_flops.py
+  reset_flops flops ();
+
   real period_ns;
   int core_edge;
   int failures;
   int unknown_data;
+  int unknown_flops_at_start;
+  int unknown_flops;
   string unknown_at_start;
+  string unknown_flop_names;
 
   // axi_clk rises with every other core_clk edge, as the divider outside gives it
   initial begin
@@ -82,6 +88,17 @@ module reset_x_tb;
     return names;
   endfunction
 
+  function automatic int unknown_registers(output string first);
+    int count = 0;
+    first = "";
+    for (int index = 0; index < $size(flops.q); index++)
+      if ($isunknown(flops.q[index])) begin
+        count++;
+        if (count <= 5) first = {first, " ", flops.names[index]};
+      end
+    return count;
+  endfunction
+
   task automatic cycle_check(string phase);
     string names;
     #(period_ns - DRIVE_NS - SAMPLE_NS);
@@ -106,6 +123,7 @@ module reset_x_tb;
     #(DRIVE_NS);
     unknown_at_start = unknown_controls();
     $display("unknown before reset:%s", unknown_at_start);
+    unknown_flops_at_start = unknown_registers(unknown_flop_names);
 
     // both resets with idle inputs
     core_rst_n = 1'b0;
@@ -129,6 +147,12 @@ module reset_x_tb;
     repeat (SETTLE_CYCLES) #(period_ns);
     repeat (RESET_CYCLES - SETTLE_CYCLES) cycle_check("in reset");
 
+    // every register with a reset must be known before the release
+    unknown_flops = unknown_registers(unknown_flop_names);
+    if (unknown_flops > 0)
+      $error("in reset, core edge %0d: %0d registers with a reset unknown, first%s", core_edge, unknown_flops,
+             unknown_flop_names);
+
     // release on an axi_clk edge, as both domains need
     while (!axi_clk) #(period_ns);
     core_rst_n = 1'b1;
@@ -137,13 +161,18 @@ module reset_x_tb;
 
     $display("FIGURE reset_unknown_control_samples %0d", failures);
     $display("FIGURE reset_unknown_data_samples %0d", unknown_data);
+    $display("FIGURE reset_flops_checked %0d", $size(flops.q));
+    $display("FIGURE reset_unknown_flops_before %0d", unknown_flops_at_start);
+    $display("FIGURE reset_unknown_flops %0d", unknown_flops);
     // a run that never saw an unknown output did not start from X, so it proves nothing
     if (unknown_at_start == "") begin
       $error("no control output was unknown before reset");
       failures++;
     end
-    if (failures == 0) $display("RESET PASS");
-    else $display("RESET FAIL unknown control outputs in %0d samples", failures);
+    if (failures > 0) $display("RESET FAIL unknown control outputs in %0d samples", failures);
+    if (unknown_flops > 0)
+      $display("RESET FAIL %0d registers with a reset unknown in reset, first%s", unknown_flops, unknown_flop_names);
+    if (failures == 0 && unknown_flops == 0) $display("RESET PASS");
     $finish;
   end
 

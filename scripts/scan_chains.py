@@ -5,6 +5,7 @@ import sys
 from collections import defaultdict
 
 from pin_activity import read_netlist
+from spare_cells import spare_flops
 
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
 # cells that pass scan data on without a clock edge: input, output, whether they invert
@@ -103,10 +104,16 @@ def main():
         sys.exit(1)
     scan_flops = {name for name, master in masters.items() if SCAN_FLOP.match(master)}
     print(f"{len(scan_flops)} scan flops in {arguments.netlist}")
+    failed = False
+    spares, faults = spare_flops({name: (masters.get(name, ""), pins) for name, pins in outputs.items()})
+    for fault in faults:
+        print(f"FAIL {fault}")
+        failed = True
+    scan_flops -= spares
+    print(f"{len(spares)} spare flops left out")
     lengths = []
     inversions = []
     stitched = set()
-    failed = False
     for chain in range(arguments.chains):
         try:
             flops, inverted = trace(chain, masters, sinks, outputs)

@@ -1,0 +1,1 @@
+s/\\u_regs\.abandoned\$/\\spare_u_regs.abandoned$/g
