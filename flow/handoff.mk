@@ -17,6 +17,9 @@ $(HANDOFF_DIR)/stamps/views.sha: $(FLOW_DIR)/final/inputs.sha FORCE
 $(HANDOFF_DIR)/stamps/abstract.sha: $(FLOW_DIR)/final/inputs.sha FORCE
 	$(call content_stamp,$@,$(LAYOUT_VERSION),$(FLOW_DIR)/final/inputs.sha flow/abstract_lef.tcl flow/common.tcl flow/settings.tcl)
 
+$(HANDOFF_DIR)/stamps/spares.sha: $(FLOW_DIR)/final/inputs.sha FORCE
+	$(call content_stamp,$@,$(LAYOUT_VERSION),$(FLOW_DIR)/final/inputs.sha flow/spare_table.tcl flow/spare_cells.tcl flow/common.tcl flow/settings.tcl)
+
 # 1. the merged layout, SRAMs' own layouts in it
 $(HANDOFF_DIR)/$(DESIGN).gds: $(ROUTED_GDS) $(FINAL_ODB)
 	@mkdir -p $(@D)
@@ -53,8 +56,13 @@ $(MODEL_SDC): $(wildcard constraints/*.sdc)
 $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib): $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_%.spef $(MODEL_SDC)
 	$(call run_layout,handoff/$*,flow/handoff.tcl,VIEW=$* HANDOFF_DIR=$(HANDOFF_DIR) MODEL_SDC=$(MODEL_SDC))
 
+# 7. the spare groups for a metal-only change: cells, tie nets with their loads, and the clock net with a free load
+# near each group, whose use a probe in the same session times
+$(HANDOFF_DIR)/spares.tsv: $(HANDOFF_DIR)/stamps/spares.sha | $(FINAL_ODB)
+	$(call run_layout,handoff/spares,flow/spare_table.tcl,HANDOFF_DIR=$(HANDOFF_DIR))
+
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v _pg.v) $(HANDOFF_SPEFS) $(HANDOFF_DIR)/$(DESIGN).lef \
-  $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib) $(HANDOFF_MODES:%=$(HANDOFF_DIR)/%.sdc)
+  $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib) $(HANDOFF_MODES:%=$(HANDOFF_DIR)/%.sdc) $(HANDOFF_DIR)/spares.tsv
 
 # read-back checks; each writes its report only when it passes
 HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/checks
@@ -77,6 +85,10 @@ $(HANDOFF_CHECK_DIR)/netlist.txt: $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DE
 	  if [ "$$plain" -ne "$$power" ] || [ "$$supplies" -ne 2 ] || [ "$$plain" -eq 0 ]; then \
 	    echo "FAIL $$plain instances in $(DESIGN).v, $$power in $(DESIGN)_pg.v, $$supplies supply ports"; exit 1; fi; \
 	  echo "pass netlists: $$plain instances in both, VDD and VSS ports in $(DESIGN)_pg.v" | tee $@
+
+# the spare table against the routed DEF
+$(HANDOFF_CHECK_DIR)/spares.txt: $(HANDOFF_DIR)/spares.tsv $(ROUTED_DEF) flow/handoff_check_spares.py
+	$(call handoff_check,$@,$(PYTHON) flow/handoff_check_spares.py $< $(ROUTED_DEF))
 
 # each corner's file carries its sign-off scale, and all hold the same extraction
 $(HANDOFF_CHECK_DIR)/spef.txt: $(HANDOFF_SPEFS) flow/handoff_check_spef.tcl flow/settings.tcl
@@ -108,7 +120,8 @@ $(HANDOFF_DIR)/model_vs_flat.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_
 	@mv $@.tmp $@
 	@echo "pass models: $(HANDOFF_CORNERS) within $(HANDOFF_MODEL_TOLERANCE) ns of the flat block, table in $@"
 
-HANDOFF_CHECKS = $(HANDOFF_CHECK_DIR)/gds.txt $(HANDOFF_CHECK_DIR)/netlist.txt $(HANDOFF_CHECK_DIR)/spef.txt $(HANDOFF_MODES:%=$(HANDOFF_CHECK_DIR)/sdc_%.txt) $(HANDOFF_CHECK_DIR)/lef.txt $(HANDOFF_DIR)/model_vs_flat.txt
+HANDOFF_CHECKS = $(HANDOFF_CHECK_DIR)/gds.txt $(HANDOFF_CHECK_DIR)/netlist.txt $(HANDOFF_CHECK_DIR)/spef.txt $(HANDOFF_MODES:%=$(HANDOFF_CHECK_DIR)/sdc_%.txt) $(HANDOFF_CHECK_DIR)/lef.txt $(HANDOFF_DIR)/model_vs_flat.txt \
+  $(HANDOFF_CHECK_DIR)/spares.txt
 
 # each check must refuse a damaged view: the nominal SPEF given as the slow one, an SDC with a wrong port name,
 # a LEF with a wrong size, a pin on the wrong layer, a missing supply tap and a TopMetal2 obstruction, a fast model
@@ -139,6 +152,10 @@ $(HANDOFF_CASE_DIR)/refused.txt: $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/$(DESIGN
 	@if tclsh flow/handoff_compare.tcl $(HANDOFF_CASE_DIR)/nominal $(HANDOFF_CASE_DIR)/nominal/table.txt $(HANDOFF_MODEL_TOLERANCE) slow > /dev/null; then \
 	  echo "handoff_compare passed the slow model against the block on the nominal parasitics"; exit 1; fi
 	@grep -m1 "^FAIL slow" $(HANDOFF_CASE_DIR)/nominal/table.txt >> $@.tmp
+	awk -F'\t' 'BEGIN { OFS = "\t" } NR == 2 { sub(/:[0-9]+$$/, ":9", $$7) } { print }' $(HANDOFF_DIR)/spares.tsv > $(HANDOFF_CASE_DIR)/overloaded_tie.tsv
+	@if $(PYTHON) flow/handoff_check_spares.py $(HANDOFF_CASE_DIR)/overloaded_tie.tsv $(ROUTED_DEF) > $(HANDOFF_CASE_DIR)/overloaded_tie.log 2>&1; then \
+	  echo "handoff_check_spares passed a tie net with nine loads"; exit 1; fi
+	@grep -m1 "^FAIL .* drives 9 inputs" $(HANDOFF_CASE_DIR)/overloaded_tie.log >> $@.tmp
 	@mv $@.tmp $@
 	@echo "pass refusals:"; sed 's/^/  /' $@
 

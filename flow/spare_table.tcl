@@ -1,0 +1,167 @@
+source flow/common.tcl
+set handoff $::env(HANDOFF_DIR)
+file mkdir $handoff
+read_db $flow_dir/final/$design.odb
+foreach lib [corner_libs slow] { read_liberty $lib }
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc location {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
+}
+
+proc input_loads {net} {
+  llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+}
+
+# clock gates between a net and the clock port
+proc gates_above {net} {
+  global clock_gate_cell
+  set gates {}
+  for {set step 0} {$step < 100} {incr step} {
+    if {[llength [$net getBTerms]]} { return $gates }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} { error "[$net getName] has no driver" }
+    if {[[$driver getMaster] getName] eq $clock_gate_cell} {
+      lappend gates [$driver getName]
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  error "[$net getName]: no clock port within 100 cells"
+}
+
+# nets that drive leaf buffers, the buffers whose output reaches register clock pins
+proc is_register_clock {iterm} {
+  global clock_gate_cell
+  set master [[$iterm getInst] getMaster]
+  expr {[[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock] && [$master getName] ne $clock_gate_cell}
+}
+set candidates {}
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]] || [[$inst getMaster] getName] ni $tree_buffers} continue
+  set out [[$inst findITerm X] getNet]
+  if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} continue
+  set leaf 0
+  foreach iterm [$out getITerms] { if {[is_register_clock $iterm]} { set leaf 1; break } }
+  if {!$leaf} continue
+  set net [[$inst findITerm A] getNet]
+  dict set candidates [$net getName] $net
+}
+if {![dict size $candidates]} { error "no net drives a leaf buffer of the clock tree" }
+set free 0
+dict for {name net} $candidates { if {[input_loads $net] < 8} { incr free } }
+puts "[dict size $candidates] nets drive leaf buffers, $free with a free load"
+
+# functional flops, for the distance from each group to the nearest one
+set flop_points {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst findITerm CLK] eq "NULL" || [$master getName] eq $clock_gate_cell} continue
+  if {[string match ${spare_prefix}* [$inst getName]]} continue
+  lappend flop_points [location [$inst findITerm CLK]]
+}
+
+# for each group the nearest such net with a load to spare, which it then keeps
+set regions [spare_region_boxes]
+set groups [spare_groups]
+set taken {}
+set rows {}
+dict for {group spec} $groups {
+  set clock_buf [$block findInst ${spare_prefix}${group}_clock_buf]
+  lassign [location [$clock_buf findITerm A]] gx gy
+  set best ""
+  set best_distance 1e12
+  dict for {name net} $candidates {
+    set loads [expr {[input_loads $net] + ([dict exists $taken $name] ? [dict get $taken $name] : 0)}]
+    if {$loads >= 8} continue
+    foreach iterm [$net getITerms] {
+      lassign [location $iterm] x y
+      set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+      if {$distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} { error "group $group: no clock net with a free load" }
+  dict incr taken $best
+  set ties {}
+  foreach tie [dict keys $spare_ties] {
+    set net [[[$block findInst ${spare_prefix}${group}_$tie] findITerm L_LO] getNet]
+    lappend ties "[$net getName]:[input_loads $net]"
+  }
+  set cells [llength [lmap inst [$block getInsts] { expr {[string match ${spare_prefix}${group}_* [$inst getName]] ? 1 : [continue]} }]]
+  set gates [gates_above [dict get $candidates $best]]
+  set nearest_flop 1e12
+  foreach point $flop_points {
+    set nearest_flop [expr {min($nearest_flop, abs([lindex $point 0] - $gx) + abs([lindex $point 1] - $gy))}]
+  }
+  dict set rows $group [list region [spare_region_of [dict get $spec x] [dict get $spec y] $regions] \
+    x [dict get $spec x] y [dict get $spec y] cells $cells complete [dict get $spec complete] \
+    ties [join $ties ,] clock_net $best clock_loads [input_loads [dict get $candidates $best]] \
+    gates [expr {[llength $gates] ? [join $gates ,] : "none"}] distance $best_distance nearest_flop $nearest_flop]
+}
+
+# probe: each group's clock buffer on its net, flop_0 behind it, every wire estimated from the placement
+proc latest_rise {pin} {
+  with_output_to_variable text { report_arrival -digits 4 $pin }
+  if {![regexp {\((\S+) \^\) r ([0-9.-]+):([0-9.-]+)} $text -> clock early late]} { return "" }
+  list $clock $late
+}
+dict for {group row} $rows {
+  set clock_buf [$block findInst ${spare_prefix}${group}_clock_buf]
+  set flop [$block findInst ${spare_prefix}${group}_flop_0]
+  # a change lifts the keep of the cells and tie nets that it reconnects, as the probe does here
+  $clock_buf setDoNotTouch 0
+  [[$clock_buf findITerm A] getNet] setDoNotTouch 0
+  [$clock_buf findITerm A] disconnect
+  [$clock_buf findITerm A] connect [$block findNet [dict get $row clock_net]]
+  set probe [odb::dbNet_create $block ${spare_prefix}${group}_probe_clock]
+  [$clock_buf findITerm X] connect $probe
+  [[$flop findITerm CLK] getNet] setDoNotTouch 0
+  [$flop findITerm CLK] disconnect
+  [$flop findITerm CLK] connect $probe
+}
+source $rc_script
+estimate_parasitics -placement
+set file [open $handoff/spares.tsv.tmp w]
+puts $file [join {group region x_um y_um cells complete tie_nets clock clock_net clock_loads gates_above distance_um
+  nearest_flop_um probe_arrival_ns neighbour_arrival_ns difference_ns probe_slew_ns} \t]
+set worst_difference 0.0
+set worst_slew 0.0
+dict for {group row} $rows {
+  set pin [get_pins ${spare_prefix}${group}_flop_0/CLK]
+  lassign [latest_rise $pin] clock arrival
+  set slew [get_property $pin slew_max]
+  set neighbours {}
+  foreach iterm [[$block findNet [dict get $row clock_net]] getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "${spare_prefix}${group}_clock_buf"} continue
+    set out [[$iterm getInst] findITerm X]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+    foreach sink [[$out getNet] getITerms] {
+      if {![is_register_clock $sink]} continue
+      lassign [latest_rise [sta::db_to_sta_pin $sink]] - time
+      if {$time ne ""} { lappend neighbours $time }
+    }
+  }
+  if {![info exists arrival] || $arrival eq "" || ![llength $neighbours]} { error "group $group: arrival \"$arrival\" at the probe, [llength $neighbours] neighbours timed" }
+  set mean [expr {[tcl::mathop::+ {*}$neighbours] / double([llength $neighbours])}]
+  set difference [expr {$arrival - $mean}]
+  if {abs($difference) > abs($worst_difference)} { set worst_difference $difference }
+  set worst_slew [expr {max($worst_slew, $slew)}]
+  puts $file [join [list $group [dict get $row region] [format %.2f [dict get $row x]] [format %.2f [dict get $row y]] \
+    [dict get $row cells] [dict get $row complete] [dict get $row ties] $clock [dict get $row clock_net] [dict get $row clock_loads] \
+    [dict get $row gates] [format %.1f [dict get $row distance]] [format %.1f [dict get $row nearest_flop]] [format %.4f $arrival] [format %.4f $mean] \
+    [format %+.4f $difference] [format %.4f $slew]] \t]
+}
+close $file
+file rename -force $handoff/spares.tsv.tmp $handoff/spares.tsv
+puts [format "%d groups, clock probe: worst arrival %+.3f ns against the neighbours, worst slew %.3f ns" \
+  [dict size $rows] $worst_difference $worst_slew]
