@@ -78,6 +78,16 @@ $(CHECKS)/power/%.txt: $(CHECKS)/power/%.saif $(call stage_def,final) $(FINAL_SP
 	@{ echo "== access"; $(PYTHON) scripts/macro_access.py $(FINAL_NETLIST) $< $(MACRO_LIBS:%=--lib %); } >> $@.new || { tail -3 $@.new; exit 1; }
 	@mv $@.new $@
 
+# idle clock power by net class: trunk to the unit gates, below them, leaves, and leakage
+$(CHECKS)/power/%.classes: $(CHECKS)/power/%.saif $(call stage_def,final) $(FINAL_SPEF) scripts/clock_classes.tcl scripts/activity_setup.tcl
+	$(call check_step,clock_classes_$*,CHECK_DEF=$(call stage_def,final) SPEF=$(FINAL_SPEF) SAIF=$< REPORT=$@.new $(CHECK_LAYOUT) scripts/clock_classes.tcl,$(CHECKS)/power/$*.classes.log)
+	@mv $@.new $@
+
+$(CHECKS)/clock_classes.txt: $(CHECKS)/power/idle.classes $(CHECKS)/power/idle.units.txt scripts/clock_classes.py
+	$(PYTHON) scripts/clock_classes.py idle=$< --units idle=$(CHECKS)/power/idle.units.txt > $@.new 2>&1 || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -E "^(PASS|FAIL)" $@
+
 CHECK_RUNS = workload partial idle
 .SECONDARY: $(foreach run,$(CHECK_RUNS),$(CHECKS)/bench/$(run).log $(CHECKS)/power/$(run).saif $(CHECKS)/power/$(run).txt)
 
@@ -135,6 +145,9 @@ checks-fail: $(FINAL_NETLIST) $(CHECKS)/scan/chains.args $(foreach run,$(CHECK_R
 	sed -f tests/cases/late_call.sed $(CHECKS)/bench/workload.log > $(CASES)/late_call.log
 	$(call expect_failure,latency,$(PYTHON) scripts/figures.py $(CASES)/late_call.log --require "BENCH PASS" --max call_latency_cycles=12 --min well_frames_per_cycle=1.0,$(CASES)/late_call_check.log,^FAIL call_latency_cycles)
 	$(call expect_failure,latency,$(PYTHON) scripts/figures.py $(CHECKS)/bench/partial.log --max call_latency_cycles=12,$(CASES)/no_latency.log,no FIGURE call_latency_cycles)
+	$(call expect_failure,clock_classes,CHECK_DEF=$(call stage_def,final) SPEF=$(FINAL_SPEF) SAIF=$(CASES)/none.saif REPORT=$(CASES)/none.classes $(CHECK_LAYOUT) scripts/clock_classes.tcl,$(CASES)/none_classes.log,^FAIL SAIF: no file)
+	awk '/^\(DURATION / { sub(/[0-9]+/, int($$2 * 1.1)) } { print }' $(CHECKS)/power/idle.saif > $(CASES)/long_window.saif
+	$(call expect_failure,power,CHECK_DEF=$(call stage_def,final) SPEF=$(FINAL_SPEF) SAIF=$(CASES)/long_window.saif REPORT=$(CASES)/long_window.txt $(CHECK_LAYOUT) scripts/power.tcl,$(CASES)/long_window.log,core_clk toggles at .* by the SDC clock)
 	sed -f tests/cases/short_core.sed $(call stage_def,scan_swap) > $(CASES)/short_core.def
 	$(call expect_failure,utilization,$(PYTHON) scripts/utilization.py $(UTILIZATION_LEFS:%=--lef %) --stage start=$(CASES)/short_core.def --judge start,$(CASES)/short_core.log,^FAIL start utilization)
 	@echo "every check failed on its bad input"
@@ -156,7 +169,7 @@ check-latency: $(CHECKS)/latency.txt
 check-power: $(CHECKS)/power.txt
 check-ir: $(CHECKS)/ir.txt
 check-utilization: $(CHECKS)/utilization.txt
-checks: check-scan check-reset check-latency check-power check-power-units check-ir check-utilization port-compare
+checks: check-scan check-reset check-latency check-power check-power-units check-clock-classes check-ir check-utilization port-compare
 
 # power by unit of each run, from the layout and activity of its power report
 # another build's files can be given: UNITS_DEF, UNITS_SPEF, UNITS_NETLIST and UNITS_SAIF_DIR with RUN.saif in it
@@ -192,8 +205,9 @@ checks-fail-units: $(UNITS_DIR)/idle.units.txt
 	$(call expect_failure,power_units,$(PYTHON) scripts/power_units.py $(CASES)/none.cells,$(CASES)/no_cells.log,No such file)
 	@echo "the unit report failed on every bad input"
 
-.PHONY: check-power-units checks-fail-units
+.PHONY: check-power-units check-clock-classes checks-fail-units
 check-power-units: $(UNITS_DIR)/units.txt
+check-clock-classes: $(CHECKS)/clock_classes.txt
 
 # the final views against those of another sign-off run of the same design, given by REFERENCE (its final folder):
 # netlist and routed DEF byte for byte, the GDS by a layout XOR
