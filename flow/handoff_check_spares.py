@@ -7,7 +7,7 @@ from collections import defaultdict
 
 COLUMNS = ["group", "region", "x_um", "y_um", "cells", "complete", "tie_nets", "clock", "clock_net", "clock_loads",
            "gates_above", "distance_um", "nearest_flop_um", "probe_arrival_ns", "neighbour_arrival_ns",
-           "difference_ns", "probe_slew_ns"]
+           "difference_ns", "probe_slew_ns", "source_flop", "source_um", "added_ns"]
 SPARE = re.compile(r"^spare_([a-z]\d+)_(\w+)$")
 
 
@@ -39,6 +39,7 @@ def main():
     parser.add_argument("--tie-limit", type=int, default=8)
     parser.add_argument("--max-slew", type=float, default=0.15)
     parser.add_argument("--max-difference", type=float, default=0.1)
+    parser.add_argument("--max-added", type=float, default=0.6)
     arguments = parser.parse_args()
 
     try:
@@ -73,6 +74,8 @@ def main():
             faults.append(f"{group}: {row['clock_net']} has no free load")
         if float(row["probe_slew_ns"]) > arguments.max_slew:
             faults.append(f"{group}: slew {row['probe_slew_ns']} ns at the probe flop")
+        if row["added_ns"] != "none" and not 0 < float(row["added_ns"]) < arguments.max_added:
+            faults.append(f"{group}: {row['added_ns']} ns added by two inverters from {row['source_flop']}")
         if abs(float(row["difference_ns"])) > arguments.max_difference:
             faults.append(f"{group}: probe flop {row['difference_ns']} ns off its neighbours")
     missing = sorted(set(cells) - groups)

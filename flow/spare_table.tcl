@@ -61,11 +61,14 @@ puts "[dict size $candidates] nets drive leaf buffers, $free with a free load"
 
 # functional flops, for the distance from each group to the nearest one
 set flop_points {}
+set flop_sources {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$inst findITerm CLK] eq "NULL" || [$master getName] eq $clock_gate_cell} continue
   if {[string match ${spare_prefix}* [$inst getName]]} continue
   lappend flop_points [location [$inst findITerm CLK]]
+  set q [$inst findITerm Q]
+  if {$q ne "NULL" && [$q getNet] ne "NULL"} { lappend flop_sources [list {*}[location $q] $inst] }
 }
 
 # for each group the nearest such net with a load to spare, which it then keeps
@@ -103,17 +106,46 @@ dict for {group spec} $groups {
   foreach point $flop_points {
     set nearest_flop [expr {min($nearest_flop, abs([lindex $point 0] - $gx) + abs([lindex $point 1] - $gy))}]
   }
-  dict set rows $group [list region [spare_region_of [dict get $spec x] [dict get $spec y] $regions] \
+  # the functional flop farthest from the group within its region's limit, as the source of the data probe
+  set region [spare_region_of [dict get $spec x] [dict get $spec y] $regions]
+  set source ""
+  set source_distance 0.0
+  foreach entry $flop_sources {
+    lassign $entry x y inst
+    set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+    if {$distance <= [spare_limit $region] && $distance > $source_distance} {
+      set source $inst
+      set source_distance $distance
+    }
+  }
+  dict set rows $group [list region $region source $source source_distance $source_distance \
     x [dict get $spec x] y [dict get $spec y] cells $cells complete [dict get $spec complete] \
     ties [join $ties ,] clock_net $best clock_loads [input_loads [dict get $candidates $best]] \
     gates [expr {[llength $gates] ? [join $gates ,] : "none"}] distance $best_distance nearest_flop $nearest_flop]
 }
 
-# probe: each group's clock buffer on its net, flop_0 behind it, every wire estimated from the placement
+# probe: each group's clock buffer on its net and flop_0 behind it, and a functional flop near the region's limit
+# driving flop_0's data through the two inverters, every wire estimated from the placement
 proc latest_rise {pin} {
   with_output_to_variable text { report_arrival -digits 4 $pin }
   if {![regexp {\((\S+) \^\) r ([0-9.-]+):([0-9.-]+)} $text -> clock early late]} { return "" }
   list $clock $late
+}
+proc latest {pin} {
+  with_output_to_variable text { report_arrival -digits 4 $pin }
+  set found ""
+  foreach {- late} [regexp -all -inline {[rf] [0-9.-]+:([0-9.-]+)} $text] {
+    if {$found eq "" || $late > $found} { set found $late }
+  }
+  return $found
+}
+proc reconnect {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $old setDoNotTouch 0
+    $iterm disconnect
+  }
+  $iterm connect $net
 }
 dict for {group row} $rows {
   set clock_buf [$block findInst ${spare_prefix}${group}_clock_buf]
@@ -128,12 +160,25 @@ dict for {group row} $rows {
   [[$flop findITerm CLK] getNet] setDoNotTouch 0
   [$flop findITerm CLK] disconnect
   [$flop findITerm CLK] connect $probe
+  set source [dict get $row source]
+  if {$source eq ""} continue
+  set first [$block findInst ${spare_prefix}${group}_inv_0]
+  set second [$block findInst ${spare_prefix}${group}_inv_1]
+  $first setDoNotTouch 0
+  $second setDoNotTouch 0
+  reconnect [$first findITerm A] [[$source findITerm Q] getNet]
+  set middle [odb::dbNet_create $block ${spare_prefix}${group}_probe_inverted]
+  reconnect [$first findITerm Y] $middle
+  reconnect [$second findITerm A] $middle
+  set data [odb::dbNet_create $block ${spare_prefix}${group}_probe_data]
+  reconnect [$second findITerm Y] $data
+  reconnect [$flop findITerm D] $data
 }
 source $rc_script
 estimate_parasitics -placement
 set file [open $handoff/spares.tsv.tmp w]
 puts $file [join {group region x_um y_um cells complete tie_nets clock clock_net clock_loads gates_above distance_um
-  nearest_flop_um probe_arrival_ns neighbour_arrival_ns difference_ns probe_slew_ns} \t]
+  nearest_flop_um probe_arrival_ns neighbour_arrival_ns difference_ns probe_slew_ns source_flop source_um added_ns} \t]
 set worst_difference 0.0
 set worst_slew 0.0
 dict for {group row} $rows {
@@ -152,6 +197,14 @@ dict for {group row} $rows {
     }
   }
   if {![info exists arrival] || $arrival eq "" || ![llength $neighbours]} { error "group $group: arrival \"$arrival\" at the probe, [llength $neighbours] neighbours timed" }
+  set added ""
+  set source [dict get $row source]
+  if {$source ne ""} {
+    set launch [latest [sta::db_to_sta_pin [$source findITerm Q]]]
+    set capture [latest [get_pins ${spare_prefix}${group}_flop_0/D]]
+    if {$launch eq "" || $capture eq ""} { error "group $group: no arrival at [$source getName]/Q or the probe flop" }
+    set added [format %.4f [expr {$capture - $launch}]]
+  }
   set mean [expr {[tcl::mathop::+ {*}$neighbours] / double([llength $neighbours])}]
   set difference [expr {$arrival - $mean}]
   if {abs($difference) > abs($worst_difference)} { set worst_difference $difference }
@@ -159,7 +212,8 @@ dict for {group row} $rows {
   puts $file [join [list $group [dict get $row region] [format %.2f [dict get $row x]] [format %.2f [dict get $row y]] \
     [dict get $row cells] [dict get $row complete] [dict get $row ties] $clock [dict get $row clock_net] [dict get $row clock_loads] \
     [dict get $row gates] [format %.1f [dict get $row distance]] [format %.1f [dict get $row nearest_flop]] [format %.4f $arrival] [format %.4f $mean] \
-    [format %+.4f $difference] [format %.4f $slew]] \t]
+    [format %+.4f $difference] [format %.4f $slew] [expr {$source eq "" ? "none" : [$source getName]}] \
+    [format %.1f [dict get $row source_distance]] [expr {$added eq "" ? "none" : $added}]] \t]
 }
 close $file
 file rename -force $handoff/spares.tsv.tmp $handoff/spares.tsv
