@@ -308,3 +308,63 @@ TopMetal1  north-south  7.0 um   75.6 um                        34 of VDD from x
 These are the settings of the flow at commit df41dba and the shapes of its final layout in ``make signoff``. Release 1.2 has the same die, core, macro placement, rows, channels and grid, and its utilization is 53.28% at the start, 54.33% after placement and 54.93% after routing (0.646 mm2 of cells, ``make check-utilization`` in ``make signoff``, commit e9e2f75).
 
 At ``K`` = 3 the seven two-port macros of band B do not fit two rows, so norm moves to the east end of N (2.79 mm with channels), run to the east end of M1, metric0 to metric2 fill M2 and metric3 to metric5 fill S. That needs a core at least 2.79 mm wide. At ``K`` = 1, metric2 and run share S.
+
+Spare cells
+-----------
+
+From release 2.1 the block holds spare cells in its base layers, so that a later functional fix can be made in the metal and via layers alone. The RTL and the function are those of release 2.0. The spares stand in 85 groups of 19 cells, placed after global placement and fixed. Every input of a group is tied low within the group, so that a change lifts an input from its tie net by metal alone. A tie cell drives at most eight inputs, the fanout limit of the constraints and of sign-off, so each group holds five. Outputs are unconnected.
+
+=============== ====================== ===== ====== ===========
+role            cell                   cells inputs tie
+=============== ====================== ===== ====== ===========
+flop_0, flop_1  ``sg13g2_sdfrbpq_1``   2     5 each tie_0, tie_1
+nand2_0, 1      ``sg13g2_nand2_1``     2     2 each tie_2
+nor2_0, 1       ``sg13g2_nor2_1``      2     2 each tie_2
+inv_0, 1        ``sg13g2_inv_1``       2     1 each tie_3
+aoi21           ``sg13g2_a21oi_1``     1     3      tie_3
+oai21           ``sg13g2_o21ai_1``     1     3      tie_3
+mux2            ``sg13g2_mux2_1``      1     3      tie_4
+xor2            ``sg13g2_xor2_1``      1     2      tie_4
+buf             ``sg13g2_buf_4``       1     1      tie_4
+clock_buf       ``sg13g2_buf_4``       1     1      tie_4
+tie_0 to tie_4  ``sg13g2_tielo``       5     0
+=============== ====================== ===== ====== ===========
+
+The mix covers a small fix of control or status logic: a few two-input terms, an and-or term of either polarity, a select, a compare bit and inversions. The data buffer drives a 250 um wire, and the flops are the scan flop with reset that the design's registers use, so that a flop added by a change can join a scan chain by metal. The clock buffer is the tree's most common leaf buffer (467 of 889 leaf buffers of release 2.0 are ``sg13g2_buf_4``). The loads of the ties are 5, 5, 8, 8 and 7. The cells take 283.05 um2 a group (74.88 um of cells in two rows, 37.92 x 7.56 um as placed) and 24,059 um2 in all, 3.9% of the standard-cell area of release 2.0.
+
+A spare flop has data, scan data, scan enable and clock on its tie and its reset held asserted, so it stays at 0, draws no clock power and is no sink of the tree. It stands off the scan chains. Gates, ties and tie nets are kept from repair and buffer removal. The flops are left free, because the tree builder stops on a kept flop. Instance names are ``spare_``, the group (a region letter and two digits) and the role, such as ``spare_j05_mux2``, and the tie nets are ``spare_j05_low_0`` to ``_4``.
+
+Every check that counts registers or clock sinks leaves the spare flops out by name and prints how many it left out: the insertion-delay check, the constraint check that ends the placement stage, the scan checks of the floorplan check and the chain trace, the gated share, in which they count as registers behind no gate, and the four-state reset check. A register counts as a spare only if its clock and reset are on a tie-low net, so each check fails on a functional flop that is given a spare's name.
+
+Placement of the groups
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A change costs a wire from the logic to a group and two or three gates. The pitch of the groups in each region therefore follows from the slack of the paths that a fix there would touch. The pipeline bands keep every functional flop within 250 um (Manhattan) of a complete group. The register corner and the junction hold the register file, AXI slave, queue and the clock gate enables, whose routed slack is under 1 ns, and keep every flop within 100 um, as does the free east end of row N beside them. The regions are found from the macro rows: the register corner west of S, band B between S and M2, the junction east of M2 and M1, band A between M1 and N, and the east end of N.
+
+The groups stand on staggered rows. With a reach ``D`` (the limit less 10 um for the group's own size and the snap to the rows), ``n`` rows in a region of height ``h`` stand at an edge gap ``b = (h - (n - 1) D) / (n + 1)`` and a row pitch ``D + b``, and the groups of a row at a pitch of at most ``2 (D - b)``, shrunk to fit the width, with alternate rows offset by half a pitch. A point at the region's edge is then within ``b + (D - b) = D`` of a group, and a point between two rows within ``(D + b + D - b) / 2 = D``. The flow takes the row count with the fewest groups, checks every point of the rows on a 5 um grid and lays out a region again 5 um tighter if a point misses its limit. None needed it.
+
+================ ================== ===== ==== ====== ==== ============ ====== ============== ================
+region           size (um)          limit rows edge   row  group pitch  groups worst point of  placed flops,
+                                                      pitch                    the rows (um)  farthest (um)
+================ ================== ===== ==== ====== ==== ============ ====== ============== ================
+register corner  415.21 x 219.77    100   2    43.3   133  83.0         11     95.2           69, 87.2
+junction         1,140.70 x 250.20  100   3    17.5   108  142.6        26     94.7           1,020, 90.4
+                 585.07 x 191.34          2    33.8   124  97.5         13
+east end of N    217.23 x 191.34    100   2    33.8   124  108.6        5      96.1           0
+band A           2,551.68 x 393.43  250   2    51.1   291  364.5        15     244.2          2,004, 236.7
+band B           2,551.68 x 345.30  250   2    35.1   275  364.5        15     235.9          2,446, 229.2
+================ ================== ===== ==== ====== ==== ============ ====== ============== ================
+
+The figures are those of the flow's spare stage and of ``make check-floorplan`` on the placed design of release 2.1. The floorplan check holds every functional flop to the limit of its region and fails on a placement whose group ``j05`` lacks its multiplexer, where 44 flops of the junction then lie up to 155 um from a complete group.
+
+What a change can add
+~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off's spare table times one leg of a change at each group on the routed database, with the wires estimated from the placement at the slow corner: the functional flop farthest from the group within the region's limit drives the group's two inverters into ``flop_0``. The two inverters and that wire added 0.167 to 0.235 ns in the junction (up to 100 um), 0.199 to 0.288 ns in the register corner (up to 100 um), 0.206 to 0.288 ns in band A and 0.220 to 0.280 ns in band B (up to 250 um). A change whose result returns to a functional flop adds a second wire of the same reach, so a change with two gates and both wires at the limit can add about 0.6 ns, and the 100 um limit leaves about 0.5 ns. The plan's estimate of 0.9 to 1.4 ns for 250 um was not met by this probe, which does not see the detours of a real route, and the limits stay as set. A change closes at 8.00 ns when it adds less than its path class's routed slack less 0.1 ns, the setup margin that the routed repair keeps.
+
+The table of the path classes that a control or status fix touches, with the routed slack of release 2.1 and what a change in them can add, is in the run record of release 2.1.
+
+Clocking a spare flop
+~~~~~~~~~~~~~~~~~~~~~
+
+A change that uses a spare flop drives its clock pin from the group's clock buffer, whose input joins a net that drives leaf buffers of the tree, so the new flop arrives with the other leaves and not one buffer late. Every one of the 264 nets of release 2.1 that drive leaf buffers has seven loads or fewer, so each has a free load within the fanout limit of eight, and the tree needs no cluster limit of seven. The spare table names the nearest such net for each group, keeps each free load for one group, and names the clock gates above it. A probe in the same session hangs each group's clock buffer on its net and ``flop_0`` behind it: the probe flops arrive from 0.042 ns before to 0.056 ns after the mean of the flops on the net's other leaves, with a slew of at most 0.077 ns. The median group lies 57.5 um from its net. The groups farthest from a net (up to 829 um) lie where the layout holds no functional flop within 290 to 450 um, at the east end of N and the east edge of band A. A change lifts the keep of the cells and tie nets that it reconnects.

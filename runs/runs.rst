@@ -74,6 +74,6 @@ The rows of 10_release_1_3 are the layouts of release 1.3 in the order of its re
 
 The row of 11_release_1_3_1 is the clean sign-off run of release 1.3.1, whose final netlist and routed DEF equal those of release 1.3 byte for byte. The mutant draws of seeds 1 to 4, which built no layout, are given in its record.
 
-The flow holds one working gate of its own, which is not a target of the specification: the setup slack of the placed design at the slow corner, with ideal clocks, must be at least -0.435 ns (5% of the period), since the clock tree and repair were seen to recover about that much. The placement of commit 205f167 reached +0.480 ns (``make report-place``).
+The flow holds one working gate of its own, which is not a target of the specification. Up to release 1.3.1 the setup slack of the placed design at the slow corner, with ideal clocks, had to be at least -0.435 ns (5% of 8.70 ns), since the clock tree and repair were seen to recover about that much, and the placement of commit 205f167 reached +0.480 ns (``make report-place``). From release 2.0 every pipeline stage and path class of the placed design must keep at least 0 ns in ``make report-classes``, which fails below it, and the setup repair of the placement aims at +0.3 ns. The worst rows were +0.345 ns in release 2.0 and +0.471 ns in release 2.1 (E7 in both).
 
 The rows of 12_speed_grade_125 are the layouts of release 2.0 in the order of its record (runs 0 to 6), each built by ``make backend`` in the working tree with the flow and RTL of the commit named (n/c for a state between commits). The trial is run 0, with the RTL and flow of release 1.3.1 and the constraints at 8.00 ns. The flow of the last sign-off row equals that of the run before it save the macro lead. The ``sign-off, part`` rows are the sign-off command's slack, electrical and clocks checks on the layout above them. Run 6 was also signed off in the working tree before the clean run and gave the same final netlist and routed DEF byte for byte.
