@@ -126,6 +126,18 @@ SPD-3     the clock-arrival window was moved to release 1.3's figures    medium 
 SPD-4     the project's own runs keep 8.7 ns                             medium   design.json's clocks are the one definition of the constraints'  ``make periods-check`` in the landing checks, power
                                                                                   periods and of every project run's period                        and IR rows of the release 2.0 run record at 8.00
                                                                                                                                                    ns
+SPR-1     spare flops with a tied clock fail the insertion-delay,        serious  every check that counts registers or clock sinks leaves the      ``make check-floorplan-fails``, ``clock-checks-fail``
+          constraint and floorplan scan checks unchanged                          ``spare_`` flops out by name, prints how many, and fails on a    and ``checks-fail``, CI on commit 0a43b86 with the
+                                                                                  functional flop given a spare's name                             placed netlist's equivalence proof
+SPR-2     one tie cell a group breaks the fanout limit of eight          serious  five tie cells a group, at most eight inputs each, tied before   sign-off electrical, the spare table's tie nets
+                                                                                  the tie repair that the groups would miss                        with their loads, read back against the routed DEF
+SPR-3     a spare flop cannot be clocked by metal within the clock       serious  a clock buffer of the leaf type in each group, and a net that    the spare table's clock net and probe columns, the
+          limits                                                                  drives leaf buffers with a free load named for each group        specification's section Spare cells
+SPR-4     the 250 um rule assumes slack that the control logic lacks     serious  100 um in the register corner, the junction and the east end of  ``make check-floorplan`` and its bad input, the
+                                                                                  N, 250 um in the bands, and what a change adds by path class     data probe of the spare table, the class table of
+                                                                                                                                                   the release 2.1 run record
+SPR-5     the port comparison cannot see release 2.1                     medium   the claim is dropped, and the function rests on the equivalence  equivalence and gate-level bench of the release 2.1
+                                                                                  proofs and the bench on both netlists with the spares present    sign-off run
 ========= ============================================================== ======== ================================================================ ===================================================
 
 A review of the divider found that four stages would need about 7.3 ns each at the slow corner. The run state is read at E1, which leaves seven stages, E3 to E9, of two or three quotient bits each.

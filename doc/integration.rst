@@ -30,12 +30,15 @@ The neighbouring blocks balance their trees to the mean arrival of each clock at
 ============================================ ============= ============= ============= ===========================================================
 insertion delay                              slow          typical       fast          run
 ============================================ ============= ============= ============= ===========================================================
-``core_clk``, mean at the registers          2.313 ns      1.437 ns      0.937 ns      sign-off command, ``make signoff`` of release 2.0
-``axi_clk``, mean at the registers           2.306 ns      1.435 ns      0.956 ns      same
-latest register clock pin, late derate       2.61 ns       not reported  1.04 ns       final timing reports of ``make backend``, same run
-earliest macro clock pin, early derate       1.04 ns       not reported  0.43 ns       same
-latest flop or latch clock pin, late derate  2.582 ns      not timed     not timed     insertion-delay check, ``make clock-latency``, same run
+``core_clk``, mean at the registers          2.330 ns      1.435 ns      0.926 ns      sign-off command, ``make signoff`` of release 2.1
+``axi_clk``, mean at the registers           2.359 ns      1.466 ns      0.974 ns      same
+latest flop or latch clock pin, late derate  2.631 ns      not timed     not timed     insertion-delay check, ``make clock-latency``, same run
 latest macro clock pin, late derate          1.253 ns      not timed     not timed     same
+``core_clk``, mean, release 2.0              2.313 ns      1.437 ns      0.937 ns      sign-off command, ``make signoff`` of release 2.0
+``axi_clk``, mean, release 2.0               2.306 ns      1.435 ns      0.956 ns      same
+latest register clock pin, late derate, 2.0  2.61 ns       not reported  1.04 ns       final timing reports of ``make backend``, same run
+earliest macro clock pin, early derate, 2.0  1.04 ns       not reported  0.43 ns       same
+latest flop or latch clock pin, 2.0          2.582 ns      not timed     not timed     insertion-delay check, ``make clock-latency``, same run
 ``core_clk``, mean, release 1.3              2.298 ns      1.427 ns      0.933 ns      sign-off command, ``make signoff`` of release 1.3
 ``axi_clk``, mean, release 1.3               2.283 ns      1.423 ns      0.945 ns      same
 ``core_clk``, mean, release 1.2              2.420 ns      1.540 ns      1.039 ns      sign-off command, ``make signoff`` of release 1.2
@@ -130,10 +133,25 @@ power with the SRAMs              78.586 and 34.264 mW at full and partial load 
 
 The arrivals are those of the sign-off command and the power figures those of ``make check-power``, both in the sign-off run of release 2.0 (runs/12_speed_grade_125) and of release 1.3. Scan shift stays at 40 ns, and its budgets and the reset budgets in shift do not change. Each release is rebuilt from its own commit, as the README says.
 
+Release 2.1 is the 125 MHz block of release 2.0 with 85 groups of spare cells in its base layers, so that a later functional fix can be made in the metal and via layers alone (the Miyako-PCL specification, section Spare cells). Its RTL equals that of release 2.0 file for file, and it keeps the function, register map, clocks, outline, pin table of release 1.0, macro placement, grid, scan chain count and port budgets. The LEF abstract has the outline and the 236 pin shapes of release 2.0 exactly, and the same blocked layers. At the boundary it differs in these:
+
+================================= ===================================================== =========================================
+item                              release 2.1                                           release 2.0
+================================= ===================================================== =========================================
+mean clock arrival, ``core_clk``  2.330, 1.435 and 0.926 ns                             2.313, 1.437 and 0.937 ns
+mean clock arrival, ``axi_clk``   2.359, 1.466 and 0.974 ns                             2.306, 1.435 and 0.956 ns
+Liberty models                    arcs of the release 2.1 layout, written at 8.00 ns    arcs of the release 2.0 layout
+standard-cell power               23.504, 12.189 and 1.473 mW at full, partial and idle 23.574, 12.236 and 1.505 mW
+power with the SRAMs              78.516 and 34.217 mW at full and partial load         78.586 and 34.264 mW
+netlist                           1,615 spare cells named ``spare_*``, outputs open     no spares
+================================= ===================================================== =========================================
+
+The mean arrivals of ``core_clk`` lie 0.000, 0.047 and 0.074 ns before those of release 1.0 and those of ``axi_clk`` 0.018 ns after to 0.001 ns before them, so a neighbour balanced to release 1.0 within 0.1 ns needs no change. The spare flops have their clock tied and add no clock sink. The hand-off adds the spare table (``spares.tsv``), from which a metal-only change starts: each group's place, its cells, its tie nets with their loads, and the clock net near it with a free load.
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 2.0 below, at 8.00 ns, from its routed database into ``build/handoff`` and reads each one back.
+``make handoff`` writes the views of release 2.1 below, at 8.00 ns, from its routed database into ``build/handoff`` and reads each one back.
 
 ============================= =================== ====================================================================
 view                          corners and modes   notes
@@ -145,6 +163,7 @@ SDC                           func, bist, shift   port budgets resolved against 
 LEF abstract                  none                outline, pins, and obstructions over every layer that the block uses
 Liberty timing model          slow, typical, fast func only, with the input arcs starting at the pins
 Liberty timing model          slow, fast          bist and shift, one mode and corner a session
+spare table                   none                spare groups, tie nets and a clock net with a free load for each
 ============================= =================== ====================================================================
 
 Each view is read back as ``flow/handoff.mk`` and ``flow/handoff_modes.mk`` list, and each Liberty model is timed under an empty top with the abstract and compared with the flat block in its own mode and corner. In the bist and shift models ``scan_en`` has no arc, because every mode holds it by case analysis, and in the bist models ``scan_in`` and ``scan_out`` have none either.

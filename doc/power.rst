@@ -221,3 +221,48 @@ static drop at 1.25 times, VSS     15.24 mV, 1.27%  17.09 mV, 1.42%             
 ================================== ================ ================ ========== =================== ==========================
 
 The SRAM estimate scales with the clock exactly (55.012 against 50.586 mW at full load), since each macro makes the same accesses per cycle. The standard cells rise 1.4% more than the clock at full load, because release 2.0 holds 32 more flops in the emission scorer and larger cells where synthesis and repair kept a margin at the shorter period (0.622 mm2 of cells after routing against 0.613 mm2). At idle the standard cells rise only 0.9%. Nearly all of the idle power is the clock tree (1.391 mW against 1.385 mW in release 1.3.1), which was built anew for release 2.0 with a macro lead of 1.2 ns, and why its idle power hardly follows the clock was not traced. The static drop at 1.25 times full load rises from about 1.29% to 1.42% on the worse rail, as the power does.
+
+Release 2.1
+-----------
+
+Release 2.1 adds 85 spare groups to the layout of release 2.0 at the same clocks. The spares are held still, with every input tied low and the flops in reset, so they add only their leakage, 0.29 uW at the typical corner for all 1,615 cells. The three workloads were measured on the final netlist of release 2.1 by ``make checks`` with the runs, windows and methods of release 2.0.
+
+================================== ================ ================ ==========================
+figure                             release 2.0      release 2.1      limit
+================================== ================ ================ ==========================
+full load, standard cells          23.574 mW        23.504 mW
+full load, total                   78.586 mW        78.516 mW
+partial load, standard cells       12.236 mW        12.189 mW
+partial load, total                34.264 mW        34.217 mW
+partial load, share of full load   43.6%            43.6%            at most 55%
+idle, standard cells               1.505 mW         1.473 mW
+idle, share of full load           6.4%             6.3%             at most 15%
+static drop at 1.25 times, VDD     16.75 mV, 1.40%  16.72 mV, 1.39%  at most 24 mV (2%)
+static drop at 1.25 times, VSS     17.09 mV, 1.42%  16.71 mV, 1.39%  at most 24 mV (2%)
+================================== ================ ================ ==========================
+
+The SRAM estimate is that of release 2.0. The standard cells fall 0.3% at full load and 2.1% at idle, because the clock tree differs, as below.
+
+Idle power by clock net class
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 drew 1.505 mW of standard cells at idle against 1.491 mW for release 1.3.1, 0.9% more for a clock 8.75% faster, while the clock tree carries nearly all of it. ``make check-clock-classes`` splits the idle clock power of a build by net class with the method of the power check (typical corner, the run's activity, the routed parasitics), and it was run on the final layouts of releases 1.3.1, 2.0 and 2.1. A net is a leaf net if it reaches a register clock pin, a trunk net if it is reached from a clock port through no clock gate, and below the gates otherwise, and each cell takes the class of the net that it drives, apart from the 49 unit gates.
+
+===================================== =============== =============== ===============
+idle clock power, mW (pJ a cycle)     release 1.3.1   release 2.0     release 2.1
+===================================== =============== =============== ===============
+period                                8.70 ns         8.00 ns         8.00 ns
+trunk to the unit gates               0.869 (7.557)   0.826 (6.610)   0.803 (6.425)
+  cells                               89              63              52
+  pin and wire capacitance            2,865 fF        2,701 fF        2,767 fF
+macro branch                          0.472 (4.109)   0.516 (4.130)   0.507 (4.060)
+axi_clk trunk                         0.037 (0.323)   0.034 (0.269)   0.033 (0.267)
+unit gates                            0.083 (0.723)   0.090 (0.721)   0.090 (0.719)
+below the unit gates and leaf nets    0.007           0.015           0.015
+clock group                           1.468 (12.770)  1.481 (11.848)  1.449 (11.588)
+standard cells                        1.491           1.505           1.473
+===================================== =============== =============== ===============
+
+Every ungated net toggles twice a cycle, and everything behind a closed gate draws almost nothing at idle. Each buffer takes the same internal energy a cycle in all three layouts, so the energy a cycle follows the trunk's cells and capacitance. The trunk of release 1.3.1 holds long chains of ``sg13g2_buf_1`` at its deeper levels, which release 2.0's tree, built on a new placement, does without: 26 fewer cells and 164 fF less, 0.947 pJ a cycle less (7.4% of the clock group). At 8.00 ns the tree of release 1.3.1 would draw 12.770 pJ / 8 ns = 1.596 mW, and the direct run of its files at 8.00 ns gave 1.596 mW, so the clock alone would have raised the idle power by 0.128 mW, and the lighter tree of release 2.0 took 0.115 mW of it back. Why the tree builder chose fewer buffers on the new placement was not traced. Release 2.1's trunk is lighter again (52 cells, 6.425 pJ a cycle).
+
+The method gives these figures correctly, but one hazard was found and closed. The timer takes the activity of the ungated clock nets from the clock of the constraints, not from the simulation, and on these builds the two agree within 0.002%. Power measured with constraints of another period than the simulation's would be wrong without a warning, so every power run now stops when the simulated clock rate differs from the constrained one by more than 0.5%. No figure of the three releases moved.

@@ -343,17 +343,17 @@ A change costs a wire from the logic to a group and two or three gates. The pitc
 
 The groups stand on staggered rows. With a reach ``D`` (the limit less 10 um for the group's own size and the snap to the rows), ``n`` rows in a region of height ``h`` stand at an edge gap ``b = (h - (n - 1) D) / (n + 1)`` and a row pitch ``D + b``, and the groups of a row at a pitch of at most ``2 (D - b)``, shrunk to fit the width, with alternate rows offset by half a pitch. A point at the region's edge is then within ``b + (D - b) = D`` of a group, and a point between two rows within ``(D + b + D - b) / 2 = D``. The flow takes the row count with the fewest groups, checks every point of the rows on a 5 um grid and lays out a region again 5 um tighter if a point misses its limit. None needed it.
 
-================ ================== ===== ==== ====== ==== ============ ====== ============== ================
-region           size (um)          limit rows edge   row  group pitch  groups worst point of  placed flops,
-                                                      pitch                    the rows (um)  farthest (um)
-================ ================== ===== ==== ====== ==== ============ ====== ============== ================
-register corner  415.21 x 219.77    100   2    43.3   133  83.0         11     95.2           69, 87.2
-junction         1,140.70 x 250.20  100   3    17.5   108  142.6        26     94.7           1,020, 90.4
-                 585.07 x 191.34          2    33.8   124  97.5         13
-east end of N    217.23 x 191.34    100   2    33.8   124  108.6        5      96.1           0
-band A           2,551.68 x 393.43  250   2    51.1   291  364.5        15     244.2          2,004, 236.7
-band B           2,551.68 x 345.30  250   2    35.1   275  364.5        15     235.9          2,446, 229.2
-================ ================== ===== ==== ====== ==== ============ ====== ============== ================
+================ ================== ===== ==== ====== ===== ============ ====== ============== ================
+region           size (um)          limit rows edge   row   group pitch  groups worst point of placed flops,
+                                                      pitch                     the rows (um)  farthest (um)
+================ ================== ===== ==== ====== ===== ============ ====== ============== ================
+register corner  415.21 x 219.77    100   2    43.3   133   83.0         11     95.2           69, 87.2
+junction         1,140.70 x 250.20  100   3    17.5   108   142.6        26     94.7           1,020, 90.4
+                 585.07 x 191.34          2    33.8   124   97.5         13
+east end of N    217.23 x 191.34    100   2    33.8   124   108.6        5      96.1           0
+band A           2,551.68 x 393.43  250   2    51.1   291   364.5        15     244.2          2,004, 236.7
+band B           2,551.68 x 345.30  250   2    35.1   275   364.5        15     235.9          2,446, 229.2
+================ ================== ===== ==== ====== ===== ============ ====== ============== ================
 
 The figures are those of the flow's spare stage and of ``make check-floorplan`` on the placed design of release 2.1. The floorplan check holds every functional flop to the limit of its region and fails on a placement whose group ``j05`` lacks its multiplexer, where 44 flops of the junction then lie up to 155 um from a complete group.
 
@@ -367,4 +367,4 @@ The table of the path classes that a control or status fix touches, with the rou
 Clocking a spare flop
 ~~~~~~~~~~~~~~~~~~~~~
 
-A change that uses a spare flop drives its clock pin from the group's clock buffer, whose input joins a net that drives leaf buffers of the tree, so the new flop arrives with the other leaves and not one buffer late. Every one of the 264 nets of release 2.1 that drive leaf buffers has seven loads or fewer, so each has a free load within the fanout limit of eight, and the tree needs no cluster limit of seven. The spare table names the nearest such net for each group, keeps each free load for one group, and names the clock gates above it. A probe in the same session hangs each group's clock buffer on its net and ``flop_0`` behind it: the probe flops arrive from 0.042 ns before to 0.056 ns after the mean of the flops on the net's other leaves, with a slew of at most 0.077 ns. The median group lies 57.5 um from its net. The groups farthest from a net (up to 829 um) lie where the layout holds no functional flop within 290 to 450 um, at the east end of N and the east edge of band A. A change lifts the keep of the cells and tie nets that it reconnects.
+A change that uses a spare flop drives its clock pin from the group's clock buffer, whose input joins a net that drives leaf buffers of the tree, so the new flop arrives with the other leaves and not one buffer late. Every one of the 264 nets of release 2.1 that drive leaf buffers has seven loads or fewer, so each has a free load within the fanout limit of eight, and the tree needs no cluster limit of seven. The spare table names the nearest such net for each group, keeps each free load for one group, and names the clock gates above it. A probe in the same session hangs each group's clock buffer on its net and ``flop_0`` behind it, with the wires estimated from the placement at the slow corner. The probe flops arrive from 0.042 ns before to 0.056 ns after the mean of the flops on the net's other leaves, with a slew of at most 0.077 ns. The median group lies 61.8 um from its net, and 65 of the 85 within 250 um. The other 20 lie 254 to 829 um from theirs, 13 of them in the junction and the east end of N, and the probe's slew and arrival at those groups stay within the figures above. A change lifts the keep of the cells and tie nets that it reconnects.

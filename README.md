@@ -50,7 +50,7 @@ All figures come from `make signoff SIGNOFF_ARGS=--record` in a clean checkout o
 | coverage | at least 90% | 99.79% of lines, 99.51% of branches | the same | sign-off coverage |
 | mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 20 of 20 (100%); seeds 1 and 2 27 and 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants, `--seed` |
 | planted faults | every one caught | 10 of 10 | 10 of 10 | sign-off faults |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, lock judged | SIGNOFF PASS, 30 passed | `make signoff`, commits c827afb and 0db4869 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, lock judged | SIGNOFF PASS, 30 passed | `make signoff`, commits c827afb and 0db4869 |
 
 The power targets of release 1.3 against release 1.2 (partial load 20% below, idle at release 1.2's level, full load within 3%) were set at 115 MHz and are not judged at 125 MHz. `make checks` judges the two ratios only.
 
