@@ -60,6 +60,9 @@ check-floorplan-fails: $(PLACED_DEF)
 	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(FLOW_DIR)/cases/spare_named_flop.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/spare_named_flop.log 2>&1; then \
 	  echo "check_floorplan left a functional flop named as a spare off the chains"; exit 1; fi
 	@grep "FAIL spare-flops .*spare_x00_flop_0 is named as a spare" $(FLOW_DIR)/cases/spare_named_flop.log | cut -c1-160
+	@if FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) CHECK_DEF=$(FLOW_DIR)/cases/spare_named_flop.def REPORT=$(FLOW_DIR)/cases/check_setup.rpt $(PIN) openroad -exit -no_init -no_splash flow/check_constraints_case.tcl > $(FLOW_DIR)/cases/spare_named_setup.log 2>&1; then \
+	  echo "the constraint check left a functional flop named as a spare out"; exit 1; fi
+	@grep -m1 "spare_x00_flop_0 is named as a spare" $(FLOW_DIR)/cases/spare_named_setup.log | cut -c1-160
 
 .PHONY: layout placed-def report-place picture check-floorplan check-floorplan-fails
 # the stage writes the DEF beside its database, and the recipe makes make look at its date again
