@@ -18,6 +18,7 @@ include flow/reports.mk
 include scripts/checks.mk
 include tests/unit/unit.mk
 include tests/port_trace/port_trace.mk
+include eco/eco.mk
 
 # reference model and generated cases
 .PHONY: model-test cases cases-check
