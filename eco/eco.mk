@@ -31,3 +31,27 @@ eco-sources: $(ECO_SOURCES)/applied.txt
 # the patched RTL, synthesized again as the reference of the equivalence proof
 eco-synth: $(ECO_SOURCES)/applied.txt
 	$(MAKE) synth FLOW_DIR=$(ECO_FLOW_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+# the change on the routed database of release 2.1, then the final views in the flow folder of the change
+ECO_INPUTS = eco/dropped_flag.tcl $(BACKEND_INPUTS)
+
+$(ECO_FLOW_DIR)/eco/inputs.sha: $(FLOW_DIR)/final/inputs.sha FORCE
+	$(call content_stamp,$@,$(LAYOUT_VERSION),$(FLOW_DIR)/final/inputs.sha $(ECO_INPUTS))
+
+$(ECO_FLOW_DIR)/eco/$(DESIGN).odb: $(ECO_FLOW_DIR)/eco/inputs.sha | $(FLOW_DIR)/final/$(DESIGN).odb
+	$(call run_layout_in,$(ECO_FLOW_DIR),eco,eco/dropped_flag.tcl,BASE_FLOW_DIR=$(FLOW_DIR))
+
+$(ECO_FLOW_DIR)/final/inputs.sha: $(ECO_FLOW_DIR)/eco/inputs.sha FORCE
+	$(call content_stamp,$@,$(LAYOUT_VERSION),$(ECO_FLOW_DIR)/eco/inputs.sha flow/final.tcl $(BACKEND_INPUTS))
+
+$(ECO_FLOW_DIR)/final/$(DESIGN).odb: $(ECO_FLOW_DIR)/final/inputs.sha | $(ECO_FLOW_DIR)/eco/$(DESIGN).odb
+	$(call run_layout_in,$(ECO_FLOW_DIR),final,flow/final.tcl)
+
+$(ECO_FLOW_DIR)/final/$(DESIGN).def $(ECO_FLOW_DIR)/final/$(DESIGN).v $(ECO_FLOW_DIR)/final/$(DESIGN).spef: $(ECO_FLOW_DIR)/final/$(DESIGN).odb
+	@test -s $@
+
+$(ECO_FLOW_DIR)/final/$(DESIGN).gds: $(ECO_FLOW_DIR)/final/$(DESIGN).def flow/gds.py flow/settings.tcl
+	$(call timed,eco_gds,FLOW_DIR=$(ECO_FLOW_DIR) $(PIN) $(PYTHON_EXE) flow/gds.py $< $@,$(ECO_FLOW_DIR)/final/gds.log)
+
+.PHONY: eco-layout
+eco-layout: $(ECO_FLOW_DIR)/final/$(DESIGN).gds
