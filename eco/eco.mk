@@ -33,6 +33,8 @@ eco-synth: $(ECO_SOURCES)/applied.txt
 	$(MAKE) synth FLOW_DIR=$(ECO_FLOW_DIR) RTL_FILES="$(ECO_RTL_FILES)"
 
 # the change on the routed database of release 2.1, then the final views in the flow folder of the change
+# a make call for the checks of the change sets FLOW_DIR to that folder, and these rules then stand aside
+ifneq ($(FLOW_DIR),$(ECO_FLOW_DIR))
 ECO_INPUTS = eco/dropped_flag.tcl $(BACKEND_INPUTS)
 
 $(ECO_FLOW_DIR)/eco/inputs.sha: $(FLOW_DIR)/final/inputs.sha FORCE
@@ -55,3 +57,19 @@ $(ECO_FLOW_DIR)/final/$(DESIGN).gds: $(ECO_FLOW_DIR)/final/$(DESIGN).def flow/gd
 
 .PHONY: eco-layout
 eco-layout: $(ECO_FLOW_DIR)/final/$(DESIGN).gds
+
+# the project's checks on the final netlist and layout of the change
+# the views of the change are taken as they are, so that this call of make rebuilds none of the flow's stages
+ECO_CHECKS = $(ECO_DIR)/checks
+ECO_VIEWS = $(addprefix $(ECO_FLOW_DIR)/final/,inputs.sha $(DESIGN).odb $(DESIGN).def $(DESIGN).v $(DESIGN).spef $(DESIGN).gds) \
+  $(ECO_FLOW_DIR)/synth/$(DESIGN).v
+ECO_UTILIZATION_DEFS = $(FLOW_DIR)/scan_swap/$(DESIGN).def $(FLOW_DIR)/placed/$(DESIGN).def $(ECO_FLOW_DIR)/final/$(DESIGN).def
+ECO_MAKE = $(MAKE) FLOW_DIR=$(ECO_FLOW_DIR) CHECKS=$(ECO_CHECKS) RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILES="$(ECO_BENCH_FILES)" \
+  BENCH_PLUSARGS=+release=2.2 UTILIZATION_DEFS="$(ECO_UTILIZATION_DEFS)" $(ECO_VIEWS:%=-o %)
+ECO_CHECK_TARGETS = check-scan check-reset check-latency check-power check-power-units check-clock-classes check-ir \
+  check-utilization clock-latency gated-share
+
+.PHONY: eco-checks
+eco-checks: eco-layout eco-synth
+	$(ECO_MAKE) -k $(ECO_CHECK_TARGETS)
+endif
