@@ -67,7 +67,7 @@ test:
 	@scripts/run_tests.sh
 
 # the whole sign-off: every stage to GDS, the sign-off command, the project's own checks on the final netlist and
-# the run record's layout reports
+# the run record's layout reports, first for release 2.1 and then for the change of release 2.2 on its layout
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 .PHONY: signoff
 signoff:
@@ -75,4 +75,6 @@ signoff:
 	$(MAKE) -k checks; checks=$$?; \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/miyako_pcl; verdict=$$?; \
 	  $(MAKE) -k layout-reports; reports=$$?; \
-	  exit $$(( checks || verdict || reports ))
+	  $(MAKE) -k eco-signoff-checks; eco_checks=$$?; \
+	  signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/miyako_pcl_eco; eco_verdict=$$?; \
+	  exit $$(( checks || verdict || reports || eco_checks || eco_verdict ))

@@ -246,7 +246,29 @@ set call_dropped_tap [nearest_branch $call_dropped $flag_place "call_dropped"]
 set status_write_tap [nearest_branch $status_write $flag_place "status write decode"]
 set data_tap [nearest_branch [pin_net $data_flop Q] $flag_place "write data bit 6"]
 set select_tap [nearest_branch $status_select $flag_place "STATUS read select"]
-set clock_tap [nearest_branch $gated_clock $flag_place "gated clock" CLK]
+
+# the clock buffer joins a net that drives leaf buffers, so that the flag arrives with the other leaves
+set clock_tap ""
+foreach entry [tree_nets $gated_clock] {
+  set net [lindex $entry 0]
+  set loads [loads_of $net]
+  if {[llength $loads] >= $fanout_limit} continue
+  set leaves 0
+  foreach iterm $loads {
+    set output [polarity_out [$iterm getInst]]
+    if {$output eq "" || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+    foreach sink [loads_of $output] {
+      if {[[$sink getMTerm] getName] eq "CLK"} { incr leaves; break }
+    }
+  }
+  if {!$leaves} continue
+  set reach [distance [center [[driver_of $net] getInst]] $flag_place]
+  foreach iterm $loads { set reach [expr {min($reach, [distance [center [$iterm getInst]] $flag_place])}] }
+  if {$clock_tap eq "" || $reach < [lindex $clock_tap 1]} { set clock_tap [list $net $reach] }
+}
+if {$clock_tap eq ""} { fail "no net of [$gated_clock getName] that drives leaf buffers has a free load" }
+puts [format "%-22s %-40s %d loads, %.1f um from the group" "gated clock" [[lindex $clock_tap 0] getName] [llength [loads_of [lindex $clock_tap 0]]] [lindex $clock_tap 1]]
+set clock_tap [lindex $clock_tap 0]
 
 set reset_tap ""
 foreach flop [$block getInsts] {
@@ -411,24 +433,21 @@ reconnect [dict get $read_cells nand2_0] B $select_far
 reconnect [dict get $read_cells nand2_0] Y $read_net
 reconnect $read_flop D $read_net
 
-# a tie left without loads is taken off its net, as the outputs of unused spares are
+# a tie left without loads keeps its net, since a cell written with no connection counts as removed
+set empty_ties {}
 dict for {name entry} $touched {
-  set net [lindex $entry 0]
-  set driver [driver_of $net]
-  if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne $spare_tie_master || [llength [loads_of $net]]} continue
-  [$driver getInst] setDoNotTouch 0
-  $driver disconnect
-  [$driver getInst] setDoNotTouch 1
-  dict unset touched $name
-  puts "tie net $name has no loads left and is removed"
-  odb::dbNet_destroy $net
+  set driver [driver_of [lindex $entry 0]]
+  if {$driver ne "" && [[[$driver getInst] getMaster] getName] eq $spare_tie_master && ![llength [loads_of [lindex $entry 0]]]} {
+    lappend empty_ties $name
+    puts "tie net $name has no loads left"
+  }
 }
 
 # fanout and the keep on what stays spare
 dict for {name entry} $touched {
   set loads [llength [loads_of [lindex $entry 0]]]
   if {$loads > $fanout_limit} { fail "$name drives $loads loads" }
-  if {$loads == 0} { fail "$name drives nothing" }
+  if {$loads == 0 && $name ni $empty_ties} { fail "$name drives nothing" }
 }
 
 # every touched net is routed again

@@ -69,7 +69,10 @@ ECO_MAKE = $(MAKE) FLOW_DIR=$(ECO_FLOW_DIR) CHECKS=$(ECO_CHECKS) RTL_FILES="$(EC
 ECO_CHECK_TARGETS = check-scan check-reset check-latency check-power check-power-units check-clock-classes check-ir \
   check-utilization clock-latency gated-share
 
-.PHONY: eco-checks
+.PHONY: eco-checks eco-signoff-checks
 eco-checks: eco-layout eco-synth
 	$(ECO_MAKE) -k $(ECO_CHECK_TARGETS)
+
+# what the sign-off run of the change needs besides the sign-off command
+eco-signoff-checks: eco-checks
 endif
