@@ -90,6 +90,8 @@ Calls enter a queue of 16 entries behind an output register and leave in the ord
 
 From release 1.1 the queue also keeps its peak occupancy, read as ``QUEUE_PEAK``. The occupancy of a cycle is the queue count plus ``call_valid``, both as registered, from 0 to 17. A five-bit peak register beside the queue loads the occupancy whenever it exceeds the peak. Core reset and the start pulse of the register file (the write that takes ``RUN`` from 0 to 1) clear it, and the clear wins over an update in the same cycle. From the next cycle the peak follows the occupancy again, so calls of an earlier run that still wait after a start are counted. A peak of 17 shows that the queue was full, but only ``DROPS`` shows that a call was lost.
 
+From release 2.2 a sticky flag, ``STATUS.DROPPED``, tells software that a call was lost even when a restart has cleared ``DROPS`` since. It is one register beside the error flags in the control and status block of the register file, on the clock of the register file's first unit gate, whose enable already holds the registered drop pulse of the queue and every register access. The drop pulse sets it, a write of 1 to bit 6 of ``STATUS`` with byte strobe 0 clears it, and a set wins over a clear in the same cycle. Core reset clears it. The AXI reset and the start write leave it, so a drop in the cycle of the start write is not counted in ``DROPS`` (the start's clear wins there) but sets ``DROPPED``. It is read by the same path as bits 0 to 5. Release 2.2 is made from spare cells in the metal and via layers of release 2.1 (section Release 2.2 change).
+
 The peak register has its own clock gate, which opens for the clear or for an occupancy above the peak. The gate hangs on the ungated branch of the core clock and not under the queue's unit gate, because that gate is closed whenever the queue is empty, and a start after a run that has drained must still clear the peak.
 
 Throughput
@@ -368,3 +370,24 @@ Clocking a spare flop
 ~~~~~~~~~~~~~~~~~~~~~
 
 A change that uses a spare flop drives its clock pin from the group's clock buffer, whose input joins a net that drives leaf buffers of the tree, so the new flop arrives with the other leaves and not one buffer late. Every one of the 264 nets of release 2.1 that drive leaf buffers has seven loads or fewer, so each has a free load within the fanout limit of eight, and the tree needs no cluster limit of seven. The spare table names the nearest such net for each group, keeps each free load for one group, and names the clock gates above it. A probe in the same session hangs each group's clock buffer on its net and ``flop_0`` behind it, with the wires estimated from the placement at the slow corner. The probe flops arrive from 0.042 ns before to 0.056 ns after the mean of the flops on the net's other leaves, with a slew of at most 0.077 ns. The median group lies 61.8 um from its net, and 65 of the 85 within 250 um. The other 20 lie 254 to 829 um from theirs, 13 of them in the junction and the east end of N, and the probe's slew and arrival at those groups stay within the figures above. A change lifts the keep of the cells and tie nets that it reconnects.
+
+Release 2.2 change
+~~~~~~~~~~~~~~~~~~
+
+Release 2.2 adds ``DROPPED`` by a change in Metal1 to Metal5 and Via1 to Via4 alone, on the routed database of release 2.1, which ``make signoff`` rebuilds first. Every cell, its place and size, every fill cell, the pins, the outline, TopMetal1 and TopVia1 stay as they are. The RTL of release 2.1 stays in the repository, and the change to it is a patch that the build applies to a copy, with the patches of the model and of the testbench. The change script finds each object by query and stops if one is missing, wires the spare pins, lifts the keep from what it wires, routes the touched nets again and extracts. No buffer, diode or fill is added, and no cell is moved or resized.
+
+================================== ======================================================================
+logic                              spare cells
+================================== ======================================================================
+clear term, status write and bit 6 ``nand2_0`` of the group nearest the error flags
+next state, a set wins             ``aoi21`` (flag, clear term, drop pulse) and ``inv_0`` into ``flop_0``
+flag                               ``flop_0``, clock from ``clock_buf``, reset of the control registers
+read term, STATUS select and flag  ``nand2_1``, driven across the die by ``buf``
+read data bit 6                    ``inv_0`` and ``nand2_0`` of the group nearest the read data register,
+                                   which add the read term to the other sources of bit 6
+================================== ======================================================================
+
+Two groups are used, because the read multiplexer of the register file and its error flags lie in band B while the read data register of bit 6 lies in band A, about 580 um north. The flag's group is the free group nearest the error flags, and the read group the free group nearest the read data register. The other sources of bit 6 read 0 while ``STATUS`` is selected, so the read term is joined to them by an OR gate made of the inverter and the NAND gate. Each net that gains a load is tapped on a branch of its tree with a free load, so no fanout passes eight. The flag keeps its spare name and joins the core-clock scan chain that passes nearest, between two registers of that chain, so that chain grows by one flop. The clock buffer's input joins a net of the gated clock that drives leaf buffers, as section Clocking a spare flop requires.
+
+The register checks sort spare-named flops into three classes: clock and reset both on a tie cell (a spare, left out and counted), both live (a used spare, counted as a functional register and printed by name), and one of each (refused). The layout stages of release 2.1 keep their own rule, since no spare is used there.
+

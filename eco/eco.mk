@@ -25,8 +25,15 @@ $(ECO_SOURCES)/applied.txt: $(ECO_SOURCES)/inputs.sha
 
 $(ECO_RTL_FILES) $(ECO_BENCH_FILES): $(ECO_SOURCES)/applied.txt
 
-.PHONY: eco-sources eco-synth
+.PHONY: eco-sources eco-synth eco-function eco-model-test
 eco-sources: $(ECO_SOURCES)/applied.txt
+
+# the patched testbench on the patched RTL, and the patched model's tests, on each landing
+eco-function: $(ECO_SOURCES)/applied.txt
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_function
+
+eco-model-test: $(ECO_SOURCES)/applied.txt
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SOURCES)/model
 
 # the patched RTL, synthesized again as the reference of the equivalence proof
 eco-synth: $(ECO_SOURCES)/applied.txt
