@@ -138,8 +138,20 @@ SPR-4     the 250 um rule assumes slack that the control logic lacks     serious
                                                                                                                                                    the release 2.1 run record
 SPR-5     the port comparison cannot see release 2.1                     medium   the claim is dropped, and the function rests on the equivalence  equivalence and gate-level bench of the release 2.1
                                                                                   proofs and the bench on both netlists with the spares present    sign-off run
+DRP-1     counting a used spare flop as functional breaks the bad        serious  three classes (both tied: spare, left out; both live: used,      CI's floorplan bad input, ``make checks-fail`` and
+          inputs of release 2.1 and edits its layout inputs                       counted and printed; one of each: refused), the rule in the      ``clock-checks-fail`` on the new cases, release 2.1
+                                                                                  checks under scripts/ only, new bad inputs                       stages reused unchanged in the sign-off run
+DRP-2     the port comparison against release 2.1 cannot pass            serious  both RTLs under the patched testbench, told the release; only    the comparison of every bench run in ``make
+                                                                                  ``s_axi_rdata[6]`` on beats answering ``STATUS`` may differ,     signoff``, its accepted beats in the release 2.2
+                                                                                  each listed                                                      run record, one bad input that differs elsewhere
+DRP-3     software cannot tell release 2.2 from release 2.1              minor    no block change (``ID`` is fixed), the integration notes tell    none, the integration notes carry it
+                                                                                  firmware to read the chip's revision first
+DRP-4     nets other than clock and reset gain loads without a fanout    minor    each net is tapped on a branch with a free load, found by        sign-off electrical on the change's layout, the
+          plan                                                                    query, and the change script stops on a fanout above eight       table of tapped nets in the release 2.2 run record
 ========= ============================================================== ======== ================================================================ ===================================================
 
 A review of the divider found that four stages would need about 7.3 ns each at the slow corner. The run state is read at E1, which leaves seven stages, E3 to E9, of two or three quotient bits each.
 
 The review of the release 1.1 plan also checked the scan balance (693 against 687 flops, 0.87%), the gated share (5,504 of 5,508), the insertion delay of sinks behind two gates (2.49 ns against 3.0 ns), that offset 0x054 is unused in release 1.0, and that the release 1.0 database still rebuilds byte for byte, and found them sound.
+
+The review of the release 2.2 plan also checked that the register file's unit gate enable covers both the set (the drop pulse) and the clear (every register access), that the drop in the cycle of the start write matches ``DROPS``, whose clear wins, that core reset clears the flag and the AXI reset keeps it, that one group holds enough gates for the set, the clear and the read, that the chains stay within 1%, that the gated share stays above 90%, that every net driving leaf buffers has a free load, that the frozen table holds nothing that a new sink breaks, and that the equivalence proof takes the renamed flop. The change uses a second group for the read, because the read data register of bit 6 lies about 580 um from the read multiplexer, which the plan did not foresee.
