@@ -82,4 +82,9 @@ eco-checks: eco-layout eco-synth
 
 # what the sign-off run of the change needs besides the sign-off command
 eco-signoff-checks: eco-checks
+
+include eco/handoff.mk
+
+# the hand-off writes the views of both releases
+handoff: eco-handoff
 endif

@@ -125,8 +125,13 @@ HANDOFF_CHECKS = $(HANDOFF_CHECK_DIR)/gds.txt $(HANDOFF_CHECK_DIR)/netlist.txt $
 
 # each check must refuse a damaged view: the nominal SPEF given as the slow one, an SDC with a wrong port name,
 # a LEF with a wrong size, a pin on the wrong layer, a missing supply tap and a TopMetal2 obstruction, a fast model
-# compared with the slow block, and the slow model compared with the block timed on the nominal parasitics
+# compared with the slow block, the slow model compared with the block timed on the nominal parasitics, and a spare
+# table with a tie of nine loads or with a free cell marked as used
 HANDOFF_CASE_DIR = $(HANDOFF_CHECK_DIR)/cases
+comma = ,
+# $(call spare_case,COLUMN,AWK,NAME): the spare table with AWK applied to COLUMN of its first group, as NAME.tsv
+spare_case = awk -F'\t' 'BEGIN { OFS = "\t" } NR == 1 { for (i = 1; i <= NF; i++) if ($$i == "$(1)") column = i } \
+  NR == 2 { $(2) } { print }' $(HANDOFF_DIR)/spares.tsv > $(HANDOFF_CASE_DIR)/$(3).tsv
 $(HANDOFF_CASE_DIR)/nominal/flat_slow.tsv: $(HANDOFF_MODEL_DIR)/func_ports.sdc $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_typical.spef flow/handoff_check_model.tcl
 	$(call handoff_check,$@.run,SIDE=flat CORNER=slow SDC=$< REF_SDC=$(HANDOFF_DIR)/func.sdc NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SPEF=$(HANDOFF_DIR)/$(DESIGN)_typical.spef OUT=$@ $(HANDOFF_OPENROAD) flow/handoff_check_model.tcl)
 
@@ -152,10 +157,14 @@ $(HANDOFF_CASE_DIR)/refused.txt: $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/$(DESIGN
 	@if tclsh flow/handoff_compare.tcl $(HANDOFF_CASE_DIR)/nominal $(HANDOFF_CASE_DIR)/nominal/table.txt $(HANDOFF_MODEL_TOLERANCE) slow > /dev/null; then \
 	  echo "handoff_compare passed the slow model against the block on the nominal parasitics"; exit 1; fi
 	@grep -m1 "^FAIL slow" $(HANDOFF_CASE_DIR)/nominal/table.txt >> $@.tmp
-	awk -F'\t' 'BEGIN { OFS = "\t" } NR == 2 { sub(/:[0-9]+$$/, ":9", $$7) } { print }' $(HANDOFF_DIR)/spares.tsv > $(HANDOFF_CASE_DIR)/overloaded_tie.tsv
+	$(call spare_case,tie_nets,sub(/:[0-9]+$$/$(comma) ":9"$(comma) $$column),overloaded_tie)
 	@if $(PYTHON) flow/handoff_check_spares.py $(HANDOFF_CASE_DIR)/overloaded_tie.tsv $(ROUTED_DEF) > $(HANDOFF_CASE_DIR)/overloaded_tie.log 2>&1; then \
 	  echo "handoff_check_spares passed a tie net with nine loads"; exit 1; fi
 	@grep -m1 "^FAIL .* drives 9 inputs" $(HANDOFF_CASE_DIR)/overloaded_tie.log >> $@.tmp
+	$(call spare_case,used,$$column = ($$column == "none" ? "oai21" : $$column ",oai21"),false_use)
+	@if $(PYTHON) flow/handoff_check_spares.py $(HANDOFF_CASE_DIR)/false_use.tsv $(ROUTED_DEF) > $(HANDOFF_CASE_DIR)/false_use.log 2>&1; then \
+	  echo "handoff_check_spares passed a free cell marked as used"; exit 1; fi
+	@grep -m1 "^FAIL .*: used cells .*oai21 in the table" $(HANDOFF_CASE_DIR)/false_use.log >> $@.tmp
 	@mv $@.tmp $@
 	@echo "pass refusals:"; sed 's/^/  /' $@
 

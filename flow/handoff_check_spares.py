@@ -5,10 +5,15 @@ import re
 import sys
 from collections import defaultdict
 
-COLUMNS = ["group", "region", "x_um", "y_um", "cells", "complete", "tie_nets", "clock", "clock_net", "clock_loads",
+COLUMNS = ["group", "region", "x_um", "y_um", "cells", "complete", "used", "tie_nets", "clock", "clock_net", "clock_loads",
            "gates_above", "distance_um", "nearest_flop_um", "probe_arrival_ns", "neighbour_arrival_ns",
            "difference_ns", "probe_slew_ns", "source_flop", "source_um", "added_ns"]
 SPARE = re.compile(r"^spare_([a-z]\d+)_(\w+)$")
+# output pins of the spare masters; every other pin of theirs is an input
+OUTPUTS = {"Y", "X", "Q", "L_LO", "L_HI"}
+# the probe needs one of each pair free
+PROBE_FLOPS = ("flop_0", "flop_1")
+PROBE_BUFFERS = ("clock_buf", "buf")
 
 
 def read_def(path):
@@ -22,13 +27,27 @@ def read_def(path):
         match = SPARE.match(name)
         if match:
             cells[match.group(1)][match.group(2)] = (master, status)
-    loads = {}
+    # a spare cell is used once one of its inputs is on a net that no tie cell drives
+    ties = defaultdict(dict)
+    used = defaultdict(set)
     for block in nets.group(1).split(";"):
+        if "spare_" not in block:
+            continue
         head = re.match(r"\s*- (\S+)", block)
-        if head and head.group(1).startswith("spare_"):
-            pins = block.split("+", 1)[0]
-            loads[head.group(1)] = len(re.findall(r"\( (\S+) (\S+) \)", pins))
-    return cells, loads
+        if not head:
+            continue
+        pins = re.findall(r"\( (\S+) (\S+) \)", block.split("+", 1)[0])
+        tied = any(pin == "L_LO" for _, pin in pins)
+        for instance, pin in pins:
+            match = SPARE.match(instance)
+            if not match:
+                continue
+            group, role = match.groups()
+            if pin == "L_LO":
+                ties[group][head.group(1)] = len(pins) - 1
+            elif pin not in OUTPUTS and not tied:
+                used[group].add(role)
+    return cells, ties, used
 
 
 def main():
@@ -44,7 +63,7 @@ def main():
 
     try:
         rows = list(csv.DictReader(open(arguments.table), delimiter="\t"))
-        cells, net_pins = read_def(arguments.def_file)
+        cells, layout_ties, layout_used = read_def(arguments.def_file)
     except (OSError, ValueError) as error:
         print(f"FAIL {error}")
         sys.exit(1)
@@ -63,13 +82,32 @@ def main():
         loose = [role for role, (_, status) in placed.items() if status != "FIXED"]
         if loose:
             faults.append(f"{group}: cells not fixed ({' '.join(loose)})")
-        for entry in row["tie_nets"].split(","):
-            net, loads = entry.rsplit(":", 1)
-            # the layout lists the tie's own output beside its loads
-            if net_pins.get(net) != int(loads) + 1:
-                faults.append(f"{group}: {net} has {net_pins.get(net, 'no')} pins in the layout, {loads} loads in the table")
-            if int(loads) > arguments.tie_limit:
-                faults.append(f"{group}: {net} drives {loads} inputs, more than {arguments.tie_limit}")
+
+        used = set() if row["used"] == "none" else set(row["used"].split(","))
+        if used != layout_used[group]:
+            faults.append(f"{group}: used cells {','.join(sorted(used)) or 'none'} in the table, "
+                          f"{','.join(sorted(layout_used[group])) or 'none'} in the layout")
+
+        ties = {}
+        if row["tie_nets"] != "none":
+            for entry in row["tie_nets"].split(","):
+                net, loads = entry.rsplit(":", 1)
+                ties[net] = int(loads)
+        for net in sorted(set(ties) | set(layout_ties[group])):
+            if ties.get(net) != layout_ties[group].get(net):
+                faults.append(f"{group}: {net} drives {layout_ties[group].get(net, 'no')} inputs in the layout, "
+                              f"{ties.get(net, 'no')} in the table")
+            if ties.get(net, 0) > arguments.tie_limit:
+                faults.append(f"{group}: {net} drives {ties[net]} inputs, more than {arguments.tie_limit}")
+
+        free = [role for role in PROBE_FLOPS + PROBE_BUFFERS if role not in layout_used[group]]
+        probe_possible = any(role in free for role in PROBE_FLOPS) and any(role in free for role in PROBE_BUFFERS)
+        if row["clock"] == "none":
+            if probe_possible:
+                faults.append(f"{group}: no clock net in the table, yet a flop and a buffer are free in the layout")
+            continue
+        if not probe_possible:
+            faults.append(f"{group}: a clock probe in the table, yet no flop and buffer pair is free in the layout")
         if int(row["clock_loads"]) >= 8:
             faults.append(f"{group}: {row['clock_net']} has no free load")
         if float(row["probe_slew_ns"]) > arguments.max_slew:
@@ -84,11 +122,17 @@ def main():
 
     for fault in faults[:10]:
         print(f"FAIL {fault}")
-    worst_slew = max(float(row["probe_slew_ns"]) for row in rows)
-    worst_difference = max((float(row["difference_ns"]) for row in rows), key=abs)
+    probed = [row for row in rows if row["clock"] != "none"]
+    if not probed:
+        print(f"FAIL {arguments.table}: no group has a clock probe")
+        sys.exit(1)
+    worst_slew = max(float(row["probe_slew_ns"]) for row in probed)
+    worst_difference = max((float(row["difference_ns"]) for row in probed), key=abs)
+    used_groups = [row["group"] for row in rows if row["used"] != "none"]
     status = "FAIL" if faults else "pass"
     print(f"{status} spare table: {len(rows)} groups of {arguments.cells} cells against {arguments.def_file}, "
-          f"{len(faults)} faults, probe slew at most {worst_slew:.3f} ns, arrival {worst_difference:+.3f} ns off the neighbours")
+          f"{len(faults)} faults, used cells in {len(used_groups)} groups ({' '.join(used_groups) or 'none'}), "
+          f"{len(probed)} probed, probe slew at most {worst_slew:.3f} ns, arrival {worst_difference:+.3f} ns off the neighbours")
     sys.exit(1 if faults else 0)
 
 

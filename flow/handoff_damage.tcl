@@ -24,6 +24,16 @@ switch $kind {
     set text [string replace $text $port [expr {$port_end + 7}] ""]
     must [regsub {\n  OBS\n} $text "\n  OBS\n    LAYER TopMetal2 ;\n      RECT 0 0 10 10 ;\n" text] "OBS in $good"
   }
+  move_pin {
+    set start [string first "\n  PIN frame_valid\n" $text]
+    set end [string first "\n  END frame_valid\n" $text]
+    must [expr {$start >= 0 && $end > $start}] "PIN frame_valid in $good"
+    set pin [string range $text $start $end]
+    must [regexp {RECT (\S+) (\S+) (\S+) (\S+) ;} $pin -> x0 y0 x1 y1] "a RECT of frame_valid in $good"
+    set moved [format "RECT %s %s %s %s ;" $x0 [expr {$y0 + 2.0}] $x1 [expr {$y1 + 2.0}]]
+    must [regsub {RECT \S+ \S+ \S+ \S+ ;} $pin $moved pin] "frame_valid's shape"
+    set text [string replace $text $start $end $pin]
+  }
   default { error "no damage for $kind" }
 }
 set file [open $bad w]

@@ -59,19 +59,48 @@ set free 0
 dict for {name net} $candidates { if {[input_loads $net] < 8} { incr free } }
 puts "[dict size $candidates] nets drive leaf buffers, $free with a free load"
 
-# functional flops, for the distance from each group to the nearest one
+# a spare cell is used once one of its inputs is on a net that no tie cell drives
+proc tied {net} {
+  global spare_tie_master
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $spare_tie_master} { return 1 }
+  }
+  return 0
+}
+set used_cells {}
+set used_roles {}
+foreach inst [$block getInsts] {
+  if {![regexp "^${spare_prefix}(\[a-z\]\[0-9\]+)_(.+)\$" [$inst getName] -> group role]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [tied [$iterm getNet]]} continue
+    dict set used_cells [$inst getName] 1
+    dict lappend used_roles $group $role
+    break
+  }
+}
+puts "[dict size $used_cells] spare cells used in [dict size $used_roles] groups"
+
+proc free_role {group roles} {
+  foreach role $roles {
+    if {![dict exists $::used_cells ${::spare_prefix}${group}_$role]} { return $role }
+  }
+  return ""
+}
+
+# functional flops, used spare flops among them, for the distance from each group to the nearest one
 set flop_points {}
 set flop_sources {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$inst findITerm CLK] eq "NULL" || [$master getName] eq $clock_gate_cell} continue
-  if {[string match ${spare_prefix}* [$inst getName]]} continue
+  if {[string match ${spare_prefix}* [$inst getName]] && ![dict exists $used_cells [$inst getName]]} continue
   lappend flop_points [location [$inst findITerm CLK]]
   set q [$inst findITerm Q]
   if {$q ne "NULL" && [$q getNet] ne "NULL"} { lappend flop_sources [list {*}[location $q] $inst] }
 }
 
 # for each group the nearest such net with a load to spare, which it then keeps
+# the probe takes only free cells, so a group left without a free flop or buffer gets no clock net
 set regions [spare_region_boxes]
 set groups [spare_groups]
 set taken {}
@@ -79,53 +108,70 @@ set rows {}
 dict for {group spec} $groups {
   set clock_buf [$block findInst ${spare_prefix}${group}_clock_buf]
   lassign [location [$clock_buf findITerm A]] gx gy
+  set flop [free_role $group {flop_0 flop_1}]
+  set buffer [free_role $group {clock_buf buf}]
   set best ""
   set best_distance 1e12
-  dict for {name net} $candidates {
-    set loads [expr {[input_loads $net] + ([dict exists $taken $name] ? [dict get $taken $name] : 0)}]
-    if {$loads >= 8} continue
-    foreach iterm [$net getITerms] {
-      lassign [location $iterm] x y
-      set distance [expr {abs($x - $gx) + abs($y - $gy)}]
-      if {$distance < $best_distance} {
-        set best $name
-        set best_distance $distance
+  if {$flop ne "" && $buffer ne ""} {
+    dict for {name net} $candidates {
+      set loads [expr {[input_loads $net] + ([dict exists $taken $name] ? [dict get $taken $name] : 0)}]
+      if {$loads >= 8} continue
+      foreach iterm [$net getITerms] {
+        lassign [location $iterm] x y
+        set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+        if {$distance < $best_distance} {
+          set best $name
+          set best_distance $distance
+        }
       }
     }
+    if {$best eq ""} { error "group $group: no clock net with a free load" }
+    dict incr taken $best
   }
-  if {$best eq ""} { error "group $group: no clock net with a free load" }
-  dict incr taken $best
+
+  # a tie whose loads a change has all taken is off its net and left out
   set ties {}
   foreach tie [dict keys $spare_ties] {
     set net [[[$block findInst ${spare_prefix}${group}_$tie] findITerm L_LO] getNet]
-    lappend ties "[$net getName]:[input_loads $net]"
+    if {$net ne "NULL"} { lappend ties "[$net getName]:[input_loads $net]" }
   }
   set cells [llength [lmap inst [$block getInsts] { expr {[string match ${spare_prefix}${group}_* [$inst getName]] ? 1 : [continue]} }]]
-  set gates [gates_above [dict get $candidates $best]]
+  set used [expr {[dict exists $used_roles $group] ? [join [lsort [dict get $used_roles $group]] ,] : "none"}]
   set nearest_flop 1e12
   foreach point $flop_points {
     set nearest_flop [expr {min($nearest_flop, abs([lindex $point 0] - $gx) + abs([lindex $point 1] - $gy))}]
   }
+
   # the functional flop farthest from the group within its region's limit, as the source of the data probe
   set region [spare_region_of [dict get $spec x] [dict get $spec y] $regions]
   set source ""
-  set source_distance 0.0
-  foreach entry $flop_sources {
-    lassign $entry x y inst
-    set distance [expr {abs($x - $gx) + abs($y - $gy)}]
-    if {$distance <= [spare_limit $region] && $distance > $source_distance} {
-      set source $inst
-      set source_distance $distance
+  set source_distance none
+  if {$best ne "" && [free_role $group inv_0] ne "" && [free_role $group inv_1] ne ""} {
+    set source_distance 0.0
+    foreach entry $flop_sources {
+      lassign $entry x y inst
+      set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+      if {$distance <= [spare_limit $region] && $distance > $source_distance} {
+        set source $inst
+        set source_distance $distance
+      }
     }
+    set source_distance [format %.1f $source_distance]
   }
-  dict set rows $group [list region $region source $source source_distance $source_distance \
-    x [dict get $spec x] y [dict get $spec y] cells $cells complete [dict get $spec complete] \
-    ties [join $ties ,] clock_net $best clock_loads [input_loads [dict get $candidates $best]] \
-    gates [expr {[llength $gates] ? [join $gates ,] : "none"}] distance $best_distance nearest_flop $nearest_flop]
+
+  set row [list region $region x [dict get $spec x] y [dict get $spec y] cells $cells complete [dict get $spec complete] \
+    used $used ties [expr {[llength $ties] ? [join $ties ,] : "none"}] nearest_flop $nearest_flop \
+    flop $flop buffer $buffer clock_net $best source $source source_distance $source_distance]
+  if {$best ne ""} {
+    set gates [gates_above [dict get $candidates $best]]
+    lappend row clock_loads [input_loads [dict get $candidates $best]] \
+      gates [expr {[llength $gates] ? [join $gates ,] : "none"}] distance [format %.1f $best_distance]
+  }
+  dict set rows $group $row
 }
 
-# probe: each group's clock buffer on its net and flop_0 behind it, and a functional flop near the region's limit
-# driving flop_0's data through the two inverters, every wire estimated from the placement
+# probe: a free buffer of each group on its net and a free flop behind it, and a functional flop near the region's
+# limit driving that flop's data through the two inverters, every wire estimated from the placement
 proc latest_rise {pin} {
   with_output_to_variable text { report_arrival -digits 4 $pin }
   if {![regexp {\((\S+) \^\) r ([0-9.-]+):([0-9.-]+)} $text -> clock early late]} { return "" }
@@ -148,8 +194,9 @@ proc reconnect {iterm net} {
   $iterm connect $net
 }
 dict for {group row} $rows {
-  set clock_buf [$block findInst ${spare_prefix}${group}_clock_buf]
-  set flop [$block findInst ${spare_prefix}${group}_flop_0]
+  if {[dict get $row clock_net] eq ""} continue
+  set clock_buf [$block findInst ${spare_prefix}${group}_[dict get $row buffer]]
+  set flop [$block findInst ${spare_prefix}${group}_[dict get $row flop]]
   # a change lifts the keep of the cells and tie nets that it reconnects, as the probe does here
   $clock_buf setDoNotTouch 0
   [[$clock_buf findITerm A] getNet] setDoNotTouch 0
@@ -177,17 +224,26 @@ dict for {group row} $rows {
 source $rc_script
 estimate_parasitics -placement
 set file [open $handoff/spares.tsv.tmp w]
-puts $file [join {group region x_um y_um cells complete tie_nets clock clock_net clock_loads gates_above distance_um
+puts $file [join {group region x_um y_um cells complete used tie_nets clock clock_net clock_loads gates_above distance_um
   nearest_flop_um probe_arrival_ns neighbour_arrival_ns difference_ns probe_slew_ns source_flop source_um added_ns} \t]
 set worst_difference 0.0
 set worst_slew 0.0
+set probed 0
 dict for {group row} $rows {
-  set pin [get_pins ${spare_prefix}${group}_flop_0/CLK]
+  set fields [list $group [dict get $row region] [format %.2f [dict get $row x]] [format %.2f [dict get $row y]] \
+    [dict get $row cells] [dict get $row complete] [dict get $row used] [dict get $row ties]]
+  if {[dict get $row clock_net] eq ""} {
+    lappend fields none none none none none [format %.1f [dict get $row nearest_flop]] none none none none none none none
+    puts $file [join $fields \t]
+    continue
+  }
+  set flop ${spare_prefix}${group}_[dict get $row flop]
+  set pin [get_pins $flop/CLK]
   lassign [latest_rise $pin] clock arrival
   set slew [get_property $pin slew_max]
   set neighbours {}
   foreach iterm [[$block findNet [dict get $row clock_net]] getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "${spare_prefix}${group}_clock_buf"} continue
+    if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "${spare_prefix}${group}_[dict get $row buffer]"} continue
     set out [[$iterm getInst] findITerm X]
     if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
     foreach sink [[$out getNet] getITerms] {
@@ -201,7 +257,7 @@ dict for {group row} $rows {
   set source [dict get $row source]
   if {$source ne ""} {
     set launch [latest [sta::db_to_sta_pin [$source findITerm Q]]]
-    set capture [latest [get_pins ${spare_prefix}${group}_flop_0/D]]
+    set capture [latest [get_pins $flop/D]]
     if {$launch eq "" || $capture eq ""} { error "group $group: no arrival at [$source getName]/Q or the probe flop" }
     set added [format %.4f [expr {$capture - $launch}]]
   }
@@ -209,13 +265,14 @@ dict for {group row} $rows {
   set difference [expr {$arrival - $mean}]
   if {abs($difference) > abs($worst_difference)} { set worst_difference $difference }
   set worst_slew [expr {max($worst_slew, $slew)}]
-  puts $file [join [list $group [dict get $row region] [format %.2f [dict get $row x]] [format %.2f [dict get $row y]] \
-    [dict get $row cells] [dict get $row complete] [dict get $row ties] $clock [dict get $row clock_net] [dict get $row clock_loads] \
-    [dict get $row gates] [format %.1f [dict get $row distance]] [format %.1f [dict get $row nearest_flop]] [format %.4f $arrival] [format %.4f $mean] \
-    [format %+.4f $difference] [format %.4f $slew] [expr {$source eq "" ? "none" : [$source getName]}] \
-    [format %.1f [dict get $row source_distance]] [expr {$added eq "" ? "none" : $added}]] \t]
+  incr probed
+  lappend fields $clock [dict get $row clock_net] [dict get $row clock_loads] [dict get $row gates] [dict get $row distance] \
+    [format %.1f [dict get $row nearest_flop]] [format %.4f $arrival] [format %.4f $mean] [format %+.4f $difference] \
+    [format %.4f $slew] [expr {$source eq "" ? "none" : [$source getName]}] [dict get $row source_distance] \
+    [expr {$added eq "" ? "none" : $added}]
+  puts $file [join $fields \t]
 }
 close $file
 file rename -force $handoff/spares.tsv.tmp $handoff/spares.tsv
-puts [format "%d groups, clock probe: worst arrival %+.3f ns against the neighbours, worst slew %.3f ns" \
-  [dict size $rows] $worst_difference $worst_slew]
+puts [format "%d groups, %d probed, clock probe: worst arrival %+.3f ns against the neighbours, worst slew %.3f ns" \
+  [dict size $rows] $probed $worst_difference $worst_slew]
