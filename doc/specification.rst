@@ -336,7 +336,17 @@ The mix covers a small fix of control or status logic: a few two-input terms, an
 
 A spare flop has data, scan data, scan enable and clock on its tie and its reset held asserted, so it stays at 0, draws no clock power and is no sink of the tree. It stands off the scan chains. Gates, ties and tie nets are kept from repair and buffer removal. The flops are left free, because the tree builder stops on a kept flop. Instance names are ``spare_``, the group (a region letter and two digits) and the role, such as ``spare_j05_mux2``, and the tie nets are ``spare_j05_low_0`` to ``_4``.
 
-Every check that counts registers or clock sinks leaves the spare flops out by name and prints how many it left out: the insertion-delay check, the constraint check that ends the placement stage, the scan checks of the floorplan check and the chain trace, the gated share, in which they count as registers behind no gate, and the four-state reset check. A register counts as a spare only if its clock and reset are on a tie-low net, so each check fails on a functional flop that is given a spare's name.
+A metal-only change can wire a spare flop as a functional register and keep its spare name. The checks of the final netlist and layout therefore sort every flop with a spare's name by the nets on its clock (``CLK``) and reset (``RESET_B``) pins. A pin is live when no tie cell drives its net.
+
+==================== ========== =======================================================
+``CLK``, ``RESET_B`` class      treatment in the checks
+==================== ========== =======================================================
+both on tie-low      spare      left out, and the number left out is printed
+both live            used spare counted as a functional register and printed by name
+one tied, one live   refused    the check fails with the instance name and the live pin
+==================== ========== =======================================================
+
+A flop with one pin tied is refused because a change that uses a spare flop must wire both, and a flop left half wired is either never clocked or never reset. A flop with a pin open or on a tie-high cell is refused as well. The sorting is done by the insertion-delay check, the scan checks of the floorplan check and the chain trace, the gated share (in which spares count as registers behind no gate) and the four-state reset check. A spare group that holds no cell other than used spares, such as a functional flop given a spare's name, is not counted as a group by the floorplan check. The constraint check that ends the placement stage fails on any spare-named flop with a live clock or reset, because no spare is used during layout.
 
 Placement of the groups
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -389,5 +399,5 @@ read data bit 6                    ``inv_0`` and ``nand2_0`` of the group neares
 
 Two groups are used, because the read multiplexer of the register file and its error flags lie in band B while the read data register of bit 6 lies in band A, about 580 um north. The flag's group is the free group nearest the error flags, and the read group the free group nearest the read data register. The other sources of bit 6 read 0 while ``STATUS`` is selected, so the read term is joined to them by an OR gate made of the inverter and the NAND gate. Each net that gains a load is tapped on a branch of its tree with a free load, so no fanout passes eight. The flag keeps its spare name and joins the core-clock scan chain that passes nearest, between two registers of that chain, so that chain grows by one flop. The clock buffer's input joins a net of the gated clock that drives leaf buffers, as section Clocking a spare flop requires.
 
-The register checks sort spare-named flops into three classes: clock and reset both on a tie cell (a spare, left out and counted), both live (a used spare, counted as a functional register and printed by name), and one of each (refused). The layout stages of release 2.1 keep their own rule, since no spare is used there.
+The register checks count the flag as a used spare (section Spare cells), and the layout stages of release 2.1 keep their own rule, so none of their inputs changes.
 

@@ -33,13 +33,14 @@ $(FLOW_DIR)/placed/$(DESIGN).png: $(PLACED_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) openroad -exit -no_init -no_splash flow/picture.tcl > $(FLOW_DIR)/placed/picture.log 2>&1
 
 # floorplan and scan targets of the placed design
-$(FLOW_DIR)/check_floorplan.txt: $(PLACED_DEF) scripts/check_floorplan.tcl flow/settings.tcl flow/pins_release_1_0.tsv
+$(FLOW_DIR)/check_floorplan.txt: $(PLACED_DEF) scripts/check_floorplan.tcl scripts/spare_classes.tcl flow/settings.tcl flow/pins_release_1_0.tsv
 	FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(PLACED_DEF) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
 	@mv $@.log $@
 	@tail -3 $@
 
-# the check must refuse a placement with a flipped macro, and one with a pin moved off the table
-check-floorplan-fails: $(PLACED_DEF)
+# the check must refuse a flipped macro, a pin moved off the table, an incomplete spare group and a spare flop with
+# a live clock, and count a functional flop named as a spare as it counts the flop under its own name
+check-floorplan-fails: $(PLACED_DEF) $(FLOW_DIR)/check_floorplan.txt
 	@mkdir -p $(FLOW_DIR)/cases
 	sed -f tests/cases/flipped_macro.sed $(PLACED_DEF) > $(FLOW_DIR)/cases/flipped_macro.def
 	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(FLOW_DIR)/cases/flipped_macro.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/flipped_macro.log 2>&1; then \
@@ -54,15 +55,18 @@ check-floorplan-fails: $(PLACED_DEF)
 	@! cmp -s $(PLACED_DEF) $(FLOW_DIR)/cases/incomplete_group.def || { echo "incomplete_group.sed changed nothing"; exit 1; }
 	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(FLOW_DIR)/cases/incomplete_group.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/incomplete_group.log 2>&1; then \
 	  echo "check_floorplan passed a spare group without its multiplexer"; exit 1; fi
-	@grep "FAIL spare-reach  junction .* [1-9][0-9]* beyond" $(FLOW_DIR)/cases/incomplete_group.log | cut -c1-120
+	@set -o pipefail; grep "FAIL spare-reach  junction .* [1-9][0-9]* beyond" $(FLOW_DIR)/cases/incomplete_group.log | cut -c1-120
+	sed -f tests/cases/live_spare_clock_def.sed $(PLACED_DEF) > $(FLOW_DIR)/cases/live_spare_clock.def
+	@grep -q -- '- _00757_ ( u_regs\.u_clock_gate\.u_cell GCLK ) ( spare_r05_flop_0 CLK )' $(FLOW_DIR)/cases/live_spare_clock.def || { echo "live_spare_clock_def.sed found no net _00757_"; exit 1; }
+	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(FLOW_DIR)/cases/live_spare_clock.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/live_spare_clock.log 2>&1; then \
+	  echo "check_floorplan passed a spare flop with a live clock and a tied reset"; exit 1; fi
+	@grep "FAIL spare-flops .*spare_r05_flop_0 has CLK live on _00757_" $(FLOW_DIR)/cases/live_spare_clock.log
 	sed -f tests/cases/spare_named_flop_def.sed $(PLACED_DEF) > $(FLOW_DIR)/cases/spare_named_flop.def
 	@! cmp -s $(PLACED_DEF) $(FLOW_DIR)/cases/spare_named_flop.def || { echo "spare_named_flop_def.sed changed nothing"; exit 1; }
-	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(FLOW_DIR)/cases/spare_named_flop.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/spare_named_flop.log 2>&1; then \
-	  echo "check_floorplan left a functional flop named as a spare off the chains"; exit 1; fi
-	@grep "FAIL spare-flops .*spare_x00_flop_0 is named as a spare" $(FLOW_DIR)/cases/spare_named_flop.log | cut -c1-160
+	$(call expect_counted,check_floorplan,FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(FLOW_DIR)/cases/spare_named_flop.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl,$(FLOW_DIR)/cases/spare_named_flop.log,spare_x00_flop_0,^(pass|FAIL) (scan-|spare-groups|spare-reach),$(FLOW_DIR)/check_floorplan.txt)
 	@if FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) CHECK_DEF=$(FLOW_DIR)/cases/spare_named_flop.def REPORT=$(FLOW_DIR)/cases/check_setup.rpt $(PIN) openroad -exit -no_init -no_splash flow/check_constraints_case.tcl > $(FLOW_DIR)/cases/spare_named_setup.log 2>&1; then \
 	  echo "the constraint check left a functional flop named as a spare out"; exit 1; fi
-	@grep -m1 "spare_x00_flop_0 is named as a spare" $(FLOW_DIR)/cases/spare_named_setup.log | cut -c1-160
+	@set -o pipefail; grep -m1 "spare_x00_flop_0 is named as a spare" $(FLOW_DIR)/cases/spare_named_setup.log | cut -c1-160
 
 .PHONY: layout placed-def report-place picture check-floorplan check-floorplan-fails
 # the stage writes the DEF beside its database, and the recipe makes make look at its date again
@@ -127,7 +131,7 @@ $(FLOW_DIR)/final/spares.png: $(ROUTED_GDS) $(ROUTED_DEF) flow/spare_picture.py
 
 # clock checks of the routed layout: insertion delay to every sink, share of gated registers
 CHECK_DIR = $(FLOW_DIR)/checks
-$(CHECK_DIR)/clock_latency.txt: $(ROUTED_DEF) scripts/clock_latency.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+$(CHECK_DIR)/clock_latency.txt: $(ROUTED_DEF) scripts/clock_latency.tcl scripts/spare_classes.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 	@mkdir -p $(CHECK_DIR)
 	FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(ROUTED_DEF) REPORT=$(CHECK_DIR)/clock_latency.tsv openroad -exit -no_init -no_splash scripts/clock_latency.tcl > $@.log 2>&1 || { tail -6 $@.log; exit 1; }
 	@mv $@.log $@
@@ -139,8 +143,9 @@ $(CHECK_DIR)/gated_share.txt: $(FLOW_DIR)/final/$(DESIGN).odb scripts/gated_shar
 	@mv $@.log $@
 	@tail -4 $@
 
-# each check must refuse a bad input: a tighter latency limit, and a netlist whose gates are bypassed
-clock-checks-fail: $(ROUTED_DEF)
+# each check must refuse a bad input: a tighter latency limit, a spare flop with a live clock and a netlist whose
+# gates are bypassed, and count a functional flop named as a spare as it counts the flop under its own name
+clock-checks-fail: $(ROUTED_DEF) $(CHECK_DIR)/clock_latency.txt
 	@mkdir -p $(CHECK_DIR)/cases
 	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(ROUTED_DEF) REPORT=$(CHECK_DIR)/cases/tight.tsv LATENCY_LIMIT=1.0 openroad -exit -no_init -no_splash scripts/clock_latency.tcl > $(CHECK_DIR)/cases/tight.log 2>&1; then \
 	  echo "clock_latency passed a limit of 1.0 ns"; exit 1; fi
@@ -148,11 +153,14 @@ clock-checks-fail: $(ROUTED_DEF)
 	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(CHECK_DIR)/cases/none.def REPORT=$(CHECK_DIR)/cases/none.tsv openroad -exit -no_init -no_splash scripts/clock_latency.tcl > $(CHECK_DIR)/cases/none.log 2>&1; then \
 	  echo "clock_latency passed a missing layout"; exit 1; fi
 	@grep "no layout at" $(CHECK_DIR)/cases/none.log
+	sed -f tests/cases/live_spare_clock_def.sed $(ROUTED_DEF) > $(CHECK_DIR)/cases/live_spare_clock.def
+	@grep -q -- '- _00757_ ( u_regs\.u_clock_gate\.u_cell GCLK ) ( spare_r05_flop_0 CLK )' $(CHECK_DIR)/cases/live_spare_clock.def || { echo "live_spare_clock_def.sed found no net _00757_"; exit 1; }
+	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(CHECK_DIR)/cases/live_spare_clock.def REPORT=$(CHECK_DIR)/cases/live_spare_clock.tsv openroad -exit -no_init -no_splash scripts/clock_latency.tcl > $(CHECK_DIR)/cases/live_spare_clock.log 2>&1; then \
+	  echo "clock_latency passed a spare flop with a live clock and a tied reset"; exit 1; fi
+	@grep "^FAIL .*spare_r05_flop_0 has CLK live on _00757_" $(CHECK_DIR)/cases/live_spare_clock.log
 	sed -f tests/cases/spare_named_flop_def.sed $(ROUTED_DEF) > $(CHECK_DIR)/cases/spare_named_flop.def
 	@! cmp -s $(ROUTED_DEF) $(CHECK_DIR)/cases/spare_named_flop.def || { echo "spare_named_flop_def.sed changed nothing"; exit 1; }
-	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(CHECK_DIR)/cases/spare_named_flop.def REPORT=$(CHECK_DIR)/cases/spare_named_flop.tsv openroad -exit -no_init -no_splash scripts/clock_latency.tcl > $(CHECK_DIR)/cases/spare_named_flop.log 2>&1; then \
-	  echo "clock_latency left a functional flop named as a spare out"; exit 1; fi
-	@grep "^FAIL .*spare_x00_flop_0 is named as a spare" $(CHECK_DIR)/cases/spare_named_flop.log | cut -c1-160
+	$(call expect_counted,clock_latency,FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(CHECK_DIR)/cases/spare_named_flop.def REPORT=$(CHECK_DIR)/cases/spare_named_flop.tsv openroad -exit -no_init -no_splash scripts/clock_latency.tcl,$(CHECK_DIR)/cases/spare_named_flop.log,spare_x00_flop_0,^(pass|FAIL) (flop|macro)|clock gates:,$(CHECK_DIR)/clock_latency.txt)
 	sed -e 's/\.GCLK(\([^)]*\))/.GCLK(unused_\1)/' $(FLOW_DIR)/final/$(DESIGN).v > $(CHECK_DIR)/cases/ungated.v
 	@if $(PYTHON) scripts/gated_share.py $(CHECK_DIR)/cases/ungated.v --limit 0.5 > $(CHECK_DIR)/cases/ungated.log 2>&1; then \
 	  echo "gated_share passed a netlist with every gate bypassed"; exit 1; fi

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/spare_cells.tcl
+source scripts/spare_classes.tcl
 set def $::env(CHECK_DEF)
 if {![file exists $def]} { error "no placed design at $def" }
 
@@ -324,12 +325,15 @@ for {set i 0} {$i < $scan_chains} {incr i} {
   }
 }
 
-# spare flops stand off the chains
-lassign [spare_flops] spares spare_faults
-result spare-flops [expr {![llength $spare_faults]}] "[llength $spares] spare flops left out of the chains [lrange $spare_faults 0 2]"
+# spare flops stand off the chains, and used spares are on them
+lassign [spare_classes] spares used refused
+foreach name [lsort $used] { puts "used spare $name counted as functional" }
+set left_out [concat $spares [dict keys $refused]]
+result spare-flops [expr {![dict size $refused]}] \
+  "[llength $spares] spare flops left out of the chains, [llength $used] used spares counted, [dict size $refused] refused [join [lrange [dict values $refused] 0 2] ", "]"
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [$inst getName] ni $spares} { incr scan_flops }
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [$inst getName] ni $left_out} { incr scan_flops }
 }
 set lengths {}
 set chained 0
@@ -380,7 +384,12 @@ result scan-balance [expr {$longest > 0 && ($longest - $shortest) <= 0.01 * $lon
 
 # every functional flop near a complete spare group, by the limit of its region
 set regions [spare_region_boxes]
-set groups [spare_groups]
+# a group made of used spares alone, such as a functional flop given a spare's name, has nothing left to spare
+set spare_left {}
+foreach inst [$block getInsts] {
+  if {[regexp "^${spare_prefix}(\[a-z\]\[0-9\]+)_" [$inst getName] -> group] && [$inst getName] ni $used} { dict set spare_left $group 1 }
+}
+set groups [dict filter [spare_groups] script {group spec} { dict exists $spare_left $group }]
 set centers {}
 dict for {group spec} $groups {
   if {[dict get $spec complete]} { lappend centers [list [dict get $spec x] [dict get $spec y]] }
@@ -388,7 +397,7 @@ dict for {group spec} $groups {
 set flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$inst findITerm CLK] eq "NULL" || [$master getName] eq $clock_gate_cell || [$inst getName] in $spares} continue
+  if {[$master isBlock] || [$inst findITerm CLK] eq "NULL" || [$master getName] eq $clock_gate_cell || [$inst getName] in $left_out} continue
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
   set x [expr {($x0 + $x1) / 2}]
   set y [expr {($y0 + $y1) / 2}]

@@ -28,12 +28,23 @@ define expect_failure
 	@grep -m3 -E "$(4)" $(3) || { echo "$(1): failed without the words $(4)"; tail -15 $(3); exit 1; }
 endef
 
+# $(call expect_counted,NAME,COMMAND,LOG,SPARE,FIGURES,REFERENCE): the command must pass and count SPARE as a used spare,
+# and its lines that match FIGURES must equal those of REFERENCE, the log of the unchanged input
+define expect_counted
+	@mkdir -p $(dir $(3))
+	@( $(2) ) > $(3) 2>&1 || { echo "$(1): failed on a used spare"; tail -15 $(3); exit 1; }
+	@grep -E "^used spare $(4)[^ ]* counted as functional" $(3) || { echo "$(1): did not count $(4) as a used spare"; tail -15 $(3); exit 1; }
+	@grep -E "$(5)" $(6) > $(3).reference && grep -E "$(5)" $(3) > $(3).figures || { echo "$(1): no lines $(5) in $(6) or $(3)"; exit 1; }
+	@diff $(3).reference $(3).figures > /dev/null || { echo "$(1): the figures differ from $(6)"; diff $(3).reference $(3).figures; exit 1; }
+	@cat $(3).figures
+endef
+
 # scan shift through every chain
 $(CHECKS)/scan/chains.args: $(FINAL_NETLIST) scripts/scan_chains.py scripts/pin_activity.py scripts/spare_cells.py
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/scan_chains.py $< --plusargs $@.new > $(CHECKS)/scan/chains.txt 2>&1 || { cat $(CHECKS)/scan/chains.txt; exit 1; }
 	@mv $@.new $@
-	@grep "spare flops left out" $(CHECKS)/scan/chains.txt
+	@grep -E "spare flops left out|^used spare" $(CHECKS)/scan/chains.txt
 	@tail -3 $(CHECKS)/scan/chains.txt
 
 $(CHECKS)/scan/shift.txt: $(CHECKS)/scan/chains.args scripts/scan_shift_tb.sv
@@ -118,7 +129,7 @@ $(CHECKS)/utilization.txt: $(UTILIZATION_DEFS) scripts/utilization.py
 	@mv $@.new $@
 	@cat $@
 
-# each check once on a bad input, and on a missing input
+# each check once on a bad input and on a missing input, and the register checks on a functional flop named as a spare
 CASES = $(CHECKS)/cases
 checks-fail: $(FINAL_NETLIST) $(CHECKS)/scan/chains.args $(foreach run,$(CHECK_RUNS),$(CHECKS)/power/$(run).txt $(CHECKS)/bench/$(run).log)
 	@mkdir -p $(CASES)
@@ -127,11 +138,18 @@ checks-fail: $(FINAL_NETLIST) $(CHECKS)/scan/chains.args $(foreach run,$(CHECK_R
 	$(call expect_failure,scan_chains,$(PYTHON) scripts/scan_chains.py $(CASES)/cut_scan.v,$(CASES)/cut_scan_chains.log,^FAIL chain)
 	$(call expect_failure,scan_shift,$(call simulate,scan_shift_tb,$(GATE_MODELS) $(CASES)/cut_scan.v scripts/scan_shift_tb.sv -f $(CHECKS)/scan/chains.args),$(CASES)/cut_scan_shift.log,never came out)
 	$(call expect_failure,scan_chains,$(PYTHON) scripts/scan_chains.py $(CASES)/none.v,$(CASES)/none_chains.log,No such file)
+	sed -f tests/cases/live_spare_clock.sed $(FINAL_NETLIST) > $(CASES)/live_spare_clock.v
+	@grep -q '^ sg13g2_sdfrbpq_1 spare_r05_flop_0 (\.CLK(_00757_),' $(CASES)/live_spare_clock.v || { echo "live_spare_clock.sed found no spare_r05_flop_0 on spare_r05_low_0"; exit 1; }
+	$(call expect_failure,gated_share,$(PYTHON) scripts/gated_share.py $(CASES)/live_spare_clock.v,$(CASES)/live_spare_share.log,^FAIL .*spare_r05_flop_0 has CLK live on _00757_)
+	$(call expect_failure,scan_chains,$(PYTHON) scripts/scan_chains.py $(CASES)/live_spare_clock.v,$(CASES)/live_spare_chains.log,^FAIL spare_r05_flop_0 has CLK live on _00757_)
+	$(call expect_failure,reset_flops,$(PYTHON) scripts/reset_flops.py $(CASES)/live_spare_clock.v $(CASES)/live_spare_flops.sv,$(CASES)/live_spare_flops.log,^FAIL spare_r05_flop_0 has CLK live on _00757_)
 	sed -f tests/cases/spare_named_flop.sed $(FINAL_NETLIST) > $(CASES)/spare_named_flop.v
 	@grep -q '^ sg13g2_[a-z0-9_]* \\spare_u_regs\.abandoned\$$' $(CASES)/spare_named_flop.v || { echo "spare_named_flop.sed found no u_regs.abandoned flop"; exit 1; }
-	$(call expect_failure,gated_share,$(PYTHON) scripts/gated_share.py $(CASES)/spare_named_flop.v,$(CASES)/spare_named_share.log,^FAIL .*spare_u_regs\.abandoned)
-	$(call expect_failure,scan_chains,$(PYTHON) scripts/scan_chains.py $(CASES)/spare_named_flop.v,$(CASES)/spare_named_chains.log,^FAIL spare_u_regs\.abandoned)
-	$(call expect_failure,reset_flops,$(PYTHON) scripts/reset_flops.py $(CASES)/spare_named_flop.v $(CASES)/spare_named_flops.sv,$(CASES)/spare_named_flops.log,^FAIL spare_u_regs\.abandoned)
+	$(PYTHON) scripts/gated_share.py $(FINAL_NETLIST) > $(CASES)/final_share.log 2>&1 || { tail -6 $(CASES)/final_share.log; exit 1; }
+	$(call expect_counted,gated_share,$(PYTHON) scripts/gated_share.py $(CASES)/spare_named_flop.v,$(CASES)/spare_named_share.log,spare_u_regs\.abandoned,^total,$(CASES)/final_share.log)
+	$(call expect_counted,scan_chains,$(PYTHON) scripts/scan_chains.py $(CASES)/spare_named_flop.v,$(CASES)/spare_named_chains.log,spare_u_regs\.abandoned,^FIGURE,$(CHECKS)/scan/chains.txt)
+	$(PYTHON) scripts/reset_flops.py $(FINAL_NETLIST) $(CASES)/final_flops.sv > $(CASES)/final_flops.log 2>&1 || { cat $(CASES)/final_flops.log; exit 1; }
+	$(call expect_counted,reset_flops,$(PYTHON) scripts/reset_flops.py $(CASES)/spare_named_flop.v $(CASES)/spare_named_flops.sv,$(CASES)/spare_named_flops.log,spare_u_regs\.abandoned,^[0-9]+ registers (with|without) a reset,$(CASES)/final_flops.log)
 	$(call expect_failure,reset_flops,$(PYTHON) scripts/reset_flops.py $(CASES)/none.v $(CASES)/none_flops.sv,$(CASES)/none_flops.log,No such file)
 	sed -f tests/cases/unreset_bvalid.sed $(FINAL_NETLIST) > $(CASES)/unreset_bvalid.v
 	@grep -q 'RESET_B(case_reset_off)' $(CASES)/unreset_bvalid.v || { echo "unreset_bvalid.sed found no s_axi_bvalid flop"; exit 1; }

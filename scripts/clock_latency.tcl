@@ -1,5 +1,5 @@
 source flow/settings.tcl
-source flow/spare_cells.tcl
+source scripts/spare_classes.tcl
 set def $::env(CHECK_DEF)
 set report $::env(REPORT)
 set limit [expr {[info exists ::env(LATENCY_LIMIT)] ? $::env(LATENCY_LIMIT) : 3.0}]
@@ -54,14 +54,17 @@ proc latency {pin} {
   return $found
 }
 
-# sinks: the clock pin of every flop and latch but the spares, whose clock is tied, and every macro clock pin
+# sinks: the clock pin of every flop and latch but the spares, whose clock is tied, and the refused spare-named flops,
+# and every macro clock pin
 sta::worst_slack_cmd max
-lassign [spare_flops] spares spare_faults
+lassign [spare_classes] spares used refused
+foreach name [lsort $used] { puts "used spare $name counted as functional" }
+set left_out [concat $spares [dict keys $refused]]
 set sinks {}
 foreach pin [all_registers -clock_pins] {
   set inst [sta::sta_to_db_inst [$pin instance]]
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getName] eq $clock_gate_cell || [$inst getName] in $spares} continue
+  if {[$master isBlock] || [$master getName] eq $clock_gate_cell || [$inst getName] in $left_out} continue
   lappend sinks flop [get_full_name $pin]
 }
 foreach inst [$block getInsts] {
@@ -138,6 +141,6 @@ foreach levels [lsort -integer [dict keys $level_worst]] {
 }
 result [expr {[dict get $count macro] == $expected_macro_pins}] "macro clock pins timed: [dict get $count macro] of $expected_macro_pins"
 result [expr {![llength $missing]}] "[llength $missing] sinks with no clock arrival [lrange $missing 0 4]"
-result [expr {![llength $spare_faults]}] "[llength $spares] spare flops left out [lrange $spare_faults 0 2]"
+result [expr {![dict size $refused]}] "[llength $spares] spare flops left out, [llength $used] used spares counted, [dict size $refused] refused [join [lrange [dict values $refused] 0 2] ", "]"
 puts "[expr {$failures ? "FAIL" : "pass"}] clock insertion delay at the slow corner: $failures failures"
 if {$failures} { exit 1 }

@@ -32,7 +32,7 @@ def main():
         cells = read_netlist(args.netlist)
     except OSError as error:
         sys.exit(f"FAIL {error}")
-    spares, spare_faults = spare_flops(cells)
+    spares, used, refused = spare_flops(cells)
 
     # the driver of each net among the cells that a clock passes
     drivers = {}
@@ -84,10 +84,12 @@ def main():
             report.write("\n".join(lines) + "\n")
     print("\n".join(lines))
     print(f"{len(spares)} spare flops counted as registers behind no gate")
+    for name in sorted(used):
+        print(f"used spare {name} counted as functional")
 
     failures = 0
     for ok, text in [
-        (not spare_faults, f"{len(spare_faults)} registers named as spares are not tied off {', '.join(spare_faults[:3])}"),
+        (not refused, f"{len(refused)} spare-named flops refused {', '.join(list(refused.values())[:3])}"),
         (share >= args.limit, f"{gated} of {len(rows)} registers behind a clock gate, {100 * share:.1f}% against {100 * args.limit:.0f}%"),
         (deepest <= args.max_gates, f"at most {deepest} gates on a clock path, limit {args.max_gates}"),
         (not faults, f"{len(faults)} registers with a broken clock path {' '.join(faults[:3])}"),

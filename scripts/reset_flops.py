@@ -45,14 +45,15 @@ def main():
         cells = read_cells(arguments.netlist)
     except OSError as error:
         sys.exit(f"FAIL {error}")
-    spares, faults = spare_flops(cells)
+    spares, used, refused = spare_flops(cells)
+    faults = list(refused.values())
     tie_nets = {pins[pin] for _, pins in cells.values() for pin in TIE_PINS if pins.get(pin)}
     registers = sorted(name for name, (master, _) in cells.items() if REGISTER.match(master))
 
     reset = []
     without_reset = []
     for name in registers:
-        if name in spares:
+        if name in spares or name in refused:
             continue
         net = cells[name][1].get("RESET_B")
         if net == "":
@@ -64,6 +65,8 @@ def main():
 
     print(f"{len(registers)} registers in {arguments.netlist}")
     print(f"{len(spares)} spare flops left out")
+    for name in sorted(used):
+        print(f"used spare {name} counted as functional")
     example = f", for example {without_reset[0]}" if without_reset else ""
     print(f"{len(without_reset)} registers without a reset (RESET_B tied or absent){example}")
     print(f"{len(reset)} registers with a reset")

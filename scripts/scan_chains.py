@@ -105,12 +105,14 @@ def main():
     scan_flops = {name for name, master in masters.items() if SCAN_FLOP.match(master)}
     print(f"{len(scan_flops)} scan flops in {arguments.netlist}")
     failed = False
-    spares, faults = spare_flops({name: (masters.get(name, ""), pins) for name, pins in outputs.items()})
-    for fault in faults:
-        print(f"FAIL {fault}")
+    spares, used, refused = spare_flops({name: (masters.get(name, ""), pins) for name, pins in outputs.items()})
+    for reason in refused.values():
+        print(f"FAIL {reason}")
         failed = True
-    scan_flops -= spares
+    scan_flops -= spares | set(refused)
     print(f"{len(spares)} spare flops left out")
+    for name in sorted(used):
+        print(f"used spare {name} counted as functional")
     lengths = []
     inversions = []
     stitched = set()
