@@ -19,6 +19,7 @@ include scripts/checks.mk
 include tests/unit/unit.mk
 include tests/port_trace/port_trace.mk
 include eco/eco.mk
+include scripts/xor.mk
 
 # reference model and generated cases
 .PHONY: model-test cases cases-check

@@ -80,8 +80,10 @@ ECO_CHECK_TARGETS = check-scan check-reset check-latency check-power check-power
 eco-checks: eco-layout eco-synth
 	$(ECO_MAKE) -k $(ECO_CHECK_TARGETS)
 
-# what the sign-off run of the change needs besides the sign-off command
+# what the sign-off run of the change needs besides the sign-off command: the checks of its views, the XOR against
+# release 2.1 and the port comparison of the two RTLs
 eco-signoff-checks: eco-checks
+	$(MAKE) -k gds-xor port-compare-eco
 
 include eco/handoff.mk
 

@@ -3,14 +3,18 @@
 module pcl_port_trace (
   input logic        core_clk,
   input logic        axi_clk,
+  input logic        axi_rst_n,
   input logic        call_valid,
   input logic [63:0] call_data,
   input logic        s_axi_awready,
   input logic        s_axi_wready,
   input logic        s_axi_bvalid,
   input logic [1:0]  s_axi_bresp,
+  input logic        s_axi_arvalid,
   input logic        s_axi_arready,
+  input logic [13:0] s_axi_araddr,
   input logic        s_axi_rvalid,
+  input logic        s_axi_rready,
   input logic [31:0] s_axi_rdata,
   input logic [1:0]  s_axi_rresp,
   input logic [7:0]  scan_out,
@@ -46,6 +50,15 @@ module pcl_port_trace (
             $sampled(call_data), $sampled(s_axi_awready), $sampled(s_axi_wready), $sampled(s_axi_bvalid),
             $sampled(s_axi_bresp), $sampled(s_axi_arready), $sampled(s_axi_rvalid), $sampled(s_axi_rdata),
             $sampled(s_axi_rresp), $sampled(scan_out), $sampled(bist_done), $sampled(bist_fail));
+
+  // read handshakes, so that each read beat can be tied to its address
+  always @(posedge axi_clk) begin
+    if ($sampled(s_axi_arvalid & s_axi_arready)) $fwrite(file, "read_address %0d %h\n", $time, $sampled(s_axi_araddr));
+    if ($sampled(s_axi_rvalid & s_axi_rready)) $fwrite(file, "read_beat %0d\n", $time);
+  end
+
+  // an axi reset drops a read that was taken but not answered
+  always @(negedge axi_rst_n) $fwrite(file, "axi_reset %0d\n", $time);
 
   // a recording without this line was cut short
   final begin

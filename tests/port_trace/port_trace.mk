@@ -19,15 +19,18 @@ PORT_INPUTS = $(PORT_MODELS) $(BENCH_FILES) $(BENCH_CASES) $(PORT_MODULE) tools/
 # $(call port_design_files,FOLDER): the RTL files of FOLDER/design.json, read when the recipe runs
 port_design_files = $$($(PYTHON) -c 'import json; print(" ".join("$(1)/" + name for name in json.load(open("$(1)/design.json"))["files"]))')
 
-# $(call port_record,FOLDER,RUN,RTL): log, exit status and recording of one run, all judged by the comparison
-define port_record
+# $(call port_run,FOLDER,RUN,RTL,BENCH,PLUSARGS): log, exit status and recording of one run, all judged by the comparison
+define port_run
 	@mkdir -p $(1) && rm -f $(1)/$(2).trace $(1)/$(2).trace.gz
 	@start=$$(date +%s); \
-	  $(call simulate,$(BENCH_TOP),$(PORT_MODELS) $(3) $(BENCH_FILES) $(PORT_MODULE) +test=$(2) +period_ns=$(CORE_PERIOD_NS) +port_trace=$(1)/$(2).trace) > $(1)/$(2).log 2>&1; \
+	  $(call simulate,$(BENCH_TOP),$(PORT_MODELS) $(3) $(4) $(PORT_MODULE) $(5) +period_ns=$(CORE_PERIOD_NS) +port_trace=$(1)/$(2).trace) > $(1)/$(2).log 2>&1; \
 	  status=$$?; echo "port_trace $(1)/$(2) $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(PORT_TRACE)/times.txt; \
 	  echo $$status > $(1)/$(2).status
 	@if [ -f $(1)/$(2).trace ]; then gzip -1 -f $(1)/$(2).trace; fi
 endef
+
+# $(call port_record,FOLDER,RUN,RTL): the same under the working tree's testbench
+port_record = $(call port_run,$(1),$(2),$(3),$(BENCH_FILES),+test=$(2))
 
 # reference sources, taken from git without touching the work tree
 # the tree is replaced only when its content changes, and its recordings only when the stamp does
@@ -89,3 +92,67 @@ port-compare-fails: $(PORT_REFERENCE)/$(PORT_BAD_RUN).status
 	@echo "the port comparison failed on every bad input"
 
 .PHONY: port-compare port-compare-fails
+
+# release 2.1 against release 2.2, both RTLs under the patched testbench, which is told the release it checks
+# and must pass on both
+PORT_ECO = $(PORT_TRACE)/eco
+PORT_ECO_DESIGN = eco/design.json
+PORT_ECO_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PORT_ECO_DESIGN)"))["files"]))')
+PORT_ECO_BENCH := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PORT_ECO_DESIGN)"))["bench"]["files"]))')
+PORT_ECO_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(word.removeprefix("+test=") for run in json.load(open("$(PORT_ECO_DESIGN)"))["bench"]["plusargs"] for word in run.split() if word.startswith("+test=")))')
+PORT_ECO_INPUTS = $(PORT_MODELS) $(PORT_ECO_BENCH) $(BENCH_CASES) $(PORT_MODULE) tools/tools.mk tests/port_trace/port_trace.mk
+
+# release 2.2 adds STATUS bit 6 (DROPPED), so a difference is accepted only in s_axi_rdata[6] on a read beat
+# answering STATUS
+PORT_ECO_ACCEPT = 0x008:6
+
+$(PORT_ECO)/2.1/inputs.sha: $(PORT_ECO_BENCH) FORCE
+	$(call content_stamp,$@,$(SIM_VERSION) period $(CORE_PERIOD_NS) +release=2.1,design.json $(RTL_FILES) $(PORT_ECO_INPUTS))
+
+$(PORT_ECO)/2.2/inputs.sha: $(PORT_ECO_BENCH) $(PORT_ECO_RTL) FORCE
+	$(call content_stamp,$@,$(SIM_VERSION) period $(CORE_PERIOD_NS) +release=2.2,$(PORT_ECO_DESIGN) $(PORT_ECO_RTL) $(PORT_ECO_INPUTS))
+
+$(PORT_ECO)/2.1/%.status: $(PORT_ECO)/2.1/inputs.sha
+	$(call port_run,$(PORT_ECO)/2.1,$*,$(RTL_FILES),$(PORT_ECO_BENCH),+test=$* +release=2.1)
+
+$(PORT_ECO)/2.2/%.status: $(PORT_ECO)/2.2/inputs.sha
+	$(call port_run,$(PORT_ECO)/2.2,$*,$(PORT_ECO_RTL),$(PORT_ECO_BENCH),+test=$* +release=2.2)
+
+# $(call port_compare_eco,FOLDER,DESIGN,ROOT,NAME,TABLE,RUNS): FOLDER against release 2.1, with the RTL of DESIGN
+# named from ROOT
+port_compare_eco = $(PORT_COMPARE) --reference $(PORT_ECO)/2.1 --reference-design design.json --reference-name 2.1 \
+  --release $(1) --release-design $(2) --release-root $(3) --release-name '$(4)' --table $(5) \
+  --accept-read-bit $(PORT_ECO_ACCEPT) $(6)
+
+port-compare-eco: $(PORT_ECO_RUNS:%=$(PORT_ECO)/2.1/%.status) $(PORT_ECO_RUNS:%=$(PORT_ECO)/2.2/%.status)
+	$(call port_compare_eco,$(PORT_ECO)/2.2,$(PORT_ECO_DESIGN),.,2.2,$(PORT_ECO)/port_compare.txt,$(PORT_ECO_RUNS))
+
+port-compare-eco-%: $(PORT_ECO)/2.1/%.status $(PORT_ECO)/2.2/%.status
+	$(call port_compare_eco,$(PORT_ECO)/2.2,$(PORT_ECO_DESIGN),.,2.2,$(PORT_ECO)/port_compare_$*.txt,$*)
+
+# bad inputs: the patched RTL with call_data held as in port-compare-fails, and a release 2.1 recording with bit 6 of
+# a beat answering another register flipped, or with bit 5 of a beat answering STATUS flipped
+PORT_ECO_BAD = $(PORT_ECO)/bad
+PORT_FLIP = $(PYTHON) tests/port_trace/flip_read_bit.py
+
+port-compare-eco-fails: $(PORT_ECO)/2.1/$(PORT_BAD_RUN).status $(PORT_ECO_RTL)
+	@rm -rf $(PORT_ECO_BAD) && mkdir -p $(PORT_ECO_BAD)/tree
+	cp $(PORT_ECO_DESIGN) $(PORT_ECO_BAD)/tree/design.json
+	cp --parents $(PORT_ECO_RTL) $(PORT_ECO_BAD)/tree
+	sed -f tests/port_trace/held_call_data.sed $(PORT_BAD_FILE) > $(PORT_ECO_BAD)/tree/$(PORT_BAD_FILE)
+	@! cmp -s $(PORT_BAD_FILE) $(PORT_ECO_BAD)/tree/$(PORT_BAD_FILE) || { echo "held_call_data.sed changed nothing"; exit 1; }
+	$(call port_run,$(PORT_ECO_BAD)/held_call_data,$(PORT_BAD_RUN),$(addprefix $(PORT_ECO_BAD)/tree/,$(PORT_ECO_RTL)),$(PORT_ECO_BENCH),+test=$(PORT_BAD_RUN) +release=2.2)
+	$(call expect_failure,port_compare_eco,$(call port_compare_eco,$(PORT_ECO_BAD)/held_call_data,$(PORT_ECO_BAD)/tree/design.json,$(PORT_ECO_BAD)/tree,held call data,$(PORT_ECO_BAD)/held_call_data.txt,$(PORT_BAD_RUN)),$(PORT_ECO_BAD)/held_call_data.log,^FAIL $(PORT_BAD_RUN): differs at core edge [0-9]+ at [0-9]+ ps: call_data)
+	@grep -E "^$(PORT_BAD_RUN) " $(PORT_ECO_BAD)/held_call_data.txt
+
+	@mkdir -p $(PORT_ECO_BAD)/other_register && cp $(PORT_ECO)/2.1/$(PORT_BAD_RUN).log $(PORT_ECO)/2.1/$(PORT_BAD_RUN).status $(PORT_ECO_BAD)/other_register
+	$(PORT_FLIP) $(PORT_ECO)/2.1/$(PORT_BAD_RUN).trace.gz $(PORT_ECO_BAD)/other_register/$(PORT_BAD_RUN).trace.gz --bit 6 --other-than 0x008
+	$(call expect_failure,port_compare_eco,$(call port_compare_eco,$(PORT_ECO_BAD)/other_register,design.json,.,other register,$(PORT_ECO_BAD)/other_register.txt,$(PORT_BAD_RUN)),$(PORT_ECO_BAD)/other_register.log,^FAIL $(PORT_BAD_RUN): differs at axi edge [0-9]+ at [0-9]+ ps: s_axi_rdata .* s_axi_rdata\[6\] differs on the answer of a read beat answering 0x)
+
+	@mkdir -p $(PORT_ECO_BAD)/other_bit && cp $(PORT_ECO)/2.1/$(PORT_BAD_RUN).log $(PORT_ECO)/2.1/$(PORT_BAD_RUN).status $(PORT_ECO_BAD)/other_bit
+	$(PORT_FLIP) $(PORT_ECO)/2.1/$(PORT_BAD_RUN).trace.gz $(PORT_ECO_BAD)/other_bit/$(PORT_BAD_RUN).trace.gz --bit 5 --address 0x008
+	$(call expect_failure,port_compare_eco,$(call port_compare_eco,$(PORT_ECO_BAD)/other_bit,design.json,.,other bit,$(PORT_ECO_BAD)/other_bit.txt,$(PORT_BAD_RUN)),$(PORT_ECO_BAD)/other_bit.log,^FAIL $(PORT_BAD_RUN): differs at axi edge [0-9]+ at [0-9]+ ps: s_axi_rdata .* s_axi_rdata\[5\] differs)
+	@echo "the comparison of release 2.1 and 2.2 failed on every bad input"
+
+.PHONY: port-compare-eco port-compare-eco-fails
+
