@@ -62,8 +62,13 @@ $(ECO_FLOW_DIR)/final/$(DESIGN).def $(ECO_FLOW_DIR)/final/$(DESIGN).v $(ECO_FLOW
 $(ECO_FLOW_DIR)/final/$(DESIGN).gds: $(ECO_FLOW_DIR)/final/$(DESIGN).def flow/gds.py flow/settings.tcl
 	$(call timed,eco_gds,FLOW_DIR=$(ECO_FLOW_DIR) $(PIN) $(PYTHON_EXE) flow/gds.py $< $@,$(ECO_FLOW_DIR)/final/gds.log)
 
-.PHONY: eco-layout
+# the change on the routed layout: used spare cells, new nets and tapped nets
+$(ECO_FLOW_DIR)/final/change.png: $(ECO_FLOW_DIR)/final/$(DESIGN).def eco/change_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(ECO_FLOW_DIR) openroad -exit -no_init -no_splash -gui eco/change_picture.tcl > $(ECO_FLOW_DIR)/final/change_picture.log 2>&1 || { tail -5 $(ECO_FLOW_DIR)/final/change_picture.log; exit 1; }
+
+.PHONY: eco-layout eco-picture
 eco-layout: $(ECO_FLOW_DIR)/final/$(DESIGN).gds
+eco-picture: $(ECO_FLOW_DIR)/final/change.png
 
 # the project's checks on the final netlist and layout of the change
 # the views of the change are taken as they are, so that this call of make rebuilds none of the flow's stages
@@ -82,7 +87,7 @@ eco-checks: eco-layout eco-synth
 
 # what the sign-off run of the change needs besides the sign-off command: the checks of its views, the XOR against
 # release 2.1 and the port comparison of the two RTLs
-eco-signoff-checks: eco-checks
+eco-signoff-checks: eco-checks eco-picture
 	$(MAKE) -k gds-xor port-compare-eco
 
 include eco/handoff.mk
