@@ -110,6 +110,8 @@ chains       flops      run
 0 to 2       693 each   ``make check-scan`` in ``make signoff`` of release 2.0
 3 to 7       692 each   same
 all          5,539      same
+4            693        release 2.2, ``make eco-checks`` in ``make signoff``
+all          5,540      same
 ============ ========== ======================================================
 
 Releases
@@ -148,10 +150,25 @@ netlist                           1,615 spare cells named ``spare_*``, outputs o
 
 The mean arrivals of ``core_clk`` lie 0.000, 0.047 and 0.074 ns before those of release 1.0 and those of ``axi_clk`` 0.018 ns after to 0.001 ns before them, so a neighbour balanced to release 1.0 within 0.1 ns needs no change. The spare flops have their clock tied and add no clock sink. The hand-off adds the spare table (``spares.tsv``), from which a metal-only change starts: each group's place, its cells, its tie nets with their loads, and the clock net near it with a free load.
 
+Release 2.2 adds the sticky flag ``STATUS.DROPPED`` (bit 6, the Miyako-PCL interface specification, section Register map) to release 2.1 as a change in its metal and via layers alone, made from its spare cells on its routed database. Every cell, cell place, fill cell, pin, the outline, TopMetal1 and TopVia1 are those of release 2.1, so the chip's masks of the base layers, TopVia1 and TopMetal1 stay, and the masks of Metal1 to Metal5 and Via1 to Via4 are made again. The layer XOR of the two layouts differs on Metal2 to Metal5 and Via1 to Via4 only (Metal1 happens not to change). The LEF abstract equals release 2.1's at the boundary: outline, the 236 pins with their 244 shapes and the obstructions on 6 layers. At the boundary release 2.2 differs in these:
+
+================================= ===================================================== =========================================
+item                              release 2.2                                           release 2.1
+================================= ===================================================== =========================================
+``STATUS`` bit 6                  ``DROPPED``, sticky, write 1 to clear                 reads 0
+mean clock arrival, ``core_clk``  2.332, 1.436 and 0.927 ns                             2.330, 1.435 and 0.926 ns
+Liberty models                    arcs of the release 2.2 layout                        arcs of the release 2.1 layout
+standard-cell power               23.518, 12.203 and 1.474 mW at full, partial and idle 23.504, 12.189 and 1.473 mW
+scan chains                       chain 4 holds 693 flops, with ``spare_b11_flop_0``    chain 4 holds 692
+netlist                           9 spare cells of groups ``b11`` and ``a03`` wired     every spare cell unconnected at its output
+================================= ===================================================== =========================================
+
+The block offers software no way to tell release 2.2 from release 2.1. ``ID`` and every other register read the same, and bit 6 of ``STATUS`` reads 0 in both until a call is dropped. Firmware written for release 2.2 that runs on a release 2.1 part would read ``DROPPED`` as 0 after lost calls, and with ``DROPS`` cleared by a restart it would miss the loss that the flag exists to show. Firmware must therefore read the chip's own mask revision before it relies on ``DROPPED``.
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 2.1 below, at 8.00 ns, from its routed database into ``build/handoff`` and reads each one back.
+``make handoff`` writes the views of release 2.1 below, at 8.00 ns, from its routed database into ``build/handoff``, and those of release 2.2 from the database of its change into ``build/eco/handoff``, and reads each one back. The spare table of release 2.2 marks the cells that the change used.
 
 ============================= =================== ====================================================================
 view                          corners and modes   notes

@@ -17,6 +17,24 @@ miyako_pcl,setup_slack_ns,0.529509
 miyako_pcl,synth_cells,26334
 miyako_pcl,timed_endpoints,55221
 miyako_pcl,wire_length_um,2.8072e+06
+miyako_pcl_eco,bench_call_latency_cycles,11
+miyako_pcl_eco,bench_stream_end_ns,428757
+miyako_pcl_eco,bench_stream_start_ns,231829
+miyako_pcl_eco,bench_well_frames_per_cycle,1
+miyako_pcl_eco,cell_area_um2,645888
+miyako_pcl_eco,core_area_um2,4.06069e+06
+miyako_pcl_eco,die_area_um2,4.08612e+06
+miyako_pcl_eco,die_aspect_ratio,1.59826
+miyako_pcl_eco,excepted_endpoints,16
+miyako_pcl_eco,exceptions,13
+miyako_pcl_eco,hold_slack_ns,0.078247
+miyako_pcl_eco,max_delays_ns,8
+miyako_pcl_eco,period_ns,8
+miyako_pcl_eco,power_mw,19.8663
+miyako_pcl_eco,setup_slack_ns,0.519275
+miyako_pcl_eco,synth_cells,26308
+miyako_pcl_eco,timed_endpoints,55230
+miyako_pcl_eco,wire_length_um,2.80783e+06
 miyako_pcl_queue_peak,bench_call_latency_cycles,11
 miyako_pcl_queue_peak,bench_stream_end_ns,466273
 miyako_pcl_queue_peak,bench_stream_start_ns,252113
