@@ -163,3 +163,4 @@ What failed or went unchecked
 - Group ``a03`` is now partly used (its ``inv_0`` and ``nand2_0``), so the spare table gives it no data probe, and group ``b11`` has no free buffer left for a clock probe.
 - The read term crosses 1,202 um of the die on one ``sg13g2_buf_4``. Its path keeps +5.975 ns, so it was not split.
 - Mutant draws of other seeds, and a mutant on the new lines, were not run.
+- The landing checks now also build the patched testbench for the sign-off command's bench check, a second simulator build of about 520 s that runs beside the function checks. ``.ci/run`` on a clean clone of commit 6c62905 with an empty home folder passed 16 of 16 checks in 733 s on 15 cores, and in 1,365 s when pinned to 7 cores, which is over the 20-minute aim.
