@@ -396,12 +396,13 @@ class CallQueue:
         self.held = deque()
         self.peak = 0
         self.drops = 0
+        self.dropped = False
 
     @property
     def occupancy(self):
         return len(self.held)
 
-    def edge(self, call=None, ready=True, start=False):
+    def edge(self, call=None, ready=True, start=False, clear_dropped=False):
         # the peak takes the occupancy of the cycle before the edge, and a start wins
         occupancy = len(self.held)
         self.peak = 0 if start else max(self.peak, occupancy)
@@ -414,6 +415,9 @@ class CallQueue:
             self.drops += 1
         elif call is not None:
             self.held.append(call)
+
+        # STATUS.DROPPED (release 2.2): sticky, a drop wins over a software clear, a start leaves it
+        self.dropped = dropped or (self.dropped and not clear_dropped)
         return taken, dropped
 
 

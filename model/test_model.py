@@ -491,3 +491,28 @@ def test_workload_case_makes_one_call_a_cycle_at_most():
     from gen_cases import workload_case
     caller = run_case(*workload_case(2, 11, steps=3)[:2])
     assert caller.calls and queue_peak(caller.calls) == 1
+
+
+def test_dropped_flag_is_sticky_and_cleared_by_software():
+    queue = CallQueue()
+    for well in range(QUEUE_HELD):
+        queue.edge(Call(well, 0, False, 0, 1, 0), ready=False)
+    assert not queue.dropped
+    _, dropped = queue.edge(Call(50, 0, False, 0, 1, 0), ready=False)
+    assert dropped and queue.dropped
+    queue.edge(ready=False)
+    assert queue.dropped
+    queue.edge(ready=False, clear_dropped=True)
+    assert not queue.dropped
+
+
+def test_dropped_flag_wins_over_clear_and_survives_a_start():
+    queue = CallQueue()
+    for well in range(QUEUE_HELD):
+        queue.edge(Call(well, 0, False, 0, 1, 0), ready=False)
+    _, dropped = queue.edge(Call(50, 0, False, 0, 1, 0), ready=False, start=True, clear_dropped=True)
+    assert dropped and queue.dropped
+    queue.edge(ready=False, start=True)
+    assert queue.dropped and queue.drops == 0
+    queue.reset()
+    assert not queue.dropped

@@ -453,7 +453,11 @@ module pcl_counters_tb;
     feed_frame();
     feed_frame();
     expect_read(ADDR_STEP, 32'h1, "STEP 0ffffffe + 3");
-    expect_read(ADDR_STATUS, 32'h1, "stream taken without a framing error");
+    expect_read(ADDR_STATUS, 32'h41, "stream taken without a framing error, DROPPED set by the dropped calls");
+    expect_write(ADDR_STATUS, 32'h40, 4'b1110, "DROPPED write-one clear without lane 0");
+    expect_read(ADDR_STATUS, 32'h41, "DROPPED kept by a write without lane 0");
+    expect_write(ADDR_STATUS, 32'h40, 4'hF, "DROPPED write-one clear");
+    expect_read(ADDR_STATUS, 32'h1, "DROPPED cleared, RUNNING kept");
     expect_read(counter_addr[0], 32'(words_fed - words_at_start), "WELL_FRAMES counts every word of the stream");
 
     $display("pcl_counters_tb: %0d passed, %0d failed", passed, failed);
