@@ -16,10 +16,9 @@ include flow/flow.mk
 include flow/handoff.mk
 include flow/reports.mk
 include scripts/checks.mk
+include scripts/fold.mk
 include tests/unit/unit.mk
 include tests/port_trace/port_trace.mk
-include eco/eco.mk
-include scripts/xor.mk
 
 # reference model and generated cases
 .PHONY: model-test cases cases-check
@@ -67,15 +66,13 @@ early: $(PLACED_DEF)
 test:
 	@scripts/run_tests.sh
 
-# the whole sign-off: every stage to GDS, the sign-off command, the project's own checks on the final netlist and
-# the run record's layout reports, first for release 2.1 and then for the change of release 2.2 on its layout
+# the whole sign-off: every stage to GDS, the sign-off command, the project's own checks on the final netlist, the
+# run record's layout reports and the comparison of the RTL with release 2.2's
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 .PHONY: signoff
 signoff:
 	$(MAKE) backend
 	$(MAKE) -k checks; checks=$$?; \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/miyako_pcl; verdict=$$?; \
-	  $(MAKE) -k layout-reports; reports=$$?; \
-	  $(MAKE) -k eco-signoff-checks; eco_checks=$$?; \
-	  signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/miyako_pcl_eco; eco_verdict=$$?; \
-	  exit $$(( checks || verdict || reports || eco_checks || eco_verdict ))
+	  $(MAKE) -k layout-reports fold-check fold-check-fails; reports=$$?; \
+	  exit $$(( checks || verdict || reports ))

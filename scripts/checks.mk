@@ -65,10 +65,8 @@ $(CHECKS)/reset/%.txt: $(FLOW_DIR)/%/$(DESIGN).v scripts/reset_flops.py scripts/
 # the top-level testbench on the final netlist
 BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_CASES = $(wildcard tests/cases/*/*.hex)
-# plusargs that every run of the testbench takes besides its test
-BENCH_PLUSARGS ?=
 $(CHECKS)/bench/%.log: $(FINAL_NETLIST) $(BENCH_FILES) $(BENCH_CASES) design.json
-	$(call check_step,bench_$*,$(call simulate,miyako_pcl_tb,$(GATE_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) +test=$* $(BENCH_PLUSARGS) +period_ns=$(CORE_PERIOD_NS)),$@.run)
+	$(call check_step,bench_$*,$(call simulate,miyako_pcl_tb,$(GATE_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) +test=$* +period_ns=$(CORE_PERIOD_NS)),$@.run)
 	@$(PYTHON) scripts/figures.py $@.run --require "BENCH PASS" --forbid "BENCH FAIL" --get stream_end_ns > /dev/null
 	@mv $@.run $@
 
@@ -80,7 +78,7 @@ $(CHECKS)/latency.txt: $(CHECKS)/bench/workload.log scripts/figures.py
 
 # activity over each run's stream window, spread from the nets onto the pins
 $(CHECKS)/power/%.saif: $(CHECKS)/bench/%.log scripts/pin_activity.py
-	$(call check_step,activity_$*,from_ns=$$($(PYTHON) scripts/figures.py $< --get stream_start_ns) && to_ns=$$($(PYTHON) scripts/figures.py $< --get stream_end_ns) && $(call simulate_window,miyako_pcl_tb,$(GATE_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) +test=$* $(BENCH_PLUSARGS) +period_ns=$(CORE_PERIOD_NS),miyako_pcl_tb.dut,$$from_ns,$$to_ns,$@.nets),$(CHECKS)/power/$*.activity.log)
+	$(call check_step,activity_$*,from_ns=$$($(PYTHON) scripts/figures.py $< --get stream_start_ns) && to_ns=$$($(PYTHON) scripts/figures.py $< --get stream_end_ns) && $(call simulate_window,miyako_pcl_tb,$(GATE_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) +test=$* +period_ns=$(CORE_PERIOD_NS),miyako_pcl_tb.dut,$$from_ns,$$to_ns,$@.nets),$(CHECKS)/power/$*.activity.log)
 	$(PYTHON) scripts/pin_activity.py $(FINAL_NETLIST) $@.nets $@.new
 	@mv $@.new $@
 
@@ -189,7 +187,7 @@ check-latency: $(CHECKS)/latency.txt
 check-power: $(CHECKS)/power.txt
 check-ir: $(CHECKS)/ir.txt
 check-utilization: $(CHECKS)/utilization.txt
-checks: check-scan check-reset check-latency check-power check-power-units check-clock-classes check-ir check-utilization port-compare
+checks: check-scan check-reset check-latency check-power check-power-units check-clock-classes check-ir check-utilization
 
 # power by unit of each run, from the layout and activity of its power report
 # another build's files can be given: UNITS_DEF, UNITS_SPEF, UNITS_NETLIST and UNITS_SAIF_DIR with RUN.saif in it

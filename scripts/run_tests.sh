@@ -19,12 +19,10 @@ check() {
   cat build/tests/$name.result
 }
 
-names=(function model eco-model eco-function cases periods unit-call-queue unit-control unit-counters unit-emission unit-hmm unit-smoke layout floorplan-bad-input equivalence early)
+names=(function model cases periods unit-call-queue unit-control unit-counters unit-emission unit-hmm unit-smoke layout floorplan-bad-input equivalence early)
 check function make function &
 function_job=$!
 check model make model-test
-check eco-model make eco-model-test
-check eco-function make eco-function
 check cases make cases-check
 check periods make periods-check periods-check-fails
 check unit-call-queue make unit-call-queue

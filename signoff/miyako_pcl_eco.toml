@@ -1,121 +1,0 @@
-include = "signoff/miyako_pcl.limits.toml"
-design = "eco/design.json"
-patience = 4
-
-# the bus clock is the core clock divided by two outside, edges aligned
-related_clocks = [["core_clk", "axi_clk"]]
-
-[files]
-synth = "build/eco/flow/synth/miyako_pcl.v"
-def = "build/eco/flow/final/miyako_pcl.def"
-gds = "build/eco/flow/final/miyako_pcl.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/bist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/pcl_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/pcl_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = ["tb/pcl_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-
-# release 2.2 changes only metal and vias: every cell of release 2.1 stays where it is, at its size
-[frozen]
-start = "build/flow/final/miyako_pcl.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopVia1"]
-reason = "the dropped-call flag is made from spare cells by a change in Metal1 to Metal5 and Via1 to Via4 alone"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan chains are stitched by location after global placement"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n", "axi_rst_n"]
-modes = ["func", "bist"]
-reason = "each reset pin is asserted asynchronously and passes a two-stage synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "in test mode the reset synchronizers are bypassed and the pins act directly"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "the lockup latch where a scan chain passes from the core clock to the bus clock"
-
-[[fault]]
-patch = "tests/faults/run_read_inactive.patch"
-fails = "bench:run/test=partial,release=2.2"
-
-[[fault]]
-patch = "tests/faults/base_other_phase.patch"
-fails = "bench:run/test=workload,release=2.2"
-
-[[fault]]
-patch = "tests/faults/fit_other_well.patch"
-fails = "bench:run/test=workload,release=2.2"
-
-[[fault]]
-patch = "tests/faults/switch_as_leave.patch"
-fails = "bench:run/test=ties,release=2.2"
-
-[[fault]]
-patch = "tests/faults/cost_gate_early.patch"
-fails = "bench:run/test=gaps,release=2.2"
-
-[[fault]]
-patch = "tests/faults/width_one_short.patch"
-fails = "bench:run/test=numbers,release=2.2"
-
-[[fault]]
-patch = "tests/faults/queue_full_accepts.patch"
-fails = "bench:run/test=backpressure,release=2.2"
-
-[[fault]]
-patch = "tests/faults/collar_blind_byte.patch"
-fails = "bench:run/test=bist,release=2.2"
-
-[[fault]]
-patch = "tests/faults/peak_clear_loses.patch"
-fails = "bench:run/test=backpressure,release=2.2"
-
-[[fault]]
-patch = "tests/faults/bist_one_cycle_longer.patch"
-fails = "bench:run/test=bist,release=2.2"
