@@ -39,8 +39,6 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 
 # layout: $(call run_layout,STAGE,SCRIPT,ENVIRONMENT)
 run_layout = $(call timed,$(1),env FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) $(3) $(PIN) laypnr -exit -no_init $(2),$(FLOW_DIR)/$(1)/log.txt)
-# $(call run_layout_in,FOLDER,STAGE,SCRIPT,ENVIRONMENT): the same for a flow folder other than FLOW_DIR
-run_layout_in = $(call timed,$(2),env FLOW_DIR=$(1) THREADS=$(THREADS) $(4) $(PIN) laypnr -exit -no_init $(3),$(1)/$(2)/log.txt)
 
 # equivalence of the last netlist of the flow with the RTL, scan held off
 # eqcheck refuses linked paths and inputs in its own folder, so it runs in the real folder with inputs below it.
