@@ -96,3 +96,27 @@ fails = "bench:run/test=backpressure"
 [[fault]]
 patch = "tests/faults/bist_one_cycle_longer.patch"
 fails = "bench:run/test=bist"
+
+[[fault]]
+patch = "tests/faults/dropped_clear_wins.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/dropped_start_clears.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/dropped_axi_clears.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/dropped_strobe_blind.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/dropped_only_running.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/dropped_reset_one.patch"
+fails = "bench:run/test=axi"

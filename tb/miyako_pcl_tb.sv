@@ -2337,6 +2337,9 @@ module miyako_pcl_tb;
     fork
       present_words(0, call_ending(restart) + 2);
       begin
+        what = "STATUS after a start with DROPPED set";
+        check_register(REG_STATUS, status_value(STATUS_RUNNING), what);
+        check_before_drop(base, 0, what);
         wait_core_edge(call_edge(base, restart - 1) + 1);
         write_okay(REG_STATUS, STATUS_DROPPED);
         dropped_image = 1'b0;
