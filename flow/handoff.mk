@@ -100,6 +100,13 @@ $(HANDOFF_MODES:%=$(HANDOFF_CHECK_DIR)/sdc_%.txt): $(HANDOFF_CHECK_DIR)/sdc_%.tx
 $(HANDOFF_CHECK_DIR)/lef.txt: $(HANDOFF_DIR)/$(DESIGN).lef $(ROUTED_DEF) $(HANDOFF_DIR)/$(DESIGN).v flow/handoff_check_lef.tcl flow/settings.tcl
 	$(call handoff_check,$@,LEF=$< DEF=$(ROUTED_DEF) NETLIST=$(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_OPENROAD) flow/handoff_check_lef.tcl)
 
+# the abstract keeps release 2.2's boundary: outline, pins and their shapes, and the blocked layers
+# routing that reaches the pins may change obstruction rectangles within 1.5 um of the outline
+HANDOFF_BOUNDARY_REFERENCE = flow/reference/miyako_pcl_2_2.lef
+HANDOFF_EDGE_BAND = 1.5
+$(HANDOFF_CHECK_DIR)/boundary.txt: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_BOUNDARY_REFERENCE) flow/handoff_compare_lef.py
+	$(call handoff_check,$@,$(PYTHON) flow/handoff_compare_lef.py --edge-band $(HANDOFF_EDGE_BAND) $(HANDOFF_BOUNDARY_REFERENCE) $<)
+
 # the models under an empty top against the flat block on the same corner's parasitics, both with the hand-off
 # func.sdc counted from the clock ports
 HANDOFF_MODEL_DIR = $(HANDOFF_DIR)/model_check
@@ -121,12 +128,12 @@ $(HANDOFF_DIR)/model_vs_flat.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_
 	@echo "pass models: $(HANDOFF_CORNERS) within $(HANDOFF_MODEL_TOLERANCE) ns of the flat block, table in $@"
 
 HANDOFF_CHECKS = $(HANDOFF_CHECK_DIR)/gds.txt $(HANDOFF_CHECK_DIR)/netlist.txt $(HANDOFF_CHECK_DIR)/spef.txt $(HANDOFF_MODES:%=$(HANDOFF_CHECK_DIR)/sdc_%.txt) $(HANDOFF_CHECK_DIR)/lef.txt $(HANDOFF_DIR)/model_vs_flat.txt \
-  $(HANDOFF_CHECK_DIR)/spares.txt
+  $(HANDOFF_CHECK_DIR)/spares.txt $(HANDOFF_CHECK_DIR)/boundary.txt
 
 # each check must refuse a damaged view: the nominal SPEF given as the slow one, an SDC with a wrong port name,
 # a LEF with a wrong size, a pin on the wrong layer, a missing supply tap and a TopMetal2 obstruction, a fast model
 # compared with the slow block, the slow model compared with the block timed on the nominal parasitics, and a spare
-# table with a tie of nine loads or with a free cell marked as used
+# table with a tie of nine loads or with a free cell marked as used, and an abstract with a pin moved off release 2.2's place
 HANDOFF_CASE_DIR = $(HANDOFF_CHECK_DIR)/cases
 comma = ,
 # $(call spare_case,COLUMN,AWK,NAME): the spare table with AWK applied to COLUMN of its first group, as NAME.tsv
@@ -165,6 +172,10 @@ $(HANDOFF_CASE_DIR)/refused.txt: $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/$(DESIGN
 	@if $(PYTHON) flow/handoff_check_spares.py $(HANDOFF_CASE_DIR)/false_use.tsv $(ROUTED_DEF) > $(HANDOFF_CASE_DIR)/false_use.log 2>&1; then \
 	  echo "handoff_check_spares passed a free cell marked as used"; exit 1; fi
 	@grep -m1 "^FAIL .*: used cells .*oai21 in the table" $(HANDOFF_CASE_DIR)/false_use.log >> $@.tmp
+	tclsh flow/handoff_damage.tcl move_pin $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_CASE_DIR)/moved_pin.lef
+	@if $(PYTHON) flow/handoff_compare_lef.py --edge-band $(HANDOFF_EDGE_BAND) $(HANDOFF_BOUNDARY_REFERENCE) $(HANDOFF_CASE_DIR)/moved_pin.lef > $(HANDOFF_CASE_DIR)/moved_pin.log 2>&1; then \
+	  echo "handoff_compare_lef passed an abstract with a moved pin"; exit 1; fi
+	@grep -m1 "^FAIL pin frame_valid: .*new shapes Metal3" $(HANDOFF_CASE_DIR)/moved_pin.log >> $@.tmp
 	@mv $@.tmp $@
 	@echo "pass refusals:"; sed 's/^/  /' $@
 

@@ -65,6 +65,14 @@ def read_abstract(path):
     return macro, pins, antennas, obstructions
 
 
+def in_edge_band(rect, size, band):
+    if band is None:
+        return False
+    width, height = (float(value) for value in size.split(" BY "))
+    x0, y0, x1, y1 = rect
+    return x1 <= band or y1 <= band or x0 >= width - band or y0 >= height - band
+
+
 def describe(shapes):
     return " ".join(f"{layer} {' '.join(f'{value:g}' for value in rect)}" for layer, rect in sorted(shapes))
 
@@ -73,6 +81,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reference")
     parser.add_argument("candidate")
+    parser.add_argument("--edge-band", type=float, default=None,
+                        help="accept obstruction rectangles that differ only within this many um of the outline")
     arguments = parser.parse_args()
 
     try:
@@ -104,19 +114,28 @@ def main():
                           f"new shapes {describe(moved) or 'none'}; shapes gone {describe(gone) or 'none'}")
         shapes += sum(len(port) for port in new["ports"])
 
+    edge_notes = []
     for layer in sorted(set(old_obstructions) | set(new_obstructions)):
         old, new = old_obstructions.get(layer), new_obstructions.get(layer)
         if old is None or new is None:
             faults.append(f"obstructions on {layer} {'only in the candidate' if old is None else 'missing'}")
         elif old != new:
-            faults.append(f"obstructions on {layer}: {len(new - old)} rectangles new, {len(old - new)} gone, "
-                          f"for example {' '.join(f'{value:g}' for value in sorted(new ^ old)[0])}")
+            changed_rects = sorted(new ^ old)
+            inner = [rect for rect in changed_rects if not in_edge_band(rect, new_macro["size"], arguments.edge_band)]
+            if inner:
+                faults.append(f"obstructions on {layer}: {len(new - old)} rectangles new, {len(old - new)} gone, "
+                              f"for example {' '.join(f'{value:g}' for value in inner[0])}")
+            else:
+                edge_notes.append(f"obstructions on {layer}: {len(new - old)} rectangles new, {len(old - new)} gone, "
+                                  f"all within {arguments.edge_band:g} um of the outline")
 
     # antenna figures follow the routing inside the block, so a change may alter them without moving the boundary
     changed = [name for name in sorted(set(old_antennas) & set(new_antennas)) if old_antennas[name] != new_antennas[name]]
     for name in changed:
         print(f"note pin {name} antenna figures differ: {'; '.join(sorted(set(new_antennas[name]) ^ set(old_antennas[name])))}")
 
+    for note in edge_notes:
+        print(f"note {note}")
     for fault in faults[:20]:
         print(f"FAIL {fault}")
     status = "FAIL" if faults else "pass"
