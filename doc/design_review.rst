@@ -11,6 +11,8 @@ The plan of release 1.3, which adds stage clock gates to recover partial-load po
 
 The plan of release 1.3.1, which closes holes in the verification of release 1.3 with the design unchanged, was reviewed by one reviewer in the same way, against the release 1.3 RTL, testbench, sign-off configuration and run records. Its findings are VER-1 to VER-5.
 
+Findings FLD-1 to FLD-5 concern the plan of release 2.3, which folds release 2.2 into the sources and lays the block out anew.
+
 ========= ============================================================== ======== ================================================================ ===================================================
 finding   failing case                                                   severity fix                                                              covered by
 ========= ============================================================== ======== ================================================================ ===================================================
@@ -148,6 +150,22 @@ DRP-3     software cannot tell release 2.2 from release 2.1              minor  
                                                                                   firmware to read the chip's revision first
 DRP-4     nets other than clock and reset gain loads without a fanout    minor    each net is tapped on a branch with a free load, found by        sign-off electrical on the change's layout, the
           plan                                                                    query, and the change script stops on a fanout above eight       table of tapped nets in the release 2.2 run record
+FLD-1     once ``DROPPED`` is in the RTL, the unit testbenches of the    serious  both testbenches expect the flag and clear it by a write of one, ``make unit-control`` and ``make unit-counters`` in
+          register file and of the counters fail, because they expect             in the fold's own change                                         CI
+          bit 6 of ``STATUS`` to read 0 after calls were dropped
+FLD-2     a port comparison of release 2.3 against the patched release   serious  ``make signoff`` compares ``rtl/`` file for file with the RTL of ``make fold-check`` in ``make signoff``, failing on
+          2.2 simulates the same RTL files on both sides, so it passes            commit fb3826f after its patch, the function of the layout rests its three bad inputs in ``make fold-check-fails``,
+          whatever the fold did                                                   on the equivalence proofs and the bench on both netlists, and    and the equivalence and gate-level bench of the
+                                                                                  the comparison against release 1.3.1 leaves ``make checks``      release 2.3 sign-off run
+FLD-3     the rule that a spare flop can be clocked from a net with a    serious  the spare stage places the groups where functional flops are,    the spare table check in ``make signoff`` and
+          free load near its group is only reported, and 20 of the 85             the clock tree leaves a free load near every group, and the      ``make handoff``, with its bad input
+          groups of release 2.1 lie 254 to 829 um from their net with             spare table check fails on a group more than 250 um from its net
+          every check passing
+FLD-4     the mean ``core_clk`` arrival of release 2.1 at the fast       medium   the tree keeps the macro lead of release 2.0, and figures        mean-arrival row of the release 2.3 run record
+          corner (0.926 ns, 0.074 ns before release 1.0's) had 0.026 ns           outside the window go into the integration notes and the open
+          of its window left, and a new tree can leave it                         items
+FLD-5     an older release rebuilt after a later lock fails the lock     minor    the release table of the README states that a rebuild is judged  none
+          check                                                                   against the lock of its own time
 ========= ============================================================== ======== ================================================================ ===================================================
 
 A review of the divider found that four stages would need about 7.3 ns each at the slow corner. The run state is read at E1, which leaves seven stages, E3 to E9, of two or three quotient bits each.

@@ -91,7 +91,7 @@ offset  name              access reset        fields
 0x000   ``ID``            RO     0x50434C1K   block identifier, ``K`` in bits 3:0 is ``STATES_PER_DYE``
 0x004   ``CTRL``          RW     0            0 ``RUN``, 1 ``BIST_INVERT``, 2 ``BIST_START`` (writes 1, reads 0)
 0x008   ``STATUS``        RO/W1C 0            0 ``RUNNING``, 1 ``MARK_ERROR``, 2 ``PHASE_ERROR``, 3 ``SEQUENCE_ERROR``,
-                                              4 ``BIST_DONE``, 5 ``BIST_FAIL``, 6 ``DROPPED`` (release 2.2);
+                                              4 ``BIST_DONE``, 5 ``BIST_FAIL``, 6 ``DROPPED`` (from release 2.2, in the RTL from 2.3);
                                               bits 1 to 3 and 6 clear on writing 1
 0x00C   ``BASE_SHIFT``    RW     6            3:0 baseline tracking shift
 0x010   ``PEN_ENTER0``    RW     64           11:0 penalty to enter dye 0, and so on for 0x014, 0x018, 0x01C
@@ -113,7 +113,7 @@ The counters wrap at 2^32 and are cleared by the write that takes ``RUN`` from 0
 
 ``QUEUE_PEAK`` was added in release 1.1. In release 1.0 the offset 0x054 is not listed, so it is answered with SLVERR and a read returns 0. From release 1.1 it is answered with OKAY. The register holds the largest occupancy seen since the last start, from 0 to 17, and bits 31:5 read 0. The occupancy of a cycle is the number of calls in the queue plus ``call_valid``, both as registered, so it counts the output register and the queue together. The peak is cleared by core reset and by the write that takes ``RUN`` from 0 to 1, as the counters are, and from the next cycle it follows the occupancy, including calls left from an earlier run. A peak of 17 means that the queue was full, not that a call was lost. Only ``DROPS`` tells that, because the queue can fill and drain without a drop, and because calls of an earlier run that still wait after a start can keep the queue full while ``DROPS`` has been cleared.
 
-``DROPPED`` was added in release 2.2, and bit 6 of ``STATUS`` reads 0 in every earlier release. It is set by each call that is dropped, the same event that counts in ``DROPS``, and can be read from the cycle after that call's drop. It stays set until software writes 1 to bit 6 of ``STATUS`` with byte strobe 0, or until core reset. The write that takes ``RUN`` from 0 to 1 clears ``DROPS`` but leaves ``DROPPED``, so a drop shortly before a restart is still seen after it, and a drop in the cycle in which that write takes effect is not counted in ``DROPS`` but does set ``DROPPED``. ``DROPPED`` never clears ``RUN`` and never stops the caller. The block offers no other way to tell release 2.2 from release 2.1, so software must learn the release from the chip's own revision before it relies on ``DROPPED``.
+``DROPPED`` exists from release 2.2, where it was made in the metal layers of release 2.1, and it is in the RTL from release 2.3, whose function equals release 2.2's. Bit 6 of ``STATUS`` reads 0 in every earlier release. It is set by each call that is dropped, the same event that counts in ``DROPS``, and can be read from the cycle after that call's drop. It stays set until software writes 1 to bit 6 of ``STATUS`` with byte strobe 0, or until core reset. The write that takes ``RUN`` from 0 to 1 clears ``DROPS`` but leaves ``DROPPED``, so a drop shortly before a restart is still seen after it, and a drop in the cycle in which that write takes effect is not counted in ``DROPS`` but does set ``DROPPED``. ``DROPPED`` never clears ``RUN`` and never stops the caller. No register tells releases 2.1, 2.2 and 2.3 apart (``ID`` is the same in all three), so software must learn the release from the chip's own revision before it relies on ``DROPPED``.
 
 The bits of ``BIST_FAILS`` are, from bit 0: base0, base1, sig0, sig1, psum, norm, run, then the metric macros from metric0 up.
 
@@ -153,8 +153,8 @@ write that sets ``RUN`` while calls of a stopped run still wait          ``QUEUE
 clear of ``QUEUE_PEAK`` and a rise of the occupancy in one cycle         the clear wins, and the peak follows the occupancy from the next cycle
 clear of the counters and a call made or dropped in one cycle            the clear wins, so that call is not counted, while calls of a draining
                                                                          run made later count in the new run; a call dropped in that cycle sets
-                                                                         ``DROPPED`` (release 2.2)
-software clear of ``DROPPED`` and a call dropped in one cycle            ``DROPPED`` stays set (release 2.2)
+                                                                         ``DROPPED`` (from release 2.2, in the RTL from 2.3)
+software clear of ``DROPPED`` and a call dropped in one cycle            ``DROPPED`` stays set (from release 2.2, in the RTL from 2.3)
 ``core_rst_n`` low with calls held                                       the calls are lost and ``QUEUE_PEAK`` is cleared with the queue
 ======================================================================== ==========================================================================
 
