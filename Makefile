@@ -67,12 +67,12 @@ test:
 	@scripts/run_tests.sh
 
 # the whole sign-off: every stage to GDS, the sign-off command, the project's own checks on the final netlist, the
-# run record's layout reports and the comparison of the RTL with release 2.2's
+# run record's layout reports, the spare table's checks and the comparison of the RTL with release 2.2's
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 .PHONY: signoff
 signoff:
 	$(MAKE) backend
 	$(MAKE) -k checks; checks=$$?; \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/miyako_pcl; verdict=$$?; \
-	  $(MAKE) -k layout-reports fold-check fold-check-fails; reports=$$?; \
+	  $(MAKE) -k layout-reports spare-checks fold-check fold-check-fails; reports=$$?; \
 	  exit $$(( checks || verdict || reports ))

@@ -166,3 +166,4 @@ timing_summary $flow_dir/cts/after_repair.txt
 global_connect
 check_supply_pins
 save_stage cts
+source flow/spare_clock.tcl

@@ -1,5 +1,6 @@
 # layout through global placement; tools/tools.mk holds the tool command lines
-LAYOUT_INPUTS = flow/common.tcl flow/settings.tcl flow/spare_cells.tcl flow/pins_release_1_0.tsv $(wildcard constraints/*.sdc)
+LAYOUT_INPUTS = flow/common.tcl flow/settings.tcl flow/spare_cells.tcl flow/spare_place.tcl flow/spare_topup.tcl \
+  flow/pins_release_1_0.tsv $(wildcard constraints/*.sdc)
 PLACED_DEF = $(FLOW_DIR)/placed/$(DESIGN).def
 
 # $(call layout_stage,STAGE,PREVIOUS,SCRIPT,ENVIRONMENT)
@@ -82,10 +83,10 @@ layout: report-place check-floorplan
 BACKEND_INPUTS = $(LAYOUT_INPUTS) flow/corners.tcl
 ROUTED_DEF = $(FLOW_DIR)/final/$(DESIGN).def
 
-# $(call backend_stage,STAGE,PREVIOUS,SCRIPT,ENVIRONMENT)
+# $(call backend_stage,STAGE,PREVIOUS,SCRIPT,ENVIRONMENT,SOURCED): SOURCED names the scripts that SCRIPT sources
 define backend_stage
 $(FLOW_DIR)/$(1)/inputs.sha: $(FLOW_DIR)/$(2)/inputs.sha FORCE
-	$$(call content_stamp,$$@,$$(LAYOUT_VERSION),$(FLOW_DIR)/$(2)/inputs.sha $$(BACKEND_INPUTS) flow/$(3))
+	$$(call content_stamp,$$@,$$(LAYOUT_VERSION),$(FLOW_DIR)/$(2)/inputs.sha $$(BACKEND_INPUTS) flow/$(3) $(5))
 
 $(FLOW_DIR)/$(1)/$(DESIGN).odb: $(FLOW_DIR)/$(1)/inputs.sha | $(FLOW_DIR)/$(2)/$(DESIGN).odb
 	$$(call run_layout,$(1),flow/$(3),$(4))
@@ -94,7 +95,7 @@ $(FLOW_DIR)/$(1)/$(DESIGN).odb: $(FLOW_DIR)/$(1)/inputs.sha | $(FLOW_DIR)/$(2)/$
 $(1): $(FLOW_DIR)/$(1)/$(DESIGN).odb
 endef
 
-$(eval $(call backend_stage,cts,placed,cts.tcl))
+$(eval $(call backend_stage,cts,placed,cts.tcl,,flow/spare_clock.tcl))
 $(eval $(call backend_stage,grt,cts,route.tcl,ROUTE_PASS=global))
 $(eval $(call backend_stage,route,grt,route.tcl,ROUTE_PASS=detailed))
 $(eval $(call backend_stage,eco,route,eco.tcl))

@@ -133,7 +133,7 @@ HANDOFF_CHECKS = $(HANDOFF_CHECK_DIR)/gds.txt $(HANDOFF_CHECK_DIR)/netlist.txt $
 # each check must refuse a damaged view: the nominal SPEF given as the slow one, an SDC with a wrong port name,
 # a LEF with a wrong size, a pin on the wrong layer, a missing supply tap and a TopMetal2 obstruction, a fast model
 # compared with the slow block, the slow model compared with the block timed on the nominal parasitics, and a spare
-# table with a tie of nine loads or with a free cell marked as used, and an abstract with a pin moved off release 2.2's place
+# table with a tie of nine loads, a free cell marked as used or a group 251 um from its clock net, and an abstract with a pin moved off release 2.2's place
 HANDOFF_CASE_DIR = $(HANDOFF_CHECK_DIR)/cases
 comma = ,
 # $(call spare_case,COLUMN,AWK,NAME): the spare table with AWK applied to COLUMN of its first group, as NAME.tsv
@@ -172,6 +172,10 @@ $(HANDOFF_CASE_DIR)/refused.txt: $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/$(DESIGN
 	@if $(PYTHON) flow/handoff_check_spares.py $(HANDOFF_CASE_DIR)/false_use.tsv $(ROUTED_DEF) > $(HANDOFF_CASE_DIR)/false_use.log 2>&1; then \
 	  echo "handoff_check_spares passed a free cell marked as used"; exit 1; fi
 	@grep -m1 "^FAIL .*: used cells .*oai21 in the table" $(HANDOFF_CASE_DIR)/false_use.log >> $@.tmp
+	$(call spare_case,distance_um,$$column = "251.0",far_clock)
+	@if $(PYTHON) flow/handoff_check_spares.py $(HANDOFF_CASE_DIR)/far_clock.tsv $(ROUTED_DEF) > $(HANDOFF_CASE_DIR)/far_clock.log 2>&1; then \
+	  echo "handoff_check_spares passed a group 251 um from its clock net"; exit 1; fi
+	@grep -m1 "^FAIL .*251.0 um away, more than 250 um" $(HANDOFF_CASE_DIR)/far_clock.log >> $@.tmp
 	tclsh flow/handoff_damage.tcl move_pin $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_CASE_DIR)/moved_pin.lef
 	@if $(PYTHON) flow/handoff_compare_lef.py --edge-band $(HANDOFF_EDGE_BAND) $(HANDOFF_BOUNDARY_REFERENCE) $(HANDOFF_CASE_DIR)/moved_pin.lef > $(HANDOFF_CASE_DIR)/moved_pin.log 2>&1; then \
 	  echo "handoff_compare_lef passed an abstract with a moved pin"; exit 1; fi
@@ -194,6 +198,10 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(MODE_MODEL_LIBS) $(HANDOFF_CHECK
 	  echo; cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS) $(MODE_MODEL_LIBS)); } > $@.tmp
 	@mv $@.tmp $@
 	@echo "hand-off views and checks in $(HANDOFF_DIR):"; sed '1,/^$$/d' $@ | awk '{print "  " $$2}'
+
+# the spare table and its refusals, which make signoff runs too
+.PHONY: spare-checks
+spare-checks: $(HANDOFF_CHECK_DIR)/spares.txt $(HANDOFF_CASE_DIR)/refused.txt
 
 .PHONY: handoff handoff-views handoff-checks handoff-checks-fail
 handoff-views: $(HANDOFF_VIEWS)

@@ -2,6 +2,7 @@
 import argparse
 import csv
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -14,6 +15,11 @@ OUTPUTS = {"Y", "X", "Q", "L_LO", "L_HI"}
 # the probe needs one of each pair free
 PROBE_FLOPS = ("flop_0", "flop_1")
 PROBE_BUFFERS = ("clock_buf", "buf")
+
+
+def setting(name):
+    script = f"source flow/settings.tcl\nputs ${name}\n"
+    return subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout.strip()
 
 
 def read_def(path):
@@ -59,12 +65,16 @@ def main():
     parser.add_argument("--max-slew", type=float, default=0.15)
     parser.add_argument("--max-difference", type=float, default=0.1)
     parser.add_argument("--max-added", type=float, default=0.6)
+    # farthest clock net from a group, spare_clock_distance of the settings when not given
+    parser.add_argument("--max-distance", type=float)
     arguments = parser.parse_args()
 
     try:
+        if arguments.max_distance is None:
+            arguments.max_distance = float(setting("spare_clock_distance"))
         rows = list(csv.DictReader(open(arguments.table), delimiter="\t"))
         cells, layout_ties, layout_used = read_def(arguments.def_file)
-    except (OSError, ValueError) as error:
+    except (OSError, ValueError, subprocess.CalledProcessError) as error:
         print(f"FAIL {error}")
         sys.exit(1)
     faults = []
@@ -110,6 +120,9 @@ def main():
             faults.append(f"{group}: a clock probe in the table, yet no flop and buffer pair is free in the layout")
         if int(row["clock_loads"]) >= 8:
             faults.append(f"{group}: {row['clock_net']} has no free load")
+        if float(row["distance_um"]) > arguments.max_distance:
+            faults.append(f"{group}: clock net {row['clock_net']} {row['distance_um']} um away, "
+                          f"more than {arguments.max_distance:.0f} um")
         if float(row["probe_slew_ns"]) > arguments.max_slew:
             faults.append(f"{group}: slew {row['probe_slew_ns']} ns at the probe flop")
         if row["added_ns"] != "none" and not 0 < float(row["added_ns"]) < arguments.max_added:
@@ -128,11 +141,13 @@ def main():
         sys.exit(1)
     worst_slew = max(float(row["probe_slew_ns"]) for row in probed)
     worst_difference = max((float(row["difference_ns"]) for row in probed), key=abs)
+    farthest = max(probed, key=lambda row: float(row["distance_um"]))
     used_groups = [row["group"] for row in rows if row["used"] != "none"]
     status = "FAIL" if faults else "pass"
     print(f"{status} spare table: {len(rows)} groups of {arguments.cells} cells against {arguments.def_file}, "
           f"{len(faults)} faults, used cells in {len(used_groups)} groups ({' '.join(used_groups) or 'none'}), "
-          f"{len(probed)} probed, probe slew at most {worst_slew:.3f} ns, arrival {worst_difference:+.3f} ns off the neighbours")
+          f"{len(probed)} probed, clock net at most {farthest['distance_um']} um away ({farthest['group']}), "
+          f"probe slew at most {worst_slew:.3f} ns, arrival {worst_difference:+.3f} ns off the neighbours")
     sys.exit(1 if faults else 0)
 
 

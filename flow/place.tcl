@@ -20,6 +20,7 @@ if {$pass eq "first"} {
 
   # cells of the scan chains join the placement around the fixed spare groups
   global_placement -incremental -timing_driven -density $place_density
+  source flow/spare_topup.tcl
   # legal before repair, since legalizing after it moved a decoder gate 230 um off a macro and across a middle row
   detailed_placement
   estimate_parasitics -placement
@@ -49,6 +50,7 @@ if {$pass eq "first"} {
   repair_timing -setup -setup_margin $setup_margin_placed
   detailed_placement
   check_placement
+  check_reach
 
   global_connect
   check_supply_pins

@@ -168,8 +168,7 @@ set spare_ties {
 set spare_tie_limit 8
 set spare_flop_master sg13g2_sdfrbpq_1
 set spare_tie_master sg13g2_tielo
-# farthest Manhattan distance from a functional flop to a complete group by region, and the part of it that
-# snapping a group onto the rows may take
+# farthest Manhattan distance from a functional flop to a complete group by region
 set spare_regions {
   register_corner {letter r distance 100}
   junction        {letter j distance 100}
@@ -178,7 +177,11 @@ set spare_regions {
   band_b          {letter b distance 250}
 }
 set spare_other_distance 250
+# the part of the limit kept for the final placement, which can still move a flop after the groups are placed
 set spare_margin 10.0
+# farthest Manhattan distance from a group's clock buffer to a free load of a net that drives leaf buffers, with
+# each free load given to one group
+set spare_clock_distance 250
 # groups keep clear of each other and of the macro channels' soft blockages
 set spare_clearance 5.0
 

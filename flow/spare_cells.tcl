@@ -149,3 +149,52 @@ proc spare_flops {} {
   }
   list $spares $faults
 }
+
+proc spare_input_loads {net} {
+  llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+}
+
+proc spare_register_clock {iterm} {
+  global clock_gate_cell
+  set master [[$iterm getInst] getMaster]
+  expr {[[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock] && [$master getName] ne $clock_gate_cell}
+}
+
+# nets that drive leaf buffers, the tree buffers whose output reaches register clock pins, by name
+proc spare_leaf_nets {} {
+  global spare_prefix tree_buffers
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]] || [[$inst getMaster] getName] ni $tree_buffers} continue
+    set out [[$inst findITerm X] getNet]
+    if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} continue
+    set leaf 0
+    foreach iterm [$out getITerms] { if {[spare_register_clock $iterm]} { set leaf 1; break } }
+    if {!$leaf} continue
+    set net [[$inst findITerm A] getNet]
+    dict set nets [$net getName] $net
+  }
+  return $nets
+}
+
+# the leaf net nearest a point in um that still has a free load once the loads given out before are counted,
+# as {name distance}, with every pin of the net measured at its instance's origin
+proc spare_nearest_net {nets taken x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set best_distance 1e12
+  dict for {name net} $nets {
+    set loads [expr {[spare_input_loads $net] + ([dict exists $taken $name] ? [dict get $taken $name] : 0)}]
+    if {$loads >= 8} continue
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] px py
+      set distance [expr {abs(double($px) / $dbu - $x) + abs(double($py) / $dbu - $y)}]
+      if {$distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} { return {} }
+  list $best $best_distance
+}

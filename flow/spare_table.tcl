@@ -14,10 +14,6 @@ proc location {iterm} {
   list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
 }
 
-proc input_loads {net} {
-  llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-}
-
 # clock gates between a net and the clock port
 proc gates_above {net} {
   global clock_gate_cell
@@ -38,25 +34,10 @@ proc gates_above {net} {
 }
 
 # nets that drive leaf buffers, the buffers whose output reaches register clock pins
-proc is_register_clock {iterm} {
-  global clock_gate_cell
-  set master [[$iterm getInst] getMaster]
-  expr {[[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock] && [$master getName] ne $clock_gate_cell}
-}
-set candidates {}
-foreach inst [$block getInsts] {
-  if {[string match ${spare_prefix}* [$inst getName]] || [[$inst getMaster] getName] ni $tree_buffers} continue
-  set out [[$inst findITerm X] getNet]
-  if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} continue
-  set leaf 0
-  foreach iterm [$out getITerms] { if {[is_register_clock $iterm]} { set leaf 1; break } }
-  if {!$leaf} continue
-  set net [[$inst findITerm A] getNet]
-  dict set candidates [$net getName] $net
-}
+set candidates [spare_leaf_nets]
 if {![dict size $candidates]} { error "no net drives a leaf buffer of the clock tree" }
 set free 0
-dict for {name net} $candidates { if {[input_loads $net] < 8} { incr free } }
+dict for {name net} $candidates { if {[spare_input_loads $net] < 8} { incr free } }
 puts "[dict size $candidates] nets drive leaf buffers, $free with a free load"
 
 # a spare cell is used once one of its inputs is on a net that no tie cell drives
@@ -113,19 +94,9 @@ dict for {group spec} $groups {
   set best ""
   set best_distance 1e12
   if {$flop ne "" && $buffer ne ""} {
-    dict for {name net} $candidates {
-      set loads [expr {[input_loads $net] + ([dict exists $taken $name] ? [dict get $taken $name] : 0)}]
-      if {$loads >= 8} continue
-      foreach iterm [$net getITerms] {
-        lassign [location $iterm] x y
-        set distance [expr {abs($x - $gx) + abs($y - $gy)}]
-        if {$distance < $best_distance} {
-          set best $name
-          set best_distance $distance
-        }
-      }
-    }
-    if {$best eq ""} { error "group $group: no clock net with a free load" }
+    set nearest [spare_nearest_net $candidates $taken $gx $gy]
+    if {![llength $nearest]} { error "group $group: no clock net with a free load" }
+    lassign $nearest best best_distance
     dict incr taken $best
   }
 
@@ -133,7 +104,7 @@ dict for {group spec} $groups {
   set ties {}
   foreach tie [dict keys $spare_ties] {
     set net [[[$block findInst ${spare_prefix}${group}_$tie] findITerm L_LO] getNet]
-    if {$net ne "NULL"} { lappend ties "[$net getName]:[input_loads $net]" }
+    if {$net ne "NULL"} { lappend ties "[$net getName]:[spare_input_loads $net]" }
   }
   set cells [llength [lmap inst [$block getInsts] { expr {[string match ${spare_prefix}${group}_* [$inst getName]] ? 1 : [continue]} }]]
   set used [expr {[dict exists $used_roles $group] ? [join [lsort [dict get $used_roles $group]] ,] : "none"}]
@@ -164,7 +135,7 @@ dict for {group spec} $groups {
     flop $flop buffer $buffer clock_net $best source $source source_distance $source_distance]
   if {$best ne ""} {
     set gates [gates_above [dict get $candidates $best]]
-    lappend row clock_loads [input_loads [dict get $candidates $best]] \
+    lappend row clock_loads [spare_input_loads [dict get $candidates $best]] \
       gates [expr {[llength $gates] ? [join $gates ,] : "none"}] distance [format %.1f $best_distance]
   }
   dict set rows $group $row
@@ -247,7 +218,7 @@ dict for {group row} $rows {
     set out [[$iterm getInst] findITerm X]
     if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
     foreach sink [[$out getNet] getITerms] {
-      if {![is_register_clock $sink]} continue
+      if {![spare_register_clock $sink]} continue
       lassign [latest_rise [sta::db_to_sta_pin $sink]] - time
       if {$time ne ""} { lappend neighbours $time }
     }
