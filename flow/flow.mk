@@ -58,10 +58,10 @@ check-floorplan-fails: $(PLACED_DEF) $(FLOW_DIR)/check_floorplan.txt
 	  echo "check_floorplan passed a spare group without its multiplexer"; exit 1; fi
 	@set -o pipefail; grep "FAIL spare-reach  junction .* [1-9][0-9]* beyond" $(FLOW_DIR)/cases/incomplete_group.log | cut -c1-120
 	sed -f tests/cases/live_spare_clock_def.sed $(PLACED_DEF) > $(FLOW_DIR)/cases/live_spare_clock.def
-	@grep -q -- '- _00757_ ( u_regs\.u_clock_gate\.u_cell GCLK ) ( spare_r05_flop_0 CLK )' $(FLOW_DIR)/cases/live_spare_clock.def || { echo "live_spare_clock_def.sed found no net _00757_"; exit 1; }
+	@grep -q -- '- _00758_ ( u_regs\.u_clock_gate\.u_cell GCLK ) ( spare_r05_flop_0 CLK )' $(FLOW_DIR)/cases/live_spare_clock.def || { echo "live_spare_clock_def.sed found no net _00758_"; exit 1; }
 	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(FLOW_DIR)/cases/live_spare_clock.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/live_spare_clock.log 2>&1; then \
 	  echo "check_floorplan passed a spare flop with a live clock and a tied reset"; exit 1; fi
-	@grep "FAIL spare-flops .*spare_r05_flop_0 has CLK live on _00757_" $(FLOW_DIR)/cases/live_spare_clock.log
+	@grep "FAIL spare-flops .*spare_r05_flop_0 has CLK live on _00758_" $(FLOW_DIR)/cases/live_spare_clock.log
 	sed -f tests/cases/spare_named_flop_def.sed $(PLACED_DEF) > $(FLOW_DIR)/cases/spare_named_flop.def
 	@! cmp -s $(PLACED_DEF) $(FLOW_DIR)/cases/spare_named_flop.def || { echo "spare_named_flop_def.sed changed nothing"; exit 1; }
 	$(call expect_counted,check_floorplan,FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(FLOW_DIR)/cases/spare_named_flop.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl,$(FLOW_DIR)/cases/spare_named_flop.log,spare_x00_flop_0,^(pass|FAIL) (scan-|spare-groups|spare-reach),$(FLOW_DIR)/check_floorplan.txt)
@@ -155,10 +155,10 @@ clock-checks-fail: $(ROUTED_DEF) $(CHECK_DIR)/clock_latency.txt
 	  echo "clock_latency passed a missing layout"; exit 1; fi
 	@grep "no layout at" $(CHECK_DIR)/cases/none.log
 	sed -f tests/cases/live_spare_clock_def.sed $(ROUTED_DEF) > $(CHECK_DIR)/cases/live_spare_clock.def
-	@grep -q -- '- _00757_ ( u_regs\.u_clock_gate\.u_cell GCLK ) ( spare_r05_flop_0 CLK )' $(CHECK_DIR)/cases/live_spare_clock.def || { echo "live_spare_clock_def.sed found no net _00757_"; exit 1; }
+	@grep -q -- '- _00758_ ( u_regs\.u_clock_gate\.u_cell GCLK ) ( spare_r05_flop_0 CLK )' $(CHECK_DIR)/cases/live_spare_clock.def || { echo "live_spare_clock_def.sed found no net _00758_"; exit 1; }
 	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(CHECK_DIR)/cases/live_spare_clock.def REPORT=$(CHECK_DIR)/cases/live_spare_clock.tsv openroad -exit -no_init -no_splash scripts/clock_latency.tcl > $(CHECK_DIR)/cases/live_spare_clock.log 2>&1; then \
 	  echo "clock_latency passed a spare flop with a live clock and a tied reset"; exit 1; fi
-	@grep "^FAIL .*spare_r05_flop_0 has CLK live on _00757_" $(CHECK_DIR)/cases/live_spare_clock.log
+	@grep "^FAIL .*spare_r05_flop_0 has CLK live on _00758_" $(CHECK_DIR)/cases/live_spare_clock.log
 	sed -f tests/cases/spare_named_flop_def.sed $(ROUTED_DEF) > $(CHECK_DIR)/cases/spare_named_flop.def
 	@! cmp -s $(ROUTED_DEF) $(CHECK_DIR)/cases/spare_named_flop.def || { echo "spare_named_flop_def.sed changed nothing"; exit 1; }
 	$(call expect_counted,clock_latency,FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(CHECK_DIR)/cases/spare_named_flop.def REPORT=$(CHECK_DIR)/cases/spare_named_flop.tsv openroad -exit -no_init -no_splash scripts/clock_latency.tcl,$(CHECK_DIR)/cases/spare_named_flop.log,spare_x00_flop_0,^(pass|FAIL) (flop|macro)|clock gates:,$(CHECK_DIR)/clock_latency.txt)

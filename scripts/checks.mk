@@ -137,10 +137,10 @@ checks-fail: $(FINAL_NETLIST) $(CHECKS)/scan/chains.args $(foreach run,$(CHECK_R
 	$(call expect_failure,scan_shift,$(call simulate,scan_shift_tb,$(GATE_MODELS) $(CASES)/cut_scan.v scripts/scan_shift_tb.sv -f $(CHECKS)/scan/chains.args),$(CASES)/cut_scan_shift.log,never came out)
 	$(call expect_failure,scan_chains,$(PYTHON) scripts/scan_chains.py $(CASES)/none.v,$(CASES)/none_chains.log,No such file)
 	sed -f tests/cases/live_spare_clock.sed $(FINAL_NETLIST) > $(CASES)/live_spare_clock.v
-	@grep -q '^ sg13g2_sdfrbpq_1 spare_r05_flop_0 (\.CLK(_00757_),' $(CASES)/live_spare_clock.v || { echo "live_spare_clock.sed found no spare_r05_flop_0 on spare_r05_low_0"; exit 1; }
-	$(call expect_failure,gated_share,$(PYTHON) scripts/gated_share.py $(CASES)/live_spare_clock.v,$(CASES)/live_spare_share.log,^FAIL .*spare_r05_flop_0 has CLK live on _00757_)
-	$(call expect_failure,scan_chains,$(PYTHON) scripts/scan_chains.py $(CASES)/live_spare_clock.v,$(CASES)/live_spare_chains.log,^FAIL spare_r05_flop_0 has CLK live on _00757_)
-	$(call expect_failure,reset_flops,$(PYTHON) scripts/reset_flops.py $(CASES)/live_spare_clock.v $(CASES)/live_spare_flops.sv,$(CASES)/live_spare_flops.log,^FAIL spare_r05_flop_0 has CLK live on _00757_)
+	@grep -q '^ sg13g2_sdfrbpq_1 spare_r05_flop_0 (\.CLK(_00758_),' $(CASES)/live_spare_clock.v || { echo "live_spare_clock.sed found no spare_r05_flop_0 on spare_r05_low_0"; exit 1; }
+	$(call expect_failure,gated_share,$(PYTHON) scripts/gated_share.py $(CASES)/live_spare_clock.v,$(CASES)/live_spare_share.log,^FAIL .*spare_r05_flop_0 has CLK live on _00758_)
+	$(call expect_failure,scan_chains,$(PYTHON) scripts/scan_chains.py $(CASES)/live_spare_clock.v,$(CASES)/live_spare_chains.log,^FAIL spare_r05_flop_0 has CLK live on _00758_)
+	$(call expect_failure,reset_flops,$(PYTHON) scripts/reset_flops.py $(CASES)/live_spare_clock.v $(CASES)/live_spare_flops.sv,$(CASES)/live_spare_flops.log,^FAIL spare_r05_flop_0 has CLK live on _00758_)
 	sed -f tests/cases/spare_named_flop.sed $(FINAL_NETLIST) > $(CASES)/spare_named_flop.v
 	@grep -q '^ sg13g2_[a-z0-9_]* \\spare_u_regs\.abandoned\$$' $(CASES)/spare_named_flop.v || { echo "spare_named_flop.sed found no u_regs.abandoned flop"; exit 1; }
 	$(PYTHON) scripts/gated_share.py $(FINAL_NETLIST) > $(CASES)/final_share.log 2>&1 || { tail -6 $(CASES)/final_share.log; exit 1; }
