@@ -25,7 +25,7 @@ Clocks
 
 ``core_clk`` (8.00 ns) and ``axi_clk`` (16.00 ns) must come from the chip's clock controller, with every rising edge of ``axi_clk`` aligned to a rising edge of ``core_clk``. The block times every path between them as synchronous, so any skew between the two at the block's pins comes out of the margin of those transfers. The block's ``axi_clk`` tree is balanced to its ``core_clk`` tree at the registers that cross between them.
 
-The neighbouring blocks balance their trees to the mean arrival of each clock at the block's registers, which is also the reference of every port budget below. The sign-off command takes the mean over the rising-edge registers, midway between the early and late arrival with the derates of 5% applied, and it leaves out the macros and the clock gates. The final timing reports give the latest and the earliest clock pin of each corner, the latest with the late derate and the earliest with the early derate. The insertion-delay check gives the latest arrival at every flop, latch and macro clock pin at the slow corner with the late derate, and it alone is compared with the specification's limit of 3.0 ns at the slow corner to every flop and macro pin. The macro clock pins hang on an early branch, so they are the earliest sinks. All three time the routed layout on extracted wires.
+The neighbouring blocks balance their trees to the mean arrival of each clock at the block's registers, which is also the reference of every port budget below. The sign-off command takes the mean over the rising-edge registers, midway between the early and late arrival with the derates of 5% applied, and it leaves out the macros and the clock gates. The final timing reports give the latest and the earliest clock pin of each corner, the latest with the late derate and the earliest with the early derate. The insertion-delay check gives the latest arrival at every flop, latch and macro clock pin at the slow corner with the late derate, and it alone is compared with the specification's limit of 3.0 ns at the slow corner to every flop and macro pin. The macro clock pins hang on an early branch, so they are the earliest sinks. All three time the routed layout on extracted wires. The arrivals of release 2.3 are given in section Releases.
 
 ============================================ ============= ============= ============= ===========================================================
 insertion delay                              slow          typical       fast          run
@@ -110,7 +110,10 @@ chains       flops      run
 0 to 2       693 each   ``make check-scan`` in ``make signoff`` of release 2.0
 3 to 7       692 each   same
 all          5,539      same
-4            693        release 2.2, ``make eco-checks`` in ``make signoff``
+4            693        release 2.2, ``make signoff`` of commit fb3826f
+all          5,540      same
+0 to 3       693 each   release 2.3, ``make check-scan`` in ``make signoff``
+4 to 7       692 each   same
 all          5,540      same
 ============ ========== ======================================================
 
@@ -133,7 +136,7 @@ standard-cell power               23.574, 12.236 and 1.505 mW at full, partial a
 power with the SRAMs              78.586 and 34.264 mW at full and partial load         71.957 and 31.414 mW
 ================================= ===================================================== =========================================
 
-The arrivals are those of the sign-off command and the power figures those of ``make check-power``, both in the sign-off run of release 2.0 (runs/12_speed_grade_125) and of release 1.3. Scan shift stays at 40 ns, and its budgets and the reset budgets in shift do not change. Each release is rebuilt from its own commit, as the README says.
+The arrivals are those of the sign-off command and the power figures those of ``make check-power``, both in the sign-off run of release 2.0 (run record Release 2.0: the 125 MHz speed grade) and of release 1.3. Scan shift stays at 40 ns, and its budgets and the reset budgets in shift do not change. Each release is rebuilt from its own commit, as the Miyako-PCL releases chapter gives.
 
 Release 2.1 is the 125 MHz block of release 2.0 with 85 groups of spare cells in its base layers, so that a later functional fix can be made in the metal and via layers alone (the Miyako-PCL specification, section Spare cells). Its RTL equals that of release 2.0 file for file, and it keeps the function, register map, clocks, outline, pin table of release 1.0, macro placement, grid, scan chain count and port budgets. The LEF abstract has the outline and the 236 pin shapes of release 2.0 exactly, and the same blocked layers. At the boundary it differs in these:
 
@@ -165,10 +168,24 @@ netlist                           9 spare cells of groups ``b11`` and ``a03`` wi
 
 The block offers software no way to tell release 2.2 from release 2.1. ``ID`` and every other register read the same, and bit 6 of ``STATUS`` reads 0 in both until a call is dropped. Firmware written for release 2.2 that runs on a release 2.1 part would read ``DROPPED`` as 0 after lost calls, and with ``DROPS`` cleared by a restart it would miss the loss that the flag exists to show. Firmware must therefore read the chip's own mask revision before it relies on ``DROPPED``.
 
+Release 2.3 has the function of release 2.2 cycle for cycle at every port, with ``DROPPED`` in its RTL, and is laid out anew from the sources with the outline, floorplan, pin table of release 1.0, macro placement, grid, scan chain count and clocks of release 2.1. The pin table, the supply taps and the port budgets of this document hold for it. At the boundary it differs from release 2.2 in these:
+
+================================= ===================================================== =========================================
+item                              release 2.3                                           release 2.2
+================================= ===================================================== =========================================
+mean clock arrival, ``core_clk``  2.266, 1.407 and 0.920 ns                             2.332, 1.436 and 0.927 ns
+Liberty models                    arcs of the release 2.3 layout                        arcs of the release 2.2 layout
+parasitics                        extraction of the release 2.3 layout                  extraction of the release 2.2 layout
+LEF abstract                      release 2.2's outline, 236 pins with 244              outline, 236 pins with 244 shapes,
+                                  shapes and 6 blocked layers (``make handoff``)        obstructions on 6 layers
+================================= ===================================================== =========================================
+
+The neighbours balance to the mean arrivals of release 1.0 within 0.1 ns (section Clocks). Where an arrival of release 2.3 lies outside that window, its figure is the one the neighbours must take. No register tells releases 2.1, 2.2 and 2.3 apart, since ``ID`` reads the same in all three and bit 6 of ``STATUS`` reads 0 in each until a call is dropped, so firmware must read the chip's mask revision before it relies on ``DROPPED``.
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 2.1 below, at 8.00 ns, from its routed database into ``build/handoff``, and those of release 2.2 from the database of its change into ``build/eco/handoff``, and reads each one back. The spare table of release 2.2 marks the cells that the change used.
+``make handoff`` writes one release's views below, at 8.00 ns, from its routed database into ``build/handoff``, and reads each one back. Release 2.2 also delivered the views of release 2.1, and its spare table marked the cells that the change used.
 
 ============================= =================== ====================================================================
 view                          corners and modes   notes

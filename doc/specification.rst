@@ -5,7 +5,7 @@ Miyako-PCL is one pulse caller slice of the sequencer chip. It owns 512 wells of
 
 The ports, the register map and the behaviour seen at them are given in the Miyako-PCL interface specification. This document gives the function, the number formats, the pipeline, the memories, clocking, reset, test, power and the floorplan.
 
-This document describes release 1.2. Release 1.1 added the read-only register ``QUEUE_PEAK`` to the signed-off release 1.0 as a functional ECO on its routed database. Release 1.2 has the function of release 1.1, cycle for cycle, built from the RTL that holds the change and laid out anew with the outline, pins, macro placement, power grid, scan chain count and clock plan of release 1.0. It changes the RTL of release 1.0 in one more place. Each register group of the register file takes its clock from its own copy of the unit gate, because the one unit gate of releases 1.0 and 1.1 reached its groups over a wire of about 800 um whose delay the flow and the sign-off extraction read up to 0.06 ns apart (run records Closure: electrical limits and hold, and Release 1.1: queue peak register as a functional ECO). Figures that name a run are those of release 1.2 unless they say otherwise.
+This document describes release 2.3. It has the function of release 2.2 cycle for cycle at every port, with ``STATUS.DROPPED`` in its RTL, and is laid out anew with the outline, floorplan, pin table, macro placement, grid and clock periods of release 2.1. The earlier releases are described in the Miyako-PCL releases chapter. From release 1.2 each register group of the register file takes its clock from its own copy of the unit gate, because the one unit gate of releases 1.0 and 1.1 reached its groups over a wire of about 800 um whose delay the flow and the sign-off extraction read up to 0.06 ns apart (run records Closure: electrical limits and hold, and Release 1.1: queue peak register as a functional ECO). Figures that name a run but no release are those of release 1.2.
 
 Function
 --------
@@ -90,7 +90,7 @@ Calls enter a queue of 16 entries behind an output register and leave in the ord
 
 From release 1.1 the queue also keeps its peak occupancy, read as ``QUEUE_PEAK``. The occupancy of a cycle is the queue count plus ``call_valid``, both as registered, from 0 to 17. A five-bit peak register beside the queue loads the occupancy whenever it exceeds the peak. Core reset and the start pulse of the register file (the write that takes ``RUN`` from 0 to 1) clear it, and the clear wins over an update in the same cycle. From the next cycle the peak follows the occupancy again, so calls of an earlier run that still wait after a start are counted. A peak of 17 shows that the queue was full, but only ``DROPS`` shows that a call was lost.
 
-From release 2.2 a sticky flag, ``STATUS.DROPPED``, tells software that a call was lost even when a restart has cleared ``DROPS`` since. It is one register beside the error flags in the control and status block of the register file, on the clock of the register file's first unit gate, whose enable already holds the registered drop pulse of the queue and every register access. The drop pulse sets it, a write of 1 to bit 6 of ``STATUS`` with byte strobe 0 clears it, and a set wins over a clear in the same cycle. Core reset clears it. The AXI reset and the start write leave it, so a drop in the cycle of the start write is not counted in ``DROPS`` (the start's clear wins there) but sets ``DROPPED``. It is read by the same path as bits 0 to 5. Release 2.2 is made from spare cells in the metal and via layers of release 2.1 (section Release 2.2 change).
+A sticky flag, ``STATUS.DROPPED``, tells software that a call was lost even when a restart has cleared ``DROPS`` since. It is one register beside the error flags in the control and status block of the register file, on the clock of the register file's first unit gate, whose enable already holds the registered drop pulse of the queue and every register access. The drop pulse sets it, a write of 1 to bit 6 of ``STATUS`` with byte strobe 0 clears it, and a set wins over a clear in the same cycle. Core reset clears it. The AXI reset and the start write leave it, so a drop in the cycle of the start write is not counted in ``DROPS`` (the start's clear wins there) but sets ``DROPPED``. It is read by the same path as bits 0 to 5. The flag exists from release 2.2, which made it from spare cells in the metal and via layers of release 2.1, and it is in the RTL from release 2.3 (section Release 2.2 change).
 
 The peak register has its own clock gate, which opens for the clear or for an occupancy above the peak. The gate hangs on the ungated branch of the core clock and not under the queue's unit gate, because that gate is closed whenever the queue is empty, and a start after a run that has drained must still clear the peak.
 
@@ -151,7 +151,7 @@ In the initialization step no memory is read. The baselines of both phases are l
 Clocks and reset
 ----------------
 
-``core_clk`` runs at 125 MHz (8.00 ns) in release 2.0, the grade for chips whose neighbouring blocks run at that rate. Release 1.3.1 is the 115 MHz grade (8.70 ns) of the same function. The 512-word macros read in 6.3 to 6.9 ns at the slow corner with the 5% derate, and their clock pins lead the flops by about 1.2 ns, so a read registered at the wrapper keeps about 0.9 ns at 8.00 ns after routing (the pipeline macro reads of the run record of release 2.0). The period is set by the E7 sum of products and by the long register-bus nets, as the trial in the run record of release 2.0 shows. ``axi_clk`` runs at 62.5 MHz (57.5 MHz in release 1.3.1) and is divided from the core clock outside the block, with its rising edges aligned to every other core rising edge. The two are synchronous and the crossings between them are timed, not synchronized. Scan shift runs both at 25 MHz.
+``core_clk`` runs at 125 MHz (8.00 ns) from release 2.0, the grade for chips whose neighbouring blocks run at that rate. Release 1.3.1 is the 115 MHz grade (8.70 ns) of the same function. The 512-word macros read in 6.3 to 6.9 ns at the slow corner with the 5% derate, and their clock pins lead the flops by about 1.2 ns, so a read registered at the wrapper keeps about 0.9 ns at 8.00 ns after routing (the pipeline macro reads of the run record of release 2.0). The period is set by the E7 sum of products and by the long register-bus nets, as the trial in the run record of release 2.0 shows. ``axi_clk`` runs at 62.5 MHz (57.5 MHz in release 1.3.1) and is divided from the core clock outside the block, with its rising edges aligned to every other core rising edge. The two are synchronous and the crossings between them are timed, not synchronized. Scan shift runs both at 25 MHz.
 
 The core tree has no gate at its root. Each unit has one gate (``pcl_clock_gate`` on ``sg13g2_slgcp_1``, test enable on ``scan_en``) that opens from its own stage valid bits and while its reset is asserted. Register groups that load on an enable (macro addresses and write data, configuration registers, counters and each byte of the active map) have a second gate beneath, written in the RTL, so no path passes more than two gates.
 
@@ -314,7 +314,7 @@ At ``K`` = 3 the seven two-port macros of band B do not fit two rows, so norm mo
 Spare cells
 -----------
 
-From release 2.1 the block holds spare cells in its base layers, so that a later functional fix can be made in the metal and via layers alone. The RTL and the function are those of release 2.0. The spares stand in 85 groups of 19 cells, placed after global placement and fixed. Every input of a group is tied low within the group, so that a change lifts an input from its tie net by metal alone. A tie cell drives at most eight inputs, the fanout limit of the constraints and of sign-off, so each group holds five. Outputs are unconnected.
+From release 2.1 the block holds spare cells in its base layers, so that a later functional fix can be made in the metal and via layers alone. In release 2.1 the RTL and the function were those of release 2.0. The spares stand in 85 groups of 19 cells, placed after global placement and fixed. Every input of a group is tied low within the group, so that a change lifts an input from its tie net by metal alone. A tie cell drives at most eight inputs, the fanout limit of the constraints and of sign-off, so each group holds five. Outputs are unconnected.
 
 =============== ====================== ===== ====== ===========
 role            cell                   cells inputs tie
@@ -353,7 +353,7 @@ Placement of the groups
 
 A change costs a wire from the logic to a group and two or three gates. The pitch of the groups in each region therefore follows from the slack of the paths that a fix there would touch. The pipeline bands keep every functional flop within 250 um (Manhattan) of a complete group. The register corner and the junction hold the register file, AXI slave, queue and the clock gate enables, whose routed slack is under 1 ns, and keep every flop within 100 um, as does the free east end of row N beside them. The regions are found from the macro rows: the register corner west of S, band B between S and M2, the junction east of M2 and M1, band A between M1 and N, and the east end of N.
 
-The groups stand on staggered rows. With a reach ``D`` (the limit less 10 um for the group's own size and the snap to the rows), ``n`` rows in a region of height ``h`` stand at an edge gap ``b = (h - (n - 1) D) / (n + 1)`` and a row pitch ``D + b``, and the groups of a row at a pitch of at most ``2 (D - b)``, shrunk to fit the width, with alternate rows offset by half a pitch. A point at the region's edge is then within ``b + (D - b) = D`` of a group, and a point between two rows within ``(D + b + D - b) / 2 = D``. The flow takes the row count with the fewest groups, checks every point of the rows on a 5 um grid and lays out a region again 5 um tighter if a point misses its limit. None needed it.
+In release 2.1 the groups stand on staggered rows. With a reach ``D`` (the limit less 10 um for the group's own size and the snap to the rows), ``n`` rows in a region of height ``h`` stand at an edge gap ``b = (h - (n - 1) D) / (n + 1)`` and a row pitch ``D + b``, and the groups of a row at a pitch of at most ``2 (D - b)``, shrunk to fit the width, with alternate rows offset by half a pitch. A point at the region's edge is then within ``b + (D - b) = D`` of a group, and a point between two rows within ``(D + b + D - b) / 2 = D``. The flow takes the row count with the fewest groups, checks every point of the rows on a 5 um grid and lays out a region again 5 um tighter if a point misses its limit. None needed it.
 
 ================ ================== ===== ==== ====== ===== ============ ====== ============== ================
 region           size (um)          limit rows edge   row   group pitch  groups worst point of placed flops,
@@ -379,25 +379,11 @@ The table of the path classes that a control or status fix touches, with the rou
 Clocking a spare flop
 ~~~~~~~~~~~~~~~~~~~~~
 
-A change that uses a spare flop drives its clock pin from the group's clock buffer, whose input joins a net that drives leaf buffers of the tree, so the new flop arrives with the other leaves and not one buffer late. Every one of the 264 nets of release 2.1 that drive leaf buffers has seven loads or fewer, so each has a free load within the fanout limit of eight, and the tree needs no cluster limit of seven. The spare table names the nearest such net for each group, keeps each free load for one group, and names the clock gates above it. A probe in the same session hangs each group's clock buffer on its net and ``flop_0`` behind it, with the wires estimated from the placement at the slow corner. The probe flops arrive from 0.042 ns before to 0.056 ns after the mean of the flops on the net's other leaves, with a slew of at most 0.077 ns. The median group lies 61.8 um from its net, and 65 of the 85 within 250 um. The other 20 lie 254 to 829 um from theirs, 13 of them in the junction and the east end of N, and the probe's slew and arrival at those groups stay within the figures above. A change lifts the keep of the cells and tie nets that it reconnects.
+A change that uses a spare flop drives its clock pin from the group's clock buffer, whose input joins a net that drives leaf buffers of the tree, so the new flop arrives with the other leaves and not one buffer late. Every one of the 264 nets of release 2.1 that drive leaf buffers has seven loads or fewer, so each has a free load within the fanout limit of eight, and the tree needs no cluster limit of seven. The spare table names the nearest such net for each group, keeps each free load for one group, and names the clock gates above it. A probe in the same session hangs each group's clock buffer on its net and ``flop_0`` behind it, with the wires estimated from the placement at the slow corner. The probe flops arrive from 0.042 ns before to 0.056 ns after the mean of the flops on the net's other leaves, with a slew of at most 0.077 ns. In release 2.1 the median group lies 61.8 um from its net, and 65 of the 85 within 250 um. The other 20 lie 254 to 829 um from theirs, 13 of them in the junction and the east end of N, and the probe's slew and arrival at those groups stay within the figures above. A change lifts the keep of the cells and tie nets that it reconnects.
+
+From release 2.3 every group must lie within 250 um of a net of the core clock tree that drives leaf buffers and has a free load, with each free load kept for one group, and the spare table check fails on any group farther away. The spare stage places the groups where functional flops lie, and the tree leaves a free load near every group. In the sign-off run of release 2.3 the 88 groups lie at most 207.8 um from their nets (group j34), the tree stage halved one leaf net for group j39, and the farthest functional flop lies 87.5 um from a complete group in the register corner, 91.3 um in the junction, and 220.3 and 233.3 um in bands A and B. The east end of row N holds no functional flop and no group.
 
 Release 2.2 change
 ~~~~~~~~~~~~~~~~~~
 
-Release 2.2 adds ``DROPPED`` by a change in Metal1 to Metal5 and Via1 to Via4 alone, on the routed database of release 2.1, which ``make signoff`` rebuilds first. Every cell, its place and size, every fill cell, the pins, the outline, TopMetal1 and TopVia1 stay as they are. The RTL of release 2.1 stays in the repository, and the change to it is a patch that the build applies to a copy, with the patches of the model and of the testbench. The change script finds each object by query and stops if one is missing, wires the spare pins, lifts the keep from what it wires, routes the touched nets again and extracts. No buffer, diode or fill is added, and no cell is moved or resized.
-
-================================== ======================================================================
-logic                              spare cells
-================================== ======================================================================
-clear term, status write and bit 6 ``nand2_0`` of the group nearest the error flags
-next state, a set wins             ``aoi21`` (flag, clear term, drop pulse) and ``inv_0`` into ``flop_0``
-flag                               ``flop_0``, clock from ``clock_buf``, reset of the control registers
-read term, STATUS select and flag  ``nand2_1``, driven across the die by ``buf``
-read data bit 6                    ``inv_0`` and ``nand2_0`` of the group nearest the read data register,
-                                   which add the read term to the other sources of bit 6
-================================== ======================================================================
-
-Two groups are used, because the read multiplexer of the register file and its error flags lie in band B while the read data register of bit 6 lies in band A, about 580 um north. The flag's group is the free group nearest the error flags, and the read group the free group nearest the read data register. The other sources of bit 6 read 0 while ``STATUS`` is selected, so the read term is joined to them by an OR gate made of the inverter and the NAND gate. Each net that gains a load is tapped on a branch of its tree with a free load, so no fanout passes eight. The flag keeps its spare name and joins the core-clock scan chain that passes nearest, between two registers of that chain, so that chain grows by one flop. The clock buffer's input joins a net of the gated clock that drives leaf buffers, as section Clocking a spare flop requires.
-
-The register checks count the flag as a used spare (section Spare cells), and the layout stages of release 2.1 keep their own rule, so none of their inputs changes.
-
+Release 2.2 added ``DROPPED`` by a change in Metal1 to Metal5 and Via1 to Via4 alone on the routed database of release 2.1, wired from nine spare cells of groups ``b11`` and ``a03``, with the flag clocked from a net of the gated clock that drives leaf buffers (section Clocking a spare flop). Its RTL, model and testbench were patches on those of release 2.1, and the flag kept the spare name ``spare_b11_flop_0``, which the register checks counted as a used spare. Release 2.3 holds the flag in its RTL exactly as the patch had it, so synthesis and layout build it as an ordinary register of the control and status block. The logic, cells and nets of the change are given in the run record of release 2.2.

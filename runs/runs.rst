@@ -71,6 +71,11 @@ whole sign-off           df41dba  sign-off         +0.654   0        +0.046   0 
 14_dropped_flag          n/c      sign-off         +0.519   0        +0.078   0         0     0.646
 14_dropped_flag          fb3826f  sign-off, 2.1    +0.530   0        +0.078   0         0     0.646
 14_dropped_flag          fb3826f  sign-off, 2.2    +0.519   0        +0.078   0         0     0.646
+15_release_2_3           22c5c8d  sign-off, part   +0.810   0        +0.041   n/r       n/r   n/r
+15_release_2_3           n/c      sign-off, part   +0.477   0        +0.071   n/r       n/r   n/r
+15_release_2_3           62fd005  sign-off, part   +0.807   0        +0.078   n/r       n/r   n/r
+15_release_2_3           n/c      sign-off, part   +0.733   0        +0.076   n/r       n/r   n/r
+15_release_2_3           62fd005  sign-off         +0.807   0        +0.078   0         0     0.644
 ======================== ======== ================ ======== ======== ======== ========= ===== ===================
 
 Overflow counts the global-route edges left short of tracks, and n/r marks a figure that was not recorded. The four rows of 04_rtl_freeze are the runs of its table, in order. The last three were made in the working tree on the way to commit 303e8e7, which holds the last of them. The four rows of 05_closure on commit 491e5f3 are its trials (lead 1.3 ns, lead 1.4 ns, delay cells, and hold in the ECO at a placement density of 0.62), made in the working tree on the way to that commit. The whole sign-off run on commit d34f7a0 failed structure, crossings, electrical and record, and its reports were not kept. The whole run on commit 1a40682 left electrical and record open, and its slack figures were not kept beyond the pass of all 63 items. The whole run on commit 17ba98e, which has the layout of commit 205f167, ended in SIGNOFF PASS with 29 checks passed, since record is not judged in a run that writes it. Its layout still reached out of the die, which commit df41dba mended. The whole run on commit df41dba ended in SIGNOFF PASS with 29 checks passed and wrote ``runs/signoff.csv``, and the release run on commit 5578dc8 repeated its layout byte for byte and passed 30 checks, record included, with and without the release bars.
@@ -90,3 +95,5 @@ The rows of 12_speed_grade_125 are the layouts of release 2.0 in the order of it
 The rows of 13_spare_cells are the layouts of release 2.1 in the order of its record. The first placement with the spare groups repaired before it legalized (n/c), and its WNS is the worst path class of ``make report-classes``, as is that of the second, which legalizes first. The layout of commit 307b7aa was routed by ``make backend`` in the working tree, and its flow equals that of the release commit, whose clean sign-off run gave the same final netlist and routed DEF byte for byte. Its cell area counts the 0.024 mm2 of spare cells.
 
 The rows of 14_dropped_flag are the sign-off runs of release 2.2 in the order of its record, made on the change in the working tree (n/c) and then in the clean release run: the first, of the layout, logic and timing checks alone, on the change with its clock buffer on a leaf net and its emptied tie taken off its net, failed only the goal of no removed cell; the second, of every check, failed only the record, which had no row for the change yet; the release run signed off release 2.1 and then release 2.2 in one ``make signoff``. The change adds no cell, so its cell area is that of release 2.1.
+
+The rows of 15_release_2_3 are the layouts of release 2.3 in the order of its record, each built by ``make backend`` in the working tree (n/c for a state between commits) with the ``sign-off, part`` rows giving the sign-off command's slack, electrical and clocks checks on it: run A with the spare stage of release 2.1, run V1 as A without ``sg13g2_buf_1`` in the tree (not kept), run B with the new spare stage, and run B2 as B without ``sg13g2_buf_1`` (not kept). The last row is the ``make signoff`` run in a clean checkout of commit 62fd005, whose layout is byte for byte that of run B.

@@ -3,20 +3,20 @@ miyako_pcl,bench_call_latency_cycles,11
 miyako_pcl,bench_stream_end_ns,428757
 miyako_pcl,bench_stream_start_ns,231829
 miyako_pcl,bench_well_frames_per_cycle,1
-miyako_pcl,cell_area_um2,645888
+miyako_pcl,cell_area_um2,644097
 miyako_pcl,core_area_um2,4.06069e+06
 miyako_pcl,die_area_um2,4.08612e+06
 miyako_pcl,die_aspect_ratio,1.59826
 miyako_pcl,excepted_endpoints,16
 miyako_pcl,exceptions,13
-miyako_pcl,hold_slack_ns,0.078309
+miyako_pcl,hold_slack_ns,0.077794
 miyako_pcl,max_delays_ns,8
 miyako_pcl,period_ns,8
-miyako_pcl,power_mw,19.8553
-miyako_pcl,setup_slack_ns,0.529509
-miyako_pcl,synth_cells,26334
-miyako_pcl,timed_endpoints,55221
-miyako_pcl,wire_length_um,2.8072e+06
+miyako_pcl,power_mw,19.9299
+miyako_pcl,setup_slack_ns,0.807363
+miyako_pcl,synth_cells,26308
+miyako_pcl,timed_endpoints,55230
+miyako_pcl,wire_length_um,2.75838e+06
 miyako_pcl_eco,bench_call_latency_cycles,11
 miyako_pcl_eco,bench_stream_end_ns,428757
 miyako_pcl_eco,bench_stream_start_ns,231829
