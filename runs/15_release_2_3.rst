@@ -112,4 +112,4 @@ The test command of commit 62fd005 fails the bad input of its floorplan check, w
 The spare table counts every leaf-driving net of the block's trees, and group r05 in the register corner takes a net of the ``axi_clk`` tree, 15.2 um away. Its nearest free load on the ``core_clk`` tree was not measured.
 
 
-No mutant draw of another seed was run. The weaker start fault was run only in a scratch build, not through the sign-off command. The port comparison against release 1.3.1 has left ``make checks``, because bit 6 of ``STATUS`` differs in ``backpressure``, and the layout's function rests on the equivalence proofs of its synthesized, placed and final netlists and on the testbench on both netlists. Why the tree builder formed deeper trees on the placement of run A was not traced further than its clusters and depth.
+``make handoff`` in the clone of the release run wrote every view from the final database and passed every read-back check and refusal. CI (``.ci/run`` on a clean clone of commit efc2698, empty HOME, pinned to 8 cores) passed 14 of 14 checks in 1,548 s, over the aim of 20 minutes, since the sign-off function checks (bench, coverage and mutants) took 1,545 s. No mutant draw of another seed was run. The weaker start fault was run only in a scratch build, not through the sign-off command. The port comparison against release 1.3.1 has left ``make checks``, because bit 6 of ``STATUS`` differs in ``backpressure``, and the layout's function rests on the equivalence proofs of its synthesized, placed and final netlists and on the testbench on both netlists. Why the tree builder formed deeper trees on the placement of run A was not traced further than its clusters and depth.

@@ -81,6 +81,7 @@ A release is rebuilt in a clean checkout of its commit by `make signoff`, then `
 - The register window read and `call_ready` kept more than their placed margin after routing, so their planned placement change was not made.
 - Scan capture is not a signed-off mode, and the SRAM power is a typical-corner estimate.
 - The test command of release commit 62fd005 fails its floorplan check's bad input, which named the register file's gated clock net by its release 2.2 number (`_00757_`, now `_00758_`). Commit ecc79e1 changes only the bad inputs of three checks, and nothing that the layout or the sign-off reads.
+- CI (`.ci/run` on a clean clone of commit efc2698, empty HOME, pinned to 8 cores) passed 14 of 14 checks in 1,548 s, over the aim of 20 minutes. The sign-off function checks (bench, coverage and the mutant draw) took 1,545 s of it, beside the other checks.
 - The message of commit 0507b11 counts 100 moved pins. The count is 194 of 234.
 
 ## Building and testing
