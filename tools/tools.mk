@@ -9,7 +9,7 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
-SYNTH_DIR = $(FLOW_DIR)/synth
+SYNTH_DIR ?= $(FLOW_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_INPUTS = tools/synth.tcl flow/settings.tcl $(wildcard constraints/*.sdc) $(RTL_FILES)
 
