@@ -2,7 +2,26 @@ SHELL := bash
 .DELETE_ON_ERROR:
 PYTHON ?= python3
 STATES_PER_DYE ?= 2
-SIGNOFF_CONFIG = signoff/miyako_pcl.toml
+
+# outline: standard, the 53% layout of release 2.3, or compact; each builds in a folder of its own
+OUTLINE ?= standard
+export OUTLINE
+ifeq ($(OUTLINE),standard)
+OUTLINE_BUILD = build
+SIGNOFF_NAME = miyako_pcl
+else ifeq ($(OUTLINE),compact)
+OUTLINE_BUILD = build/compact
+SIGNOFF_NAME = miyako_pcl_compact
+# the compact layout starts from the standard outline's synthesized netlist
+SYNTH_DIR = build/flow/synth
+export SYNTH_DIR
+else
+$(error OUTLINE is $(OUTLINE), not standard or compact)
+endif
+SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
+SIGNOFF_OUT = $(OUTLINE_BUILD)/signoff/$(SIGNOFF_NAME)
+FLOW_DIR ?= $(OUTLINE_BUILD)/flow
+HANDOFF_DIR ?= $(OUTLINE_BUILD)/handoff
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # core clock period in ns, from the clocks of design.json
@@ -31,7 +50,7 @@ cases:
 cases-check:
 	@rm -rf build/cases && mkdir -p build/cases
 	$(PYTHON) model/gen_cases.py --states-per-dye $(STATES_PER_DYE) --out build/cases
-	diff -r -x README.rst -x '*.sed' tests/cases build/cases > /dev/null || { echo "tests/cases differ from the generator's output"; exit 1; }
+	diff -r -x README.rst -x '*.sed' -x '*.awk' tests/cases build/cases > /dev/null || { echo "tests/cases differ from the generator's output"; exit 1; }
 
 # period constraints, generated from the clocks of design.json
 PERIODS = build/periods
@@ -59,20 +78,27 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(OUTLINE_BUILD)/signoff/early
 
 # everything that runs on each landing
 .PHONY: test
 test:
 	@scripts/run_tests.sh
 
-# the whole sign-off: every stage to GDS, the sign-off command, the project's own checks on the final netlist, the
-# run record's layout reports, the spare table's checks and the comparison of the RTL with release 2.2's
-# SIGNOFF_ARGS=--record renews runs/signoff.csv
-.PHONY: signoff
+# the whole sign-off of both outlines: every stage to GDS, the sign-off command, the project's own checks on the final
+# netlist, the run record's layout reports and the spare table's checks, then the comparison of the RTL with
+# release 2.2's and of the standard layout with release 2.3's
+# SIGNOFF_ARGS=--record renews each outline's rows of runs/signoff.csv
+.PHONY: signoff signoff-outline
 signoff:
+	$(MAKE) signoff-outline OUTLINE=standard; standard=$$?; \
+	  $(MAKE) signoff-outline OUTLINE=compact; compact=$$?; \
+	  $(MAKE) -k OUTLINE=standard fold-check fold-check-fails release-2-3-compare release-2-3-compare-fails; common=$$?; \
+	  exit $$(( standard || compact || common ))
+
+signoff-outline:
 	$(MAKE) backend
 	$(MAKE) -k checks; checks=$$?; \
-	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/miyako_pcl; verdict=$$?; \
-	  $(MAKE) -k layout-reports spare-checks fold-check fold-check-fails; reports=$$?; \
+	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); verdict=$$?; \
+	  $(MAKE) -k layout-reports spare-checks; reports=$$?; \
 	  exit $$(( checks || verdict || reports ))

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/spare_cells.tcl
 set flow_dir $::env(FLOW_DIR)
+set synth_dir [expr {[info exists ::env(SYNTH_DIR)] ? $::env(SYNTH_DIR) : "$flow_dir/synth"}]
 set_thread_count $::env(THREADS)
 
 proc read_kit {corner} {

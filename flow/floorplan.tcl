@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 read_kit slow
-read_verilog $flow_dir/synth/$design.v
+read_verilog $synth_dir/$design.v
 link_design $design
 read_constraints func
 file mkdir $flow_dir/floorplan

@@ -1,12 +1,13 @@
 # layout through global placement; tools/tools.mk holds the tool command lines
-LAYOUT_INPUTS = flow/common.tcl flow/settings.tcl flow/spare_cells.tcl flow/spare_place.tcl flow/spare_topup.tcl \
+OUTLINE_SETTINGS = flow/settings.tcl $(if $(filter compact,$(OUTLINE)),flow/settings_compact.tcl)
+LAYOUT_INPUTS = flow/common.tcl $(OUTLINE_SETTINGS) flow/spare_cells.tcl flow/spare_place.tcl flow/spare_topup.tcl \
   flow/pins_release_1_0.tsv $(wildcard constraints/*.sdc)
 PLACED_DEF = $(FLOW_DIR)/placed/$(DESIGN).def
 
 # $(call layout_stage,STAGE,PREVIOUS,SCRIPT,ENVIRONMENT)
 define layout_stage
-$(FLOW_DIR)/$(1)/inputs.sha: $(FLOW_DIR)/$(2)/inputs.sha FORCE
-	$$(call content_stamp,$$@,$$(LAYOUT_VERSION),$(FLOW_DIR)/$(2)/inputs.sha $$(LAYOUT_INPUTS) flow/$(3))
+$(FLOW_DIR)/$(1)/inputs.sha: $(if $(filter synth,$(2)),$(SYNTH_DIR),$(FLOW_DIR)/$(2))/inputs.sha FORCE
+	$$(call content_stamp,$$@,$$(LAYOUT_VERSION),$(if $(filter synth,$(2)),$(SYNTH_DIR),$(FLOW_DIR)/$(2))/inputs.sha $$(LAYOUT_INPUTS) flow/$(3))
 
 $(FLOW_DIR)/$(1)/$(DESIGN).odb: $(FLOW_DIR)/$(1)/inputs.sha | $(if $(filter synth,$(2)),$(SYNTH_NETLIST),$(FLOW_DIR)/$(2)/$(DESIGN).odb)
 	$$(call run_layout,$(1),flow/$(3),$(4))
@@ -34,34 +35,42 @@ $(FLOW_DIR)/placed/$(DESIGN).png: $(PLACED_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) openroad -exit -no_init -no_splash flow/picture.tcl > $(FLOW_DIR)/placed/picture.log 2>&1
 
 # floorplan and scan targets of the placed design
-$(FLOW_DIR)/check_floorplan.txt: $(PLACED_DEF) scripts/check_floorplan.tcl scripts/spare_classes.tcl flow/settings.tcl flow/pins_release_1_0.tsv
+$(FLOW_DIR)/check_floorplan.txt: $(PLACED_DEF) scripts/check_floorplan.tcl scripts/spare_classes.tcl $(OUTLINE_SETTINGS) flow/pins_release_1_0.tsv
 	FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(PLACED_DEF) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
 	@mv $@.log $@
 	@tail -3 $@
+
+# $(call live_name,DIR,NAME): a name that the live spare clock case found in the DEF under test
+live_name = $(call case_name,$(1)/cases/live_spare_clock_def.sed,$(2))
 
 # the check must refuse a flipped macro, a pin moved off the table, an incomplete spare group and a spare flop with
 # a live clock, and count a functional flop named as a spare as it counts the flop under its own name
 check-floorplan-fails: $(PLACED_DEF) $(FLOW_DIR)/check_floorplan.txt
 	@mkdir -p $(FLOW_DIR)/cases
 	sed -f tests/cases/flipped_macro.sed $(PLACED_DEF) > $(FLOW_DIR)/cases/flipped_macro.def
+	@! cmp -s $(PLACED_DEF) $(FLOW_DIR)/cases/flipped_macro.def || { echo "flipped_macro.sed changed nothing"; exit 1; }
 	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(FLOW_DIR)/cases/flipped_macro.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/flipped_macro.log 2>&1; then \
 	  echo "check_floorplan passed a flipped macro"; exit 1; fi
 	@grep "FAIL orientation *u_mem_base0" $(FLOW_DIR)/cases/flipped_macro.log
-	sed -f tests/cases/moved_pin.sed $(PLACED_DEF) > $(FLOW_DIR)/cases/moved_pin.def
+	$(call fill_case,moved_pin.sed,$(PLACED_DEF),$(FLOW_DIR)/cases)
+	sed -f $(FLOW_DIR)/cases/moved_pin.sed $(PLACED_DEF) > $(FLOW_DIR)/cases/moved_pin.def
 	@! cmp -s $(PLACED_DEF) $(FLOW_DIR)/cases/moved_pin.def || { echo "moved_pin.sed changed nothing"; exit 1; }
 	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(FLOW_DIR)/cases/moved_pin.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/moved_pin.log 2>&1; then \
 	  echo "check_floorplan passed a moved pin"; exit 1; fi
 	@grep "FAIL pin-table .*bist_done" $(FLOW_DIR)/cases/moved_pin.log
-	sed -f tests/cases/incomplete_group.sed $(PLACED_DEF) > $(FLOW_DIR)/cases/incomplete_group.def
+	$(call fill_case,incomplete_group.sed,$(PLACED_DEF),$(FLOW_DIR)/cases)
+	sed -f $(FLOW_DIR)/cases/incomplete_group.sed $(PLACED_DEF) > $(FLOW_DIR)/cases/incomplete_group.def
 	@! cmp -s $(PLACED_DEF) $(FLOW_DIR)/cases/incomplete_group.def || { echo "incomplete_group.sed changed nothing"; exit 1; }
 	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(FLOW_DIR)/cases/incomplete_group.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/incomplete_group.log 2>&1; then \
 	  echo "check_floorplan passed a spare group without its multiplexer"; exit 1; fi
 	@set -o pipefail; grep "FAIL spare-reach  junction .* [1-9][0-9]* beyond" $(FLOW_DIR)/cases/incomplete_group.log | cut -c1-120
-	sed -f tests/cases/live_spare_clock_def.sed $(PLACED_DEF) > $(FLOW_DIR)/cases/live_spare_clock.def
-	@grep -q -- '- _00758_ ( u_regs\.u_clock_gate\.u_cell GCLK ) ( spare_r05_flop_0 CLK )' $(FLOW_DIR)/cases/live_spare_clock.def || { echo "live_spare_clock_def.sed found no net _00758_"; exit 1; }
+	$(call fill_case,live_spare_clock_def.sed,$(PLACED_DEF),$(FLOW_DIR)/cases)
+	sed -f $(FLOW_DIR)/cases/live_spare_clock_def.sed $(PLACED_DEF) > $(FLOW_DIR)/cases/live_spare_clock.def
+	@grep -q -- "- $(call live_name,$(FLOW_DIR),gated_clock) ( u_regs\.u_clock_gate\.u_cell GCLK ) ( $(call live_name,$(FLOW_DIR),spare_flop) CLK )" $(FLOW_DIR)/cases/live_spare_clock.def || \
+	  { echo "live_spare_clock_def.sed moved no spare flop onto net $(call live_name,$(FLOW_DIR),gated_clock)"; exit 1; }
 	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(FLOW_DIR)/cases/live_spare_clock.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/live_spare_clock.log 2>&1; then \
 	  echo "check_floorplan passed a spare flop with a live clock and a tied reset"; exit 1; fi
-	@grep "FAIL spare-flops .*spare_r05_flop_0 has CLK live on _00758_" $(FLOW_DIR)/cases/live_spare_clock.log
+	@grep "FAIL spare-flops .*$(call live_name,$(FLOW_DIR),spare_flop) has CLK live on $(call live_name,$(FLOW_DIR),gated_clock)" $(FLOW_DIR)/cases/live_spare_clock.log
 	sed -f tests/cases/spare_named_flop_def.sed $(PLACED_DEF) > $(FLOW_DIR)/cases/spare_named_flop.def
 	@! cmp -s $(PLACED_DEF) $(FLOW_DIR)/cases/spare_named_flop.def || { echo "spare_named_flop_def.sed changed nothing"; exit 1; }
 	$(call expect_counted,check_floorplan,FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(FLOW_DIR)/cases/spare_named_flop.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl,$(FLOW_DIR)/cases/spare_named_flop.log,spare_x00_flop_0,^(pass|FAIL) (scan-|spare-groups|spare-reach),$(FLOW_DIR)/check_floorplan.txt)
@@ -118,7 +127,7 @@ report-final: $(BACKEND_MODES:%=$(FLOW_DIR)/report_final/%.summary.txt)
 ROUTED_GDS = $(FLOW_DIR)/final/$(DESIGN).gds
 $(ROUTED_DEF): $(FLOW_DIR)/final/$(DESIGN).odb
 	@test -s $@
-$(ROUTED_GDS): $(ROUTED_DEF) flow/gds.py flow/settings.tcl
+$(ROUTED_GDS): $(ROUTED_DEF) flow/gds.py $(OUTLINE_SETTINGS)
 	$(call timed,gds,FLOW_DIR=$(FLOW_DIR) $(PIN) $(PYTHON_EXE) flow/gds.py $(ROUTED_DEF) $@,$(FLOW_DIR)/final/gds.log)
 
 # picture of the routed layout
@@ -132,7 +141,7 @@ $(FLOW_DIR)/final/spares.png: $(ROUTED_GDS) $(ROUTED_DEF) flow/spare_picture.py
 
 # clock checks of the routed layout: insertion delay to every sink, share of gated registers
 CHECK_DIR = $(FLOW_DIR)/checks
-$(CHECK_DIR)/clock_latency.txt: $(ROUTED_DEF) scripts/clock_latency.tcl scripts/spare_classes.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+$(CHECK_DIR)/clock_latency.txt: $(ROUTED_DEF) scripts/clock_latency.tcl scripts/spare_classes.tcl $(OUTLINE_SETTINGS) $(wildcard constraints/*.sdc)
 	@mkdir -p $(CHECK_DIR)
 	FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(ROUTED_DEF) REPORT=$(CHECK_DIR)/clock_latency.tsv openroad -exit -no_init -no_splash scripts/clock_latency.tcl > $@.log 2>&1 || { tail -6 $@.log; exit 1; }
 	@mv $@.log $@
@@ -154,11 +163,13 @@ clock-checks-fail: $(ROUTED_DEF) $(CHECK_DIR)/clock_latency.txt
 	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(CHECK_DIR)/cases/none.def REPORT=$(CHECK_DIR)/cases/none.tsv openroad -exit -no_init -no_splash scripts/clock_latency.tcl > $(CHECK_DIR)/cases/none.log 2>&1; then \
 	  echo "clock_latency passed a missing layout"; exit 1; fi
 	@grep "no layout at" $(CHECK_DIR)/cases/none.log
-	sed -f tests/cases/live_spare_clock_def.sed $(ROUTED_DEF) > $(CHECK_DIR)/cases/live_spare_clock.def
-	@grep -q -- '- _00758_ ( u_regs\.u_clock_gate\.u_cell GCLK ) ( spare_r05_flop_0 CLK )' $(CHECK_DIR)/cases/live_spare_clock.def || { echo "live_spare_clock_def.sed found no net _00758_"; exit 1; }
+	$(call fill_case,live_spare_clock_def.sed,$(ROUTED_DEF),$(CHECK_DIR)/cases)
+	sed -f $(CHECK_DIR)/cases/live_spare_clock_def.sed $(ROUTED_DEF) > $(CHECK_DIR)/cases/live_spare_clock.def
+	@grep -q -- "- $(call live_name,$(CHECK_DIR),gated_clock) ( u_regs\.u_clock_gate\.u_cell GCLK ) ( $(call live_name,$(CHECK_DIR),spare_flop) CLK )" $(CHECK_DIR)/cases/live_spare_clock.def || \
+	  { echo "live_spare_clock_def.sed moved no spare flop onto net $(call live_name,$(CHECK_DIR),gated_clock)"; exit 1; }
 	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(CHECK_DIR)/cases/live_spare_clock.def REPORT=$(CHECK_DIR)/cases/live_spare_clock.tsv openroad -exit -no_init -no_splash scripts/clock_latency.tcl > $(CHECK_DIR)/cases/live_spare_clock.log 2>&1; then \
 	  echo "clock_latency passed a spare flop with a live clock and a tied reset"; exit 1; fi
-	@grep "^FAIL .*spare_r05_flop_0 has CLK live on _00758_" $(CHECK_DIR)/cases/live_spare_clock.log
+	@grep "^FAIL .*$(call live_name,$(CHECK_DIR),spare_flop) has CLK live on $(call live_name,$(CHECK_DIR),gated_clock)" $(CHECK_DIR)/cases/live_spare_clock.log
 	sed -f tests/cases/spare_named_flop_def.sed $(ROUTED_DEF) > $(CHECK_DIR)/cases/spare_named_flop.def
 	@! cmp -s $(ROUTED_DEF) $(CHECK_DIR)/cases/spare_named_flop.def || { echo "spare_named_flop_def.sed changed nothing"; exit 1; }
 	$(call expect_counted,clock_latency,FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(CHECK_DIR)/cases/spare_named_flop.def REPORT=$(CHECK_DIR)/cases/spare_named_flop.tsv openroad -exit -no_init -no_splash scripts/clock_latency.tcl,$(CHECK_DIR)/cases/spare_named_flop.log,spare_x00_flop_0,^(pass|FAIL) (flop|macro)|clock gates:,$(CHECK_DIR)/clock_latency.txt)

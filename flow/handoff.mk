@@ -13,12 +13,12 @@ HANDOFF_SPEFS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.spef)
 # content stamps: the views written from the routed database are redone when the final stage's inputs or the
 # view's script change, as the layout stages are
 $(HANDOFF_DIR)/stamps/views.sha: $(FLOW_DIR)/final/inputs.sha FORCE
-	$(call content_stamp,$@,$(LAYOUT_VERSION),$(FLOW_DIR)/final/inputs.sha flow/handoff.tcl flow/common.tcl flow/settings.tcl)
+	$(call content_stamp,$@,$(LAYOUT_VERSION),$(FLOW_DIR)/final/inputs.sha flow/handoff.tcl flow/common.tcl $(OUTLINE_SETTINGS))
 $(HANDOFF_DIR)/stamps/abstract.sha: $(FLOW_DIR)/final/inputs.sha FORCE
-	$(call content_stamp,$@,$(LAYOUT_VERSION),$(FLOW_DIR)/final/inputs.sha flow/abstract_lef.tcl flow/common.tcl flow/settings.tcl)
+	$(call content_stamp,$@,$(LAYOUT_VERSION),$(FLOW_DIR)/final/inputs.sha flow/abstract_lef.tcl flow/common.tcl $(OUTLINE_SETTINGS))
 
 $(HANDOFF_DIR)/stamps/spares.sha: $(FLOW_DIR)/final/inputs.sha FORCE
-	$(call content_stamp,$@,$(LAYOUT_VERSION),$(FLOW_DIR)/final/inputs.sha flow/spare_table.tcl flow/spare_cells.tcl flow/common.tcl flow/settings.tcl)
+	$(call content_stamp,$@,$(LAYOUT_VERSION),$(FLOW_DIR)/final/inputs.sha flow/spare_table.tcl flow/spare_cells.tcl flow/common.tcl $(OUTLINE_SETTINGS))
 
 # 1. the merged layout, SRAMs' own layouts in it
 $(HANDOFF_DIR)/$(DESIGN).gds: $(ROUTED_GDS) $(FINAL_ODB)
@@ -74,7 +74,7 @@ define handoff_check
 	@grep -E '^(pass|WAIVED)' $(1) || true
 endef
 
-$(HANDOFF_CHECK_DIR)/gds.txt: $(HANDOFF_DIR)/$(DESIGN).gds $(ROUTED_DEF) flow/handoff_check_gds.py flow/settings.tcl
+$(HANDOFF_CHECK_DIR)/gds.txt: $(HANDOFF_DIR)/$(DESIGN).gds $(ROUTED_DEF) flow/handoff_check_gds.py $(OUTLINE_SETTINGS)
 	$(call handoff_check,$@,$(PYTHON_EXE) flow/handoff_check_gds.py $< $(ROUTED_DEF) $(HANDOFF_GDS_OVERHANG))
 
 # the two netlists hold the same instances, and the second connects the supplies
@@ -91,13 +91,13 @@ $(HANDOFF_CHECK_DIR)/spares.txt: $(HANDOFF_DIR)/spares.tsv $(ROUTED_DEF) flow/ha
 	$(call handoff_check,$@,$(PYTHON) flow/handoff_check_spares.py $< $(ROUTED_DEF))
 
 # each corner's file carries its sign-off scale, and all hold the same extraction
-$(HANDOFF_CHECK_DIR)/spef.txt: $(HANDOFF_SPEFS) flow/handoff_check_spef.tcl flow/settings.tcl
+$(HANDOFF_CHECK_DIR)/spef.txt: $(HANDOFF_SPEFS) flow/handoff_check_spef.tcl $(OUTLINE_SETTINGS)
 	$(call handoff_check,$@,tclsh flow/handoff_check_spef.tcl $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_DIR)/$(DESIGN)_$(corner).spef))
 
 $(HANDOFF_MODES:%=$(HANDOFF_CHECK_DIR)/sdc_%.txt): $(HANDOFF_CHECK_DIR)/sdc_%.txt: $(HANDOFF_DIR)/%.sdc $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_slow.spef flow/handoff_check_sdc.tcl
 	$(call handoff_check,$@,CORNER=slow NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SPEF=$(HANDOFF_DIR)/$(DESIGN)_slow.spef SDC=$< $(HANDOFF_OPENROAD) flow/handoff_check_sdc.tcl)
 
-$(HANDOFF_CHECK_DIR)/lef.txt: $(HANDOFF_DIR)/$(DESIGN).lef $(ROUTED_DEF) $(HANDOFF_DIR)/$(DESIGN).v flow/handoff_check_lef.tcl flow/settings.tcl
+$(HANDOFF_CHECK_DIR)/lef.txt: $(HANDOFF_DIR)/$(DESIGN).lef $(ROUTED_DEF) $(HANDOFF_DIR)/$(DESIGN).v flow/handoff_check_lef.tcl $(OUTLINE_SETTINGS)
 	$(call handoff_check,$@,LEF=$< DEF=$(ROUTED_DEF) NETLIST=$(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_OPENROAD) flow/handoff_check_lef.tcl)
 
 # the abstract keeps release 2.2's boundary: outline, pins and their shapes, and the blocked layers
@@ -132,13 +132,16 @@ HANDOFF_CHECKS = $(HANDOFF_CHECK_DIR)/gds.txt $(HANDOFF_CHECK_DIR)/netlist.txt $
 
 # each check must refuse a damaged view: the nominal SPEF given as the slow one, an SDC with a wrong port name,
 # a LEF with a wrong size, a pin on the wrong layer, a missing supply tap and a TopMetal2 obstruction, a fast model
-# compared with the slow block, the slow model compared with the block timed on the nominal parasitics, and a spare
-# table with a tie of nine loads, a free cell marked as used or a group 251 um from its clock net, and an abstract with a pin moved off release 2.2's place
+# compared with the slow block, the slow model compared with the block timed on the nominal parasitics, a spare
+# table with a tie of nine loads, a free cell marked as used, a group 251 um from its clock net, a group with no
+# core_clk load (clocked from axi_clk alone) or a register corner group 251 um from its axi_clk load, and an
+# abstract with a pin moved off release 2.2's place
 HANDOFF_CASE_DIR = $(HANDOFF_CHECK_DIR)/cases
 comma = ,
-# $(call spare_case,COLUMN,AWK,NAME): the spare table with AWK applied to COLUMN of its first group, as NAME.tsv
+# $(call spare_case,COLUMN,AWK,NAME[,REGION]): the spare table with AWK applied to COLUMN of its first group, or of
+# the first group outside REGION, as NAME.tsv
 spare_case = awk -F'\t' 'BEGIN { OFS = "\t" } NR == 1 { for (i = 1; i <= NF; i++) if ($$i == "$(1)") column = i } \
-  NR == 2 { $(2) } { print }' $(HANDOFF_DIR)/spares.tsv > $(HANDOFF_CASE_DIR)/$(3).tsv
+  NR > 1 && !done && $$2 != "$(4)" { $(2); done = 1 } { print }' $(HANDOFF_DIR)/spares.tsv > $(HANDOFF_CASE_DIR)/$(3).tsv
 $(HANDOFF_CASE_DIR)/nominal/flat_slow.tsv: $(HANDOFF_MODEL_DIR)/func_ports.sdc $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_typical.spef flow/handoff_check_model.tcl
 	$(call handoff_check,$@.run,SIDE=flat CORNER=slow SDC=$< REF_SDC=$(HANDOFF_DIR)/func.sdc NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SPEF=$(HANDOFF_DIR)/$(DESIGN)_typical.spef OUT=$@ $(HANDOFF_OPENROAD) flow/handoff_check_model.tcl)
 
@@ -154,7 +157,9 @@ $(HANDOFF_CASE_DIR)/refused.txt: $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/$(DESIGN
 	tclsh flow/handoff_damage.tcl lef $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_CASE_DIR)/damaged.lef
 	@if LEF=$(HANDOFF_CASE_DIR)/damaged.lef DEF=$(ROUTED_DEF) NETLIST=$(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_OPENROAD) flow/handoff_check_lef.tcl > $(HANDOFF_CASE_DIR)/damaged.log 2>&1; then \
 	  echo "handoff_check_lef passed a damaged LEF"; exit 1; fi
-	@for fault in '^FAIL size ' '^FAIL pin frame_valid on TopMetal1, the west side' '^FAIL pin VDD has 4 ports' '^FAIL 1 obstructions on TopMetal2'; do \
+	@ports=$$(awk '/^  PIN VDD$$/ { inside = 1 } inside && /^    PORT$$/ { count++ } /^  END VDD$$/ { inside = 0 } END { print count + 0 }' $(HANDOFF_DIR)/$(DESIGN).lef); \
+	  test "$$ports" -gt 1 || { echo "$(HANDOFF_DIR)/$(DESIGN).lef has $$ports VDD ports, none to take away"; exit 1; }; \
+	  for fault in '^FAIL size ' '^FAIL pin frame_valid on TopMetal1, the west side' "^FAIL pin VDD has $$((ports - 1)) ports" '^FAIL 1 obstructions on TopMetal2'; do \
 	  grep -e "$$fault" $(HANDOFF_CASE_DIR)/damaged.log >> $@.tmp || { echo "handoff_check_lef missed: $$fault"; exit 1; }; done
 	@mkdir -p $(HANDOFF_CASE_DIR)/swapped && cp $(HANDOFF_MODEL_DIR)/flat_slow.tsv $(HANDOFF_CASE_DIR)/swapped/flat_fast.tsv && cp $(HANDOFF_MODEL_DIR)/model_fast.tsv $(HANDOFF_CASE_DIR)/swapped/model_fast.tsv
 	@if tclsh flow/handoff_compare.tcl $(HANDOFF_CASE_DIR)/swapped $(HANDOFF_CASE_DIR)/swapped/table.txt $(HANDOFF_MODEL_TOLERANCE) fast > /dev/null; then \
@@ -176,6 +181,18 @@ $(HANDOFF_CASE_DIR)/refused.txt: $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/$(DESIGN
 	@if $(PYTHON) flow/handoff_check_spares.py $(HANDOFF_CASE_DIR)/far_clock.tsv $(ROUTED_DEF) > $(HANDOFF_CASE_DIR)/far_clock.log 2>&1; then \
 	  echo "handoff_check_spares passed a group 251 um from its clock net"; exit 1; fi
 	@grep -m1 "^FAIL .*251.0 um away, more than 250 um" $(HANDOFF_CASE_DIR)/far_clock.log >> $@.tmp
+	$(call spare_case,core_clk_um,$$column = "none"; $$(column - 1) = "none"; $$9 = "axi_clk",axi_only,register_corner)
+	@if $(PYTHON) flow/handoff_check_spares.py $(HANDOFF_CASE_DIR)/axi_only.tsv $(ROUTED_DEF) > $(HANDOFF_CASE_DIR)/axi_only.log 2>&1; then \
+	  echo "handoff_check_spares passed a group with no core_clk load"; exit 1; fi
+	@grep -m1 "^FAIL .*: no free load of a core_clk leaf net, clocked only from axi_clk" $(HANDOFF_CASE_DIR)/axi_only.log >> $@.tmp
+	$(call spare_case,axi_clk_um,$$column = "251.0",far_axi_clock)
+	@if $(PYTHON) flow/handoff_check_spares.py $(HANDOFF_CASE_DIR)/far_axi_clock.tsv $(ROUTED_DEF) > $(HANDOFF_CASE_DIR)/far_axi_clock.log 2>&1; then \
+	  echo "handoff_check_spares passed a register corner group 251 um from its axi_clk load"; exit 1; fi
+	@grep -m1 "^FAIL r[0-9]*: axi_clk net .* 251.0 um away, more than 250 um" $(HANDOFF_CASE_DIR)/far_axi_clock.log >> $@.tmp
+	@group=$$(awk -F'\t' 'NR > 1 && $$2 != "register_corner" { print $$1; exit }' $(HANDOFF_DIR)/spares.tsv); \
+	  if $(PYTHON) flow/handoff_check_spares.py --waived "$$group core_clk" $(HANDOFF_DIR)/spares.tsv $(ROUTED_DEF) > $(HANDOFF_CASE_DIR)/stale_waiver.log 2>&1; then \
+	  echo "handoff_check_spares passed a waiver of $$group, which meets the limit"; exit 1; fi
+	@grep -m1 "^FAIL .*: listed in spare_clock_waived for core_clk, yet within" $(HANDOFF_CASE_DIR)/stale_waiver.log >> $@.tmp
 	tclsh flow/handoff_damage.tcl move_pin $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_CASE_DIR)/moved_pin.lef
 	@if $(PYTHON) flow/handoff_compare_lef.py --edge-band $(HANDOFF_EDGE_BAND) $(HANDOFF_BOUNDARY_REFERENCE) $(HANDOFF_CASE_DIR)/moved_pin.lef > $(HANDOFF_CASE_DIR)/moved_pin.log 2>&1; then \
 	  echo "handoff_compare_lef passed an abstract with a moved pin"; exit 1; fi

@@ -8,7 +8,11 @@ from collections import defaultdict
 
 COLUMNS = ["group", "region", "x_um", "y_um", "cells", "complete", "used", "tie_nets", "clock", "clock_net", "clock_loads",
            "gates_above", "distance_um", "nearest_flop_um", "probe_arrival_ns", "neighbour_arrival_ns",
-           "difference_ns", "probe_slew_ns", "source_flop", "source_um", "added_ns"]
+           "difference_ns", "probe_slew_ns", "source_flop", "source_um", "added_ns",
+           "core_clk_net", "core_clk_um", "axi_clk_net", "axi_clk_um"]
+TREES = ("core_clk", "axi_clk")
+# every group needs a free load on the core tree, and the register corner one on the AXI tree as well
+REGION_TREES = {"register_corner": ("core_clk", "axi_clk")}
 SPARE = re.compile(r"^spare_([a-z]\d+)_(\w+)$")
 # output pins of the spare masters; every other pin of theirs is an input
 OUTPUTS = {"Y", "X", "Q", "L_LO", "L_HI"}
@@ -67,11 +71,16 @@ def main():
     parser.add_argument("--max-added", type=float, default=0.6)
     # farthest clock net from a group, spare_clock_distance of the settings when not given
     parser.add_argument("--max-distance", type=float)
+    # group and tree pairs let pass beyond it, spare_clock_waived of the settings when not given
+    parser.add_argument("--waived")
     arguments = parser.parse_args()
 
     try:
         if arguments.max_distance is None:
             arguments.max_distance = float(setting("spare_clock_distance"))
+        waived_list = (setting("spare_clock_waived") if arguments.waived is None else arguments.waived).split()
+        if len(waived_list) % 2:
+            raise ValueError("spare_clock_waived does not pair each group with a tree")
         rows = list(csv.DictReader(open(arguments.table), delimiter="\t"))
         cells, layout_ties, layout_used = read_def(arguments.def_file)
     except (OSError, ValueError, subprocess.CalledProcessError) as error:
@@ -82,6 +91,8 @@ def main():
         print(f"FAIL {arguments.table}: no rows, or columns other than {' '.join(COLUMNS)}")
         sys.exit(1)
 
+    waived = set(zip(waived_list[0::2], waived_list[1::2]))
+    waivers = []
     groups = set()
     for row in rows:
         group = row["group"]
@@ -112,6 +123,26 @@ def main():
 
         free = [role for role in PROBE_FLOPS + PROBE_BUFFERS if role not in layout_used[group]]
         probe_possible = any(role in free for role in PROBE_FLOPS) and any(role in free for role in PROBE_BUFFERS)
+        needed = REGION_TREES.get(row["region"], ("core_clk",)) if probe_possible else ()
+        for tree in TREES:
+            net, distance = row[f"{tree}_net"], row[f"{tree}_um"]
+            miss = None
+            if tree not in needed:
+                if net != "none" or distance != "none":
+                    faults.append(f"{group}: a {tree} load {net} {distance} um away in the table, yet none is needed")
+            elif net in ("", "none") or distance in ("", "none"):
+                other = f", clocked only from {row['clock']} ({row['clock_net']})" if row["clock"] not in ("none", tree) else ""
+                miss = f"{group}: no free load of a {tree} leaf net{other}"
+            elif float(distance) > arguments.max_distance:
+                miss = f"{group}: {tree} net {net} {distance} um away, more than {arguments.max_distance:.0f} um"
+            if (group, tree) in waived:
+                waived.discard((group, tree))
+                if miss:
+                    waivers.append(f"WAIVED {miss}")
+                else:
+                    faults.append(f"{group}: listed in spare_clock_waived for {tree}, yet within {arguments.max_distance:.0f} um")
+            elif miss:
+                faults.append(miss)
         if row["clock"] == "none":
             if probe_possible:
                 faults.append(f"{group}: no clock net in the table, yet a flop and a buffer are free in the layout")
@@ -132,7 +163,11 @@ def main():
     missing = sorted(set(cells) - groups)
     if missing:
         faults.append(f"groups of the layout missing from the table: {' '.join(missing)}")
+    for group, tree in sorted(waived):
+        faults.append(f"{group}: listed in spare_clock_waived for {tree}, yet not in the table")
 
+    for waiver in waivers:
+        print(waiver)
     for fault in faults[:10]:
         print(f"FAIL {fault}")
     probed = [row for row in rows if row["clock"] != "none"]
@@ -143,10 +178,17 @@ def main():
     worst_difference = max((float(row["difference_ns"]) for row in probed), key=abs)
     farthest = max(probed, key=lambda row: float(row["distance_um"]))
     used_groups = [row["group"] for row in rows if row["used"] != "none"]
+    by_tree = []
+    for tree in TREES:
+        measured = [row for row in rows if row[f"{tree}_um"] not in ("", "none")]
+        if measured:
+            worst = max(measured, key=lambda row: float(row[f"{tree}_um"]))
+            by_tree.append(f"{tree} at most {worst[f'{tree}_um']} um ({worst['group']}, {len(measured)} groups)")
     status = "FAIL" if faults else "pass"
     print(f"{status} spare table: {len(rows)} groups of {arguments.cells} cells against {arguments.def_file}, "
-          f"{len(faults)} faults, used cells in {len(used_groups)} groups ({' '.join(used_groups) or 'none'}), "
+          f"{len(faults)} faults, {len(waivers)} waived, used cells in {len(used_groups)} groups ({' '.join(used_groups) or 'none'}), "
           f"{len(probed)} probed, clock net at most {farthest['distance_um']} um away ({farthest['group']}), "
+          f"free tree load {', '.join(by_tree) or 'none measured'}, "
           f"probe slew at most {worst_slew:.3f} ns, arrival {worst_difference:+.3f} ns off the neighbours")
     sys.exit(1 if faults else 0)
 

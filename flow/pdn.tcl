@@ -10,6 +10,41 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# strap offset clear of the macros' sides inside the core, the largest smallest clearance on a 0.01 um step
+# the straps of the two nets alternate, so one stands every half pitch
+if {$strap_offset eq "derive"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_left [expr {double([$core xMin]) / $dbu}]
+  set core_right [expr {double([$core xMax]) / $dbu}]
+  set sides {}
+  foreach wrapper [dict keys $macro_master] {
+    foreach x [lmap index {0 2} { lindex [box_um [find_macro $wrapper]] $index }] {
+      if {$x - $core_left > 0.5 && $core_right - $x > 0.5} { lappend sides $x }
+    }
+  }
+  set spacing [expr {$strap_pitch / 2}]
+  set best_clearance -1
+  for {set step 0} {$step < round($spacing * 100)} {incr step} {
+    set offset [expr {$step / 100.0}]
+    set clearance 1e9
+    foreach x $sides {
+      set nearest [expr {round(($x - $core_left - $offset) / $spacing)}]
+      set centre [expr {$core_left + $offset + $nearest * $spacing}]
+      set clearance [expr {min($clearance, max(0.0, abs($x - $centre) - $strap_width / 2))}]
+    }
+    if {$clearance > $best_clearance + 1e-6} {
+      set best_clearance $clearance
+      set strap_offset $offset
+    }
+  }
+  if {$best_clearance < $strap_side_clearance} {
+    error [format "no strap offset keeps %.1f um from the macros' sides, at best %.2f um at %.2f" $strap_side_clearance $best_clearance $strap_offset]
+  }
+  puts [format "strap offset %.2f um, %.2f um from the nearest of %d macro sides" $strap_offset $best_clearance [llength $sides]]
+}
+
 # rails and north-south straps over the whole core
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins

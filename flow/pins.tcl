@@ -119,7 +119,49 @@ if {$pin_table ne ""} {
     place_pin -pin_name $port -layer [dict get $pin_layers vertical] -location [list $x 0] -force_to_die_boundary
   }
 
-  place_pins -hor_layers [dict get $pin_layers horizontal] -ver_layers [dict get $pin_layers vertical] {*}$exclude
+  if {$pin_order_table eq ""} {
+    place_pins -hor_layers [dict get $pin_layers horizontal] -ver_layers [dict get $pin_layers vertical] {*}$exclude
+  } else {
+    # each side in the order of the table, west and east pins at the table's spacing around their new centre,
+    # the south pins packed at pin_pitch from the table's first one, stepping over the straps
+    set file [open $pin_order_table]
+    set rows [lmap line [split [read $file] \n] { expr {[string match #* $line] || [string trim $line] eq "" ? [continue] : [split $line \t]} }]
+    close $file
+    set sides {}
+    foreach row $rows {
+      set port [lindex $row 0]
+      if {$port in $clock_ports} continue
+      set side south
+      dict for {group patterns} $pin_groups {
+        foreach pattern $patterns { if {[string match $pattern $port]} { set side $group } }
+      }
+      dict lappend sides $side $row
+    }
+    foreach {side centre} [list west $band_a_middle east $junction] {
+      set side_rows [lsort -real -index 3 [dict get $sides $side]]
+      set first [lindex $side_rows 0 3]
+      set last [lindex $side_rows end 3]
+      set shift [expr {round(($centre - ($first + $last) / 2) / 0.42) * 0.42}]
+      lassign [span_at [expr {$side eq "west" ? "left" : "right"}] $centre] lo hi
+      if {$first + $shift < $lo || $last + $shift > $hi} { error "the $side pins from [format %.2f [expr {$first + $shift}]] to [format %.2f [expr {$last + $shift}]] um leave the free stretch" }
+      foreach row $side_rows {
+        lassign $row port layer x y pin_width pin_height status
+        set x [expr {$side eq "west" ? $pin_width / 2 : $width - $pin_width / 2}]
+        place_pin -pin_name $port -layer $layer -location [list $x [expr {$y + $shift}]] -pin_size [list $pin_width $pin_height]
+      }
+    }
+    set side_rows [lsort -real -index 2 [dict get $sides south]]
+    lassign [span_at bottom 0.0] lo hi
+    set x [lindex $side_rows 0 2]
+    foreach row $side_rows {
+      lassign $row port layer - y pin_width pin_height status
+      while {[under_strap [expr {$x - $pin_width / 2}]] || [under_strap [expr {$x + $pin_width / 2}]]} { set x [expr {$x + $pin_pitch}] }
+      if {$x + $pin_width / 2 > $hi} { error "the south pins reach [format %.2f $x] um, past the free stretch that ends at [format %.2f $hi] um" }
+      place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $pin_width $pin_height]
+      set x [expr {$x + $pin_pitch}]
+    }
+    puts "pins in the order of $pin_order_table: [llength $rows]"
+  }
 }
 
 save_stage pins

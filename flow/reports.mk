@@ -1,6 +1,6 @@
 REPORTS = reports
 REPORT_DIR = $(FLOW_DIR)/$(REPORTS)
-REPORT_COMMON = flow/report_common.tcl flow/common.tcl flow/corners.tcl flow/settings.tcl
+REPORT_COMMON = flow/report_common.tcl flow/common.tcl flow/corners.tcl $(OUTLINE_SETTINGS)
 
 # another release's layout runs with REGS_DB, REGS_SPEF and its own REGS_NAME;
 # REGS_COMPARE names an earlier run to set this one against, such as the same layout with the flow's SPEF
@@ -110,7 +110,7 @@ report-gate-enables-fails: $(GATES_CASES)
 reports-fail: report-regs-clock-fails report-cross-fails report-hold-stages-fails report-gate-enables-fails report-classes-fails
 
 # the run record's figures of a finished layout, the register file's hold also on the sign-off extraction
-SIGNOFF_PARASITICS ?= build/signoff/miyako_pcl/parasitics
+SIGNOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 .PHONY: layout-reports
 layout-reports:
 	$(MAKE) --no-print-directory report-regs-clock REGS_NAME=flow_scaled WIRE_SCALE=1

@@ -122,6 +122,8 @@ set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set pin_layers {horizontal Metal3 vertical Metal2}
 # the pins of release 1.0, which later releases keep; empty places them anew by the groups above
 set pin_table flow/pins_release_1_0.tsv
+# a table whose sides and order along each edge a new outline keeps, at pin_pitch on its own edges
+set pin_order_table ""
 set async_inputs {core_rst_n axi_rst_n}
 
 # power grid
@@ -133,6 +135,7 @@ set strap_layer TopMetal1
 set strap_width 7.0
 set strap_pitch 75.6
 set strap_offset 23.0
+set strap_side_clearance 1.5
 # the via stacks down to the rails stay about 4 um wide, so the straps take no more Metal2 and Metal4 tracks than before
 set strap_via_columns 8
 set macro_strap_layer Metal5
@@ -182,6 +185,14 @@ set spare_margin 10.0
 # farthest Manhattan distance from a group's clock buffer to a free load of a net that drives leaf buffers, with
 # each free load given to one group
 set spare_clock_distance 250
+# trees that load is drawn from: any, or region (core_clk for every group, axi_clk too in the register corner)
+set spare_clock_trees any
+# groups of the standard layout, frozen at release 2.3, with no free core_clk load within the limit: the register
+# corner holds only axi_clk leaf nets, and the nearest core_clk ones lie in band B beyond the S row's west end
+set spare_clock_waived {
+  r00 core_clk r01 core_clk r02 core_clk r03 core_clk r04 core_clk r05 core_clk r06 core_clk r07 core_clk r08 core_clk
+  r09 core_clk r10 core_clk
+}
 # groups keep clear of each other and of the macro channels' soft blockages
 set spare_clearance 5.0
 
@@ -237,3 +248,11 @@ set setup_margin_routed 0.1
 # to 0.06 ns later at the fast corner; the margin stays until a run shows the two within 0.02 ns
 set hold_margin 0.08
 set macro_hold_margin 0.1
+
+# outline, standard unless the build asks for the compact one
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "standard"}]
+if {$outline eq "compact"} {
+  source flow/settings_compact.tcl
+} elseif {$outline ne "standard"} {
+  error "OUTLINE is $outline, not standard or compact"
+}

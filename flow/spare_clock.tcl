@@ -1,31 +1,65 @@
 # a free load on a leaf net near every spare group, given out one to a group as the spare table gives them
+# with spare_clock_trees at region, each group needs one on core_clk, and a register corner group one on axi_clk too
+
+# the clock port above a net, through buffers and clock gates
+proc clock_port {net} {
+  global clock_gate_cell
+  for {set step 0} {$step < 100} {incr step} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} { return [[lindex $ports 0] getName] }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} { error "[$net getName] has no driver" }
+    set pin [expr {[[$driver getMaster] getName] eq $clock_gate_cell ? "CLK" : "A"}]
+    set net [[$driver findITerm $pin] getNet]
+  }
+  error "[$net getName]: no clock port within 100 cells"
+}
+
+proc tree_leaf_nets {tree} {
+  set nets [spare_leaf_nets]
+  if {$tree eq "any"} { return $nets }
+  dict filter $nets script {name net} { expr {[clock_port $net] eq $tree} }
+}
+
 proc spare_clock_loads {} {
-  global block dbu spare_prefix spare_clock_distance
-  set leaf_nets [spare_leaf_nets]
-  if {![dict size $leaf_nets]} { error "no net drives a leaf buffer of the clock tree" }
-  set taken {}
+  global block dbu spare_prefix spare_clock_distance spare_clock_trees
+  if {$spare_clock_trees ni {any region}} { error "spare_clock_trees is $spare_clock_trees, not any or region" }
+  set trees [expr {$spare_clock_trees eq "any" ? {any} : {core_clk axi_clk}}]
+  foreach tree $trees {
+    set leaf_nets($tree) [tree_leaf_nets $tree]
+    if {![dict size $leaf_nets($tree)]} { error "no net [expr {$tree eq "any" ? "" : "of the $tree tree "}]drives a leaf buffer of the clock tree" }
+    set taken($tree) {}
+  }
+  if {$spare_clock_trees eq "region"} { set regions [spare_region_boxes] }
   set far {}
   set rows {}
   dict for {group spec} [spare_groups] {
     lassign [[$block findInst ${spare_prefix}${group}_clock_buf] getLocation] x y
-    set nearest [spare_nearest_net $leaf_nets $taken [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    if {![llength $nearest]} { error "spare group $group: no clock net with a free load" }
-    lassign $nearest name distance
-    dict incr taken $name
-    lappend rows [list $group $name [spare_input_loads [dict get $leaf_nets $name]] $distance]
-    if {$distance > $spare_clock_distance} { lappend far [list $group $distance] }
+    set needed $trees
+    if {$spare_clock_trees eq "region" && [spare_region_of [dict get $spec x] [dict get $spec y] $regions] ne "register_corner"} {
+      set needed core_clk
+    }
+    foreach tree $needed {
+      set nearest [spare_nearest_net $leaf_nets($tree) $taken($tree) [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      if {![llength $nearest]} { error "spare group $group: no [expr {$tree eq "any" ? "" : "$tree "}]clock net with a free load" }
+      lassign $nearest name distance
+      dict incr taken($tree) $name
+      lappend rows [list $group $name [spare_input_loads [dict get $leaf_nets($tree) $name]] $distance $tree]
+      if {$distance > $spare_clock_distance} { lappend far [list $group $distance $tree] }
+    }
   }
   list $rows [lsort -real -decreasing -index 1 $far]
 }
 
 # the leaf net nearest the group, if its driver is a tree buffer, is halved by a copy of that buffer on the same
 # input net, so that both halves keep the tree's depth and gain free loads
-proc split_leaf_net {group far_distance index} {
+proc split_leaf_net {group far_distance tree index} {
   global db block dbu spare_prefix tree_buffers
   lassign [[$block findInst ${spare_prefix}${group}_clock_buf] getLocation] gx gy
   set best ""
   set best_distance 1e12
-  dict for {name net} [spare_leaf_nets] {
+  dict for {name net} [tree_leaf_nets $tree] {
     set driver ""
     set loads {}
     foreach iterm [$net getITerms] {
@@ -45,7 +79,7 @@ proc split_leaf_net {group far_distance index} {
       }
     }
   }
-  if {$best eq ""} { error "spare group $group: no leaf net near it can be split" }
+  if {$best eq ""} { error "spare group $group: no [expr {$tree eq "any" ? "" : "$tree "}]leaf net near it can be split" }
   lassign $best net driver parent loads
 
   # the half of the loads on one side of the longer extent moves to the copy
@@ -68,8 +102,8 @@ proc split_leaf_net {group far_distance index} {
     $iterm disconnect
     $iterm connect $copy_net
   }
-  puts [format "spare group %s %.1f um from a free load: %s, %.1f um from it, split, %d of its %d loads onto %s" \
-    $group $far_distance [$net getName] [expr {$best_distance / double($dbu)}] [llength $moved] [llength $loads] [$copy getName]]
+  puts [format "spare group %s %.1f um from a free %sload: %s, %.1f um from it, split, %d of its %d loads onto %s" \
+    $group $far_distance [expr {$tree eq "any" ? "" : "$tree "}] [$net getName] [expr {$best_distance / double($dbu)}] [llength $moved] [llength $loads] [$copy getName]]
 }
 
 set splits 0
@@ -94,16 +128,20 @@ if {$splits} {
   save_stage cts
 }
 
+# the tree column only with spare_clock_trees at region, so that the report of the standard layout stays as it was
+set by_tree [expr {$spare_clock_trees eq "region"}]
 set report [open $flow_dir/cts/spare_clock.txt w]
-puts $report "group\tclock_net\tloads\tdistance_um"
+puts $report "group\t[expr {$by_tree ? "tree\t" : ""}]clock_net\tloads\tdistance_um"
 set worst {"" 0.0}
 foreach row $rows {
-  puts $report [format "%s\t%s\t%d\t%.1f" {*}$row]
-  if {[lindex $row 3] > [lindex $worst 1]} { set worst [list [lindex $row 0] [lindex $row 3]] }
+  lassign $row group name loads distance tree
+  puts $report [format "%s\t%s%s\t%d\t%.1f" $group [expr {$by_tree ? "$tree\t" : ""}] $name $loads $distance]
+  if {$distance > [lindex $worst 1]} { set worst [list $group $distance] }
 }
 close $report
 puts [format "spare clock: %d groups, %d leaf nets split, farthest free load %.1f um from %s" \
-  [llength $rows] $splits [lindex $worst 1] [lindex $worst 0]]
+  [llength [lsort -unique [lmap row $rows { lindex $row 0 }]]] $splits [lindex $worst 1] [lindex $worst 0]]
 if {[llength $far]} {
-  error "spare groups beyond $spare_clock_distance um of a free load on a leaf net: [join [lmap entry $far { format {%s %.1f um} {*}$entry }] {, }]"
+  set listed [lmap entry $far { lassign $entry group distance tree; format "%s %.1f um%s" $group $distance [expr {$by_tree ? " ($tree)" : ""}] }]
+  error "spare groups beyond $spare_clock_distance um of a free load on a leaf net: [join $listed {, }]"
 }

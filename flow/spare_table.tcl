@@ -14,12 +14,13 @@ proc location {iterm} {
   list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
 }
 
-# clock gates between a net and the clock port
-proc gates_above {net} {
+# the clock port above a net and the clock gates between them
+proc clock_source {net} {
   global clock_gate_cell
   set gates {}
   for {set step 0} {$step < 100} {incr step} {
-    if {[llength [$net getBTerms]]} { return $gates }
+    set ports [$net getBTerms]
+    if {[llength $ports]} { return [list [[lindex $ports 0] getName] $gates] }
     set driver ""
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
     if {$driver eq ""} { error "[$net getName] has no driver" }
@@ -39,6 +40,20 @@ if {![dict size $candidates]} { error "no net drives a leaf buffer of the clock 
 set free 0
 dict for {name net} $candidates { if {[spare_input_loads $net] < 8} { incr free } }
 puts "[dict size $candidates] nets drive leaf buffers, $free with a free load"
+
+# the same nets by the tree they belong to
+set tree_nets {core_clk {} axi_clk {}}
+set other_nets {}
+dict for {name net} $candidates {
+  set port [lindex [clock_source $net] 0]
+  if {[dict exists $tree_nets $port]} { dict set tree_nets $port $name $net } else { lappend other_nets "$name ($port)" }
+}
+dict for {tree nets} $tree_nets {
+  if {![dict size $nets]} { error "no net of the $tree tree drives a leaf buffer" }
+  set taken_on($tree) {}
+}
+puts "leaf-driving nets by tree: core_clk [dict size [dict get $tree_nets core_clk]],\
+  axi_clk [dict size [dict get $tree_nets axi_clk]], other [llength $other_nets][join [lmap entry $other_nets { string cat " " $entry }] ,]"
 
 # a spare cell is used once one of its inputs is on a net that no tie cell drives
 proc tied {net} {
@@ -100,6 +115,18 @@ dict for {group spec} $groups {
     dict incr taken $best
   }
 
+  # every group needs a free load on the core tree, and the register corner one on the AXI tree as well
+  set region [spare_region_of [dict get $spec x] [dict get $spec y] $regions]
+  set tree_loads {}
+  if {$flop ne "" && $buffer ne ""} {
+    foreach tree [expr {$region eq "register_corner" ? {core_clk axi_clk} : {core_clk}}] {
+      set nearest [spare_nearest_net [dict get $tree_nets $tree] $taken_on($tree) $gx $gy]
+      if {![llength $nearest]} continue
+      dict incr taken_on($tree) [lindex $nearest 0]
+      dict set tree_loads $tree $nearest
+    }
+  }
+
   # a tie whose loads a change has all taken is off its net and left out
   set ties {}
   foreach tie [dict keys $spare_ties] {
@@ -114,7 +141,6 @@ dict for {group spec} $groups {
   }
 
   # the functional flop farthest from the group within its region's limit, as the source of the data probe
-  set region [spare_region_of [dict get $spec x] [dict get $spec y] $regions]
   set source ""
   set source_distance none
   if {$best ne "" && [free_role $group inv_0] ne "" && [free_role $group inv_1] ne ""} {
@@ -132,9 +158,9 @@ dict for {group spec} $groups {
 
   set row [list region $region x [dict get $spec x] y [dict get $spec y] cells $cells complete [dict get $spec complete] \
     used $used ties [expr {[llength $ties] ? [join $ties ,] : "none"}] nearest_flop $nearest_flop \
-    flop $flop buffer $buffer clock_net $best source $source source_distance $source_distance]
+    flop $flop buffer $buffer clock_net $best source $source source_distance $source_distance trees $tree_loads]
   if {$best ne ""} {
-    set gates [gates_above [dict get $candidates $best]]
+    set gates [lindex [clock_source [dict get $candidates $best]] 1]
     lappend row clock_loads [spare_input_loads [dict get $candidates $best]] \
       gates [expr {[llength $gates] ? [join $gates ,] : "none"}] distance [format %.1f $best_distance]
   }
@@ -196,15 +222,26 @@ source $rc_script
 estimate_parasitics -placement
 set file [open $handoff/spares.tsv.tmp w]
 puts $file [join {group region x_um y_um cells complete used tie_nets clock clock_net clock_loads gates_above distance_um
-  nearest_flop_um probe_arrival_ns neighbour_arrival_ns difference_ns probe_slew_ns source_flop source_um added_ns} \t]
+  nearest_flop_um probe_arrival_ns neighbour_arrival_ns difference_ns probe_slew_ns source_flop source_um added_ns
+  core_clk_net core_clk_um axi_clk_net axi_clk_um} \t]
 set worst_difference 0.0
 set worst_slew 0.0
 set probed 0
 dict for {group row} $rows {
   set fields [list $group [dict get $row region] [format %.2f [dict get $row x]] [format %.2f [dict get $row y]] \
     [dict get $row cells] [dict get $row complete] [dict get $row used] [dict get $row ties]]
+  set tree_fields {}
+  foreach tree {core_clk axi_clk} {
+    if {[dict exists $row trees $tree]} {
+      lassign [dict get $row trees $tree] tree_net tree_distance
+      lappend tree_fields $tree_net [format %.1f $tree_distance]
+    } else {
+      lappend tree_fields none none
+    }
+  }
   if {[dict get $row clock_net] eq ""} {
-    lappend fields none none none none none [format %.1f [dict get $row nearest_flop]] none none none none none none none
+    lappend fields none none none none none [format %.1f [dict get $row nearest_flop]] none none none none none none none \
+      {*}$tree_fields
     puts $file [join $fields \t]
     continue
   }
@@ -240,7 +277,7 @@ dict for {group row} $rows {
   lappend fields $clock [dict get $row clock_net] [dict get $row clock_loads] [dict get $row gates] [dict get $row distance] \
     [format %.1f [dict get $row nearest_flop]] [format %.4f $arrival] [format %.4f $mean] [format %+.4f $difference] \
     [format %.4f $slew] [expr {$source eq "" ? "none" : [$source getName]}] [dict get $row source_distance] \
-    [expr {$added eq "" ? "none" : $added}]
+    [expr {$added eq "" ? "none" : $added}] {*}$tree_fields
   puts $file [join $fields \t]
 }
 close $file

@@ -1,5 +1,5 @@
 # checks of the final netlist and layout beyond the sign-off command; tools/tools.mk holds the simulator's command lines
-CHECKS = build/checks
+CHECKS = $(OUTLINE_BUILD)/checks
 FINAL_NETLIST = $(FLOW_DIR)/final/$(DESIGN).v
 FINAL_SPEF = $(FLOW_DIR)/final/$(DESIGN).spef
 stage_def = $(FLOW_DIR)/$(1)/$(DESIGN).def
@@ -27,6 +27,13 @@ define expect_failure
 	@if ( $(2) ) > $(3) 2>&1; then echo "$(1): passed a bad input"; exit 1; fi
 	@grep -m3 -E "$(4)" $(3) || { echo "$(1): failed without the words $(4)"; tail -15 $(3); exit 1; }
 endef
+
+# $(call fill_case,CASE,FILE,DIR): the script tests/cases/CASE with the names that it holds as @name@ found in FILE,
+# written as DIR/CASE with the names in DIR/CASE.names; stops if FILE lacks one
+fill_case = $(PYTHON) scripts/case_names.py $(2) tests/cases/$(1) --names $(3)/$(1).names > $(3)/$(1) || { rm -f $(3)/$(1); exit 1; }
+
+# $(call case_name,SCRIPT,NAME): a name that fill_case wrote for SCRIPT, in a recipe line
+case_name = $$(awk '$$1 == "$(2)" { print $$2 }' $(1).names)
 
 # $(call expect_counted,NAME,COMMAND,LOG,SPARE,FIGURES,REFERENCE): the command must pass and count SPARE as a used spare,
 # and its lines that match FIGURES must equal those of REFERENCE, the log of the unchanged input
@@ -129,6 +136,8 @@ $(CHECKS)/utilization.txt: $(UTILIZATION_DEFS) scripts/utilization.py
 
 # each check once on a bad input and on a missing input, and the register checks on a functional flop named as a spare
 CASES = $(CHECKS)/cases
+LIVE_FLOP = $(call case_name,$(CASES)/live_spare_clock.sed,spare_flop)
+LIVE_NET = $(call case_name,$(CASES)/live_spare_clock.sed,gated_clock)
 checks-fail: $(FINAL_NETLIST) $(CHECKS)/scan/chains.args $(foreach run,$(CHECK_RUNS),$(CHECKS)/power/$(run).txt $(CHECKS)/bench/$(run).log)
 	@mkdir -p $(CASES)
 	sed -f tests/cases/cut_scan.sed $(FINAL_NETLIST) > $(CASES)/cut_scan.v
@@ -136,11 +145,13 @@ checks-fail: $(FINAL_NETLIST) $(CHECKS)/scan/chains.args $(foreach run,$(CHECK_R
 	$(call expect_failure,scan_chains,$(PYTHON) scripts/scan_chains.py $(CASES)/cut_scan.v,$(CASES)/cut_scan_chains.log,^FAIL chain)
 	$(call expect_failure,scan_shift,$(call simulate,scan_shift_tb,$(GATE_MODELS) $(CASES)/cut_scan.v scripts/scan_shift_tb.sv -f $(CHECKS)/scan/chains.args),$(CASES)/cut_scan_shift.log,never came out)
 	$(call expect_failure,scan_chains,$(PYTHON) scripts/scan_chains.py $(CASES)/none.v,$(CASES)/none_chains.log,No such file)
-	sed -f tests/cases/live_spare_clock.sed $(FINAL_NETLIST) > $(CASES)/live_spare_clock.v
-	@grep -q '^ sg13g2_sdfrbpq_1 spare_r05_flop_0 (\.CLK(_00758_),' $(CASES)/live_spare_clock.v || { echo "live_spare_clock.sed found no spare_r05_flop_0 on spare_r05_low_0"; exit 1; }
-	$(call expect_failure,gated_share,$(PYTHON) scripts/gated_share.py $(CASES)/live_spare_clock.v,$(CASES)/live_spare_share.log,^FAIL .*spare_r05_flop_0 has CLK live on _00758_)
-	$(call expect_failure,scan_chains,$(PYTHON) scripts/scan_chains.py $(CASES)/live_spare_clock.v,$(CASES)/live_spare_chains.log,^FAIL spare_r05_flop_0 has CLK live on _00758_)
-	$(call expect_failure,reset_flops,$(PYTHON) scripts/reset_flops.py $(CASES)/live_spare_clock.v $(CASES)/live_spare_flops.sv,$(CASES)/live_spare_flops.log,^FAIL spare_r05_flop_0 has CLK live on _00758_)
+	$(call fill_case,live_spare_clock.sed,$(FINAL_NETLIST),$(CASES))
+	sed -f $(CASES)/live_spare_clock.sed $(FINAL_NETLIST) > $(CASES)/live_spare_clock.v
+	@grep -q "^ sg13g2_sdfrbpq_1 $(LIVE_FLOP) (\.CLK($(LIVE_NET))," $(CASES)/live_spare_clock.v || \
+	  { echo "live_spare_clock.sed found no $(LIVE_FLOP) on $(call case_name,$(CASES)/live_spare_clock.sed,spare_tie)"; exit 1; }
+	$(call expect_failure,gated_share,$(PYTHON) scripts/gated_share.py $(CASES)/live_spare_clock.v,$(CASES)/live_spare_share.log,^FAIL .*$(LIVE_FLOP) has CLK live on $(LIVE_NET))
+	$(call expect_failure,scan_chains,$(PYTHON) scripts/scan_chains.py $(CASES)/live_spare_clock.v,$(CASES)/live_spare_chains.log,^FAIL $(LIVE_FLOP) has CLK live on $(LIVE_NET))
+	$(call expect_failure,reset_flops,$(PYTHON) scripts/reset_flops.py $(CASES)/live_spare_clock.v $(CASES)/live_spare_flops.sv,$(CASES)/live_spare_flops.log,^FAIL $(LIVE_FLOP) has CLK live on $(LIVE_NET))
 	sed -f tests/cases/spare_named_flop.sed $(FINAL_NETLIST) > $(CASES)/spare_named_flop.v
 	@grep -q '^ sg13g2_[a-z0-9_]* \\spare_u_regs\.abandoned\$$' $(CASES)/spare_named_flop.v || { echo "spare_named_flop.sed found no u_regs.abandoned flop"; exit 1; }
 	$(PYTHON) scripts/gated_share.py $(FINAL_NETLIST) > $(CASES)/final_share.log 2>&1 || { tail -6 $(CASES)/final_share.log; exit 1; }
@@ -166,7 +177,9 @@ checks-fail: $(FINAL_NETLIST) $(CHECKS)/scan/chains.args $(foreach run,$(CHECK_R
 	$(call expect_failure,clock_classes,CHECK_DEF=$(call stage_def,final) SPEF=$(FINAL_SPEF) SAIF=$(CASES)/none.saif REPORT=$(CASES)/none.classes $(CHECK_LAYOUT) scripts/clock_classes.tcl,$(CASES)/none_classes.log,^FAIL SAIF: no file)
 	awk '/^\(DURATION / { sub(/[0-9]+/, int($$2 * 1.1)) } { print }' $(CHECKS)/power/idle.saif > $(CASES)/long_window.saif
 	$(call expect_failure,power,CHECK_DEF=$(call stage_def,final) SPEF=$(FINAL_SPEF) SAIF=$(CASES)/long_window.saif REPORT=$(CASES)/long_window.txt $(CHECK_LAYOUT) scripts/power.tcl,$(CASES)/long_window.log,core_clk toggles at .* by the SDC clock)
-	sed -f tests/cases/short_core.sed $(call stage_def,scan_swap) > $(CASES)/short_core.def
+	$(call fill_case,short_core.awk,$(call stage_def,scan_swap),$(CASES))
+	awk -f $(CASES)/short_core.awk $(call stage_def,scan_swap) > $(CASES)/short_core.def
+	@! cmp -s $(call stage_def,scan_swap) $(CASES)/short_core.def || { echo "short_core.awk removed no row"; exit 1; }
 	$(call expect_failure,utilization,$(PYTHON) scripts/utilization.py $(UTILIZATION_LEFS:%=--lef %) --stage start=$(CASES)/short_core.def --judge start,$(CASES)/short_core.log,^FAIL start utilization)
 	@echo "every check failed on its bad input"
 
@@ -249,3 +262,35 @@ compare-layouts-fails: $(FLOW_DIR)/final/$(DESIGN).gds
 	@! cmp -s $(FLOW_DIR)/final/$(DESIGN).def $(COMPARE)/moved_cell/$(DESIGN).def || { echo "moved_cell.sed changed nothing"; exit 1; }
 	$(call expect_failure,compare_layouts,$(PYTHON_EXE) scripts/compare_layouts.py $(FLOW_DIR)/final $(COMPARE)/moved_cell,$(COMPARE)/moved_cell.log,^DIFFERENT routed DEF)
 	@echo "the layout comparison failed on both bad inputs"
+
+# the final views against release 2.3, built again from its own commit
+RELEASE_2_3_COMMIT = 62fd005
+RELEASE_2_3 = build/release_2_3
+RELEASE_2_3_FINAL = $(RELEASE_2_3)/source/build/flow/final
+RELEASE_2_3_CHECKS = $(CHECKS)/release_2_3
+
+$(RELEASE_2_3)/source/Makefile:
+	@rm -rf $(RELEASE_2_3)/source $(RELEASE_2_3)/source.new && mkdir -p $(RELEASE_2_3)/source.new
+	set -o pipefail; git archive $(RELEASE_2_3_COMMIT) | tar -x -C $(RELEASE_2_3)/source.new
+	@mv $(RELEASE_2_3)/source.new $(RELEASE_2_3)/source
+
+# the release's own flow makes its GDS on the cores of this run. MAKEFLAGS is dropped so that no other variable of
+# this run reaches it, and the build is made again only when its GDS is missing because the commit never changes.
+$(RELEASE_2_3_FINAL)/$(DESIGN).gds: | $(RELEASE_2_3)/source/Makefile
+	$(call check_step,release_2_3_build,env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(RELEASE_2_3)/source gds FLOW_DIR=build/flow THREADS=$(THREADS) CPUS=$(CPUS),$(RELEASE_2_3_CHECKS)/build.log)
+
+.PHONY: release-2-3-compare release-2-3-compare-fails
+release-2-3-compare: $(RELEASE_2_3_FINAL)/$(DESIGN).gds $(FLOW_DIR)/final/$(DESIGN).gds
+	$(call check_step,release_2_3_compare,$(CHECK_PIN) $(PYTHON_EXE) scripts/compare_layouts.py $(RELEASE_2_3_FINAL) $(FLOW_DIR)/final,$(RELEASE_2_3_CHECKS)/compare.log)
+	@cat $(RELEASE_2_3_CHECKS)/compare.log
+	@grep -qx "LAYOUTS EQUAL" $(RELEASE_2_3_CHECKS)/compare.log || { echo "the layout differs from release 2.3"; exit 1; }
+
+# the comparison with release 2.3 on this layout with one DEF cell moved
+release-2-3-compare-fails: $(RELEASE_2_3_FINAL)/$(DESIGN).gds $(FLOW_DIR)/final/$(DESIGN).gds
+	@rm -rf $(RELEASE_2_3_CHECKS)/moved_cell && mkdir -p $(RELEASE_2_3_CHECKS)/moved_cell
+	ln -s $(abspath $(FINAL_NETLIST)) $(RELEASE_2_3_CHECKS)/moved_cell/$(DESIGN).v
+	ln -s $(abspath $(FLOW_DIR)/final/$(DESIGN).gds) $(RELEASE_2_3_CHECKS)/moved_cell/$(DESIGN).gds
+	sed -f tests/cases/moved_cell.sed $(FLOW_DIR)/final/$(DESIGN).def > $(RELEASE_2_3_CHECKS)/moved_cell/$(DESIGN).def
+	@! cmp -s $(FLOW_DIR)/final/$(DESIGN).def $(RELEASE_2_3_CHECKS)/moved_cell/$(DESIGN).def || { echo "moved_cell.sed changed nothing"; exit 1; }
+	$(call expect_failure,release_2_3_compare,$(CHECK_PIN) $(PYTHON_EXE) scripts/compare_layouts.py $(RELEASE_2_3_FINAL) $(RELEASE_2_3_CHECKS)/moved_cell,$(RELEASE_2_3_CHECKS)/moved_cell.log,^DIFFERENT routed DEF)
+	@grep -x "LAYOUTS DIFFER" $(RELEASE_2_3_CHECKS)/moved_cell.log || { echo "release_2_3_compare: no LAYOUTS DIFFER on a moved cell"; exit 1; }

@@ -1,1 +1,1 @@
-s/spare_j05_mux2/removed_j05_mux2/g
+s/spare_@junction_group@_mux2/removed_@junction_group@_mux2/g

@@ -1,2 +1,2 @@
-# bist_done moved two tracks east of where release 1.0 put it
-/^ *- bist_done /,/PLACED/ s/PLACED ( 351840 360 )/PLACED ( 352800 360 )/
+# bist_done moved two tracks along its edge, east or north
+/^ *- bist_done /,/PLACED/ s/PLACED ( @pin_x@ @pin_y@ )/PLACED ( @moved_x@ @moved_y@ )/

@@ -12,7 +12,7 @@ PORT_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(run.removeprefix(
 
 # the cell models, and the macro models that the sign-off command gives the testbench
 PORT_CELLS = $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-PORT_MACROS := $(shell $(PYTHON) -c 'import os, tomllib; macros = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["macro"]; print(" ".join(dict.fromkeys(os.path.expandvars(name) for macro in macros for name in macro["model"])))')
+PORT_MACROS := $(shell $(PYTHON) -c 'import os, tomllib; macros = tomllib.load(open("signoff/miyako_pcl.common.toml", "rb"))["macro"]; print(" ".join(dict.fromkeys(os.path.expandvars(name) for macro in macros for name in macro["model"])))')
 PORT_MODELS = $(PORT_CELLS) $(PORT_MACROS)
 PORT_INPUTS = $(PORT_MODELS) $(BENCH_FILES) $(BENCH_CASES) $(PORT_MODULE) tools/tools.mk tests/port_trace/port_trace.mk
 

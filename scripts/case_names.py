@@ -1,0 +1,212 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import re
+import sys
+
+from gated_share import read_netlist
+from spare_cells import REGISTER, spare_flops
+
+GATE = "u_regs.u_clock_gate.u_cell"
+SETTINGS = "flow/settings.tcl"
+NET_PIN = re.compile(r"\( (\S+) (\S+) \)")
+PLACEMENT = re.compile(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
+PLACEHOLDER = re.compile(r"@(\w+)@")
+PLAIN = re.compile(r"[\w-]+")
+# share of the row positions that short_core takes off the top of the core
+SHORT_CORE = 0.12
+
+
+class Missing(Exception):
+    pass
+
+
+class Layout:
+    def __init__(self, path):
+        self.path = path
+        self.cells = {}
+        self.places = {}
+        self.pins = {}
+        self.rows = []
+        self.tracks = {}
+        if path.endswith(".v"):
+            self.cells = read_netlist(path)
+        else:
+            self.read_def(path)
+
+    def read_def(self, path):
+        section = None
+        name = None
+        listing = False
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                section = words[0]
+                continue
+            if words[0] == "END":
+                section = None
+                continue
+            if words[0] == "UNITS":
+                self.unit = int(words[3])
+            elif words[0] == "DIEAREA":
+                self.die = [int(word) for word in words if word.lstrip("-").isdigit()]
+            elif words[0] == "ROW":
+                self.rows.append(int(words[4]))
+            elif words[0] == "TRACKS":
+                self.tracks[words[1], words[-2]] = int(words[6])
+            elif section == "COMPONENTS":
+                if words[0] == "-":
+                    name = words[1]
+                    self.cells[name] = (words[2], {})
+                place = PLACEMENT.search(line)
+                if place:
+                    self.places[name] = (int(place[1]), int(place[2]))
+            elif section == "PINS":
+                if words[0] == "-":
+                    name = words[1]
+                    self.pins[name] = {}
+                pin = self.pins[name]
+                if words[:2] == ["+", "LAYER"]:
+                    pin.setdefault("layer", words[2])
+                place = PLACEMENT.search(line)
+                if place:
+                    pin.setdefault("place", (int(place[1]), int(place[2])))
+            elif section == "NETS":
+                if words[0] == "-":
+                    name = words[1]
+                    listing = True
+                if listing:
+                    for inst, pin in NET_PIN.findall(line.split(" + ")[0]):
+                        if inst in self.cells:
+                            self.cells[inst][1][pin] = name
+                    listing = "+" not in words and ";" not in words
+
+    def cell(self, name):
+        if name not in self.cells:
+            raise Missing(f"no instance {name}")
+        return self.cells[name]
+
+    def net(self, inst, pin):
+        net = self.cell(inst)[1].get(pin)
+        if not net:
+            raise Missing(f"no net on {pin} of {inst}")
+        return net
+
+    def need_def(self, what):
+        if not self.places:
+            raise Missing(f"no placement for {what}, a DEF is needed")
+
+
+def spare_regions():
+    text = open(SETTINGS).read()
+    return {region: (letter, float(distance))
+            for region, letter, distance in re.findall(r"(\w+)\s+\{letter (\w) distance ([\d.]+)\}", text)}
+
+
+def spare_flop(layout):
+    letter = spare_regions()["register_corner"][0]
+    spares, _, _ = spare_flops(layout.cells)
+    flops = []
+    for name in spares:
+        match = re.fullmatch(rf"spare_{letter}(\d+)_flop_(\d+)", name)
+        if match:
+            flops.append((int(match[1]), int(match[2]), name))
+    if not flops:
+        raise Missing(f"no free spare flop of a spare_{letter}NN group")
+    return min(flops)[2]
+
+
+# the junction group that alone covers the most functional flops, so that these lie beyond the limit without it
+def junction_group(layout):
+    layout.need_def("the junction group")
+    letter, limit = spare_regions()["junction"]
+    scale = 1.0 / layout.unit
+    members = {}
+    for name, place in layout.places.items():
+        match = re.match(r"spare_([a-z]\d+)_", name)
+        if match:
+            members.setdefault(match[1], []).append(place)
+    centers = {group: (sum(x for x, _ in places) * scale / len(places), sum(y for _, y in places) * scale / len(places))
+               for group, places in members.items()}
+    alone = {}
+    for name, (master, pins) in layout.cells.items():
+        if name.startswith("spare_") or "CLK" not in pins or not REGISTER.match(master) or name not in layout.places:
+            continue
+        x, y = (value * scale for value in layout.places[name])
+        distances = sorted((abs(x - cx) + abs(y - cy), group) for group, (cx, cy) in centers.items())
+        (nearest, group), (second, _) = distances[:2]
+        if group.startswith(letter) and nearest <= limit < second:
+            alone[group] = alone.get(group, 0) + 1
+    if not alone:
+        raise Missing(f"no spare_{letter}NN group is the only one within {limit:.0f} um of a flop")
+    return max(alone, key=alone.get)
+
+
+# the pin's place, and the place two tracks on along its edge
+def pin_places(layout, pin):
+    layout.need_def(f"pin {pin}")
+    if "place" not in layout.pins.get(pin, {}):
+        raise Missing(f"no placed pin {pin}")
+    x, y = layout.pins[pin]["place"]
+    x0, y0, x1, y1 = layout.die
+    layer = layout.pins[pin]["layer"]
+    if min(y - y0, y1 - y) < min(x - x0, x1 - x):
+        moved = (x + 2 * layout.tracks["X", layer], y)
+    else:
+        moved = (x, y + 2 * layout.tracks["Y", layer])
+    return (x, y), moved
+
+
+def row_cut(layout):
+    positions = sorted(set(layout.rows))
+    if not positions:
+        raise Missing("no rows")
+    return positions[math.ceil(len(positions) * (1 - SHORT_CORE))]
+
+
+def query(layout, name, pin):
+    if name == "gated_clock":
+        return layout.net(GATE, "GCLK")
+    if name == "spare_flop":
+        return spare_flop(layout)
+    if name == "spare_tie":
+        return layout.net(spare_flop(layout), "CLK")
+    if name == "junction_group":
+        return junction_group(layout)
+    if name in ("pin_x", "pin_y", "moved_x", "moved_y"):
+        place, moved = pin_places(layout, pin)
+        return {"pin_x": place[0], "pin_y": place[1], "moved_x": moved[0], "moved_y": moved[1]}[name]
+    if name == "row_cut":
+        return row_cut(layout)
+    raise Missing(f"no query for @{name}@")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="fills a bad input's script with names found in the file under test")
+    parser.add_argument("file", help="netlist (.v) or DEF under test")
+    parser.add_argument("template", help="sed or awk script with @name@ in place of each layout's name")
+    parser.add_argument("--names", required=True, help="the names found, one 'name value' line each")
+    parser.add_argument("--pin", default="bist_done")
+    args = parser.parse_args()
+
+    template = open(args.template).read()
+    wanted = sorted(set(PLACEHOLDER.findall(template)))
+    layout = Layout(args.file)
+    names = {}
+    try:
+        for name in wanted:
+            names[name] = str(query(layout, name, args.pin))
+            if not PLAIN.fullmatch(names[name]):
+                raise Missing(f"@{name}@ found as '{names[name]}', which a script cannot take as it stands")
+    except Missing as error:
+        print(f"FAIL {args.template}: {error} in {args.file}", file=sys.stderr)
+        sys.exit(1)
+    with open(args.names, "w") as file:
+        file.writelines(f"{name} {value}\n" for name, value in names.items())
+    sys.stdout.write(PLACEHOLDER.sub(lambda match: names[match[1]], template))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,2 @@
+$1 == "ROW" && $5 >= @row_cut@ { next }
+{ print }
