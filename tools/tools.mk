@@ -16,8 +16,8 @@ SYNTH_INPUTS = tools/synth.tcl flow/settings.tcl $(wildcard constraints/*.sdc) $
 # $(call content_stamp,FILE,VERSION,INPUTS): FILE changes only when the inputs' content does
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@{ echo '$(2)'; cat $(3) || echo missing; } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@{ echo '$(2)'; cat $(3) || echo missing; } | sha256sum > $(1).new.$$$$; \
+	  if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 endef
 
 # $(call timed,NAME,COMMAND,LOG)
