@@ -19,9 +19,21 @@ check() {
   cat build/tests/$name.result
 }
 
-names=(function model cases periods unit-call-queue unit-control unit-counters unit-emission unit-hmm unit-smoke layout floorplan-bad-input equivalence early)
+names=(function model cases periods unit-call-queue unit-control unit-counters unit-emission unit-hmm unit-smoke layout floorplan-bad-input equivalence early
+  compact-layout compact-floorplan-bad-input compact-equivalence compact-early)
 check function make function &
 function_job=$!
+
+# both outlines lay out the same synthesized netlist, so it is made once before the compact placement starts
+make synth > build/tests/synth.log 2>&1 || { echo "FAIL synthesis, last lines of build/tests/synth.log:"; tail -20 build/tests/synth.log; }
+compact() {
+  check compact-layout make OUTLINE=compact CPUS=8-14 layout
+  check compact-floorplan-bad-input make OUTLINE=compact CPUS=8-14 check-floorplan-fails
+  check compact-equivalence make OUTLINE=compact CPUS=8-14 equivalence
+  check compact-early make OUTLINE=compact CPUS=8-14 early
+}
+compact &
+compact_job=$!
 check model make model-test
 check cases make cases-check
 check periods make periods-check periods-check-fails
@@ -35,7 +47,7 @@ check layout make layout
 check floorplan-bad-input make check-floorplan-fails
 check equivalence make equivalence
 check early make early
-wait $function_job
+wait $function_job $compact_job
 
 passed=0
 failed=0
