@@ -20,22 +20,37 @@ SCAN_TWIN = {"sg13g2_dfrbp_1": "sg13g2_sdfrbp_1", "sg13g2_dfrbp_2": "sg13g2_sdfr
 
 # outline, um
 SITE, ROW = 0.48, 3.78
-MARGIN_X = 1.92
+MARGIN_X, MARGIN_Y = 1.92, 3.78
 ASPECT = 1.6
 CHANNEL = 40.0
+ROW_GAP = 2.0
 TP_512X32 = (685.49, 219.77)
 SP_512X64 = (784.48, 191.34)
 SP_512X32 = (416.64, 191.34)
-ROWS = {"N": ([TP_512X32, TP_512X32, SP_512X64], "west"),
-        "M1": ([SP_512X64, SP_512X64, SP_512X32], "west"),
-        "M2": ([TP_512X32, TP_512X32], "west"),
-        "S": ([TP_512X32, TP_512X32, TP_512X32], "east")}
-ROW_WIDTH = {name: sum(size[0] for size in macros) + CHANNEL * (len(macros) - 1) for name, (macros, _) in ROWS.items()}
-MACRO_AREA = 7 * TP_512X32[0] * TP_512X32[1] + 3 * SP_512X64[0] * SP_512X64[1] + SP_512X32[0] * SP_512X32[1]
+MEMORY = {"base0": TP_512X32, "base1": TP_512X32, "sig0": SP_512X64, "sig1": SP_512X64, "psum": SP_512X64,
+          "norm": SP_512X32, "metric0": TP_512X32, "metric1": TP_512X32, "metric2": TP_512X32,
+          "metric3": TP_512X32, "run": TP_512X32}
+MACRO_AREA = sum(width * height for width, height in MEMORY.values())
+
+# macro rows from north to south, each west to east
+ALIGNMENT = {"N": "west", "M1": "west", "M2": "west", "S": "east"}
+ASSIGNMENTS = {
+    "pairs": {"N": "base0 base1 psum", "M1": "sig0 sig1 norm", "M2": "metric0 metric1",
+              "S": "metric2 metric3 run"},
+    "standard": {"N": "base0 sig0 psum", "M1": "base1 sig1 norm", "M2": "metric0 metric1",
+                 "S": "metric2 metric3 run"},
+}
+
+# the compact layout keeps the standard rows: with the pairs, M2's channel lies under sig0 and M1's first
+# channel over metric1, and global routing overflowed in the 2 um gap between the middle rows
+LAYOUT = "standard"
 
 # cell area of the placed netlist of release 2.3 with its ties, taken from its start utilization
 # (52.57 % of the 2555.52 x 1598.94 um die) less the macros
 CELL_AREA = 563482.0
+
+# band cell areas of release 2.3, which set the split of the height between the bands
+BAND_AREA = {"band A": 240143.0, "band B": 260307.0}
 
 # routing through the M1 and M2 rows
 TRACK_PITCH = 0.48
@@ -46,6 +61,7 @@ CROSSING_SHARE = 0.70
 PLACE_DENSITY = 0.60
 SOUTH_PINS, PIN_PITCH, PIN_MARGIN = 133, 0.96, 5.0
 SCAN_CHAINS = 8
+LIMITS = ("nets/tracks", "junction", "south stretch", "widest row", "strap offset")
 
 
 def read_lef(path):
@@ -259,16 +275,18 @@ def scan_links(masters, unit):
 def cell_areas(masters, sizes, owner):
     total = junction = 0.0
     junction_flops = Counter()
+    regions = Counter()
     for name, master in masters.items():
         if master.startswith("RM_"):
             continue
         area = sizes[SCAN_TWIN.get(master, master)]
         total += area
+        regions[REGION.get(owner.get(name))] += area
         if owner.get(name) in JUNCTION:
             junction += area
             if master in SCAN_TWIN:
                 junction_flops[owner[name]] += 1
-    return total, junction, junction_flops
+    return total, junction, junction_flops, regions
 
 
 def owners(masters, pins, unit):
@@ -315,19 +333,58 @@ def net_class(inside, outside):
     return "pins and others"
 
 
-def macro_sides(core_width):
-    sides = set()
-    for name, (macros, alignment) in ROWS.items():
-        x = core_width - ROW_WIDTH[name] if alignment == "east" else 0.0
-        for size in macros:
-            sides.update((round(x, 2), round(x + size[0], 2)))
-            x += size[0] + CHANNEL
+def row_macros(name, assignment):
+    placed = sorted(memory for row in assignment.values() for memory in row.split())
+    if list(assignment) != list(ALIGNMENT) or placed != sorted(MEMORY):
+        sys.exit(f"FAIL rows {name}: need rows {', '.join(ALIGNMENT)} holding each of {', '.join(MEMORY)} once")
+    return {row: [MEMORY[memory] for memory in assignment[row].split()] for row in ALIGNMENT}
+
+
+def row_width(macros):
+    return sum(width for width, _ in macros) + CHANNEL * (len(macros) - 1)
+
+
+def macro_spans(rows, core_width):
+    spans = {}
+    for row, macros in rows.items():
+        x = core_width - row_width(macros) if ALIGNMENT[row] == "east" else 0.0
+        spans[row] = []
+        for width, _ in macros:
+            spans[row].append((x, x + width))
+            x += width + CHANNEL
+    return spans
+
+
+def free_stretches(spans, core_width):
+    stretches, x = [], 0.0
+    for start, end in spans:
+        if start > x:
+            stretches.append((x, start))
+        x = max(x, end)
+    if core_width > x:
+        stretches.append((x, core_width))
+    return stretches
+
+
+def openings(spans, core_width):
+    # where both middle rows leave x free, nets pass from band A to band B
+    found = []
+    for upper in free_stretches(spans["M1"], core_width):
+        for lower in free_stretches(spans["M2"], core_width):
+            start, end = max(upper[0], lower[0]), min(upper[1], lower[1])
+            if end > start:
+                found.append((start, end))
+    return found
+
+
+def macro_sides(spans, core_width):
+    sides = {round(x, 2) for row in spans.values() for span in row for x in span}
     return sorted(side for side in sides if 0 < side < round(core_width, 2))
 
 
-def strap_offset(core_width):
+def strap_offset(spans, core_width):
     # the straps repeat every pitch, so a side only sees the nearest one
-    sides = macro_sides(core_width)
+    sides = macro_sides(spans, core_width)
     best = (-1.0, 0.0)
     for step in range(round(STRAP_PITCH * 100)):
         offset = step / 100
@@ -359,6 +416,69 @@ def candidates(total_area):
             yield rows, width, height, utilization
 
 
+def derive(rows, crossing, junction_cells):
+    widest = max(row_width(macros) for macros in rows.values())
+    print(f"{'rows':>4} {'die W x H um':>17} {'util':>6} {'east/chan um':>16} {'straps':>7} {'tracks':>6} "
+          f"{'nets/tracks':>12} {'junction um2':>19} {'south um':>15} {'widest':>6} {'offset':>6} {'clear':>12}")
+    results = []
+    for count, width, height, utilization in candidates(CELL_AREA + MACRO_AREA):
+        core = width - 2 * MARGIN_X
+        spans = macro_spans(rows, core)
+        offset, clearance = strap_offset(spans, core)
+
+        # openings through the middle rows, the east end last
+        found = openings(spans, core)
+        straps = [straps_within(start, end, offset) for start, end in found]
+        capacity = sum(tracks(end - start, number) for (start, end), number in zip(found, straps))
+        east = [end - start for start, end in found if end >= core]
+        channels = [end - start for start, end in found if end < core]
+        east_straps = sum(number for (_, end), number in zip(found, straps) if end >= core)
+        channel_straps = [number for (_, end), number in zip(found, straps) if end < core]
+
+        # junction east of M1 and M2 over their heights
+        junction = sum(max(core - spans[row][-1][1], 0.0) * max(size[1] for size in rows[row])
+                       for row in ("M1", "M2"))
+
+        # south stretch west of S
+        stretch = spans["S"][0][0]
+        south_straps = straps_within(0.0, stretch, offset)
+        needed = SOUTH_PINS * PIN_PITCH + 2 * PIN_MARGIN + south_straps * (STRAP_WIDTH + 2 * STRAP_CLEARANCE)
+
+        limits = (crossing <= CROSSING_SHARE * capacity, junction_cells <= PLACE_DENSITY * junction,
+                  stretch >= needed, core >= widest, clearance >= MACRO_CLEARANCE)
+        results.append((count, width, height, utilization, limits))
+        verdict = ["ok" if ok else "FAIL" for ok in limits]
+        opening = f"{sum(east):6.2f}/{'+'.join(f'{channel:.0f}' for channel in channels) or '-':<9}"
+        strap_count = f"{east_straps:3d}+{'+'.join(str(number) for number in channel_straps) or '-':<3}"
+        print(f"{count:4d} {width:8.2f} x{height:8.2f} {utilization:6.4f} {opening} {strap_count} {capacity:6.0f} "
+              f"{crossing / max(capacity, 1e-9):7.2f} {verdict[0]:>4} {junction:7.0f} "
+              f"{junction_cells / max(junction, 1e-9):6.2f} {verdict[1]:>4} {stretch:5.1f}/{needed:5.1f} "
+              f"{verdict[2]:>4} {verdict[3]:>6} {offset:6.2f} {clearance:6.2f} {verdict[4]:>5}")
+    print(f"limits: nets/tracks <= {CROSSING_SHARE}, junction cells/area <= {PLACE_DENSITY}, south stretch >= "
+          f"needed, core W >= widest row {widest:.2f} um, strap clearance >= {MACRO_CLEARANCE} um")
+
+    passing = [index for index, result in enumerate(results) if all(result[4])]
+    if not passing:
+        return None
+    best = passing[-1]
+    count, width, height, utilization, _ = results[best]
+    return utilization, count, width, height, binding(results, best)
+
+
+def binding(results, best):
+    # the limits that fail with fewer rows, up to the count from which one fails at every count left
+    steps = []
+    for index in range(best + 1, len(results)):
+        failing = [limit for limit, ok in zip(LIMITS, results[index][4]) if not ok]
+        steps.append(f"{results[index][0]} rows fail on {' and '.join(failing)}")
+        lasting = [limit for position, limit in enumerate(LIMITS)
+                   if not any(result[4][position] for result in results[index:])]
+        if lasting:
+            steps.append(f"{' and '.join(lasting)} fails at every count from {results[index][0]} rows down")
+            break
+    return ", ".join(steps) or "no smaller outline in the range"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -375,7 +495,7 @@ def main():
     links, band_a_flops, flops = scan_links(masters, unit)
     lines["scan"] += links
     owner = owners(masters, pins, unit)
-    cell_area, junction_cells, junction_flops = cell_areas(masters, sizes, owner)
+    cell_area, junction_cells, junction_flops, region_cells = cell_areas(masters, sizes, owner)
 
     print("crossing nets of band A")
     print(f"{'band A':<16} {'other side':<16} {'class':<34} {'nets':>5}")
@@ -397,38 +517,42 @@ def main():
           f"({', '.join(f'{unit} {count} flops' for unit, count in sorted(junction_flops.items()))})")
     print()
 
-    channel_west = 2 * SP_512X64[0] + CHANNEL
-    print(f"{'rows':>4} {'die W x H um':>17} {'util':>6} {'east/chan um':>13} {'straps':>6} {'tracks':>6} "
-          f"{'nets/tracks':>12} {'junction um2':>19} {'south um':>15} {'row N':>6} {'offset':>6} {'clear':>12}")
-    best = None
-    for rows, width, height, utilization in candidates(CELL_AREA + MACRO_AREA):
-        core = width - 2 * MARGIN_X
-        offset, clearance = strap_offset(core)
-        east = core - ROW_WIDTH["M1"]
-        east_straps = straps_within(ROW_WIDTH["M1"], core, offset)
-        channel_straps = straps_within(channel_west, channel_west + CHANNEL, offset)
-        capacity = tracks(max(east, 0.0), east_straps) + tracks(CHANNEL, channel_straps)
-        junction = max(east, 0.0) * SP_512X64[1] + max(core - ROW_WIDTH["M2"], 0.0) * TP_512X32[1]
-        stretch = core - ROW_WIDTH["S"]
-        south_straps = straps_within(0.0, stretch, offset)
-        needed = SOUTH_PINS * PIN_PITCH + 2 * PIN_MARGIN + south_straps * (STRAP_WIDTH + 2 * STRAP_CLEARANCE)
-        limits = (crossing <= CROSSING_SHARE * capacity, junction_cells <= PLACE_DENSITY * junction,
-                  stretch >= needed, core >= ROW_WIDTH["N"], clearance >= MACRO_CLEARANCE)
-        if all(limits):
-            best = (utilization, rows, width, height)
-        verdict = ["ok" if ok else "FAIL" for ok in limits]
-        print(f"{rows:4d} {width:8.2f} x{height:8.2f} {utilization:6.4f} {east:6.2f}/{CHANNEL:<5.0f} "
-              f"{east_straps:3d}+{channel_straps:<2d} {capacity:6.0f} {crossing / max(capacity, 1e-9):7.2f} "
-              f"{verdict[0]:>4} {junction:7.0f} {junction_cells / max(junction, 1e-9):6.2f} {verdict[1]:>4} {stretch:5.1f}/"
-              f"{needed:5.1f} {verdict[2]:>4} {verdict[3]:>6} {offset:6.2f} {clearance:6.2f} {verdict[4]:>5}")
-    print(f"limits: nets/tracks <= {CROSSING_SHARE}, junction cells/area <= {PLACE_DENSITY}, south stretch >= "
-          f"needed, core W >= row N {ROW_WIDTH['N']:.2f} um, strap clearance >= {MACRO_CLEARANCE} um")
-    if best is None:
-        print("FAIL no outline from 0.55 to 0.70 meets all five limits")
+    answers = {}
+    for name, assignment in ASSIGNMENTS.items():
+        rows = row_macros(name, assignment)
+        print(f"rows {name}: " + ", ".join(f"{row} {assignment[row]}" for row in rows))
+        answers[name] = derive(rows, crossing, junction_cells)
+        print()
+    for name, answer in answers.items():
+        if answer is None:
+            print(f"FAIL rows {name}: no outline from 0.55 to 0.70 meets all five limits")
+            continue
+        utilization, count, width, height, bound = answer
+        print(f"rows {name}: highest utilization meeting all five limits {utilization:.4f} ({count} rows, die "
+              f"{width:.2f} x {height:.2f} um), {'at least' if utilization >= 0.60 else 'below'} 0.60")
+        print(f"  binding: {bound}")
+    if None in answers.values():
         sys.exit(1)
-    utilization, rows, width, height = best
-    print(f"highest utilization meeting all five limits {utilization:.4f} ({rows} rows, die {width:.2f} x "
-          f"{height:.2f} um), {'at least' if utilization >= 0.60 else 'below'} 0.60")
+
+    rows = row_macros(LAYOUT, ASSIGNMENTS[LAYOUT])
+    utilization, count, width, height, _ = answers[LAYOUT]
+    core_width, core_height = width - 2 * MARGIN_X, height - 2 * MARGIN_Y
+    taken = sum(max(size[1] for size in macros) for macros in rows.values()) + ROW_GAP
+    rest = core_height - taken
+    band_a = rest * BAND_AREA["band A"] / sum(BAND_AREA.values())
+    print()
+    print(f"bands of the {LAYOUT} rows at {count} rows: core {core_width:.2f} x {core_height:.2f} um, macro rows "
+          f"and gap {taken:.2f} um, {rest:.2f} um left for the bands")
+    print(f"{'band':<8} {'height um':>10} {'release 2.3 um2':>16} {'unit cells um2':>15} {'density':>8}")
+
+    # placement fills band B with more than its named units (the HMM's cells are about half of release 2.3's
+    # band B area), so only band A's density comes from the netlist
+    cells = region_cells["band A"]
+    print(f"{'band A':<8} {band_a:10.2f} {BAND_AREA['band A']:16.0f} {cells:15.0f} "
+          f"{cells / (band_a * core_width):8.4f}")
+    print(f"{'band B':<8} {rest - band_a:10.2f} {BAND_AREA['band B']:16.0f} {'-':>15} {'-':>8}")
+    print(f"unit cells are the synthesized cells after scan of the units named for band A, density over the core "
+          f"width, and release 2.3's areas give both bands {sum(BAND_AREA.values()) / (rest * core_width):.4f}")
 
 
 if __name__ == "__main__":
