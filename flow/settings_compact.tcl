@@ -17,5 +17,5 @@ set pin_pitch 0.96
 set strap_offset derive
 
 # every spare group near a free core_clk load, and a register-corner group near an axi_clk one as well
-set spare_clock_trees any
+set spare_clock_trees region
 set spare_clock_waived {}
