@@ -35,7 +35,11 @@ $(FLOW_DIR)/placed/$(DESIGN).png: $(PLACED_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) openroad -exit -no_init -no_splash flow/picture.tcl > $(FLOW_DIR)/placed/picture.log 2>&1
 
 # floorplan and scan targets of the placed design
-$(FLOW_DIR)/check_floorplan.txt: $(PLACED_DEF) scripts/check_floorplan.tcl scripts/spare_classes.tcl $(OUTLINE_SETTINGS) flow/pins_release_1_0.tsv
+# pin tables of the outline: the one its pins are held to, and the one whose order they keep if it has one
+PIN_CHECK_TABLE = $(shell echo 'source flow/settings.tcl; puts $$pin_check_table' | tclsh)
+PIN_ORDER_TABLE = $(shell echo 'source flow/settings.tcl; puts $$pin_order_table' | tclsh)
+PIN_TABLES = $(PIN_CHECK_TABLE) $(PIN_ORDER_TABLE)
+$(FLOW_DIR)/check_floorplan.txt: $(PLACED_DEF) scripts/check_floorplan.tcl scripts/spare_classes.tcl $(OUTLINE_SETTINGS) $(PIN_TABLES)
 	FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(PLACED_DEF) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
 	@mv $@.log $@
 	@tail -3 $@
@@ -43,8 +47,15 @@ $(FLOW_DIR)/check_floorplan.txt: $(PLACED_DEF) scripts/check_floorplan.tcl scrip
 # $(call live_name,DIR,NAME): a name that the live spare clock case found in the DEF under test
 live_name = $(call case_name,$(1)/cases/live_spare_clock_def.sed,$(2))
 
-# the check must refuse a flipped macro, a pin moved off the table, an incomplete spare group and a spare flop with
-# a live clock, and count a functional flop named as a spare as it counts the flop under its own name
+# $(call strap_name,NAME): a name that the strap case found in the DEF under test
+strap_name = $(call case_name,$(FLOW_DIR)/cases/strap_on_side.sed,$(1))
+swap_name = $(call case_name,$(FLOW_DIR)/cases/swapped_pins.sed,$(1))
+# two pins that change places break the order where the outline keeps a table's order, and the table otherwise
+SWAP_FAULT = $(if $(PIN_ORDER_TABLE),FAIL pin-order .* has bist_done where the table has $(call swap_name,neighbour),FAIL pin-table .*bist_done)
+
+# the check must refuse a flipped macro, a pin moved off the table, two pins swapped, a strap on a macro side, an
+# incomplete spare group and a spare flop with a live clock, and count a functional flop named as a spare as it
+# counts the flop under its own name
 check-floorplan-fails: $(PLACED_DEF) $(FLOW_DIR)/check_floorplan.txt
 	@mkdir -p $(FLOW_DIR)/cases
 	sed -f tests/cases/flipped_macro.sed $(PLACED_DEF) > $(FLOW_DIR)/cases/flipped_macro.def
@@ -58,6 +69,18 @@ check-floorplan-fails: $(PLACED_DEF) $(FLOW_DIR)/check_floorplan.txt
 	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(FLOW_DIR)/cases/moved_pin.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/moved_pin.log 2>&1; then \
 	  echo "check_floorplan passed a moved pin"; exit 1; fi
 	@grep "FAIL pin-table .*bist_done" $(FLOW_DIR)/cases/moved_pin.log
+	$(call fill_case,swapped_pins.sed,$(PLACED_DEF),$(FLOW_DIR)/cases)
+	sed -f $(FLOW_DIR)/cases/swapped_pins.sed $(PLACED_DEF) > $(FLOW_DIR)/cases/swapped_pins.def
+	@! cmp -s $(PLACED_DEF) $(FLOW_DIR)/cases/swapped_pins.def || { echo "swapped_pins.sed changed nothing"; exit 1; }
+	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(FLOW_DIR)/cases/swapped_pins.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/swapped_pins.log 2>&1; then \
+	  echo "check_floorplan passed bist_done and $(call swap_name,neighbour) swapped"; exit 1; fi
+	@grep "$(SWAP_FAULT)" $(FLOW_DIR)/cases/swapped_pins.log
+	$(call fill_case,strap_on_side.sed,$(PLACED_DEF),$(FLOW_DIR)/cases)
+	sed -f $(FLOW_DIR)/cases/strap_on_side.sed $(PLACED_DEF) > $(FLOW_DIR)/cases/strap_on_side.def
+	@! cmp -s $(PLACED_DEF) $(FLOW_DIR)/cases/strap_on_side.def || { echo "strap_on_side.sed changed nothing"; exit 1; }
+	@if FLOW_DIR=$(FLOW_DIR) CHECK_DEF=$(FLOW_DIR)/cases/strap_on_side.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/strap_on_side.log 2>&1; then \
+	  echo "check_floorplan passed a strap on the $(call strap_name,side_edge) side of $(call strap_name,side_macro)"; exit 1; fi
+	@grep "FAIL strap-sides .* on $(call strap_name,side_macro) $(call strap_name,side_edge) side" $(FLOW_DIR)/cases/strap_on_side.log
 	$(call fill_case,incomplete_group.sed,$(PLACED_DEF),$(FLOW_DIR)/cases)
 	sed -f $(FLOW_DIR)/cases/incomplete_group.sed $(PLACED_DEF) > $(FLOW_DIR)/cases/incomplete_group.def
 	@! cmp -s $(PLACED_DEF) $(FLOW_DIR)/cases/incomplete_group.def || { echo "incomplete_group.sed changed nothing"; exit 1; }

@@ -97,12 +97,14 @@ $(HANDOFF_CHECK_DIR)/spef.txt: $(HANDOFF_SPEFS) flow/handoff_check_spef.tcl $(OU
 $(HANDOFF_MODES:%=$(HANDOFF_CHECK_DIR)/sdc_%.txt): $(HANDOFF_CHECK_DIR)/sdc_%.txt: $(HANDOFF_DIR)/%.sdc $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_slow.spef flow/handoff_check_sdc.tcl
 	$(call handoff_check,$@,CORNER=slow NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SPEF=$(HANDOFF_DIR)/$(DESIGN)_slow.spef SDC=$< $(HANDOFF_OPENROAD) flow/handoff_check_sdc.tcl)
 
-$(HANDOFF_CHECK_DIR)/lef.txt: $(HANDOFF_DIR)/$(DESIGN).lef $(ROUTED_DEF) $(HANDOFF_DIR)/$(DESIGN).v flow/handoff_check_lef.tcl $(OUTLINE_SETTINGS)
+# the abstract against the routed design, and against the outline and the pin table of the settings
+$(HANDOFF_CHECK_DIR)/lef.txt: $(HANDOFF_DIR)/$(DESIGN).lef $(ROUTED_DEF) $(HANDOFF_DIR)/$(DESIGN).v flow/handoff_check_lef.tcl $(OUTLINE_SETTINGS) $(PIN_CHECK_TABLE)
 	$(call handoff_check,$@,LEF=$< DEF=$(ROUTED_DEF) NETLIST=$(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_OPENROAD) flow/handoff_check_lef.tcl)
 
-# the abstract keeps release 2.2's boundary: outline, pins and their shapes, and the blocked layers
+# the standard abstract keeps release 2.2's boundary: outline, pins and their shapes, and the blocked layers
 # routing that reaches the pins may change obstruction rectangles within 1.5 um of the outline
-HANDOFF_BOUNDARY_REFERENCE = flow/reference/miyako_pcl_2_2.lef
+# the compact outline has no earlier release, so its abstract is held to its own settings in lef.txt alone
+HANDOFF_BOUNDARY_REFERENCE = $(if $(filter standard,$(OUTLINE)),flow/reference/miyako_pcl_2_2.lef)
 HANDOFF_EDGE_BAND = 1.5
 $(HANDOFF_CHECK_DIR)/boundary.txt: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_BOUNDARY_REFERENCE) flow/handoff_compare_lef.py
 	$(call handoff_check,$@,$(PYTHON) flow/handoff_compare_lef.py --edge-band $(HANDOFF_EDGE_BAND) $(HANDOFF_BOUNDARY_REFERENCE) $<)
@@ -128,14 +130,16 @@ $(HANDOFF_DIR)/model_vs_flat.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_
 	@echo "pass models: $(HANDOFF_CORNERS) within $(HANDOFF_MODEL_TOLERANCE) ns of the flat block, table in $@"
 
 HANDOFF_CHECKS = $(HANDOFF_CHECK_DIR)/gds.txt $(HANDOFF_CHECK_DIR)/netlist.txt $(HANDOFF_CHECK_DIR)/spef.txt $(HANDOFF_MODES:%=$(HANDOFF_CHECK_DIR)/sdc_%.txt) $(HANDOFF_CHECK_DIR)/lef.txt $(HANDOFF_DIR)/model_vs_flat.txt \
-  $(HANDOFF_CHECK_DIR)/spares.txt $(HANDOFF_CHECK_DIR)/boundary.txt
+  $(HANDOFF_CHECK_DIR)/spares.txt $(if $(HANDOFF_BOUNDARY_REFERENCE),$(HANDOFF_CHECK_DIR)/boundary.txt)
 
 # each check must refuse a damaged view: the nominal SPEF given as the slow one, an SDC with a wrong port name,
 # a LEF with a wrong size, a pin on the wrong layer, a missing supply tap and a TopMetal2 obstruction, a fast model
 # compared with the slow block, the slow model compared with the block timed on the nominal parasitics, a spare
 # table with a tie of nine loads, a free cell marked as used, a group 251 um from its clock net, a group with no
 # core_clk load (clocked from axi_clk alone) or a register corner group 251 um from its axi_clk load, and an
-# abstract with a pin moved off release 2.2's place
+# abstract with a pin moved off the outline's pin table and, in the standard outline, off release 2.2's place
+# a stale waiver is given beside the outline's own waivers, since the faults of the groups that these let pass
+# would otherwise fill the ten lines that the spare check prints
 HANDOFF_CASE_DIR = $(HANDOFF_CHECK_DIR)/cases
 comma = ,
 # $(call spare_case,COLUMN,AWK,NAME[,REGION]): the spare table with AWK applied to COLUMN of its first group, or of
@@ -190,13 +194,16 @@ $(HANDOFF_CASE_DIR)/refused.txt: $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/$(DESIGN
 	  echo "handoff_check_spares passed a register corner group 251 um from its axi_clk load"; exit 1; fi
 	@grep -m1 "^FAIL r[0-9]*: axi_clk net .* 251.0 um away, more than 250 um" $(HANDOFF_CASE_DIR)/far_axi_clock.log >> $@.tmp
 	@group=$$(awk -F'\t' 'NR > 1 && $$2 != "register_corner" { print $$1; exit }' $(HANDOFF_DIR)/spares.tsv); \
-	  if $(PYTHON) flow/handoff_check_spares.py --waived "$$group core_clk" $(HANDOFF_DIR)/spares.tsv $(ROUTED_DEF) > $(HANDOFF_CASE_DIR)/stale_waiver.log 2>&1; then \
+	  waived=$$(echo 'source flow/settings.tcl; puts $$spare_clock_waived' | tclsh) || exit 1; \
+	  if $(PYTHON) flow/handoff_check_spares.py --waived "$$(echo $$waived) $$group core_clk" $(HANDOFF_DIR)/spares.tsv $(ROUTED_DEF) > $(HANDOFF_CASE_DIR)/stale_waiver.log 2>&1; then \
 	  echo "handoff_check_spares passed a waiver of $$group, which meets the limit"; exit 1; fi
 	@grep -m1 "^FAIL .*: listed in spare_clock_waived for core_clk, yet within" $(HANDOFF_CASE_DIR)/stale_waiver.log >> $@.tmp
 	tclsh flow/handoff_damage.tcl move_pin $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_CASE_DIR)/moved_pin.lef
-	@if $(PYTHON) flow/handoff_compare_lef.py --edge-band $(HANDOFF_EDGE_BAND) $(HANDOFF_BOUNDARY_REFERENCE) $(HANDOFF_CASE_DIR)/moved_pin.lef > $(HANDOFF_CASE_DIR)/moved_pin.log 2>&1; then \
-	  echo "handoff_compare_lef passed an abstract with a moved pin"; exit 1; fi
-	@grep -m1 "^FAIL pin frame_valid: .*new shapes Metal3" $(HANDOFF_CASE_DIR)/moved_pin.log >> $@.tmp
+	@if LEF=$(HANDOFF_CASE_DIR)/moved_pin.lef DEF=$(ROUTED_DEF) NETLIST=$(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_OPENROAD) flow/handoff_check_lef.tcl > $(HANDOFF_CASE_DIR)/moved_pin_table.log 2>&1; then \
+	  echo "handoff_check_lef passed an abstract with a pin moved off $(PIN_CHECK_TABLE)"; exit 1; fi
+	@grep -m1 "^FAIL pin frame_valid off $(PIN_CHECK_TABLE)" $(HANDOFF_CASE_DIR)/moved_pin_table.log >> $@.tmp
+	$(if $(HANDOFF_BOUNDARY_REFERENCE),@if $(PYTHON) flow/handoff_compare_lef.py --edge-band $(HANDOFF_EDGE_BAND) $(HANDOFF_BOUNDARY_REFERENCE) $(HANDOFF_CASE_DIR)/moved_pin.lef > $(HANDOFF_CASE_DIR)/moved_pin.log 2>&1; then echo "handoff_compare_lef passed an abstract with a moved pin"; exit 1; fi)
+	$(if $(HANDOFF_BOUNDARY_REFERENCE),@grep -m1 "^FAIL pin frame_valid: .*new shapes Metal3" $(HANDOFF_CASE_DIR)/moved_pin.log >> $@.tmp)
 	@mv $@.tmp $@
 	@echo "pass refusals:"; sed 's/^/  /' $@
 

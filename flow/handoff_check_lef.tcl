@@ -38,6 +38,13 @@ lassign [$master getOrigin] origin_x origin_y
 if {$origin_x != -[$die xMin] || $origin_y != -[$die yMin]} { fail "origin $origin_x $origin_y, the die starts at [$die xMin] [$die yMin]" }
 if {[$master getType] ne "BLOCK"} { fail "class [$master getType], not BLOCK" }
 
+# outline of the settings
+if {[llength $core_size] != 2} {
+  fail "the settings give no outline for $outline"
+} elseif {[$master getWidth] != round([lindex $core_size 0] * $dbu) || [$master getHeight] != round([lindex $core_size 1] * $dbu)} {
+  fail "size [expr {[$master getWidth] / double($dbu)}] by [expr {[$master getHeight] / double($dbu)}] um, the $outline outline is [join $core_size { by }] um"
+}
+
 # ports of the final netlist, bit by bit, with their directions
 set file [open $::env(NETLIST)]
 set netlist [read $file]
@@ -126,6 +133,38 @@ dict for {name pin} $lef_pins {
     if {$side ne $planned} { fail "pin $name lies on side $side, planned $planned" }
     if {$layer ne [dict get $planned_layer $planned]} { fail "pin $name on $layer, the $planned side takes [dict get $planned_layer $planned]" }
   }
+}
+
+# signal pins where the outline's pin table puts them, one shape each
+set listed {}
+if {![file exists $pin_check_table]} {
+  fail "no pin table at $pin_check_table"
+} else {
+  set file [open $pin_check_table]
+  foreach line [split [read $file] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    lassign [split $line \t] port layer pin_x pin_y pin_width pin_height
+    if {![string is double -strict $pin_x] || ![string is double -strict $pin_y] || ![string is double -strict $pin_width] || ![string is double -strict $pin_height]} {
+      fail "$pin_check_table: unreadable row '$line'"
+      continue
+    }
+    dict set listed $port 1
+    if {![dict exists $lef_pins $port]} { fail "pin $port of $pin_check_table is not in the abstract"; continue }
+    set shapes [lindex [dict get $lef_pins $port] 2]
+    set want [list $layer [expr {round(($pin_x - $pin_width / 2) * $dbu)}] [expr {round(($pin_y - $pin_height / 2) * $dbu)}] \
+      [expr {round(($pin_x + $pin_width / 2) * $dbu)}] [expr {round(($pin_y + $pin_height / 2) * $dbu)}]]
+    set matched [expr {[llength $shapes] == 1}]
+    if {$matched} {
+      lassign [lindex $shapes 0] shape_layer x0 y0 x1 y1
+      foreach got [list $x0 $y0 $x1 $y1] wanted [lrange $want 1 end] { if {abs($got - $wanted) > 1} { set matched 0 } }
+      if {$shape_layer ne $layer} { set matched 0 }
+    }
+    if {!$matched} { fail "pin $port off $pin_check_table: {$shapes}, the table has {$want}" }
+  }
+  close $file
+}
+dict for {name pin} $signal_pins {
+  if {![dict exists $listed $name]} { fail "pin $name is not in $pin_check_table" }
 }
 
 # supply: the taps on the north edge, on the strap layer

@@ -122,6 +122,8 @@ set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set pin_layers {horizontal Metal3 vertical Metal2}
 # the pins of release 1.0, which later releases keep; empty places them anew by the groups above
 set pin_table flow/pins_release_1_0.tsv
+# the table that the floorplan check and the abstract's check hold the placed pins to
+set pin_check_table flow/pins_release_1_0.tsv
 # a table whose sides and order along each edge a new outline keeps, at pin_pitch on its own edges
 set pin_order_table ""
 set async_inputs {core_rst_n axi_rst_n}

@@ -12,6 +12,7 @@ set band_a_height 279.2
 set pin_table ""
 set pin_order_table flow/pins_release_1_0.tsv
 set pin_pitch 0.96
+set pin_check_table flow/pins_compact.tsv
 
 # the TopMetal1 straps keep the standard pitch, with the offset derived from these macro sides
 set strap_offset derive

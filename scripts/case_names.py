@@ -2,6 +2,7 @@
 import argparse
 import math
 import re
+import subprocess
 import sys
 
 from gated_share import read_netlist
@@ -10,7 +11,8 @@ from spare_cells import REGISTER, spare_flops
 GATE = "u_regs.u_clock_gate.u_cell"
 SETTINGS = "flow/settings.tcl"
 NET_PIN = re.compile(r"\( (\S+) (\S+) \)")
-PLACEMENT = re.compile(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
+PLACEMENT = re.compile(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) ?(\w*)")
+WIRE = re.compile(r"(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE \w+ \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)")
 PLACEHOLDER = re.compile(r"@(\w+)@")
 PLAIN = re.compile(r"[\w-]+")
 # share of the row positions that short_core takes off the top of the core
@@ -29,6 +31,8 @@ class Layout:
         self.pins = {}
         self.rows = []
         self.tracks = {}
+        self.orients = {}
+        self.special_wires = []
         if path.endswith(".v"):
             self.cells = read_netlist(path)
         else:
@@ -63,6 +67,7 @@ class Layout:
                 place = PLACEMENT.search(line)
                 if place:
                     self.places[name] = (int(place[1]), int(place[2]))
+                    self.orients[name] = place[3]
             elif section == "PINS":
                 if words[0] == "-":
                     name = words[1]
@@ -73,6 +78,15 @@ class Layout:
                 place = PLACEMENT.search(line)
                 if place:
                     pin.setdefault("place", (int(place[1]), int(place[2])))
+            elif section == "SPECIALNETS":
+                if words[0] == "-":
+                    name = words[1]
+                wire = WIRE.search(line)
+                if wire:
+                    layer, width, x0, y0, x1, y1 = wire.groups()
+                    x1 = x0 if x1 == "*" else x1
+                    y1 = y0 if y1 == "*" else y1
+                    self.special_wires.append((name, layer, int(width), int(x0), int(y0), int(x1), int(y1)))
             elif section == "NETS":
                 if words[0] == "-":
                     name = words[1]
@@ -159,6 +173,86 @@ def pin_places(layout, pin):
     return (x, y), moved
 
 
+# the pin nearest the given one along its edge, on the same layer and with a name that a script can take
+def neighbour(layout, pin):
+    (x, y), _ = pin_places(layout, pin)
+    x0, y0, x1, y1 = layout.die
+    layer = layout.pins[pin]["layer"]
+    along_x = min(y - y0, y1 - y) < min(x - x0, x1 - x)
+    found = []
+    for name, other in layout.pins.items():
+        if name == pin or other.get("layer") != layer or "place" not in other or not PLAIN.fullmatch(name):
+            continue
+        ox, oy = other["place"]
+        if (oy if along_x else ox) == (y if along_x else x):
+            found.append((abs(ox - x) if along_x else abs(oy - y), name))
+    if not found:
+        raise Missing(f"no pin beside {pin} on its edge")
+    name = min(found)[1]
+    return name, layout.pins[name]["place"]
+
+
+def settings(*names):
+    script = "source flow/settings.tcl\n" + "".join(f"puts ${name}\n" for name in names)
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise Missing(f"the flow settings could not be read: {result.stderr.strip()}")
+    return result.stdout.splitlines()
+
+
+def macro_sizes(lefs, unit):
+    sizes = {}
+    for path in lefs:
+        master = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                master = words[1]
+            elif words[:1] == ["SIZE"] and master:
+                sizes[master] = (round(float(words[1]) * unit), round(float(words[3]) * unit))
+    return sizes
+
+
+# the strap whose span is nearest a west or east side of a macro inside the core, and that side
+def strap_side(layout):
+    layout.need_def("the strap and the macro side")
+    strap_layer, margin, lefs = settings("strap_layer", "core_margin", "macro_lefs")
+    margin_x = round(float(margin.split()[0]) * layout.unit)
+    sizes = macro_sizes(lefs.split(), layout.unit)
+    x0, _, x1, _ = layout.die
+    core = (x0 + margin_x, x1 - margin_x)
+    sides = []
+    for name, (master, _) in layout.cells.items():
+        if master not in sizes or name not in layout.places:
+            continue
+        width, height = sizes[master]
+        if layout.orients.get(name, "N") in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        mx, my = layout.places[name]
+        wrapper = next((part for part in name.split(".") if part.startswith("u_mem_")), None)
+        for edge, x in (("west", mx), ("east", mx + width)):
+            if wrapper and x - core[0] > layout.unit // 2 and core[1] - x > layout.unit // 2:
+                sides.append((x, my, my + height, wrapper, edge))
+    if not sides:
+        raise Missing("no macro side inside the core")
+    best = None
+    for net, layer, width, sx0, sy0, sx1, sy1 in layout.special_wires:
+        if layer != strap_layer or sx0 != sx1:
+            continue
+        low, high = sx0 - width // 2, sx0 + width // 2
+        for x, bottom, top, wrapper, edge in sides:
+            if min(max(sy0, sy1), top) <= max(min(sy0, sy1), bottom):
+                continue
+            gap = low - x if x < low else (x - high if x > high else 0)
+            if best is None or gap < best[0]:
+                best = (gap, sx0, sy0, sy1, x, wrapper, edge)
+    if best is None:
+        raise Missing(f"no {strap_layer} strap beside a macro side")
+    gap, sx, sy0, sy1, x, wrapper, edge = best
+    return {"strap_layer": strap_layer, "strap_x": sx, "strap_y0": sy0, "strap_y1": sy1, "side_x": x,
+            "side_macro": wrapper, "side_edge": edge}
+
+
 def row_cut(layout):
     positions = sorted(set(layout.rows))
     if not positions:
@@ -178,6 +272,13 @@ def query(layout, name, pin):
     if name in ("pin_x", "pin_y", "moved_x", "moved_y"):
         place, moved = pin_places(layout, pin)
         return {"pin_x": place[0], "pin_y": place[1], "moved_x": moved[0], "moved_y": moved[1]}[name]
+    if name in ("neighbour", "neighbour_x", "neighbour_y"):
+        other, (x, y) = neighbour(layout, pin)
+        return {"neighbour": other, "neighbour_x": x, "neighbour_y": y}[name]
+    if name in ("strap_layer", "strap_x", "strap_y0", "strap_y1", "side_x", "side_macro", "side_edge"):
+        if not hasattr(layout, "strap"):
+            layout.strap = strap_side(layout)
+        return layout.strap[name]
     if name == "row_cut":
         return row_cut(layout)
     raise Missing(f"no query for @{name}@")

@@ -187,26 +187,84 @@ result pin-sides [expr {![llength $wrong]}] "[llength $wrong] pins off their sid
 result pin-macros [expr {![llength $over]}] "[llength $over] pins in front of a macro [lrange $over 0 3]"
 result pin-layers [expr {![llength $off_layer]}] "[llength $off_layer] pins off $signal_layers [lrange $off_layer 0 3]"
 
-# pins where the table of the earlier release puts them
-if {$pin_table ne ""} {
-  set file [open $pin_table]
-  set moved {}
-  set rows 0
-  foreach line [split [read $file] \n] {
-    if {[string match #* $line] || [string trim $line] eq ""} continue
-    lassign [split $line \t] port layer pin_x pin_y pin_width pin_height
-    incr rows
-    set bterm [$block findBTerm $port]
-    if {$bterm eq "NULL"} { lappend moved "$port missing"; continue }
-    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    lassign [box_um $box] x0 y0 x1 y1
-    if {[[$box getTechLayer] getName] ne $layer || abs(($x0 + $x1) / 2 - $pin_x) > 0.001 || abs(($y0 + $y1) / 2 - $pin_y) > 0.001 ||
-        abs($x1 - $x0 - $pin_width) > 0.001 || abs($y1 - $y0 - $pin_height) > 0.001} {
-      lappend moved [format "%s at %.3f %.3f on %s" $port [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [[$box getTechLayer] getName]]
+# pins where the outline's table puts them
+proc table_rows {path} {
+  if {![file exists $path]} { error "no pin table at $path" }
+  set file [open $path]
+  set rows [lmap line [split [read $file] \n] { expr {[string match #* $line] || [string trim $line] eq "" ? [continue] : [split $line \t]} }]
+  close $file
+  foreach row $rows {
+    if {[llength $row] < 6 || ![string is double -strict [lindex $row 2]] || ![string is double -strict [lindex $row 3]]} {
+      error "$path: unreadable row '[join $row { }]'"
     }
   }
-  close $file
-  result pin-table [expr {$rows > 0 && ![llength $moved]}] "[llength $moved] of $rows pins off $pin_table [lrange $moved 0 2]"
+  return $rows
+}
+
+set moved {}
+set rows 0
+foreach row [table_rows $pin_check_table] {
+  lassign $row port layer pin_x pin_y pin_width pin_height
+  incr rows
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} { lappend moved "$port missing"; continue }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  lassign [box_um $box] x0 y0 x1 y1
+  if {[[$box getTechLayer] getName] ne $layer || abs(($x0 + $x1) / 2 - $pin_x) > 0.001 || abs(($y0 + $y1) / 2 - $pin_y) > 0.001 ||
+      abs($x1 - $x0 - $pin_width) > 0.001 || abs($y1 - $y0 - $pin_height) > 0.001} {
+    lappend moved [format "%s at %.3f %.3f on %s" $port [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [[$box getTechLayer] getName]]
+  }
+}
+result pin-table [expr {$rows > 0 && ![llength $moved]}] "[llength $moved] of $rows pins off $pin_check_table [lrange $moved 0 2]"
+
+# sides and order along each edge of the table that the pin stage followed
+# the table's sides are read from its own pins' extent, since it holds no die; the clock pins are left out of
+# the order because the pin stage puts them at the channel mouth, where clock-pin holds them
+if {$pin_order_table ne ""} {
+  set order_rows [table_rows $pin_order_table]
+  set extent {1e9 1e9 -1e9 -1e9}
+  foreach row $order_rows {
+    lassign $row port layer pin_x pin_y pin_width pin_height
+    lassign $extent left bottom right top
+    set extent [list [expr {min($left, $pin_x - $pin_width / 2)}] [expr {min($bottom, $pin_y - $pin_height / 2)}] \
+      [expr {max($right, $pin_x + $pin_width / 2)}] [expr {max($top, $pin_y + $pin_height / 2)}]]
+  }
+  lassign $extent left bottom right top
+  set listed {}
+  set astray {}
+  foreach row $order_rows {
+    lassign $row port layer pin_x pin_y pin_width pin_height
+    set gaps [list west [expr {$pin_x - $pin_width / 2 - $left}] east [expr {$right - $pin_x - $pin_width / 2}] \
+      south [expr {$pin_y - $pin_height / 2 - $bottom}] north [expr {$top - $pin_y - $pin_height / 2}]]
+    set side inside
+    foreach {name gap} $gaps {
+      if {$gap < 0.01} { set side $name; break }
+    }
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} { lappend astray "$port missing"; continue }
+    set placed_side [side_of [box_um [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]]]
+    if {$placed_side ne $side} { lappend astray "$port $placed_side, table $side"; continue }
+    if {$port in $clock_ports} continue
+    set along [expr {$side in {west east} ? $pin_y : $pin_x}]
+    dict lappend listed $side [list $along $port]
+  }
+  set out_of_order {}
+  set ordered 0
+  dict for {side entries} $listed {
+    set wanted [lmap entry [lsort -real -index 0 $entries] { lindex $entry 1 }]
+    set index [expr {$side in {west east} ? 1 : 0}]
+    set places [lmap port $wanted {
+      lassign [box_um [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]] x0 y0 x1 y1
+      list [expr {$index ? ($y0 + $y1) / 2 : ($x0 + $x1) / 2}] $port
+    }]
+    set found [lmap entry [lsort -real -index 0 $places] { lindex $entry 1 }]
+    foreach want $wanted got $found {
+      if {$want ne $got} { lappend out_of_order "$side edge has $got where the table has $want"; break }
+    }
+    incr ordered [llength $wanted]
+  }
+  result pin-order [expr {$ordered > 0 && ![llength $astray] && ![llength $out_of_order]}] \
+    "[llength $astray] of [llength $order_rows] pins off the side of $pin_order_table, [llength $out_of_order] of [dict size $listed] edges out of its order ($ordered pins) [lrange [concat $astray $out_of_order] 0 2]"
 }
 
 lassign $clock_channel west_macro east_macro
@@ -231,6 +289,45 @@ foreach name {VDD VSS} {
   }
   result supply-pins [expr {$taps == $supply_taps && !$elsewhere}] "$name has $taps $strap_layer taps on the north edge and $elsewhere other pins"
 }
+
+# straps clear of the macros' west and east sides inside the core
+# a strap is measured only against the sides that it runs beside, which matters for the short ones over the macros
+set core [box_um [$block getCoreArea]]
+set sides {}
+dict for {wrapper area} $macro {
+  lassign $area x0 y0 x1 y1
+  foreach {name x} [list west $x0 east $x1] {
+    if {$x - [lindex $core 0] > 0.5 && [lindex $core 2] - $x > 0.5} { lappend sides [list $wrapper $name $x $y0 $y1] }
+  }
+}
+set straps 0
+set nearest 1e9
+set nearest_side ""
+set close_straps {}
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne $strap_layer} continue
+      incr straps
+      lassign [box_um $wire] x0 y0 x1 y1
+      foreach side $sides {
+        lassign $side wrapper edge x side_y0 side_y1
+        if {min($y1, $side_y1) - max($y0, $side_y0) <= 0} continue
+        set gap [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0.0)}]
+        if {$gap < $nearest} {
+          set nearest $gap
+          set nearest_side [format "%s %s side at x %.2f" $wrapper $edge $x]
+        }
+        if {$gap < $strap_side_clearance - 0.001} { lappend close_straps [format "%s %.2f-%.2f on %s %s side at %.2f" $name $x0 $x1 $wrapper $edge $x] }
+      }
+    }
+  }
+}
+result strap-sides [expr {$straps > 0 && [llength $sides] > 0 && ![llength $close_straps]}] \
+  [format "%d %s straps, %d macro sides inside the core, nearest %.2f um (%s), %d closer than %.1f um %s" \
+    $straps $strap_layer [llength $sides] $nearest $nearest_side [llength $close_straps] $strap_side_clearance [lrange $close_straps 0 1]]
 
 # nothing on TopMetal2, and no signal wire above the signal layers
 set stray 0

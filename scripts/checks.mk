@@ -128,9 +128,11 @@ $(CHECKS)/ir.txt: $(CHECKS)/ir/taps.txt scripts/ir_map.py
 UTILIZATION_LEFS = $(shell echo 'source flow/settings.tcl; puts "$$tech_lef $$cell_lef [join $$macro_lefs]"' | tclsh)
 UTILIZATION_DEFS = $(call stage_def,scan_swap) $(call stage_def,placed) $(call stage_def,final)
 UTILIZATION_STAGES = $(join start= placed= final=,$(UTILIZATION_DEFS))
-$(CHECKS)/utilization.txt: $(UTILIZATION_DEFS) scripts/utilization.py
+# the start utilization is held to the outline's own target, in percent
+UTILIZATION_TARGET = $(shell echo 'source flow/settings.tcl; puts [expr {100 * $$utilization}]' | tclsh)
+$(CHECKS)/utilization.txt: $(UTILIZATION_DEFS) scripts/utilization.py $(OUTLINE_SETTINGS)
 	@mkdir -p $(CHECKS)
-	$(PYTHON) scripts/utilization.py $(UTILIZATION_LEFS:%=--lef %) $(UTILIZATION_STAGES:%=--stage %) --judge start > $@.new 2>&1 || { cat $@.new; exit 1; }
+	$(PYTHON) scripts/utilization.py $(UTILIZATION_LEFS:%=--lef %) $(UTILIZATION_STAGES:%=--stage %) --judge start --target "$(UTILIZATION_TARGET)" > $@.new 2>&1 || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
 
@@ -138,7 +140,7 @@ $(CHECKS)/utilization.txt: $(UTILIZATION_DEFS) scripts/utilization.py
 CASES = $(CHECKS)/cases
 LIVE_FLOP = $(call case_name,$(CASES)/live_spare_clock.sed,spare_flop)
 LIVE_NET = $(call case_name,$(CASES)/live_spare_clock.sed,gated_clock)
-checks-fail: $(FINAL_NETLIST) $(CHECKS)/scan/chains.args $(foreach run,$(CHECK_RUNS),$(CHECKS)/power/$(run).txt $(CHECKS)/bench/$(run).log)
+checks-fail: checks-fail-utilization $(FINAL_NETLIST) $(CHECKS)/scan/chains.args $(foreach run,$(CHECK_RUNS),$(CHECKS)/power/$(run).txt $(CHECKS)/bench/$(run).log)
 	@mkdir -p $(CASES)
 	sed -f tests/cases/cut_scan.sed $(FINAL_NETLIST) > $(CASES)/cut_scan.v
 	@! cmp -s $(FINAL_NETLIST) $(CASES)/cut_scan.v || { echo "cut_scan.sed changed nothing"; exit 1; }
@@ -177,11 +179,16 @@ checks-fail: $(FINAL_NETLIST) $(CHECKS)/scan/chains.args $(foreach run,$(CHECK_R
 	$(call expect_failure,clock_classes,CHECK_DEF=$(call stage_def,final) SPEF=$(FINAL_SPEF) SAIF=$(CASES)/none.saif REPORT=$(CASES)/none.classes $(CHECK_LAYOUT) scripts/clock_classes.tcl,$(CASES)/none_classes.log,^FAIL SAIF: no file)
 	awk '/^\(DURATION / { sub(/[0-9]+/, int($$2 * 1.1)) } { print }' $(CHECKS)/power/idle.saif > $(CASES)/long_window.saif
 	$(call expect_failure,power,CHECK_DEF=$(call stage_def,final) SPEF=$(FINAL_SPEF) SAIF=$(CASES)/long_window.saif REPORT=$(CASES)/long_window.txt $(CHECK_LAYOUT) scripts/power.tcl,$(CASES)/long_window.log,core_clk toggles at .* by the SDC clock)
+	@echo "every check failed on its bad input"
+
+# the utilization check on a floorplan whose core lost its top rows
+checks-fail-utilization: $(call stage_def,scan_swap)
+	@mkdir -p $(CASES)
 	$(call fill_case,short_core.awk,$(call stage_def,scan_swap),$(CASES))
 	awk -f $(CASES)/short_core.awk $(call stage_def,scan_swap) > $(CASES)/short_core.def
 	@! cmp -s $(call stage_def,scan_swap) $(CASES)/short_core.def || { echo "short_core.awk removed no row"; exit 1; }
-	$(call expect_failure,utilization,$(PYTHON) scripts/utilization.py $(UTILIZATION_LEFS:%=--lef %) --stage start=$(CASES)/short_core.def --judge start,$(CASES)/short_core.log,^FAIL start utilization)
-	@echo "every check failed on its bad input"
+	$(call expect_failure,utilization,$(PYTHON) scripts/utilization.py $(UTILIZATION_LEFS:%=--lef %) --stage start=$(CASES)/short_core.def --judge start --target "$(UTILIZATION_TARGET)",$(CASES)/short_core.log,^FAIL start utilization)
+	$(call expect_failure,utilization,$(PYTHON) scripts/utilization.py $(UTILIZATION_LEFS:%=--lef %) --stage start=$(call stage_def,scan_swap) --judge start,$(CASES)/no_target.log,required: --target)
 
 # the drop check on a grid fed at one tap of VDD instead of five
 $(CASES)/one_tap.def: $(call stage_def,final) tests/cases/one_tap.sed
@@ -193,7 +200,8 @@ checks-fail-ir: $(CASES)/one_tap.def $(CHECKS)/power/workload.saif $(CHECKS)/pow
 	$(call check_step,ir_one_tap,TAPS_VDD=1 CHECK_DEF=$< SPEF=$(FINAL_SPEF) SAIF=$(CHECKS)/power/workload.saif MACRO_POWER=$(CHECKS)/power/workload.txt IR_DIR=$(CASES)/one_tap SUPPLY_VOLTS=1.20 $(CHECK_LAYOUT) scripts/ir_drop.tcl,$(CASES)/one_tap_ir.log)
 	$(call expect_failure,ir_map,$(PYTHON) scripts/ir_map.py $(CASES)/one_tap --png $(CASES)/one_tap.png,$(CASES)/one_tap_map.log,^FAIL VDD)
 
-.PHONY: check-scan check-reset check-latency check-power check-ir check-utilization checks checks-fail checks-fail-ir
+.PHONY: check-scan check-reset check-latency check-power check-ir check-utilization checks checks-fail checks-fail-ir \
+  checks-fail-utilization
 check-scan: $(CHECKS)/scan/shift.txt
 check-reset: $(CHECKS)/reset/synth.txt $(CHECKS)/reset/final.txt
 check-latency: $(CHECKS)/latency.txt

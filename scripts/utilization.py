@@ -67,7 +67,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--stage", action="append", required=True, metavar="NAME=DEF")
     parser.add_argument("--judge", required=True, help="the stage whose utilization is held to the target")
-    parser.add_argument("--target", type=float, default=53.0)
+    parser.add_argument("--target", type=float, required=True, help="start utilization of the outline, in percent")
     parser.add_argument("--tolerance", type=float, default=2.0)
     arguments = parser.parse_args()
 
@@ -93,10 +93,10 @@ def main():
     miss = abs(utilization[arguments.judge] - arguments.target)
     if miss > arguments.tolerance:
         print(f"FAIL {arguments.judge} utilization {utilization[arguments.judge]:.2f}% is {miss:.2f} points from "
-              f"the {arguments.target:.0f}% target, more than {arguments.tolerance:.0f}")
+              f"the {arguments.target:g}% target, more than {arguments.tolerance:g}")
         sys.exit(1)
     print(f"PASS {arguments.judge} utilization {utilization[arguments.judge]:.2f}% is within "
-          f"{arguments.tolerance:.0f} points of {arguments.target:.0f}%")
+          f"{arguments.tolerance:g} points of {arguments.target:g}%")
 
 
 if __name__ == "__main__":

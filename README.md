@@ -90,7 +90,7 @@ A release is rebuilt in a clean checkout of its commit by `make signoff`, then `
 
 `make backend` continues to the clock tree, routing, an ECO stage on the extracted wires, the final views and the GDS, with timing reports, the pictures and the clock checks (bad inputs in `make clock-checks-fail`).
 
-`make checks` runs the project's checks on the final netlist (scan shift, reset, power, static drop, latency, utilization), with bad inputs in `make checks-fail`, `checks-fail-ir` and `checks-fail-units`. `make port-compare` compares every output port with release 1.3.1 and is run by hand.
+`make checks` runs the project's checks on the final netlist (scan shift, reset, power, static drop, latency, utilization), with bad inputs in `make checks-fail`, `checks-fail-utilization`, `checks-fail-ir` and `checks-fail-units`. The start utilization is held within 2 points of the utilization that the outline's settings give. `make port-compare` compares every output port with release 1.3.1 and is run by hand.
 
 `make signoff` runs all of this from a clean checkout, the whole sign-off command (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), `make layout-reports`, the spare table's check with its bad inputs (`make spare-checks`) and `make fold-check`, which compares `rtl/` file for file with fb3826f's RTL after its patch. That needs the repository's history, so it is not run in CI. Its bad inputs are in `make fold-check-fails`.
 
