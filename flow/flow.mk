@@ -210,3 +210,12 @@ routed-picture: $(FLOW_DIR)/final/$(DESIGN).png $(FLOW_DIR)/final/spares.png
 clock-latency: $(CHECK_DIR)/clock_latency.txt
 gated-share: $(CHECK_DIR)/gated_share.txt
 backend: report-cts report-final gds routed-picture clock-latency gated-share
+
+# the README's picture: both outlines' routed layouts side by side at one scale
+OUTLINE_PICTURES = build/flow/final/$(DESIGN).png build/compact/flow/final/$(DESIGN).png
+outlines-picture: flow/side_by_side.py
+	@for picture in $(OUTLINE_PICTURES); do test -s $$picture || { echo "no picture $$picture: make routed-picture for each outline first"; exit 1; }; done
+	$(PYTHON_EXE) flow/side_by_side.py build/outlines.png \
+	  build/flow/final/$(DESIGN).png $$(echo 'source flow/settings.tcl; puts [lindex $$core_size 0]' | OUTLINE=standard tclsh) \
+	  build/compact/flow/final/$(DESIGN).png $$(echo 'source flow/settings.tcl; puts [lindex $$core_size 0]' | OUTLINE=compact tclsh)
+.PHONY: outlines-picture
