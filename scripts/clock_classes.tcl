@@ -125,8 +125,9 @@ while {[llength $queue]} {
       continue
     }
     foreach out [get_pins -of_objects $inst -filter "direction==output"] {
+      # an output left open, as on a leaf tap, gives NULL
       set next [get_nets -quiet -of_objects $out]
-      if {$next eq ""} continue
+      if {$next eq "" || $next eq "NULL"} continue
       set next_name [get_full_name $next]
       if {[dict exists $net_gated $next_name]} continue
       dict set net_gated $next_name $next_gated
@@ -185,11 +186,11 @@ dict for {inst record} $cells {
     set net [lindex [dict get $driven $inst] 0]
     dict set cell_class $inst [dict get $net_class $net]
   } else {
-    # cells without outputs, such as antenna diodes, go with the clock net that they hang on
+    # cells that drive no net, such as antenna diodes and leaf taps, go with the clock net that they hang on
     dict set cell_class $inst off_clock
     foreach pin [get_pins -of_objects [lindex $record 2]] {
       set net [get_nets -quiet -of_objects $pin]
-      if {$net ne "" && [dict exists $net_class [get_full_name $net]]} {
+      if {$net ne "" && $net ne "NULL" && [dict exists $net_class [get_full_name $net]]} {
         dict set cell_class $inst [dict get $net_class [get_full_name $net]]
         dict set cell_net $inst [get_full_name $net]
       }
