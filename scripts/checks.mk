@@ -60,14 +60,19 @@ $(CHECKS)/scan/shift.txt: $(CHECKS)/scan/chains.args scripts/scan_shift_tb.sv
 	@mv $@.new $@
 
 # reset from X on the synthesized and the final netlist, at the outputs and at every register with a reset
-$(CHECKS)/reset/%.txt: $(FLOW_DIR)/%/$(DESIGN).v scripts/reset_flops.py scripts/spare_cells.py scripts/reset_x_tb.sv design.json
-	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/reset_flops.py $< $(CHECKS)/reset/$*_flops.sv > $(CHECKS)/reset/$*_flops.log 2>&1 || { cat $(CHECKS)/reset/$*_flops.log; exit 1; }
-	@tail -3 $(CHECKS)/reset/$*_flops.log
-	$(call check_step,reset_$*,$(call simulate,reset_x_tb,$(GATE_MODELS) $< $(CHECKS)/reset/$*_flops.sv scripts/reset_x_tb.sv +period_ns=$(CORE_PERIOD_NS)),$@.log)
-	@$(PYTHON) scripts/figures.py $@.log --require "RESET PASS" --forbid "RESET FAIL" > $@.new || { cat $@.new; exit 1; }
-	@mv $@.new $@
-	@grep "unknown before reset" $@.log
+# the synthesized netlist is the one that both outlines lay out
+reset_netlist = $(if $(filter synth,$(1)),$(SYNTH_NETLIST),$(FLOW_DIR)/$(1)/$(DESIGN).v)
+define reset_check
+$(CHECKS)/reset/$(1).txt: $(call reset_netlist,$(1)) scripts/reset_flops.py scripts/spare_cells.py scripts/reset_x_tb.sv design.json
+	@mkdir -p $$(dir $$@)
+	$$(PYTHON) scripts/reset_flops.py $$< $(CHECKS)/reset/$(1)_flops.sv > $(CHECKS)/reset/$(1)_flops.log 2>&1 || { cat $(CHECKS)/reset/$(1)_flops.log; exit 1; }
+	@tail -3 $(CHECKS)/reset/$(1)_flops.log
+	$$(call check_step,reset_$(1),$$(call simulate,reset_x_tb,$$(GATE_MODELS) $$< $(CHECKS)/reset/$(1)_flops.sv scripts/reset_x_tb.sv +period_ns=$$(CORE_PERIOD_NS)),$$@.log)
+	@$$(PYTHON) scripts/figures.py $$@.log --require "RESET PASS" --forbid "RESET FAIL" > $$@.new || { cat $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@grep "unknown before reset" $$@.log
+endef
+$(foreach stage,synth final,$(eval $(call reset_check,$(stage))))
 
 # the top-level testbench on the final netlist
 BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
