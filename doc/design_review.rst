@@ -13,6 +13,8 @@ The plan of release 1.3.1, which closes holes in the verification of release 1.3
 
 Findings FLD-1 to FLD-5 concern the plan of release 2.3, which folds release 2.2 into the sources and lays the block out anew.
 
+The plan of release 3.0, which adds a compact outline of release 2.3, was reviewed by one reviewer against the release 2.3 settings, floorplan script, pin table, specification and run record, the kit's SRAM abstracts and the top-level connections of the RTL. The plan as reviewed fixed the compact outline at 65%. Its findings are CMP-1 to CMP-5. CMP-6 to CMP-8 were found in the derivation and the layout trials of the compact outline and not in the review.
+
 ========= ============================================================== ======== ================================================================ ===================================================
 finding   failing case                                                   severity fix                                                              covered by
 ========= ============================================================== ======== ================================================================ ===================================================
@@ -166,6 +168,26 @@ FLD-4     the mean ``core_clk`` arrival of release 2.1 at the fast       medium 
           of its window left, and a new tree can leave it                         items
 FLD-5     an older release rebuilt after a later lock fails the lock     minor    the release table of the README states that a rebuild is judged  none
           check                                                                   against the lock of its own time
+CMP-1     at 65% band A reaches the rest of the block through one 160 um serious  the outline is derived from the crossing nets, the junction, the the derivation in the specification, the global
+          opening in the middle rows (run in M2), and about 450 to 540            south edge and the widest row, and run moves to S                route of trial 1 of the compact outline
+          crossing nets meet about 350 tracks
+CMP-2     at 65% the junction (79,600 um2) cannot hold the queue (1,108  medium   the junction is sized from its own cells as one limit of the     the derivation in the specification, the placed
+          flops, 70,400 um2) and the assembler                                    derivation                                                       report of the compact trials
+CMP-3     the kept strap offset of 23.0 um puts TopMetal1 straps over    medium   the offset is derived for each outline, and the floorplan check  the floorplan check and its bad input, DRC of the
+          the sides of sig1, norm and run on the compact rows                     holds every strap clear of every macro side, with a bad input    compact sign-off run
+CMP-4     CI took 1,548 s at 8 cores, and the plan adds a second layout  medium   the compact placement runs beside the function checks, and CI is the CI figure in the run record of release 3.0
+                                                                                  measured on the machine and at 8 cores
+CMP-5     the spare table check accepts a group on any tree, so r05      minor    each region's trees are enforced (``core_clk`` everywhere,       the spare table check and its bad inputs
+          passed on an ``axi_clk`` net                                            ``axi_clk`` too in the register corner), with bad inputs
+CMP-6     the plan's rows leave the channels of the middle rows          serious  the compact outline keeps the rows of the standard outline, with the global route of trial 2 of the compact outline
+          staggered, and global route overflows in the 2 um gap between           M1's first channel over M2's channel
+          them (found in the layout trial, not in the review)
+CMP-7     with the straps every 37.8 um and 40 um channels, no strap     medium   the derivation takes a strap offset at least 1.5 um clear of     the derivation in the specification, the floorplan
+          offset clears every macro side on many outlines, among them             every inner macro side as a fifth limit                          check's strap-sides item and its bad input
+          the 60.2% outline (found in the derivation)
+CMP-8     the compact register corner holds only bus-domain logic, so    minor    the tree stage taps a ``core_clk`` leaf-driving net with one     the spare table check of the compact sign-off run
+          no leaf-net split brings a free ``core_clk`` load to r01,               unloaded buffer beside a group that no split or copy can serve
+          r02 and r04 (found in the layout trial)
 ========= ============================================================== ======== ================================================================ ===================================================
 
 A review of the divider found that four stages would need about 7.3 ns each at the slow corner. The run state is read at E1, which leaves seven stages, E3 to E9, of two or three quotient bits each.
@@ -173,3 +195,5 @@ A review of the divider found that four stages would need about 7.3 ns each at t
 The review of the release 1.1 plan also checked the scan balance (693 against 687 flops, 0.87%), the gated share (5,504 of 5,508), the insertion delay of sinks behind two gates (2.49 ns against 3.0 ns), that offset 0x054 is unused in release 1.0, and that the release 1.0 database still rebuilds byte for byte, and found them sound.
 
 The review of the release 2.2 plan also checked that the register file's unit gate enable covers both the set (the drop pulse) and the clear (every register access), that the drop in the cycle of the start write matches ``DROPS``, whose clear wins, that core reset clears the flag and the AXI reset keeps it, that one group holds enough gates for the set, the clear and the read, that the chains stay within 1%, that the gated share stays above 90%, that every net driving leaf buffers has a free load, that the frozen table holds nothing that a new sink breaks, and that the equivalence proof takes the renamed flop. The change uses a second group for the read, because the read data register of bit 6 lies about 580 um from the read multiplexer, which the plan did not foresee.
+
+The review of the release 3.0 plan also checked the row widths (2,235, 2,066, 2,136 and 1,411 um), the south and east pin room, the space for the clock pins in the mouth of the channel between metric2 and metric3, and the static drop with the new strap count and length, and found them sound.

@@ -1,7 +1,16 @@
 Miyako-PCL integration notes
 ============================
 
-Miyako-PCL is delivered as a hard block of 2,555.52 um by 1,598.94 um. Its core stands 1.92 um inside the die at the west and east sides and 3.78 um (one cell row) at the north and south sides, so that the rails, wells and implants of the edge rows stay within the die, and the GDS check of ``make handoff`` confirms that no shape crosses the die edge. The chip places 64 copies in a row between the readout front end in the west and the read assembler in the east. This document gives what the chip must provide and what it may rely on at the block's boundary. The ports, the registers and the behaviour seen at them are given in the Miyako-PCL interface specification, and the function and the floorplan in the Miyako-PCL specification. Figures that come from a run name it. The others are settings of the block's constraints and flow.
+Miyako-PCL is delivered as a hard block in one of two outlines, which lay out the same synthesized netlist. The standard outline is the layout of release 2.3, and the compact outline is the smaller layout of release 3.0 (the Miyako-PCL specification, section Compact outline). A chip takes one outline or the other for all its slices, because both have the module name, ports and abstract name ``miyako_pcl``.
+
+======== ============================ ============================ =========================
+outline  die                          core                         die area
+======== ============================ ============================ =========================
+standard 2,555.52 x 1,598.94 um       2,551.68 x 1,591.38 um       4,086,123 um2
+compact  2,352.48 x 1,470.42 um       2,348.64 x 1,462.86 um       3,459,134 um2
+======== ============================ ============================ =========================
+
+In both the core stands 1.92 um inside the die at the west and east sides and 3.78 um (one cell row) at the north and south sides, so that the rails, wells and implants of the edge rows stay within the die, and the GDS check of ``make handoff`` confirms that no shape crosses the die edge. Unless a section names the compact outline, the figures of this document are those of the standard outline. The chip places 64 copies in a row between the readout front end in the west and the read assembler in the east. This document gives what the chip must provide and what it may rely on at the block's boundary. The ports, the registers and the behaviour seen at them are given in the Miyako-PCL interface specification, and the function and the floorplan in the Miyako-PCL specification. Figures that come from a run name it. The others are settings of the block's constraints and flow.
 
 Pins and layers
 ---------------
@@ -20,12 +29,37 @@ pins                                                                            
 
 The spans are those of the final layout of ``make signoff``, commit df41dba. Releases 1.1 and 1.2 keep every pin of release 1.0 in place, release 1.2 by placing its pins from a table of the release 1.0 layout. The clock pins stand at the mouth of the channel between the macros metric2 and metric3, where the clock trunk starts.
 
+The compact outline keeps the side, layer and order along each edge of every pin of release 1.0, and places them again for its own edges. The west pins are centred on band A and the east pins on the middle of the rows M1 and M2, both at the spacing of release 1.0's table. The south pins are packed at 0.96 um from x = 2.4 um and step over the supply straps. The clock pins stand at the mouth of the channel between metric2 and metric3. The compact outline's pin table gives every pin's place.
+
+================================================================================= ===== ========= ==============================
+pins, compact outline                                                             side  layer     span along the edge
+================================================================================= ===== ========= ==============================
+``frame_valid``, ``frame_data``                                                   west  Metal3    y = 1,050.00 to 1,164.24 um
+``call_valid``, ``call_data``, ``call_ready``                                     east  Metal3    y = 710.64 to 782.88 um
+``s_axi_*``, ``scan_*``, ``bist_*``, ``test_mode``, ``core_rst_n``, ``axi_rst_n`` south Metal2    x = 2.40 to 165.60 um
+``core_clk``, ``axi_clk``                                                         south Metal2    x = 912.00 and 922.08 um
+``VDD``, ``VSS``                                                                  north TopMetal1 five taps each, section Supply
+================================================================================= ===== ========= ==============================
+
+The spans are those of the final layout of the release 3.0 sign-off run.
+
 Clocks
 ------
 
 ``core_clk`` (8.00 ns) and ``axi_clk`` (16.00 ns) must come from the chip's clock controller, with every rising edge of ``axi_clk`` aligned to a rising edge of ``core_clk``. The block times every path between them as synchronous, so any skew between the two at the block's pins comes out of the margin of those transfers. The block's ``axi_clk`` tree is balanced to its ``core_clk`` tree at the registers that cross between them.
 
-The neighbouring blocks balance their trees to the mean arrival of each clock at the block's registers, which is also the reference of every port budget below. The sign-off command takes the mean over the rising-edge registers, midway between the early and late arrival with the derates of 5% applied, and it leaves out the macros and the clock gates. The final timing reports give the latest and the earliest clock pin of each corner, the latest with the late derate and the earliest with the early derate. The insertion-delay check gives the latest arrival at every flop, latch and macro clock pin at the slow corner with the late derate, and it alone is compared with the specification's limit of 3.0 ns at the slow corner to every flop and macro pin. The macro clock pins hang on an early branch, so they are the earliest sinks. All three time the routed layout on extracted wires. The arrivals of release 2.3 are given in section Releases.
+The neighbouring blocks balance their trees to the mean arrival of each clock at the block's registers, which is also the reference of every port budget below. The sign-off command takes the mean over the rising-edge registers, midway between the early and late arrival with the derates of 5% applied, and it leaves out the macros and the clock gates. The final timing reports give the latest and the earliest clock pin of each corner, the latest with the late derate and the earliest with the early derate. The insertion-delay check gives the latest arrival at every flop, latch and macro clock pin at the slow corner with the late derate, and it alone is compared with the specification's limit of 3.0 ns at the slow corner to every flop and macro pin. The macro clock pins hang on an early branch, so they are the earliest sinks. All three time the routed layout on extracted wires. The arrivals of release 2.3, which are those of the standard outline of release 3.0, are given in section Releases.
+
+The compact outline has a clock tree of its own, with the structure and the macro lead of release 2.0. Its arrivals below are the compact slice's own figures, and the neighbours of a compact slice balance their trees to them. The window of 0.1 ns around the arrivals of release 1.0 belongs to the standard outline alone.
+
+============================================ ============= ============= ============= ===========================================================
+insertion delay, compact outline             slow          typical       fast          run
+============================================ ============= ============= ============= ===========================================================
+``core_clk``, mean at the registers          2.372 ns      1.486 ns      0.979 ns      sign-off command, release 3.0 sign-off run
+``axi_clk``, mean at the registers           2.287 ns      1.428 ns      0.954 ns      same
+latest flop or latch clock pin, late derate  2.798 ns      not timed     not timed     insertion-delay check, ``make clock-latency``, same run
+latest macro clock pin, late derate          1.202 ns      not timed     not timed     same
+============================================ ============= ============= ============= ===========================================================
 
 ============================================ ============= ============= ============= ===========================================================
 insertion delay                              slow          typical       fast          run
@@ -87,6 +121,15 @@ VSS    62.7, 667.5, 1,272.3, 1,877.1, 2,481.9
 
 The taps are those of the final layout of ``make signoff``, commit df41dba, and releases 1.1 and 1.2 have the same. They lie on fixed straps, which the grid places from the core's west edge, so they move only if the grid or the core moves. The block leaves TopMetal2 empty, so the chip may run its own grid and signals over the block on TopMetal2. The block's own static drop is held to 2% of the supply at 1.25 times full-load power, and the chip's drop adds to it. The full-load power and the block's drop are given in the Miyako-PCL power document.
 
+The compact outline keeps the grid's layers and pitches with a strap offset of its own (17.77 um from the core's west edge, against 23.0 um), and its taps stand at the x below, from y = 1,460.42 um to the edge.
+
+====== ====================================================
+rail   tap centres, compact outline, x (um)
+====== ====================================================
+VDD    19.7, 624.5, 1,153.7, 1,758.5, 2,287.7
+VSS    57.5, 662.3, 1,191.5, 1,796.3, 2,325.5
+====== ====================================================
+
 Reset, modes and test
 ---------------------
 
@@ -115,6 +158,7 @@ all          5,540      same
 0 to 3       693 each   release 2.3, ``make check-scan`` in ``make signoff``
 4 to 7       692 each   same
 all          5,540      same
+all          5,540      compact outline, release 3.0 sign-off run (692 to 693 a chain)
 ============ ========== ======================================================
 
 Releases
@@ -182,10 +226,29 @@ LEF abstract                      release 2.2's outline, 236 pins with 244      
 
 The neighbours balance to the mean arrivals of release 1.0 within 0.1 ns (section Clocks). Where an arrival of release 2.3 lies outside that window, its figure is the one the neighbours must take. No register tells releases 2.1, 2.2 and 2.3 apart, since ``ID`` reads the same in all three and bit 6 of ``STATUS`` reads 0 in each until a call is dropped, so firmware must read the chip's mask revision before it relies on ``DROPPED``.
 
+Release 3.0 adds the compact outline to release 2.3. Its standard outline is release 2.3 byte for byte (final netlist and routed DEF, and an empty GDS XOR against release 2.3 built from commit 62fd005), so everything that this document gives for release 2.3 holds for it. The compact outline lays out the same synthesized netlist, with the function, register map, clocks, scan chain count and port budgets of release 2.3. ``ID`` reads the same in both, and software cannot tell them apart. At the boundary the compact outline differs from the standard one in these:
+
+================================= ===================================================== =========================================
+item                              release 3.0, compact outline                          release 3.0, standard outline (2.3)
+================================= ===================================================== =========================================
+die                               2,352.48 x 1,470.42 um, 3,459,134 um2                 2,555.52 x 1,598.94 um, 4,086,123 um2
+pins                              release 1.0's sides and order, placed for the         the pin table of release 1.0
+                                  compact edges (the compact outline's pin table)
+supply taps                       five a rail on the north edge, on straps 17.77 um     five a rail, straps 23.0 um from the
+                                  from the core's west edge                             core's west edge
+mean clock arrival, ``core_clk``  2.372, 1.486 and 0.979 ns                             2.266, 1.407 and 0.920 ns
+mean clock arrival, ``axi_clk``   2.287, 1.428 and 0.954 ns                             that of release 2.3
+Liberty models                    arcs of the compact layout                            arcs of the release 2.3 layout
+parasitics                        extraction of the compact layout                      extraction of the release 2.3 layout
+LEF abstract                      compact outline, 236 pins, 6 blocked layers           release 2.2's outline, 236 pins with 244
+                                                                                        shapes and 6 blocked layers
+standard-cell power               23.830, 12.516 and 1.629 mW at full, partial and idle   23.463 mW at full load, 1.673 mW idle
+================================= ===================================================== =========================================
+
 Hand-off views
 --------------
 
-``make handoff`` writes one release's views below, at 8.00 ns, from its routed database into ``build/handoff``, and reads each one back. Release 2.2 also delivered the views of release 2.1, and its spare table marked the cells that the change used.
+``make handoff`` writes one release's views below, at 8.00 ns, from its routed database into ``build/handoff``, and reads each one back. Release 2.2 also delivered the views of release 2.1, and its spare table marked the cells that the change used. From release 3.0 each outline has its own set of the same views, the standard outline's in ``build/handoff`` and the compact outline's in ``build/compact/handoff`` (``make OUTLINE=compact handoff``). The abstract of the standard outline is compared with release 2.2's at the boundary. The spare table of each outline gives every group's nearest free load on ``core_clk`` and ``axi_clk`` and its distance.
 
 ============================= =================== ====================================================================
 view                          corners and modes   notes

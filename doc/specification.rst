@@ -5,7 +5,7 @@ Miyako-PCL is one pulse caller slice of the sequencer chip. It owns 512 wells of
 
 The ports, the register map and the behaviour seen at them are given in the Miyako-PCL interface specification. This document gives the function, the number formats, the pipeline, the memories, clocking, reset, test, power and the floorplan.
 
-This document describes release 2.3. It has the function of release 2.2 cycle for cycle at every port, with ``STATUS.DROPPED`` in its RTL, and is laid out anew with the outline, floorplan, pin table, macro placement, grid and clock periods of release 2.1. The earlier releases are described in the Miyako-PCL releases chapter. From release 1.2 each register group of the register file takes its clock from its own copy of the unit gate, because the one unit gate of releases 1.0 and 1.1 reached its groups over a wire of about 800 um whose delay the flow and the sign-off extraction read up to 0.06 ns apart (run records Closure: electrical limits and hold, and Release 1.1: queue peak register as a functional ECO). Figures that name a run but no release are those of release 1.2.
+This document describes release 3.0, which holds two layouts of the synthesized netlist of release 2.3. The standard outline is release 2.3 itself, with the function of release 2.2 cycle for cycle at every port, ``STATUS.DROPPED`` in its RTL, and the outline, floorplan, pin table, macro placement, grid and clock periods of release 2.1. The compact outline lays out the same netlist on a die 15.3% smaller (section Compact outline). The earlier releases are described in the Miyako-PCL releases chapter. From release 1.2 each register group of the register file takes its clock from its own copy of the unit gate, because the one unit gate of releases 1.0 and 1.1 reached its groups over a wire of about 800 um whose delay the flow and the sign-off extraction read up to 0.06 ns apart (run records Closure: electrical limits and hold, and Release 1.1: queue peak register as a functional ECO). Figures that name a run but no release are those of release 1.2.
 
 Function
 --------
@@ -310,6 +310,86 @@ TopMetal1  north-south  7.0 um   75.6 um                        34 of VDD from x
 These are the settings of the flow at commit df41dba and the shapes of its final layout in ``make signoff``. Release 1.2 has the same die, core, macro placement, rows, channels and grid, and its utilization is 53.28% at the start, 54.33% after placement and 54.93% after routing (0.646 mm2 of cells, ``make check-utilization`` in ``make signoff``, commit e9e2f75).
 
 At ``K`` = 3 the seven two-port macros of band B do not fit two rows, so norm moves to the east end of N (2.79 mm with channels), run to the east end of M1, metric0 to metric2 fill M2 and metric3 to metric5 fill S. That needs a core at least 2.79 mm wide. At ``K`` = 1, metric2 and run share S.
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+From release 3.0 the block has a second outline. Release 2.3 meets the 53% starting utilization that the first chip fixed, and about three quarters of its core outside the macros holds no cell. A chip of 64 slices needs a smaller slice, so the compact outline lays out the synthesized netlist of the standard outline again, the same file byte for byte, on a smaller die with the same flow. The module, the ports and the abstract's macro name stay ``miyako_pcl``, and a chip takes one outline or the other. ``make OUTLINE=compact`` builds it in ``build/compact`` with ``flow/settings_compact.tcl`` read after the standard settings. Each outline has its own sign-off configuration (``signoff/miyako_pcl.toml`` and ``signoff/miyako_pcl_compact.toml``), both of which include the locked limits and the common settings of ``signoff/miyako_pcl.common.toml``. The compact configuration adds a die-area goal of at most 3,460,000 um2, the frozen outline of 2,352.48 x 1,470.42 um rounded up. The standard outline keeps the 53% of this specification, and every other target holds for both.
+
+Cell density does not bound the outline, because the cells fill little of the core. The macro rows do. The macros block Metal1 to Metal4, and M1 and M2 stand back to back, so a net between band A and the rest of the block crosses the M1 and M2 stack only where both rows leave the same x free, on the vertical layers Metal2 and Metal4. ``scripts/compact_outline.py`` reads the synthesized netlist, counts the crossing nets and the junction's cells, and tries every die of ``n`` x 3.78 um high and 1.6 times that wide on the 0.48 um site grid. The outline is the highest starting utilization at which five limits hold:
+
+=== ============================== ================================================================ ===============================================
+    limit                          rule                                                             figures
+=== ============================== ================================================================ ===============================================
+1   crossing nets                  the nets that cross the stack use at most 70% of the tracks of    526 nets by minimum cut, 0.48 um pitch,
+                                   the openings, after the router's layer adjustments and the        35% of Metal2 and 85% of Metal4 usable, 4 um
+                                   strap via stacks                                                  of each layer lost per strap, a strap every
+                                                                                                     37.8 um
+2   junction                       the junction, east of M1 and M2 over their heights, holds its     145,673 um2 of cells (queue 1,108 flops,
+                                   cells at a density of at most 0.60                                assembler 530 flops, and their logic)
+3   south edge                     the edge west of the S row holds the south pins at two Metal2     133 pins at 0.96 um, 9 um a strap, 5 um at
+                                   tracks, the straps there and a margin at each end                 each end
+4   widest row                     the widest macro row fits the core                                2,334 um (N, with two 40 um channels)
+5   strap offset                   a TopMetal1 strap offset keeps every strap 1.5 um clear of every  straps every 37.8 um and 40 um channels, so
+                                   macro side inside the core                                        many outlines have none
+=== ============================== ================================================================ ===============================================
+
+The 526 crossing nets are 515 signal nets, 8 scan links, ``scan_en``, one clock and one reset. The signal nets are counted by class below. Each net is counted by the minimum cut of the netlist between band A and the rest, which gives a lower bound.
+
+=================================================== =====
+class                                               nets
+=================================================== =====
+access engine (register file to band A memories)    111
+active map bus                                      96
+configuration and status from ``u_regs``            88
+score, step and well to the HMM                     62
+results to the junction                             55
+metric and run memory controls                      51
+BIST commands and fails                             47
+test                                                5
+all signal nets                                     515
+=================================================== =====
+
+The first trial placed the rows that the plan of release 3.0 named (N base0, base1, psum; M1 sig0, sig1, norm; M2 metric0, metric1; S metric2, metric3, run, aligned east). The derivation put it at 392 rows, 2,370.72 x 1,481.76 um and 61.15%, with the crossing limit binding (0.69) and a strap offset of 36.04 um (1.86 um clear). Its global route overflowed in the 2 um gap between the middle rows, because M2's channel lay under sig0 and M1's first channel over metric1, so nets between bands B and A ran up one channel, east along the gap and up the other (run record Release 3.0: the compact outline).
+
+The compact outline therefore keeps the rows of the standard outline. M1's first channel then stands straight over M2's channel, its second channel over the free east end of M2, and 382 um of the core stay free east of M1. Row N (2,334 um) fits the compact core. The highest utilization at which all five limits hold is at 389 rows, where the widest row and the strap offset bind, and 386 to 388 rows fail one of those two. The three openings through the stack (40, 40 and 382 um) hold about 1,030 usable tracks, so the 526 nets take about 51% of them. The junction of about 0.29 mm2 holds its cells at about 0.50, and the free south stretch of 212.2 um holds the 191.7 um that the pins and six straps need.
+
+====== ================================ ==========================
+row    orientation and pins             macros, west to east
+====== ================================ ==========================
+N      north edge, pins south, band A   base0, sig0, psum
+M1     middle, pins north, band A       base1, sig1, norm
+M2     middle, pins south, band B       metric0, metric1
+S      south edge, pins north, band B   metric2, metric3, run, aligned east
+====== ================================ ==========================
+
+The core is 2,348.64 um wide and 1,462.86 um high, inside the margins of the standard outline. After the four rows (219.77 um each) and the 2 um gap between M1 and M2, 581.78 um remain for the two bands. They are split in the ratio of the cell areas of band A and band B in release 2.3 (240,143 and 260,307 um2), which gives 279.2 um to band A and 302.6 um to band B.
+
+========================================== ============================== =========================================================
+figure                                     value                          run
+========================================== ============================== =========================================================
+die                                        2,352.48 x 1,470.42 um         trial 2 of the compact outline, commit 052639a
+die area                                   3,459,134 um2, 15.3% below     same
+                                           release 2.3's 4,086,123 um2
+core                                       2,348.64 x 1,462.86 um         same
+utilization at start, scan flops in        62.13% (0.550 mm2 of cells)    ``make check-utilization``, same
+utilization after placement                64.22%                         same
+utilization after routing                  64.97%                         same
+band A, from base0 down to base1           279.20 um                      same
+band B, from metric0 down to metric2       302.60 um                      same
+channel of M2 and first channel of M1      x = 687.41 to 727.41 um        same
+second channel of M1                       x = 1,511.89 to 1,551.89 um    same
+free east end of M1                        382.03 um                      same
+free west end of S                         212.17 um                      same
+TopMetal1 strap offset                     17.77 um, 1.89 um clear of     same
+                                           the nearest macro side
+========================================== ============================== =========================================================
+
+The utilization is that of ``make check-utilization``, with the cells after scan and the macros (1.585 mm2) over the core. The grid keeps the layers, widths and pitches of the standard outline. ``flow/pdn.tcl`` derives the strap offset for the outline on a 0.01 um step as the offset that leaves the largest clearance to the macro sides, and stops if that is below 1.5 um. The floorplan check holds every strap clear of every macro side.
+
+The pins keep the sides of release 1.0's pin table and its order along each edge, and are placed again for the new edges. The west pins are centred on band A at the spacing of the table, and the east pins on the middle of M1 and M2 at the spacing of the table. The south pins are packed at 0.96 um from x = 2.4 um, stepping over the straps. The clock ports enter at the mouth of the channel between metric2 and metric3, as in the standard outline. The pins of the first compact layout were written to ``flow/pins_compact.tsv`` by ``flow/pin_table.py``, and the floorplan check and the abstract's check hold the compact pins to that table and to release 1.0's sides and order. The spans are given in the Miyako-PCL integration notes, section Pins and layers.
+
+The spare stage takes the rule of release 2.3 on the compact regions: every functional flop lies within 250 um of a complete group in the bands and within 100 um in the register corner and the junction. In both outlines every group must lie within 250 um of a free load of a ``core_clk`` net that drives leaf buffers, and a register-corner group also within 250 um of one on ``axi_clk``. The spare table check enforces both trees. In the standard layout, frozen at release 2.3, the register corner holds only ``axi_clk`` leaf nets, and its groups r00 to r10 lie 256.2 to 491.5 um from a free ``core_clk`` load in band B beyond the west end of row S. They are listed in the standard settings (``spare_clock_waived``), and the check prints them as WAIVED and fails on a waiver that is no longer needed. The compact outline takes the rule without a waiver. Its register corner also holds only bus-domain logic, so the tree stage serves a group that lacks a free ``core_clk`` load in three steps, each only where the one before cannot. It halves a leaf net near the group with a copy of its driver, or else moves the ``core_clk`` registers of the nearest leaf buffer within reach to a copy of that buffer beside them, or else taps a leaf-driving net with one ``sg13g2_buf_1`` placed beside the group, its output left open, so that the net reaches the group with a free load. On the compact outline one tap (``leaf_tap_r01``) and two halved leaf nets serve all 78 groups, the farthest 216.7 um from a free ``core_clk`` load (j33) and every register-corner group within 115.8 um of one on ``axi_clk`` (spare table of the release 3.0 sign-off run).
 
 Spare cells
 -----------

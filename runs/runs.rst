@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow or of the whole sign-off. Slack is at the slow corner for setup and the fast corner for hold, in the functional mode, in ns. Flow rows give the flow's own timing after its last extraction, and sign-off rows the sign-off command's. Area is the standard-cell area without fill. The core was 2,561.76 x 1,602.72 um (4.106 mm2) up to the RTL freeze, and 2,555.52 x 1,598.94 um (4.086 mm2) from then on. The records named in the first column give the cause and the fix.
+Each row is one run of the flow or of the whole sign-off. Slack is at the slow corner for setup and the fast corner for hold, in the functional mode, in ns. Flow rows give the flow's own timing after its last extraction, and sign-off rows the sign-off command's. Area is the standard-cell area without fill. The core was 2,561.76 x 1,602.72 um (4.106 mm2) up to the RTL freeze, and 2,555.52 x 1,598.94 um (4.086 mm2) from then on in the standard outline. The compact outline of release 3.0 (rows of 16_compact_outline) is 2,352.48 x 1,470.42 um (3.459 mm2). The records named in the first column give the cause and the fix.
 
 ======================== ======== ================ ======== ======== ======== ========= ===== ===================
 record                   commit   stage reached    WNS      TNS      hold     overflow  DRC   cell area (mm2)
@@ -76,6 +76,11 @@ whole sign-off           df41dba  sign-off         +0.654   0        +0.046   0 
 15_release_2_3           62fd005  sign-off, part   +0.807   0        +0.078   n/r       n/r   n/r
 15_release_2_3           n/c      sign-off, part   +0.733   0        +0.076   n/r       n/r   n/r
 15_release_2_3           62fd005  sign-off         +0.807   0        +0.078   0         0     0.644
+16_compact_outline       n/c      global route     -1.184   -8.306   n/a      18        n/a   n/r
+16_compact_outline       052639a  detailed route   +0.092   0        +0.056   0         0     0.648
+16_compact_outline       052639a  sign-off, part   +0.159   0        +0.071   n/r       n/r   0.648
+16_compact_outline       aeb034f  std sign-off     +0.807   0        +0.078   0         0     0.644
+16_compact_outline       aeb034f  compact sign-off +0.315   0        +0.078   380       0     0.648
 ======================== ======== ================ ======== ======== ======== ========= ===== ===================
 
 Overflow counts the global-route edges left short of tracks, and n/r marks a figure that was not recorded. The four rows of 04_rtl_freeze are the runs of its table, in order. The last three were made in the working tree on the way to commit 303e8e7, which holds the last of them. The four rows of 05_closure on commit 491e5f3 are its trials (lead 1.3 ns, lead 1.4 ns, delay cells, and hold in the ECO at a placement density of 0.62), made in the working tree on the way to that commit. The whole sign-off run on commit d34f7a0 failed structure, crossings, electrical and record, and its reports were not kept. The whole run on commit 1a40682 left electrical and record open, and its slack figures were not kept beyond the pass of all 63 items. The whole run on commit 17ba98e, which has the layout of commit 205f167, ended in SIGNOFF PASS with 29 checks passed, since record is not judged in a run that writes it. Its layout still reached out of the die, which commit df41dba mended. The whole run on commit df41dba ended in SIGNOFF PASS with 29 checks passed and wrote ``runs/signoff.csv``, and the release run on commit 5578dc8 repeated its layout byte for byte and passed 30 checks, record included, with and without the release bars.
@@ -97,3 +102,5 @@ The rows of 13_spare_cells are the layouts of release 2.1 in the order of its re
 The rows of 14_dropped_flag are the sign-off runs of release 2.2 in the order of its record, made on the change in the working tree (n/c) and then in the clean release run: the first, of the layout, logic and timing checks alone, on the change with its clock buffer on a leaf net and its emptied tie taken off its net, failed only the goal of no removed cell; the second, of every check, failed only the record, which had no row for the change yet; the release run signed off release 2.1 and then release 2.2 in one ``make signoff``. The change adds no cell, so its cell area is that of release 2.1.
 
 The rows of 15_release_2_3 are the layouts of release 2.3 in the order of its record, each built by ``make backend`` in the working tree (n/c for a state between commits) with the ``sign-off, part`` rows giving the sign-off command's slack, electrical and clocks checks on it: run A with the spare stage of release 2.1, run V1 as A without ``sg13g2_buf_1`` in the tree (not kept), run B with the new spare stage, and run B2 as B without ``sg13g2_buf_1`` (not kept). The last row is the ``make signoff`` run in a clean checkout of commit 62fd005, whose layout is byte for byte that of run B.
+
+The rows of 16_compact_outline are the layouts of the compact outline in the order of its record. Trial 1, with the rows and outline of the plan of release 3.0 on the flow of commit 052639a in the working tree (n/c), was taken through placement and global route only, and its WNS and TNS are those of global route. Trial 2, commit 052639a, was routed by ``make OUTLINE=compact backend``, and its ``sign-off, part`` row gives the sign-off command's slack, electrical and clocks checks on that layout. Its final cell area is 647,583 um2. The last two rows are the release 3.0 sign-off run, which signs off the standard outline and then the compact one in one ``make signoff``.
