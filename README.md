@@ -84,6 +84,7 @@ A release is rebuilt in a clean checkout of its commit by `make signoff`, then `
 - The register window read and `call_ready` kept more than their placed margin after routing, so their planned placement change was not made.
 - Scan capture is not a signed-off mode, and the SRAM power is a typical-corner estimate.
 - CI (`.ci/run`, clean clone, empty HOME) places both outlines, the compact one beside the sign-off function checks. It passed 18 of 18 checks in 850 s on the machine's 15 cores (commit aeb034f), within the aim of 20 minutes, and in 1,470 s pinned to 8 cores (commit 16d054e), over it. At 8 cores the function checks (bench, coverage and the mutant draw) took 1,467 s and every other check ran beside them; nothing was cut.
+- Release 3.0 awaits one whole `make signoff` on a single commit that also passes every project check: the run on aeb034f passed the sign-off command for both outlines, and two compact checks passed only after the fixes in aa416ee and 16d054e.
 - Global route of the compact release layout ended with 380 gcell edges short of tracks (none in its trial 2). Detailed routing ended clean and the sign-off routing and DRC checks passed, but the cause was not traced.
 - The compact layout's ECO stage adds 218 hold buffers against the standard layout's 76, and the cause was not traced.
 - The compact outline's tree holds one unloaded tap buffer (`leaf_tap_r01`) that brings a `core_clk` leaf net to the register corner for a metal-only change.
