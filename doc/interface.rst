@@ -133,7 +133,7 @@ A write to the low half of a signature word is held in one register of the acces
 Transfers
 ---------
 
-The slave serves one transfer at a time. It takes a write when both the address and the data are valid, and raises ``awready`` and ``wready`` together for one cycle. When a write and a read are both waiting, the write goes first. Each transfer is executed in the core domain and answered with OKAY (``00``) or SLVERR (``10``). A register write takes effect at the second ``core_clk`` rising edge after the ``axi_clk`` edge at which the slave takes it (``awready`` and ``wready`` high), which is the next ``axi_clk`` rising edge. At that edge the write that takes ``RUN`` from 0 to 1 clears the counters and ``QUEUE_PEAK``, and a write of ``BIST_START`` starts the BIST one core cycle later. This holds while the core is out of reset and no earlier transfer is still executed.
+The slave serves one transfer at a time. It takes a write when both the address and the data are valid, and raises ``awready`` and ``wready`` together for one cycle. A transfer is taken only at an ``axi_clk`` rising edge at which its valid and ready are both high. Where a valid falls under a raised ready, as the master's do in its reset, nothing is taken and the ready falls at that edge. When a write and a read are both waiting, the write goes first. Each transfer is executed in the core domain and answered with OKAY (``00``) or SLVERR (``10``). A register write takes effect at the second ``core_clk`` rising edge after the ``axi_clk`` edge at which the slave takes it (``awready`` and ``wready`` high), which is the next ``axi_clk`` rising edge. At that edge the write that takes ``RUN`` from 0 to 1 clears the counters and ``QUEUE_PEAK``, and a write of ``BIST_START`` starts the BIST one core cycle later. This holds while the core is out of reset and no earlier transfer is still executed.
 
 Where requests meet
 -------------------
@@ -144,6 +144,7 @@ case                                                                     outcome
 window access to a signature or gain macro in use                        the access waits for a free cycle, the pipeline never waits
 write to ``ACTIVE*`` while ``RUNNING`` is set                            SLVERR, the map is unchanged
 write that sets ``RUN`` or accesses a window while ``bist_mode`` is high SLVERR, nothing changes, not even other bits of the same ``CTRL`` write
+or before the BIST has stopped after ``bist_mode`` falls (section Memory BIST)
 write that sets ``RUN`` while a stopped run drains                       taken, and the caller waits for the drain before it looks for a start
 call made while the output register is held and the queue is full        the call is dropped and counted
 software clear and hardware set of a ``STATUS`` bit                      the bit stays set
@@ -166,7 +167,7 @@ Each reset pin is asserted asynchronously and must stay low for at least four cy
 ============================================ ===============================================================================================
 case                                         behaviour
 ============================================ ===============================================================================================
-``core_rst_n`` low                           every core register (``QUEUE_PEAK`` and ``DROPPED`` included), the active map and the queue are cleared, calls are lost, ``call_valid`` is low, frame words are ignored. The signature and gain memories keep their contents. The AXI slave accepts no transfer, and one already accepted ends with SLVERR. A window write answered so may have reached its word or not, so the word holds either its old or its new value, and no other word changes.
+``core_rst_n`` low                           counting the first ``core_clk`` edge to sample ``core_rst_n`` low as edge 0, the core reset takes effect at edge 3, and no transfer is taken at any edge after edge 3 until the core reset has ended inside. Every core register (``QUEUE_PEAK`` and ``DROPPED`` included), the active map and the queue are cleared, calls are lost, ``call_valid`` is low, frame words are ignored. The signature and gain memories keep their contents. The AXI slave accepts no transfer, and one already accepted ends with SLVERR. A window write answered so may have reached its word or not, so the word holds either its old or its new value, and no other word changes.
 ``axi_rst_n`` low                            the AXI slave is cleared, ``bist_done`` and ``bist_fail`` are low, every ready and valid output is low. The core runs on, and its registers keep their values, ``QUEUE_PEAK``, ``DROPPED`` and the counters included. A request that the core has not yet executed is abandoned, and one already taken completes without a response.
 first transfer after ``axi_rst_n`` rises     presented from the first cycle, taken at the fifth rising edge of ``axi_clk``, and answered normally, so a read of a core register such as ``QUEUE_PEAK`` returns its current value
 first transfer after ``core_rst_n`` rises    waits, and is taken once the core reset has ended inside (within four ``axi_clk`` cycles), then answered normally with register reset values (0 for ``QUEUE_PEAK``)
@@ -176,7 +177,7 @@ first frame word after ``core_rst_n`` rises  ignored until a start, like any wor
 Memory BIST
 -----------
 
-With ``bist_mode`` high, the BIST starts when the core reset ends and on each write of ``CTRL.BIST_START``. ``bist_done`` rises when every port of every macro has been tested, and ``bist_fail`` with it if any read differed from the expected data. Both stay until the next start or reset, and are low while ``bist_mode`` is low. A start during a run begins it again, and ``BIST_START`` written while ``bist_mode`` is low is ignored. ``BIST_FAILS`` is taken when the run ends. ``CTRL.BIST_INVERT`` inverts the expected data, which makes every macro fail. A run takes exactly 10,250 core cycles from the edge at which the core reset ends inside, or at which the ``BIST_START`` write takes effect, to the sequencer's done. ``bist_done`` follows at the next ``axi_clk`` edge, and the port edges are counted out in the Miyako-PCL specification (section Test).
+With ``bist_mode`` high, the BIST starts when the core reset ends and on each write of ``CTRL.BIST_START``. ``bist_done`` rises when every port of every macro has been tested, and ``bist_fail`` with it if any read differed from the expected data. Both stay until the next start or reset, and are low while ``bist_mode`` is low. A start during a run begins it again, and ``BIST_START`` written while ``bist_mode`` is low is ignored. When ``bist_mode`` falls during a run, the sequencer stops at once and leaves through the quiet cycles of a run's end, with no result. Counting the first ``core_clk`` edge to sample ``bist_mode`` low as edge 0, it is idle from edge 7 at the latest. A window access or a write that sets ``RUN`` that the slave takes before edge 6 is answered with SLVERR and changes nothing, and one taken at edge 6 or later is served. ``BIST_FAILS`` is taken when the run ends. ``CTRL.BIST_INVERT`` inverts the expected data, which makes every macro fail. A run takes exactly 10,250 core cycles from the edge at which the core reset ends inside, or at which the ``BIST_START`` write takes effect, to the sequencer's done. ``bist_done`` follows at the next ``axi_clk`` edge, and the port edges are counted out in the Miyako-PCL specification (section Test).
 
 Test mode
 ---------

@@ -174,7 +174,7 @@ pulse    u_clock_gate ``u_e2_gate`` (``valid[1]``), ``divide[3..9].u_stage_gate`
                       with the E8 and E9 amplitudes on the gates of stages 8 and 9
 ======== ============ ================================================================================ =====
 
-The 30 stage gates hold 2,069 flops (2,037 up to release 1.3.1, before the E7 score register took the 20 bits ahead of its clamp). Release 1.2 had 153 gates, seven of them inferred by synthesis for the 35 sample registers of the well sequencer with ``frame_valid`` as enable and the load multiplexers kept. Synthesis of release 1.3 infers none there, and its report counts those 35 bits among sets too small for a gate, so the block has 176 gates. From release 2.0 synthesis is told to leave those registers ungated, because its tighter timing margins would otherwise gate them again. All flops but the four reset-synchronizer stages sit behind gates, against a target of 90%. The five peak flops sit behind the peak's own gate, which hangs on the ungated core clock, since the queue's unit gate is closed while the queue is empty and the start pulse must still clear the peak. The register file's unit gate is repeated once for each of its eight second-level gates, with the same enable, and each copy is placed beside the gate that it drives. The first copy also clocks the handshake, control and status registers directly.
+The 30 stage gates hold 2,069 flops (2,037 up to release 1.3.1, before the E7 score register took the 20 bits ahead of its clamp). Release 1.2 had 153 gates, seven of them inferred by synthesis for the 35 sample registers of the well sequencer with ``frame_valid`` as enable and the load multiplexers kept. Synthesis of release 1.3 infers none there, and its report counts those 35 bits among sets too small for a gate, so the block has 176 gates. From release 2.0 synthesis is told to leave those registers ungated, because its tighter timing margins would otherwise gate them again. All flops but the six reset-synchronizer stages sit behind gates, against a target of 90%. The five peak flops sit behind the peak's own gate, which hangs on the ungated core clock, since the queue's unit gate is closed while the queue is empty and the start pulse must still clear the peak. The register file's unit gate is repeated once for each of its eight second-level gates, with the same enable, and each copy is placed beside the gate that it drives. The first copy also clocks the handshake, control and status registers directly.
 
 The macros' clock pins hang on an early branch of their own, driven by a buffer next to the ``core_clk`` pin, so that the macros are clocked ahead of the flops. The lead is set by hold at the macro inputs at the fast corner, where it shrinks to about 0.44 of its value at the slow corner in the run below. The macros' fast views need 0.31 to 0.37 ns of hold at their data and address inputs. With 0.14 ns of clock-to-output of the driving flops, 0.05 ns of uncertainty and 0.1 ns of margin, hold needs the macros to lead their driving flops by 0.38 ns at the fast corner. The set lead is 1.2 ns at the slow corner, within 0.1 ns, from release 2.0, and was 1.3 ns before. At 1.3 ns the tree of release 2.0 reached 1.116 ns and took a delay stage on the flops' branch, which put their mean arrival 0.157 ns after release 1.0's. At 1.2 ns it stops at 1.121 ns without that stage, and the fast-corner lead of about 0.5 ns still covers the 0.38 ns that hold needs. Releases 1.0 and 1.1 set 1.4 ns, which on the tree of release 1.2 took a fifth delay buffer on the flops' branch and put the mean flop arrival 0.18 ns after release 1.0's, to which the neighbouring blocks balance. The tree of the run below reaches 1.258 ns there and 0.503 ns at the fast corner, 0.12 ns more than hold needs. From release 1.3 the register trees are built without ``sg13g2_buf_16``, whose internal energy an edge is about twice that of ``sg13g2_buf_8``, because on the ungated trunk it drew about half of the idle power. The macro branch keeps it, since without it the branch is slower and the flops' branch waited three delay buffers for the lead, which put the tree step's mean flop arrival at 2.485 ns against 2.282 ns. Setup into the macros keeps more than 4 ns at the slow corner, and the read path out of them gains the lead. The clock tree step delays the earlier of the two branches one buffer at a time until the macro pins lead the flops by the set lead within 0.1 ns, taken between the mean arrivals at the slow corner. The insertion delay, at most 3.0 ns at the slow corner to every flop and macro pin, is budgeted as 1.3 ns of trunk, 0.8 ns for two gates and 0.6 ns of leaf buffers. The AXI tree is balanced to the core tree at the registers that cross between them, by delaying the earlier tree until the two mean arrivals there lie within 0.1 ns.
 
@@ -194,7 +194,7 @@ mean arrival at the macro clock pins                1.024 ns    0.506 ns    same
 ``axi_clk`` less ``core_clk`` at the crossings      +0.005 ns   -0.005 ns   same, after nine delay buffers on ``axi_clk``
 =================================================== =========== =========== =======================================================================
 
-The insertion-delay check times the routed layout on its extracted wires at the slow corner, with the late derate, and gives the latest arrival at every clock pin. It sorts the sinks by the number of clock gates between the ``core_clk`` or ``axi_clk`` pin and the sink. The sinks without a gate are the macro clock pins and the four reset-synchronizer stages. The check counts the scan lockup latch among the sinks behind two gates.
+The insertion-delay check times the routed layout on its extracted wires at the slow corner, with the late derate, and gives the latest arrival at every clock pin. It sorts the sinks by the number of clock gates between the ``core_clk`` or ``axi_clk`` pin and the sink. The sinks without a gate are the macro clock pins and the six reset-synchronizer stages. The check counts the scan lockup latch among the sinks behind two gates.
 
 ====================================== ======= ======================== ================================================================================
 gating level                           sinks   range at the slow corner run
@@ -207,7 +207,7 @@ two gates, lockup latch included       3,652   2.319 to 2.569 ns        same
 
 Every sink lies within the specification's limit of 3.0 ns, the latest 0.431 ns below it. The stage gates moved 2,002 flops from one gate to two, and the sinks behind two gates end 0.028 ns after those behind one. In release 1.2 the latest sink was at 2.680 ns. The copies of the register file's unit gate replace its one gate on each path, so no sink passes more than two gates.
 
-Each domain has one reset pin, ``core_rst_n`` and ``axi_rst_n``. Each passes a two-stage synchronizer that both asserts and releases synchronously to its clock, and the output clears every flop of the domain. Because no reset changes a register between clock edges, no macro pin, port or crossing sees an asynchronous change, and a write in progress in a macro completes or does not start. A reset pin must stay low for at least four cycles of its clock while the clock runs. In ``test_mode`` the synchronizers are bypassed. Each domain sees the other's reset as a registered level. The effect of each reset alone is given in the interface specification.
+Each domain has one reset pin, ``core_rst_n`` and ``axi_rst_n``. Each passes a synchronizer that both asserts and releases synchronously to its clock, and the output clears every flop of the domain. The bus synchronizer has two stages and the core synchronizer four. The AXI slave takes no transfer once the second core stage has fallen, until all stages past the first are high again, so it stops taking transfers one ``axi_clk`` cycle before the core reset takes effect, at the fourth ``core_clk`` edge to sample the pin low, and starts again only after the reset has ended inside, at the fourth edge to sample it high. Because no reset changes a register between clock edges, no macro pin, port or crossing sees an asynchronous change, and a write in progress in a macro completes or does not start. A reset pin must stay low for at least four cycles of its clock while the clock runs. In ``test_mode`` the synchronizers are bypassed. Each domain sees the other's reset as a registered level. The effect of each reset alone is given in the interface specification.
 
 Test
 ----
@@ -216,7 +216,7 @@ The block has full scan on eight chains, stitched by location after global place
 
 While ``bist_mode`` is high, the memory BIST runs March C- on every port of every macro at the core clock, starting when the core reset ends, and again on each write of ``CTRL.BIST_START``. March C- is ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)`` with all-zero and all-one words, run on every macro at once, first on port A and then on port B of the two-port macros. ``CTRL.BIST_INVERT`` inverts the expected data so that the fail path can be shown. The results are ``bist_done``, ``bist_fail`` and one fail bit per macro. The sequencer drives ``BIST_EN`` only with every ``MEN`` and ``BIST_MEN`` low in the cycle before and the cycle after each change, as the macro datasheet requires, and the memory wrappers carry an assertion on that rule.
 
-A run lasts exactly 10,250 core cycles, counted from the ``core_clk`` edge at which it is started to the edge at which the sequencer raises its internal done. It is started by the edge at which the core reset ends inside, which is the second ``core_clk`` rising edge to sample ``core_rst_n`` high, or by the edge at which a write of ``CTRL.BIST_START`` takes effect (Miyako-PCL interface specification, section Transfers). The cycles are these:
+A run lasts exactly 10,250 core cycles, counted from the ``core_clk`` edge at which it is started to the edge at which the sequencer raises its internal done. It is started by the edge at which the core reset ends inside, which is the fourth ``core_clk`` rising edge to sample ``core_rst_n`` high, or by the edge at which a write of ``CTRL.BIST_START`` takes effect (Miyako-PCL interface specification, section Transfers). The cycles are these:
 
 ==================================== ====== ================================================================
 part                                 cycles derivation
@@ -230,7 +230,7 @@ exit, ``BIST_EN`` low                3      the quiet cycle after ``BIST_EN`` fa
 total                                10,250
 ==================================== ====== ================================================================
 
-``bist_done`` is registered on ``axi_clk``, so it rises at the first ``axi_clk`` edge after the internal done. Counting the first ``core_clk`` edge to sample ``core_rst_n`` high as edge 0, the internal done rises at edge 10,251, and ``bist_done`` at edge 10,252 when edge 0 is an ``axi_clk`` edge and at edge 10,253 when it is not. A write of ``BIST_START`` takes effect at an ``axi_clk`` edge, so ``bist_done`` rises 10,252 core cycles after that edge, and 10,254 after the edge at which the slave takes the write. ``CTRL.BIST_INVERT`` changes only the expected data, so a failing run has the same length. A run one cycle longer moves the port edge from a reset whose edge 0 is an ``axi_clk`` edge, but not from a ``BIST_START`` write, so the length is checked from resets released in both phases of ``axi_clk``.
+``bist_done`` is registered on ``axi_clk``, so it rises at the first ``axi_clk`` edge after the internal done. Counting the first ``core_clk`` edge to sample ``core_rst_n`` high as edge 0, the internal done rises at edge 10,253, and ``bist_done`` at edge 10,254 when edge 0 is an ``axi_clk`` edge and at edge 10,255 when it is not. A write of ``BIST_START`` takes effect at an ``axi_clk`` edge, so ``bist_done`` rises 10,252 core cycles after that edge, and 10,254 after the edge at which the slave takes the write. ``CTRL.BIST_INVERT`` changes only the expected data, so a failing run has the same length. A run one cycle longer moves the port edge from a reset whose edge 0 is an ``axi_clk`` edge, but not from a ``BIST_START`` write, so the length is checked from resets released in both phases of ``axi_clk``. When ``bist_mode`` falls during a run, the sequencer goes from its entry or the march straight to the leave and exit cycles of the table, and the register file refuses window accesses and ``RUN`` until the sequencer is idle, because the macros stay on their BIST ports until ``BIST_EN`` has fallen.
 
 Power
 -----

@@ -40,17 +40,19 @@ module miyako_pcl #(
 
   // resets and test
   logic core_reset_n;
+  logic core_reset_early_n;
   logic axi_reset_n;
 
   pcl_test_ctrl u_test_ctrl (
-    .core_clk     (core_clk),
-    .axi_clk      (axi_clk),
-    .core_rst_n   (core_rst_n),
-    .axi_rst_n    (axi_rst_n),
-    .test_mode    (test_mode),
-    .core_reset_n (core_reset_n),
-    .axi_reset_n  (axi_reset_n),
-    .scan_out     (scan_out)
+    .core_clk           (core_clk),
+    .axi_clk            (axi_clk),
+    .core_rst_n         (core_rst_n),
+    .axi_rst_n          (axi_rst_n),
+    .test_mode          (test_mode),
+    .core_reset_n       (core_reset_n),
+    .core_reset_early_n (core_reset_early_n),
+    .axi_reset_n        (axi_reset_n),
+    .scan_out           (scan_out)
   );
 
   // register access
@@ -87,6 +89,7 @@ module miyako_pcl #(
     .s_axi_rdata    (s_axi_rdata),
     .s_axi_rresp    (s_axi_rresp),
     .core_reset_n   (core_reset_n),
+    .core_early_n   (core_reset_early_n),
     .req            (req),
     .req_write      (req_write),
     .req_addr       (req_addr),
@@ -133,6 +136,7 @@ module miyako_pcl #(
   logic [31:0] norm_rdata;
   logic        bist_start;
   logic        bist_invert;
+  logic        bist_active;
   logic [MACROS-1:0] bist_fail_map;
   logic [1:0]  phase_read;
   logic        norm_read;
@@ -191,6 +195,7 @@ module miyako_pcl #(
     .bist_invert     (bist_invert),
     .bist_done       (core_bist_done),
     .bist_fail       (core_bist_fail),
+    .bist_active     (bist_active),
     .bist_fail_map   (bist_fail_map)
   );
 
@@ -209,6 +214,7 @@ module miyako_pcl #(
     .invert       (bist_invert),
     .bist_command (bist_command),
     .fails        (macro_fail),
+    .active       (bist_active),
     .done         (core_bist_done),
     .fail         (core_bist_fail),
     .fail_map     (bist_fail_map)

@@ -20,6 +20,7 @@ module pcl_axi_slave (
   output logic [31:0] s_axi_rdata,
   output logic [1:0]  s_axi_rresp,
   input  logic        core_reset_n,
+  input  logic        core_early_n,
   output logic        req,
   output logic        req_write,
   output logic [13:0] req_addr,
@@ -78,7 +79,9 @@ module pcl_axi_slave (
     end
   end
 
-  assign accept_ready = core_ready & !ack;
+  // the early copy falls one axi_clk cycle before the core reset takes effect, so no ready raised
+  // here meets a valid after that edge, and it rises only after the core reset has ended
+  assign accept_ready = core_early_n & !ack;
   assign write_waiting = s_axi_awvalid & s_axi_wvalid;
   assign response_taken = (s_axi_bvalid & s_axi_bready) | (s_axi_rvalid & s_axi_rready);
 
@@ -109,17 +112,18 @@ module pcl_axi_slave (
             s_axi_arready <= 1'b1;
           end
         end
+        // a master in reset lowers its valids under a raised ready, and nothing is taken then
         WRITE_ACCEPT: begin
-          state <= REQUEST;
+          state <= write_waiting ? REQUEST : IDLE;
           s_axi_awready <= 1'b0;
           s_axi_wready <= 1'b0;
-          req <= 1'b1;
+          req <= write_waiting;
           req_write <= 1'b1;
         end
         READ_ACCEPT: begin
-          state <= REQUEST;
+          state <= s_axi_arvalid ? REQUEST : IDLE;
           s_axi_arready <= 1'b0;
-          req <= 1'b1;
+          req <= s_axi_arvalid;
           req_write <= 1'b0;
         end
         REQUEST: begin

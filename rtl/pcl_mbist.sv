@@ -9,6 +9,7 @@ module pcl_mbist #(
   input  logic              invert,
   output logic [16:0]       bist_command,
   input  logic [MACROS-1:0] fails,
+  output logic              active,
   output logic              done,
   output logic              fail,
   output logic [MACROS-1:0] fail_map
@@ -45,6 +46,7 @@ module pcl_mbist #(
   logic       next_descending;
   logic       quiet_end;
   logic       marching;
+  logic       stopping;
 
   // unit clock gate
   assign trigger = (start | start_after_reset) & bist_mode;
@@ -66,6 +68,8 @@ module pcl_mbist #(
   assign next_descending = (element == 3'd2) | (element == 3'd3);
   assign quiet_end = (wait_count == 2'd0);
   assign marching = (phase == MARCH);
+  assign stopping = !bist_mode & ((phase == ENTER) | marching);
+  assign active = (phase != IDLE);
 
   // sequence
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -86,6 +90,10 @@ module pcl_mbist #(
         element <= '0;
         second <= 1'b0;
         address <= '0;
+      end else if (stopping) begin
+        // bist_mode fell during a run: leave through the same quiet cycles as at its end
+        phase <= LEAVE;
+        wait_count <= LEAVE_CYCLES;
       end else begin
         case (phase)
           ENTER: begin

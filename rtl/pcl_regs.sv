@@ -52,6 +52,7 @@ module pcl_regs #(
   output logic              bist_invert,
   input  logic              bist_done,
   input  logic              bist_fail,
+  input  logic              bist_active,
   input  logic [MACROS-1:0] bist_fail_map
 );
 
@@ -149,6 +150,10 @@ module pcl_regs #(
   logic        answering;
   logic        low_half_write;
   logic        run_start;
+  logic        run_started;
+  logic        well_frames_count;
+  logic        calls_count;
+  logic        drops_count;
   logic [2:0]  status_clear;
   logic        dropped_clear;
   logic        engine_request;
@@ -182,7 +187,7 @@ module pcl_regs #(
   logic held_unit_clk;
 
   assign gate_enable = req | (state != IDLE) | (axi_reset_n != axi_ready) | bist_start | (|frame_error)
-                     | word_taken | call_made | call_dropped | !rst_n;
+                     | word_taken | call_made | call_dropped | run_started | !rst_n;
 
   pcl_clock_gate u_clock_gate (
     .clk         (clk),
@@ -309,7 +314,7 @@ module pcl_regs #(
     if (access_write & is_active & running_status) begin
       refused = 1'b1;
     end
-    if (bist_mode & (run_request | is_window)) begin
+    if ((bist_mode | bist_active) & (run_request | is_window)) begin
       refused = 1'b1;
     end
     if (access_write & is_window & (access_strobe != 4'hF)) begin
@@ -633,13 +638,26 @@ module pcl_regs #(
   end
 
   // counters, cleared by the write that starts a run
+  // their pulses come registered, so the pulse that follows the start belongs to the old run and is not counted
   logic well_frames_clk;
   logic calls_clk;
   logic drops_clk;
 
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_started <= 1'b0;
+    end else begin
+      run_started <= run_start;
+    end
+  end
+
+  assign well_frames_count = word_taken & !run_started;
+  assign calls_count = call_made & !run_started;
+  assign drops_count = call_dropped & !run_started;
+
   pcl_clock_gate u_well_frames_gate (
     .clk         (well_frames_unit_clk),
-    .enable      (word_taken | run_start | !rst_n),
+    .enable      (well_frames_count | run_start | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (well_frames_clk)
   );
@@ -656,7 +674,7 @@ module pcl_regs #(
 
   pcl_clock_gate u_calls_gate (
     .clk         (calls_unit_clk),
-    .enable      (call_made | run_start | !rst_n),
+    .enable      (calls_count | run_start | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (calls_clk)
   );
@@ -673,7 +691,7 @@ module pcl_regs #(
 
   pcl_clock_gate u_drops_gate (
     .clk         (drops_unit_clk),
-    .enable      (call_dropped | run_start | !rst_n),
+    .enable      (drops_count | run_start | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (drops_clk)
   );

@@ -5,22 +5,29 @@ module pcl_test_ctrl (
   input  logic       axi_rst_n,
   input  logic       test_mode,
   output logic       core_reset_n,
+  output logic       core_reset_early_n,
   output logic       axi_reset_n,
   output logic [7:0] scan_out
 );
 
-  pcl_reset_sync u_core_reset_sync (
+  // two stages more than the bus side, so that the AXI slave stops taking transfers one axi_clk
+  // cycle before the core reset takes effect
+  pcl_reset_sync #(
+    .STAGES (4)
+  ) u_core_reset_sync (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
     .bypass    (test_mode),
-    .rst_out_n (core_reset_n)
+    .rst_out_n (core_reset_n),
+    .early_n   (core_reset_early_n)
   );
 
   pcl_reset_sync u_axi_reset_sync (
     .clk       (axi_clk),
     .rst_in_n  (axi_rst_n),
     .bypass    (test_mode),
-    .rst_out_n (axi_reset_n)
+    .rst_out_n (axi_reset_n),
+    .early_n   ()
   );
 
   // scan insertion connects the chain ends here

@@ -28,6 +28,7 @@ module pcl_counters_tb;
   logic core_rst_n = 1'b0;
   logic axi_rst_n = 1'b0;
   logic core_reset_n;
+  logic core_reset_early_n;
   logic axi_reset_n;
 
   logic        awvalid = 1'b0;
@@ -75,6 +76,7 @@ module pcl_counters_tb;
     .axi_rst_n    (axi_rst_n),
     .test_mode    (1'b0),
     .core_reset_n (core_reset_n),
+    .core_reset_early_n (core_reset_early_n),
     .axi_reset_n  (axi_reset_n),
     .scan_out     ()
   );
@@ -101,6 +103,7 @@ module pcl_counters_tb;
     .s_axi_rdata    (rdata),
     .s_axi_rresp    (rresp),
     .core_reset_n   (core_reset_n),
+    .core_early_n   (core_reset_early_n),
     .req            (req),
     .req_write      (req_write),
     .req_addr       (req_addr),
@@ -195,6 +198,7 @@ module pcl_counters_tb;
     .bist_invert     (),
     .bist_done       (1'b0),
     .bist_fail       (1'b0),
+    .bist_active     (1'b0),
     .bist_fail_map   (11'h0)
   );
 

@@ -34,7 +34,8 @@ module pcl_mbist_tb;
     .clk       (clk),
     .rst_in_n  (rst_pin_n),
     .bypass    (1'b0),
-    .rst_out_n (rst_n)
+    .rst_out_n (rst_n),
+    .early_n   ()
   );
 
   pcl_mbist #(
@@ -48,6 +49,7 @@ module pcl_mbist_tb;
     .invert       (invert),
     .bist_command (bist_command),
     .fails        (fails),
+    .active       (),
     .done         (done),
     .fail         (fail),
     .fail_map     (fail_map)

@@ -26,6 +26,7 @@ module pcl_regs_tb;
   logic core_rst_n = 1'b0;
   logic axi_rst_n = 1'b0;
   logic core_reset_n;
+  logic core_reset_early_n;
   logic axi_reset_n;
   logic [7:0] scan_out;
 
@@ -94,6 +95,7 @@ module pcl_regs_tb;
   logic        bist_invert;
   logic        core_bist_done = 1'b0;
   logic        core_bist_fail = 1'b0;
+  logic        bist_active = 1'b0;
   logic [MACROS-1:0] bist_fail_map = '0;
   logic        sig0_fail;
   logic        sig1_fail;
@@ -106,6 +108,7 @@ module pcl_regs_tb;
     .axi_rst_n    (axi_rst_n),
     .test_mode    (1'b0),
     .core_reset_n (core_reset_n),
+    .core_reset_early_n (core_reset_early_n),
     .axi_reset_n  (axi_reset_n),
     .scan_out     (scan_out)
   );
@@ -132,6 +135,7 @@ module pcl_regs_tb;
     .s_axi_rdata    (rdata),
     .s_axi_rresp    (rresp),
     .core_reset_n   (core_reset_n),
+    .core_early_n   (core_reset_early_n),
     .req            (req),
     .req_write      (req_write),
     .req_addr       (req_addr),
@@ -201,6 +205,7 @@ module pcl_regs_tb;
     .bist_invert     (bist_invert),
     .bist_done       (core_bist_done),
     .bist_fail       (core_bist_fail),
+    .bist_active     (bist_active),
     .bist_fail_map   (bist_fail_map),
     .queue_peak      (queue_peak),
     .peak_clear      ()
