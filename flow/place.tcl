@@ -20,8 +20,11 @@ if {$pass eq "first"} {
 
   # cells of the scan chains join the placement around the fixed spare groups
   global_placement -incremental -timing_driven -density $place_density
-  source flow/spare_topup.tcl
   # legal before repair, since legalizing after it moved a decoder gate 230 um off a macro and across a middle row
+  detailed_placement
+  # The groups are topped up from legal positions, because legalizing can push a flop that global placement left
+  # in a macro channel 70 um or more along it. The cells then give way to any group added.
+  source flow/spare_topup.tcl
   detailed_placement
   estimate_parasitics -placement
 

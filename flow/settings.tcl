@@ -189,8 +189,9 @@ set spare_margin 10.0
 set spare_clock_distance 250
 # trees that load is drawn from: any, or region (core_clk for every group, axi_clk too in the register corner)
 set spare_clock_trees any
-# groups of the standard layout, frozen at release 2.3, with no free core_clk load within the limit: the register
-# corner holds only axi_clk leaf nets, and the nearest core_clk ones lie in band B beyond the S row's west end
+# Groups with no free core_clk load within the limit, each with a WAIVED line in the spare table check. The register
+# corner holds only axi_clk leaf nets, and the nearest core_clk ones lie in band B beyond the S row's west end. Taps
+# of those nets left r05, r07 and r08 beyond the limit after twelve steps, on stubs of about 500 um.
 set spare_clock_waived {
   r00 core_clk r01 core_clk r02 core_clk r03 core_clk r04 core_clk r05 core_clk r06 core_clk r07 core_clk r08 core_clk
   r09 core_clk r10 core_clk

@@ -236,7 +236,7 @@ if {$splits + $copies + $taps} {
   save_stage cts
 }
 
-# the tree column only with spare_clock_trees at region, so that the report of the standard layout stays as it was
+# the tree column only with spare_clock_trees at region
 set by_tree [expr {$spare_clock_trees eq "region"}]
 set report [open $flow_dir/cts/spare_clock.txt w]
 puts $report "group\t[expr {$by_tree ? "tree\t" : ""}]clock_net\tloads\tdistance_um"
