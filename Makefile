@@ -35,7 +35,6 @@ include flow/flow.mk
 include flow/handoff.mk
 include flow/reports.mk
 include scripts/checks.mk
-include scripts/fold.mk
 include tests/unit/unit.mk
 include tests/port_trace/port_trace.mk
 
@@ -86,15 +85,13 @@ test:
 	@scripts/run_tests.sh
 
 # the whole sign-off of both outlines: every stage to GDS, the sign-off command, the project's own checks on the final
-# netlist, the run record's layout reports and the spare table's checks, then the comparison of the RTL with
-# release 2.2's and of the standard layout with release 2.3's
+# netlist, the run record's layout reports and the spare table's checks
 # SIGNOFF_ARGS=--record renews each outline's rows of runs/signoff.csv
 .PHONY: signoff signoff-outline
 signoff:
 	$(MAKE) signoff-outline OUTLINE=standard; standard=$$?; \
 	  $(MAKE) signoff-outline OUTLINE=compact; compact=$$?; \
-	  $(MAKE) -k OUTLINE=standard fold-check fold-check-fails release-2-3-compare release-2-3-compare-fails; common=$$?; \
-	  exit $$(( standard || compact || common ))
+	  exit $$(( standard || compact ))
 
 signoff-outline:
 	$(MAKE) backend

@@ -1,3 +1,5 @@
+# not included by the Makefile: the RTL of release 3.0 against release 2.2's patch, which runs at commit 16d054e
+# (make fold-check fold-check-fails there), since later RTL holds the repairs of release 3.1
 # the RTL against release 2.2, whose function was a patch on the RTL of release 2.1
 FOLD_COMMIT = fb3826f
 FOLD_PATCH = eco/rtl.patch
