@@ -102,7 +102,7 @@ ports                                             clock                 func and
 ``s_axi_*`` outputs, ``bist_done``, ``bist_fail`` ``axi_clk``           7.8 ns, min 0   7.8 ns, min 0
 ``scan_in``, input, and ``scan_out``, output      ``core_clk`` in shift held constant   7.8 ns, min 0
 ``scan_en``, ``test_mode``, ``bist_mode``         none                  held constant   held constant
-``core_rst_n``, ``axi_rst_n``                     own clock in shift    at most 8.70 ns 7.8 ns, min 0
+``core_rst_n``, ``axi_rst_n``                     own clock in shift    at most 8.00 ns 7.8 ns, min 0
 ================================================= ===================== =============== =============
 
 In every mode the pins that select the mode are held constant by case analysis, and so are ``scan_in`` and ``scan_out`` in func and bist. The reset pins carry no clock in func and bist. The path from each reset pin to the first stage of its synchronizer is held to one core period there, and hold is not checked on it. In shift the reset pins act directly through the synchronizer bypass and are timed on their own clock.

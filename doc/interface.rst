@@ -61,14 +61,14 @@ bits    field
 63:48   mean amplitude, three fraction bits
 ======= =================================================================
 
-A step is one phase pair, so the start frame, counted from the start of the caller, is twice the start step. The start step wraps after 2^28 steps (about 40 minutes), and the read assembler extends it from the order of the calls. No simulation reaches the wrap. ``call_data`` is held while ``call_valid`` is high and ``call_ready`` low. A call whose ending sample meets no contention is taken 11 cycles after the edge that registered that sample. The queue holds 16 calls behind the output register, and a call that finds both full is dropped and counted in ``DROPS``.
+A step is one phase pair, so the start frame, counted from the start of the caller, is twice the start step. The start step wraps after 2^28 steps (about 40 minutes), and the read assembler extends it from the order of the calls. No simulation reaches the wrap. ``call_data`` is held while ``call_valid`` is high and ``call_ready`` low. A call whose ending sample meets no contention is taken 11 cycles after the edge that registered that sample. The queue holds 16 calls behind the output register, and a call that finds both full is dropped and counted in ``DROPS``. When the receiver takes a call, the oldest call in the queue enters the output register at the same edge.
 
 Caller operation
 ----------------
 
-Software writes the memories and registers, then sets ``CTRL.RUN``. The caller waits for a word with the first-well mark and phase 0, takes it as the start of step 0, and from then on takes every word. ``STATUS.RUNNING`` is set from the write that sets ``RUN`` until the caller has stopped. The first step after a start (step 0) initializes every active well and makes no calls. Calls come from step 1 on.
+Software writes the memories and registers, then sets ``CTRL.RUN``. The caller waits for a word with the first-well mark and phase 0, takes it as the start of step 0, and from then on takes every word. A start word registered at or after the second ``core_clk`` edge after the write that sets ``RUN`` takes effect begins the run. ``STATUS.RUNNING`` is set from the write that sets ``RUN`` until the caller has stopped. The first step after a start (step 0) initializes every active well and makes no calls. Calls come from step 1 on.
 
-A framing error stops the caller at once. The word with the error is not taken, ``RUN`` is cleared, and the matching sticky bit of ``STATUS`` is set. Each word is checked against the well that the caller expects next, and every check that fails sets its own bit, so the first word of a frame that comes early sets all three. The errors are:
+A framing error stops the caller at once. The word with the error is not taken, ``RUN`` is cleared, and the matching sticky bit of ``STATUS`` is set. An error in the word registered at edge E clears ``RUN`` and sets its ``STATUS`` bits at edge E + 1. That is the cycle of the error for a write that sets ``RUN``. Each word is checked against the well that the caller expects next, and every check that fails sets its own bit, so the first word of a frame that comes early sets all three. The errors are:
 
 ========================= ===================================================================================
 error                     taken as an error when
@@ -78,12 +78,12 @@ error                     taken as an error when
 ``SEQUENCE_ERROR``        well 0 does not carry the last frame's number plus one, or a later well changes it
 ========================= ===================================================================================
 
-When ``RUN`` is cleared, by software or by an error, no further word is taken, and ``RUNNING`` falls once the wells in flight have left the pipeline, at most 12 cycles later, whether or not the stream goes on. Pulses still open make no call. A new start waits until the previous run has stopped, and initializes every well again.
+When ``RUN`` is cleared, by software or by an error, no further word is taken, and ``RUNNING`` falls once the wells in flight have left the pipeline, at most 12 cycles later, whether or not the stream goes on. When a write clears ``RUN`` at edge X, the word registered at X is still taken, and no later one. Pulses still open make no call. A new start waits until the previous run has stopped, and initializes every well again. The caller takes a start word from the twelfth ``core_clk`` edge after the edge that took the stopped run's last word.
 
 Register map
 ------------
 
-Registers are 32 bits wide at 14-bit byte addresses. Byte strobes are honoured on register writes. Writes to read-only registers are ignored and answered with OKAY. An address that is not listed, or whose two low bits are not zero, is answered with SLVERR, and a read then returns 0.
+Registers are 32 bits wide at 14-bit byte addresses. Bits outside the listed fields read 0 and ignore writes. Byte strobes are honoured on register writes. Writes to read-only registers are ignored and answered with OKAY. An address that is not listed, or whose two low bits are not zero, is answered with SLVERR, and a read then returns 0.
 
 ======= ================= ====== ============ ====================================================================
 offset  name              access reset        fields
@@ -103,7 +103,8 @@ offset  name              access reset        fields
 0x040   ``WELL_FRAMES``   RO     0            words taken since the last start
 0x044   ``CALLS``         RO     0            calls made since the last start, dropped ones included
 0x048   ``DROPS``         RO     0            calls dropped since the last start
-0x04C   ``STEP``          RO     0            27:0 current step
+0x04C   ``STEP``          RO     0            27:0 step of the last word taken, left unchanged by a start write,
+                                              0 from the start word on
 0x050   ``BIST_FAILS``    RO     0            one fail bit per macro, in the order below
 0x054   ``QUEUE_PEAK``    RO     0            4:0 most calls held at once since the last start (release 1.1)
 0x100   ``ACTIVE0``       RW     0            wells 31:0, one bit each, and so on up to ``ACTIVE15`` at 0x13C
@@ -111,9 +112,11 @@ offset  name              access reset        fields
 
 The counters wrap at 2^32 and are cleared by the write that takes ``RUN`` from 0 to 1. ``RUNNING`` reads as ``RUN`` or a run still draining. A hardware set of a sticky ``STATUS`` bit wins over a software clear in the same cycle, and a framing error in the cycle of a write that sets ``RUN`` leaves ``RUN`` clear.
 
+The configuration registers can be written while the caller runs. A word registered at edge k uses ``BASE_SHIFT`` as it stands after edge k + 2, and the penalties and ``EMIT_BIAS`` as they stand after edge k + 6, each value whole.
+
 ``QUEUE_PEAK`` was added in release 1.1. In release 1.0 the offset 0x054 is not listed, so it is answered with SLVERR and a read returns 0. From release 1.1 it is answered with OKAY. The register holds the largest occupancy seen since the last start, from 0 to 17, and bits 31:5 read 0. The occupancy of a cycle is the number of calls in the queue plus ``call_valid``, both as registered, so it counts the output register and the queue together. The peak is cleared by core reset and by the write that takes ``RUN`` from 0 to 1, as the counters are, and from the next cycle it follows the occupancy, including calls left from an earlier run. A peak of 17 means that the queue was full, not that a call was lost. Only ``DROPS`` tells that, because the queue can fill and drain without a drop, and because calls of an earlier run that still wait after a start can keep the queue full while ``DROPS`` has been cleared.
 
-``DROPPED`` exists from release 2.2, where it was made in the metal layers of release 2.1, and it is in the RTL from release 2.3, whose function equals release 2.2's. Bit 6 of ``STATUS`` reads 0 in every earlier release. It is set by each call that is dropped, the same event that counts in ``DROPS``, and can be read from the cycle after that call's drop. It stays set until software writes 1 to bit 6 of ``STATUS`` with byte strobe 0, or until core reset. The write that takes ``RUN`` from 0 to 1 clears ``DROPS`` but leaves ``DROPPED``, so a drop shortly before a restart is still seen after it, and a drop in the cycle in which that write takes effect is not counted in ``DROPS`` but does set ``DROPPED``. ``DROPPED`` never clears ``RUN`` and never stops the caller. No register tells releases 2.1, 2.2 and 2.3 apart (``ID`` is the same in all three), so software must learn the release from the chip's own revision before it relies on ``DROPPED``.
+``DROPPED`` exists from release 2.2, where it was made in the metal layers of release 2.1, and it is in the RTL from release 2.3, whose function equals release 2.2's. Bit 6 of ``STATUS`` reads 0 in every earlier release. It is set by each call that is dropped, the same event that counts in ``DROPS``, at the ``core_clk`` edge after the drop. It stays set until software writes 1 to bit 6 of ``STATUS`` with byte strobe 0, or until core reset. The write that takes ``RUN`` from 0 to 1 clears ``DROPS`` but leaves ``DROPPED``, so a drop shortly before a restart is still seen after it, and a drop in the cycle in which that write takes effect is not counted in ``DROPS`` but does set ``DROPPED``. ``DROPPED`` never clears ``RUN`` and never stops the caller. No register tells releases 2.1, 2.2 and 2.3 apart (``ID`` is the same in all three), so software must learn the release from the chip's own revision before it relies on ``DROPPED``.
 
 The bits of ``BIST_FAILS`` are, from bit 0: base0, base1, sig0, sig1, psum, norm, run, then the metric macros from metric0 up.
 
@@ -128,12 +131,12 @@ offsets         memory     layout
 0x3000-0x3FFC   signature  phase 1, the same at 0x3000
 =============== ========== ============================================================
 
-A write to the low half of a signature word is held in one register of the access engine, shared by both signature windows, and answered without touching a macro. A later write to a high half writes the whole word, joining its own data with the held half, and leaves the held half in place. Reads never return the held half. A read of either half reads the word from the macro. A window write must have all four byte strobes set, else it ends with SLVERR and changes nothing. A window access waits for a cycle in which the pipeline does not use that macro, at most one frame. A new value is used from the well's next read after the write response.
+A write to the low half of a signature word is held in one register of the access engine, shared by both signature windows, and answered without touching a macro. A later write to a high half writes the whole word, joining its own data with the held half, and leaves the held half in place. The held half is cleared by core reset and kept through an AXI reset. Reads never return the held half. A read of either half reads the word from the macro. A window write must have all four byte strobes set, else it ends with SLVERR and changes nothing. A window access waits for a cycle in which the pipeline does not use that macro, at most 512 ``core_clk`` cycles. A new value is used from the well's next read after the write response.
 
 Transfers
 ---------
 
-The slave serves one transfer at a time. It takes a write when both the address and the data are valid, and raises ``awready`` and ``wready`` together for one cycle. A transfer is taken only at an ``axi_clk`` rising edge at which its valid and ready are both high. Where a valid falls under a raised ready, as the master's do in its reset, nothing is taken and the ready falls at that edge. When a write and a read are both waiting, the write goes first. Each transfer is executed in the core domain and answered with OKAY (``00``) or SLVERR (``10``). A register write takes effect at the second ``core_clk`` rising edge after the ``axi_clk`` edge at which the slave takes it (``awready`` and ``wready`` high), which is the next ``axi_clk`` rising edge. At that edge the write that takes ``RUN`` from 0 to 1 clears the counters and ``QUEUE_PEAK``, and a write of ``BIST_START`` starts the BIST one core cycle later. This holds while the core is out of reset and no earlier transfer is still executed.
+The slave serves one transfer at a time. It takes a write when both the address and the data are valid, and raises ``awready`` and ``wready`` together for one cycle. A transfer is taken only at an ``axi_clk`` rising edge at which its valid and ready are both high. Where a valid falls under a raised ready, as the master's do in its reset, nothing is taken and the ready falls at that edge. When a write and a read are both waiting, the write goes first. Each transfer is executed in the core domain and answered with OKAY (``00``) or SLVERR (``10``). A register write takes effect at the second ``core_clk`` rising edge after the ``axi_clk`` edge at which the slave takes it (``awready`` and ``wready`` high), which is the next ``axi_clk`` rising edge. At that edge the write that takes ``RUN`` from 0 to 1 clears the counters and ``QUEUE_PEAK``, and a write of ``BIST_START`` starts the BIST one core cycle later. A register read returns the value as it stands just before the second ``core_clk`` rising edge after the ``axi_clk`` edge at which the slave takes it. A register access is answered within four ``axi_clk`` cycles of its acceptance. These hold while the core is out of reset and no earlier transfer is still executed.
 
 Where requests meet
 -------------------
@@ -143,9 +146,11 @@ case                                                                     outcome
 ======================================================================== ==========================================================================
 window access to a signature or gain macro in use                        the access waits for a free cycle, the pipeline never waits
 write to ``ACTIVE*`` while ``RUNNING`` is set                            SLVERR, the map is unchanged
-write that sets ``RUN`` or accesses a window while ``bist_mode`` is high SLVERR, nothing changes, not even other bits of the same ``CTRL`` write
-or before the BIST has stopped after ``bist_mode`` falls (section Memory BIST)
-write that sets ``RUN`` while a stopped run drains                       taken, and the caller waits for the drain before it looks for a start
+write that sets ``RUN`` or accesses a window while ``bist_mode`` is high SLVERR, nothing changes, not even other bits of the same ``CTRL`` write,
+                                                                         and the same until the BIST has stopped after ``bist_mode`` falls
+                                                                         (section Memory BIST)
+write that sets ``RUN`` while a stopped run drains                       taken, and the caller takes a start word from the twelfth ``core_clk`` edge
+                                                                         after the edge that took the stopped run's last word
 call made while the output register is held and the queue is full        the call is dropped and counted
 software clear and hardware set of a ``STATUS`` bit                      the bit stays set
 write and read waiting at once                                           the write goes first
@@ -167,17 +172,17 @@ Each reset pin is asserted asynchronously and must stay low for at least four cy
 ============================================ ===============================================================================================
 case                                         behaviour
 ============================================ ===============================================================================================
-``core_rst_n`` low                           counting the first ``core_clk`` edge to sample ``core_rst_n`` low as edge 0, the core reset takes effect at edge 3, and no transfer is taken at any edge after edge 3 until the core reset has ended inside. Every core register (``QUEUE_PEAK`` and ``DROPPED`` included), the active map and the queue are cleared, calls are lost, ``call_valid`` is low, frame words are ignored. The signature and gain memories keep their contents. The AXI slave accepts no transfer, and one already accepted ends with SLVERR. A window write answered so may have reached its word or not, so the word holds either its old or its new value, and no other word changes.
-``axi_rst_n`` low                            the AXI slave is cleared, ``bist_done`` and ``bist_fail`` are low, every ready and valid output is low. The core runs on, and its registers keep their values, ``QUEUE_PEAK``, ``DROPPED`` and the counters included. A request that the core has not yet executed is abandoned, and one already taken completes without a response.
-first transfer after ``axi_rst_n`` rises     presented from the first cycle, taken at the fifth rising edge of ``axi_clk``, and answered normally, so a read of a core register such as ``QUEUE_PEAK`` returns its current value
-first transfer after ``core_rst_n`` rises    waits, and is taken once the core reset has ended inside (within four ``axi_clk`` cycles), then answered normally with register reset values (0 for ``QUEUE_PEAK``)
+``core_rst_n`` low                           counting the first ``core_clk`` edge to sample ``core_rst_n`` low as edge 0, the core reset takes effect at edge 3, and no transfer is taken at any edge after edge 3 until the core reset has ended inside. Every core register (``QUEUE_PEAK`` and ``DROPPED`` included), the active map and the queue are cleared, calls are lost, ``call_valid`` is low, frame words are ignored. The signature and gain memories keep their contents. The AXI slave accepts no transfer. An answer already presented keeps its value. A transfer that the slave has not answered when it sees the core reset ends with SLVERR. A window write answered so may have reached its word or not, so the word holds either its old or its new value, and no other word changes.
+``axi_rst_n`` low                            the AXI slave is cleared, and every ready and valid output is low. ``bist_done`` and ``bist_fail`` are low, and show the BIST result again from the first ``axi_clk`` edge after the reset ends inside (the third edge to sample ``axi_rst_n`` high). The core runs on, and its registers keep their values, ``QUEUE_PEAK``, ``DROPPED`` and the counters included. A transfer taken at the port before ``axi_rst_n`` falls is executed in full without a response, and one not taken is abandoned. Counting the first ``axi_clk`` edge to sample ``axi_rst_n`` low as the first, the AXI reset takes effect at the second, so a transfer taken at the first is executed in the same way and one taken at the second is abandoned.
+first transfer after ``axi_rst_n`` rises     presented from the first cycle, taken at the fourth rising edge of ``axi_clk``, counting the first ``axi_clk`` edge to sample ``axi_rst_n`` high as the first, and answered normally, so a read of a core register such as ``QUEUE_PEAK`` returns its current value
+first transfer after ``core_rst_n`` rises    presented from the first cycle, taken at the fourth ``axi_clk`` edge after ``core_rst_n`` rises, counting the first edge to sample it high as the first, and answered normally with register reset values (0 for ``QUEUE_PEAK``)
 first frame word after ``core_rst_n`` rises  ignored until a start, like any word while stopped
 ============================================ ===============================================================================================
 
 Memory BIST
 -----------
 
-With ``bist_mode`` high, the BIST starts when the core reset ends and on each write of ``CTRL.BIST_START``. ``bist_done`` rises when every port of every macro has been tested, and ``bist_fail`` with it if any read differed from the expected data. Both stay until the next start or reset, and are low while ``bist_mode`` is low. A start during a run begins it again, and ``BIST_START`` written while ``bist_mode`` is low is ignored. When ``bist_mode`` falls during a run, the sequencer stops at once and leaves through the quiet cycles of a run's end, with no result. Counting the first ``core_clk`` edge to sample ``bist_mode`` low as edge 0, it is idle from edge 7 at the latest. A window access or a write that sets ``RUN`` that the slave takes before edge 6 is answered with SLVERR and changes nothing, and one taken at edge 6 or later is served. ``BIST_FAILS`` is taken when the run ends. ``CTRL.BIST_INVERT`` inverts the expected data, which makes every macro fail. A run takes exactly 10,250 core cycles from the edge at which the core reset ends inside, or at which the ``BIST_START`` write takes effect, to the sequencer's done. ``bist_done`` follows at the next ``axi_clk`` edge, and the port edges are counted out in the Miyako-PCL specification (section Test).
+With ``bist_mode`` high, the BIST starts when the core reset ends and on each write of ``CTRL.BIST_START``. ``bist_done`` rises when every port of every macro has been tested, and ``bist_fail`` with it if any read differed from the expected data. Both stay until the next start or reset. They fall by the second ``axi_clk`` edge after ``bist_mode`` falls and are low while it stays low. A start during a run begins it again, and ``BIST_START`` written while ``bist_mode`` is low is ignored. When ``bist_mode`` falls during a run, the sequencer stops at once and leaves through the quiet cycles of a run's end, with no result. Counting the first ``core_clk`` edge to sample ``bist_mode`` low as edge 0, it is idle from edge 7 at the latest. A window access or a write that sets ``RUN`` that the slave takes before edge 6 is answered with SLVERR and changes nothing, and one taken at edge 6 or later is served. ``STATUS.BIST_DONE``, ``STATUS.BIST_FAIL`` and ``BIST_FAILS`` hold the sequencer's result, taken when the run ends. They read 0 from a start until the run ends, and read 0 from the first ``core_clk`` edge to sample ``bist_mode`` low for as long as it stays low. ``CTRL.BIST_INVERT`` inverts the expected data, which makes every macro fail. It must stay unchanged from a start until the run ends. A run during which it changes has no defined result. A run takes exactly 10,250 core cycles from the edge at which the core reset ends inside, or at which the ``BIST_START`` write takes effect, to the sequencer's done. ``bist_done`` follows at the next ``axi_clk`` edge, and the port edges are counted out in the Miyako-PCL specification (section Test).
 
 Test mode
 ---------

@@ -97,7 +97,7 @@ The peak register has its own clock gate, which opens for the clear or for an oc
 Throughput
 ~~~~~~~~~~
 
-The block takes one sample word per cycle with no stall while the queue has room. A step of 512 wells takes 1,024 cycles at full rate, about 8.9 us.
+The block takes one sample word per cycle with no stall while the queue has room. A step of 512 wells takes 1,024 cycles at full rate, about 8.2 us.
 
 Pipeline
 --------
@@ -144,7 +144,7 @@ u_mem_metric0..3   RM_IHPSG13_2P_512x32_c2_bm_bist metrics as packed above      
 u_mem_run          RM_IHPSG13_2P_512x32_c2_bm_bist run state                             port A read at E1, port B write at E11
 ================== =============================== ===================================== ==============================================
 
-The signature and gain memories are written and read over the register interface. Such an access waits for a cycle in which the pipeline does not use that macro, which is at most one frame. The memories keep their contents through either reset.
+The signature and gain memories are written and read over the register interface. Such an access waits for a cycle in which the pipeline does not use that macro, at most 512 core cycles. The memories keep their contents through either reset.
 
 In the initialization step no memory is read. The baselines of both phases are loaded from the samples, and the metrics and the run state are written.
 
