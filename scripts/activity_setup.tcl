@@ -45,3 +45,19 @@ foreach clock [all_clocks] {
     error [format "%s toggles at %.4e/s in the SAIF and at %.4e/s by the SDC clock, whose rate the power would take" $port $simulated $constrained]
   }
 }
+
+# the count of unannotated pins on no net, such as the open outputs of the spare cells, which no simulation can reach
+proc open_unannotated_pins {} {
+  utl::redirectStringBegin
+  report_activity_annotation -report_unannotated
+  set listing [utl::redirectStringEnd]
+  set count 0
+  foreach line [split $listing \n] {
+    set name [string trim $line]
+    if {![regexp {^\S+/\S+$} $name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { error "unannotated pin $name is not in the design" }
+    if {![llength [get_nets -quiet -of_objects $pin]]} { incr count }
+  }
+  return $count
+}

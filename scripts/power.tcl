@@ -10,6 +10,7 @@ if {![llength $macros]} { error "no macros in $::env(CHECK_DEF)" }
 utl::redirectStringBegin
 puts "== activity"
 report_activity_annotation
+puts "unconnected [open_unannotated_pins]"
 puts "== design"
 report_power -digits 6
 puts "== macros"

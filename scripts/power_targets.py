@@ -33,9 +33,12 @@ def read_report(path):
         fields = line.split()
         if len(fields) == 2 and fields[1].isdigit():
             counts[fields[0]] = int(fields[1])
-    if "unannotated" not in counts or "saif" not in counts:
+    if "unannotated" not in counts or "saif" not in counts or "unconnected" not in counts:
         raise ValueError(f"{path}: no SAIF annotation counts")
-    annotated = counts["saif"] / (counts["saif"] + counts["unannotated"])
+    if counts["unconnected"] > counts["unannotated"]:
+        raise ValueError(f"{path}: more pins on no net than unannotated pins")
+    # a pin on no net can take no activity from a simulation
+    annotated = counts["saif"] / (counts["saif"] + counts["unannotated"] - counts["unconnected"])
 
     groups = {}
     for line in parts["design"]:

@@ -6,6 +6,7 @@ set report [open $::env(REPORT) w]
 
 utl::redirectStringBegin
 report_activity_annotation
+puts "unconnected [open_unannotated_pins]"
 report_power -digits 6
 set text [utl::redirectStringEnd]
 puts $report "== activity"
