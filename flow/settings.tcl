@@ -193,8 +193,8 @@ set spare_clock_trees any
 # corner holds only axi_clk leaf nets, and the nearest core_clk ones lie in band B beyond the S row's west end. Taps
 # of those nets left r05, r07 and r08 beyond the limit after twelve steps, on stubs of about 500 um.
 set spare_clock_waived {
-  r00 core_clk r01 core_clk r02 core_clk r03 core_clk r04 core_clk r05 core_clk r06 core_clk r07 core_clk r08 core_clk
-  r09 core_clk r10 core_clk
+  r00 core_clk r01 core_clk r03 core_clk r04 core_clk r05 core_clk r06 core_clk r07 core_clk r08 core_clk r09 core_clk
+  r10 core_clk
 }
 # groups keep clear of each other and of the macro channels' soft blockages
 set spare_clearance 5.0
