@@ -7,10 +7,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {![llength $macros]} { error "no macros in $::env(CHECK_DEF)" }
 
+set open_pins [open_unannotated_pins]
 utl::redirectStringBegin
 puts "== activity"
 report_activity_annotation
-puts "unconnected [open_unannotated_pins]"
+puts "unconnected $open_pins"
 puts "== design"
 report_power -digits 6
 puts "== macros"

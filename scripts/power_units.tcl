@@ -4,9 +4,10 @@ if {![info exists ::env(REPORT)]} { error "REPORT is not set" }
 set scene [sta::cmd_scene]
 set report [open $::env(REPORT) w]
 
+set open_pins [open_unannotated_pins]
 utl::redirectStringBegin
 report_activity_annotation
-puts "unconnected [open_unannotated_pins]"
+puts "unconnected $open_pins"
 report_power -digits 6
 set text [utl::redirectStringEnd]
 puts $report "== activity"
