@@ -46,7 +46,8 @@ foreach clock [all_clocks] {
   }
 }
 
-# the count of unannotated pins on no net, such as the open outputs of the spare cells, which no simulation can reach
+# the count of unannotated output pins that drive nothing, such as the open outputs of the spare cells, whose nets
+# the simulated netlist leaves out
 proc open_unannotated_pins {} {
   utl::redirectStringBegin
   report_activity_annotation -report_unannotated
@@ -55,9 +56,11 @@ proc open_unannotated_pins {} {
   foreach line [split $listing \n] {
     set name [string trim $line]
     if {![regexp {^\S+/\S+$} $name]} continue
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} { error "unannotated pin $name is not in the design" }
-    if {![llength [get_nets -quiet -of_objects $pin]]} { incr count }
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm eq "NULL"} { error "unannotated pin $name is not in the design" }
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} { incr count }
   }
   return $count
 }

@@ -180,8 +180,8 @@ checks-fail: checks-fail-utilization $(FINAL_NETLIST) $(CHECKS)/scan/chains.args
 	$(call expect_failure,power_targets,$(PYTHON) scripts/power_targets.py --full $(CHECKS)/power/workload.txt --partial $(CASES)/no_macros.txt --idle $(CHECKS)/power/idle.txt,$(CASES)/no_macros.log,no 'macros' section)
 	awk '$$1 == "unannotated" { $$2 += 5000 } { print }' $(CHECKS)/power/partial.txt > $(CASES)/unannotated.txt
 	$(call expect_failure,power_targets,$(PYTHON) scripts/power_targets.py --full $(CHECKS)/power/workload.txt --partial $(CASES)/unannotated.txt --idle $(CHECKS)/power/idle.txt,$(CASES)/unannotated.log,^FAIL partial: only .* have activity)
-	sed '/^unconnected /d' $(CHECKS)/power/partial.txt > $(CASES)/no_unconnected.txt
-	$(call expect_failure,power_targets,$(PYTHON) scripts/power_targets.py --full $(CHECKS)/power/workload.txt --partial $(CASES)/no_unconnected.txt --idle $(CHECKS)/power/idle.txt,$(CASES)/no_unconnected.log,no SAIF annotation counts)
+	sed '/^unloaded /d' $(CHECKS)/power/partial.txt > $(CASES)/no_unloaded.txt
+	$(call expect_failure,power_targets,$(PYTHON) scripts/power_targets.py --full $(CHECKS)/power/workload.txt --partial $(CASES)/no_unloaded.txt --idle $(CHECKS)/power/idle.txt,$(CASES)/no_unloaded.log,no SAIF annotation counts)
 	sed -f tests/cases/late_call.sed $(CHECKS)/bench/workload.log > $(CASES)/late_call.log
 	$(call expect_failure,latency,$(PYTHON) scripts/figures.py $(CASES)/late_call.log --require "BENCH PASS" --max call_latency_cycles=12 --min well_frames_per_cycle=1.0,$(CASES)/late_call_check.log,^FAIL call_latency_cycles)
 	$(call expect_failure,latency,$(PYTHON) scripts/figures.py $(CHECKS)/bench/partial.log --max call_latency_cycles=12,$(CASES)/no_latency.log,no FIGURE call_latency_cycles)

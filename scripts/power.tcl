@@ -11,7 +11,7 @@ set open_pins [open_unannotated_pins]
 utl::redirectStringBegin
 puts "== activity"
 report_activity_annotation
-puts "unconnected $open_pins"
+puts "unloaded $open_pins"
 puts "== design"
 report_power -digits 6
 puts "== macros"

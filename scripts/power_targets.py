@@ -33,12 +33,12 @@ def read_report(path):
         fields = line.split()
         if len(fields) == 2 and fields[1].isdigit():
             counts[fields[0]] = int(fields[1])
-    if "unannotated" not in counts or "saif" not in counts or "unconnected" not in counts:
+    if "unannotated" not in counts or "saif" not in counts or "unloaded" not in counts:
         raise ValueError(f"{path}: no SAIF annotation counts")
-    if counts["unconnected"] > counts["unannotated"]:
-        raise ValueError(f"{path}: more pins on no net than unannotated pins")
-    # a pin on no net can take no activity from a simulation
-    annotated = counts["saif"] / (counts["saif"] + counts["unannotated"] - counts["unconnected"])
+    if counts["unloaded"] > counts["unannotated"]:
+        raise ValueError(f"{path}: more unloaded outputs than unannotated pins")
+    # an output that drives nothing has no net in the simulated netlist, so no activity
+    annotated = counts["saif"] / (counts["saif"] + counts["unannotated"] - counts["unloaded"])
 
     groups = {}
     for line in parts["design"]:

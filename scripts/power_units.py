@@ -57,10 +57,10 @@ def read_cells(path):
             counts[fields[0]] = int(fields[1])
         if fields and fields[0] in GROUPS and len(fields) >= 5:
             groups[fields[0]] = float(fields[4])
-    if "saif" not in counts or "unannotated" not in counts or "unconnected" not in counts:
+    if "saif" not in counts or "unannotated" not in counts or "unloaded" not in counts:
         raise Failure(f"{path}: no SAIF annotation counts")
-    if counts["unconnected"] > counts["unannotated"]:
-        raise Failure(f"{path}: more pins on no net than unannotated pins")
+    if counts["unloaded"] > counts["unannotated"]:
+        raise Failure(f"{path}: more unloaded outputs than unannotated pins")
     missing = [group for group in GROUPS if group not in groups]
     if missing:
         raise Failure(f"{path}: the timer's report has no {', '.join(missing)}")
@@ -279,8 +279,8 @@ def report(path, netlist, tolerance, least_annotated):
     counts, groups, cells = read_cells(path)
     if netlist:
         same_netlist(cells, netlist)
-    # a pin on no net can take no activity from a simulation
-    annotated = counts["saif"] / max(1, counts["saif"] + counts["unannotated"] - counts["unconnected"])
+    # an output that drives nothing has no net in the simulated netlist, so no activity
+    annotated = counts["saif"] / max(1, counts["saif"] + counts["unannotated"] - counts["unloaded"])
     if annotated < least_annotated:
         raise Failure(f"{path}: only {annotated:.1%} of the pins have activity from the SAIF")
     design, gate_unit, rows, outside, tree, logic, notes = analyse(cells)

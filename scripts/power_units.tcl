@@ -7,7 +7,7 @@ set report [open $::env(REPORT) w]
 set open_pins [open_unannotated_pins]
 utl::redirectStringBegin
 report_activity_annotation
-puts "unconnected $open_pins"
+puts "unloaded $open_pins"
 report_power -digits 6
 set text [utl::redirectStringEnd]
 puts $report "== activity"
