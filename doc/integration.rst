@@ -133,7 +133,7 @@ VSS    57.5, 662.3, 1,191.5, 1,796.3, 2,325.5
 Reset, modes and test
 ---------------------
 
-The reset pins, their minimum width and the effect of each reset are given in the Miyako-PCL interface specification, section Resets. The memory BIST is given in its section Memory BIST, and scan access in its section Test mode. The block is signed off in the three modes below, and ``test_mode``, ``scan_en`` and ``bist_mode`` must be static within each.
+The reset pins, their minimum width and the effect of each reset are given in the Miyako-PCL interface specification, section Resets. The memory BIST is given in its section Memory BIST, and scan access in its section Test mode. The block is signed off in the three modes below, and ``test_mode``, ``scan_en`` and ``bist_mode`` must be static within each. The one exception is a fall of ``bist_mode`` during a BIST run, which abandons the run. ``bist_mode`` is not synchronized inside and is held by case analysis in every mode, so it must then fall from a register on ``core_clk``.
 
 ======== ============= =========== ============= ======================================================
 mode     ``test_mode`` ``scan_en`` ``bist_mode`` clocks

@@ -207,7 +207,7 @@ two gates, lockup latch included       3,652   2.319 to 2.569 ns        same
 
 Every sink lies within the specification's limit of 3.0 ns, the latest 0.431 ns below it. The stage gates moved 2,002 flops from one gate to two, and the sinks behind two gates end 0.028 ns after those behind one. In release 1.2 the latest sink was at 2.680 ns. The copies of the register file's unit gate replace its one gate on each path, so no sink passes more than two gates.
 
-Each domain has one reset pin, ``core_rst_n`` and ``axi_rst_n``. Each passes a synchronizer that both asserts and releases synchronously to its clock, and the output clears every flop of the domain. The bus synchronizer has two stages and the core synchronizer four. The AXI slave takes no transfer once the second core stage has fallen, until all stages past the first are high again, so it stops taking transfers one ``axi_clk`` cycle before the core reset takes effect, at the fourth ``core_clk`` edge to sample the pin low, and starts again only after the reset has ended inside, at the fourth edge to sample it high. Because no reset changes a register between clock edges, no macro pin, port or crossing sees an asynchronous change, and a write in progress in a macro completes or does not start. A reset pin must stay low for at least four cycles of its clock while the clock runs. In ``test_mode`` the synchronizers are bypassed. Each domain sees the other's reset as a registered level. The effect of each reset alone is given in the interface specification.
+Each domain has one reset pin, ``core_rst_n`` and ``axi_rst_n``. Each passes a synchronizer that both asserts and releases synchronously to its clock, and the output clears every flop of the domain. The bus synchronizer has two stages and the core synchronizer four. The AXI slave raises no ready while any core stage past the first is low. The second stage falls two ``core_clk`` edges before the core reset takes effect, at the fourth edge to sample the pin low, so the last transfer is taken at that edge or one core edge before it, and is answered with SLVERR. The slave takes transfers again only after the reset has ended inside, at the fourth edge to sample the pin high. Because no reset changes a register between clock edges, no macro pin, port or crossing sees an asynchronous change, and a write in progress in a macro completes or does not start. A reset pin must stay low for at least four cycles of its clock while the clock runs. In ``test_mode`` the synchronizers are bypassed. Each domain sees the other's reset as a registered level. The effect of each reset alone is given in the interface specification.
 
 Test
 ----

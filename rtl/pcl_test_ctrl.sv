@@ -10,8 +10,8 @@ module pcl_test_ctrl (
   output logic [7:0] scan_out
 );
 
-  // two stages more than the bus side, so that the AXI slave stops taking transfers one axi_clk
-  // cycle before the core reset takes effect
+  // two stages more than the bus side, so that the AXI slave raises no ready that a transfer could
+  // meet after the core reset has taken effect
   pcl_reset_sync #(
     .STAGES (4)
   ) u_core_reset_sync (

@@ -38,7 +38,7 @@ reason = "the scan chains are stitched by location after global placement"
 scheme = "synchroniser"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func", "bist"]
-reason = "each reset pin is asserted asynchronously and passes a two-stage synchronizer"
+reason = "each reset pin is asserted asynchronously and passes a synchronizer of at least two stages (four for core_rst_n)"
 
 [[crossing]]
 scheme = "other"
