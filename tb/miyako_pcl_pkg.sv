@@ -16,6 +16,10 @@ package pcl_bench_pkg;
   // written by the bench, read by the macro models
   bit macro_checks;
   int core_reset_samples;
+  // the core reset is in effect in the cycle before the present core_clk edge, from the synchronizer that
+  // the bench models: it takes effect at the fourth edge to sample core_rst_n low and ends at the fourth to
+  // sample it high (or follows the pin in test_mode)
+  bit core_reset_in_effect;
   bit well_check;
   bit well_active [WELLS];
   logic [63:0] stuck_low [MACROS_MAX];
@@ -59,8 +63,9 @@ package pcl_bench_pkg;
                                                  logic [8:0] address, logic bist_men, logic bist_wen,
                                                  logic bist_ren);
     if ($isunknown({bist_enable, men, wen, ren, bist_men, bist_wen, bist_ren})) return PORT_UNKNOWN;
-    // every macro pin comes from a core register, cleared by the edge after the synchronizer
-    if (core_reset_samples >= 3 && {bist_enable, men, wen, ren, bist_men, bist_wen, bist_ren} != '0)
+    // every macro pin comes from a core register, cleared when the core reset takes effect, so from the
+    // edge after that one until the reset has ended inside
+    if (core_reset_in_effect && {bist_enable, men, wen, ren, bist_men, bist_wen, bist_ren} != '0)
       return PORT_RESET;
     if ((wen || ren) && !men) return PORT_ENABLE_WITHOUT_MEN;
     if (men && wen == ren) return PORT_MEN_WITHOUT_ONE_ACCESS;

@@ -22,6 +22,9 @@ module miyako_pcl_tb;
   localparam int BIST_PORT_B_START = 5120;
   localparam int BIST_CYCLES = 10_300;
   localparam int TRANSFER_LIMIT = 4096;
+  // the first transfer after core_rst_n rises is taken by the fourth axi_clk edge, counting the first
+  // axi_clk edge to sample the pin high as the first (interface specification, section Resets)
+  localparam int CORE_RELEASE_TAKE = 4;
   localparam int FAIL_LIMIT = 25;
   localparam real DRIVE_NS = 0.5;
   localparam real SAMPLE_NS = 0.2;
@@ -165,6 +168,14 @@ module miyako_pcl_tb;
   int macros;
   // the expected value of STATUS.DROPPED: set by a dropped call, cleared by a core reset or a write-one clear
   bit dropped_image;
+  // The core reset as the interface specification gives it (section Resets): counting the first core_clk
+  // edge to sample core_rst_n low as edge 0, it takes effect at edge 3, and it ends inside at the fourth
+  // edge to sample the pin high. The bench keeps the last four samples of the pin, so core_reset_inside
+  // tells whether the reset is in effect in the present cycle, from the last edge to the next.
+  logic [3:0] core_pin_samples;
+  bit core_reset_inside;
+  longint core_fall_edge;
+  longint core_rise_edge;
 
   event core_drive;
   event core_sample;
@@ -221,6 +232,7 @@ module miyako_pcl_tb;
   longint write_accept_edge;
   longint write_response_core_edge;
   longint read_accept_edge;
+  longint read_response_core_edge;
   int response_delay;
   longint axi_low_samples;
   longint core_low_axi_samples;
@@ -242,6 +254,10 @@ module miyako_pcl_tb;
   longint generator_frame2_edge;
   int generator_stop_frame;
   int generator_stop_well;
+  // pulse mode: every well at a flat level, channel 0 raised in the steps marked
+  bit generator_pulse;
+  bit generator_pulse_step [0:63];
+  longint generator_first_edge;
 
   // helpers
 
@@ -329,9 +345,15 @@ module miyako_pcl_tb;
       -> core_sample;
       if (!axi_clk) -> axi_sample;
       #(SAMPLE_NS);
+      // the cycle that this edge ends, as the macro models see it at the edge
+      pcl_bench_pkg::core_reset_in_effect = test_mode ? core_rst_n !== 1'b1 : core_reset_inside;
       core_clk = 1'b1;
       axi_clk = ~axi_clk;
       core_edge++;
+      if (core_rst_n !== 1'b1 && core_pin_samples[0]) core_fall_edge = core_edge;
+      if (core_rst_n === 1'b1 && !core_pin_samples[0]) core_rise_edge = core_edge;
+      core_pin_samples = {core_pin_samples[2:0], core_rst_n === 1'b1};
+      core_reset_inside = !core_pin_samples[3];
       if (axi_clk) axi_edge++;
       #(DRIVE_NS);
       core_slot_time = $realtime;
@@ -342,6 +364,11 @@ module miyako_pcl_tb;
       core_clk = 1'b0;
     end
   endtask
+
+  // axi_clk rises with the first core_clk edge and every other one after it
+  function automatic bit is_axi_edge(longint edge_index);
+    return edge_index % 2 == 1;
+  endfunction
 
   task automatic core_cycles(int count);
     repeat (count) @(core_drive);
@@ -414,7 +441,9 @@ module miyako_pcl_tb;
   task automatic check_call_port();
     longint take_edge;
     take_edge = core_edge + 1;
-    if (core_low_samples >= 4 && call_valid !== 1'b0) fail("call_valid high during core reset");
+    if ((test_mode ? core_rst_n === 1'b0 : core_reset_inside) && call_valid !== 1'b0)
+      fail($sformatf("call_valid high during core reset, %0d edges after edge 0 of the reset", core_edge + 1
+                     - core_fall_edge));
     if (core_low_samples > 0) begin
       call_held = 1'b0;
       return;
@@ -431,9 +460,20 @@ module miyako_pcl_tb;
     held_call = call_data;
   endtask
 
+  // calls taken at the port, recorded for the start scenes of the back-pressure run
+  bit meet_record;
+  int meet_count;
+  logic [63:0] meet_call [0:63];
+  longint meet_edge [0:63];
+
   task automatic take_call(logic [63:0] data, longint take_edge);
     int index;
     calls_taken++;
+    if (meet_record && meet_count < 64) begin
+      meet_call[meet_count] = data;
+      meet_edge[meet_count] = take_edge;
+      meet_count++;
+    end
     if ($isunknown(data)) fail($sformatf("call %0d has unknown bits %h", calls_taken, data));
     if (data[47:40] == 8'd0) fail($sformatf("call %h has width 0", data));
     if (data[11] && data[47:40] != 8'd255) fail($sformatf("continued call %h is not 255 wide", data));
@@ -530,8 +570,13 @@ module miyako_pcl_tb;
           if (s_axi_bvalid === 1'b1 && !write_busy) fail("write response with no write outstanding");
           if (s_axi_rvalid === 1'b1 && !read_busy) fail("read response with no read outstanding");
         end
-        if (core_low_axi_samples >= 5 && (s_axi_awready || s_axi_wready || s_axi_arready))
-          fail("AXI slave takes a transfer during core reset");
+        // no transfer at an edge after edge 3 of a core reset until the reset has ended inside
+        if (!test_mode && core_reset_inside
+            && ((s_axi_awvalid && s_axi_wvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1)
+                || (s_axi_arvalid && s_axi_arready === 1'b1)))
+          fail($sformatf("AXI slave takes a %0s at core edge %0d, edge %0d of a core reset that took effect at edge 3 and has not ended inside",
+                         s_axi_arvalid && s_axi_arready === 1'b1 ? "read" : "write", core_edge + 1,
+                         core_edge + 1 - core_fall_edge));
       end
     end
   endtask
@@ -693,6 +738,7 @@ module miyako_pcl_tb;
     data = s_axi_rdata;
     response = s_axi_rresp;
     answered = 1'b1;
+    read_response_core_edge = core_edge + 1;
     @(axi_drive);
     s_axi_rready = 1'b0;
     read_busy = 1'b0;
@@ -1395,6 +1441,7 @@ module miyako_pcl_tb;
     int kind;
 
     while (stream_frames < 3 && !stream_done) @(core_drive);
+    untaken_busy_read();
 
     write_expect(REG_ACTIVE0 + 14'd12, ~active_image[3], 4'hf, SLVERR, "ACTIVE while running");
     check_register(REG_ACTIVE0 + 14'd12, active_image[3], "ACTIVE after a refused write");
@@ -1505,11 +1552,146 @@ module miyako_pcl_tb;
                      signature_image[1][0]));
   endtask
 
+  // Untaken transfers (interface specification, Transfers): a transfer is taken only at an axi_clk edge at
+  // which its valid and ready are both high. The master presents a write, the slave raises awready and wready
+  // at edge A, and the master's reset then falls before A + 1, so that its valids are low at A + 1 under the
+  // raised readies. Nothing is taken, the readies fall at A + 1, and the write never lands. The master drives
+  // late_data on its data bus from the fall on.
+  task automatic untaken_write(logic [13:0] address, logic [31:0] data, logic [31:0] late_data, string what);
+    axi_slot();
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hf;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b0;
+    @(axi_sample);
+    if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0)
+      fail($sformatf("%s: awready %b and wready %b before the slave saw the write", what, s_axi_awready,
+                     s_axi_wready));
+    @(axi_drive);
+    if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1)
+      fail($sformatf("%s: awready %b and wready %b at the edge after the write was presented, the scene needs both high",
+                     what, s_axi_awready, s_axi_wready));
+    axi_rst_n = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = late_data;
+    @(axi_sample);
+    if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1)
+      fail($sformatf("%s: awready %b and wready %b at the edge with the valids low, the scene needs both high", what,
+                     s_axi_awready, s_axi_wready));
+    @(axi_drive);
+    if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0)
+      fail($sformatf("%s: awready %b and wready %b after an edge at which no write was taken", what, s_axi_awready,
+                     s_axi_wready));
+    core_cycles(16);
+    axi_slot();
+    axi_rst_n = 1'b1;
+    scramble_write_payload();
+  endtask
+
+  // the same for a read, whose address the master holds; an untaken read is never answered
+  task automatic untaken_read(logic [13:0] address, string what);
+    axi_slot();
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b0;
+    @(axi_sample);
+    if (s_axi_arready !== 1'b0) fail($sformatf("%s: arready high before the slave saw the read", what));
+    @(axi_drive);
+    if (s_axi_arready !== 1'b1)
+      fail($sformatf("%s: arready %b at the edge after the read was presented, the scene needs it high", what,
+                     s_axi_arready));
+    axi_rst_n = 1'b0;
+    s_axi_arvalid = 1'b0;
+    @(axi_sample);
+    if (s_axi_arready !== 1'b1)
+      fail($sformatf("%s: arready %b at the edge with arvalid low, the scene needs it high", what, s_axi_arready));
+    @(axi_drive);
+    if (s_axi_arready !== 1'b0) fail($sformatf("%s: arready high after an edge at which no read was taken", what));
+    core_cycles(16);
+    axi_slot();
+    axi_rst_n = 1'b1;
+    s_axi_araddr = 14'(next_random());
+  endtask
+
+  // a register, a gain word, the held low half of the signatures and a whole signature word, each written and
+  // then met by an untaken write of 158 with the bus turning to 187 or staying at 158
+  task automatic untaken_transfers();
+    localparam logic [31:0] DATA = 32'd158;
+    localparam logic [31:0] LATE_DATA [2] = '{32'd187, 32'd158};
+    logic [31:0] value;
+    logic [63:0] word;
+    string what;
+    for (int v = 0; v < 2; v++) begin
+      what = $sformatf("untaken write of %0d with the data bus at %0d", DATA, LATE_DATA[v]);
+      write_okay(REG_PEN_STAY, 32'h321 + 32'(v));
+      track_write(REG_PEN_STAY, 32'h321 + 32'(v));
+      untaken_write(REG_PEN_STAY, DATA, LATE_DATA[v], {what, " to PEN_STAY"});
+      check_register(REG_PEN_STAY, 32'h321 + 32'(v), {what, " to PEN_STAY"});
+
+      write_gain(20 + v, 32'h5a0f_c3e1 + 32'(v));
+      untaken_write(gain_address(20 + v), DATA, LATE_DATA[v], {what, " to a gain word"});
+      check_register(gain_address(20 + v), gain_image[20 + v], {what, " to a gain word"});
+
+      // the held half is a core register, which the AXI reset leaves
+      write_signature(0, 30 + v, 64'h1357_9bdf_2468_ace0 + 64'(v));
+      untaken_write(signature_address(0, 40 + v), DATA, LATE_DATA[v], {what, " to a low signature half"});
+      write_okay(signature_address(1, 50 + v) + 14'd4, 32'h0bad_cafe);
+      track_write(signature_address(1, 50 + v) + 14'd4, 32'h0bad_cafe);
+      read_signature(1, 50 + v, word);
+      if (word !== signature_image[1][50 + v])
+        fail($sformatf("%s to a low signature half: the next high half wrote %h, expected %h", what, word,
+                       signature_image[1][50 + v]));
+
+      write_signature(1, 60 + v, 64'hfedc_ba98_7654_3210 - 64'(v));
+      untaken_write(signature_address(1, 60 + v) + 14'd4, DATA, LATE_DATA[v], {what, " to a high signature half"});
+      read_signature(1, 60 + v, word);
+      if (word !== signature_image[1][60 + v])
+        fail($sformatf("%s to a high signature half: the word reads %h, expected %h", what, word,
+                       signature_image[1][60 + v]));
+    end
+    // an untaken read is never answered, and the next transfer is served
+    untaken_read(REG_PEN_STAY, "untaken read of PEN_STAY");
+    core_cycles(8);
+    check_register(REG_PEN_STAY, config_image[6], "read after an untaken read");
+    $display("untaken transfers: writes to PEN_STAY, gains and both signature halves and a read left no trace");
+  endtask
+
+  // An untaken read of a signature word whose macro the pipeline keeps busy for a frame. Were it executed, the
+  // first transfer after the AXI reset, a register read, would wait for it; it must be answered as quickly as a
+  // register read with no transfer ahead of it (interface specification, Transfers: no earlier transfer is
+  // still executed).
+  task automatic untaken_busy_read();
+    logic [31:0] value;
+    logic [1:0] response;
+    bit answered;
+    longint quiet_delay;
+    string what;
+    what = "first read after an untaken read of a busy signature word";
+    while ((stream_phase !== 1'b0 || stream_well > 64) && !stream_done) @(core_drive);
+    axi_read(REG_ID, value, response, answered);
+    quiet_delay = read_response_core_edge - read_take_edge;
+    untaken_read(signature_address(0, 300), "untaken read of a busy signature word");
+    if (stream_phase !== 1'b0 || stream_done) fail($sformatf("%s: sig0 was not busy", what));
+    axi_read(REG_ID, value, response, answered);
+    if (!answered || response !== OKAY || value !== identity_value())
+      fail($sformatf("%s: answered %b with %h", what, response, value));
+    else if (read_response_core_edge - read_take_edge != quiet_delay)
+      fail($sformatf("%s: answered %0d cycles after it was taken, a register read takes %0d", what,
+                     read_response_core_edge - read_take_edge, quiet_delay));
+    $display("%s: answered %0d cycles after it was taken, in well %0d of a phase-0 frame", what,
+             read_response_core_edge - read_take_edge, stream_well);
+  endtask
+
   task automatic run_axi();
     load_case("workload");
     reset_both();
     check_identity();
+    watch_write_takes_once();
     register_checks();
+    untaken_transfers();
     perform_writes();
     arm_calls(CALLS_EXACT);
     fork
@@ -1852,7 +2034,7 @@ module miyako_pcl_tb;
     release_edge = axi_edge;
     check_queue_peak({what, ": first read after the core reset"});
     if (peak_value !== 32'h0) fail($sformatf("%s: QUEUE_PEAK %0d after the core reset", what, peak_value));
-    if (read_accept_edge - release_edge > 5)
+    if (read_accept_edge - release_edge > CORE_RELEASE_TAKE)
       fail($sformatf("%s: QUEUE_PEAK read taken %0d edges after the core reset ended", what,
                      read_accept_edge - release_edge));
   endtask
@@ -2074,6 +2256,7 @@ module miyako_pcl_tb;
   endtask
 
   longint write_take_edge;
+  longint read_take_edge;
 
   // true at the sample before the axi_clk edge at which the slave takes a write
   function automatic bit write_taken();
@@ -2084,6 +2267,7 @@ module miyako_pcl_tb;
     forever begin
       @(core_sample);
       if (write_taken()) write_take_edge = core_edge + 1;
+      if (!axi_clk && s_axi_arvalid && s_axi_arready === 1'b1) read_take_edge = core_edge + 1;
     end
   endtask
 
@@ -2193,6 +2377,7 @@ module miyako_pcl_tb;
     peak_after_resets("back-pressure");
     peak_clear_against_rise();
     dropped_scenes();
+    start_meets_checks();
   endtask
 
   // dropped-call flag
@@ -2401,7 +2586,7 @@ module miyako_pcl_tb;
         release_edge = axi_edge;
         what = "first read after a core reset";
         check_register(REG_STATUS, 32'h0, what);
-        if (read_accept_edge - release_edge > 5)
+        if (read_accept_edge - release_edge > CORE_RELEASE_TAKE)
           fail($sformatf("%s taken %0d edges after the release", what, read_accept_edge - release_edge));
         check_register(REG_DROPS, 32'h0, "DROPS after a core reset");
       end
@@ -2411,7 +2596,221 @@ module miyako_pcl_tb;
       fail($sformatf("%0d held calls taken before the core reset, expected some but not all", taken_before));
   endtask
 
+  // Starts against the calls of a stopped run (interface specification, Where requests meet, and Register
+  // map): the clear of the counters wins over a call made or dropped in the cycle of the start, while calls of
+  // the draining run made later count in the new run, and a drop in the cycle of the start sets DROPPED.
+  // Wells 0 to 127 are active and end a one-step pulse in steps 3 and 6, so each of those steps makes their
+  // calls one a cycle. A first-well mark on well 10 of the phase-1 frame of step 6 stops the run with wells 0
+  // to 9 in flight, whose calls are made at edges Y to Y + 9 (E10 of their samples). A write of RUN is taken at
+  // Y + 4 and takes effect at X = Y + 6, as the call of well 6 is made, so the calls made at X + 1 to X + 3 are
+  // the new run's.
+  localparam int MEET_WELLS = 128;
+  localparam int MEET_FIRST_END_FRAME = 7;
+  localparam int MEET_ERROR_FRAME = 13;
+  localparam int MEET_ERROR_WELL = 10;
+  localparam int MEET_START_CALL = 6;
+  localparam int MEET_AFTER = MEET_ERROR_WELL - 1 - MEET_START_CALL;
+  localparam int MEET_READY = 0;
+  localparam int MEET_FULL = 1;
+  localparam int MEET_ONE_SHORT = 2;
+
+  task automatic measure_take_delay();
+    longint presented;
+    watch_write_takes_once();
+    axi_slot();
+    presented = core_edge;
+    write_take_edge = -1;
+    write_okay(REG_QUEUE_PEAK, 32'h0);
+    take_delay = write_take_edge - presented;
+    if (write_take_edge < 0 || take_delay % 2 != 0)
+      fail($sformatf("write presented at edge %0d taken at %0d", presented, write_take_edge));
+  endtask
+
+  // one-step pulses of dye 0: the baseline stays put (shift 15), a raised sample enters dye 0 and the next
+  // step returns to the baseline, so each pulse makes one call of width 1
+  task automatic pulse_config();
+    localparam logic [13:0] ADDRESS [10] = '{14'h00c, 14'h010, 14'h014, 14'h018, 14'h01c, 14'h020, 14'h024, 14'h028,
+                                            14'h02c, 14'h030};
+    localparam logic [31:0] VALUE [10] = '{32'd15, 32'd1000, 32'd4000, 32'd4000, 32'd4000, 32'd500, 32'd0, 32'd64,
+                                          32'd128, 32'h10101010};
+    for (int i = 0; i < 10; i++) begin
+      write_okay(ADDRESS[i], VALUE[i]);
+      track_write(ADDRESS[i], VALUE[i]);
+    end
+    for (int w = 0; w < MEET_WELLS; w++) begin
+      write_gain(w, 32'h40404040);
+      write_signature(0, w, 64'h40);
+      write_signature(1, w, 64'h40);
+    end
+    for (int i = 0; i < 16; i++) begin
+      write_okay(REG_ACTIVE0 + 14'(4 * i), i < MEET_WELLS / 32 ? 32'hffffffff : 32'h0);
+      active_image[i] = i < MEET_WELLS / 32 ? 32'hffffffff : 32'h0;
+    end
+    for (int i = 0; i < 64; i++) generator_pulse_step[i] = i == 2 || i == 5;
+  endtask
+
+  task automatic start_meets_calls(int kind);
+    longint first_end;
+    longint y;
+    longint x;
+    int well;
+    int start_step;
+    int seen [MEET_WELLS];
+    int first_calls;
+    string what;
+
+    what = kind == MEET_READY ? "start as a call enters the output register"
+         : kind == MEET_FULL ? "start as a call is dropped from a full queue"
+         : "start as the first call is dropped";
+    arm_calls(CALLS_IGNORE);
+    call_ready = kind == MEET_READY;
+    write_okay(REG_CTRL, CTRL_RUN);
+    // the generator starts after the sample ahead of an edge between axi_clk edges, and its frame 0 well 0 is
+    // registered five edges later, on an axi_clk edge
+    generator_pulse = 1'b1;
+    do @(core_sample); while (axi_clk !== 1'b1);
+    generator_start(int'(next_random() % 64), INJECT_MARK_SET, MEET_ERROR_FRAME, MEET_ERROR_WELL);
+    generator_stop_frame = MEET_ERROR_FRAME;
+    generator_stop_well = 64;
+    while (generator_first_edge < 0) @(core_drive);
+    if (!is_axi_edge(generator_first_edge))
+      fail($sformatf("%s: frame 0 registered at edge %0d, between axi_clk edges", what, generator_first_edge));
+    first_end = generator_first_edge + longint'(MEET_FIRST_END_FRAME * WELLS);
+    y = generator_first_edge + longint'(MEET_ERROR_FRAME * WELLS) + longint'(LATENCY) - 1;
+    x = y + longint'(MEET_START_CALL);
+
+    // the calls of step 3 are made from first_end + 10 on
+    wait_core_edge(first_end + longint'(LATENCY + MEET_WELLS) + 16);
+    first_calls = calls_taken;
+    if (kind != MEET_READY) begin
+      dropped_image = 1'b1;
+      check_register(REG_STATUS, status_value(STATUS_RUNNING), {what, ": STATUS after the first drops"});
+      write_expect(REG_STATUS, STATUS_DROPPED, 4'b0001, OKAY, {what, ": clear of DROPPED"});
+      dropped_image = 1'b0;
+    end
+    if (kind == MEET_ONE_SHORT) begin
+      // six of the 17 calls held leave, so the calls of wells 0 to 5 fill the queue and that of well 6 is dropped
+      core_slot();
+      call_ready = 1'b1;
+      core_cycles(MEET_START_CALL);
+      call_ready = 1'b0;
+      core_cycles(2);
+      if (calls_taken != MEET_START_CALL)
+        fail($sformatf("%s: %0d held calls taken, the scene needs %0d", what, calls_taken, MEET_START_CALL));
+      first_calls = calls_taken;
+    end
+    if (kind != MEET_READY) check_register(REG_STATUS, STATUS_RUNNING, {what, ": STATUS ahead of the calls of step 6"});
+
+    meet_count = 0;
+    meet_record = 1'b1;
+    fork
+      write_at(y + 4, REG_CTRL, CTRL_RUN, 4'hf, what);
+      // call_ready rises after the edge of the start, or once the calls of step 6 are all dropped
+      if (kind != MEET_READY) begin
+        wait_core_edge(kind == MEET_ONE_SHORT ? x : x + longint'(MEET_AFTER) + 4);
+        call_ready = 1'b1;
+      end
+    join
+    wait_core_edge(x + 2 * longint'(QUEUE_HELD) + 32);
+    meet_record = 1'b0;
+
+    // the calls of step 6 at the port, told from the held calls of step 3 by their start step
+    for (int w = 0; w < MEET_WELLS; w++) seen[w] = 0;
+    for (int i = 0; i < meet_count; i++) begin
+      well = int'(meet_call[i][8:0]);
+      start_step = int'(meet_call[i][39:12]);
+      if (start_step != 5) continue;
+      seen[well]++;
+      if (well >= MEET_ERROR_WELL)
+        fail($sformatf("%s: call of well %0d after the framing error at well %0d", what, well, MEET_ERROR_WELL));
+      else if (kind == MEET_READY && meet_edge[i] != y + longint'(well) + 1)
+        fail($sformatf("%s: the call of well %0d taken at edge %0d, the scene needs %0d, one edge after it is made%0s",
+                       what, well, meet_edge[i], y + longint'(well) + 1,
+                       well == MEET_START_CALL ? " at the edge at which the start takes effect" : ""));
+    end
+    for (int w = 0; w < MEET_ERROR_WELL; w++) begin
+      if (kind == MEET_READY && seen[w] != 1)
+        fail($sformatf("%s: the call of well %0d presented %0d times", what, w, seen[w]));
+      if (kind == MEET_FULL && seen[w] != 0)
+        fail($sformatf("%s: the call of well %0d presented from a full queue", what, w));
+      if (kind == MEET_ONE_SHORT && seen[w] != (w == MEET_START_CALL ? 0 : 1))
+        fail($sformatf("%s: the call of well %0d presented %0d times, the scene drops only that of well %0d as the start takes effect",
+                       what, w, seen[w], MEET_START_CALL));
+    end
+    if (kind != MEET_READY && calls_taken - first_calls != QUEUE_HELD + (kind == MEET_ONE_SHORT ? MEET_AFTER : 0))
+      fail($sformatf("%s: %0d calls left after the start, expected %0d", what, calls_taken - first_calls,
+                     QUEUE_HELD + (kind == MEET_ONE_SHORT ? MEET_AFTER : 0)));
+
+    check_register(REG_CALLS, 32'(MEET_AFTER), {what, ": CALLS"});
+    check_register(REG_DROPS, kind == MEET_FULL ? 32'(MEET_AFTER) : 32'h0, {what, ": DROPS"});
+    if (kind != MEET_READY) dropped_image = 1'b1;
+    check_register(REG_STATUS, status_value(STATUS_RUNNING | STATUS_MARK_ERROR), {what, ": STATUS"});
+    check_register(REG_WELL_FRAMES, 32'h0, {what, ": WELL_FRAMES"});
+    $display("%s: frame error at edge %0d, start taken at %0d, in effect at %0d with the call of well %0d, %0d calls at the port",
+             what, generator_error_edge, write_take_edge, x, MEET_START_CALL, meet_count);
+    stop_run();
+    write_okay(REG_STATUS, STATUS_MARK_ERROR);
+    generator_pulse = 1'b0;
+    call_ready = 1'b1;
+  endtask
+
+  // WELL_FRAMES across a start: RUN takes effect at edge X and the first-well word of a phase-0 frame is
+  // registered at X + d. The caller takes that frame or, waiting for the next start word, none of it, so
+  // WELL_FRAMES is 0 or 512, and no count of a word near the start may be lost or kept
+  task automatic start_meets_words();
+    logic [31:0] value;
+    longint presented;
+    longint x;
+    int first_taken;
+    bit taken [5];
+    string what;
+    first_taken = -1;
+    for (int d = 0; d < 5; d++) begin
+      what = $sformatf("start with a frame registered %0d edges after it takes effect", d);
+      axi_slot();
+      presented = core_edge;
+      x = presented + take_delay + 2;
+      fork
+        write_at(presented + take_delay, REG_CTRL, CTRL_RUN, 4'hf, what);
+        begin
+          wait_core_edge(x + longint'(d) - 6);
+          @(core_sample);
+          generator_start(int'(next_random() % 64), INJECT_NONE, 0, 0);
+          generator_stop_frame = 1;
+          generator_stop_well = 0;
+        end
+      join
+      while (generator_on) @(core_drive);
+      core_cycles(24);
+      if (generator_first_edge != x + longint'(d))
+        fail($sformatf("%s: frame 0 registered at edge %0d, the scene needs %0d", what, generator_first_edge,
+                       x + longint'(d)));
+      read_register(REG_WELL_FRAMES, value);
+      taken[d] = value == 32'(WELLS);
+      if (value != 32'h0 && value != 32'(WELLS))
+        fail($sformatf("%s: WELL_FRAMES %0d, expected 0 or %0d", what, value, WELLS));
+      if (taken[d] && first_taken < 0) first_taken = d;
+      if (!taken[d] && first_taken >= 0) fail($sformatf("%s: frame not taken, one registered earlier was", what));
+      stop_run();
+    end
+    if (!taken[4]) fail("start with a frame registered 4 edges after it takes effect: frame not taken");
+    $display("starts against frames: a frame registered %0d edges after the start takes effect is the first taken",
+             first_taken);
+  endtask
+
+  task automatic start_meets_checks();
+    measure_take_delay();
+    pulse_config();
+    start_meets_calls(MEET_READY);
+    start_meets_calls(MEET_FULL);
+    start_meets_calls(MEET_ONE_SHORT);
+    start_meets_words();
+  endtask
+
   // frame generator for the error and reset runs
+
+  localparam logic [11:0] PULSE_LEVEL = 12'd1000;
+  localparam logic [11:0] PULSE_HEIGHT = 12'd300;
 
   function automatic logic [11:0] sample_value(int frame, int well, int channel);
     int unsigned mix;
@@ -2431,6 +2830,7 @@ module miyako_pcl_tb;
     generator_inject_well = inject_well;
     generator_error_edge = -1;
     generator_frame2_edge = -1;
+    generator_first_edge = -1;
     generator_stop_frame = -1;
     generator_stop_well = -1;
     generator_on = 1'b1;
@@ -2458,6 +2858,10 @@ module miyako_pcl_tb;
           well = generator_well;
           word[11:0] = sample_value(frame, well, 0);
           word[23:12] = sample_value(frame, well, 1);
+          if (generator_pulse) begin
+            word[11:0] = PULSE_LEVEL + (generator_pulse_step[(frame / 2) % 64] ? PULSE_HEIGHT : 12'd0);
+            word[23:12] = PULSE_LEVEL;
+          end
           word[24] = (well == 0);
           word[25] = frame[0];
           word[31:26] = 6'(generator_sequence + frame);
@@ -2472,6 +2876,7 @@ module miyako_pcl_tb;
             generator_words_before_error = generator_words;
           end
           if (frame == 2 && well == 0) generator_frame2_edge = core_edge + 1;
+          if (frame == 0 && well == 0) generator_first_edge = core_edge + 1;
           frame_valid = 1'b1;
           frame_data = word;
           generator_words++;
@@ -2699,7 +3104,8 @@ module miyako_pcl_tb;
       end
     join_none
 
-    fall_edge = generator_frame2_edge + longint'(phase * WELLS) + 504 + longint'(index);
+    // the reset takes effect at edge 3, the edge that registers well 506 + index of the frame
+    fall_edge = generator_frame2_edge + longint'(phase * WELLS) + 502 + longint'(index);
     wait_core_edge(fall_edge - 1);
     @(posedge core_clk);
     #(reset_offset(index));
@@ -2714,7 +3120,7 @@ module miyako_pcl_tb;
     release_edge = axi_edge;
     check_register(REG_BASE_SHIFT, 32'd6, "first read after the core reset");
     first_read_edges = read_accept_edge - release_edge;
-    if (first_read_edges > 5)
+    if (first_read_edges > CORE_RELEASE_TAKE)
       fail($sformatf("first read after the core reset taken %0d edges after the release", first_read_edges));
     while (!high_done) @(axi_drive);
     generator_on = 1'b0;
@@ -2816,11 +3222,105 @@ module miyako_pcl_tb;
     join
     if (!answered || response !== OKAY || value !== 32'd6)
       fail($sformatf("read presented during a core reset answered %b with BASE_SHIFT %h", response, value));
-    if (read_accept_edge - release_edge > 5)
+    if (read_accept_edge - release_edge > CORE_RELEASE_TAKE)
       fail($sformatf("read presented during a core reset taken %0d edges after the release",
                      read_accept_edge - release_edge));
     $display("read presented during a core reset: taken at edge %0d after the release",
              read_accept_edge - release_edge);
+  endtask
+
+  // Transfers against core resets (interface specification, Resets): counting the first core_clk edge to
+  // sample core_rst_n low as edge 0, the reset takes effect at edge 3 and ends inside at the fourth edge to
+  // sample the pin high, and no transfer is taken at an edge between, which watch_axi checks at every edge.
+  // A write of PEN_STAY or a read of BASE_SHIFT is presented at an axi_clk edge up to seven core cycles
+  // before or after the pin falls, in both phases of axi_clk, and the pin stays low for four to nine cycles.
+  // A transfer taken by edge 3 is answered OKAY or SLVERR and the reset then clears the register; one taken
+  // after the reset is taken by the fourth axi_clk edge to sample the pin high and answered OKAY with its
+  // effect, the written value or the reset value read.
+  int sweep_before;
+  int sweep_after;
+
+  task automatic core_reset_transfer(bit read, int width, int offset, bit late_fall);
+    localparam logic [31:0] BASE_SHIFT_SET = 32'd9;
+    logic [31:0] written;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [1:0] response;
+    bit answered;
+    longint presented;
+    longint fall_after;
+    longint effect_edge;
+    longint end_edge;
+    longint first_high_axi;
+    longint take;
+    string what;
+
+    written = 32'h100 + 32'(16 * width + offset + 7);
+    what = $sformatf("%0s presented %0d core cycles %0s core_rst_n falls, low for %0d cycles", read ? "read" : "write",
+                     offset < 0 ? -offset : offset, offset < 0 ? "before" : "after", width);
+    if (read) write_okay(REG_BASE_SHIFT, BASE_SHIFT_SET);
+    axi_slot();
+    presented = core_edge + 16;
+    fall_after = presented - longint'(offset);
+    write_take_edge = -1;
+    read_take_edge = -1;
+    fork
+      begin
+        wait_core_edge(fall_after);
+        if (late_fall) #(period_ns - 0.1 - DRIVE_NS);
+        core_rst_n = 1'b0;
+        repeat (width) @(posedge core_clk);
+        #(DRIVE_NS);
+        core_rst_n = 1'b1;
+      end
+      begin
+        wait_core_edge(presented);
+        if (read) axi_read(REG_BASE_SHIFT, data, response, answered);
+        else axi_write(REG_PEN_STAY, written, 4'hf, response, answered);
+      end
+    join
+    wait_core_edge(fall_after + longint'(width) + 1);
+    effect_edge = fall_after + 4;
+    end_edge = fall_after + longint'(width) + 4;
+    first_high_axi = is_axi_edge(fall_after + longint'(width) + 1) ? fall_after + longint'(width) + 1
+                                                                  : fall_after + longint'(width) + 2;
+    if (core_fall_edge != fall_after + 1 || core_rise_edge != fall_after + longint'(width) + 1)
+      fail($sformatf("%s: edge 0 of the reset at %0d and of the release at %0d, the scene needs %0d and %0d", what,
+                     core_fall_edge, core_rise_edge, fall_after + 1, fall_after + longint'(width) + 1));
+    take = read ? read_take_edge : write_take_edge;
+    if (!answered) fail($sformatf("%s: not answered", what));
+    else if (take < 0) fail($sformatf("%s: answered but not seen taken", what));
+    else if (take <= effect_edge) begin
+      sweep_before++;
+      if (response !== OKAY && response !== SLVERR) fail($sformatf("%s: taken at edge %0d of the reset, answered %b", what,
+                                                                  take - fall_after - 1, response));
+      if (read && response === OKAY && data !== BASE_SHIFT_SET)
+        fail($sformatf("%s: taken at edge %0d of the reset, BASE_SHIFT read %h", what, take - fall_after - 1, data));
+      if (!read) check_register(REG_PEN_STAY, 32'h0, {what, ": PEN_STAY cleared by the reset"});
+    end else if (take > end_edge) begin
+      sweep_after++;
+      if (take > first_high_axi + 2 * longint'(CORE_RELEASE_TAKE - 1))
+        fail($sformatf("%s: taken at the %0dth axi_clk edge to sample the pin high", what,
+                       (take - first_high_axi) / 2 + 1));
+      if (response !== OKAY) fail($sformatf("%s: taken after the reset, answered %b", what, response));
+      else if (read && data !== 32'd6)
+        fail($sformatf("%s: taken after the reset, BASE_SHIFT read %h, expected the reset value 6", what, data));
+      if (!read) check_register(REG_PEN_STAY, written, {what, ": PEN_STAY after a write taken after the reset"});
+    end else fail($sformatf("%s: taken at edge %0d of a reset that ended inside at edge %0d", what,
+                            take - fall_after - 1, end_edge - fall_after - 1));
+  endtask
+
+  task automatic core_reset_sweep();
+    watch_write_takes_once();
+    sweep_before = 0;
+    sweep_after = 0;
+    for (int read = 0; read < 2; read++)
+      for (int width = 4; width <= 9; width++)
+        for (int offset = -7; offset <= 7; offset++)
+          core_reset_transfer(read == 1, width, offset, (width + offset) % 2 == 0);
+    $display("core reset sweep: %0d transfers taken before the reset took effect, %0d after it ended", sweep_before,
+             sweep_after);
+    if (sweep_before == 0 || sweep_after == 0) fail("core reset sweep: transfers not taken on both sides of the resets");
   endtask
 
   task automatic run_resets();
@@ -2845,6 +3345,7 @@ module miyako_pcl_tb;
     for (int i = 0; i < 12; i++) core_reset_iteration(i);
     short_core_resets();
     read_during_core_reset();
+    core_reset_sweep();
     compare_memories("after the resets");
     test_mode_resets();
   endtask
@@ -3019,8 +3520,8 @@ module miyako_pcl_tb;
   endtask
 
   // exact bist_done edges
-  localparam longint BIST_DONE_RESET_AXI_EDGE = 10_252;
-  localparam longint BIST_DONE_RESET_CORE_EDGE = 10_253;
+  localparam longint BIST_DONE_RESET_AXI_EDGE = 10_254;
+  localparam longint BIST_DONE_RESET_CORE_EDGE = 10_255;
   localparam longint BIST_DONE_WRITE = 10_254;
 
   longint bist_start_edge;
@@ -3101,9 +3602,237 @@ module miyako_pcl_tb;
     check_register(REG_BIST_FAILS, 32'h0, what);
   endtask
 
+  // bist_mode falling during a BIST run (interface specification, Memory BIST and Where requests meet):
+  // counting the first core_clk edge to sample bist_mode low as edge 0, the sequencer is idle from edge 7 at
+  // the latest, a window access or a write that sets RUN taken before edge 6 is answered SLVERR and changes
+  // nothing, and one taken at edge 6 or later is served. bist_done and bist_fail stay low (watch_axi).
+  localparam int BIST_FALLS = 5;
+  // core cycles from the start of the run: early and late in the port A half, early and late in port B
+  localparam longint BIST_FALL_CYCLES [BIST_FALLS] = '{200, 1500, 4600, 5400, 8000};
+  localparam longint BIST_FALL_REREAD = 11_000;
+  localparam int BIST_FALL_SERVED = 6;
+  localparam int BIST_FALL_WORD = 400;
+
+  // bist_mode high through a reset of both domains, so that a run starts as the core reset ends inside,
+  // three edges after edge 0 of the release; returns that edge
+  task automatic enter_bist_by_reset(output longint started);
+    bist_mode = 1'b1;
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    core_cycles(8);
+    axi_slot();
+    core_rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    core_cycles(2);
+    started = bist_start_edge + 3;
+    held_low_image = '0;
+    for (int i = 0; i < CONFIG_REGISTERS; i++) config_image[i] = CONFIG_RESET[i];
+    for (int i = 0; i < 16; i++) active_image[i] = '0;
+  endtask
+
+  // a word that a SLVERR write left alone holds its value from before the run, or a word of the march
+  function automatic bit march_word(logic [63:0] value, logic [63:0] old, int bits);
+    logic [63:0] ones;
+    ones = bits == 64 ? '1 : 64'hffff_ffff;
+    return value === old || value === '0 || value === ones;
+  endfunction
+
+  // a start after the BIST has stopped runs as usual: one frame taken, then a stop
+  task automatic run_after_bist(string what);
+    logic [31:0] value;
+    check_register(REG_CTRL, CTRL_RUN, {what, ": CTRL"});
+    read_register(REG_STATUS, value);
+    if (value !== status_value(STATUS_RUNNING)) fail($sformatf("%s: STATUS %h, expected RUNNING alone", what, value));
+    generator_start(int'(next_random() % 64), INJECT_NONE, 0, 0);
+    generator_stop_frame = 1;
+    generator_stop_well = 0;
+    while (generator_on) @(core_drive);
+    core_cycles(24);
+    check_register(REG_WELL_FRAMES, 32'(WELLS), {what, ": WELL_FRAMES after one frame"});
+    stop_run();
+  endtask
+
+  task automatic bist_fall_sweep(int point);
+    longint started;
+    longint edge0;
+    longint read_edge;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] expected_word;
+    logic [63:0] word;
+    logic [63:0] next_word;
+    logic [31:0] old_gain;
+    logic [31:0] new_gain;
+    logic [31:0] gain;
+    logic [31:0] value;
+    logic [31:0] held;
+    logic [1:0] response [3];
+    longint take [3];
+    bit answered;
+    bit word_known;
+    bit gain_known;
+    int well;
+    int gain_well;
+    int which;
+    string what;
+
+    what = $sformatf("bist_mode fallen %0d cycles into a BIST run", BIST_FALL_CYCLES[point]);
+    well = 100 + 61 * point;
+    gain_well = 150 + 53 * point;
+    old_word = {next_random(), next_random()};
+    new_word = {next_random(), next_random()};
+    old_gain = next_random();
+    new_gain = next_random();
+    write_signature(0, well, old_word);
+    write_gain(gain_well, old_gain);
+
+    enter_bist_by_reset(started);
+    wait_core_edge(started + BIST_FALL_CYCLES[point]);
+    if (bist_done !== 1'b0) fail($sformatf("%s: bist_done high before bist_mode fell", what));
+    bist_mode = 1'b0;
+    edge0 = core_edge + 1;
+    // the first write is taken at edge 3, 4 or 5 and refused, the later ones are served
+    core_cycles(point % 3);
+
+    // the low half, the high half and the gain word, in an order that turns with the point
+    held = '0;
+    word_known = 1'b0;
+    gain_known = 1'b0;
+    expected_word = old_word;
+    for (int k = 0; k < 3; k++) begin
+      which = (k + point) % 3;
+      write_take_edge = -1;
+      case (which)
+        0: axi_write(signature_address(0, well), new_word[31:0], 4'hf, response[0], answered);
+        1: axi_write(signature_address(0, well) + 14'd4, new_word[63:32], 4'hf, response[1], answered);
+        default: axi_write(gain_address(gain_well), new_gain, 4'hf, response[2], answered);
+      endcase
+      take[which] = write_take_edge - edge0;
+      if (!answered || (response[which] !== OKAY && response[which] !== SLVERR))
+        fail($sformatf("%s: window write %0d answered %b", what, which, response[which]));
+      if (response[which] === SLVERR && take[which] >= BIST_FALL_SERVED)
+        fail($sformatf("%s: window write taken at edge %0d answered SLVERR", what, take[which]));
+      if (response[which] === OKAY && take[which] < BIST_FALL_SERVED)
+        fail($sformatf("%s: window write taken at edge %0d answered OKAY", what, take[which]));
+      if (which == 0 && response[0] === OKAY) held = new_word[31:0];
+      if (which == 1 && response[1] === OKAY) begin
+        expected_word = {new_word[63:32], held};
+        word_known = 1'b1;
+      end
+      if (which == 2 && response[2] === OKAY) gain_known = 1'b1;
+    end
+
+    read_edge = core_edge;
+    read_signature(0, well, word);
+    read_register(gain_address(gain_well), gain);
+    // the held half, through a high half written to the other window
+    write_okay(signature_address(1, well) + 14'd4, 32'hc0de_0000 + 32'(point));
+    read_signature(1, well, next_word);
+    if (next_word !== {32'hc0de_0000 + 32'(point), held})
+      fail($sformatf("%s: a high half written to the phase-1 window gives %h, expected %h with the held half (low half answered %b)",
+                     what, next_word, {32'hc0de_0000 + 32'(point), held}, response[0]));
+    if (word_known ? word !== expected_word : !march_word(word, old_word, 64))
+      fail($sformatf("%s: signature word reads %h after writes answered %b %b (%0s), old %h", what, word, response[0],
+                     response[1], word_known ? $sformatf("expected %h", expected_word) : "expected it unchanged",
+                     old_word));
+    if (gain_known ? gain !== new_gain : !march_word(64'(gain), 64'(old_gain), 32))
+      fail($sformatf("%s: gain word reads %h after a write answered %b, %0s", what, gain, response[2],
+                     gain_known ? $sformatf("expected %h", new_gain) : $sformatf("expected it unchanged from %h", old_gain)));
+    read_register(REG_STATUS, value);
+    if ((value & (STATUS_BIST_DONE | STATUS_BIST_FAIL)) !== 32'h0)
+      fail($sformatf("%s: STATUS %h, a run left by bist_mode has no result", what, value));
+
+    // a start in the same span
+    write_expect(REG_CTRL, CTRL_RUN, 4'hf, OKAY, {what, ": RUN after the BIST stopped"});
+    run_after_bist({what, ": run after the BIST stopped"});
+
+    wait_core_edge(read_edge + BIST_FALL_REREAD);
+    read_signature(0, well, expected_word);
+    if (expected_word !== word) fail($sformatf("%s: signature word reads %h %0d cycles later, %h before", what,
+                                               expected_word, BIST_FALL_REREAD, word));
+    read_register(gain_address(gain_well), value);
+    if (value !== gain) fail($sformatf("%s: gain word reads %h %0d cycles later, %h before", what, value,
+                                       BIST_FALL_REREAD, gain));
+    read_signature(1, well, word);
+    if (word !== next_word) fail($sformatf("%s: phase-1 signature word reads %h %0d cycles later, %h before", what,
+                                           word, BIST_FALL_REREAD, next_word));
+    signature_image[0][well] = expected_word;
+    signature_image[1][well] = next_word;
+    gain_image[gain_well] = value;
+    held_low_image = held;
+    $display("%s: writes of the low half, the high half and the gain taken at edges %0d, %0d, %0d, answered %b %b %b",
+             what, take[0], take[1], take[2], response[0], response[1], response[2]);
+  endtask
+
+  // one access taken exactly at edge take_at: a gain write, a write of RUN, or a gain read
+  task automatic bist_fall_boundary(int take_at, int access);
+    localparam string ACCESS_NAMES [3] = '{"gain write", "write of RUN", "gain read"};
+    longint started;
+    longint edge0;
+    logic [31:0] old_gain;
+    logic [31:0] new_gain;
+    logic [31:0] value;
+    logic [1:0] response;
+    logic [1:0] expected;
+    bit answered;
+    longint take;
+    string what;
+
+    what = $sformatf("%0s taken at edge %0d after bist_mode fell", ACCESS_NAMES[access], take_at);
+    expected = take_at < BIST_FALL_SERVED ? SLVERR : OKAY;
+    old_gain = next_random();
+    new_gain = ~old_gain;
+    write_gain(BIST_FALL_WORD, old_gain);
+
+    enter_bist_by_reset(started);
+    // the march has written words 0 to about 300 of port A, so the gain word still holds its value
+    wait_core_edge(started + 300);
+    if (is_axi_edge(core_edge + 1) != (take_at % 2 == 0)) @(core_drive);
+    bist_mode = 1'b0;
+    edge0 = core_edge + 1;
+    wait_core_edge(edge0 + longint'(take_at) - take_delay);
+    write_take_edge = -1;
+    read_take_edge = -1;
+    case (access)
+      0: axi_write(gain_address(BIST_FALL_WORD), new_gain, 4'hf, response, answered);
+      1: axi_write(REG_CTRL, CTRL_RUN | CTRL_BIST_INVERT, 4'hf, response, answered);
+      default: axi_read(gain_address(BIST_FALL_WORD), value, response, answered);
+    endcase
+    take = (access == 2 ? read_take_edge : write_take_edge) - edge0;
+    if (take != longint'(take_at)) fail($sformatf("%s: taken at edge %0d, the scene needs %0d", what, take, take_at));
+    if (!answered || response !== expected)
+      fail($sformatf("%s: answered %b, expected %0s", what, response, expected == OKAY ? "OKAY" : "SLVERR"));
+    case (access)
+      0: check_register(gain_address(BIST_FALL_WORD), response === OKAY ? new_gain : old_gain, what);
+      1: begin
+        if (response === OKAY) begin
+          check_register(REG_CTRL, CTRL_RUN | CTRL_BIST_INVERT, what);
+          check_register(REG_STATUS, status_value(STATUS_RUNNING), what);
+          stop_run();
+          write_okay(REG_CTRL, 32'h0);
+        end else check_register(REG_CTRL, 32'h0, what);
+      end
+      default: if (response === OKAY && value !== old_gain)
+        fail($sformatf("%s: read %h, expected %h", what, value, old_gain));
+    endcase
+    gain_image[BIST_FALL_WORD] = response === OKAY && access == 0 ? new_gain : old_gain;
+  endtask
+
+  task automatic bist_fall_checks();
+    measure_take_delay();
+    for (int point = 0; point < BIST_FALLS; point++) bist_fall_sweep(point);
+    for (int take_at = 4; take_at <= 7; take_at++) begin
+      bist_fall_boundary(take_at, 0);
+      bist_fall_boundary(take_at, 1);
+    end
+    bist_fall_boundary(5, 2);
+    bist_fall_boundary(6, 2);
+    $display("bist_mode fallen in runs: accesses taken at edges 4 and 5 refused, at 6 and 7 served");
+  endtask
+
   task automatic run_bist();
     logic [31:0] value;
-    watchdog_edge = 400_000;
+    watchdog_edge = 600_000;
     bist_mode = 1'b1;
     fork
       watch_bist_edges();
@@ -3210,6 +3939,7 @@ module miyako_pcl_tb;
     check_register(REG_BIST_FAILS, 32'h0, "BIST_FAILS after leaving bist_mode");
     write_okay(gain_address(9), 32'h5a5a1234);
     check_register(gain_address(9), 32'h5a5a1234, "gain after leaving bist_mode");
+    bist_fall_checks();
   endtask
 
   initial begin
@@ -3224,6 +3954,11 @@ module miyako_pcl_tb;
     core_low_samples = 0;
     axi_low_samples = 0;
     core_low_axi_samples = 0;
+    core_pin_samples = '0;
+    core_reset_inside = 1'b1;
+    core_fall_edge = 0;
+    core_rise_edge = -1;
+    pcl_bench_pkg::core_reset_in_effect = 1'b1;
     bist_failed_seen = 1'b0;
     dropped_image = 1'b0;
     write_takes_watched = 1'b0;
@@ -3232,8 +3967,12 @@ module miyako_pcl_tb;
     response_delay = 0;
     call_held = 1'b0;
     held_call = '0;
+    meet_record = 1'b0;
+    meet_count = 0;
     generator_on = 1'b0;
     generator_driving = 1'b0;
+    generator_pulse = 1'b0;
+    for (int i = 0; i < 64; i++) generator_pulse_step[i] = 1'b0;
     generator_frame = 0;
     generator_well = 0;
     stream_index = 0;

@@ -736,6 +736,8 @@ module pcl_regs_tb;
           core_cycles(2 + offset);
           #(0.7 + 2.3 * offset);
           core_rst_n = 1'b0;
+          // the read still waits when the reset takes effect, at the fourth edge to sample the pin low
+          core_cycles(4);
           busy_hold = 1'b0;
         end
       join
