@@ -15,6 +15,8 @@ Findings FLD-1 to FLD-5 concern the plan of release 2.3, which folds release 2.2
 
 The plan of release 3.0, which adds a compact outline of release 2.3, was reviewed by one reviewer against the release 2.3 settings, floorplan script, pin table, specification and run record, the kit's SRAM abstracts and the top-level connections of the RTL. The plan as reviewed fixed the compact outline at 65%. Its findings are CMP-1 to CMP-5. CMP-6 to CMP-8 were found in the derivation and the layout trials of the compact outline and not in the review.
 
+Findings PRT-1 to PRT-4 are faults of release 3.0 that were found by simulation from its ports alone, with ``STATES_PER_DYE`` at 1, 2 and 3, and not in a review. Release 3.1 repairs them. The repairs were reviewed by one reviewer who had no part in them, against the change, the RTL, the documents and the requirements, working each case edge by edge in both phases of ``axi_clk``. Its findings are RST-1 to RST-6. The mask that PRT-3 puts on ``WELL_FRAMES`` never acts, since no word can be taken at the edge of a start.
+
 ========= ============================================================== ======== ================================================================ ===================================================
 finding   failing case                                                   severity fix                                                              covered by
 ========= ============================================================== ======== ================================================================ ===================================================
@@ -188,6 +190,33 @@ CMP-7     with the straps every 37.8 um and 40 um channels, no strap     medium 
 CMP-8     the compact register corner holds only bus-domain logic, so    minor    the tree stage taps a ``core_clk`` leaf-driving net with one     the spare table check of the compact sign-off run
           no leaf-net split brings a free ``core_clk`` load to r01,               unloaded buffer beside a group that no split or copy can serve
           r02 and r04 (found in the layout trial)
+PRT-1     a master in reset lowers its valids under the raised readies,  serious  the slave takes a transfer only at an edge with valid and ready  bench run axi (untaken writes and reads at an AXI
+          and the slave still executes the write with whatever the data           high, and returns to idle otherwise                              reset)
+          bus carries (release 3.0)
+PRT-2     the slave takes a transfer up to three core edges after the    serious  the core synchronizer has four stages, and the slave raises no   bench run resets (180 transfers against core resets
+          core reset has taken effect, from its registered copy of that           ready while a stage past the first is low                        of four to nine cycles), handshake monitor in every
+          reset (release 3.0)                                                                                                                      run
+PRT-3     a start write that takes effect in the cycle of a call of a    medium   the pulse that follows the start write is not counted, in CALLS, bench run backpressure (a start on the edge of a
+          draining run counts that call in CALLS and DROPS, since the             DROPS and WELL_FRAMES                                            call, with the call taken, dropped, or alone
+          counters take the registered pulse an edge after the clear                                                                               dropped)
+          (release 3.0)
+PRT-4     bist_mode falls during a BIST run and the march runs on with   serious  the sequencer leaves its run through the quiet cycles, and       bench run bist (bist_mode falling at five points of
+          BIST_EN high, so window writes answered OKAY are lost (release          windows and RUN are refused until it is idle                     a run, accesses around the refusal edge)
+          3.0)
+RST-1     the testbench still held the two-stage core synchronizer, so   serious  the bench follows the four-stage synchronizer from the pin       bench runs resets, bist and backpressure
+          resets, bist and backpressure failed on the repaired RTL
+RST-2     the specification had the slave stop taking transfers one      minor    the text gives the last transfer at edge 2 or 3, answered with   bench run resets (the sweep)
+          axi_clk cycle before the core reset takes effect, while a               SLVERR
+          write presented at edge 0 is taken at edge 3
+RST-3     the refusal up to edge 6 after bist_mode falls does not hold   minor    the refusal is stated against the sequencer's idle edge          bench run bist for a fall in the march; a fall in
+          for a fall during the leave or exit cycles, where the                                                                                    the leave or exit cycles is not simulated
+          sequencer is idle earlier
+RST-4     bist_mode is not synchronized and is held by case analysis in  minor    none in the RTL; the integration notes ask that it fall from a   none
+          every mode, so a fall during a run meets no timed path                  register on core_clk
+RST-5     no test guarded any of the four repairs                        medium   bench scenes for PRT-1 to PRT-4, each seen to fail on the RTL of the bench runs of PRT-1 to PRT-4
+                                                                                  release 3.0
+RST-6     documents, the crossing reason and the testbench notes still   minor    reworded                                                         the documents
+          gave two-stage figures
 ========= ============================================================== ======== ================================================================ ===================================================
 
 A review of the divider found that four stages would need about 7.3 ns each at the slow corner. The run state is read at E1, which leaves seven stages, E3 to E9, of two or three quotient bits each.
