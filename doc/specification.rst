@@ -5,7 +5,7 @@ Miyako-PCL is one pulse caller slice of the sequencer chip. It owns 512 wells of
 
 The ports, the register map and the behaviour seen at them are given in the Miyako-PCL interface specification. This document gives the function, the number formats, the pipeline, the memories, clocking, reset, test, power and the floorplan.
 
-This document describes release 3.0, which holds two layouts of the synthesized netlist of release 2.3. The standard outline is release 2.3 itself, with the function of release 2.2 cycle for cycle at every port, ``STATUS.DROPPED`` in its RTL, and the outline, floorplan, pin table, macro placement, grid and clock periods of release 2.1. The compact outline lays out the same netlist on a die 15.3% smaller (section Compact outline). The earlier releases are described in the Miyako-PCL releases chapter. From release 1.2 each register group of the register file takes its clock from its own copy of the unit gate, because the one unit gate of releases 1.0 and 1.1 reached its groups over a wire of about 800 um whose delay the flow and the sign-off extraction read up to 0.06 ns apart (run records Closure: electrical limits and hold, and Release 1.1: queue peak register as a functional ECO). Figures that name a run but no release are those of release 1.2.
+This document describes release 3.1, which holds two layouts of one synthesized netlist. The standard outline keeps the outline, floorplan, pin table, macro placement, grid and clock periods of release 2.1, and the compact outline lays out the same netlist on a die 15.3% smaller (section Compact outline). The earlier releases are described in the Miyako-PCL releases chapter. From release 1.2 each register group of the register file takes its clock from its own copy of the unit gate, because the one unit gate of releases 1.0 and 1.1 reached its groups over a wire of about 800 um whose delay the flow and the sign-off extraction read up to 0.06 ns apart (run records Closure: electrical limits and hold, and Release 1.1: queue peak register as a functional ECO). Figures that name a run but no release are those of release 1.2.
 
 Function
 --------
