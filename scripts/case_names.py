@@ -132,23 +132,64 @@ def spare_flop(layout):
     return min(flops)[2]
 
 
+# the junction's two boxes in um, as the flow's spare regions give them: east of the last macro of the lower middle
+# row up to the upper one, and east of the last macro of the upper middle row
+def junction_boxes(layout):
+    rows_text = " ".join(settings("macro_rows"))
+    margin, lefs = settings("core_margin", "macro_lefs")
+    sizes = macro_sizes(lefs.split(), layout.unit)
+    found = {}
+    for row in ("middle1", "middle2"):
+        match = re.search(row + r" \{[^{}]*macros \{([^}]*)\}", rows_text)
+        if not match:
+            raise Missing(f"no macro row {row} in the settings")
+        boxes = []
+        for wrapper in match[1].split():
+            names = [name for name in layout.places if re.search(rf"(^|[./]){wrapper}[./]", name)
+                     and layout.cells[name][0] in sizes]
+            if len(names) != 1:
+                raise Missing(f"{wrapper}: {len(names)} macros found in it")
+            x, y = layout.places[names[0]]
+            width, height = sizes[layout.cells[names[0]][0]]
+            boxes.append(tuple(value / layout.unit for value in (x, y, x + width, y + height)))
+        found[row] = sorted(boxes)
+    core_x1 = layout.die[2] / layout.unit - float(margin.split()[0])
+    last1 = found["middle1"][-1]
+    last2 = found["middle2"][-1]
+    return [(last2[2], min(b[1] for b in found["middle2"]), core_x1, last1[1]),
+            (last1[2], last1[1], core_x1, max(b[3] for b in found["middle1"]))]
+
+
 # the junction group that alone covers the most functional flops, so that these lie beyond the limit without it
+# distances run between the centres of the flops and of the groups' boxes, as the floorplan check measures them
 def junction_group(layout):
     layout.need_def("the junction group")
     letter, limit = spare_regions()["junction"]
+    sizes = macro_sizes(settings("cell_lef"), layout.unit)
     scale = 1.0 / layout.unit
-    members = {}
-    for name, place in layout.places.items():
+
+    def box(name):
+        x, y = layout.places[name]
+        width, height = sizes.get(layout.cells[name][0], (0, 0))
+        return x, y, x + width, y + height
+
+    boxes = {}
+    for name in layout.places:
         match = re.match(r"spare_([a-z]\d+)_", name)
         if match:
-            members.setdefault(match[1], []).append(place)
-    centers = {group: (sum(x for x, _ in places) * scale / len(places), sum(y for _, y in places) * scale / len(places))
-               for group, places in members.items()}
+            boxes.setdefault(match[1], []).append(box(name))
+    centers = {group: ((min(b[0] for b in found) + max(b[2] for b in found)) * scale / 2,
+                       (min(b[1] for b in found) + max(b[3] for b in found)) * scale / 2)
+               for group, found in boxes.items()}
+    junction = junction_boxes(layout)
     alone = {}
     for name, (master, pins) in layout.cells.items():
         if name.startswith("spare_") or "CLK" not in pins or not REGISTER.match(master) or name not in layout.places:
             continue
-        x, y = (value * scale for value in layout.places[name])
+        x0, y0, x1, y1 = box(name)
+        x, y = (x0 + x1) * scale / 2, (y0 + y1) * scale / 2
+        if not any(bx0 <= x <= bx1 and by0 <= y <= by1 for bx0, by0, bx1, by1 in junction):
+            continue
         distances = sorted((abs(x - cx) + abs(y - cy), group) for group, (cx, cy) in centers.items())
         (nearest, group), (second, _) = distances[:2]
         if group.startswith(letter) and nearest <= limit < second:
