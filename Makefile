@@ -93,9 +93,12 @@ signoff:
 	  $(MAKE) signoff-outline OUTLINE=compact; compact=$$?; \
 	  exit $$(( standard || compact ))
 
+# eight cores for the sign-off command, since its planted-fault check built sixteen benches at once and ran out of
+# memory beside the project's checks
+SIGNOFF_JOBS ?= 8
 signoff-outline:
 	$(MAKE) backend
 	$(MAKE) -k checks; checks=$$?; \
-	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); verdict=$$?; \
+	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); verdict=$$?; \
 	  $(MAKE) -k layout-reports spare-checks; reports=$$?; \
 	  exit $$(( checks || verdict || reports ))
