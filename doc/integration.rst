@@ -1,7 +1,7 @@
 Miyako-PCL integration notes
 ============================
 
-Miyako-PCL is delivered as a hard block in one of two outlines, which lay out the same synthesized netlist. The standard outline is the layout of release 2.3, and the compact outline is the smaller layout of release 3.0 (the Miyako-PCL specification, section Compact outline). A chip takes one outline or the other for all its slices, because both have the module name, ports and abstract name ``miyako_pcl``.
+Miyako-PCL is delivered as a hard block in one of two outlines, which lay out the same synthesized netlist. The standard outline keeps the outline, floorplan and pins of release 2.1, and the compact outline is the smaller outline first laid out in release 3.0 (the Miyako-PCL specification, section Compact outline). This document describes release 3.1, whose figures below are those of the layouts and project checks of its release clone (commit 7da0d27), where a run names no other release. A chip takes one outline or the other for all its slices, because both have the module name, ports and abstract name ``miyako_pcl``.
 
 ======== ============================ ============================ =========================
 outline  die                          core                         die area
@@ -41,7 +41,7 @@ pins, compact outline                                                           
 ``VDD``, ``VSS``                                                                  north TopMetal1 five taps each, section Supply
 ================================================================================= ===== ========= ==============================
 
-The spans are those of the final layout of the release 3.0 sign-off run.
+The spans are those of the final layout of the release 3.0 sign-off run, and the pins stand at the same places in release 3.1.
 
 Clocks
 ------
@@ -59,6 +59,8 @@ insertion delay, compact outline             slow          typical       fast   
 ``axi_clk``, mean at the registers           2.287 ns      1.428 ns      0.954 ns      same
 latest flop or latch clock pin, late derate  2.798 ns      not timed     not timed     insertion-delay check, ``make clock-latency``, same run
 latest macro clock pin, late derate          1.202 ns      not timed     not timed     same
+latest flop or latch clock pin, 3.1          2.767 ns      not timed     not timed     insertion-delay check, release 3.1 clone
+latest macro clock pin, 3.1                  1.352 ns      not timed     not timed     same
 ============================================ ============= ============= ============= ===========================================================
 
 ============================================ ============= ============= ============= ===========================================================
@@ -68,6 +70,8 @@ insertion delay                              slow          typical       fast   
 ``axi_clk``, mean at the registers           2.359 ns      1.466 ns      0.974 ns      same
 latest flop or latch clock pin, late derate  2.631 ns      not timed     not timed     insertion-delay check, ``make clock-latency``, same run
 latest macro clock pin, late derate          1.253 ns      not timed     not timed     same
+latest flop or latch clock pin, 3.1          2.843 ns      not timed     not timed     insertion-delay check, release 3.1 clone
+latest macro clock pin, 3.1                  1.367 ns      not timed     not timed     same
 ``core_clk``, mean, release 2.0              2.313 ns      1.437 ns      0.937 ns      sign-off command, ``make signoff`` of release 2.0
 ``axi_clk``, mean, release 2.0               2.306 ns      1.435 ns      0.956 ns      same
 latest register clock pin, late derate, 2.0  2.61 ns       not reported  1.04 ns       final timing reports of ``make backend``, same run
@@ -159,6 +163,9 @@ all          5,540      same
 4 to 7       692 each   same
 all          5,540      same
 all          5,540      compact outline, release 3.0 sign-off run (692 to 693 a chain)
+0 to 6       693 each   release 3.1, both outlines, ``make check-scan`` in the release clone
+7            692        same
+all          5,543      same
 ============ ========== ======================================================
 
 Releases
@@ -247,6 +254,27 @@ standard-cell power               23.830, 12.516 and 1.629 mW at full, partial a
 
 Hand-off views
 --------------
+
+Release 3.1 repairs four faults that release 3.0 shows at its ports: an AXI write or read that the slave never took was executed after an AXI reset, the slave took transfers while the core reset was in effect, a start that met a call of a draining run counted it, and the BIST ran on after ``bist_mode`` fell (the Miyako-PCL interface specification gives the behaviour). Both outlines are laid out again from the new synthesized netlist, with the outlines, pins, supply taps and clocks of release 3.0. Release 3.1 is not signed off (the project's README gives what is open). At the boundary it differs from release 3.0 in these:
+
+================================= ===================================================== =========================================
+item                              release 3.1                                           release 3.0
+================================= ===================================================== =========================================
+core reset                        takes effect at the fourth ``core_clk`` edge to       at the second edge to sample it low, ends
+                                  sample ``core_rst_n`` low, ends at the fourth edge    at the second edge to sample it high
+                                  to sample it high
+BIST after a core reset           ``bist_done`` at edge 10,254 or 10,255                10,252 or 10,253
+first transfer after AXI reset    the fourth ``axi_clk`` edge to sample it high         the fifth
+``bist_mode`` falling in a run    the run stops, windows and ``RUN`` are refused until  the march runs on, window writes are lost
+                                  the sequencer is idle
+standard-cell power, standard     24.158, 12.762 and 1.806 mW at full, partial and idle 23.463 and 1.673 mW at full and idle
+standard-cell power, compact      23.680, 12.463 and 1.758 mW                           23.830, 12.516 and 1.629 mW
+insertion delay, latest flop      standard 2.843 ns, compact 2.767 ns                   2.509 ns and 2.798 ns
+Liberty models, parasitics        of the release 3.1 layouts                            of the release 3.0 layouts
+scan chains                       5,543 flops, 692 to 693 a chain                       5,540
+================================= ===================================================== =========================================
+
+The mean ``core_clk`` arrivals of the standard outline of release 3.1 are 2.545, 1.578 and 1.030 ns and those of ``axi_clk`` 2.536, 1.579 and 1.052 ns (sign-off command on the layout of the release clone). ``core_clk`` lies 0.215, 0.096 and 0.030 ns after release 1.0, outside the window of 0.1 ns at the slow corner, so a neighbour balanced to release 1.0 must take the figures of release 3.1 until the tree is brought back into the window. The compact outline's arrivals were not measured in release 3.1.
 
 ``make handoff`` writes one release's views below, at 8.00 ns, from its routed database into ``build/handoff``, and reads each one back. Release 2.2 also delivered the views of release 2.1, and its spare table marked the cells that the change used. From release 3.0 each outline has its own set of the same views, the standard outline's in ``build/handoff`` and the compact outline's in ``build/compact/handoff`` (``make OUTLINE=compact handoff``). The abstract of the standard outline is compared with release 2.2's at the boundary. The spare table of each outline gives every group's nearest free load on ``core_clk`` and ``axi_clk`` and its distance.
 

@@ -212,7 +212,7 @@ Each domain has one reset pin, ``core_rst_n`` and ``axi_rst_n``. Each passes a s
 Test
 ----
 
-The block has full scan on eight chains, stitched by location after global placement and balanced to within 1%, with a lockup latch where a chain changes clock. The 5,539 scan flops of release 2.0 form chains of 692 and 693 flops, 0.14% apart (5,507 in chains of 688 and 689 in release 1.3). ``scan_out`` is held low outside ``test_mode``. The clock gates' test enables follow ``scan_en``.
+The block has full scan on eight chains, stitched by location after global placement and balanced to within 1%, with a lockup latch where a chain changes clock. The 5,543 scan flops of release 3.1 form chains of 692 and 693 flops, 0.14% apart (5,539 in release 2.0, 5,507 in chains of 688 and 689 in release 1.3). ``scan_out`` is held low outside ``test_mode``. The clock gates' test enables follow ``scan_en``.
 
 While ``bist_mode`` is high, the memory BIST runs March C- on every port of every macro at the core clock, starting when the core reset ends, and again on each write of ``CTRL.BIST_START``. March C- is ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)`` with all-zero and all-one words, run on every macro at once, first on port A and then on port B of the two-port macros. ``CTRL.BIST_INVERT`` inverts the expected data so that the fail path can be shown. The results are ``bist_done``, ``bist_fail`` and one fail bit per macro. The sequencer drives ``BIST_EN`` only with every ``MEN`` and ``BIST_MEN`` low in the cycle before and the cycle after each change, as the macro datasheet requires, and the memory wrappers carry an assertion on that rule.
 
@@ -389,7 +389,7 @@ The utilization is that of ``make check-utilization``, with the cells after scan
 
 The pins keep the sides of release 1.0's pin table and its order along each edge, and are placed again for the new edges. The west pins are centred on band A at the spacing of the table, and the east pins on the middle of M1 and M2 at the spacing of the table. The south pins are packed at 0.96 um from x = 2.4 um, stepping over the straps. The clock ports enter at the mouth of the channel between metric2 and metric3, as in the standard outline. The pins of the first compact layout were written to ``flow/pins_compact.tsv`` by ``flow/pin_table.py``, and the floorplan check and the abstract's check hold the compact pins to that table and to release 1.0's sides and order. The spans are given in the Miyako-PCL integration notes, section Pins and layers.
 
-The spare stage takes the rule of release 2.3 on the compact regions: every functional flop lies within 250 um of a complete group in the bands and within 100 um in the register corner and the junction. In both outlines every group must lie within 250 um of a free load of a ``core_clk`` net that drives leaf buffers, and a register-corner group also within 250 um of one on ``axi_clk``. The spare table check enforces both trees. In the standard layout, frozen at release 2.3, the register corner holds only ``axi_clk`` leaf nets, and its groups r00 to r10 lie 256.2 to 491.5 um from a free ``core_clk`` load in band B beyond the west end of row S. They are listed in the standard settings (``spare_clock_waived``), and the check prints them as WAIVED and fails on a waiver that is no longer needed. The compact outline takes the rule without a waiver. Its register corner also holds only bus-domain logic, so the tree stage serves a group that lacks a free ``core_clk`` load in three steps, each only where the one before cannot. It halves a leaf net near the group with a copy of its driver, or else moves the ``core_clk`` registers of the nearest leaf buffer within reach to a copy of that buffer beside them, or else taps a leaf-driving net with one ``sg13g2_buf_1`` placed beside the group, its output left open, so that the net reaches the group with a free load. On the compact outline one tap (``leaf_tap_r01``) and two halved leaf nets serve all 78 groups, the farthest 216.7 um from a free ``core_clk`` load (j33) and every register-corner group within 115.8 um of one on ``axi_clk`` (spare table of the release 3.0 sign-off run).
+The spare stage takes the rule of release 2.3 on the compact regions: every functional flop lies within 250 um of a complete group in the bands and within 100 um in the register corner and the junction. In both outlines every group must lie within 250 um of a free load of a ``core_clk`` net that drives leaf buffers, and a register-corner group also within 250 um of one on ``axi_clk``. The spare table check enforces both trees. In the standard layout the register corner holds only ``axi_clk`` leaf nets, and its groups r00, r01 and r03 to r10 lie 269.1 to 520.2 um from a free ``core_clk`` load in band B beyond the west end of row S (release 3.1 layout). They are listed in the standard settings (``spare_clock_waived``), and the check prints them as WAIVED and fails on a waiver that is no longer needed. The compact outline takes the rule without a waiver. Its register corner also holds only bus-domain logic, so the tree stage serves a group that lacks a free ``core_clk`` load in three steps, each only where the one before cannot. It halves a leaf net near the group with a copy of its driver, or else moves the ``core_clk`` registers of the nearest leaf buffer within reach to a copy of that buffer beside them, or else taps a leaf-driving net with one ``sg13g2_buf_1`` placed beside the group, its output left open, so that the net reaches the group with a free load. On the compact layout of release 3.1 two taps and two halved leaf nets serve all 76 groups, the farthest 218.9 um from a free ``core_clk`` load (j34) and every register-corner group within 125.2 um of one on ``axi_clk`` (tree stage of the release 3.1 clone). Taps on the standard outline's corner were tried and left four groups beyond 250 um after the twelve steps that the stage allows (run record Release 3.1: repairs at the ports).
 
 Spare cells
 -----------
