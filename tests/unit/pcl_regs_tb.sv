@@ -439,6 +439,20 @@ module pcl_regs_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
+  // the register file's clock gates stay closed on an idle port: no request, no answer, no pulse
+  // from the pipeline and no reset, so its gated clock makes no edge
+  task automatic expect_gate_closed(input string message);
+    int open_cycles;
+    core_cycles(4);
+    open_cycles = 0;
+    repeat (8) begin
+      @(posedge core_clk);
+      #(period_ns / 4);
+      if (u_regs.gate_enable || u_regs.gated_clk) open_cycles++;
+    end
+    check(open_cycles == 0, $sformatf("%s: register file gate closed while idle (open in %0d of 8 cycles)", message, open_cycles));
+  endtask
+
   task automatic pulse(ref logic signal, input int count);
     repeat (count) begin
       @(posedge core_clk);
@@ -479,6 +493,7 @@ module pcl_regs_tb;
     expect_read(14'h04C, 32'h1234567, OKAY, "STEP");
     expect_read(14'h050, 32'h0, OKAY, "BIST_FAILS reset");
     check(cfg_pen_enter == {4{12'd64}} && cfg_base_shift == 4'd6 && cfg_emit_bias == 32'h10101010, "configuration outputs at reset");
+    expect_gate_closed("after reset");
 
     // byte strobes
     expect_write(14'h030, 32'hAABBCCDD, 4'b0101, OKAY, "EMIT_BIAS lanes");
@@ -777,6 +792,7 @@ module pcl_regs_tb;
     check(engine_conflicts == 0, $sformatf("engine never requests a busy macro (%0d conflicts)", engine_conflicts));
     check(read_errors == 0 && pipe_reads_checked > 500, $sformatf("pipeline reads match the shadows (%0d errors in %0d)", read_errors, pipe_reads_checked));
     check(scan_out == 8'b0, "scan_out low outside test mode");
+    expect_gate_closed("after the last access");
 
     $display("pcl_regs_tb: %0d passed, %0d failed", passed, failed);
     $finish;
