@@ -214,7 +214,11 @@ set tree_max_skew 0.25
 # the ungated trunk, which toggles in every idle cycle, its 52 copies drew half of the idle power (0.857 of 1.663 mW)
 # the macro branch keeps it, since without it the branch is slower and the flops' branch must wait for the lead,
 # which put their mean arrival 0.16 ns after release 1.0's
-set tree_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+# no sg13g2_buf_1 either: on the standard placement of release 3.1 the register trees with it were 14 to 16 deep and
+# put the mean core_clk arrival 0.215 ns after release 1.0's at the slow corner; without it they are 11 to 14 deep and
+# the arrival lies within 0.1 ns of release 1.0's at every corner (run record of release 3.1). The compact outline keeps
+# it in its own settings.
+set tree_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set macro_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 # hold at the macro inputs needs a lead of about 0.86 ns at the slow corner; at 1.4 ns the tree of release 1.2
 # took a fifth delay stage on the flops' branch and put their mean arrival 0.18 ns after release 1.0's, to which

@@ -20,3 +20,7 @@ set strap_offset derive
 # every spare group near a free core_clk load, and a register-corner group near an axi_clk one as well
 set spare_clock_trees region
 set spare_clock_waived {}
+
+# the register trees keep sg13g2_buf_1, with which the compact layout of release 3.0 and 3.1 closed; the window
+# around release 1.0's mean arrival binds the standard outline alone, and the compact arrivals are published
+set tree_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
