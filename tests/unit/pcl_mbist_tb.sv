@@ -4,6 +4,10 @@ module pcl_mbist_tb;
 
   localparam int MACROS = 11;
   localparam int MARCH_CYCLES = 10 * 512;
+  localparam int RUN_CYCLES = 10250;
+  localparam logic [2:0] IDLE = 3'd0;
+  localparam logic [2:0] LEAVE = 3'd3;
+  localparam logic [2:0] EXIT = 3'd4;
 
   real period_ns;
   logic clk = 1'b0;
@@ -21,6 +25,7 @@ module pcl_mbist_tb;
   logic functional_req = 1'b0;
   logic [16:0] bist_command;
   logic [MACROS-1:0] fails;
+  logic active;
   logic done;
   logic fail;
   logic [MACROS-1:0] fail_map;
@@ -49,7 +54,7 @@ module pcl_mbist_tb;
     .invert       (invert),
     .bist_command (bist_command),
     .fails        (fails),
-    .active       (),
+    .active       (active),
     .done         (done),
     .fail         (fail),
     .fail_map     (fail_map)
@@ -138,6 +143,71 @@ module pcl_mbist_tb;
     end
   end
 
+  // BIST_EN and every access enable on the macro pins, BIST and functional
+  logic any_bist_enable;
+  logic any_access;
+
+  assign any_bist_enable = u_mem_base0.a_bist_enable | u_mem_base0.b_bist_enable
+    | u_mem_base1.a_bist_enable | u_mem_base1.b_bist_enable
+    | u_mem_sig0.bist_enable | u_mem_sig1.bist_enable | u_mem_psum.bist_enable | u_mem_norm.bist_enable
+    | u_mem_run.a_bist_enable | u_mem_run.b_bist_enable
+    | u_mem_metric0.a_bist_enable | u_mem_metric0.b_bist_enable
+    | u_mem_metric1.a_bist_enable | u_mem_metric1.b_bist_enable
+    | u_mem_metric2.a_bist_enable | u_mem_metric2.b_bist_enable
+    | u_mem_metric3.a_bist_enable | u_mem_metric3.b_bist_enable;
+
+  assign any_access = u_mem_base0.a_bist_memory_enable | u_mem_base0.b_bist_memory_enable
+    | u_mem_base1.a_bist_memory_enable | u_mem_base1.b_bist_memory_enable
+    | u_mem_sig0.bist_memory_enable | u_mem_sig1.bist_memory_enable
+    | u_mem_psum.bist_memory_enable | u_mem_norm.bist_memory_enable
+    | u_mem_run.a_bist_memory_enable | u_mem_run.b_bist_memory_enable
+    | u_mem_metric0.a_bist_memory_enable | u_mem_metric0.b_bist_memory_enable
+    | u_mem_metric1.a_bist_memory_enable | u_mem_metric1.b_bist_memory_enable
+    | u_mem_metric2.a_bist_memory_enable | u_mem_metric2.b_bist_memory_enable
+    | u_mem_metric3.a_bist_memory_enable | u_mem_metric3.b_bist_memory_enable
+    | u_mem_base0.a_read | u_mem_base0.b_write | u_mem_base1.a_read | u_mem_base1.b_write
+    | u_mem_sig0.memory_enable | u_mem_sig1.memory_enable | u_mem_psum.memory_enable | u_mem_norm.memory_enable
+    | u_mem_run.a_read | u_mem_run.b_write | u_mem_metric0.a_read | u_mem_metric0.b_write
+    | u_mem_metric1.a_read | u_mem_metric1.b_write | u_mem_metric2.a_read | u_mem_metric2.b_write
+    | u_mem_metric3.a_read | u_mem_metric3.b_write;
+
+  // active must cover the sequencer's own phases and BIST_EN on the pins up to its quiet cycle after the fall
+  int active_gaps = 0;
+  logic previous_bist_enable = 1'b0;
+
+  always @(posedge clk) begin
+    previous_bist_enable <= any_bist_enable;
+    if (rst_n && !active && (u_mbist.phase != IDLE || any_bist_enable || previous_bist_enable)) begin
+      active_gaps <= active_gaps + 1;
+    end
+  end
+
+  // edges counted from the first one to sample bist_mode low, values seen before each edge
+  int low_edges = 0;
+  bit enable_fell = 1'b0;
+  int late_accesses = 0;
+  int accesses_after_enable = 0;
+  int results_while_low = 0;
+
+  always @(posedge clk) begin
+    if (any_bist_enable) begin
+      enable_fell <= 1'b0;
+    end else if (previous_bist_enable) begin
+      enable_fell <= 1'b1;
+    end
+    if (bist_mode) begin
+      low_edges <= 0;
+    end else begin
+      low_edges <= low_edges + 1;
+      if (low_edges >= 1 && (done || fail || fail_map != '0)) results_while_low <= results_while_low + 1;
+      // the last command goes out at edge 0, reaches the pins at edge 1 and the macro at edge 2
+      if (low_edges >= 3 && any_access) late_accesses <= late_accesses + 1;
+      if (!any_bist_enable && (enable_fell || previous_bist_enable) && any_access) begin
+        accesses_after_enable <= accesses_after_enable + 1;
+      end
+    end
+  end
+
   task automatic clear_counts();
     sig0_accesses = 0;
     run_a_accesses = 0;
@@ -163,6 +233,78 @@ module pcl_mbist_tb;
       limit++;
     end
     check(done, {name, ": done"});
+  endtask
+
+  // start driven as from a register, edges counted from the one that launches it
+  task automatic timed_run(input string name);
+    int edges;
+    clear_counts();
+    @(posedge clk);
+    #1;
+    start = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge clk);
+      edges++;
+      #1;
+      start = 1'b0;
+    end while (!done && edges < 2 * RUN_CYCLES);
+    check(edges == RUN_CYCLES, $sformatf("%s: run takes %0d cycles, expected %0d", name, edges, RUN_CYCLES));
+    check(done && !fail && fail_map == '0 && sig0_accesses == MARCH_CYCLES
+          && run_a_accesses == MARCH_CYCLES && run_b_accesses == MARCH_CYCLES,
+          $sformatf("%s: run passes on every port (done %b, map %03h, accesses %0d %0d %0d)", name, done, fail_map,
+                    sig0_accesses, run_a_accesses, run_b_accesses));
+  endtask
+
+  function automatic bit busy();
+    return active || bist_command[16:15] != 2'b00 || bist_command[9] || any_bist_enable || any_access;
+  endfunction
+
+  task automatic expect_no_run(input int count, input string message);
+    int busy_cycles;
+    busy_cycles = 0;
+    repeat (count) begin
+      @(posedge clk);
+      #1;
+      if (busy()) busy_cycles++;
+    end
+    check(busy_cycles == 0, $sformatf("%s (busy in %0d of %0d cycles)", message, busy_cycles, count));
+  endtask
+
+  // called 1 ns after an edge, as a register on core_clk drives bist_mode
+  task automatic fall_scene(input string name, input int idle_edge);
+    int first_idle;
+    int busy_cycles;
+    int violations_before;
+    logic [2:0] phase_at_fall;
+    active_gaps = 0;
+    late_accesses = 0;
+    accesses_after_enable = 0;
+    results_while_low = 0;
+    violations_before = rule_violations;
+    phase_at_fall = u_mbist.phase;
+    bist_mode = 1'b0;
+
+    // idle edge, then quiet for 40 cycles
+    first_idle = -1;
+    busy_cycles = 0;
+    for (int edge_index = 0; edge_index < 56; edge_index++) begin
+      @(posedge clk);
+      #1;
+      if (!active && first_idle < 0) first_idle = edge_index;
+      if ((first_idle >= 0 || edge_index >= 16) && busy()) busy_cycles++;
+    end
+    check(first_idle == idle_edge, $sformatf("%s: idle at edge %0d, expected %0d (fall in phase %0d)", name, first_idle, idle_edge, phase_at_fall));
+    check(busy_cycles == 0, $sformatf("%s: no run starts while bist_mode is low (busy in %0d cycles after idle)", name, busy_cycles));
+    check(active_gaps == 0, $sformatf("%s: active high while the sequencer or BIST_EN is busy (%0d gaps)", name, active_gaps));
+    check(rule_violations == violations_before, $sformatf("%s: BIST_EN rule on the pins (%0d violations)", name, rule_violations - violations_before));
+    check(late_accesses == 0, $sformatf("%s: no macro access from edge 3 after the fall (%0d)", name, late_accesses));
+    check(accesses_after_enable == 0, $sformatf("%s: no macro access once BIST_EN is low (%0d)", name, accesses_after_enable));
+    check(results_while_low == 0, $sformatf("%s: done, fail and fail_map low while bist_mode is low (%0d cycles)", name, results_while_low));
+
+    bist_mode = 1'b1;
+    expect_no_run(20, {name, ": no run starts when bist_mode rises"});
+    timed_run({name, ", next run"});
   endtask
 
   bit all_zero;
@@ -246,8 +388,56 @@ module pcl_mbist_tb;
     repeat (100) @(posedge clk);
     check(bist_command == '0 && u_mbist.phase == 3'd0, $sformatf("no power-up run without bist_mode (%05h %0d)", bist_command, u_mbist.phase));
 
+    // bist_mode falls in the entry, the march, the leave and the exit cycles
+    // a fall before the leave cycles makes the sequencer idle at edge 7, and a fall in the j-th of the seven leave
+    // and exit cycles at edge 7 - j
+    #1;
+    bist_mode = 1'b1;
+    expect_no_run(20, "no run starts when bist_mode rises after reset");
+
+    pulse_start();
+    fall_scene("fall in entry cycle 1", 7);
+
+    pulse_start();
+    @(posedge clk);
+    #1;
+    fall_scene("fall in entry cycle 2", 7);
+
+    pulse_start();
+    wait (!u_mbist.port_b && u_mbist.element == 3'd2 && u_mbist.address == 9'd256 && u_mbist.second);
+    #1;
+    fall_scene("fall in the port A march", 7);
+
+    pulse_start();
+    wait (u_mbist.port_b && u_mbist.element == 3'd3 && u_mbist.address == 9'd256 && !u_mbist.second);
+    #1;
+    fall_scene("fall in the port B march", 7);
+
+    for (int cycle = 1; cycle <= 4; cycle++) begin
+      pulse_start();
+      wait (u_mbist.phase == LEAVE);
+      repeat (cycle - 1) @(posedge clk);
+      #1;
+      fall_scene($sformatf("fall in leave cycle %0d", cycle), 7 - cycle);
+    end
+
+    for (int cycle = 1; cycle <= 3; cycle++) begin
+      pulse_start();
+      wait (u_mbist.phase == EXIT);
+      repeat (cycle - 1) @(posedge clk);
+      #1;
+      fall_scene($sformatf("fall in exit cycle %0d", cycle), 3 - cycle);
+    end
+
     check(rule_violations == 0, $sformatf("BIST_EN rule on the pins (%0d violations)", rule_violations));
     $display("pcl_mbist_tb: %0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("FAIL timeout");
+    $display("pcl_mbist_tb: %0d passed, %0d failed", passed, failed + 1);
     $finish;
   end
 

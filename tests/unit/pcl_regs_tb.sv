@@ -300,6 +300,7 @@ module pcl_regs_tb;
   bit          sig1_written [512];
   bit          norm_written [512];
   int  macro_writes = 0;
+  int  engine_requests = 0;
   int  engine_conflicts = 0;
   int  read_errors = 0;
   int  pipe_reads_checked = 0;
@@ -326,6 +327,7 @@ module pcl_regs_tb;
       if ((sig0_req & sig0_busy) | (sig1_req & sig1_busy) | (norm_req & norm_busy)) begin
         engine_conflicts++;
       end
+      if (sig0_req | sig1_req | norm_req) engine_requests++;
       // a read is checked one edge after the macro edge that performed it
       if (sig0_pending[1] && sig0_rdata !== sig0_expect) read_errors++;
       if (sig1_pending[1] && sig1_rdata !== sig1_expect) read_errors++;
@@ -467,6 +469,8 @@ module pcl_regs_tb;
   logic [63:0] word_value;
   int          start_edge;
   int          previous_accept;
+  int          writes_before;
+  int          requests_before;
 
   initial begin
     // power-on reset of both domains
@@ -672,6 +676,45 @@ module pcl_regs_tb;
     check(bist_done_axi, "bist_done in the axi domain");
     core_bist_done = 1'b0;
     bist_mode = 1'b0;
+
+    // a BIST still stopping refuses the same accesses with bist_mode low
+    bist_active = 1'b1;
+    writes_before = macro_writes;
+    requests_before = engine_requests;
+    expect_write(14'h1000 + 14'(4 * 74), 32'h600D004A, 4'hF, SLVERR, "gain write while the BIST stops");
+    expect_read(14'h2004 + 14'(8 * 37), 32'h0, SLVERR, "sig0 read while the BIST stops");
+    expect_write(14'h004, 32'h1, 4'hF, SLVERR, "RUN while the BIST stops");
+    check(!cfg_run && bist_invert, "refused CTRL write while the BIST stops changes nothing");
+    check(macro_writes == writes_before && engine_requests == requests_before && norm_shadow[74] == 32'hC0DE004A,
+          $sformatf("refused window accesses reach no macro (%0d writes, %0d requests)",
+                    macro_writes - writes_before, engine_requests - requests_before));
+    bist_active = 1'b0;
+    expect_write(14'h1000 + 14'(4 * 74), 32'h600D004A, 4'hF, OKAY, "gain write once the BIST is idle");
+    check(norm_shadow[74] == 32'h600D004A, "gain landed once the BIST is idle");
+    expect_read(14'h1000 + 14'(4 * 74), 32'h600D004A, OKAY, "gain read once the BIST is idle");
+    expect_read(14'h2004 + 14'(8 * 37), 32'hA5000025, OKAY, "sig0 read once the BIST is idle");
+    expect_write(14'h004, 32'h1, 4'hF, OKAY, "RUN once the BIST is idle");
+    check(cfg_run && !bist_invert, "CTRL written once the BIST is idle");
+    axi_write(14'h004, 32'h0, 4'hF);
+
+    // bist_active falls 1 ns after a core edge counted from the accepting axi edge, as the phase register drives it
+    // taken two edges before the sequencer is idle the write is refused, one edge before it is served
+    for (int idle_edge = 2; idle_edge >= 1; idle_edge--) begin
+      bist_active = 1'b1;
+      fork
+        axi_write(14'h004, 32'h1, 4'hF);
+        begin
+          do @(posedge axi_clk); while (!(awvalid && awready && wvalid && wready));
+          #1;
+          repeat (idle_edge) @(posedge core_clk);
+          #1;
+          bist_active = 1'b0;
+        end
+      join
+      check(last_done && last_resp == (idle_edge == 2 ? SLVERR : OKAY) && cfg_run == (idle_edge == 1),
+            $sformatf("RUN taken %0d edges before the BIST is idle: resp %0d, RUN %b", idle_edge, last_resp, cfg_run));
+    end
+    axi_write(14'h004, 32'h0, 4'hF);
     expect_write(14'h004, 32'h1, 4'hF, OKAY, "RUN for the reset tests");
 
     // axi reset alone while a taken signature write waits for the pipeline
