@@ -208,9 +208,10 @@ RST-1     the testbench still held the two-stage core synchronizer, so   serious
 RST-2     the specification had the slave stop taking transfers one      minor    the text gives the last transfer at edge 2 or 3, answered with   bench run resets (the sweep)
           axi_clk cycle before the core reset takes effect, while a               SLVERR
           write presented at edge 0 is taken at edge 3
-RST-3     the refusal up to edge 6 after bist_mode falls does not hold   minor    the refusal is stated against the sequencer's idle edge          bench run bist for a fall in the march; a fall in
-          for a fall during the leave or exit cycles, where the                                                                                    the leave or exit cycles is not simulated
-          sequencer is idle earlier
+RST-3     the refusal up to edge 6 after bist_mode falls does not hold   minor    the refusal is stated against the sequencer's idle edge          bench run bist for a fall in the march; BIST unit
+          for a fall during the leave or exit cycles, where the                                                                                    testbench for a fall in each entry, leave and exit
+          sequencer is idle earlier                                                                                                                cycle and in the march of each port; register file
+                                                                                                                                                   unit testbench for the refusal against bist_active
 RST-4     bist_mode is not synchronized and is held by case analysis in  minor    none in the RTL; the integration notes ask that it fall from a   none
           every mode, so a fall during a run meets no timed path                  register on core_clk
 RST-5     no test guarded any of the four repairs                        medium   bench scenes for PRT-1 to PRT-4, each seen to fail on the RTL of the bench runs of PRT-1 to PRT-4

@@ -59,7 +59,9 @@ insertion delay, compact outline             slow          typical       fast   
 ``axi_clk``, mean at the registers           2.287 ns      1.428 ns      0.954 ns      same
 latest flop or latch clock pin, late derate  2.798 ns      not timed     not timed     insertion-delay check, ``make clock-latency``, same run
 latest macro clock pin, late derate          1.202 ns      not timed     not timed     same
-latest flop or latch clock pin, 3.1          2.767 ns      not timed     not timed     insertion-delay check, release 3.1 clone
+``core_clk``, mean, release 3.1              2.432 ns      1.514 ns      0.994 ns      sign-off command, release 3.1 sign-off run
+``axi_clk``, mean, release 3.1               2.436 ns      1.520 ns      1.012 ns      same
+latest flop or latch clock pin, 3.1          2.767 ns      not timed     not timed     insertion-delay check, same run
 latest macro clock pin, 3.1                  1.352 ns      not timed     not timed     same
 ============================================ ============= ============= ============= ===========================================================
 
@@ -70,8 +72,10 @@ insertion delay                              slow          typical       fast   
 ``axi_clk``, mean at the registers           2.359 ns      1.466 ns      0.974 ns      same
 latest flop or latch clock pin, late derate  2.631 ns      not timed     not timed     insertion-delay check, ``make clock-latency``, same run
 latest macro clock pin, late derate          1.253 ns      not timed     not timed     same
-latest flop or latch clock pin, 3.1          2.843 ns      not timed     not timed     insertion-delay check, release 3.1 clone
-latest macro clock pin, 3.1                  1.367 ns      not timed     not timed     same
+``core_clk``, mean, release 3.1              2.275 ns      1.408 ns      0.911 ns      sign-off command, release 3.1 sign-off run
+``axi_clk``, mean, release 3.1               2.219 ns      1.380 ns      0.920 ns      same
+latest flop or latch clock pin, 3.1          2.563 ns      not timed     not timed     insertion-delay check, same run
+latest macro clock pin, 3.1                  1.248 ns      not timed     not timed     same
 ``core_clk``, mean, release 2.0              2.313 ns      1.437 ns      0.937 ns      sign-off command, ``make signoff`` of release 2.0
 ``axi_clk``, mean, release 2.0               2.306 ns      1.435 ns      0.956 ns      same
 latest register clock pin, late derate, 2.0  2.61 ns       not reported  1.04 ns       final timing reports of ``make backend``, same run
@@ -255,7 +259,7 @@ standard-cell power               23.830, 12.516 and 1.629 mW at full, partial a
 Hand-off views
 --------------
 
-Release 3.1 repairs four faults that release 3.0 shows at its ports: an AXI write or read that the slave never took was executed after an AXI reset, the slave took transfers while the core reset was in effect, a start that met a call of a draining run counted it, and the BIST ran on after ``bist_mode`` fell (the Miyako-PCL interface specification gives the behaviour). Both outlines are laid out again from the new synthesized netlist, with the outlines, pins, supply taps and clocks of release 3.0. Release 3.1 is not signed off (the project's README gives what is open). At the boundary it differs from release 3.0 in these:
+Release 3.1 repairs four faults that release 3.0 shows at its ports: an AXI write or read that the slave never took was executed after an AXI reset, the slave took transfers while the core reset was in effect, a start that met a call of a draining run counted it, and the BIST ran on after ``bist_mode`` fell (the Miyako-PCL interface specification gives the behaviour). Both outlines are laid out again from the new synthesized netlist, with the outlines, pins, supply taps and clocks of release 3.0. Release 3.1 is signed off on commit 74b573f. At the boundary it differs from release 3.0 in these:
 
 ================================= ===================================================== =========================================
 item                              release 3.1                                           release 3.0
@@ -267,14 +271,14 @@ BIST after a core reset           ``bist_done`` at edge 10,254 or 10,255        
 first transfer after AXI reset    the fourth ``axi_clk`` edge to sample it high         the fifth
 ``bist_mode`` falling in a run    the run stops, windows and ``RUN`` are refused until  the march runs on, window writes are lost
                                   the sequencer is idle
-standard-cell power, standard     24.158, 12.762 and 1.806 mW at full, partial and idle 23.463 and 1.673 mW at full and idle
+standard-cell power, standard     23.735, 12.477 and 1.717 mW at full, partial and idle 23.463 and 1.673 mW at full and idle
 standard-cell power, compact      23.680, 12.463 and 1.758 mW                           23.830, 12.516 and 1.629 mW
-insertion delay, latest flop      standard 2.843 ns, compact 2.767 ns                   2.509 ns and 2.798 ns
+insertion delay, latest flop      standard 2.563 ns, compact 2.767 ns                   2.509 ns and 2.798 ns
 Liberty models, parasitics        of the release 3.1 layouts                            of the release 3.0 layouts
 scan chains                       5,543 flops, 692 to 693 a chain                       5,540
 ================================= ===================================================== =========================================
 
-The mean ``core_clk`` arrivals of the standard outline of release 3.1 are 2.545, 1.578 and 1.030 ns and those of ``axi_clk`` 2.536, 1.579 and 1.052 ns (sign-off command on the layout of the release clone). ``core_clk`` lies 0.215, 0.096 and 0.030 ns after release 1.0, outside the window of 0.1 ns at the slow corner, so a neighbour balanced to release 1.0 must take the figures of release 3.1 until the tree is brought back into the window. The compact outline's arrivals were not measured in release 3.1.
+The mean ``core_clk`` arrivals of the standard outline of release 3.1 are 2.275, 1.408 and 0.911 ns and those of ``axi_clk`` 2.219, 1.380 and 0.920 ns (sign-off command, release 3.1 sign-off run). ``core_clk`` lies 0.055, 0.074 and 0.089 ns before release 1.0, so a neighbour balanced to release 1.0 within 0.1 ns needs no change. The compact outline's arrivals are its own, 2.432, 1.514 and 0.994 ns for ``core_clk`` and 2.436, 1.520 and 1.012 ns for ``axi_clk`` in the same run.
 
 ``make handoff`` writes one release's views below, at 8.00 ns, from its routed database into ``build/handoff``, and reads each one back. Release 2.2 also delivered the views of release 2.1, and its spare table marked the cells that the change used. From release 3.0 each outline has its own set of the same views, the standard outline's in ``build/handoff`` and the compact outline's in ``build/compact/handoff`` (``make OUTLINE=compact handoff``). The abstract of the standard outline is compared with release 2.2's at the boundary. The spare table of each outline gives every group's nearest free load on ``core_clk`` and ``axi_clk`` and its distance.
 

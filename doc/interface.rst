@@ -182,7 +182,7 @@ first frame word after ``core_rst_n`` rises  ignored until a start, like any wor
 Memory BIST
 -----------
 
-With ``bist_mode`` high, the BIST starts when the core reset ends and on each write of ``CTRL.BIST_START``. ``bist_done`` rises when every port of every macro has been tested, and ``bist_fail`` with it if any read differed from the expected data. Both stay until the next start or reset. They fall by the second ``axi_clk`` edge after ``bist_mode`` falls and are low while it stays low. A start during a run begins it again, and ``BIST_START`` written while ``bist_mode`` is low is ignored. When ``bist_mode`` falls during a run, the sequencer stops at once and leaves through the quiet cycles of a run's end, with no result. Counting the first ``core_clk`` edge to sample ``bist_mode`` low as edge 0, it is idle from edge 7 at the latest, or earlier where the fall meets the leave or exit cycles. A window access or a write that sets ``RUN`` is answered with SLVERR and changes nothing when the slave takes it more than one ``core_clk`` edge before the sequencer is idle, and is served when taken later. After a fall during the entry or the march, that is from edge 6 on. ``STATUS.BIST_DONE``, ``STATUS.BIST_FAIL`` and ``BIST_FAILS`` hold the sequencer's result, taken when the run ends. They read 0 from a start until the run ends, and read 0 from the first ``core_clk`` edge to sample ``bist_mode`` low for as long as it stays low. ``CTRL.BIST_INVERT`` inverts the expected data, which makes every macro fail. It must stay unchanged from a start until the run ends. A run during which it changes has no defined result. A run takes exactly 10,250 core cycles from the edge at which the core reset ends inside, or at which the ``BIST_START`` write takes effect, to the sequencer's done. ``bist_done`` follows at the next ``axi_clk`` edge, and the port edges are counted out in the Miyako-PCL specification (section Test).
+With ``bist_mode`` high, the BIST starts when the core reset ends and on each write of ``CTRL.BIST_START``. ``bist_done`` rises when every port of every macro has been tested, and ``bist_fail`` with it if any read differed from the expected data. Both stay until the next start or reset. They fall by the second ``axi_clk`` edge after ``bist_mode`` falls and are low while it stays low. A start during a run begins it again, and ``BIST_START`` written while ``bist_mode`` is low is ignored. When ``bist_mode`` falls during a run, the sequencer stops and leaves through the quiet cycles of a run's end, with no result. The access commanded at the first ``core_clk`` edge to sample it low is the last, and a fall in the first entry cycle still raises ``BIST_EN`` for the quiet cycles before it falls again. Counting the first ``core_clk`` edge to sample ``bist_mode`` low as edge 0, it is idle from edge 7 at the latest, or earlier where the fall meets the leave or exit cycles. A window access or a write that sets ``RUN`` is answered with SLVERR and changes nothing when the slave takes it more than one ``core_clk`` edge before the sequencer is idle, and is served when taken later. After a fall during the entry or the march, that is from edge 6 on. ``STATUS.BIST_DONE``, ``STATUS.BIST_FAIL`` and ``BIST_FAILS`` hold the sequencer's result, taken when the run ends. They read 0 from a start until the run ends, and read 0 from the first ``core_clk`` edge to sample ``bist_mode`` low for as long as it stays low. ``CTRL.BIST_INVERT`` inverts the expected data, which makes every macro fail. It must stay unchanged from a start until the run ends. A run during which it changes has no defined result. A run takes exactly 10,250 core cycles from the edge at which the core reset ends inside, or at which the ``BIST_START`` write takes effect, to the sequencer's done. ``bist_done`` follows at the next ``axi_clk`` edge, and the port edges are counted out in the Miyako-PCL specification (section Test).
 
 Test mode
 ---------

@@ -176,7 +176,7 @@ pulse    u_clock_gate ``u_e2_gate`` (``valid[1]``), ``divide[3..9].u_stage_gate`
 
 The 30 stage gates hold 2,069 flops (2,037 up to release 1.3.1, before the E7 score register took the 20 bits ahead of its clamp). Release 1.2 had 153 gates, seven of them inferred by synthesis for the 35 sample registers of the well sequencer with ``frame_valid`` as enable and the load multiplexers kept. Synthesis of release 1.3 infers none there, and its report counts those 35 bits among sets too small for a gate, so the block has 176 gates. From release 2.0 synthesis is told to leave those registers ungated, because its tighter timing margins would otherwise gate them again. All flops but the six reset-synchronizer stages sit behind gates, against a target of 90%. The five peak flops sit behind the peak's own gate, which hangs on the ungated core clock, since the queue's unit gate is closed while the queue is empty and the start pulse must still clear the peak. The register file's unit gate is repeated once for each of its eight second-level gates, with the same enable, and each copy is placed beside the gate that it drives. The first copy also clocks the handshake, control and status registers directly.
 
-The macros' clock pins hang on an early branch of their own, driven by a buffer next to the ``core_clk`` pin, so that the macros are clocked ahead of the flops. The lead is set by hold at the macro inputs at the fast corner, where it shrinks to about 0.44 of its value at the slow corner in the run below. The macros' fast views need 0.31 to 0.37 ns of hold at their data and address inputs. With 0.14 ns of clock-to-output of the driving flops, 0.05 ns of uncertainty and 0.1 ns of margin, hold needs the macros to lead their driving flops by 0.38 ns at the fast corner. The set lead is 1.2 ns at the slow corner, within 0.1 ns, from release 2.0, and was 1.3 ns before. At 1.3 ns the tree of release 2.0 reached 1.116 ns and took a delay stage on the flops' branch, which put their mean arrival 0.157 ns after release 1.0's. At 1.2 ns it stops at 1.121 ns without that stage, and the fast-corner lead of about 0.5 ns still covers the 0.38 ns that hold needs. Releases 1.0 and 1.1 set 1.4 ns, which on the tree of release 1.2 took a fifth delay buffer on the flops' branch and put the mean flop arrival 0.18 ns after release 1.0's, to which the neighbouring blocks balance. The tree of the run below reaches 1.258 ns there and 0.503 ns at the fast corner, 0.12 ns more than hold needs. From release 1.3 the register trees are built without ``sg13g2_buf_16``, whose internal energy an edge is about twice that of ``sg13g2_buf_8``, because on the ungated trunk it drew about half of the idle power. The macro branch keeps it, since without it the branch is slower and the flops' branch waited three delay buffers for the lead, which put the tree step's mean flop arrival at 2.485 ns against 2.282 ns. Setup into the macros keeps more than 4 ns at the slow corner, and the read path out of them gains the lead. The clock tree step delays the earlier of the two branches one buffer at a time until the macro pins lead the flops by the set lead within 0.1 ns, taken between the mean arrivals at the slow corner. The insertion delay, at most 3.0 ns at the slow corner to every flop and macro pin, is budgeted as 1.3 ns of trunk, 0.8 ns for two gates and 0.6 ns of leaf buffers. The AXI tree is balanced to the core tree at the registers that cross between them, by delaying the earlier tree until the two mean arrivals there lie within 0.1 ns.
+The macros' clock pins hang on an early branch of their own, driven by a buffer next to the ``core_clk`` pin, so that the macros are clocked ahead of the flops. The lead is set by hold at the macro inputs at the fast corner, where it shrinks to about 0.44 of its value at the slow corner in the run below. The macros' fast views need 0.31 to 0.37 ns of hold at their data and address inputs. With 0.14 ns of clock-to-output of the driving flops, 0.05 ns of uncertainty and 0.1 ns of margin, hold needs the macros to lead their driving flops by 0.38 ns at the fast corner. The set lead is 1.2 ns at the slow corner, within 0.1 ns, from release 2.0, and was 1.3 ns before. At 1.3 ns the tree of release 2.0 reached 1.116 ns and took a delay stage on the flops' branch, which put their mean arrival 0.157 ns after release 1.0's. At 1.2 ns it stops at 1.121 ns without that stage, and the fast-corner lead of about 0.5 ns still covers the 0.38 ns that hold needs. Releases 1.0 and 1.1 set 1.4 ns, which on the tree of release 1.2 took a fifth delay buffer on the flops' branch and put the mean flop arrival 0.18 ns after release 1.0's, to which the neighbouring blocks balance. The tree of the run below reaches 1.258 ns there and 0.503 ns at the fast corner, 0.12 ns more than hold needs. From release 1.3 the register trees are built without ``sg13g2_buf_16``, whose internal energy an edge is about twice that of ``sg13g2_buf_8``, because on the ungated trunk it drew about half of the idle power. The macro branch keeps it, since without it the branch is slower and the flops' branch waited three delay buffers for the lead, which put the tree step's mean flop arrival at 2.485 ns against 2.282 ns. From release 3.1 the standard outline's register trees are built without ``sg13g2_buf_1`` as well. With it the trees of the release 3.1 placement were 14 to 16 buffers deep and put the mean flop arrival 0.215 ns after release 1.0's at the slow corner, and without it they are 11 to 14 deep and the arrival lies within 0.1 ns of release 1.0's at every corner. The compact outline keeps ``sg13g2_buf_1``. Setup into the macros keeps more than 4 ns at the slow corner, and the read path out of them gains the lead. The clock tree step delays the earlier of the two branches one buffer at a time until the macro pins lead the flops by the set lead within 0.1 ns, taken between the mean arrivals at the slow corner. The insertion delay, at most 3.0 ns at the slow corner to every flop and macro pin, is budgeted as 1.3 ns of trunk, 0.8 ns for two gates and 0.6 ns of leaf buffers. The AXI tree is balanced to the core tree at the registers that cross between them, by delaying the earlier tree until the two mean arrivals there lie within 0.1 ns.
 
 Hold is mended only on the routed wires, in an ECO stage after routing, which also repairs slew and load on the extracted wires. Its hold margin is 0.08 ns, and 0.1 ns at the macro inputs. The flow's extraction takes the via resistances of the technology LEF and times each corner at the sign-off extraction's capacitance scale (1.12 at the slow corner, 0.88 at the fast). Up to release 1.1 it took the ten times lower via resistances of the platform's estimate, and read the clock trees early at the fast corner. The margin is kept from release 1.0. In release 1.2 flow and sign-off agree within 0.005 ns on the worst hold slack at the register file's ends, but one end moves by 0.032 ns between them. In release 1.3 they agree within 0.004 ns on the worst slack and every end moves by 0.018 ns at most, within the 0.02 ns that a change of the margin would need, and the margin is kept for this release. In ``make signoff`` of release 1.2 the ECO stage inserted 96 hold buffers. The setup repair after placement, which also pads hold, inserted 19 at SRAM inputs timed with ideal clocks, of which the clock tree step took 17 out again, and the repair at global route 4 at the outputs ``call_data[9]`` and ``call_data[32]`` in shift. The final layout holds 102. In release 1.3 the setup repair after placement again inserts 19 at the SRAMs' BIST inputs, and the clock tree step takes all of them out. The ECO stage inserts 102, and the final layout holds those. Of them, 67 pad only scan paths into a flop's scan input in shift, 38 of which end in the five pipeline units, where neighbouring flops of a chain now hang on different stage gates (25 scan ends there in release 1.2). Seven pad the direct copy of the well number into ``u_hmm.cost_well``, which lost its load multiplexer, one of them also that flop's scan input. The other 28 end at the registers of the AXI write data and of the frame samples, and at the AXI reset synchronizer.
 

@@ -42,45 +42,85 @@ The standard outline keeps drawing from any tree, with its ``core_clk`` waiver, 
 
 The power checks required activity on 99% of the pins. The 92 spare groups of the new standard layout leave 1,288 outputs that drive nothing, which have no net in the simulated netlist, and the share fell to 98.997%. The checks now count the share over the pins that drive a load, and print the unloaded outputs beside it. Every unannotated pin of both layouts is such an output (1,288 standard, 1,066 compact, the two taps' among them).
 
+Clock tree
+----------
+
+The first standard layout of the new netlist put the mean ``core_clk`` arrival at 2.545, 1.578 and 1.030 ns (sign-off command on the layout of commit 7da0d27), 0.215 ns after release 1.0's at the slow corner and outside the window of 0.1 ns, with the latest flop at 2.843 ns against 2.509 ns in release 3.0. The macro branch reached its lead with no delay stage on the flops' branch::
+
+    macro branch 1.283 ns ahead of the flops at the slow corner
+    delay stages: axi_clk 14, core_clk 0
+    slow corner: flops 2.564 ns, macros 1.281 ns, crossing registers core_clk 2.568 ns axi_clk 2.539 ns
+
+so the delay lay in the register trees themselves. The tree builder made them 14 to 16 buffers deep from the root to a register, with 1,208 buffers, against 11 to 14 in the kept layout of release 2.3, and gave their latency as 2.495 to 2.607 ns. Release 2.3 had met the same depth on one placement (its run A) and found that the buffer list alone bears on it.
+
+The tree stage and the stages after it were run again on the same placed database with ``sg13g2_buf_1`` left out of the register trees' list, first in a scratch folder at 4 threads, where the unchanged list gave the first layout again byte for byte, and then by ``make backend`` at 8 threads, which gave the same final DEF as the scratch run. The trees came out 11 to 14 deep with 1,180 buffers, the macro branch reached 1.124 ns with no delay stage, and the routed layout kept its timing and its hold buffers close to the first one's. The sign-off command read the mean arrival as 2.275, 1.408 and 0.911 ns, inside the window at every corner. Release 2.3 had kept ``sg13g2_buf_1`` because on its kept placement the tree without it led to 120 hold buffers against 76. On this placement the count is 85 against 81. The standard settings leave it out from commit 74b573f. The compact outline keeps it, since the window binds the standard outline alone and the compact layout closed with it. The message of commit 74b573f gives 2.522 ns as the largest insertion delay, which is the latest two-gate sink. The latest sink is a one-gate flop at 2.563 ns.
+
+=================================== ========================== ==========================
+standard outline, same placement    with ``sg13g2_buf_1``      without
+=================================== ========================== ==========================
+register tree depth, buffers        14 to 16                   11 to 14
+register tree buffers               1,208                      1,180
+mean ``core_clk`` arrival, sign-off 2.545, 1.578, 1.030 ns     2.275, 1.408, 0.911 ns
+latest flop, macro pin              2.843, 1.367 ns            2.563, 1.248 ns
+setup, hold, flow                   +0.496, +0.080 ns          +0.448, +0.080 ns
+hold buffers, ECO stage             81                         85
+standard cells, full and idle       24.158, 1.806 mW           23.735, 1.717 mW
+=================================== ========================== ==========================
+
+Compact layout
+--------------
+
+Earlier records give the compact layout's global route as ending with gcell edges short of tracks (380 in release 3.0, 279 in the first layout of release 3.1). Those counts come from the router's last round. Its closing summary of the same run leaves no edge without a free track, with 1,269 edges over their adjusted capacity by 4,126 tracks, and the two incremental routes of the stage end likewise (1,243 edges and 4,269 tracks after the last). A rerun of the stage's first global route on a copy of the tree stage's database, stopped after 19 rounds, also closed with every edge on a free track. So the compact global route is not short of tracks at its end. It carries about twice the standard layout's overflow against the adjusted capacity (842 edges and 2,626 tracks at the end of the standard stage), almost all of it vertical, in the two 40 um macro channels through the middle row (x = 687 to 727 um and 1,512 to 1,552 um) and in a strip of 1.92 um between the west edge and metric0. Both layouts cross the middle row with about 400 nets, but the compact outline's opening east of M1 is 382 um wide against 587 um, which moves about 50 nets into the two channels, most of them between the register file, the active map, the AXI slave and the BIST collars, and scan links. The release 3.0 log was not read again.
+
+The compact layout's ECO stage adds 185 hold buffers against 81 in the first standard layout (85 in the released one). Of these, 84 sit on 53 data inputs of the macros, fed by their own collar registers, where the first standard layout needs none. At the fast corner the macro clock pins of the compact layout are clocked 0.57 to 0.61 ns after the root against 0.52 to 0.55 ns in the standard one, and the collar registers 0.02 to 0.05 ns earlier, so the macros lead their collar registers by 0.34 to 0.39 ns against 0.43 to 0.48 ns. With the macros' hold time of about 0.35 ns, hold slack at those pins is 0.070 to 0.101 ns before the ECO stage, under the stage's macro margin of 0.1 ns, against 0.166 to 0.319 ns in the standard layout. The remaining buffers are on scan links (58 against 36) and on data and port ends (43 against 45). Why the compact macro branch arrives later was not looked into, and a shorter lead at the fast corner is the likely lever. These figures come from timing copies of the routed databases at the fast corner, the compact one equal byte for byte to the released compact layout and the standard one that of commit 7da0d27.
+
 Release run
 -----------
 
-``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of commit 7da0d27 beside the project folder, at 8 threads. The standard outline's layout, checks and sign-off ran first. The final netlist and routed DEF of the standard outline equal byte for byte those of the working-tree layout made with the flow of commit c1bb209, whose spare table check, floorplan bad inputs and equivalence proof passed. While the standard outline's sign-off run went on, the compact layout and its project checks were made in the same clone by ``make OUTLINE=compact backend`` and ``make OUTLINE=compact checks``, the targets that ``make signoff`` runs next. The machine's memory limit killed the standard outline's sign-off run while its planted-fault check built the sixteen fault benches at once (``Out of memory: Killed process 31324 (python3)``, 4.4 GB resident, beside sixteen compilers of up to 3.7 GB and the compact checks). ``make signoff`` then went on, and it was stopped at the start of the compact outline's sign-off run, because the rest of it could not end within the session. So the compact outline's sign-off command, and the layout reports and spare table checks of both outlines in that clone, did not run, and ``runs/signoff.csv`` keeps the rows of release 3.0. ``make signoff`` now passes ``-j 8`` to the sign-off command. A first clone of commit f9857a8 had passed the same standard checks and the sign-off command's bench, coverage, mutant, LVS and timing checks, and was stopped because the floorplan check's bad input of an incomplete junction group no longer found a flop beyond the limit on the new layout (commit 7da0d27 mends the query).
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of commit 74b573f beside the project folder, at 8 threads and eight sign-off jobs. The standard outline's layout, project checks and sign-off ran first. Its sign-off run took about 12,300 s, most of it in the DRC (done at 8,499 s) and in the planted-fault check (4,003 s), which compiled eight fault benches at a time at about half an hour each, and the whole run could not have ended within the session at that pace. So the recipe's shell was stopped while the standard half went on, and the compact half was started in the same clone when the standard half ended, by the same target with more sign-off jobs (``make signoff-outline OUTLINE=compact SIGNOFF_ARGS=--record SIGNOFF_JOBS=14``). The compact layout and its project checks had been made in that clone beforehand by ``make OUTLINE=compact backend`` and ``make OUTLINE=compact checks``, which the half found up to date. The compact final DEF equals that of the first compact layout byte for byte, since its settings and netlist did not change.
 
-The standard sign-off run had passed every check that it finished before it was killed::
+The two sign-off runs ended::
 
-    PASS  slack        63 of 63 items passed
-    PASS  mutants      2 of 2 items passed
-    PASS  bench        16 of 16 items passed
-    PASS  drc          3 of 3 items passed
-    PASS  lvs          12 of 12 items passed
-    PASS  goals        5 of 5 items passed
-    bash: line 4: 31324 Killed                  signoff run signoff/miyako_pcl.toml --record --out build/signoff/miyako_pcl
+    PASS  faults       16 of 16 items passed, 4003 s
+    SIGNOFF PASS miyako_pcl: 30 passed; not applicable: frozen, rebuilt, levels, record
+    PASS  gatesim      24 of 24 items passed, 5027 s
+    SIGNOFF PASS miyako_pcl_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The mutant draw caught 29 of 30 in the whole draw and 19 of 20 in the control draw. The control survivor inverts a bit of the idle state in the register file's unit gate enable, which then stays open while idle and changes only power. The standard outline's mean ``core_clk`` arrival, read by the sign-off command on the equal working-tree layout, is 2.545, 1.578 and 1.030 ns, 0.215 ns after release 1.0's at the slow corner and outside the window of 0.1 ns, which stands in ``signoff/pending``.
+Every project check passed on both final netlists, and the layout reports and the spare table checks with their bad inputs passed for both outlines. The compact sign-off run took about 5,100 s at fourteen jobs.
+
+A first release run on commit 7da0d27, before the tree was changed, passed 29 standard sign-off checks and every standard project check. The machine's memory limit then killed its sign-off run while the planted-fault check built sixteen fault benches at once beside compact checks made by hand in the same clone, and that run was stopped at the start of the compact sign-off. ``make signoff`` has passed ``-j 8`` to the sign-off command since (``SIGNOFF_JOBS``).
+
+In the standard run the default mutant draw caught 29 of 30 mutants and 19 of 20 control mutants. The survivor of the whole draw is ``read_check`` of a BIST collar never reset, with the written argument of runs/08_queue_peak. The control survivor inverts bit 0 of the constant ``IDLE`` in the register file's unit gate enable, which then compares the state with ``RELEASE`` and keeps the gate open while idle, so only power changes. The bench sees no gate, and the register file's unit testbench fails on that mutant (section Unit testbenches). Coverage was 99.79% of lines and 99.28% of branches. All sixteen planted faults were caught, and of their first messages only that of ``bist_one_cycle_longer`` changed, to ``bist_done`` rising 10,256 core cycles after edge 0 against the 10,254 expected.
 
 ============================== ============================== ==============================
-figure                         standard, 7da0d27              compact, 7da0d27
+figure                         standard, 74b573f              compact, 74b573f
 ============================== ============================== ==============================
-setup, hold, flow              +0.496 ns, +0.080 ns           +0.535 ns, +0.075 ns
-setup, hold, sign-off          +0.601 ns, +0.082 ns           not run
-global route                   0 edges short (2,856 tracks)   279 edges short (5,298 tracks)
-hold buffers, ECO stage        81                             185
-insertion delay, flops         2.843 ns (macros 1.367 ns)     2.767 ns (macros 1.352 ns)
+setup, hold, flow              +0.448 ns, +0.080 ns           +0.535 ns, +0.075 ns
+setup, hold, sign-off          +0.561 ns, +0.078 ns           +0.615 ns, +0.072 ns
+global route, at its end       no edge short, 842 edges over  no edge short, 1,243 edges over
+                               by 2,626 tracks                by 4,269 tracks
+hold buffers, ECO stage        85                             185
+insertion delay, flops         2.563 ns (macros 1.248 ns)     2.767 ns (macros 1.352 ns)
+mean ``core_clk`` arrival      2.275, 1.408, 0.911 ns         2.432, 1.514, 0.994 ns
 gated share                    96.7% (5,538 of 5,728)         97.2% (5,538 of 5,696)
-utilization, start and final   52.57%, 55.00%                 62.13%, 64.79%
-power, full, partial, idle     24.158, 12.762, 1.806 mW       23.680, 12.463, 1.758 mW
-idle and partial share         7.5%, 43.9%                    7.4%, 43.8%
-static drop at 1.25x           1.40%, 1.39%                   1.19%, 1.32%
+utilization, start and final   52.57%, 54.95%                 62.13%, 64.79%
+power, full, partial, idle     23.735, 12.477, 1.717 mW       23.680, 12.463, 1.758 mW
+idle and partial share         7.2%, 43.8%                    7.4%, 43.8%
+static drop at 1.25x           1.39%, 1.39%                   1.19%, 1.32%
+static drop, sign-off          0.29%                          0.33%
 scan                           5,543 flops, 692 to 693        5,543 flops, 692 to 693
 reset                          5,537 registers, 0 unknown     5,537 registers, 0 unknown
 spare groups                   92, waiver of 10               76, two taps, two splits
 ============================== ============================== ==============================
 
-The standard layout of release 3.0 had setup +0.807 ns and insertion 2.509 ns, and its compact layout +0.315 ns and 2.798 ns. Release 3.1 adds three flops (two core synchronizer stages and the registered start pulse), 5,543 in the scan chains against 5,540, and its clock trees differ from release 3.0's.
+The standard layout of release 3.0 had setup +0.807 ns and insertion 2.509 ns, and its compact layout +0.315 ns and 2.798 ns. Release 3.1 adds three flops (two core synchronizer stages and the registered start pulse), 5,543 in the scan chains against 5,540.
+
+Unit testbenches
+----------------
+
+The register file's unit testbench checks that the unit gate stays closed on an idle port. The control mutant of the sign-off command's draw that compares the state with ``RELEASE`` in place of ``IDLE`` in the gate enable fails it (open in 8 of 8 cycles) in a scratch copy of the RTL, while the bench, which sees no gate, passes it. The BIST unit testbench lets ``bist_mode`` fall in each entry, leave and exit cycle and in the march of each port, and checks the idle edge, the ``BIST_EN`` rule, that no access follows the fall of ``BIST_EN``, that the results read low and that the next run is whole and passes. The register file's unit testbench refuses windows and ``RUN`` while ``bist_active`` is high with ``bist_mode`` low, with the one-edge boundary. Ten broken copies of the sequencer and the register file each failed the new checks, and none of the earlier unit checks caught an ``active`` output tied to the march or a refusal blind to ``bist_active``. They land after commit 74b573f and change no RTL or layout.
 
 Not run or open
 ---------------
 
-The compact outline's sign-off command did not run on release 3.1, and neither did ``make layout-reports``, ``make spare-checks`` or ``make handoff`` in the release clone. The spare table check passed on the standard layout in the working tree (equal byte for byte), and the compact outline's was not run on this layout. ``make port-compare`` was not run. ``bist_mode`` falling during the leave or exit cycles of a run is not simulated. CI was not run on commit 7da0d27 as a whole, but its parts were: the unit testbenches, model tests, generated cases, period check, floorplan checks with their bad inputs, equivalence and early checks of both outlines, and the function checks inside the sign-off run.
-
+``make handoff`` ran in the release clone for the standard outline (every view written and read back, each read-back refusing its damaged input), and ``make OUTLINE=compact handoff`` was not run there, for lack of time before the release landed. The compact half wrote and checked its spare table. ``make port-compare`` was not run. The top-level bench lets ``bist_mode`` fall in the entry and the march only. CI was not run on commit 74b573f as a whole before landing.

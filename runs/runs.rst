@@ -85,9 +85,12 @@ whole sign-off           df41dba  sign-off         +0.654   0        +0.046   0 
 17_release_3_1           n/c      placement        n/a      n/a      n/a      n/a       n/a   n/r
 17_release_3_1           cd767a1  detailed route   +0.496   0        +0.080   0         0     n/r
 17_release_3_1           cd767a1  sign-off, part   +0.601   0        +0.082   n/r       0     0.649
-17_release_3_1           cd767a1  compact, part    +0.615   0        +0.072   279       n/r   n/r
+17_release_3_1           cd767a1  compact, part    +0.615   0        +0.072   0         n/r   n/r
 17_release_3_1           7da0d27  std, killed      +0.601   0        +0.082   0         0     0.649
-17_release_3_1           7da0d27  compact layout   +0.535   0        +0.075   279       n/r   n/r
+17_release_3_1           7da0d27  compact layout   +0.535   0        +0.075   0         n/r   n/r
+17_release_3_1           74b573f  detailed route   +0.448   0        +0.080   0         0     n/r
+17_release_3_1           74b573f  std sign-off     +0.561   0        +0.078   0         0     0.647
+17_release_3_1           74b573f  compact sign-off +0.615   0        +0.072   0         0     0.641
 ======================== ======== ================ ======== ======== ======== ========= ===== ===================
 
 Overflow counts the global-route edges left short of tracks, and n/r marks a figure that was not recorded. The four rows of 04_rtl_freeze are the runs of its table, in order. The last three were made in the working tree on the way to commit 303e8e7, which holds the last of them. The four rows of 05_closure on commit 491e5f3 are its trials (lead 1.3 ns, lead 1.4 ns, delay cells, and hold in the ECO at a placement density of 0.62), made in the working tree on the way to that commit. The whole sign-off run on commit d34f7a0 failed structure, crossings, electrical and record, and its reports were not kept. The whole run on commit 1a40682 left electrical and record open, and its slack figures were not kept beyond the pass of all 63 items. The whole run on commit 17ba98e, which has the layout of commit 205f167, ended in SIGNOFF PASS with 29 checks passed, since record is not judged in a run that writes it. Its layout still reached out of the die, which commit df41dba mended. The whole run on commit df41dba ended in SIGNOFF PASS with 29 checks passed and wrote ``runs/signoff.csv``, and the release run on commit 5578dc8 repeated its layout byte for byte and passed 30 checks, record included, with and without the release bars.
@@ -112,4 +115,4 @@ The rows of 15_release_2_3 are the layouts of release 2.3 in the order of its re
 
 The rows of 16_compact_outline are the layouts of the compact outline in the order of its record. Trial 1, with the rows and outline of the plan of release 3.0 on the flow of commit 052639a in the working tree (n/c), was taken through placement and global route only, and its WNS and TNS are those of global route. Trial 2, commit 052639a, was routed by ``make OUTLINE=compact backend``, and its ``sign-off, part`` row gives the sign-off command's slack, electrical and clocks checks on that layout. Its final cell area is 647,583 um2. The last two rows are the release 3.0 sign-off run, which signs off the standard outline and then the compact one in one ``make signoff``.
 
-The rows of 17_release_3_1 are the layouts of release 3.1 in the order of its record, made in the working tree and then in the release clone. The first standard layout stopped at the clock tree, where the register corner was drawn to ``core_clk`` loads (its slack is the tree stage's), and the first compact one at the final placement. The layouts of commit cd767a1 were routed by ``make backend`` in the working tree, the compact one at 4 threads, and their ``sign-off, part`` and ``compact, part`` rows give the sign-off command's slack and electrical checks, with the standard outline's layout, DRC and LVS checks in a second partial run. The last two rows are the release clone of commit 7da0d27, whose standard final netlist and routed DEF equal those of the working tree. The compact outline's sign-off command did not run there.
+The rows of 17_release_3_1 are the layouts of release 3.1 in the order of its record, made in the working tree and then in the release clone. The first standard layout stopped at the clock tree, where the register corner was drawn to ``core_clk`` loads (its slack is the tree stage's), and the first compact one at the final placement. The layouts of commit cd767a1 were routed by ``make backend`` in the working tree, the compact one at 4 threads, and their ``sign-off, part`` and ``compact, part`` rows give the sign-off command's slack and electrical checks, with the standard outline's layout, DRC and LVS checks in a second partial run. The next two rows are the release clone of commit 7da0d27, whose standard final netlist and routed DEF equal those of the working tree, and the compact outline's sign-off command did not run there. The row of commit 74b573f's detailed route is the standard layout with register trees without ``sg13g2_buf_1``, and the last two rows are the release run on that commit, whose compact layout equals that of commit 7da0d27. The compact rows of release 3.1 give no edge short of tracks, which is the end of the global route. Its last round, which an earlier version of this table gave, still had 279 edges short. The 380 of release 3.0's compact sign-off row is that release's figure as recorded, and its log was not read again.

@@ -1,40 +1,40 @@
 name,figure,value
 miyako_pcl,bench_call_latency_cycles,11
-miyako_pcl,bench_stream_end_ns,428757
-miyako_pcl,bench_stream_start_ns,231829
+miyako_pcl,bench_stream_end_ns,428741
+miyako_pcl,bench_stream_start_ns,231813
 miyako_pcl,bench_well_frames_per_cycle,1
-miyako_pcl,cell_area_um2,644097
+miyako_pcl,cell_area_um2,646897
 miyako_pcl,core_area_um2,4.06069e+06
 miyako_pcl,die_area_um2,4.08612e+06
 miyako_pcl,die_aspect_ratio,1.59826
-miyako_pcl,excepted_endpoints,16
+miyako_pcl,excepted_endpoints,20
 miyako_pcl,exceptions,13
-miyako_pcl,hold_slack_ns,0.077794
+miyako_pcl,hold_slack_ns,0.078209
 miyako_pcl,max_delays_ns,8
 miyako_pcl,period_ns,8
-miyako_pcl,power_mw,19.9299
-miyako_pcl,setup_slack_ns,0.807363
-miyako_pcl,synth_cells,26308
-miyako_pcl,timed_endpoints,55230
-miyako_pcl,wire_length_um,2.75838e+06
+miyako_pcl,power_mw,20.118
+miyako_pcl,setup_slack_ns,0.561029
+miyako_pcl,synth_cells,26324
+miyako_pcl,timed_endpoints,55253
+miyako_pcl,wire_length_um,2.85189e+06
 miyako_pcl_compact,bench_call_latency_cycles,11
-miyako_pcl_compact,bench_stream_end_ns,428757
-miyako_pcl_compact,bench_stream_start_ns,231829
+miyako_pcl_compact,bench_stream_end_ns,428741
+miyako_pcl_compact,bench_stream_start_ns,231813
 miyako_pcl_compact,bench_well_frames_per_cycle,1
-miyako_pcl_compact,cell_area_um2,648227
+miyako_pcl_compact,cell_area_um2,641488
 miyako_pcl_compact,core_area_um2,3.43573e+06
 miyako_pcl_compact,die_area_um2,3.45913e+06
 miyako_pcl_compact,die_aspect_ratio,1.59987
-miyako_pcl_compact,excepted_endpoints,16
+miyako_pcl_compact,excepted_endpoints,20
 miyako_pcl_compact,exceptions,13
-miyako_pcl_compact,hold_slack_ns,0.078311
+miyako_pcl_compact,hold_slack_ns,0.072284
 miyako_pcl_compact,max_delays_ns,8
 miyako_pcl_compact,period_ns,8
-miyako_pcl_compact,power_mw,20.129
-miyako_pcl_compact,setup_slack_ns,0.314823
-miyako_pcl_compact,synth_cells,26308
-miyako_pcl_compact,timed_endpoints,55230
-miyako_pcl_compact,wire_length_um,2.79451e+06
+miyako_pcl_compact,power_mw,20.0752
+miyako_pcl_compact,setup_slack_ns,0.615056
+miyako_pcl_compact,synth_cells,26324
+miyako_pcl_compact,timed_endpoints,55253
+miyako_pcl_compact,wire_length_um,2.73466e+06
 miyako_pcl_eco,bench_call_latency_cycles,11
 miyako_pcl_eco,bench_stream_end_ns,428757
 miyako_pcl_eco,bench_stream_start_ns,231829
